@@ -1,0 +1,266 @@
+.. ------------------------------------------------------------------
+.. interface.rst    Hooghly-WFC ports, registers and timing rules
+.. ------------------------------------------------------------------
+
+==================================
+Hooghly-WFC interface specification
+==================================
+
+1. Conventions
+==============
+
+Every port is active high unless its name ends in ``_n`` or is ``presetn``.
+A cycle is a ``clk`` cycle unless the ``pclk`` domain is named. All
+inputs are sampled on the rising edge of their clock. Functions, the event
+format and the clocking are specified in the plan (``doc/plan.rst``).
+
+2. Top ports
+============
+
+The top ``wfc_top`` has the ports below. Budgets apply in mode ``func`` and
+count from the mean clock arrival at the registers.
+
+.. table:: wfc_top ports
+
+   ==================  ====  =====  ======  =====  ==========================================
+   Port                Dir   Width  Clock   Edge   Function
+   ==================  ====  =====  ======  =====  ==========================================
+   clk                 in    1      -       east   main clock, 9.71 ns
+   rst_n               in    1      -       east   clk-domain reset, asynchronous assert
+   pclk                in    1      -       east   APB clock, 40 ns
+   presetn             in    1      -       east   pclk-domain reset, asynchronous assert
+   adc_sample          in    192    clk     south  channel c in bits 12c+11:12c
+   adc_cell            in    160    clk     south  channel c in bits 10c+9:10c
+   adc_valid           in    16     clk     south  bit c for channel c
+   evt_start           in    1      clk     east   event start, taken when evt_ready is high
+   evt_roi_start       in    10     clk     east   first cell of the ROI
+   evt_roi_len         in    11     clk     east   ROI length in samples
+   evt_ready           out   1      clk     east   an event start can be taken
+   m_axis_tdata        out   64     clk     east   stream data
+   m_axis_tvalid       out   1      clk     east   stream valid
+   m_axis_tlast        out   1      clk     east   last word of an event
+   m_axis_tready       in    1      clk     east   stream ready
+   trig_in_data        in    96     clk     south  pass-through entry
+   trig_in_valid       in    1      clk     south  pass-through entry valid
+   trig_out_data       out   96     clk     north  pass-through exit, two cycles later
+   trig_out_valid      out   1      clk     north  pass-through exit valid
+   apb_psel            in    1      pclk    east   APB3 select
+   apb_penable         in    1      pclk    east   APB3 enable
+   apb_pwrite          in    1      pclk    east   APB3 write
+   apb_paddr           in    12     pclk    east   byte address
+   apb_pwdata          in    32     pclk    east   write data
+   apb_prdata          out   32     pclk    east   read data
+   apb_pready          out   1      pclk    east   transfer done
+   apb_pslverr         out   1      pclk    east   transfer error
+   scan_en             in    1      -       east   scan shift enable
+   scan_mode           in    1      -       east   scan mode (reset bypass)
+   scan_in             in    19     -       east   scan chain inputs
+   scan_out            out   19     -       east   scan chain outputs
+   ==================  ====  =====  ======  =====  ==========================================
+
+The scan chains are numbered as below.
+
+.. table:: Scan chains of the top
+
+   ======  =======================================
+   Bits    Chain
+   ======  =======================================
+   4q+i    partition u_quadq, its chain i (0 to 3)
+   16, 17  top clk chains
+   18      top pclk chain
+   ======  =======================================
+
+The port budgets are given below. The input budgets are the largest external
+delays, and output budgets the time that the outside needs after the port.
+
+.. table:: Port budgets (ns)
+
+   ==========================  =========  ==========
+   Ports                       Input      Output
+   ==========================  =========  ==========
+   adc_*                       4.4        -
+   evt_start, evt_roi_*        3.9        -
+   evt_ready                   -          3.9
+   m_axis_tready               3.9        -
+   m_axis_t* (outputs)         -          3.9
+   trig_in_*                   5.3        -
+   trig_out_*                  -          5.3
+   apb_* (pclk)                16.0       16.0
+   ==========================  =========  ==========
+
+3. Event start and ADC timing
+=============================
+
+An event start is taken in a cycle in which ``evt_start`` and ``evt_ready``
+are both high. ``evt_roi_start`` and ``evt_roi_len`` are sampled in that
+cycle. The ADC sends the samples of an event only after its start was taken,
+and the first of them no earlier than two cycles later. A sample may be sent
+in any later cycle, with gaps in ``adc_valid``, and each channel is
+independent. A sample whose cell index is not the next one expected is
+dropped and counted (plan, section 3.1).
+
+4. Stream
+=========
+
+The stream follows AXI4-Stream. A word is transferred in a cycle in which
+``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once
+``m_axis_tvalid`` is high, it stays high and ``m_axis_tdata`` and
+``m_axis_tlast`` hold until the word is transferred. The words of one event
+are sent in order, and events are sent in the order of their starts.
+
+5. APB registers
+================
+
+The APB port follows APB3. A transfer has one setup cycle and one or more
+access cycles, and ends in the access cycle with ``apb_pready`` high.
+Registers of the pclk domain answer in the first access cycle. Registers of
+the clk domain are reached through the handshake and answer after a few
+``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
+
+.. table:: Register map
+
+   =======  ===========  ====  ======  ========================================
+   Address  Name         Type  Domain  Content
+   =======  ===========  ====  ======  ========================================
+   0x000    ID           RO    pclk    0x5746_4301
+   0x004    CTRL         RW    clk     bit 0 LOAD_MODE
+   0x008    STATUS       RO    clk     bit 0 LOAD_ACTIVE, bit 1 EVT_READY
+   0x00C    CODER        RW    clk     bits 3:0 gamma0, 7:4 K, 11:8 gamma*,
+                                       17:12 Umax
+   0x010    EVT_COUNT    RO    clk     bits 15:0 events taken since rst_n
+   0x014    TRUNC_COUNT  RO    clk     bits 15:0 channels cut since rst_n
+   0x020    DROP_Q0      RO    clk     bits 15:0 samples dropped by u_quad0
+   0x024    DROP_Q1      RO    clk     the same for u_quad1
+   0x028    DROP_Q2      RO    clk     the same for u_quad2
+   0x02C    DROP_Q3      RO    clk     the same for u_quad3
+   0x030    CAL_ADDR     RW    pclk    bits 13:10 channel, 9:0 cell
+   0x034    CAL_DATA     RW    clk     calibration word at CAL_ADDR
+   0x100    TAP_A[k]     RW    clk     at 0x100 + 4k, bits 11:0 signed a[k]
+   0x140    TAP_B[k]     RW    clk     at 0x140 + 4k, bits 11:0 signed b[k]
+   =======  ===========  ====  ======  ========================================
+
+Unused bits read as 0. The reset values are 0, except CODER, whose reset
+value sets gamma0 = 1, K = 3, gamma* = 5 and Umax = 18 (0x0004_8531), and ID.
+The counters wrap.
+
+5.1 Access rules
+----------------
+
+- An access to a clk-domain register while the pclk side does not see the clk
+  domain out of reset ends in its first access cycle with ``apb_pslverr`` and
+  has no effect. The pclk side sees the clk domain out of reset two or three
+  ``pclk`` cycles after the clk domain's synchronized reset has ended. An access
+  in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with
+  ``apb_pslverr``.
+- A write to CODER, TAP_A, TAP_B or CAL_DATA, and a read of CAL_DATA, while
+  ``STATUS.LOAD_ACTIVE`` is 0 ends with ``apb_pslverr`` and has no effect.
+- A CODER write with a field outside its range (plan, section 3.6) ends with
+  ``apb_pslverr`` and has no effect.
+- A write to a read-only register, and any access to an address not in the
+  table (TAP_A and TAP_B hold ``FIT_TAPS`` entries each), ends with
+  ``apb_pslverr`` and has no effect.
+- Every CAL_DATA access that ends without ``apb_pslverr`` increments
+  CAL_ADDR by one, from cell 1023 of a channel to cell 0 of the next, and from
+  channel 15 to channel 0.
+- TAP_A and TAP_B writes go to all four partitions. Reads come from
+  ``u_quad0``.
+- If the clk domain enters reset while a clk-domain access waits, the access
+  ends with ``apb_pslverr``. A write whose request had already reached the
+  clk side may have been carried out.
+
+6. Requests that meet
+=====================
+
+The cases below are those in which two requests can meet on one address or
+resource. Each gives the outcome.
+
+.. table:: Outcomes of meeting requests
+
+   ==========================================  =====================================================
+   Case                                        Outcome
+   ==========================================  =====================================================
+   Load and sample read of the same cell       Cannot meet. Loads are taken only while load mode is
+                                               active, when every channel is closed. A sample on the
+                                               pins then belongs to no open event, is dropped and
+                                               never reads the SRAM.
+   Words of two partitions at the assembler    One word is written a cycle, in round-robin order over
+                                               the partitions. The others wait. The order is free,
+                                               because each word has its own address in its bank.
+   Words of two banks at the assembler         A partition sends each channel's words in event order,
+                                               so both banks can be open. Each word goes to the bank
+                                               of its tag.
+   Event start in the cycle a bank frees       The bank counts as free from the cycle after its last
+                                               word was transferred. ``evt_ready`` can rise in that
+                                               cycle at the earliest, so no start is taken into a
+                                               bank still being read.
+   APB access while the clk domain is in       Ends at once with ``apb_pslverr``, no effect. The
+   reset, and in its first cycle after         same holds until the pclk side sees the clk domain
+                                               out of reset (section 5.1).
+   APB access in the first pclk cycle after    ``apb_pready`` is low until the pclk domain's
+   presetn rises                               synchronized reset has ended. The access then
+                                               completes normally.
+   Load mode set during an event               The event completes and is sent normally. No new start
+                                               is taken. LOAD_ACTIVE rises once the block is idle.
+   Load mode cleared                           ``evt_ready`` can rise in the next cycle.
+   ``m_axis_tready`` low while a bank closes   The bank closes regardless. The stream holds its word,
+                                               and the closed bank is sent after the bank before it.
+   ``rst_n`` during an event                   The event is lost. Its late samples are dropped by the
+                                               cell-index check. The first start after reset gets
+                                               event number 0 and bank 0.
+   ==========================================  =====================================================
+
+7. Partition ports
+==================
+
+The partition ``wfc_quad`` has the ports below. The ADC ports are on its
+south edge in channel order, every other port on its north edge.
+
+.. table:: wfc_quad ports
+
+   ============  ====  =====  ==============================================
+   Port          Dir   Width  Function
+   ============  ====  =====  ==============================================
+   clk           in    1      main clock
+   rst_n         in    1      clk-domain reset, synchronized in the top
+   scan_en       in    1      scan shift enable
+   scan_mode     in    1      scan mode
+   scan_in       in    4      scan chain inputs
+   scan_out      out   4      scan chain outputs
+   adc_sample    in    48     channel i in bits 12i+11:12i
+   adc_cell      in    40     channel i in bits 10i+9:10i
+   adc_valid     in    4      bit i for channel i
+   ev_start      in    1      one-cycle pulse, event opens
+   ev_roi_start  in    10     ROI start cell, with ev_start
+   ev_roi_len    in    11     ROI length as taken (0 to 1024), with ev_start
+   ev_bank       in    1      bank of the event, with ev_start
+   q_roi_busy    out   1      some channel has the ROI open
+   q_idle        out   1      no channel open, pipelines, fit and queues empty
+   q_low         out   1      every channel queue holds at most one word
+   ld_valid      in    1      one-cycle load request
+   ld_write      in    1      1 write, 0 read
+   ld_kind       in    2      0 calibration, 1 coefficient, 2 coder, 3 status
+   ld_addr       in    12     see below
+   ld_wdata      in    32     write data
+   ld_done       out   1      one-cycle pulse, request done
+   ld_rdata      out   32     read data, valid with ld_done
+   q_valid       out   1      word sent, always taken by the top
+   q_credit      in    1      one-cycle pulse, the top freed one word entry
+   q_data        out   64     data or feature word
+   q_chan        out   2      channel within the partition
+   q_bank        out   1      bank of the word's event
+   q_last        out   1      feature word, the channel's last of the event
+   q_trunc       out   1      the channel was cut (valid with q_last)
+   ============  ====  =====  ==============================================
+
+``ld_addr`` holds the channel in bits 11:10 and the cell in bits 9:0 for
+calibration, bit 3 (0 for a, 1 for b) and k in bits 2:0 for a coefficient, and
+0 for the coder and for the drop counter. ``ld_done`` follows ``ld_valid``
+after at most 8 cycles. A new request is sent only after ``ld_done``. Every
+partition output comes from a flop, and every input is registered near its
+pin. The ADC pins are registered in the partition's south strip.
+
+Because ``q_credit`` is registered at the pin, the word port uses credits
+instead of a ready signal. The top's slice holds a buffer of 4 words for each
+partition. The partition starts with 4 credits when ``rst_n`` is released,
+sends a word only while it holds a credit, and gets one back with each
+``q_credit`` pulse.

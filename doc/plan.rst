@@ -1,0 +1,573 @@
+.. ------------------------------------------------------------------
+.. plan.rst    Hooghly-WFC specification and implementation plan
+.. ------------------------------------------------------------------
+
+=====================================
+Hooghly-WFC waveform feature compressor
+=====================================
+
+1. Design
+=========
+
+Hooghly-WFC takes the 16 ADC channels of a switched-capacitor readout chip
+for Cherenkov telescope cameras. It calibrates every sample, finds a peak
+amplitude and time for each channel, and compresses each channel's region of
+interest (ROI) losslessly into one event on a 64-bit AXI4-Stream. The block is
+built on IHP SG13G2 and runs at 103 MHz (9.71 ns) at the slow corner
+(1.08 V, 125 C). A 25 MHz APB3 port, asynchronous to the main clock, loads the
+calibration tables, the template coefficients and the coder parameters.
+
+The design has two levels. The partition ``wfc_quad`` serves four channels. It
+is hardened once and placed four times as ``u_quad0`` to ``u_quad3``, where
+``u_quadq`` serves channels 4q to 4q+3. The top ``wfc_top`` holds the four
+partitions, the event control, the event assembler with its two output banks,
+the stream output, the APB block, the load path and the pass-through stages of
+the trigger bus.
+
+The ports and registers of both levels are given in the interface
+specification (``doc/interface.rst``). This document gives the function, the
+event format, the clocking and the physical plan.
+
+2. Event flow
+=============
+
+An event begins when ``evt_start`` is taken, in a cycle with ``evt_ready``
+high. The event control gives it the next event number and a free output bank
+and broadcasts ROI start, ROI length and bank to the partitions. Every channel
+then takes the ROI samples, calibrates them, tracks the peak, predicts, maps and
+codes each sample, and packs the codes into 64-bit data words. After the ROI
+the template fit gives each channel's feature word. The words go through the
+channel queues, the partition output and the slices to the assembler, which writes them
+into fixed regions of the bank. When all 16 feature words of an event have
+arrived, the assembler writes the header and closes the bank. The stream output
+reads closed banks in event order and sends the used words.
+
+2.1 Throughput
+--------------
+
+A 64-sample ROI on all 16 channels enters in 64 cycles. One event every 128
+cycles is sustained at a compression ratio of 2:1 or better. The compression
+ratio is 12 raw bits per sample over the bits of the data words sent, padding
+included. At 2:1 a 64-sample ROI therefore gives at most 96 data words, and an
+event at most 96 + 16 + 3 = 115 words.
+
+Each bank takes one write per cycle, so the assembler needs at least 115
+cycles for such an event. The stream reads it in 115 cycles. Bank A is written
+from about cycle 10 after its start to about cycle 140, read until about cycle
+255, and is free before the event two later needs it at cycle 256. During the
+ROI, data words arrive at up to 1.5 words per cycle, and the channel queues
+hold the backlog.
+
+3. Partition units
+==================
+
+Each channel is a pipeline that takes at most one sample per cycle. The units
+of one partition are listed below in data-flow order.
+
+.. table:: Partition units
+
+   =================  ==========  ==========================================
+   Unit               Module      Function
+   =================  ==========  ==========================================
+   Input stage        wfc_qin     pin registers, cell-index check, ROI count
+                                  and timeout, drop counter
+   Calibration (x4)   wfc_calib   SRAM read, offset subtract, gain multiply
+   Peak finder (x4)   wfc_peak    time base, running maximum, fit window
+   Template fit       wfc_fit     shared products, divider, feature word
+   Predictor (x4)     wfc_pred    second-order prediction, mapped residual
+   Coder (x4)         wfc_coder   sample-adaptive Golomb power-of-two code
+   Packer (x4)        wfc_pack    64-bit words, credit and truncation
+   Partition output   wfc_qout    four channel queues, one output port
+   Load port          wfc_qload   SRAM and register loads, read-back
+   =================  ==========  ==========================================
+
+3.1 Input stage
+---------------
+
+The ADC pins of every channel (``adc_sample``, ``adc_cell``, ``adc_valid``)
+are registered at the partition's south edge. A channel is open from the
+event's arrival until it has taken ROI length samples, or until 256
+consecutive cycles have passed without a taken sample (timeout). A sample is
+taken only when its channel is open, ``adc_valid`` is high and its cell index
+equals (ROI start + n) mod 1024, where n is the number of samples already taken
+in this event. Every other sample with ``adc_valid`` high is dropped and counted
+in the partition's 16-bit drop counter, which wraps.
+
+A sample that is on the pins two or more cycles after the cycle in which
+``evt_start`` was taken at the top is checked against the new event. The
+partition keeps enough delay on the sample path for this.
+
+An ROI length of 0 gives an event with no samples. An ROI length above 1024 is
+taken as 1024. The header records the length as taken.
+
+3.2 Calibration
+---------------
+
+Each channel has one 1024x32 calibration SRAM, addressed by the cell index.
+Its word holds the offset in bits 31 to 20 (unsigned), the gain in bits 19 to 8
+(unsigned Q1.11) and the cell width in bits 7 to 0 (unsigned). For a raw sample
+x the calibrated sample is
+
+   y = ((x - offset) * gain + 1024) >>> 11
+
+with arithmetic shift, so the result is rounded half up. The result always lies
+within -8188 to +8188 and is carried as a signed 14-bit sample (dynamic range
+D = 14). The cell width w passes on with the sample.
+
+3.3 Time base and peak finder
+-----------------------------
+
+Sample n of the ROI (n from 0) has the calibrated time t[n], the sum of the
+cell widths of samples 0 to n-1, so t[0] = 0. The peak index p is the index of
+the first sample that holds the largest calibrated value (signed compare).
+
+The fit window has ``FIT_TAPS`` = T samples. With P = floor((T - 1) / 2) its
+first sample is
+
+   m0 = min(max(p - P, 0), N - T)
+
+where N is the number of samples taken. The window is therefore always inside
+the ROI. The peak finder keeps the window's samples y, times t and widths w,
+captured while the ROI passes, so that nothing is read again.
+
+3.4 Template fit
+----------------
+
+One fit unit serves the four channels of a partition. The coefficients a[k]
+and b[k] (k from 0 to T - 1) are signed 12-bit values, common to all channels.
+For each channel the fit computes
+
+   A = sum of a[k] * y[m0 + k],  B = sum of b[k] * y[m0 + k]
+
+exactly, with T products of each kind in parallel. A channel has a fit when
+N >= T, A > 0, B >= 0 and B < T * A. Then
+
+   q = floor(256 * B / A)      (0 <= q < 256 T)
+   m = m0 + (q >> 8),  f = q mod 256
+   time = 64 * t[m] + ((f * w[m]) >> 2)
+
+and the amplitude is A >>> 11 (arithmetic shift). Without a fit, amplitude and
+time are 0 and the no-fit flag is set. The amplitude fits 18 signed bits and
+the time 24 unsigned bits (t[m] < 2^18).
+
+3.5 Predictor and mapper
+------------------------
+
+Each channel is coded as a single-band image of one row, following the
+lossless mode of CCSDS 123.0-B-2, Low-Complexity Lossless and Near-Lossless
+Multispectral and Hyperspectral Image Compression (mapped quantizer index,
+sample-adaptive entropy coder and output bit order). Its spectral predictor is
+not used. The predicted sample is
+
+   s(0) = 0,  s(1) = y[0],  s(n) = clip(2 y[n-1] - y[n-2]) for n >= 2
+
+where clip limits to -8192 to +8191. With the residual d = y[n] - s(n) and
+theta = min(s(n) + 8192, 8191 - s(n)), the mapped residual is
+
+   delta = |d| + theta   if |d| > theta
+   delta = 2 d           if 0 <= d <= theta
+   delta = 2 |d| - 1     if -theta <= d < 0
+
+This is the standard's mapping with an even double-resolution prediction
+(2 s(n)). The mapped residual lies within 0 to 16383.
+
+3.6 Adaptive coder
+------------------
+
+The coder parameters are the initial count exponent gamma0 (1 to 8), the
+accumulator constant K (0 to 12), the rescaling counter size gamma* (from
+max(4, gamma0 + 1) to 11) and the unary length limit Umax (8 to 32). They are
+equal for all channels. For each channel and event the coder state starts at
+
+   G = 2^gamma0,  S = floor((3 * 2^(K+6) - 49) * G / 128)
+
+Sample 0 is written as delta in 14 bits, most significant bit first, and leaves
+the state unchanged. Every later sample is coded with
+
+   k = 0                     if 2 G > S + floor(49 G / 128)
+   k = the largest i <= 12 with G * 2^i <= S + floor(49 G / 128), otherwise
+
+as floor(delta / 2^k) zeros, a one and the k low bits of delta, when
+floor(delta / 2^k) < Umax, and otherwise as Umax zeros followed by delta in 14
+bits. After samples 1 to N-2 the state is updated with that sample's delta:
+
+   if G < 2^gamma* - 1:  S = S + delta,  G = G + 1
+   otherwise:            S = floor((S + delta + 1) / 2),  G = floor((G + 1) / 2)
+
+The last sample's delta is never added, as in the standard, where the update
+for sample t uses the residual of sample t-1. The update of S and G is the only
+one-cycle loop of the design. The code parameter k is computed from the
+registered S and G, outside the loop. A code is at most Umax + 14 = 46 bits
+long.
+
+3.7 Packer and truncation
+-------------------------
+
+Each channel's codes are packed most significant bit first into 64-bit data
+words. The first code bit of an event goes to bit 63 of the channel's first
+data word. After the last sample the last word is filled with zeros. A channel
+with no samples sends no data words.
+
+A channel may send at most
+
+   allowed(i) = min(30, 5 + floor((i + 1) / 16))
+
+data words once the code of its sample i (from 0) has been packed. This credit
+keeps every channel queue from overflowing at any input timing, and makes the
+cut a function of the data alone. When a word would be number j > allowed(i),
+where i is the sample whose code completed it or the last sample for the
+padded word, the channel is cut. That word and every later data word of the
+channel in this event are dropped, and the truncation flag is set.
+
+A 64-sample ROI in which every sample after the first codes to at most 8 bits
+is kept whole, since its code then takes at most 14 + 63 x 8 = 518 bits, or 9
+words with padding, and never runs ahead of the credit. Over long ROIs the
+credit allows 4 bits per sample, and the region of 30 words ends every
+channel at 1920 bits.
+
+3.8 Channel queues and partition output
+---------------------------------------
+
+Each channel has a queue of 8 words. Each entry holds a 64-bit word, the bank,
+a last flag (set on the feature word, which is always the channel's last word
+of the event) and the truncation flag. The partition output takes the head
+words of the four queues in round-robin order and sends one word per cycle
+on its word port, tagged with the channel. The port is credit based, because
+every partition input is registered at its pin (interface specification,
+section 7). The feature word of a channel is
+queued after its last data word.
+
+The credit of section 3.7 limits an event's words in a queue to 5 data words
+plus the feature word above the guaranteed drain of one word every 16 cycles.
+The event control starts an event only when every queue holds at most one word
+(``q_low``), so a queue never holds more than 8 words. Overflow is an assertion
+in the RTL and never a silent loss.
+
+3.9 Load port
+-------------
+
+The load port of a partition writes and reads its four calibration SRAMs, its
+copy of the template coefficients and coder parameters, and reads its drop
+counter. Calibration SRAMs are written and read only while the load path has
+load mode active, which also means that every channel is closed and every
+pipeline is empty, so a load never shares a cycle with a sample read.
+
+4. Top units
+============
+
+.. table:: Top units
+
+   =====================  ===========  =====================================
+   Unit                   Module       Function
+   =====================  ===========  =====================================
+   Event control          wfc_evctl    takes starts, numbers events, gives
+                                       banks, drives ``evt_ready``
+   Partition slices (x4)  wfc_slice    register slice on each partition bus
+   Event assembler        wfc_asm      bank writes, counts, header, close
+   Output buffer          wfc_obuf     two 512x64 banks (ping-pong)
+   Stream output          wfc_axis     reads closed banks, AXI4-Stream
+   APB block              wfc_apb      APB3 decode, pclk side of crossings
+   Load path              wfc_ldpath   clk side, load mode, status counters
+   Pass-through           wfc_trig     two register stages
+   Reset synchronizers    wfc_rstsync  one per clock domain
+   =====================  ===========  =====================================
+
+4.1 Event control
+-----------------
+
+``evt_ready`` is high only when every condition below holds:
+
+- the clk domain is out of reset and load mode is off,
+- every channel has received or closed the ROI of the last event taken,
+- a bank is free (closed and completely read, or never used),
+- every channel queue holds at most one word.
+
+``evt_ready`` falls in the cycle after a start is taken. Events take banks
+0, 1, 0, 1 and so on from reset. The event number counts events taken since
+the clk domain's reset, from 0, and wraps at 16 bits.
+
+4.2 Event assembler and output buffer
+-------------------------------------
+
+The assembler takes one word per cycle from the four slices in round-robin
+order, and writes it at once into its bank. The bank address of a word is
+given below.
+
+.. table:: Bank layout
+
+   ===============  ===================================================
+   Address          Content
+   ===============  ===================================================
+   0 to 2           header words 0 to 2, written when the bank closes
+   3 + c            feature word of channel c
+   19 + 30 c + j    data word j (from 0) of channel c, j < 30
+   ===============  ===================================================
+
+A bank closes in the cycle after the header is written, once all 16 feature
+words of its event have arrived. The header steals three write cycles.
+
+4.3 Stream output
+-----------------
+
+The stream output reads closed banks in event order. It sends the three
+header words, the 16 feature words, and then for each channel in order its
+data words, so an event has 19 plus the sum of the word counts words.
+``m_axis_tlast`` marks its last word. A bank is free once its last word has
+been accepted. AXI4-Stream rules apply, so ``m_axis_tdata`` and
+``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
+low.
+
+4.4 Pass-through
+----------------
+
+``trig_out_data`` and ``trig_out_valid`` follow ``trig_in_data`` and
+``trig_in_valid`` by exactly two ``clk`` cycles. Stage one sits at the south
+mouth of the channels between the partitions and stage two near the north
+edge. While ``rst_n`` is low ``trig_out_valid`` is low. The data bits have no
+reset.
+
+5. Event format
+===============
+
+Every event starts with three header words, followed by one feature word per
+channel and then each channel's data words. Bit 63 is sent first in the
+sense of the code bit order.
+
+.. table:: Header word 0
+
+   ======  =====  ================================================
+   Bits    Width  Field
+   ======  =====  ================================================
+   63:56   8      marker, 0xA5
+   55:40   16     event number
+   39:30   10     ROI start cell
+   29:19   11     ROI length as taken (0 to 1024)
+   18:15   4      gamma0
+   14:11   4      K
+   10:7    4      gamma*
+   6:1     6      Umax
+   0       1      0
+   ======  =====  ================================================
+
+.. table:: Header words 1 and 2
+
+   ======  ======  =====  ==============================================
+   Word    Bits    Width  Field
+   ======  ======  =====  ==============================================
+   1       63:48   16     truncation mask, bit c for channel c
+   1       47:8    40     word counts of channels 0 to 7, 5 bits each,
+                          channel 0 in bits 47:43
+   1       7:0     8      0
+   2       63:24   40     word counts of channels 8 to 15, channel 8 in
+                          bits 63:59
+   2       23:15   9      words in the event, header included
+   2       14:0    15     0
+   ======  ======  =====  ==============================================
+
+.. table:: Feature word
+
+   ======  =====  ================================================
+   Bits    Width  Field
+   ======  =====  ================================================
+   63:46   18     amplitude, signed (0 without a fit)
+   45:22   24     time in 1/64 of a width unit (0 without a fit)
+   21:12   10     peak index p within the ROI
+   11:1    11     samples taken N (0 to 1024)
+   0       1      no-fit flag
+   ======  =====  ================================================
+
+A decoder recovers every channel from the event alone. The header gives the
+coder parameters, each channel's word count and truncation flag, and the
+feature word gives the number of samples. A truncated channel decodes into
+the samples whose codes lie wholly inside the words sent.
+
+6. Memories and wrappers
+========================
+
+Every SRAM, clock gate, clock buffer and synchronizer is instantiated through
+a wrapper. Its body is chosen per kit at build time from ``rtl/ihp/`` or
+``rtl/sky130/``.
+
+.. table:: Memories
+
+   ============  ==========================  =====  ================================
+   Wrapper       Use                         Count  IHP macro
+   ============  ==========================  =====  ================================
+   wfc_ram_cal   calibration, one a channel  16     RM_IHPSG13_1P_1024x32_c2_bm_bist
+   wfc_ram_obuf  output banks                2      RM_IHPSG13_1P_512x64_c2_bm_bist
+   ============  ==========================  =====  ================================
+
+Both wrappers have one read or write port with a read latency of one cycle
+(data in the cycle after the address). On sky130 each calibration memory maps
+to four ``sky130_sram_1kbyte_1rw1r_8x1024_8`` and each bank to two
+``sky130_sram_2kbyte_1rw1r_32x512_8``. Those macros give read data after the
+falling edge, so the sky130 wrappers keep the one-cycle latency with
+half-cycle reads.
+
+At the slow corner the IHP macros give read data 7.3 ns (1024x32) and 6.5 ns
+(512x64) after the clock. Each read-data bit goes straight into a flop with no
+logic. ``A_DLY`` is tied to 1 and the BIST pins are tied inactive. The other
+wrappers are ``wfc_cg`` (clock gate with test enable, IHP ``sg13g2_slgcp_1``),
+``wfc_clkbuf`` (clock buffer) and ``wfc_sync`` (two-flop synchronizer).
+
+7. Clocks, resets and modes
+===========================
+
+.. table:: Clocks
+
+   =====  ======  ==========================================
+   Clock  Period  Use
+   =====  ======  ==========================================
+   clk    9.71    data path, load path, stream, pass-through
+   pclk   40      APB block
+   =====  ======  ==========================================
+
+``clk`` and ``pclk`` are asynchronous. The crossings are listed below.
+
+.. table:: Crossings
+
+   ========================  ======================  =========================
+   Crossing                  Scheme                  Bound
+   ========================  ======================  =========================
+   APB request to clk        four-phase handshake,   one clk period on the
+                             held data               held data and request
+   clk acknowledge to pclk   four-phase handshake    one clk period
+   clk out-of-reset to pclk  two-flop synchronizer   one clk period
+   rst_n, presetn            reset synchronizers     asynchronous assert
+   ========================  ======================  =========================
+
+7.1 Resets
+----------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both assert
+asynchronously and are released through a two-flop synchronizer, which
+``scan_mode`` bypasses. A reset of one domain alone returns that domain to
+idle without a false transfer on the other side.
+
+While the clk domain is in reset, ``evt_ready``, ``m_axis_tvalid`` and
+``trig_out_valid`` are low, samples are ignored, and the pclk side ends every
+access to clk-domain registers at once with ``apb_pslverr``. An event cut by
+``rst_n`` is lost, and its late samples are dropped by the cell-index check of
+the next event. The stream's consumer must be reset with ``rst_n``. After
+``rst_n`` the clk side takes a request only once it has seen the request
+low, so a request that was pending across the reset is never carried out.
+
+While the pclk domain is in reset, ``apb_pready`` is low. A request that has
+already reached the clk side is completed there and then dropped.
+
+7.2 Load mode
+-------------
+
+Load mode is set and cleared by ``CTRL.LOAD_MODE``, which lives in the clk
+domain. When it is set, the event in progress completes normally and no new
+start is taken. Load mode becomes active (``STATUS.LOAD_ACTIVE``) once every
+channel is closed, every pipeline, queue and fit is empty, and every bank has
+been closed. Calibration, coefficient and coder loads are taken only while
+load mode is active, so one event is never coded under two settings.
+
+7.3 Modes and clock gating
+--------------------------
+
+Mode ``func`` runs ``clk`` at 9.71 ns and ``pclk`` at 40 ns. Mode ``shift``
+runs both at 40 ns with ``scan_en`` and ``scan_mode`` at 1. Every channel's
+pipeline from calibration to packer is clocked through its own ``wfc_cg``,
+enabled while the channel is open or still has samples or bits in flight.
+Each output bank's SRAM clock goes through its own ``wfc_cg``, enabled in
+cycles with an access to it. The clock gates' test enable is ``scan_en``.
+
+Each partition has four scan chains, and the top has two ``clk`` chains and
+one ``pclk`` chain. No chain mixes clocks or ends on a synchronizer's first
+stage. The partitions' chains have their own top ports (interface
+specification, section 2).
+
+8. Floorplan
+============
+
+The die is a rectangle of about 2.5:1, long side east-west, first estimated
+at 4.5 mm by 1.78 mm and sized from the first synthesis.
+
+- South row. The four partitions, ``u_quad0`` at the west, separated by three
+  channels of at most 30 um. A strip of at least 20 um along the south edge
+  holds the ADC port buffers. Each partition sits above its own four channels.
+- North band. It spans the width above the partitions and holds the partition
+  slices, the assembler and the two output banks. One bank sits at the north
+  edge above ``u_quad2``, flush with its west side, and one above ``u_quad3``,
+  flush with its east side, each with its pins facing south to the assembler.
+  The column above each channel stays clear for the pass-through.
+- East strip. About 200 um wide and the full height, east of ``u_quad3``. It
+  holds event control, the stream output, the APB block, the load path and the
+  buffers of the east-edge pins.
+- Channels. They carry the pass-through bus only, its bits split over the
+  three channels in bit order west to east. Stage one sits at each channel's
+  south mouth and stage two near the north edge above the channel.
+
+A partition is first estimated at 1.05 mm by 1.45 mm. Its four SRAMs form two
+facing pairs. The lower pair is mirrored (pins up) and the upper pair is not
+(pins down), so all pins face a calibration channel between the pairs, which
+holds the four calibration pipelines. The input registers are on a south
+strip. The feature and coding units fill the north region, each channel's
+coder kept compact in one place. ADC pins are on the partition's south edge in
+channel order. Every other pin is on the north edge, with the clock pin at its
+middle.
+
+Partitions route signals on Metal1 to Metal5, with their grid on Metal5 and
+TopMetal1 and their supply pins on TopMetal1. Metal5 straps cross every SRAM's
+Metal4 supply pins. The top routes signals up to TopMetal1 and puts its grid on
+TopMetal2, joined to the partitions' TopMetal1 pins. The static IR-drop limit
+of 3% per rail is shared as 2% inside a partition and 1% in the top.
+
+9. Budgets
+==========
+
+9.1 Partition boundary
+----------------------
+
+Every partition input is registered near its pin, and every partition output
+comes from a flop. The boundary paths are split between the levels as below.
+A top share counts from the top's port or flop to the partition pin.
+
+.. table:: Partition boundary budgets (ns, at 9.71 ns)
+
+   ==================  ===========  =============  ===============================
+   Path                Top share    Partition      Partition SDC
+   ==================  ===========  =============  ===============================
+   adc_* pin to flop   4.4 + 1.2    3.8 less setup  input delay 5.6
+   top flop to input   4.0          5.4 less setup  input delay 4.0
+   output to top flop  4.0          5.4             output delay 4.0
+   ==================  ===========  =============  ===============================
+
+The ADC path is timed flat at sign-off. Its top share of 1.2 ns covers the
+port buffer in the south strip and at most 400 um of wire to the partition's
+south pins. The other paths are flop to flop, and 4.0 ns covers a slice flop's
+clock-to-output and up to 1.5 mm of buffered wire.
+
+9.2 Queue sizing
+----------------
+
+The credit of section 3.7 gives each channel at most 5 data words above a
+rate of one word every 16 samples, which the round-robin of the partition
+output and the assembler always drains. With one word left from the last event
+(``q_low``), the feature word and one word in flight, a queue holds at most 8
+words.
+
+9.3 Size and utilization
+------------------------
+
+Utilization is the placed standard-cell area (no fill or decap) over the core
+area less the SRAM footprints. It is 52% in the partitions at the routed
+database, with 50 to 54 accepted, and the project's own script measures it.
+The planned sizes are 24,000 cells for the partition and 16,000 for the top's
+own logic, so the size check's ceilings are 36,000 and 24,000 cells.
+
+10. Verification
+================
+
+A Python reference model (``model/``) gives, bit for bit, the event stream for
+any input, and its decoder recovers every channel from the event alone. The
+top-level testbench (``tb/``) is written from this specification and checks
+every event word against the model's stream. Its workload run prints
+``FIGURE event_cycles N``, the mean cycles between taken event starts over at
+least 16 back-to-back 64-sample events, and ``FIGURE compression_ratio R`` as
+defined in section 2.1. The goals are at most 128 and at least 2.0. The
+partition is tested where it stands, from the top's testbench, and the same
+testbench runs with the sky130 maps.
