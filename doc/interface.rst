@@ -139,9 +139,10 @@ the clk domain are reached through the handshake and answer after a few
    0x140    TAP_B[k]     RW    clk     at 0x140 + 4k, bits 11:0 signed b[k]
    =======  ===========  ====  ======  ========================================
 
-Unused bits read as 0. The reset values are 0, except CODER, whose reset
-value sets gamma0 = 1, K = 3, gamma* = 5 and Umax = 18 (0x0004_8531), and ID.
-The counters wrap.
+Unused bits read as 0, and unused bits of a write are ignored. The reset
+values are 0, except ID, CODER, whose reset value sets gamma0 = 1, K = 3,
+gamma* = 5 and Umax = 18 (0x0001_2531), and CAL_DATA, which reads the SRAM and
+has no reset value. The counters wrap.
 
 5.1 Access rules
 ----------------
@@ -157,13 +158,15 @@ The counters wrap.
 - A CODER write with a field outside its range (plan, section 3.6) ends with
   ``apb_pslverr`` and has no effect.
 - A write to a read-only register, and any access to an address not in the
-  table (TAP_A and TAP_B hold ``FIT_TAPS`` entries each), ends with
-  ``apb_pslverr`` and has no effect.
+  table (TAP_A and TAP_B hold ``FIT_TAPS`` entries each, and an address with
+  bits 1:0 not 0 is not in the table), ends with ``apb_pslverr`` and has no
+  effect.
 - Every CAL_DATA access that ends without ``apb_pslverr`` increments
   CAL_ADDR by one, from cell 1023 of a channel to cell 0 of the next, and from
   channel 15 to channel 0.
-- TAP_A and TAP_B writes go to all four partitions. Reads come from
-  ``u_quad0``.
+- CODER, TAP_A and TAP_B writes go to all four partitions, and the access
+  ends once all four have answered. Reads of them come from ``u_quad0``.
+  CAL_DATA accesses and DROP reads go to the addressed partition only.
 - If the clk domain enters reset while a clk-domain access waits, the access
   ends with ``apb_pslverr``. A write whose request had already reached the
   clk side may have been carried out.
@@ -183,9 +186,9 @@ resource. Each gives the outcome.
                                                active, when every channel is closed. A sample on the
                                                pins then belongs to no open event, is dropped and
                                                never reads the SRAM.
-   Words of two partitions at the assembler    One word is written a cycle, in round-robin order over
+   Words of two partitions at the assembler    One word is taken a cycle, in round-robin order over
                                                the partitions. The others wait. The order is free,
-                                               because each word has its own address in its bank.
+                                               because each word has its own address or register.
    Words of two banks at the assembler         A partition sends each channel's words in event order,
                                                so both banks can be open. Each word goes to the bank
                                                of its tag.
@@ -204,9 +207,18 @@ resource. Each gives the outcome.
    Load mode cleared                           ``evt_ready`` can rise in the next cycle.
    ``m_axis_tready`` low while a bank closes   The bank closes regardless. The stream holds its word,
                                                and the closed bank is sent after the bank before it.
-   ``rst_n`` during an event                   The event is lost. Its late samples are dropped by the
-                                               cell-index check. The first start after reset gets
-                                               event number 0 and bank 0.
+   ``rst_n`` during an event                   The event is lost. The ADC, which is not reset, may
+                                               send its late samples. They are dropped, because no
+                                               event is taken until ``adc_valid`` has been low for 32
+                                               cycles (plan, section 4.1). The first start after
+                                               reset gets event number 0 and bank 0.
+   ``rst_n`` pulse shorter than a pclk period  The pclk side sees the clk domain in reset, because
+                                               its synchronizer is cleared by ``rst_n`` itself. A
+                                               waiting access ends with ``apb_pslverr``.
+   ``presetn`` while a clk-side access runs    The clk side completes the access and does not answer
+                                               it, since the request has fallen. The next request has
+                                               the other tag, so it is never answered by the old
+                                               acknowledge.
    ==========================================  =====================================================
 
 7. Partition ports
@@ -229,13 +241,18 @@ south edge in channel order, every other port on its north edge.
    adc_sample    in    48     channel i in bits 12i+11:12i
    adc_cell      in    40     channel i in bits 10i+9:10i
    adc_valid     in    4      bit i for channel i
-   ev_start      in    1      one-cycle pulse, event opens
+   ev_start      in    1      one-cycle pulse, event opens (on the pins in
+                              cycle T + 3, plan section 4.1)
    ev_roi_start  in    10     ROI start cell, with ev_start
    ev_roi_len    in    11     ROI length as taken (0 to 1024), with ev_start
    ev_bank       in    1      bank of the event, with ev_start
-   q_roi_busy    out   1      some channel has the ROI open
-   q_idle        out   1      no channel open, pipelines, fit and queues empty
+   q_busy        out   1      event in progress, from the cycle after
+                              ev_start until every channel has closed,
+                              flushed its packer and queued its feature word
+   q_idle        out   1      q_busy low and every queue and slice word gone
    q_low         out   1      every channel queue holds at most one word
+   q_quiet       out   1      adc_valid low on all four channels for the
+                              last 32 cycles
    ld_valid      in    1      one-cycle load request
    ld_write      in    1      1 write, 0 read
    ld_kind       in    2      0 calibration, 1 coefficient, 2 coder, 3 status

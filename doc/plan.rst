@@ -37,10 +37,12 @@ and broadcasts ROI start, ROI length and bank to the partitions. Every channel
 then takes the ROI samples, calibrates them, tracks the peak, predicts, maps and
 codes each sample, and packs the codes into 64-bit data words. After the ROI
 the template fit gives each channel's feature word. The words go through the
-channel queues, the partition output and the slices to the assembler, which writes them
-into fixed regions of the bank. When all 16 feature words of an event have
-arrived, the assembler writes the header and closes the bank. The stream output
-reads closed banks in event order and sends the used words.
+channel queues, the partition output and the slices to the assembler. It
+writes each data word into its channel's fixed region of the event's bank and
+keeps the feature words in registers beside the bank. When all 16 feature words
+of an event have arrived, the bank closes. The stream output reads closed
+banks in event order and sends the header, the feature words and the used
+data words.
 
 2.1 Throughput
 --------------
@@ -51,12 +53,18 @@ ratio is 12 raw bits per sample over the bits of the data words sent, padding
 included. At 2:1 a 64-sample ROI therefore gives at most 96 data words, and an
 event at most 96 + 16 + 3 = 115 words.
 
-Each bank takes one write per cycle, so the assembler needs at least 115
-cycles for such an event. The stream reads it in 115 cycles. Bank A is written
-from about cycle 10 after its start to about cycle 140, read until about cycle
-255, and is free before the event two later needs it at cycle 256. During the
-ROI, data words arrive at up to 1.5 words per cycle, and the channel queues
-hold the backlog.
+Each bank takes one data word per cycle, and the stream sends one word per
+cycle. With W data words, and the first of them reaching the bank t1 cycles
+after the start, a bank is busy for at least t1 + W + 19 + W cycles, since the
+header and feature words come from registers. At 2:1 (W = 96) the event two
+later finds the bank free at cycle 256 when t1 is at most 45 cycles. The first
+data word of a channel is complete once 64 code bits have been packed, so t1
+grows when an ROI begins with a long quiet pedestal that codes to one or two
+bits per sample. The rate of one event every 128 cycles is therefore met for
+waveforms that reach 64 code bits per channel within about 30 samples, or that
+compress better than 2:1, and the workload of section 10 is such a set. The
+channel queues hold the backlog while data words arrive faster than one word
+per cycle.
 
 3. Partition units
 ==================
@@ -126,8 +134,9 @@ first sample is
 
    m0 = min(max(p - P, 0), N - T)
 
-where N is the number of samples taken. The window is therefore always inside
-the ROI. The peak finder keeps the window's samples y, times t and widths w,
+where N is the number of samples taken. For N >= T the window is therefore
+always inside the ROI. For N < T no window is formed and there is no fit. For
+N = 0 the peak index is 0. The peak finder keeps the window's samples y, times t and widths w,
 captured while the ROI passes, so that nothing is read again.
 
 3.4 Template fit
@@ -206,7 +215,8 @@ long.
 Each channel's codes are packed most significant bit first into 64-bit data
 words. The first code bit of an event goes to bit 63 of the channel's first
 data word. After the last sample the last word is filled with zeros. A channel
-with no samples sends no data words.
+with no samples sends no data words, and a code that ends exactly on a word
+boundary gets no padded word.
 
 A channel may send at most
 
@@ -214,9 +224,9 @@ A channel may send at most
 
 data words once the code of its sample i (from 0) has been packed. This credit
 keeps every channel queue from overflowing at any input timing, and makes the
-cut a function of the data alone. When a word would be number j > allowed(i),
-where i is the sample whose code completed it or the last sample for the
-padded word, the channel is cut. That word and every later data word of the
+cut a function of the data alone. When a completed word would make the
+channel's count of data words exceed allowed(i), where i is the sample whose
+code completed it or the last sample for the padded word, the channel is cut. That word and every later data word of the
 channel in this event are dropped, and the truncation flag is set.
 
 A 64-sample ROI in which every sample after the first codes to at most 8 bits
@@ -237,11 +247,12 @@ every partition input is registered at its pin (interface specification,
 section 7). The feature word of a channel is
 queued after its last data word.
 
-The credit of section 3.7 limits an event's words in a queue to 5 data words
-plus the feature word above the guaranteed drain of one word every 16 cycles.
-The event control starts an event only when every queue holds at most one word
-(``q_low``), so a queue never holds more than 8 words. Overflow is an assertion
-in the RTL and never a silent loss.
+A partition reports ``q_busy`` from the arrival of an event until every
+channel has closed its ROI, flushed its packer and queued its feature word.
+The event control starts an event only when no partition is busy and every
+queue holds at most one word (``q_low``). Section 9.2 shows that a queue then
+never holds more than 8 words. Overflow is an assertion in the RTL and never a
+silent loss.
 
 3.9 Load port
 -------------
@@ -278,40 +289,47 @@ pipeline is empty, so a load never shares a cycle with a sample read.
 ``evt_ready`` is high only when every condition below holds:
 
 - the clk domain is out of reset and load mode is off,
-- every channel has received or closed the ROI of the last event taken,
+- at least 10 cycles have passed since the last start was taken, and no
+  partition is busy (``q_busy``) with it,
 - a bank is free (closed and completely read, or never used),
-- every channel queue holds at most one word.
+- every channel queue holds at most one word,
+- after a reset of the clk domain, ``adc_valid`` has been low on every
+  channel for 32 consecutive cycles at least once.
 
-``evt_ready`` falls in the cycle after a start is taken. Events take banks
-0, 1, 0, 1 and so on from reset. The event number counts events taken since
-the clk domain's reset, from 0, and wraps at 16 bits.
+``evt_ready`` falls in the cycle after a start is taken. The 10-cycle guard
+covers the round trip from the event control to the farthest partition and
+back. The quiet guard after reset lets an ADC that was not reset finish the
+samples of a lost event before a new event could take them, since the ADC
+runs on without ``rst_n``.
+
+The start reaches every partition with the same latency. ``ev_start`` is on
+the pins of all four partitions in cycle T + 3, where T is the cycle in which
+``evt_start`` and ``evt_ready`` were high on the top's pins. The ADC pins pass
+the top without a register, so a partition must take a sample that is on its
+own pins in cycle T + 2 or later into the new event.
+
+Events take banks 0, 1, 0, 1 and so on from reset. The event number counts
+events taken since the clk domain's reset, from 0, and wraps at 16 bits.
 
 4.2 Event assembler and output buffer
 -------------------------------------
 
 The assembler takes one word per cycle from the four slices in round-robin
-order, and writes it at once into its bank. The bank address of a word is
-given below.
-
-.. table:: Bank layout
-
-   ===============  ===================================================
-   Address          Content
-   ===============  ===================================================
-   0 to 2           header words 0 to 2, written when the bank closes
-   3 + c            feature word of channel c
-   19 + 30 c + j    data word j (from 0) of channel c, j < 30
-   ===============  ===================================================
-
-A bank closes in the cycle after the header is written, once all 16 feature
-words of its event have arrived. The header steals three write cycles.
+order. A data word is written at once into its bank at address 30 c + j, where
+c is the channel and j the word's number within the channel (from 0, j < 30).
+A feature word is kept in the bank's own register for channel c. Each bank
+also has registers for the word counts, the truncation mask, the event
+number, ROI start and length and the coder parameters of its event, from which
+the stream forms the header. A bank closes in the cycle after the 16th feature
+word of its event has arrived.
 
 4.3 Stream output
 -----------------
 
 The stream output reads closed banks in event order. It sends the three
-header words, the 16 feature words, and then for each channel in order its
-data words, so an event has 19 plus the sum of the word counts words.
+header words and the 16 feature words from the bank's registers, and then for
+each channel in order its data words from the SRAM, so an event has 19 plus
+the sum of the word counts words.
 ``m_axis_tlast`` marks its last word. A bank is free once its last word has
 been accepted. AXI4-Stream rules apply, so ``m_axis_tdata`` and
 ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
@@ -323,7 +341,9 @@ low.
 ``trig_out_data`` and ``trig_out_valid`` follow ``trig_in_data`` and
 ``trig_in_valid`` by exactly two ``clk`` cycles. Stage one sits at the south
 mouth of the channels between the partitions and stage two near the north
-edge. While ``rst_n`` is low ``trig_out_valid`` is low. The data bits have no
+edge. While the clk domain is in reset (``rst_n`` low and the two cycles of
+the synchronizer after it rises) ``trig_out_valid`` is low, and
+``trig_in_valid`` sampled in that time is dropped. The data bits have no
 reset.
 
 5. Event format
@@ -430,11 +450,23 @@ wrappers are ``wfc_cg`` (clock gate with test enable, IHP ``sg13g2_slgcp_1``),
    Crossing                  Scheme                  Bound
    ========================  ======================  =========================
    APB request to clk        four-phase handshake,   one clk period on the
-                             held data               held data and request
-   clk acknowledge to pclk   four-phase handshake    one clk period
-   clk out-of-reset to pclk  two-flop synchronizer   one clk period
+                             held data and tag       held data and request
+   clk acknowledge to pclk   four-phase handshake,   one clk period
+                             held read data and tag
+   clk out-of-reset to pclk  two-flop synchronizer,  one clk period
+                             cleared by rst_n
    rst_n, presetn            reset synchronizers     asynchronous assert
    ========================  ======================  =========================
+
+Every request carries a tag bit that toggles from one request to the next,
+and the acknowledge returns the tag of the request it answers. The pclk side
+takes only an acknowledge with its own tag, and raises a new request only
+once the acknowledge is low. The clk side answers a request only if it is
+still high with the same tag when the access is done, so a request withdrawn
+by a reset of the pclk domain is never answered as the next one. The
+out-of-reset synchronizer in the pclk domain is cleared asynchronously by
+``rst_n`` itself, so even a pulse of ``rst_n`` shorter than a ``pclk`` period
+is seen on the pclk side.
 
 7.1 Resets
 ----------
@@ -544,11 +576,14 @@ clock-to-output and up to 1.5 mm of buffered wire.
 9.2 Queue sizing
 ----------------
 
-The credit of section 3.7 gives each channel at most 5 data words above a
-rate of one word every 16 samples, which the round-robin of the partition
-output and the assembler always drains. With one word left from the last event
-(``q_low``), the feature word and one word in flight, a queue holds at most 8
-words.
+An event starts only when the previous event has left every channel
+pipeline and every queue holds at most one word. The credit of section 3.7
+then lets a channel queue at most 5 data words above a rate of one word every
+16 samples. The round-robin of the partition output and of the assembler
+serves every non-empty channel at least once in 16 assembler cycles, and the
+assembler writes data words only, so nothing else takes its cycles. With the
+one old word, the 5 words of credit, the feature word and one word of
+rounding, a queue holds at most 8 words.
 
 9.3 Size and utilization
 ------------------------
