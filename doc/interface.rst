@@ -139,7 +139,9 @@ the clk domain are reached through the handshake and answer after a few
    0x140    TAP_B[k]     RW    clk     at 0x140 + 4k, bits 11:0 signed b[k]
    =======  ===========  ====  ======  ========================================
 
-Unused bits read as 0, and unused bits of a write are ignored. The reset
+Unused bits read as 0, and unused bits of a write are ignored. TAP_A and
+TAP_B read back as 12 bits with bits 31:12 at 0. ``apb_prdata`` is 0 in a
+transfer that ends with ``apb_pslverr``. The reset
 values are 0, except ID, CODER, whose reset value sets gamma0 = 1, K = 3,
 gamma* = 5 and Umax = 18 (0x0001_2531), and CAL_DATA, which reads the SRAM and
 has no reset value. The counters wrap.
@@ -152,7 +154,8 @@ has no reset value. The counters wrap.
   has no effect. The pclk side sees the clk domain out of reset two or three
   ``pclk`` cycles after the clk domain's synchronized reset has ended. An access
   in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with
-  ``apb_pslverr``.
+  ``apb_pslverr``. That synchronizer is cleared only by ``rst_n``, so after
+  ``presetn`` alone a clk-domain access completes normally.
 - A write to CODER, TAP_A, TAP_B or CAL_DATA, and a read of CAL_DATA, while
   ``STATUS.LOAD_ACTIVE`` is 0 ends with ``apb_pslverr`` and has no effect.
 - A CODER write with a field outside its range (plan, section 3.6) ends with

@@ -95,10 +95,14 @@ of one partition are listed below in data-flow order.
 The ADC pins of every channel (``adc_sample``, ``adc_cell``, ``adc_valid``)
 are registered at the partition's south edge. A channel is open from the
 event's arrival until it has taken ROI length samples, or until 256
-consecutive cycles have passed without a taken sample (timeout). A sample is
+consecutive cycles have passed without a taken sample, counted from the
+channel's opening (timeout). A channel that gets no sample therefore closes
+about 256 cycles after the start with N = 0, and the exact closing cycle is
+free within 256 to 264 cycles. A sample is
 taken only when its channel is open, ``adc_valid`` is high and its cell index
 equals (ROI start + n) mod 1024, where n is the number of samples already taken
-in this event. Every other sample with ``adc_valid`` high is dropped and counted
+in this event. Every other sample with ``adc_valid`` high, including every
+sample of a closed channel, is dropped and counted
 in the partition's 16-bit drop counter, which wraps.
 
 A sample that is on the pins two or more cycles after the cycle in which

@@ -1,0 +1,511 @@
+# ------------------------------------------------------------------
+# test_model.py    Unit tests of the reference model
+# ------------------------------------------------------------------
+
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wfc_model as wm
+import wfc_system as ws
+
+T = wm.FIT_TAPS
+CENTROID_A = [1] * T
+CENTROID_B = list(range(T))
+
+
+def bits_word(text):
+    assert len(text) <= 64
+    return int(text.ljust(64, "0"), 2)
+
+
+def round_trip(samples, params=wm.CODER_RESET, widths=None):
+    widths = widths or [100] * len(samples)
+    words, channels = wm.code_event(7, 3, len(samples), [samples] * 16, [widths] * 16,
+                                    params, CENTROID_A, CENTROID_B)
+    decoded = wm.decode_event(words)
+    for c in range(16):
+        assert decoded.samples[c] == samples[:len(decoded.samples[c])]
+        assert decoded.truncated[c] == channels[c].truncated
+        assert decoded.features[c] == channels[c].feature
+    return channels[0], decoded
+
+
+# ------------------------------------------------------------------
+# Calibration
+# ------------------------------------------------------------------
+
+def test_calibration_rounding():
+    assert wm.calibrate(101, wm.cal_word(100, 1024, 7)) == (1, 7)
+    assert wm.calibrate(99, wm.cal_word(100, 1024, 7)) == (0, 7)
+    assert wm.calibrate(97, wm.cal_word(100, 1024, 7)) == (-1, 7)
+    assert wm.calibrate(90, wm.cal_word(100, 2048, 0)) == (-10, 0)
+    assert wm.calibrate(4095, wm.cal_word(0, 4095, 255)) == (8188, 255)
+    assert wm.calibrate(0, wm.cal_word(4095, 4095, 0)) == (-8188, 0)
+    assert wm.calibrate(4095, wm.cal_word(4095, 4095, 0)) == (0, 0)
+    assert wm.calibrate(1234, wm.cal_word(17, 0, 0)) == (0, 0)
+
+
+def test_calibration_range_lossless():
+    # DR-03: below offset and gains near 2 stay exact through the coder
+    rng = random.Random(3)
+    cases = [(0, 4095), (4095, 4095), (2048, 4095), (500, 4094), (300, 2458)]
+    for offset, gain in cases:
+        raw = [rng.choice([0, 4095, offset, max(0, offset - 10), rng.randrange(4096)])
+               for _ in range(64)]
+        ys = [wm.calibrate(x, wm.cal_word(offset, gain, 10))[0] for x in raw]
+        assert all(-8188 <= y <= 8188 for y in ys)
+        channel, decoded = round_trip(ys)
+        if not channel.truncated:
+            assert decoded.samples[0] == ys
+    below = [wm.calibrate(x, wm.cal_word(400, 2048, 1))[0] for x in range(380, 420)]
+    assert below[0] == -20
+    channel, decoded = round_trip(below)
+    assert not channel.truncated and decoded.samples[0] == below
+
+
+# ------------------------------------------------------------------
+# Predictor and mapper
+# ------------------------------------------------------------------
+
+def test_mapping_edges():
+    assert wm.prediction([5], 1) == 5
+    assert wm.prediction([8188, 0], 2) == -8188
+    assert wm.prediction([0, 8188], 2) == 8191
+    assert wm.map_residual(8188, 8191) == 3
+    assert wm.unmap_residual(3, 8191) == 8188
+    assert wm.map_residual(-8188, -8192) == 4
+    assert wm.unmap_residual(4, -8192) == -8188
+    assert wm.map_residual(3, 0) == 6
+    assert wm.map_residual(-3, 0) == 5
+    for predicted in (-8192, -8000, -1, 0, 1, 4000, 8191):
+        seen = set()
+        for value in range(-8192, 8192, 7):
+            delta = wm.map_residual(value, predicted)
+            assert 0 <= delta <= 16383
+            assert wm.unmap_residual(delta, predicted) == value
+            seen.add(delta)
+        assert len(seen) == len(range(-8192, 8192, 7))
+
+
+# ------------------------------------------------------------------
+# Coder
+# ------------------------------------------------------------------
+
+def test_coder_start():
+    assert wm.coder_start(wm.CoderParams(1, 3, 5, 18)) == (23, 2)
+    assert wm.coder_start(wm.CoderParams(1, 0, 4, 8)) == (2, 2)
+    assert wm.coder_start(wm.CoderParams(8, 12, 11, 32)) == ((3 * 2 ** 18 - 49) * 2, 256)
+    assert wm.code_parameter(23, 2) == 3
+    assert wm.code_parameter(2, 2) == 0
+    assert wm.code_parameter(10 ** 9, 1) == 12
+    assert wm.CODER_RESET.register() == 0x0001_2531
+
+
+def test_coder_hand_worked():
+    # Reset parameters: S = 23, G = 2, so k = 3, 3 and then 2
+    codes = wm.encode(wm.mapped_residuals([5, 5, 7, 4]), wm.CODER_RESET)
+    assert codes == [(10, 14), (0b1000, 4), (0b1100, 4), (0b101, 5)]
+    words, truncated = wm.pack(codes)
+    assert not truncated
+    assert words == [bits_word("00000000001010" "1000" "1100" "00101")]
+
+    # Escape at Umax = 8, then k = 6 from S = 202, G = 3
+    params = wm.CoderParams(1, 0, 4, 8)
+    codes = wm.encode(wm.mapped_residuals([0, 100, 100]), params)
+    assert codes == [(0, 14), (200, 22), (0b1000111, 10)]
+    words, _ = wm.pack(codes)
+    assert words == [bits_word("0" * 14 + "0" * 8 + "00000011001000" + "0001" + "000111")]
+
+    # Rescaling at G = 2^gamma* - 1 halves both
+    params = wm.CoderParams(1, 0, 4, 8)
+    accumulator, counter = 40, 15
+    assert wm.coder_update(accumulator, counter, 5, params) == (23, 8)
+    assert wm.coder_update(accumulator, 14, 5, params) == (45, 15)
+
+
+def test_coder_last_delta_unused():
+    params = wm.CoderParams(2, 4, 6, 16)
+    first = wm.encode([3, 9, 1, 0], params)
+    second = wm.encode([3, 9, 1, 900], params)
+    assert first[:3] == second[:3]
+
+
+def test_code_lengths():
+    rng = random.Random(5)
+    for _ in range(200):
+        params = wm.CoderParams(rng.randint(1, 8), rng.randint(0, 12), 0, rng.randint(8, 32))
+        params = params._replace(gamma_star=rng.randint(max(4, params.gamma0 + 1), 11))
+        deltas = [rng.choice([0, 1, rng.randrange(16384), 16383]) for _ in range(40)]
+        codes = wm.encode(deltas, params)
+        assert codes[0][1] == 14
+        for value, length in codes[1:]:
+            assert 1 <= length <= params.umax + 14
+            assert value < 1 << length
+
+
+# ------------------------------------------------------------------
+# Packer, credit and truncation
+# ------------------------------------------------------------------
+
+def test_credit():
+    assert [wm.allowed_words(i) for i in (0, 14, 15, 30, 31, 63, 399, 1023)] == \
+        [5, 5, 6, 6, 7, 9, 30, 30]
+
+
+def test_pack_eight_bits_kept():
+    codes = [(0, 14)] + [(0x80, 8)] * 63
+    words, truncated = wm.pack(codes)
+    assert not truncated and len(words) == 9
+
+    # Nine bits a sample fills word 9 at sample 63 and then has no credit left for the padding
+    codes = [(0, 14)] + [(0x100, 9)] * 63
+    words, truncated = wm.pack(codes)
+    assert truncated and len(words) == 9
+
+
+def test_eight_bits_end_to_end():
+    rng = random.Random(8)
+    for params in (wm.CODER_RESET, wm.CoderParams(2, 1, 6, 16), wm.CoderParams(4, 4, 9, 32)):
+        ys = wm.shape_samples(rng, 64, 8, params, -2000, 2000)
+        channel, decoded = round_trip(ys, params)
+        assert all(length == 8 for _, length in channel.codes[1:])
+        assert not channel.truncated and len(channel.words) == 9
+        assert decoded.samples[0] == ys
+
+
+def test_incompressible_cut():
+    rng = random.Random(9)
+    ys = [rng.randint(-8188, 8188) for _ in range(64)]
+    channel, decoded = round_trip(ys)
+    assert channel.truncated and len(channel.words) == 6
+    assert 0 < len(decoded.samples[0]) < 64
+    bits = sum(length for _, length in channel.codes[:len(decoded.samples[0])])
+    assert bits <= 6 * 64
+    assert bits + channel.codes[len(decoded.samples[0])][1] > 6 * 64
+
+
+def test_region_limit():
+    rng = random.Random(10)
+    ys = wm.shape_samples(rng, 1024, 4, wm.CODER_RESET, -2000, 2000)
+    channel, decoded = round_trip(ys)
+    assert channel.truncated and len(channel.words) == 30
+    assert 470 < len(decoded.samples[0]) < 480
+    ys = [0] * 1024
+    channel, decoded = round_trip(ys)
+    assert not channel.truncated and len(channel.words) == 17
+
+
+def test_word_boundary_padding():
+    codes = [(1, 14)] + [(1, 1)] * 50
+    words, truncated = wm.pack(codes)
+    assert words == [(1 << 50) | ((1 << 50) - 1)] and not truncated
+    words, _ = wm.pack(codes + [(1, 1)])
+    assert len(words) == 2 and words[1] == 1 << 63
+
+
+# ------------------------------------------------------------------
+# Peak and template fit
+# ------------------------------------------------------------------
+
+def test_fit_unequal_widths():
+    # DR-05: tau = -0.4 from sample j, w[j-1] = 200, w[j] = 240
+    j = 10
+    ys = [0] * 20
+    ys[j - 1], ys[j] = 2, 3
+    widths = [50 + n for n in range(20)]
+    widths[j - 1], widths[j] = 200, 240
+    times = wm.time_base(widths)
+    feature = wm.template_fit(ys, widths, CENTROID_A, CENTROID_B)
+    assert feature.peak == j and feature.nofit == 0
+    assert feature.time == 64 * times[j - 1] + ((153 * 200) >> 2)
+    assert feature.time != 64 * times[j] - 96 * 64
+    assert abs(feature.time - (64 * times[j] - 6144)) > 15 * 64
+
+    # The same offset after sample j uses w[j]
+    ys[j - 1], ys[j], ys[j + 1] = 0, 3, 2
+    feature = wm.template_fit(ys, widths, CENTROID_A, CENTROID_B)
+    assert feature.time == 64 * times[j] + ((102 * 240) >> 2)
+
+
+def test_fit_pedestal_and_noise():
+    feature = wm.template_fit([0] * 64, [128] * 64, [409] * T, [409 * k for k in range(T)])
+    assert feature == wm.Feature(0, 0, 0, 64, 1)
+    rng = random.Random(12)
+    fits = nofits = 0
+    for _ in range(300):
+        ys = [rng.randint(-3, 3) for _ in range(64)]
+        taps_a = [rng.randint(-2048, 2047) for _ in range(T)]
+        taps_b = [rng.randint(-2048, 2047) for _ in range(T)]
+        feature = wm.template_fit(ys, [128] * 64, taps_a, taps_b)
+        first, sum_a, sum_b = wm.fit_sums(ys, taps_a, taps_b)
+        if sum_a > 0 and 0 <= sum_b < T * sum_a:
+            fits += 1
+            assert feature.nofit == 0 and feature.time >= 64 * 128 * first
+        else:
+            nofits += 1
+            assert feature.nofit == 1 and feature.amplitude == 0 and feature.time == 0
+    assert fits > 20 and nofits > 20
+
+
+def test_fit_window_edges():
+    widths = [100 + (n % 7) for n in range(40)]
+    ys = [0] * 40
+    ys[0] = 50
+    first, _, _ = wm.fit_sums(ys, CENTROID_A, CENTROID_B)
+    assert first == 0
+    feature = wm.template_fit(ys, widths, CENTROID_A, CENTROID_B)
+    assert feature.peak == 0 and feature.nofit == 0 and feature.time == 0
+
+    ys = [0] * 40
+    ys[39] = 50
+    first, _, _ = wm.fit_sums(ys, CENTROID_A, CENTROID_B)
+    assert first == 40 - T
+    feature = wm.template_fit(ys, widths, CENTROID_A, CENTROID_B)
+    assert feature.peak == 39 and feature.time == 64 * wm.time_base(widths)[39]
+
+    # Flat top: the first of equal maxima is the peak
+    ys = [1, 4, 9, 9, 9, 2] + [0] * 10
+    assert wm.peak_index(ys) == 2
+    assert wm.peak_index([-5, -3, -3, -9]) == 1
+
+
+def test_short_roi_no_fit():
+    for count in (0, 1, T - 1):
+        ys = [100 + n for n in range(count)]
+        feature = wm.template_fit(ys, [10] * count, [1000] * T, [0] * T)
+        assert feature.nofit == 1 and feature.amplitude == 0 and feature.time == 0
+        assert feature.count == count
+    ys = [5, 9, 7, 3, 2, 1, 1, 1][:T]
+    feature = wm.template_fit(ys, [10] * T, [1000] * T, [0] * T)
+    assert feature.nofit == 0 and feature.amplitude == (1000 * sum(ys)) >> 11
+
+
+def test_feature_fields():
+    ys = [0] * 1024
+    ys[1023] = 8188
+    widths = [255] * 1024
+    level = 2047 // (T - 1)
+    feature = wm.template_fit(ys, widths, [level] * T, [level * k for k in range(T)])
+    assert feature == wm.Feature((level * 8188) >> 11, 64 * 255 * 1023, 1023, 1024, 0)
+
+    # B = T A is outside the window, one count less is its last fraction
+    feature = wm.template_fit(ys, widths, [100] * T, [0] * (T - 1) + [100 * T])
+    assert feature.nofit == 1
+    feature = wm.template_fit(ys, widths, [100] * T, [0] * (T - 1) + [100 * T - 1])
+    assert feature.nofit == 0
+    assert feature.time == 64 * 255 * 1023 + ((253 * 255) >> 2) < 1 << 24
+    word = wm.feature_word(wm.Feature(-5, 12345, 1023, 1024, 0))
+    assert word >> 46 == (1 << 18) - 5 and (word >> 1) & 0x7FF == 1024
+
+
+# ------------------------------------------------------------------
+# Event format and decoder
+# ------------------------------------------------------------------
+
+def test_header_layout():
+    params = wm.CoderParams(8, 12, 11, 32)
+    counts = list(range(16))
+    truncated = [c % 3 == 0 for c in range(16)]
+    word0, word1, word2 = wm.header_words(0x1234, 0x3FF, 1024, params, counts, truncated)
+    assert word0 == (0xA5 << 56) | (0x1234 << 40) | (0x3FF << 30) | (1024 << 19) | \
+        (8 << 15) | (12 << 11) | (11 << 7) | (32 << 1)
+    assert word1 >> 48 == 0b1001001001001001
+    assert (word1 >> 43) & 0x1F == 0 and (word1 >> 8) & 0x1F == 7 and word1 & 0xFF == 0
+    assert word2 >> 59 == 8 and (word2 >> 24) & 0x1F == 15
+    assert (word2 >> 15) & 0x1FF == 19 + sum(counts)
+    assert wm.bank_address("data", 15, 29) == 498 < 512
+
+
+def test_round_trip_random():
+    rng = random.Random(14)
+    for trial in range(60):
+        params = wm.CoderParams(rng.randint(1, 8), rng.randint(0, 12), 0, rng.randint(8, 32))
+        params = params._replace(gamma_star=rng.randint(max(4, params.gamma0 + 1), 11))
+        samples, widths = [], []
+        for c in range(16):
+            count = rng.choice([0, 1, T - 1, T, 17, 64, rng.randint(0, 300)])
+            style = rng.randrange(4)
+            if style == 0:
+                ys = [rng.randint(-8188, 8188) for _ in range(count)]
+            elif style == 1:
+                ys = [rng.randint(-2, 2) for _ in range(count)]
+            elif style == 2:
+                ys = [rng.choice([-8188, 8188]) for _ in range(count)]
+            else:
+                ys = [int(300 * (n % 9 == 4)) + rng.randint(-1, 1) for n in range(count)]
+            samples.append(ys)
+            widths.append([rng.randint(0, 255) for _ in range(count)])
+        taps_a = [rng.randint(-2048, 2047) for _ in range(T)]
+        taps_b = [rng.randint(-2048, 2047) for _ in range(T)]
+        roi = max(len(s) for s in samples)
+        words, channels = wm.code_event(trial, rng.randrange(1024), roi, samples, widths,
+                                        params, taps_a, taps_b)
+        decoded = wm.decode_event(words)
+        assert decoded.number == trial and decoded.params == params
+        for c in range(16):
+            got = decoded.samples[c]
+            assert got == samples[c][:len(got)]
+            assert (len(got) < len(samples[c])) == channels[c].truncated
+            assert decoded.features[c].count == len(samples[c])
+
+
+def test_decoder_rejects():
+    words, _ = wm.code_event(1, 2, 8, [[1, 2, 3, 4, 5, 6, 7, 8]] * 16, [[1] * 8] * 16,
+                             wm.CODER_RESET, CENTROID_A, CENTROID_B)
+    for bad in (words[:-1], [words[0] ^ 1 << 60] + words[1:], words + [0]):
+        try:
+            wm.decode_event(bad)
+        except wm.DecodeError:
+            continue
+        raise AssertionError("decoder took a damaged event")
+
+
+def test_pedestal_event():
+    words, channels = wm.code_event(0, 0, 64, [[0] * 64] * 16, [[128] * 64] * 16,
+                                    wm.CODER_RESET, [409] * T, [409 * k for k in range(T)])
+    decoded = wm.decode_event(words)
+    assert all(f == wm.Feature(0, 0, 0, 64, 1) for f in decoded.features)
+    assert all(s == [0] * 64 for s in decoded.samples)
+    assert not any(decoded.truncated)
+
+
+# ------------------------------------------------------------------
+# Input stage and system
+# ------------------------------------------------------------------
+
+def test_input_stage():
+    schedule = [(1, 1022, 5), (0, 0, 0), (1, 7, 1), (1, 1023, 6), (1, 0, 7), (1, 1, 8)]
+    taken, dropped, _, trailing = ws.input_stage(schedule, 1022, 3)
+    assert taken == [(1022, 5), (1023, 6), (0, 7)] and dropped == 2 and trailing
+    taken, dropped, _, trailing = ws.input_stage(schedule[:5], 1022, 3)
+    assert dropped == 1 and not trailing
+
+    gap = [(0, 0, 0)] * 200
+    taken, dropped, _, _ = ws.input_stage([(1, 5, 1)] + gap + [(1, 6, 2)], 5, 2)
+    assert len(taken) == 2 and dropped == 0
+    gap = [(0, 0, 0)] * 400
+    taken, dropped, _, trailing = ws.input_stage([(1, 5, 1)] + gap + [(1, 6, 2)], 5, 2)
+    assert len(taken) == 1 and dropped == 1 and trailing
+    try:
+        ws.input_stage([(1, 5, 1)] + [(0, 0, 0)] * 256 + [(1, 6, 2)], 5, 2)
+    except ws.Undetermined:
+        pass
+    else:
+        raise AssertionError("a gap at the timeout was decided")
+
+    taken, dropped, _, trailing = ws.input_stage([(1, 5, 1), (1, 6, 1)], 5, 0)
+    assert taken == [] and dropped == 2 and trailing
+    cells = [(1, (100 + n) % 1024, 0) for n in range(1026)]
+    taken, dropped, _, _ = ws.input_stage(cells, 100, 2047)
+    assert len(taken) == 1024 and dropped == 2
+
+
+def system_after_start():
+    system = ws.System()
+    system.apply(ws.Command("POLL", 0x008, 2, 3))
+    return system
+
+
+def outcome(system, name, *args):
+    command = ws.Command(name, *args)
+    system.apply(command)
+    return command.args
+
+
+def test_registers():
+    system = system_after_start()
+    assert outcome(system, "RD", 0x000, None, 0xFFFFFFFF, None) == [0, ws.ID_VALUE, 0xFFFFFFFF, 0]
+    assert outcome(system, "RD", 0x00C, None, 0xFFFFFFFF, None)[1] == 0x12531
+    assert outcome(system, "WR", 0x00C, 0x12531, None)[2] == 1
+    assert outcome(system, "WR", 0x034, 0, None)[2] == 1
+    assert outcome(system, "RD", 0x034, None, None, None)[3] == 1
+    assert outcome(system, "WR", 0x008, 0, None)[2] == 1
+    assert outcome(system, "RD", 0x018, None, None, None)[3] == 1
+    assert outcome(system, "RD", 0x100 + 4 * T, None, None, None)[3] == 1
+    assert outcome(system, "WR", 0x030, 0x3FFF, None)[2] == 0
+
+    outcome(system, "WR", 0x004, 1, None)
+    system.apply(ws.Command("POLL", 0x008, 1, 1))
+    for value in (0x12530, 0x12B39, 0x125D1, 0x12331, 0x12C31, 0x12636, 0x07531, 0x21531):
+        assert outcome(system, "WR", 0x00C, value, None)[2] == 1, hex(value)
+        assert system.coder == wm.CODER_RESET
+    assert outcome(system, "WR", 0x00C, 0x20BC8, None)[2] == 0
+    assert system.coder == wm.CoderParams(8, 12, 11, 32)
+
+    assert outcome(system, "WR", 0x034, 0xDEADBEEF, None)[2] == 0
+    assert system.cal_addr == 0 and system.cal[15][1023] == 0xDEADBEEF
+    outcome(system, "WR", 0x140 + 4 * (T - 1), 0xFFFFF800, None)
+    assert system.taps_b[T - 1] == -2048
+    assert outcome(system, "RD", 0x140 + 4 * (T - 1), None, 0xFFFFFFFF, None)[1] == 0x800
+
+
+def test_reset_rules():
+    system = system_after_start()
+    outcome(system, "WR", 0x004, 1, None)
+    system.apply(ws.Command("POLL", 0x008, 1, 1))
+    outcome(system, "WR", 0x00C, 0x10432, None)
+    outcome(system, "WR", 0x030, 0x55, None)
+    system.apply(ws.Command("RSTC", 20))
+    assert outcome(system, "RD", 0x010, None, None, None)[3] == 1
+    assert outcome(system, "RD", 0x030, None, 0xFFFFFFFF, None)[1] == 0x55
+    try:
+        outcome(system, "RD", 0x004, None, None, None)
+    except ws.Undetermined:
+        pass
+    else:
+        raise AssertionError("an access soon after reset was decided")
+    system.apply(ws.Command("PIDLE", 12))
+    assert outcome(system, "RD", 0x004, None, 0xFFFFFFFF, None)[1] == 0
+    assert outcome(system, "RD", 0x00C, None, 0xFFFFFFFF, None)[1] == 0x12531
+    system.apply(ws.Command("RSTP", 4))
+    assert outcome(system, "RD", 0x030, None, 0xFFFFFFFF, None)[1] == 0
+
+
+def test_lost_and_cut_events():
+    system = system_after_start()
+    outcome(system, "WR", 0x004, 1, None)
+    system.apply(ws.Command("POLL", 0x008, 1, 1))
+    outcome(system, "WR", 0x030, 0, None)
+    for cell in range(40):
+        outcome(system, "WR", 0x034, wm.cal_word(100, 2048, 9), None)
+    outcome(system, "WR", 0x004, 0, None)
+    schedule = {0: [(1, n, 100 + n) for n in range(40)]}
+    system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
+    system.apply(ws.Command("IDLE", 10))
+    system.apply(ws.Command("RSTC", 5))
+    assert system.events == []
+    system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
+    system.apply(ws.Command("WAITADC"))
+    system.apply(ws.Command("RSTC", 5))
+    assert len(system.events) == 1 and system.events[0]["flag"] == 1
+    system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
+    system.apply(ws.Command("DRAIN"))
+    assert system.events[1]["number"] == 0 and system.events[1]["flag"] == 0
+
+
+# ------------------------------------------------------------------
+# Runner
+# ------------------------------------------------------------------
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print("pass  %s" % name)
+        except Exception:
+            failed += 1
+            print("FAIL  %s" % name)
+            traceback.print_exc()
+    print("%d tests, %d failed" % (len(tests), failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

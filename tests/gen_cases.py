@@ -1,0 +1,987 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# gen_cases.py    Testbench command and stream files from the model
+# ------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import wfc_model as wm
+import wfc_system as ws
+
+T = wm.FIT_TAPS
+CELLS = wm.CELLS
+
+CTRL     = ws.ADDR_CTRL
+STATUS   = ws.ADDR_STATUS
+CODER    = ws.ADDR_CODER
+EVENTS   = ws.ADDR_EVENTS
+TRUNC    = ws.ADDR_TRUNC
+DROP     = ws.ADDR_DROP
+CAL_ADDR = ws.ADDR_CALADDR
+CAL_DATA = ws.ADDR_CALDATA
+TAP_A    = ws.ADDR_TAP_A
+TAP_B    = ws.ADDR_TAP_B
+ALL      = 0xFFFFFFFF
+
+PULSE_SHAPES = [
+    [4, 30, 85, 100, 70, 42, 24, 13, 7, 4, 2, 1],
+    [15, 60, 100, 88, 58, 34, 19, 10, 5, 3, 1],
+    [2, 12, 55, 100, 92, 63, 38, 22, 12, 6, 3, 2, 1],
+]
+
+
+# ------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.system = ws.System()
+        self.commands = []
+
+    def add(self, name, *args, schedules=None):
+        command = ws.Command(name, *args, schedules=schedules)
+        self.system.apply(command)
+        self.commands.append(command)
+        return command
+
+    def wr(self, addr, data, err=None):
+        return self.add("WR", addr, data, err)
+
+    def rd(self, addr, data=None, mask=ALL, err=None):
+        return self.add("RD", addr, data, mask, err)
+
+    def poll(self, addr, data, mask):
+        return self.add("POLL", addr, data, mask)
+
+    def evt(self, start, length, schedules=None):
+        return self.add("EVT", start, length, schedules=schedules or {})
+
+    def op(self, name, *args):
+        return self.add(name, *args)
+
+    def text(self):
+        return ws.format_commands(self.commands), ws.format_expected(self.system.events)
+
+
+# ------------------------------------------------------------------
+# Loads
+# ------------------------------------------------------------------
+
+def template_taps(taps=T):
+    base = [taps * taps - (2 * k - taps + 1) ** 2 for k in range(taps)]
+    top = max(k * b for k, b in enumerate(base))
+    taps_a = [b * 2047 // top for b in base]
+    return taps_a, [k * a for k, a in enumerate(taps_a)]
+
+
+def signed12(value):
+    return value & 0xFFF
+
+
+def load(case, coder=None, taps=None, cal=None):
+    if coder is not None:
+        case.wr(CODER, coder.register(), 0)
+    if taps is not None:
+        for k in range(T):
+            case.wr(TAP_A + 4 * k, signed12(taps[0][k]), 0)
+            case.wr(TAP_B + 4 * k, signed12(taps[1][k]), 0)
+    if cal:
+        address = None
+        for channel, cell in sorted(cal):
+            target = (channel << 10) | cell
+            if target != address:
+                case.wr(CAL_ADDR, target, 0)
+            case.wr(CAL_DATA, cal[(channel, cell)], 0)
+            address = (target + 1) & 0x3FFF
+
+
+def enter_load_mode(case):
+    case.wr(CTRL, 1, 0)
+    case.poll(STATUS, 1, 1)
+
+
+def start(case, coder, taps, cal):
+    case.poll(ws.ADDR_ID, ws.ID_VALUE, ALL)
+    case.poll(STATUS, 2, 3)
+    enter_load_mode(case)
+    load(case, coder, taps, cal)
+    case.wr(CTRL, 0, 0)
+    case.op("MARK", "loaded")
+
+
+def read_counters(case, events=None, trunc=None, drops=None):
+    case.rd(EVENTS, events)
+    case.rd(TRUNC, trunc)
+    for q in range(4):
+        case.rd(DROP + 4 * q, None if drops is None else drops[q])
+
+
+# ------------------------------------------------------------------
+# Calibration tables and waveforms
+# ------------------------------------------------------------------
+
+def roi_cells(start, length):
+    return [(start + n) % CELLS for n in range(length)]
+
+
+def camera_cal(rng, channels, cells, cal=None):
+    cal = {} if cal is None else cal
+    for c in channels:
+        pedestal = 420 + 25 * c + rng.randint(-30, 30)
+        for cell in cells:
+            offset = pedestal + rng.randint(-14, 14)
+            gain = 2048 + rng.randint(-80, 80)
+            width = 128 + rng.randint(-10, 10)
+            cal[(c, cell)] = wm.cal_word(offset, gain, width)
+    return cal
+
+
+def noise(rng, level):
+    return sum(rng.randint(-1, 1) for _ in range(level))
+
+
+def raw_for(value, word):
+    offset, gain, _ = wm.cal_fields(word)
+    if gain:
+        value = (value * 2048 + (gain >> 1)) // gain
+    return max(0, min(4095, offset + value))
+
+
+def pulse(rng, length, amplitude, position, shape=None):
+    shape = shape or rng.choice(PULSE_SHAPES)
+    signal = [0] * length
+    for i, percent in enumerate(shape):
+        n = position + i - 3
+        if 0 <= n < length:
+            signal[n] = amplitude * percent // 100
+    return signal
+
+
+def camera_raw(rng, c, start, signal, cal, level=2):
+    cells = roi_cells(start, len(signal))
+    return [raw_for(value, cal[(c, cell)]) + noise(rng, level)
+            for value, cell in zip(signal, cells)]
+
+
+def camera_signal(rng, length, hit_rate=0.4):
+    if rng.random() < hit_rate and length > 8:
+        amplitude = rng.choice([rng.randint(20, 120), rng.randint(120, 900)])
+        return pulse(rng, length, amplitude, rng.randint(4, length - 6))
+    return [0] * length
+
+
+def clamp_raw(values):
+    return [max(0, min(4095, x)) for x in values]
+
+
+def contiguous(start, raws):
+    return [(1, (start + n) % CELLS, x) for n, x in enumerate(clamp_raw(raws))]
+
+
+def junk(rng):
+    return (0, rng.randrange(CELLS), rng.randrange(4096))
+
+
+def wrong_cell(rng, expected):
+    cell = (expected + rng.choice([-1, 1, 2, 7, rng.randint(3, 1020)])) % CELLS
+    return cell if cell != expected else (expected + 5) % CELLS
+
+
+def ragged(rng, start, raws, gap_rate=0.1, long_rate=0.0, stray_rate=0.0, lead=0):
+    entries = [junk(rng) for _ in range(lead)]
+    for n, x in enumerate(clamp_raw(raws)):
+        expected = (start + n) % CELLS
+        if rng.random() < gap_rate:
+            entries += [junk(rng) for _ in range(rng.randint(1, 12))]
+        if n and rng.random() < long_rate:
+            entries += [junk(rng) for _ in range(rng.randint(60, 150))]
+        if rng.random() < stray_rate:
+            entries.append((1, wrong_cell(rng, expected), rng.randrange(4096)))
+        entries.append((1, expected, x))
+    return entries
+
+
+def camera_event(rng, channels, start, length, cal, hit_rate=0.4, level=2):
+    return {c: contiguous(start, camera_raw(rng, c, start, camera_signal(rng, length, hit_rate),
+                                            cal, level))
+            for c in channels}
+
+
+# ------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------
+
+def run_workload(case):
+    rng = case.rng
+    coder = wm.CoderParams(2, 1, 6, 16)
+    channels = range(16)
+    cal = camera_cal(rng, channels, range(200, 268))
+    start(case, coder, template_taps(), cal)
+
+    case.op("STALL", 0)
+    case.op("FIGSTART")
+    for _ in range(20):
+        roi = 200 + rng.randint(0, 4)
+        case.evt(roi, 64, camera_event(rng, channels, roi, 64, cal))
+    case.op("FIGSTOP")
+    case.op("DRAIN")
+
+    # Back-to-back starts of unequal length
+    case.op("MARK", "lengths")
+    for length in (64, 5, 33, 1, 64, 0, 17, T, 64):
+        roi = 200 + rng.randint(0, 4)
+        case.evt(roi, length, camera_event(rng, channels, roi, length, cal) if length else {})
+    case.op("WAITADC")
+    case.op("DRAIN")
+    read_counters(case, 29, 0, [0, 0, 0, 0])
+
+
+def run_stall_gaps(case):
+    rng = case.rng
+    channels = range(16)
+    roi = 600
+    cal = camera_cal(rng, channels, roi_cells(roi, 64))
+    start(case, wm.CoderParams(3, 5, 7, 20), template_taps(), cal)
+
+    for index, stall in enumerate([1, 1, 1, 3, 3, 3, 2, 1, 1, 0]):
+        case.op("STALL", stall)
+        schedules = {}
+        for c in channels:
+            raws = camera_raw(rng, c, roi, camera_signal(rng, 64), cal)
+            schedules[c] = ragged(rng, roi, raws, gap_rate=0.12, long_rate=0.015,
+                                  stray_rate=0.06, lead=rng.choice([0, 0, 3, 40, 100]))
+        case.evt(roi, 64, schedules)
+        if index == 6:
+            case.op("IDLE", 200)
+    case.op("WAITADC")
+    case.op("DRAIN")
+    case.op("STALL", 0)
+    read_counters(case, 10, 0)
+
+
+def run_roi_lengths(case):
+    rng = case.rng
+    wide = 5
+    narrow = [0, 10, 15]
+    cal = camera_cal(rng, [wide], range(CELLS))
+    camera_cal(rng, narrow, roi_cells(990, 64), cal)
+    start(case, wm.CoderParams(1, 3, 5, 18), template_taps(), cal)
+
+    def flat(c, roi, length, level=1):
+        return contiguous(roi, camera_raw(rng, c, roi, [0] * length, cal, level))
+
+    def peaked(c, roi, length, position, amplitude=400):
+        signal = [0] * length
+        signal[position] = amplitude
+        if position + 1 < length:
+            signal[position + 1] = amplitude // 2
+        if position > 0:
+            signal[position - 1] = amplitude // 3
+        return contiguous(roi, camera_raw(rng, c, roi, signal, cal, 1))
+
+    # Lengths 1, T - 1 and T across the cell wrap
+    case.op("MARK", "short")
+    case.evt(1023, 1, {c: flat(c, 1023, 1) for c in narrow + [wide]})
+    case.evt(1020, T - 1, {0: peaked(0, 1020, T - 1, 0), 5: peaked(5, 1020, T - 1, T - 2),
+                           10: flat(10, 1020, T - 1), 15: flat(15, 1020, T - 1, 0)})
+    case.evt(1022, T, {0: peaked(0, 1022, T, 0), 5: peaked(5, 1022, T, T - 1),
+                       10: peaked(10, 1022, T, T // 2), 15: flat(15, 1022, T, 0)})
+    case.evt(990, 64, {0: peaked(0, 990, 64, 0), 5: peaked(5, 990, 64, 62),
+                       10: peaked(10, 990, 64, 63), 15: peaked(15, 990, 64, 1)})
+
+    # Length 0 drops whatever arrives
+    case.evt(7, 0, {wide: contiguous(7, [500, 501, 502])})
+    case.op("WAITADC")
+
+    # Full length, noisy, cut at its region
+    case.op("MARK", "full")
+    noisy = [0] * CELLS
+    noisy[700:712] = pulse(rng, 12, 1500, 3)
+    schedules = {wide: contiguous(990, camera_raw(rng, wide, 990, noisy, cal, 3)),
+                 0: flat(0, 990, 40)}
+    case.evt(990, 1024, schedules)
+
+    # 2047 is taken as 1024, so two more samples are dropped
+    quiet = [0] * (CELLS + 2)
+    quiet[300:312] = pulse(rng, 12, 700, 3)
+    raws = camera_raw(rng, wide, 990, quiet[:CELLS], cal, 0)
+    schedules = {wide: contiguous(990, raws + raws[:2]), 10: flat(10, 990, 64)}
+    case.evt(990, 0x7FF, schedules)
+    case.op("WAITADC")
+    case.evt(990, 0x401, {c: flat(c, 990, 64) for c in narrow})
+    case.op("WAITADC")
+    case.op("DRAIN")
+    read_counters(case, 8, 1, [0, 5, 0, 0])
+
+
+def run_reset_clk(case):
+    rng = case.rng
+    channels = range(16)
+    roi = 300
+    cal = camera_cal(rng, channels, roi_cells(roi, 32))
+    start(case, wm.CoderParams(2, 2, 6, 14), template_taps(), cal)
+
+    def stretched(offset=0):
+        schedules = {}
+        for c in channels:
+            raws = camera_raw(rng, c, roi, camera_signal(rng, 32, 0.5), cal)
+            schedules[c] = ragged(rng, roi, raws, gap_rate=0.5, lead=offset)
+        return schedules
+
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.wr(CAL_ADDR, (9 << 10) | 777, 0)
+
+    # Reset in mid-ROI: the event is lost, then an access in the first pclk cycle
+    case.op("MARK", "reset_mid_roi")
+    case.evt(roi, 32, stretched())
+    case.op("IDLE", 20)
+    case.op("RSTC", 10)
+    case.rd(EVENTS, 0, 0, 1)
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 0)
+    case.rd(CODER, wm.CODER_RESET.register())
+    case.rd(TAP_A, 0)
+    case.rd(TAP_B + 4 * (T - 1), 0)
+    case.rd(CTRL, 0)
+    case.rd(STATUS, 2, 3)
+    case.rd(CAL_ADDR, (9 << 10) | 777)
+
+    # Late samples of the lost event meet the next one and are dropped
+    late = {}
+    for c in (0, 1, 6, 13):
+        tail = [(1, (roi + 9 + n) % CELLS, rng.randrange(4096)) for n in range(4 + c % 3)]
+        raws = camera_raw(rng, c, roi, camera_signal(rng, 32), cal)
+        late[c] = tail + contiguous(roi, raws)
+    schedules = camera_event(rng, channels, roi, 32, cal)
+    schedules.update(late)
+    case.evt(roi, 32, schedules)
+    case.op("WAITADC")
+    case.op("DRAIN")
+    case.rd(EVENTS, 1)
+    for q in range(4):
+        case.rd(DROP + 4 * q)
+
+    # Reset in mid-stream, then a start in the first cycle after it
+    case.op("MARK", "reset_mid_stream")
+    case.op("STALL", 3)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 1.0))
+    case.op("WAITADC")
+    case.op("IDLE", 150)
+    case.op("RSTC", 6)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("STALL", 0)
+    case.op("DRAIN")
+    case.op("PIDLE", 12)
+
+    # Load mode does not survive the reset
+    case.op("MARK", "reset_load_mode")
+    enter_load_mode(case)
+    case.op("RSTC", 8)
+    case.op("PIDLE", 12)
+    case.rd(CTRL, 0)
+    case.rd(STATUS, 2, 3)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+
+    # A write during a long reset fails and has no effect
+    case.op("MARK", "reset_long")
+    case.add("APBBG", CTRL, 1, 1)
+    case.op("RSTC", 300)
+    case.op("APBWAIT")
+    case.op("PIDLE", 12)
+    case.rd(CTRL, 0)
+    case.rd(STATUS, 2, 3)
+
+    # Later events are exact under reloaded settings
+    enter_load_mode(case)
+    load(case, wm.CoderParams(3, 4, 8, 24), template_taps())
+    case.wr(CTRL, 0, 0)
+    for _ in range(3):
+        case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.rd(EVENTS, 3)
+
+
+def run_reset_apb(case):
+    rng = case.rng
+    channels = range(16)
+    roi = 400
+    cal = camera_cal(rng, channels, roi_cells(roi, 32))
+    start(case, wm.CoderParams(1, 2, 5, 12), template_taps(), cal)
+    case.wr(CAL_ADDR, 0x123, 0)
+    case.rd(CAL_ADDR, 0x123)
+
+    # Reset in mid-traffic, then an access in the first pclk cycle after it
+    case.op("MARK", "reset_mid_traffic")
+    case.op("STALL", 1)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.evt(roi, 32, {c: ragged(rng, roi, camera_raw(rng, c, roi, camera_signal(rng, 32), cal),
+                                 gap_rate=0.6) for c in channels})
+    case.op("RSTP", 6)
+    case.rd(ws.ADDR_ID, ws.ID_VALUE)
+    case.rd(CAL_ADDR, 0)
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 2)
+
+    # Reset while a clk-domain write is pending
+    case.op("MARK", "reset_pending")
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.add("APBBG", CTRL, 0, 0)
+    case.op("PIDLE", 2)
+    case.op("RSTP", 5)
+    case.op("APBWAIT")
+    case.rd(ws.ADDR_ID, ws.ID_VALUE)
+    case.op("PIDLE", 12)
+    case.rd(CTRL, 0)
+
+    # A long reset across a slow stream
+    case.op("STALL", 3)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 1.0))
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 1.0))
+    case.op("WAITADC")
+    case.op("RSTP", 40)
+    case.rd(CAL_ADDR, 0)
+    case.op("STALL", 0)
+    case.op("DRAIN")
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 5)
+
+    # Load mode lives in the clk domain and survives the pclk reset
+    case.op("MARK", "reset_in_load_mode")
+    enter_load_mode(case)
+    case.wr(CAL_ADDR, (3 << 10) | (roi + 4), 0)
+    case.op("RSTP", 4)
+    case.rd(CAL_ADDR, 0)
+    case.op("PIDLE", 12)
+    case.rd(CTRL, 1)
+    case.rd(STATUS, 1, 3)
+    case.wr(CAL_ADDR, (3 << 10) | (roi + 4), 0)
+    case.rd(CAL_DATA, cal[(3, roi + 4)])
+    case.rd(CAL_DATA, cal[(3, roi + 5)])
+    case.wr(CTRL, 0, 0)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.rd(EVENTS, 6)
+
+
+def run_load_mode(case):
+    rng = case.rng
+    channels = range(16)
+    roi = 500
+    cal = camera_cal(rng, channels, roi_cells(roi, 32))
+    cal[(15, 1023)] = wm.cal_word(4095, 1, 255)
+    cal[(0, 0)] = wm.cal_word(1, 4095, 0)
+    cal[(2, 1023)] = wm.cal_word(2048, 2048, 128)
+    cal[(3, 0)] = wm.cal_word(17, 1000, 3)
+    coder = wm.CoderParams(2, 3, 6, 16)
+    start(case, coder, template_taps(), cal)
+
+    # Loads outside load mode fail and change nothing
+    case.op("MARK", "outside_load_mode")
+    case.wr(CAL_ADDR, (4 << 10) | roi, 0)
+    case.wr(CODER, wm.CoderParams(5, 5, 9, 20).register(), 1)
+    case.wr(TAP_A, 0x7FF, 1)
+    case.wr(TAP_B + 4 * (T - 1), 0x800, 1)
+    case.wr(CAL_DATA, 0x12345678, 1)
+    case.rd(CAL_DATA, 0, 0, 1)
+    case.rd(CAL_ADDR, (4 << 10) | roi)
+    case.rd(CODER, coder.register())
+
+    # Unmapped addresses and read-only registers
+    case.op("MARK", "decode")
+    for addr in (0x018, 0x01C, 0x038, 0x03C, 0x0FC, TAP_A + 4 * T, TAP_B + 4 * T,
+                 0x180, 0x200, 0x800, 0xFFC):
+        case.rd(addr, 0, 0, 1)
+        case.wr(addr, ALL, 1)
+    for addr in (ws.ADDR_ID, STATUS, EVENTS, TRUNC, DROP, DROP + 4, DROP + 8, DROP + 12):
+        case.wr(addr, 0, 1)
+    taps = template_taps()
+    for k in range(T):
+        case.rd(TAP_A + 4 * k, signed12(taps[0][k]))
+        case.rd(TAP_B + 4 * k, signed12(taps[1][k]))
+    case.rd(ws.ADDR_ID, ws.ID_VALUE)
+    case.rd(CTRL, 0)
+    case.rd(STATUS, 2, 3)
+
+    # Load mode set during traffic: the running event finishes under the old settings
+    case.op("MARK", "set_in_traffic")
+    case.op("STALL", 3)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 0.8))
+    case.evt(roi, 32, {c: ragged(rng, roi, camera_raw(rng, c, roi, camera_signal(rng, 32), cal),
+                                 gap_rate=0.3) for c in channels})
+    case.add("APBBG", CTRL, 1, 0)
+    case.op("WAITADC")
+    case.op("APBWAIT")
+    case.poll(STATUS, 1, 1)
+    case.rd(STATUS, 1, 3)
+    case.rd(CTRL, 1)
+
+    # Coder fields out of range
+    for params in ((0, 3, 5, 18), (9, 3, 11, 18), (1, 13, 5, 18), (1, 3, 3, 18), (1, 3, 12, 18),
+                   (6, 3, 6, 18), (1, 3, 5, 7), (1, 3, 5, 33), (8, 0, 8, 8)):
+        case.wr(CODER, wm.CoderParams(*params).register(), 1)
+    case.rd(CODER, coder.register())
+
+    # New coder and coefficients, read back
+    coder = wm.CoderParams(8, 12, 11, 32)
+    case.wr(CODER, coder.register(), 0)
+    case.rd(CODER, coder.register())
+    case.wr(CODER, wm.CoderParams(4, 0, 5, 8).register(), 0)
+    taps = ([rng.randint(-300, 700) for _ in range(T)], [rng.randint(-2048, 2047) for _ in range(T)])
+    taps[0][0] = -2048
+    taps[1][T - 1] = 2047
+    load(case, taps=taps)
+    for k in range(T):
+        case.rd(TAP_A + 4 * k, signed12(taps[0][k]))
+        case.rd(TAP_B + 4 * k, signed12(taps[1][k]))
+
+    # Calibration read-back and the address increment across channels
+    case.op("MARK", "cal_readback")
+    case.wr(CAL_ADDR, (3 << 10) | roi, 0)
+    for cell in range(roi, roi + 3):
+        case.rd(CAL_DATA, cal[(3, cell)])
+    case.rd(CAL_ADDR, (3 << 10) | (roi + 3))
+    case.wr(CAL_ADDR, (2 << 10) | 1023, 0)
+    case.rd(CAL_DATA, cal[(2, 1023)])
+    case.rd(CAL_DATA, cal[(3, 0)])
+    case.rd(CAL_ADDR, (3 << 10) | 1)
+    case.wr(CAL_ADDR, 0x3FFF, 0)
+    case.rd(CAL_DATA, cal[(15, 1023)])
+    case.rd(CAL_DATA, cal[(0, 0)])
+    case.rd(CAL_ADDR, 1)
+    case.wr(CAL_ADDR, 0x3FFF, 0)
+    case.wr(CAL_DATA, wm.cal_word(7, 4095, 9), 0)
+    case.wr(CAL_DATA, wm.cal_word(4095, 0, 200), 0)
+    case.rd(CAL_ADDR, 1)
+    case.wr(CAL_ADDR, 0x3FFF, 0)
+    case.rd(CAL_DATA, wm.cal_word(7, 4095, 9))
+    case.rd(CAL_DATA, wm.cal_word(4095, 0, 200))
+
+    # New calibration of channel 7 for the next events
+    update = {}
+    for cell in roi_cells(roi, 32):
+        update[(7, cell)] = wm.cal_word(rng.randint(0, 400), rng.randint(3000, 4095),
+                                        rng.randint(0, 255))
+    load(case, cal=update)
+    cal.update(update)
+
+    # Cleared while the stream still sends
+    case.wr(CTRL, 0, 0)
+    case.rd(STATUS, 0, 1)
+    case.op("STALL", 0)
+    for _ in range(2):
+        case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 0.8))
+    case.op("DRAIN")
+
+    # Set and cleared while idle
+    enter_load_mode(case)
+    case.rd(STATUS, 1, 3)
+    case.wr(CTRL, 0, 0)
+    case.rd(STATUS, 2, 3)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    read_counters(case, 5)
+
+
+def run_truncation(case):
+    rng = case.rng
+    channels = range(16)
+    roi = 700
+    flat_cal = {(c, cell): wm.cal_word(2048, 2048, 100 + c)
+                for c in channels for cell in roi_cells(roi, 64)}
+    long_cells = roi_cells(roi, 448)
+    for cell in long_cells:
+        flat_cal[(3, cell)] = wm.cal_word(2048, 2048, 100)
+    coder = wm.CoderParams(2, 4, 6, 18)
+    start(case, coder, template_taps(), flat_cal)
+
+    def raws(values):
+        return [y + 2048 for y in values]
+
+    # Every code after the first at 8 bits: 9 words, kept whole
+    case.op("MARK", "eight_bits")
+    for stall in (0, 3):
+        case.op("STALL", stall)
+        schedules = {c: contiguous(roi, raws(wm.shape_samples(rng, 64, 8, coder, -2000, 2000)))
+                     for c in channels}
+        case.evt(roi, 64, schedules)
+        case.op("DRAIN")
+
+    # Seven bits a sample under back-pressure
+    case.op("STALL", 2)
+    schedules = {c: contiguous(roi, raws(wm.shape_samples(rng, 64, 7, coder, -2000, 2000)))
+                 for c in channels}
+    case.evt(roi, 64, schedules)
+
+    # Incompressible: every channel cut, at any stream timing
+    case.op("MARK", "incompressible")
+    for stall in (1, 3, 0):
+        case.op("STALL", stall)
+        schedules = {c: contiguous(roi, [rng.randrange(4096) for _ in range(64)]) for c in channels}
+        case.evt(roi, 64, schedules)
+    case.op("STALL", 0)
+
+    # Half of the channels cut beside quiet ones
+    schedules = {}
+    for c in channels:
+        if c % 2:
+            schedules[c] = contiguous(roi, [rng.choice([0, 4095, rng.randrange(4096)])
+                                            for _ in range(64)])
+        else:
+            schedules[c] = contiguous(roi, raws([noise(rng, 2) for _ in range(64)]))
+    case.evt(roi, 64, schedules)
+
+    # A long ROI reaches the 30-word region
+    case.op("MARK", "region")
+    values = wm.shape_samples(rng, 448, [5, 4], coder, -2000, 2000)
+    case.evt(roi, 448, {3: contiguous(roi, raws(values))})
+    case.op("DRAIN")
+    read_counters(case, 8, None, [0, 0, 0, 0])
+
+
+def run_calibration(case):
+    rng = case.rng
+    roi = 800
+    cells = roi_cells(roi, 40)
+    cal = {}
+    specials = {
+        0: lambda cell: wm.cal_word(0, 4095, 255),
+        1: lambda cell: wm.cal_word(4095, 4095, 1),
+        2: lambda cell: wm.cal_word(0, 2048, 200 if cell % 2 else 240),
+        3: lambda cell: wm.cal_word(600, 2048, 128),
+        4: lambda cell: wm.cal_word(512, 2048 + (cell % 5) * 100, 128),
+        5: lambda cell: wm.cal_word(700 + cell % 9, 2100, 130),
+        6: lambda cell: wm.cal_word(300, 2048, rng.choice([0, 1, 254, 255])),
+        7: lambda cell: wm.cal_word(1000, 0, 100),
+        8: lambda cell: wm.cal_word(1000, 1, 100),
+        9: lambda cell: wm.cal_word(rng.randrange(4096), rng.randrange(4096), rng.randrange(256)),
+        10: lambda cell: wm.cal_word(2048, 4095, 60),
+        11: lambda cell: wm.cal_word(100, 1024, 200 if cell == roi + 19 else 240),
+        12: lambda cell: wm.cal_word(4095, 2048, 128),
+        13: lambda cell: wm.cal_word(1, 4094, 128),
+    }
+    for c, rule in specials.items():
+        for cell in cells:
+            cal[(c, cell)] = rule(cell)
+    camera_cal(rng, [14, 15], cells, cal)
+    start(case, wm.CoderParams(1, 3, 5, 18), template_taps(), cal)
+
+    def offset(c, cell):
+        return wm.cal_fields(cal[(c, cell)])[0]
+
+    def at_offset(c, delta):
+        return [max(0, min(4095, offset(c, cell) + delta(n))) for n, cell in enumerate(cells)]
+
+    # Gains near 2 at both ends of the range, offsets 0 and 4095
+    case.op("MARK", "extremes")
+    for smooth in (False, True):
+        if smooth:
+            spike = pulse(rng, 40, 4095, 20)
+            schedules = {
+                0: contiguous(roi, [4095 - rng.randint(0, 3) for _ in cells]),
+                1: contiguous(roi, [rng.randint(0, 3) for _ in cells]),
+                13: contiguous(roi, spike),
+            }
+        else:
+            schedules = {
+                0: contiguous(roi, [rng.choice([4095, 4094, 4000, rng.randrange(4096)])
+                                    for _ in cells]),
+                1: contiguous(roi, [rng.choice([0, 1, 95, rng.randrange(4096)]) for _ in cells]),
+                13: contiguous(roi, [rng.choice([0, 1, 2, 4095, 2000]) for _ in cells]),
+            }
+        schedules[10] = contiguous(roi, [rng.choice([0, 4095]) for _ in cells])
+        schedules[12] = contiguous(roi, [rng.choice([4095, 4090, 4080]) for _ in cells])
+        # Below the offset, near the pedestal
+        schedules[3] = contiguous(roi, at_offset(3, lambda n: -10 + noise(rng, 2)))
+        schedules[4] = contiguous(roi, at_offset(4, lambda n: rng.randint(-40, -1)))
+        schedules[5] = contiguous(roi, at_offset(5, lambda n: noise(rng, 3)))
+        schedules[6] = contiguous(roi, at_offset(6, lambda n: 300 * (n == 25) + noise(rng, 1)))
+        schedules[7] = contiguous(roi, [rng.randrange(4096) for _ in cells])
+        schedules[8] = contiguous(roi, [rng.choice([0, 4095]) for _ in cells])
+        schedules[9] = contiguous(roi, [rng.randrange(4096) for _ in cells])
+        schedules[14] = contiguous(roi, camera_raw(rng, 14, roi, camera_signal(rng, 40, 1.0), cal))
+        schedules[15] = contiguous(roi, camera_raw(rng, 15, roi, [0] * 40, cal, 3))
+        # Unequal widths: the fit falls between samples 18 and 19, widths 200 and 240
+        schedules[2] = contiguous(roi, at_offset(2, lambda n: {17: 40, 18: 200, 19: 300,
+                                                               20: 100}.get(n, 0)))
+        schedules[11] = contiguous(roi, at_offset(11, lambda n: {18: 400, 19: 600}.get(n, 0)))
+        case.evt(roi, 40, schedules)
+
+    # Pedestal event: every sample at its offset, so every sample is 0
+    case.op("MARK", "pedestal")
+    case.evt(roi, 40, {c: contiguous(roi, at_offset(c, lambda n: 0)) for c in range(16)})
+
+    # Noise-only channels
+    case.op("MARK", "noise")
+    for level in (1, 3, 6):
+        case.evt(roi, 40, {c: contiguous(roi, at_offset(c, lambda n: noise(rng, level)))
+                           for c in range(16)})
+
+    # Half-count rounding at gain 0.5
+    case.op("MARK", "rounding")
+    case.evt(roi, 40, {11: contiguous(roi, at_offset(11, lambda n: (n % 7) - 3)),
+                       3: contiguous(roi, at_offset(3, lambda n: -(n % 3)))})
+    case.op("DRAIN")
+    read_counters(case, 7, None, [0, 0, 0, 0])
+
+
+def run_timeout(case):
+    rng = case.rng
+    channels = range(8)
+    roi = 900
+    cal = camera_cal(rng, channels, roi_cells(roi, 48))
+    start(case, wm.CoderParams(2, 2, 6, 16), template_taps(), cal)
+
+    def gaps(c, cuts, lead=0):
+        raws = clamp_raw(camera_raw(rng, c, roi, camera_signal(rng, 48, 0.6), cal))
+        entries = [junk(rng) for _ in range(lead)]
+        for n, x in enumerate(raws):
+            if n in cuts:
+                entries += [junk(rng) for _ in range(cuts[n])]
+            entries.append((1, (roi + n) % CELLS, x))
+        return entries
+
+    # Gaps of 400 close a channel, gaps of 200 do not
+    case.op("MARK", "gaps")
+    schedules = {
+        0: gaps(0, {20: 400}),
+        1: gaps(1, {20: 200}),
+        2: gaps(2, {}, lead=200),
+        3: gaps(3, {10: 200, 30: 200}),
+        4: gaps(4, {})[:10],
+        6: gaps(6, {}, lead=400),
+        7: gaps(7, {}),
+    }
+    case.evt(roi, 48, schedules)
+    case.op("WAITADC")
+    case.op("DRAIN")
+    read_counters(case, 1, 0, [28, 48, 0, 0])
+
+    # Strays inside a 200-cycle gap restart nothing
+    case.op("MARK", "strays_in_gap")
+    schedules = {c: gaps(c, {5 + c: 180}) for c in channels}
+    for c in (1, 5):
+        schedules[c][12 + c:12 + c] = [(1, (roi + 40) % CELLS, 17)] * 3
+    schedules[2] = gaps(2, {24: 420})
+    case.evt(roi, 48, schedules)
+    case.op("WAITADC")
+    case.evt(roi, 48, {c: gaps(c, {}) for c in channels})
+    case.op("DRAIN")
+    read_counters(case, 3, 0, [55, 51, 0, 0])
+
+
+def run_random(case):
+    rng = case.rng
+    cells = roi_cells(1000, 80)
+    channels = list(range(16))
+    used = rng.sample(channels, 10)
+    cal = {}
+    for c in used:
+        for cell in cells:
+            if rng.random() < 0.15:
+                word = wm.cal_word(rng.randrange(4096), rng.randrange(4096), rng.randrange(256))
+            else:
+                word = wm.cal_word(rng.randint(300, 900), rng.randint(1600, 2600), rng.randint(90, 170))
+            cal[(c, cell)] = word
+
+    def coder_params():
+        gamma0 = rng.randint(1, 8)
+        return wm.CoderParams(gamma0, rng.randint(0, 12), rng.randint(max(4, gamma0 + 1), 11),
+                              rng.randint(8, 32))
+
+    def random_taps():
+        if rng.random() < 0.5:
+            return template_taps()
+        return ([rng.randint(-2048, 2047) for _ in range(T)],
+                [rng.randint(-2048, 2047) for _ in range(T)])
+
+    start(case, coder_params(), random_taps(), cal)
+
+    for index in range(28):
+        if rng.random() < 0.3:
+            case.op("STALL", rng.choice([0, 1, 2, 3]))
+        first = 1000 + rng.randint(0, 20)
+        length = rng.choice([0, 1, T - 1, T, rng.randint(1, 60), 60])
+        active = rng.sample(used, rng.randint(1, len(used)))
+        schedules = {}
+        for c in active:
+            style = rng.randrange(5)
+            if style == 0:
+                signal = camera_signal(rng, length, 0.7)
+                raws = camera_raw(rng, c, first, signal, cal, rng.randint(0, 4))
+            elif style == 1:
+                raws = [rng.randrange(4096) for _ in range(length)]
+            elif style == 2:
+                raws = [rng.choice([0, 4095]) for _ in range(length)]
+            elif style == 3:
+                raws = [wm.cal_fields(cal[(c, cell)])[0] for cell in roi_cells(first, length)]
+            else:
+                raws = camera_raw(rng, c, first, [0] * length, cal, 1)
+            if rng.random() < 0.15 and length > 3:
+                raws = raws[:rng.randint(1, length - 1)]
+            if rng.random() < 0.5:
+                schedules[c] = contiguous(first, raws)
+            else:
+                schedules[c] = ragged(rng, first, raws, 0.1, 0.01, 0.05, rng.choice([0, 2, 30]))
+        if not length:
+            schedules = {}
+        case.evt(first, length, schedules)
+
+        if index == 13:
+            case.op("DRAIN")
+        if index in (9, 19):
+            case.op("WAITADC")
+            case.add("APBBG", CTRL, 1, 0)
+            case.op("IDLE", rng.randint(0, 300))
+            case.op("APBWAIT")
+            case.poll(STATUS, 1, 1)
+            load(case, coder_params(), random_taps())
+            case.wr(CTRL, 0, 0)
+        if index == 14:
+            case.op("WAITADC")
+            case.op("IDLE", 60)
+            case.op("RSTC", rng.randint(3, 40))
+            case.op("PIDLE", 12)
+            case.rd(EVENTS, 0)
+            enter_load_mode(case)
+            load(case, coder_params(), random_taps())
+            case.wr(CTRL, 0, 0)
+    case.op("STALL", 0)
+    case.op("WAITADC")
+    case.op("DRAIN")
+    read_counters(case)
+
+
+RUNS = [
+    ("workload", 1, run_workload),
+    ("stall_gaps", 2, run_stall_gaps),
+    ("roi_lengths", 3, run_roi_lengths),
+    ("reset_clk", 4, run_reset_clk),
+    ("reset_apb", 5, run_reset_apb),
+    ("load_mode", 6, run_load_mode),
+    ("truncation", 7, run_truncation),
+    ("calibration", 8, run_calibration),
+    ("timeout", 9, run_timeout),
+    ("random", 10, run_random),
+]
+
+
+# ------------------------------------------------------------------
+# Figures of a run
+# ------------------------------------------------------------------
+
+def clk_access(addr):
+    register = ws.register_at(addr)
+    return register is not None and register[2] == "clk"
+
+
+def estimate_cycles(commands):
+    """Rough clk cycles of a run, for keeping runs short."""
+    rates = {0: 1.0, 1: 0.5, 2: 1.0, 3: 0.1}
+    now = 0.0
+    rate = 1.0
+    roi_end = stream_end = 0.0
+    bank_free = [0.0, 0.0]
+    bank = 0
+    for command in commands:
+        name = command.name
+        if name in ("WR", "RD", "APBBG"):
+            now += 40 if clk_access(command.args[0]) else 12
+        elif name == "POLL":
+            now += 80
+        elif name == "IDLE":
+            now += command.args[0]
+        elif name in ("PIDLE", "RSTP"):
+            now += 4.12 * command.args[0]
+        elif name == "RSTC":
+            now += command.args[0]
+            roi_end = stream_end = now
+            bank_free = [now, now]
+            bank = 0
+        elif name == "STALL":
+            rate = rates[command.args[0]]
+            if command.args[0] == 2:
+                stream_end = max(stream_end, now) + 300
+        elif name == "EVT":
+            now = max(now, roi_end, bank_free[bank]) + 1
+            length = wm.roi_taken(command.args[1])
+            span = 0
+            for c in range(16):
+                schedule = command.schedules.get(c, [])
+                taken = sum(1 for entry in schedule if entry[0])
+                span = max(span, len(schedule) + (260 if length and taken < length else 0))
+            roi_end = now + span + 12
+            words = 19 + 16 * 6
+            stream_end = max(stream_end, roi_end + 10) + words / rate
+            bank_free[bank] = stream_end
+            bank ^= 1
+        elif name == "WAITADC":
+            now = max(now, roi_end)
+        elif name == "DRAIN":
+            now = max(now, stream_end)
+    return int(max(now, stream_end) + 200)
+
+
+def summary(case):
+    events = case.system.events
+    samples = sum(ch.feature.count for e in events for ch in e["channels"])
+    data = sum(len(ch.words) for e in events for ch in e["channels"])
+    cut = sum(ch.truncated for e in events for ch in e["channels"])
+    ratio = 12 * samples / (64 * data) if data else 0.0
+    return ("%-12s %3d events  %6d samples  %5d data words  ratio %5.2f  %3d cut  ~%6d cycles"
+            % (case.name, len(events), samples, data, ratio, cut, estimate_cycles(case.commands)))
+
+
+def workload_ratio(case):
+    start_index = next(i for i, c in enumerate(case.commands) if c.name == "FIGSTART")
+    stop_index = next(i for i, c in enumerate(case.commands) if c.name == "FIGSTOP")
+    window = sum(1 for c in case.commands[start_index:stop_index] if c.name == "EVT")
+    events = case.system.events[:window]
+    samples = sum(ch.feature.count for e in events for ch in e["channels"])
+    data = sum(len(ch.words) for e in events for ch in e["channels"])
+    return 12 * samples / (64 * data), max(len(e["words"]) for e in events)
+
+
+# ------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    options = parser.parse_args()
+    os.makedirs(options.out, exist_ok=True)
+
+    for name, seed, build in RUNS:
+        case = Case(name, seed)
+        build(case)
+        commands, expected = case.text()
+        for event in case.system.events:
+            decoded = wm.decode_event(event["words"])
+            for c in range(16):
+                got = decoded.samples[c]
+                assert got == event["samples"][c][:len(got)]
+        with open(os.path.join(options.out, name + ".cmd"), "w", newline="\n") as target:
+            target.write(commands)
+        with open(os.path.join(options.out, name + ".exp"), "w", newline="\n") as target:
+            target.write(expected)
+        print(summary(case))
+        if name == "workload":
+            ratio, longest = workload_ratio(case)
+            print("%-12s window ratio %.2f, longest event %d words" % ("", ratio, longest))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
