@@ -1,0 +1,15 @@
+// ----------------------------------------------------------------
+// wfc_clkbuf.sv    Clock buffer, sky130 cell
+// ----------------------------------------------------------------
+
+module wfc_clkbuf (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__clkbuf_4 u_cell (
+    .A (clk_in),
+    .X (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,222 @@
+// ----------------------------------------------------------------
+// wfc_qin.sv    ADC pin registers, ROI tracking and drops
+// ----------------------------------------------------------------
+
+module wfc_qin
+  import wfc_pkg::*;
+(
+  input  logic                                            clk,
+  input  logic                                            rst_n,
+
+  input  logic [QUAD_CHANNELS*SAMPLE_BITS-1:0]            adc_sample,
+  input  logic [QUAD_CHANNELS*CELL_BITS-1:0]              adc_cell,
+  input  logic [QUAD_CHANNELS-1:0]                        adc_valid,
+
+  input  logic                                            ev_start,
+  input  logic [CELL_BITS-1:0]                            ev_roi_start,
+  input  logic [ROI_BITS-1:0]                             ev_roi_len,
+  input  logic                                            ev_bank,
+
+  output logic                                            event_open,
+  output logic                                            event_bank,
+
+  output logic [QUAD_CHANNELS-1:0]                        take_valid,
+  output logic [QUAD_CHANNELS-1:0]                        take_first,
+  output logic [QUAD_CHANNELS-1:0][SAMPLE_BITS-1:0]       take_sample,
+  output logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]         take_cell,
+  output logic [QUAD_CHANNELS-1:0]                        take_close,
+  output logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]          take_count,
+
+  output logic [15:0]                                     drop_count
+);
+
+  localparam int IDLE_BITS = $clog2(ROI_TIMEOUT);
+
+  // ---------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------
+
+  logic [QUAD_CHANNELS-1:0][SAMPLE_BITS-1:0] pin_sample;
+  logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]   pin_cell;
+  logic [QUAD_CHANNELS-1:0]                  pin_valid;
+  logic                                      pin_start;
+  logic [CELL_BITS-1:0]                      pin_roi_start;
+  logic [ROI_BITS-1:0]                       pin_roi_len;
+  logic                                      pin_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= '0;
+      pin_start <= 1'b0;
+    end else begin
+      pin_valid <= adc_valid;
+      pin_start <= ev_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_sample    <= adc_sample;
+    pin_cell      <= adc_cell;
+    pin_roi_start <= ev_roi_start;
+    pin_roi_len   <= ev_roi_len;
+    pin_bank      <= ev_bank;
+  end
+
+  assign event_open = pin_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_bank <= 1'b0;
+    end else if (pin_start) begin
+      event_bank <= pin_bank;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Check register
+  // ---------------------------------------------------------------
+
+  // The event reaches the pins one cycle later than the samples that
+  // belong to it, so the samples wait here one cycle and are checked
+  // against the event register while it is still on its way into the
+  // channel state.
+  logic [QUAD_CHANNELS-1:0][SAMPLE_BITS-1:0] check_sample;
+  logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]   check_cell;
+  logic [QUAD_CHANNELS-1:0]                  check_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+    end else begin
+      check_valid <= pin_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_sample <= pin_sample;
+    check_cell   <= pin_cell;
+  end
+
+  // ---------------------------------------------------------------
+  // Channel state
+  // ---------------------------------------------------------------
+
+  logic [QUAD_CHANNELS-1:0]                  open;
+  logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]   expect_cell;
+  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    taken;
+  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    length;
+  logic [QUAD_CHANNELS-1:0][IDLE_BITS-1:0]   idle;
+  logic [QUAD_CHANNELS-1:0]                  closing;
+
+  logic [QUAD_CHANNELS-1:0]                  now_open;
+  logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]   now_cell;
+  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    now_taken;
+  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    now_length;
+  logic [QUAD_CHANNELS-1:0][IDLE_BITS-1:0]   now_idle;
+  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    taken_next;
+  logic [QUAD_CHANNELS-1:0]                  take;
+  logic [QUAD_CHANNELS-1:0]                  last;
+  logic [QUAD_CHANNELS-1:0]                  timeout;
+  logic                                      empty_roi;
+
+  assign empty_roi = pin_start && (pin_roi_len == '0);
+
+  always_comb begin
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      now_open[c]   = pin_start ? !empty_roi : open[c];
+      now_cell[c]   = pin_start ? pin_roi_start : expect_cell[c];
+      now_taken[c]  = pin_start ? '0 : taken[c];
+      now_length[c] = pin_start ? pin_roi_len : length[c];
+      now_idle[c]   = pin_start ? '0 : idle[c];
+
+      take[c]       = check_valid[c] && now_open[c] && (check_cell[c] == now_cell[c]);
+      taken_next[c] = now_taken[c] + 1'b1;
+      last[c]       = take[c] && (taken_next[c] == now_length[c]);
+      timeout[c]    = now_open[c] && !take[c] && (&now_idle[c]);
+    end
+  end
+
+  // A channel closes after its last sample, after ROI_TIMEOUT check
+  // cycles in a row without a taken sample, or at once for an empty ROI
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open        <= '0;
+      expect_cell <= '0;
+      taken       <= '0;
+      length      <= '0;
+      idle        <= '0;
+      closing     <= '0;
+    end else begin
+      for (int c = 0; c < QUAD_CHANNELS; c++) begin
+        open[c]    <= now_open[c] && !last[c] && !timeout[c];
+        length[c]  <= now_length[c];
+        closing[c] <= last[c] || timeout[c] || empty_roi;
+        if (take[c]) begin
+          expect_cell[c] <= now_cell[c] + 1'b1;
+          taken[c]       <= taken_next[c];
+          idle[c]        <= '0;
+        end else begin
+          expect_cell[c] <= now_cell[c];
+          taken[c]       <= now_taken[c];
+          idle[c]        <= now_idle[c] + IDLE_BITS'(now_open[c]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Taken samples
+  // ---------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_valid <= '0;
+      take_first <= '0;
+      take_close <= '0;
+      take_count <= '0;
+    end else begin
+      for (int c = 0; c < QUAD_CHANNELS; c++) begin
+        take_valid[c] <= take[c];
+        take_first[c] <= take[c] && (now_taken[c] == '0);
+        take_close[c] <= closing[c];
+        take_count[c] <= taken[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_sample <= check_sample;
+    take_cell   <= check_cell;
+  end
+
+  // ---------------------------------------------------------------
+  // Drop counter
+  // ---------------------------------------------------------------
+
+  logic [QUAD_CHANNELS-1:0] dropped;
+  logic [2:0]               drop_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else begin
+      dropped <= check_valid & ~take;
+    end
+  end
+
+  always_comb begin
+    drop_sum = '0;
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      drop_sum = drop_sum + 3'(dropped[c]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 16'(drop_sum);
+    end
+  end
+
+endmodule

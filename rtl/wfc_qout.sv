@@ -1,0 +1,220 @@
+// ----------------------------------------------------------------
+// wfc_qout.sv    Channel queues and credit-based word port
+// ----------------------------------------------------------------
+
+module wfc_qout
+  import wfc_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+
+  input  logic [QUAD_CHANNELS-1:0]                   word_valid,
+  input  logic [QUAD_CHANNELS-1:0][WORD_BITS-1:0]    word_data,
+  input  logic [QUAD_CHANNELS-1:0]                   word_bank,
+  input  logic [QUAD_CHANNELS-1:0]                   done,
+  input  logic [QUAD_CHANNELS-1:0]                   done_trunc,
+
+  input  logic                                       feature_valid,
+  input  logic [1:0]                                 feature_channel,
+  input  logic [WORD_BITS-1:0]                       feature_word,
+  input  logic                                       event_bank,
+
+  input  logic                                       q_credit,
+  output logic                                       q_valid,
+  output logic [WORD_BITS-1:0]                       q_data,
+  output logic [1:0]                                 q_chan,
+  output logic                                       q_bank,
+  output logic                                       q_last,
+  output logic                                       q_trunc,
+
+  output logic                                       q_low,
+  output logic                                       queues_empty
+);
+
+  localparam int SLOT_BITS  = $clog2(QUEUE_DEPTH);
+  localparam int FILL_BITS  = SLOT_BITS + 1;
+  localparam int ENTRY_BITS = WORD_BITS + 3;
+  localparam int CREDITS    = SLICE_DEPTH;
+
+  // ---------------------------------------------------------------
+  // Truncation flags
+  // ---------------------------------------------------------------
+
+  logic [QUAD_CHANNELS-1:0] trunc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trunc <= '0;
+    end else begin
+      for (int c = 0; c < QUAD_CHANNELS; c++) begin
+        if (done[c]) begin
+          trunc[c] <= done_trunc[c];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Queues
+  // ---------------------------------------------------------------
+
+  // An entry is {word, bank, last, trunc}. The feature word is pushed
+  // only after the packer is done, so a queue takes one push a cycle.
+  logic [QUAD_CHANNELS-1:0][QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entry;
+  logic [QUAD_CHANNELS-1:0][SLOT_BITS-1:0]                   write_slot;
+  logic [QUAD_CHANNELS-1:0][SLOT_BITS-1:0]                   read_slot;
+  logic [QUAD_CHANNELS-1:0][FILL_BITS-1:0]                   fill;
+  logic [QUAD_CHANNELS-1:0]                                  push;
+  logic [QUAD_CHANNELS-1:0]                                  pop;
+  logic [QUAD_CHANNELS-1:0][ENTRY_BITS-1:0]                  push_entry;
+  logic [QUAD_CHANNELS-1:0][ENTRY_BITS-1:0]                  head;
+
+  always_comb begin
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      push[c] = word_valid[c] || (feature_valid && (feature_channel == 2'(c)));
+      if (word_valid[c]) begin
+        push_entry[c] = {word_data[c], word_bank[c], 1'b0, 1'b0};
+      end else begin
+        push_entry[c] = {feature_word, event_bank, 1'b1, trunc[c]};
+      end
+      head[c] = entry[c][read_slot[c]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      if (push[c]) begin
+        entry[c][write_slot[c]] <= push_entry[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      read_slot  <= '0;
+      fill       <= '0;
+    end else begin
+      for (int c = 0; c < QUAD_CHANNELS; c++) begin
+        write_slot[c] <= write_slot[c] + SLOT_BITS'(push[c]);
+        read_slot[c]  <= read_slot[c] + SLOT_BITS'(pop[c]);
+        fill[c]       <= fill[c] + FILL_BITS'(push[c]) - FILL_BITS'(pop[c]);
+      end
+    end
+  end
+
+  // Credits bound every queue to QUEUE_DEPTH words, so a push into a
+  // full queue is a design fault.
+  for (genvar c = 0; c < QUAD_CHANNELS; c++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(push[c] && (fill[c] == FILL_BITS'(QUEUE_DEPTH))));
+    assert property (@(posedge clk) disable iff (!rst_n) !(word_valid[c] && feature_valid && (feature_channel == 2'(c))));
+  end
+
+  // ---------------------------------------------------------------
+  // Round-robin choice and credits
+  // ---------------------------------------------------------------
+
+  logic                     credit_pin;
+  logic [2:0]               credit;
+  logic [1:0]               last_channel;
+  logic [1:0]               pick;
+  logic                     ready;
+  logic                     send;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_pin <= 1'b0;
+    end else begin
+      credit_pin <= q_credit;
+    end
+  end
+
+  always_comb begin
+    pick  = last_channel;
+    ready = 1'b0;
+    for (int offset = QUAD_CHANNELS; offset >= 1; offset--) begin
+      if (fill[2'(32'(last_channel) + offset)] != '0) begin
+        pick  = 2'(32'(last_channel) + offset);
+        ready = 1'b1;
+      end
+    end
+  end
+
+  assign send = ready && ((credit != '0) || credit_pin);
+
+  always_comb begin
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      pop[c] = send && (pick == 2'(c));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'(CREDITS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit       <= 3'(CREDITS);
+      last_channel <= '0;
+    end else begin
+      credit <= credit + 3'(credit_pin) - 3'(send);
+      if (send) begin
+        last_channel <= pick;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Word port
+  // ---------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_valid <= 1'b0;
+      q_chan  <= '0;
+      q_bank  <= 1'b0;
+      q_last  <= 1'b0;
+      q_trunc <= 1'b0;
+    end else begin
+      q_valid <= send;
+      if (send) begin
+        q_chan  <= pick;
+        q_bank  <= head[pick][2];
+        q_last  <= head[pick][1];
+        q_trunc <= head[pick][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      q_data <= head[pick][ENTRY_BITS-1:3];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------
+
+  logic deep;
+
+  always_comb begin
+    deep         = 1'b0;
+    queues_empty = 1'b1;
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      if (fill[c] > FILL_BITS'(1)) begin
+        deep = 1'b1;
+      end
+      if (fill[c] != '0) begin
+        queues_empty = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_low <= 1'b0;
+    end else begin
+      q_low <= !deep;
+    end
+  end
+
+endmodule
