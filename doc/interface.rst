@@ -249,8 +249,8 @@ south edge in channel order, every other port on its north edge.
    ev_roi_start  in    10     ROI start cell, with ev_start
    ev_roi_len    in    11     ROI length as taken (0 to 1024), with ev_start
    ev_bank       in    1      bank of the event, with ev_start
-   q_busy        out   1      event in progress, from the cycle after
-                              ev_start until every channel has closed,
+   q_busy        out   1      event in progress, high at most 8 cycles
+                              after ev_start until every channel has closed,
                               flushed its packer and queued its feature word
    q_idle        out   1      q_busy low and every queue and slice word gone
    q_low         out   1      every channel queue holds at most one word

@@ -1,0 +1,339 @@
+// ----------------------------------------------------------------
+// wfc_axis.sv    Stream output of closed banks in event order
+// ----------------------------------------------------------------
+
+module wfc_axis
+  import wfc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Bank state
+  input  logic                 bank_close,
+  input  logic                 bank_close_id,
+  output logic                 bank_free,
+  output logic                 bank_free_id,
+
+  // Bank reads
+  output logic                 rd_en,
+  output logic                 rd_bank,
+  output logic [8:0]           rd_addr,
+  input  logic [WORD_BITS-1:0] rd_data0,
+  input  logic [WORD_BITS-1:0] rd_data1,
+
+  // Stream
+  output logic [WORD_BITS-1:0] m_axis_tdata,
+  output logic                 m_axis_tvalid,
+  output logic                 m_axis_tlast,
+  input  logic                 m_axis_tready
+);
+
+  localparam int          COUNT_BITS  = 5;
+  localparam int          DEPTH       = 4;
+  localparam logic [4:0]  LAST_HEADER = 5'(FEATURE_BASE + CHANNELS - 1);
+
+  typedef enum logic [1:0] {
+    READ_IDLE,
+    READ_HEAD,
+    READ_DATA
+  } read_state_t;
+
+  // ---------------------------------------------------------------
+  // Closed banks
+  // ---------------------------------------------------------------
+
+  logic [1:0]  bank_ready;
+  logic        read_bank;
+  read_state_t state;
+  logic        closed;
+  logic        begin_event;
+  logic        end_event;
+
+  // The close pulse starts the reads at once. The header's last word is
+  // written in the cycle of the pulse, and the first read reaches the
+  // bank one cycle later.
+  assign closed = bank_ready[read_bank] || (bank_close && bank_close_id == read_bank);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_ready <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (begin_event && read_bank == 1'(b)) begin
+          bank_ready[b] <= 1'b0;
+        end else if (bank_close && bank_close_id == 1'(b)) begin
+          bank_ready[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Word counts from the header
+  // ---------------------------------------------------------------
+
+  logic [COUNT_BITS-1:0] counts [CHANNELS];
+  logic [CHANNELS-1:0]   nonzero;
+  logic [CHANNELS-1:0]   above;
+  logic [3:0]            first_channel;
+  logic [3:0]            next_channel;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      nonzero[c] = counts[c] != '0;
+    end
+  end
+
+  // Channels after the current one that have data words
+  logic [3:0] channel;
+  logic [4:0] offset;
+
+  assign above = nonzero & ~((16'd2 << channel) - 16'd1);
+
+  always_comb begin
+    first_channel = '0;
+    next_channel  = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (nonzero[c]) begin
+        first_channel = 4'(c);
+      end
+      if (above[c]) begin
+        next_channel = 4'(c);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Read sequencer
+  // ---------------------------------------------------------------
+
+  logic       issue;
+  logic       can_issue;
+  logic [8:0] issue_addr;
+  logic       issue_last;
+  logic       channel_done;
+  logic [4:0] head_addr;
+  logic [2:0] in_flight;
+  logic [2:0] fifo_count;
+  logic       b_valid;
+  logic       c_valid;
+
+  assign in_flight = 3'(rd_en) + 3'(b_valid) + 3'(c_valid);
+  assign can_issue = 4'(in_flight) + 4'(fifo_count) < 4'(DEPTH);
+
+  assign channel_done = offset == counts[channel] - 5'd1;
+
+  always_comb begin
+    issue       = 1'b0;
+    issue_addr  = '0;
+    issue_last  = 1'b0;
+    begin_event = 1'b0;
+    end_event   = 1'b0;
+    case (state)
+      READ_IDLE: begin
+        issue       = closed && can_issue;
+        begin_event = issue;
+      end
+      READ_HEAD: begin
+        issue      = can_issue;
+        issue_addr = 9'(head_addr);
+        issue_last = head_addr == LAST_HEADER && nonzero == '0;
+        end_event  = issue && issue_last;
+      end
+      default: begin
+        issue      = can_issue;
+        issue_addr = 9'(REGION_BASE) + 9'(REGION_WORDS) * 9'(channel) + 9'(offset);
+        issue_last = channel_done && above == '0;
+        end_event  = issue && issue_last;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state     <= READ_IDLE;
+      read_bank <= 1'b0;
+      head_addr <= '0;
+      channel   <= '0;
+      offset    <= '0;
+    end else begin
+      case (state)
+        READ_IDLE: begin
+          if (begin_event) begin
+            state     <= READ_HEAD;
+            head_addr <= 5'd1;
+          end
+        end
+        READ_HEAD: begin
+          if (issue) begin
+            head_addr <= head_addr + 5'd1;
+            if (head_addr == LAST_HEADER) begin
+              state   <= issue_last ? READ_IDLE : READ_DATA;
+              channel <= first_channel;
+              offset  <= '0;
+            end
+          end
+        end
+        default: begin
+          if (issue) begin
+            if (!channel_done) begin
+              offset <= offset + 5'd1;
+            end else if (issue_last) begin
+              state <= READ_IDLE;
+            end else begin
+              channel <= next_channel;
+              offset  <= '0;
+            end
+          end
+        end
+      endcase
+      if (end_event) begin
+        read_bank <= ~read_bank;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------
+
+  // Stage a drives the bank, the bank's read data register holds the
+  // word in stage c. Header words 1 and 2 carry the word counts.
+  logic a_last;
+  logic a_count_low;
+  logic a_count_high;
+  logic b_bank;
+  logic b_last;
+  logic b_count_low;
+  logic b_count_high;
+  logic c_bank;
+  logic c_last;
+  logic c_count_low;
+  logic c_count_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en   <= 1'b0;
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+    end else begin
+      rd_en   <= issue;
+      b_valid <= rd_en;
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rd_bank      <= read_bank;
+      rd_addr      <= issue_addr;
+      a_last       <= issue_last;
+      a_count_low  <= state == READ_HEAD && head_addr == 5'd1;
+      a_count_high <= state == READ_HEAD && head_addr == 5'd2;
+    end
+    b_bank       <= rd_bank;
+    b_last       <= a_last;
+    b_count_low  <= rd_en && a_count_low;
+    b_count_high <= rd_en && a_count_high;
+    c_bank       <= b_bank;
+    c_last       <= b_last;
+    c_count_low  <= b_valid && b_count_low;
+    c_count_high <= b_valid && b_count_high;
+  end
+
+  logic [WORD_BITS-1:0] c_data;
+
+  assign c_data = c_bank ? rd_data1 : rd_data0;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (c_valid && c_count_low) begin
+        counts[c] <= c_data[47 - COUNT_BITS * c -: COUNT_BITS];
+      end
+      if (c_valid && c_count_high) begin
+        counts[c + 8] <= c_data[63 - COUNT_BITS * c -: COUNT_BITS];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Word buffer
+  // ---------------------------------------------------------------
+
+  // A word goes straight to the stream registers when the buffer is
+  // empty. Reads are issued only while the buffer has room for every
+  // read in flight, and four entries keep one word per cycle.
+  localparam int ENTRY_BITS = WORD_BITS + 2;
+
+  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [1:0]            write_ptr;
+  logic [1:0]            read_ptr;
+  logic                  load;
+  logic                  pop;
+  logic                  bypass;
+  logic                  push;
+  logic                  out_bank;
+
+  // m_axis_tready is used directly here and nowhere else, because the
+  // stream must hold or advance its word in the cycle after a transfer.
+  assign load   = !m_axis_tvalid || m_axis_tready;
+  assign pop    = load && fifo_count != 3'd0;
+  assign bypass = load && fifo_count == 3'd0 && c_valid;
+  assign push   = c_valid && !bypass;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr] <= {c_bank, c_last, c_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 2'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
+      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Stream registers
+  // ---------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+      out_bank      <= 1'b0;
+      bank_free     <= 1'b0;
+      bank_free_id  <= 1'b0;
+    end else begin
+      if (load) begin
+        m_axis_tvalid <= pop || bypass;
+      end
+      if (pop) begin
+        {out_bank, m_axis_tlast} <= entry[read_ptr][ENTRY_BITS-1 -: 2];
+      end else if (bypass) begin
+        {out_bank, m_axis_tlast} <= {c_bank, c_last};
+      end
+      bank_free    <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      bank_free_id <= out_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      m_axis_tdata <= entry[read_ptr][WORD_BITS-1:0];
+    end else if (bypass) begin
+      m_axis_tdata <= c_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,181 @@
+// ----------------------------------------------------------------
+// wfc_evctl.sv    Event start, numbering and bank assignment
+// ----------------------------------------------------------------
+
+module wfc_evctl
+  import wfc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Event start port
+  input  logic                 evt_start,
+  input  logic [CELL_BITS-1:0] evt_roi_start,
+  input  logic [ROI_BITS-1:0]  evt_roi_len,
+  output logic                 evt_ready,
+
+  // Partition status, from the slices
+  input  logic [QUADS-1:0]     roi_busy,
+  input  logic [QUADS-1:0]     queue_low,
+
+  // Load path
+  input  logic                 load_mode,
+  output logic                 quiet,
+  output logic [15:0]          event_count,
+
+  // Bank state
+  input  logic                 bank_close,
+  input  logic                 bank_close_id,
+  input  logic                 bank_free,
+  input  logic                 bank_free_id,
+
+  // Event broadcast
+  output logic                 ev_start,
+  output logic [CELL_BITS-1:0] ev_roi_start,
+  output logic [ROI_BITS-1:0]  ev_roi_len,
+  output logic                 ev_bank
+);
+
+  // Cycles after a taken start during which the partitions' q_roi_busy
+  // is not trusted. It covers two cycles here, the slice each way and
+  // up to 8 cycles from ev_start to q_roi_busy at the partition pins.
+  localparam int                GUARD_CYCLES = 10;
+  localparam logic [ROI_BITS-1:0] ROI_MAX    = ROI_BITS'(CELLS);
+
+  // ---------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------
+
+  logic                 start_in;
+  logic                 ready_last;
+  logic [CELL_BITS-1:0] roi_start_in;
+  logic [ROI_BITS-1:0]  roi_len_in;
+  logic                 taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_in   <= 1'b0;
+      ready_last <= 1'b0;
+    end else begin
+      start_in   <= evt_start;
+      ready_last <= evt_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    roi_start_in <= evt_roi_start;
+    roi_len_in   <= evt_roi_len;
+  end
+
+  assign taken = start_in & ready_last;
+
+  // ---------------------------------------------------------------
+  // Broadcast and numbering
+  // ---------------------------------------------------------------
+
+  logic next_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_start  <= 1'b0;
+      next_bank <= 1'b0;
+    end else begin
+      ev_start <= taken;
+      if (taken) begin
+        next_bank <= ~next_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      ev_roi_start <= roi_start_in;
+      ev_roi_len   <= (roi_len_in > ROI_MAX) ? ROI_MAX : roi_len_in;
+      ev_bank      <= next_bank;
+    end
+  end
+
+  // The count moves with ev_start, so the assembler reads the number of
+  // the event in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count <= '0;
+    end else if (ev_start) begin
+      event_count <= event_count + 16'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------
+
+  // A bank is busy from its start until its last word has left the
+  // stream, and open until its header has been written.
+  logic [1:0] bank_busy;
+  logic [1:0] bank_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_busy <= 2'b00;
+      bank_open <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (taken && next_bank == 1'(b)) begin
+          bank_busy[b] <= 1'b1;
+          bank_open[b] <= 1'b1;
+        end else begin
+          if (bank_free && bank_free_id == 1'(b)) begin
+            bank_busy[b] <= 1'b0;
+          end
+          if (bank_close && bank_close_id == 1'(b)) begin
+            bank_open[b] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------
+
+  logic [3:0] guard;
+  logic       bank_ready;
+  logic       ready_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard <= '0;
+    end else if (taken) begin
+      guard <= 4'(GUARD_CYCLES);
+    end else if (guard != 4'd0) begin
+      guard <= guard - 4'd1;
+    end
+  end
+
+  // The free pulse is used at once, so that ready can rise in the
+  // second cycle after the bank's last word was transferred.
+  assign bank_ready = !bank_busy[next_bank] || (bank_free && bank_free_id == next_bank);
+
+  assign ready_next = !load_mode
+                    && !taken
+                    && guard == 4'd0
+                    && roi_busy == '0
+                    && queue_low == '1
+                    && bank_ready;
+
+  // The start pin also clears the ready flop directly, so that ready is
+  // low in the cycle after a taken start and a second start is never
+  // taken on the same ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_ready <= 1'b0;
+    end else begin
+      evt_ready <= ready_next && !(evt_start && evt_ready);
+    end
+  end
+
+  // No start can be taken and no bank is being written
+  assign quiet = !evt_ready && !taken && bank_open == 2'b00;
+
+endmodule
