@@ -487,6 +487,116 @@ def test_lost_and_cut_events():
     assert system.events[1]["number"] == 0 and system.events[1]["flag"] == 0
 
 
+def undetermined(system, command):
+    try:
+        system.apply(command)
+    except ws.Undetermined:
+        return True
+    return False
+
+
+def loaded_system(cells=40):
+    system = system_after_start()
+    outcome(system, "WR", 0x004, 1, None)
+    system.apply(ws.Command("POLL", 0x008, 1, 1))
+    outcome(system, "WR", 0x030, 0, None)
+    for cell in range(cells):
+        outcome(system, "WR", 0x034, wm.cal_word(100, 2048, 9), None)
+    outcome(system, "WR", 0x004, 0, None)
+    return system
+
+
+def test_schedule_across_clk_reset():
+    # The ADC plays on through rst_n, so its late drops are not decided
+    system = loaded_system()
+    schedule = {0: [(1, n, 100 + n) for n in range(40)], 3: [(1, 5, 1)]}
+    system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
+    system.apply(ws.Command("IDLE", 10))
+    system.apply(ws.Command("RSTC", 5))
+    system.apply(ws.Command("PIDLE", 12))
+    assert undetermined(system, ws.Command("RD", 0x020, None, 0xFFFF, None))
+    assert outcome(system, "RD", 0x020, 0, 0, None)[3] == 0
+    system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
+    system.apply(ws.Command("WAITADC"))
+    assert undetermined(system, ws.Command("RD", 0x024, None, 0xFFFF, None))
+
+    # A reset that meets no schedule makes them known again
+    system.apply(ws.Command("RSTC", 5))
+    system.apply(ws.Command("PIDLE", 12))
+    assert outcome(system, "RD", 0x020, None, 0xFFFF, None)[1] == 0
+
+    # A quiet stretch inside a schedule could let the next start in early
+    gap = [(0, 0, 0)] * ws.QUIET_SAFE
+    quiet = {0: [(1, n, 100) for n in range(10)] + gap + [(1, 10, 100)]}
+    system.apply(ws.Command("EVT", 0, 40, schedules=quiet))
+    system.apply(ws.Command("IDLE", 3))
+    assert undetermined(system, ws.Command("RSTC", 5))
+    system = loaded_system()
+    short_gap = {0: [(1, n, 100) for n in range(10)] + gap[1:] + [(1, 10, 100)]}
+    system.apply(ws.Command("EVT", 0, 40, schedules=short_gap))
+    system.apply(ws.Command("IDLE", 3))
+    system.apply(ws.Command("RSTC", 5))
+    assert system.events == []
+
+
+def test_clk_reset_cuts_background_write():
+    for wait, delay, decided in ((0, None, True), (3, None, True), (4, None, False),
+                                 (2, 0, True), (3, 0, True), (2, 22, True), (3, 11, False),
+                                 (1, 0, False), (1, 39, False), (1, 40, True), (4, 0, False)):
+        system = system_after_start()
+        outcome(system, "RD", 0x004, None, None, None)
+        command = ws.Command("APBBG", 0x004, 1, None)
+        system.apply(command)
+        if wait:
+            system.apply(ws.Command("PIDLE", wait))
+        reset = ws.Command("RSTC", 8) if delay is None else ws.Command("RSTCNS", delay, 15)
+        assert undetermined(system, reset) != decided, (wait, delay)
+        if decided:
+            system.apply(ws.Command("APBWAIT"))
+            assert command.args[2] == 1 and system.load_mode == 0
+
+    # Without a pclk edge to start from, one more cycle may pass
+    system = system_after_start()
+    system.apply(ws.Command("IDLE", 1))
+    system.apply(ws.Command("APBBG", 0x004, 1, None))
+    system.apply(ws.Command("PIDLE", 3))
+    assert undetermined(system, ws.Command("RSTCNS", 0, 15))
+
+
+def test_pclk_reset_cuts_calibration_write():
+    system = loaded_system()
+    outcome(system, "WR", 0x004, 1, None)
+    system.apply(ws.Command("POLL", 0x008, 1, 1))
+    outcome(system, "WR", 0x030, (5 << 10) | 1000, None)
+    system.apply(ws.Command("APBBG", 0x034, 0x12345678, 0))
+    assert undetermined(system, ws.Command("RSTP", 1))
+    system = loaded_system()
+    outcome(system, "WR", 0x004, 1, None)
+    system.apply(ws.Command("POLL", 0x008, 1, 1))
+    outcome(system, "WR", 0x030, (5 << 10) | 1000, None)
+    system.apply(ws.Command("APBBG", 0x034, 0x12345678, 0))
+    system.apply(ws.Command("PIDLE", 3))
+    system.apply(ws.Command("RSTP", 1))
+    system.apply(ws.Command("APBWAIT"))
+    assert system.cal[5][1000] is None and system.cal_addr == 0
+    # A clk-domain access right after presetn is decided
+    assert outcome(system, "WR", 0x00C, 0x10432, None)[2] == 0
+    assert outcome(system, "RD", 0x00C, None, 0xFFFFFFFF, None)[1] == 0x10432
+    outcome(system, "WR", 0x030, (5 << 10) | 1000, None)
+    assert undetermined(system, ws.Command("RD", 0x034, None, 0xFFFFFFFF, None))
+
+
+def test_coder_write_ignores_upper_bits():
+    system = system_after_start()
+    outcome(system, "WR", 0x004, 1, None)
+    system.apply(ws.Command("POLL", 0x008, 1, 1))
+    assert outcome(system, "WR", 0x00C, 0xFFFC0000 | 0x10432, None)[2] == 0
+    assert outcome(system, "RD", 0x00C, None, 0xFFFFFFFF, None)[1] == 0x10432
+    for addr in (0x00D, 0x00E, 0x00F, 0x001, 0x035):
+        assert outcome(system, "WR", addr, 0x10432, None)[2] == 1
+        assert outcome(system, "RD", addr, None, None, None)[3] == 1
+
+
 # ------------------------------------------------------------------
 # Runner
 # ------------------------------------------------------------------

@@ -32,6 +32,13 @@ TIMEOUT_SAFE = wm.ROI_TIMEOUT - 26
 TIMEOUT_SURE = wm.ROI_TIMEOUT + 34
 VISIBLE_CLK  = 48
 ACCESS_CLK   = 8
+QUIET_CYCLES = 32
+QUIET_SAFE   = 24
+PCLK_NS      = 40
+CLK_ALIGN_NS = 10
+CUT_FIRST_NS = 40
+CUT_LAST_NS  = 90
+SCHEDULE_LAG = 4
 
 
 def register_at(addr, taps=wm.FIT_TAPS):
@@ -181,6 +188,21 @@ def input_stage(schedule, roi_start, roi_length):
     return taken, dropped, close_at + 3, trailing
 
 
+def quiet_run(schedules, first):
+    """Longest run of cycles from index first, before the end of the longest
+    schedule, in which no channel has adc_valid high."""
+    end = max((len(entries) for entries in schedules.values()), default=0)
+    longest = 0
+    run = 0
+    for i in range(first, end):
+        if any(i < len(entries) and entries[i][0] for entries in schedules.values()):
+            run = 0
+        else:
+            run += 1
+            longest = max(longest, run)
+    return longest, end
+
+
 # ------------------------------------------------------------------
 # System
 # ------------------------------------------------------------------
@@ -195,10 +217,12 @@ class System:
         self.background = None
         self.view = "start"
         self.view_elapsed = 0
+        self.align = None
         self.last_event = None
+        self.playing = None
         self.reset_clk_domain()
 
-    def reset_clk_domain(self):
+    def reset_clk_domain(self, drops_known=True):
         self.load_mode = 0
         self.load_active = False
         self.coder = wm.CODER_RESET
@@ -207,6 +231,7 @@ class System:
         self.event_count = 0
         self.trunc_count = 0
         self.drops = [0] * 4
+        self.drops_known = drops_known
         self.in_flight = 0
         self.adc_trailing = False
         self.adc_settled = True
@@ -222,6 +247,8 @@ class System:
             self.background["elapsed"] += lower
         if self.last_event is not None:
             self.last_event["upper"] += upper
+        if self.playing is not None:
+            self.playing["lower"] += lower
 
     def clk_visible(self):
         if self.view == "seen":
@@ -268,7 +295,7 @@ class System:
             return self.trunc_count & 0xFFFF, 0xFFFFFFFF if self.trunc_settled else 0
         if name.startswith("DROP_Q"):
             value = self.drops[int(name[-1])] & 0xFFFF
-            return value, 0xFFFFFFFF if self.adc_settled else 0
+            return value, 0xFFFFFFFF if self.adc_settled and self.drops_known else 0
         if name == "CAL_ADDR":
             return self.cal_addr, 0xFFFFFFFF
         if name == "CAL_DATA":
@@ -344,13 +371,26 @@ class System:
             raise Mismatch("%s expects %x at field %d, the model gives %x"
                            % (command.name, command.args[index], index, value))
 
+    ALIGN_PCLK = ("WR", "RD", "POLL", "PIDLE", "RSTP")
+    ALIGN_CLK  = ("IDLE", "EVT", "WAITADC", "DRAIN", "RSTC")
+
     def apply(self, command):
         name = command.name
-        if self.background is not None and name not in (
-                "IDLE", "PIDLE", "WAITADC", "DRAIN", "STALL", "MARK",
-                "FIGSTART", "FIGSTOP", "RSTC", "RSTP", "APBWAIT"):
-            raise Undetermined("%s while a background access runs" % name)
+        if self.background is not None:
+            if name not in ("IDLE", "PIDLE", "WAITADC", "DRAIN", "STALL", "MARK",
+                            "FIGSTART", "FIGSTOP", "RSTC", "RSTCNS", "RSTP", "APBWAIT"):
+                raise Undetermined("%s while a background access runs" % name)
+            if name in ("IDLE", "WAITADC", "DRAIN"):
+                self.background["other"] = True
         getattr(self, "do_" + name.lower())(command)
+
+        # The testbench waits for a clock edge of its own kind before most commands
+        if name in self.ALIGN_PCLK:
+            self.align = "pclk"
+        elif name in self.ALIGN_CLK:
+            self.align = "clk"
+        elif name == "RSTCNS" or (name == "APBWAIT" and self.align != "pclk"):
+            self.align = None
         return command
 
     def do_wr(self, command):
@@ -407,6 +447,8 @@ class System:
         self.advance(command.args[0], command.args[0])
 
     def do_pidle(self, command):
+        if self.background is not None:
+            self.background["pclk"] += command.args[0]
         self.advance(4 * command.args[0], 5 * command.args[0] + 1)
 
     def do_stall(self, command):
@@ -424,6 +466,7 @@ class System:
     def do_waitadc(self, command):
         self.adc_trailing = False
         self.adc_settled = True
+        self.playing = None
         self.advance(0, math.inf)
 
     def do_drain(self, command):
@@ -433,16 +476,22 @@ class System:
         self.trunc_settled = True
         if not self.adc_trailing:
             self.adc_settled = True
+            self.playing = None
         self.advance(0, math.inf)
 
     def do_apbbg(self, command):
         addr, data = command.args[0], command.args[1]
         register = register_at(addr, self.taps)
         before = self.snapshot()
+        cal_addr = self.cal_addr
+        cal_word = self.cal[cal_addr >> 10][cal_addr & 0x3FF]
         err, _, _ = self.access(True, addr, data)
-        self.background = {"command": command, "err": err, "elapsed": 0,
+        written = register is not None and register[0] == "CAL_DATA" and not err
+        self.background = {"command": command, "err": err, "elapsed": 0, "pclk": 0,
+                           "other": False, "align": self.align,
                            "domain": register[2] if register else None,
-                           "harmless": self.snapshot() == before}
+                           "harmless": self.snapshot() == before,
+                           "cal": (cal_addr, cal_word) if written else None}
 
     def do_apbwait(self, command):
         if self.background is None:
@@ -450,11 +499,18 @@ class System:
         background = self.background
         self.check(background["command"], 2, background["err"])
         self.background = None
-        self.advance(0, math.inf)
+        self.advance(1, math.inf)
 
     def snapshot(self):
-        return (self.load_mode, self.coder, tuple(self.taps_a), tuple(self.taps_b),
-                self.cal_addr)
+        return (self.load_mode, self.coder, tuple(self.taps_a), tuple(self.taps_b))
+
+    def forget_cal_write(self, restore_addr):
+        """A cut CAL_DATA write may or may not have reached its cell."""
+        cal_addr, word = self.background["cal"]
+        if self.cal[cal_addr >> 10][cal_addr & 0x3FF] != word:
+            self.cal[cal_addr >> 10][cal_addr & 0x3FF] = None
+        if restore_addr:
+            self.cal_addr = cal_addr
 
     def do_evt(self, command):
         roi_start, roi_length = command.args
@@ -494,18 +550,53 @@ class System:
                  "upper": 1}
         self.events.append(event)
         self.last_event = event
+        self.playing = {"schedules": command.schedules, "lower": 0} if command.schedules else None
         self.in_flight += 1
         self.adc_trailing = trailing
         self.adc_settled = False
         self.trunc_settled = False
         self.advance(1, 0)
 
-    def do_rstc(self, command):
+    def cut_background(self, delay=None):
+        """A clk reset while a background clk-domain access waits ends it with
+        apb_pslverr. Times count from the falling pclk edge that begins the
+        access's setup cycle. The answer crosses two synchronizers and cannot
+        come before 100 ns, and a short pulse must fall into the access cycle,
+        which begins at 40 ns."""
         background = self.background
-        if background is not None:
-            if background["elapsed"] or background["domain"] != "clk":
-                raise Undetermined("background access and clk reset race")
-            background["err"] = 1
+        if background is None:
+            return
+        if background["domain"] != "clk" or background["other"]:
+            raise Undetermined("background access and clk reset race")
+        earliest = PCLK_NS * (background["pclk"] - 1)
+        latest = earliest + (0 if background["align"] == "pclk" else PCLK_NS)
+        if delay is None:
+            late = latest + CLK_ALIGN_NS > CUT_LAST_NS
+        else:
+            late = latest + delay > CUT_LAST_NS or earliest + delay < CUT_FIRST_NS
+        if late:
+            raise Undetermined("background access may end before the clk reset, "
+                               "or begin after it")
+        if background["err"] == 0 and background["cal"] is not None:
+            self.forget_cal_write(True)
+        background["err"] = 1
+
+    def do_rstc(self, command, delay=None):
+        self.cut_background(delay)
+
+        # The ADC is not reset, so a schedule plays on. No start is taken before
+        # it ends, as long as it holds no quiet stretch near the guard's length.
+        # Its entry at the reset is at least SCHEDULE_LAG behind the time counted.
+        playing = self.playing
+        if playing is not None:
+            first = max(0, playing["lower"] - SCHEDULE_LAG)
+            longest, end = quiet_run(playing["schedules"], first)
+            if first >= end:
+                playing = self.playing = None
+            elif longest >= QUIET_SAFE:
+                raise Undetermined("the schedule playing across rst_n holds %d quiet cycles"
+                                   % longest)
+
         for event in self.events:
             if event["drained"]:
                 continue
@@ -515,23 +606,27 @@ class System:
                 event["flag"] = 1
             event["drained"] = True
         self.events = [e for e in self.events if not e.get("lost")]
-        self.reset_clk_domain()
+        self.reset_clk_domain(drops_known=playing is None)
         self.last_event = None
         self.view = "clk_reset"
-        self.view_elapsed = 0
+        self.view_elapsed = 0 if delay is None else 1
+
+    def do_rstcns(self, command):
+        self.do_rstc(command, delay=command.args[0])
 
     def do_rstp(self, command):
         background = self.background
         if background is not None:
-            if background["domain"] != "clk" or not background["harmless"]:
-                raise Undetermined("a pclk reset cuts an access whose effect matters")
+            if background["domain"] != "clk":
+                raise Undetermined("a pclk reset cuts a pclk-domain access")
             if background["elapsed"] < ACCESS_CLK:
                 raise Undetermined("pclk reset may come before the access starts")
+            if background["cal"] is not None:
+                self.forget_cal_write(False)
+            elif not background["harmless"]:
+                raise Undetermined("a pclk reset cuts an access whose effect matters")
         self.cal_addr = 0
         self.advance(4 * command.args[0], 5 * command.args[0] + 1)
-        if self.view != "start":
-            self.view = "apb_reset"
-            self.view_elapsed = 0
 
     # --------------------------------------------------------------
     # Run

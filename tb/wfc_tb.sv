@@ -18,8 +18,10 @@ module wfc_tb;
   localparam int  QUIET_CYCLES  = 200;
   localparam int  COMMAND_LIMIT = 300000;
   localparam int  ERROR_LIMIT   = 50;
-  localparam int  RESET_GRACE   = 2;
-  localparam int  TRIG_SETTLE   = 7;
+  localparam int  START_GUARD   = 10;
+  localparam int  QUIET_GUARD   = 32;
+  localparam int  RESET_SYNC    = 2;
+  localparam int  TRIG_BLOCKED  = 4;
   localparam int  STALL_CYCLES  = 300;
   localparam real PCLK_HALF     = 20.0;
   localparam real PCLK_PHASE    = 7.3;
@@ -143,7 +145,6 @@ module wfc_tb;
   logic [9:0]  taken_roi_start [$];
   logic [10:0] taken_roi_length [$];
   bit          start_taken     = 1'b0;
-  bit          ready_must_fall = 1'b0;
 
   adc_entry_t  adc_queue [16][$];
 
@@ -186,8 +187,10 @@ module wfc_tb;
   // every message carries what is needed to find the fault.
   function automatic void fail(string message);
     errors++;
+    if (errors > ERROR_LIMIT)
+      return;
     $error("%s: cycle %0d, %0.3f ns: %s", test_name, cycle, $realtime, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors == ERROR_LIMIT) begin
       $display("too many errors, run stopped");
       $display("BENCH FAIL");
       $finish;
@@ -301,9 +304,10 @@ module wfc_tb;
 
     for (int c = 0; c < 16; c++) begin
       junk = draw(adc_random);
-      while (adc_queue[c].size() != 0 && adc_queue[c][0].cycle <= cycle) begin
-        fail($sformatf("ADC entry of channel %0d for cycle %0d was never driven", c, adc_queue[c][0].cycle));
-        void'(adc_queue[c].pop_front());
+      if (adc_queue[c].size() != 0 && adc_queue[c][0].cycle <= cycle) begin
+        fail($sformatf("ADC entries of channel %0d from cycle %0d were never driven", c, adc_queue[c][0].cycle));
+        while (adc_queue[c].size() != 0 && adc_queue[c][0].cycle <= cycle)
+          void'(adc_queue[c].pop_front());
       end
       if (adc_queue[c].size() != 0 && adc_queue[c][0].cycle == cycle + 1) begin
         entry = adc_queue[c].pop_front();
@@ -341,6 +345,10 @@ module wfc_tb;
 
   int          reset_low_run  = 0;
   int          reset_high_run = 0;
+  bit          reset_pulse    = 1'b0;
+  int          adc_quiet_run  = 0;
+  bit          adc_quiet_seen = 1'b0;
+  bit          guard_failed   = 1'b0;
   logic [95:0] trig_data_1;
   logic [95:0] trig_data_2;
   logic        trig_valid_1;
@@ -401,6 +409,9 @@ module wfc_tb;
     end
   endfunction
 
+  always @(negedge rst_n)
+    reset_pulse = 1'b1;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
 
@@ -409,23 +420,34 @@ module wfc_tb;
       finish_run(1'b0);
     end
 
-    if (rst_n === 1'b1) begin
-      reset_high_run++;
-      reset_low_run = 0;
-    end
-    else begin
+    // A pulse of rst_n between two edges resets the domain as well, and its
+    // synchronizer then counts from this edge.
+    if (rst_n !== 1'b1) begin
       reset_low_run++;
       reset_high_run = 0;
     end
+    else if (reset_pulse) begin
+      reset_low_run  = 0;
+      reset_high_run = 1;
+    end
+    else begin
+      reset_high_run++;
+      reset_low_run = 0;
+    end
+    reset_pulse = 1'b0;
 
-    // outputs held in reset
-    if (reset_low_run >= RESET_GRACE) begin
+    // outputs held in reset, which asserts asynchronously, and in the
+    // synchronizer cycles after it
+    if (reset_high_run <= RESET_SYNC) begin
       if (evt_ready !== 1'b0)
-        fail($sformatf("evt_ready is %b while rst_n is low", evt_ready));
+        fail($sformatf("evt_ready is %b with the clk domain in reset (edge %0d after rst_n rose)",
+                       evt_ready, reset_high_run));
       if (m_axis_tvalid !== 1'b0)
-        fail($sformatf("m_axis_tvalid is %b while rst_n is low", m_axis_tvalid));
+        fail($sformatf("m_axis_tvalid is %b with the clk domain in reset (edge %0d after rst_n rose)",
+                       m_axis_tvalid, reset_high_run));
       if (trig_out_valid !== 1'b0)
-        fail($sformatf("trig_out_valid is %b while rst_n is low", trig_out_valid));
+        fail($sformatf("trig_out_valid is %b with the clk domain in reset (edge %0d after rst_n rose)",
+                       trig_out_valid, reset_high_run));
     end
     if (reset_high_run > 0) begin
       if ($isunknown(evt_ready))
@@ -437,38 +459,60 @@ module wfc_tb;
     end
 
     // pass-through
+    // A valid sampled while rst_n is low or in the two synchronizer cycles after
+    // it rises is dropped, so the output stays low up to the fourth edge after.
     if (cycle > 2) begin
       if (trig_out_data !== trig_data_2)
         fail($sformatf("trig_out_data %024h, expected %024h from two cycles earlier", trig_out_data, trig_data_2));
-      if (reset_high_run >= TRIG_SETTLE) begin
+      if (reset_high_run > TRIG_BLOCKED) begin
         if (trig_out_valid !== trig_valid_2)
           fail($sformatf("trig_out_valid %b, expected %b from two cycles earlier", trig_out_valid, trig_valid_2));
       end
-      else if (reset_high_run > 0 && trig_out_valid === 1'b1 && trig_valid_2 !== 1'b1)
-        fail("trig_out_valid high after rst_n without an input valid two cycles earlier");
+      else if (reset_high_run > 0 && trig_out_valid !== 1'b0)
+        fail($sformatf("trig_out_valid %b at edge %0d after rst_n rose, expected low up to edge %0d",
+                       trig_out_valid, reset_high_run, TRIG_BLOCKED));
     end
     trig_data_2  = trig_data_1;
     trig_valid_2 = trig_valid_1;
     trig_data_1  = trig_in_data;
     trig_valid_1 = trig_in_valid;
 
-    // event start
-    if (ready_must_fall) begin
-      ready_must_fall = 1'b0;
-      if (rst_n === 1'b1 && evt_ready !== 1'b0)
-        fail("evt_ready still high in the cycle after a start was taken");
+    // start guards
+    if (reset_high_run <= 1) begin
+      adc_quiet_run  = 0;
+      adc_quiet_seen = 1'b0;
     end
+    if (reset_high_run > 0) begin
+      // one report for each start and each reset
+      if (taken_cycle.size() != 0 && cycle - taken_cycle[taken_cycle.size() - 1] < START_GUARD
+          && evt_ready !== 1'b0 && !guard_failed) begin
+        fail($sformatf("evt_ready is %b %0d cycles after the start taken in cycle %0d",
+                       evt_ready, cycle - taken_cycle[taken_cycle.size() - 1],
+                       taken_cycle[taken_cycle.size() - 1]));
+        guard_failed = 1'b1;
+      end
+      if (!adc_quiet_seen && evt_ready !== 1'b0) begin
+        fail($sformatf("evt_ready is %b %0d cycles after rst_n rose, before adc_valid was low for %0d cycles",
+                       evt_ready, reset_high_run, QUIET_GUARD));
+        adc_quiet_seen = 1'b1;
+      end
+      adc_quiet_run = adc_valid == '0 ? adc_quiet_run + 1 : 0;
+      if (adc_quiet_run >= QUIET_GUARD)
+        adc_quiet_seen = 1'b1;
+    end
+
+    // event start
     if (rst_n === 1'b1 && evt_start === 1'b1 && evt_ready === 1'b1) begin
       taken_cycle.push_back(cycle);
       taken_in_window.push_back(figure_window);
       taken_roi_start.push_back(evt_roi_start);
       taken_roi_length.push_back(evt_roi_length_taken(evt_roi_len));
-      start_taken     = 1'b1;
-      ready_must_fall = 1'b1;
+      start_taken  = 1'b1;
+      guard_failed = 1'b0;
     end
 
     // stream
-    if (rst_n !== 1'b1)
+    if (reset_high_run <= 1)
       hold_pending = 1'b0;
     else begin
       if (hold_pending) begin
@@ -505,7 +549,7 @@ module wfc_tb;
       preset_low_run = 0;
     else
       preset_low_run++;
-    if (preset_low_run >= RESET_GRACE && apb_pready !== 1'b0)
+    if (preset_low_run > 0 && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is %b while presetn is low", apb_pready));
   end
 
@@ -551,6 +595,9 @@ module wfc_tb;
         error = apb_pslverr;
         if ($isunknown(apb_pslverr))
           fail($sformatf("apb_pslverr unknown at the end of the access to %03h", address));
+        if (apb_pslverr === 1'b1 && apb_prdata !== '0)
+          fail($sformatf("apb_prdata %08h at the end of the access to %03h with apb_pslverr",
+                         apb_prdata, address));
         break;
       end
       if (apb_pready !== 1'b0)
@@ -803,7 +850,8 @@ module wfc_tb;
         finish_run(1'b0);
       end
       if (adc_queue[channel].size() != 0)
-        fail($sformatf("ADC schedule of channel %0d overlaps the one still playing", channel));
+        fail($sformatf("start taken in cycle %0d while the ADC schedule of channel %0d still plays (%0d entries left)",
+                       taken_cycle[taken_cycle.size() - 1], channel, adc_queue[channel].size()));
       for (int i = 0; i < int'(lines); i++) begin
         valid  = argument();
         cell_index = argument();
@@ -829,19 +877,31 @@ module wfc_tb;
     end
   endtask
 
+  // The ADC is not reset with the clk domain, so its schedules play on.
   task automatic command_rstc();
     int unsigned length;
 
     length = argument();
     to_clk_fall();
     rst_n = 1'b0;
-    for (int c = 0; c < 16; c++)
-      adc_queue[c].delete();
-    adc_valid = '0;
     stream_reset();
     repeat (length)
       @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  task automatic command_rstcns();
+    int unsigned delay;
+    int unsigned length;
+
+    delay  = argument();
+    length = argument();
+    #(real'(delay));
+    rst_n = 1'b0;
+    stream_reset();
+    #(real'(length));
+    rst_n = 1'b1;
+    align = ALIGN_NONE;
   endtask
 
   task automatic command_rstp();
@@ -919,6 +979,8 @@ module wfc_tb;
           command_drain();
         "RSTC":
           command_rstc();
+        "RSTCNS":
+          command_rstcns();
         "RSTP":
           command_rstp();
         "STALL": begin

@@ -110,9 +110,15 @@ def enter_load_mode(case):
     case.poll(STATUS, 1, 1)
 
 
-def start(case, coder, taps, cal):
+def start(case, coder, taps, cal, reset_values=False):
     case.poll(ws.ADDR_ID, ws.ID_VALUE, ALL)
     case.poll(STATUS, 2, 3)
+    if reset_values:
+        case.rd(CODER, wm.CODER_RESET.register())
+        case.rd(CTRL, 0)
+        case.rd(TAP_A, 0)
+        case.rd(TAP_B + 4 * (T - 1), 0)
+        case.rd(CAL_ADDR, 0)
     enter_load_mode(case)
     load(case, coder, taps, cal)
     case.wr(CTRL, 0, 0)
@@ -124,6 +130,13 @@ def read_counters(case, events=None, trunc=None, drops=None):
     case.rd(TRUNC, trunc)
     for q in range(4):
         case.rd(DROP + 4 * q, None if drops is None else drops[q])
+
+
+def read_drops_unchecked(case):
+    # Late samples of a schedule that played across rst_n are counted at a rate
+    # that depends on when the reset ended, so only the access itself is checked.
+    for q in range(4):
+        case.rd(DROP + 4 * q, 0, 0, 0)
 
 
 # ------------------------------------------------------------------
@@ -238,12 +251,12 @@ def run_workload(case):
 
     # Back-to-back starts of unequal length
     case.op("MARK", "lengths")
-    for length in (64, 5, 33, 1, 64, 0, 17, T, 64):
+    for length in (64, 5, 33, 1, 64, 0, 0, 0, 17, T, 64, 0):
         roi = 200 + rng.randint(0, 4)
         case.evt(roi, length, camera_event(rng, channels, roi, length, cal) if length else {})
     case.op("WAITADC")
     case.op("DRAIN")
-    read_counters(case, 29, 0, [0, 0, 0, 0])
+    read_counters(case, 32, 0, [0, 0, 0, 0])
 
 
 def run_stall_gaps(case):
@@ -303,6 +316,14 @@ def run_roi_lengths(case):
     case.evt(7, 0, {wide: contiguous(7, [500, 501, 502])})
     case.op("WAITADC")
 
+    # Empty events back to back, around a full one
+    case.op("MARK", "empty")
+    for _ in range(4):
+        case.evt(rng.randrange(CELLS), 0)
+    case.evt(990, 64, {c: flat(c, 990, 64) for c in narrow})
+    case.evt(1023, 0)
+    case.evt(0, 0)
+
     # Full length, noisy, cut at its region
     case.op("MARK", "full")
     noisy = [0] * CELLS
@@ -321,7 +342,7 @@ def run_roi_lengths(case):
     case.evt(990, 0x401, {c: flat(c, 990, 64) for c in narrow})
     case.op("WAITADC")
     case.op("DRAIN")
-    read_counters(case, 8, 1, [0, 5, 0, 0])
+    read_counters(case, 15, 1, [0, 5, 0, 0])
 
 
 def run_reset_clk(case):
@@ -369,8 +390,7 @@ def run_reset_clk(case):
     case.op("WAITADC")
     case.op("DRAIN")
     case.rd(EVENTS, 1)
-    for q in range(4):
-        case.rd(DROP + 4 * q)
+    read_drops_unchecked(case)
 
     # Reset in mid-stream, then a start in the first cycle after it
     case.op("MARK", "reset_mid_stream")
@@ -403,6 +423,30 @@ def run_reset_clk(case):
     case.rd(CTRL, 0)
     case.rd(STATUS, 2, 3)
 
+    # Pulses shorter than a pclk period while a clk-domain write waits. After
+    # the last one, of 3 ns just after a pclk edge, the clk domain is out of
+    # reset again before the next pclk edge, so only a flag that rst_n itself
+    # clears can show the reset on the pclk side.
+    case.op("MARK", "reset_short")
+    enter_load_mode(case)
+    case.rd(STATUS, 1, 3)
+    case.add("APBBG", CODER, wm.CoderParams(4, 6, 9, 20).register(), 1)
+    case.op("PIDLE", 3)
+    case.op("RSTCNS", 0, 15)
+    case.op("APBWAIT")
+    case.op("PIDLE", 12)
+    case.rd(CODER, wm.CODER_RESET.register())
+    case.rd(CTRL, 0)
+    case.rd(STATUS, 2, 3)
+    for delay, length in ((0, 15), (22, 3)):
+        case.add("APBBG", CTRL, 1, 1)
+        case.op("PIDLE", 2)
+        case.op("RSTCNS", delay, length)
+        case.op("APBWAIT")
+        case.op("PIDLE", 12)
+        case.rd(CTRL, 0)
+        case.rd(STATUS, 2, 3)
+
     # Later events are exact under reloaded settings
     enter_load_mode(case)
     load(case, wm.CoderParams(3, 4, 8, 24), template_taps())
@@ -411,6 +455,24 @@ def run_reset_clk(case):
         case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
     case.rd(EVENTS, 3)
+
+    # The lost event's late samples carry the next event's cells, one every
+    # third cycle, so only the quiet guard after the reset keeps them out.
+    case.op("MARK", "reset_late_cells")
+    slow = {}
+    for c in channels:
+        raws = camera_raw(rng, c, roi, camera_signal(rng, 32, 0.5), cal)
+        slow[c] = [entry for sample in contiguous(roi, raws)
+                   for entry in (sample, junk(rng), junk(rng))]
+    case.evt(roi, 32, slow)
+    case.op("IDLE", 10)
+    case.op("RSTC", 4)
+    late = roi + 16
+    case.evt(late, 16, camera_event(rng, channels, late, 16, cal, 1.0))
+    case.op("DRAIN")
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 1)
+    read_drops_unchecked(case)
 
 
 def run_reset_apb(case):
@@ -474,6 +536,30 @@ def run_reset_apb(case):
     case.op("DRAIN")
     case.rd(EVENTS, 6)
 
+    # presetn while a CAL_DATA write runs on the clk side, then a CODER write
+    # in the first pclk cycle after it. An extra clk-domain read in every other
+    # round changes which tag the cut request carries.
+    case.op("MARK", "reset_apb_tags")
+    enter_load_mode(case)
+    spare = (5 << 10) | 1000
+    rounds = [(3, 1, wm.CoderParams(3, 7, 8, 22)), (3, 1, wm.CoderParams(6, 1, 10, 30)),
+              (2, 2, wm.CoderParams(2, 0, 4, 9)), (4, 1, wm.CoderParams(5, 9, 11, 15))]
+    for index, (wait, hold, coder) in enumerate(rounds):
+        if index % 2:
+            case.rd(CTRL, 1)
+        case.wr(CAL_ADDR, spare + index, 0)
+        case.add("APBBG", CAL_DATA, wm.cal_word(index, 4095 - index, 7), 0)
+        case.op("PIDLE", wait)
+        case.op("RSTP", hold)
+        case.op("APBWAIT")
+        case.wr(CODER, coder.register(), 0)
+        case.rd(CODER, coder.register())
+        case.rd(CAL_ADDR, 0)
+    case.wr(CTRL, 0, 0)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 0.8))
+    case.op("DRAIN")
+    case.rd(EVENTS, 7)
+
 
 def run_load_mode(case):
     rng = case.rng
@@ -485,7 +571,7 @@ def run_load_mode(case):
     cal[(2, 1023)] = wm.cal_word(2048, 2048, 128)
     cal[(3, 0)] = wm.cal_word(17, 1000, 3)
     coder = wm.CoderParams(2, 3, 6, 16)
-    start(case, coder, template_taps(), cal)
+    start(case, coder, template_taps(), cal, reset_values=True)
 
     # Loads outside load mode fail and change nothing
     case.op("MARK", "outside_load_mode")
@@ -506,6 +592,13 @@ def run_load_mode(case):
         case.wr(addr, ALL, 1)
     for addr in (ws.ADDR_ID, STATUS, EVENTS, TRUNC, DROP, DROP + 4, DROP + 8, DROP + 12):
         case.wr(addr, 0, 1)
+
+    # Addresses with bits 1:0 set are not in the map
+    for addr in (0x001, 0x002, 0x003, 0x005, 0x00E, 0x013, 0x031, 0x035, 0x036,
+                 TAP_A + 1, TAP_B + 4 * (T - 1) + 2, 0xFFF):
+        case.rd(addr, 0, 0, 1)
+        case.wr(addr, ALL, 1)
+    case.rd(CAL_ADDR, (4 << 10) | roi)
     taps = template_taps()
     for k in range(T):
         case.rd(TAP_A + 4 * k, signed12(taps[0][k]))
@@ -533,22 +626,33 @@ def run_load_mode(case):
         case.wr(CODER, wm.CoderParams(*params).register(), 1)
     case.rd(CODER, coder.register())
 
-    # New coder and coefficients, read back
+    # New coder and coefficients, read back. Bits 31:18 of a CODER write are
+    # ignored, and unaligned writes change nothing even in load mode.
     coder = wm.CoderParams(8, 12, 11, 32)
     case.wr(CODER, coder.register(), 0)
     case.rd(CODER, coder.register())
+    case.wr(CODER, 0xFFFC0000 | wm.CoderParams(3, 2, 7, 12).register(), 0)
+    case.rd(CODER, wm.CoderParams(3, 2, 7, 12).register())
+    case.wr(CODER, 0xABC40000 | wm.CoderParams(0, 2, 7, 12).register(), 1)
+    for addr in (CODER + 1, CODER + 2, CODER + 3):
+        case.wr(addr, coder.register(), 1)
+    case.rd(CODER, wm.CoderParams(3, 2, 7, 12).register())
     case.wr(CODER, wm.CoderParams(4, 0, 5, 8).register(), 0)
     taps = ([rng.randint(-300, 700) for _ in range(T)], [rng.randint(-2048, 2047) for _ in range(T)])
     taps[0][0] = -2048
     taps[1][T - 1] = 2047
     load(case, taps=taps)
+    case.wr(TAP_A + 4, 0xABCDE000 | signed12(taps[0][1]), 0)
+    case.wr(TAP_B + 4 * (T - 1) + 1, 0, 1)
     for k in range(T):
         case.rd(TAP_A + 4 * k, signed12(taps[0][k]))
         case.rd(TAP_B + 4 * k, signed12(taps[1][k]))
 
     # Calibration read-back and the address increment across channels
     case.op("MARK", "cal_readback")
-    case.wr(CAL_ADDR, (3 << 10) | roi, 0)
+    case.wr(CAL_ADDR, 0xFFFFC000 | (3 << 10) | roi, 0)
+    case.wr(CAL_DATA + 1, 0, 1)
+    case.rd(CAL_DATA + 2, 0, 0, 1)
     for cell in range(roi, roi + 3):
         case.rd(CAL_DATA, cal[(3, cell)])
     case.rd(CAL_ADDR, (3 << 10) | (roi + 3))
@@ -584,10 +688,11 @@ def run_load_mode(case):
         case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 0.8))
     case.op("DRAIN")
 
-    # Set and cleared while idle
+    # Set and cleared while idle, the clear with every unused bit set
     enter_load_mode(case)
     case.rd(STATUS, 1, 3)
-    case.wr(CTRL, 0, 0)
+    case.wr(CTRL, 0xFFFFFFFE, 0)
+    case.rd(CTRL, 0)
     case.rd(STATUS, 2, 3)
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
@@ -647,7 +752,23 @@ def run_truncation(case):
     values = wm.shape_samples(rng, 448, [5, 4], coder, -2000, 2000)
     case.evt(roi, 448, {3: contiguous(roi, raws(values))})
     case.op("DRAIN")
-    read_counters(case, 8, None, [0, 0, 0, 0])
+
+    # Short events back to back, quiet codes first and then escapes of 46 bits,
+    # so most of a channel's words complete at the end of its ROI
+    case.op("MARK", "short_escapes")
+    enter_load_mode(case)
+    load(case, wm.CoderParams(8, 0, 11, 32))
+    case.wr(CTRL, 0, 0)
+    for stall in (0, 0, 3, 3):
+        case.op("STALL", stall)
+        schedules = {}
+        for c in channels:
+            quiet = rng.randint(2, 10)
+            schedules[c] = contiguous(roi, [2048] * quiet + [4095 * (n % 2) for n in range(16 - quiet)])
+        case.evt(roi, 16, schedules)
+    case.op("STALL", 0)
+    case.op("DRAIN")
+    read_counters(case, 12, None, [0, 0, 0, 0])
 
 
 def run_calibration(case):
@@ -904,9 +1025,10 @@ def estimate_cycles(commands):
             now += command.args[0]
         elif name in ("PIDLE", "RSTP"):
             now += 4.12 * command.args[0]
-        elif name == "RSTC":
-            now += command.args[0]
-            roi_end = stream_end = now
+        elif name in ("RSTC", "RSTCNS"):
+            now += command.args[0] if name == "RSTC" else 4
+            roi_end = max(roi_end, now) + ws.QUIET_CYCLES
+            stream_end = now
             bank_free = [now, now]
             bank = 0
         elif name == "STALL":
