@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------
+# tools.mk    Tool names and their common options
+# ------------------------------------------------------------------
+
+THREADS     ?= 4
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+SYNTH       ?= gatesyn
+SYNTH_RUN    = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+
+# $(call synth_lint,top,cell and macro models,sources)
+synth_lint   = $(SYNTH) lint --rules chip --portable --threads $(THREADS) \
+               $(addprefix --ours ,$(2)) --gate sg13g2_slgcp_1 --top $(1) $(3)
+
+# ------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------
+
+PNR         ?= laypnr
+PNR_RUN      = $(PNR) -exit -no_init -threads $(THREADS)
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+
+SIM         ?= poppy
+SIM_RUN      = $(SIM) sim --threads $(THREADS)
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+EQUIV       ?= eqcheck
+
+# $(call equiv_job,top,libraries,clocks,resets,control rule) > job.yaml
+equiv_job    = sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(2)|" -e "s|@CLOCKS@|$(3)|" \
+                   -e "s|@RESETS@|$(4)|" -e "s|@CONTROL_RULE@|$(5)|" -e "s|@THREADS@|$(THREADS)|" \
+                   tools/eqcheck.yaml.in
+
+# $(call equiv_ref,top,libraries,boxes,reference,sources)
+equiv_ref    = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) \
+               -o $(4) --findings $(4).findings $(5)
+
+EQUIV_RUN    = $(EQUIV) --config
