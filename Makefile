@@ -1,0 +1,199 @@
+# ------------------------------------------------------------------
+# Makefile    Hooghly-WFC simulation, synthesis and checks
+# ------------------------------------------------------------------
+
+include tools/tools.mk
+
+PDK_ROOT   ?= /opt/pdk
+PERIOD_NS  := 9.71
+empty      :=
+space      := $(empty) $(empty)
+comma      := ,
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+
+# The source lists of the sign-off design files, for both kits
+design_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
+
+QUAD_RTL   := $(call design_files,designs/wfc_quad.json)
+TOP_RTL    := $(call design_files,designs/wfc_top.json)
+SKY130_RTL := $(subst rtl/ihp/,rtl/sky130/,$(TOP_RTL))
+BENCH      := tb/wfc_tb.sv
+TESTS       = $(sort $(basename $(notdir $(wildcard tests/cases/*.cmd))))
+
+.PHONY: cases sim sim-sky130 synth-quad synth-top synth equiv equiv-quad equiv-top lint early check
+
+# ------------------------------------------------------------------
+# Test cases from the reference model
+# ------------------------------------------------------------------
+
+cases:
+	python3 tests/gen_cases.py
+
+# ------------------------------------------------------------------
+# Testbench in Verilator, one run for each case file
+# ------------------------------------------------------------------
+
+IHP_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+IHP_MODELS  := $(IHP_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(IHP_SRAM)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+               $(IHP_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               build/sim/models/ihp_clock_gate.v
+
+SKY_LIB     := $(PDK_ROOT)/sky130A/libs.ref
+SKY_MODELS  := $(SKY_LIB)/sky130_fd_sc_hd/verilog/primitives.v \
+               $(SKY_LIB)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+               $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+               $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# Registers start from random values, as in the sign-off runs
+VERILATOR  ?= verilator
+VL_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+              -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+              --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
+              --top-module wfc_tb -j $(THREADS)
+
+# The kit's model of the clock gate works only in a timing simulator, so
+# the testbench takes this one, a latch that is open while the clock is low.
+define IHP_CLOCK_GATE
+module sg13g2_slgcp_1 (output wire GCLK, input wire GATE, input wire CLK, input wire SCE);
+  reg enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+endef
+
+build/sim/models/ihp_clock_gate.v:
+	$(shell mkdir -p $(@D))$(file > $@,$(IHP_CLOCK_GATE))
+
+build/sim/ihp/Vwfc_tb: $(TOP_RTL) $(BENCH) build/sim/models/ihp_clock_gate.v
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VL_FLAGS) -Mdir $(@D) $(IHP_MODELS) $(TOP_RTL) $(BENCH) > $(@D)/build.log 2>&1 \
+	  || (tail -n 20 $(@D)/build.log; exit 1)
+
+build/sim/sky130/Vwfc_tb: $(SKY130_RTL) $(BENCH)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VL_FLAGS) -Mdir $(@D) $(SKY_MODELS) $(SKY130_RTL) $(BENCH) > $(@D)/build.log 2>&1 \
+	  || (tail -n 20 $(@D)/build.log; exit 1)
+
+# A run passes when it prints BENCH PASS and no failure, as in sign-off.
+run_bench = @fail=0; for test in $(TESTS); do \
+	  ./$(1) +verilator+seed+1 +test=$$test +period_ns=$(PERIOD_NS) > $(dir $(1))$$test.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(dir $(1))$$test.log && \
+	     ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(dir $(1))$$test.log; then \
+	    echo "PASS  $$test"; \
+	  else \
+	    echo "FAIL  $$test  ($(dir $(1))$$test.log)"; fail=1; \
+	  fi; \
+	done; exit $$fail
+
+sim: build/sim/ihp/Vwfc_tb
+	$(call run_bench,$<)
+
+sim-sky130: build/sim/sky130/Vwfc_tb
+	$(call run_bench,$<)
+
+# ------------------------------------------------------------------
+# Synthesis at the IHP slow corner
+# ------------------------------------------------------------------
+
+# The top takes the partition's abstract where the flow has written one
+# from the current partition netlist, and a black box otherwise.
+QUAD_FRESH        := $(shell test build/flow/quad/wfc_quad_slow.lib -nt build/synth/wfc_quad/wfc_quad.v && echo yes)
+QUAD_ABSTRACT_LIB := $(if $(QUAD_FRESH),build/flow/quad/wfc_quad_slow.lib)
+QUAD_ABSTRACT_LEF := $(if $(QUAD_FRESH),build/flow/quad/wfc_quad.lef)
+QUAD_BOX          := $(if $(QUAD_FRESH),,wfc_quad)
+
+synth-quad: build/synth/wfc_quad/wfc_quad.v
+synth-top:  build/synth/wfc_top/wfc_top.v
+synth: synth-quad synth-top
+
+build/synth/wfc_quad/wfc_quad.v: $(QUAD_RTL) constraints/wfc_quad.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) wfc_quad $(@D) $(QUAD_RTL) > $(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
+	@cat $(@D)/counts.txt
+
+build/synth/wfc_top/wfc_top.v: $(TOP_RTL) constraints/wfc_top.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	WFC_QUAD_LIB=$(QUAD_ABSTRACT_LIB) WFC_QUAD_LEF=$(QUAD_ABSTRACT_LEF) \
+	  $(SYNTH_RUN) wfc_top $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
+	@cat $(@D)/counts.txt
+
+# ------------------------------------------------------------------
+# Equivalence of the synthesized netlists with the RTL
+# ------------------------------------------------------------------
+
+IHP_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB    := $(IHP_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CAL_LIB     := $(IHP_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+BANK_LIB    := $(IHP_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# The checker refuses paths through a link, so it works in the real folder.
+EQUIV_DIR    = $(shell mkdir -p build/equiv && cd build/equiv && pwd -P)
+yaml_list    = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+QUAD_LIBS   := $(CELL_LIB) $(CAL_LIB)
+TOP_LIBS    := $(CELL_LIB) $(CAL_LIB) $(BANK_LIB) $(QUAD_ABSTRACT_LIB)
+
+equiv: equiv-quad equiv-top
+
+equiv-quad: build/synth/wfc_quad/wfc_quad.v
+	rm -rf $(EQUIV_DIR)/wfc_quad && mkdir -p $(EQUIV_DIR)/wfc_quad/in
+	$(call equiv_ref,wfc_quad,$(QUAD_LIBS),,$(EQUIV_DIR)/wfc_quad/in/ref.v,$(QUAD_RTL)) \
+	  > $(EQUIV_DIR)/wfc_quad/ref.log 2>&1
+	cp $< $(EQUIV_DIR)/wfc_quad/in/net.v
+	cp -r $(<D)/stages $(EQUIV_DIR)/wfc_quad/in/st
+	$(call equiv_job,wfc_quad,$(call yaml_list,$(QUAD_LIBS)),clk,rst_n: 0,on) \
+	  > $(EQUIV_DIR)/wfc_quad/job.yaml
+	cd $(EQUIV_DIR)/wfc_quad && $(EQUIV_RUN) job.yaml > run.log 2>&1 || (tail -n 3 run.log; exit 1)
+	@tail -n 1 $(EQUIV_DIR)/wfc_quad/run.log
+
+# Two clocks: pulses and crossings are left to the sign-off crossing check.
+equiv-top: build/synth/wfc_top/wfc_top.v
+	rm -rf $(EQUIV_DIR)/wfc_top && mkdir -p $(EQUIV_DIR)/wfc_top/in
+	$(call equiv_ref,wfc_top,$(TOP_LIBS),$(QUAD_BOX),$(EQUIV_DIR)/wfc_top/in/ref.v,$(TOP_RTL)) \
+	  > $(EQUIV_DIR)/wfc_top/ref.log 2>&1
+	cp $< $(EQUIV_DIR)/wfc_top/in/net.v
+	cp -r $(<D)/stages $(EQUIV_DIR)/wfc_top/in/st
+	$(call equiv_job,wfc_top,$(call yaml_list,$(TOP_LIBS)),clk$(comma) pclk,rst_n: 0$(comma) presetn: 0,off) \
+	  > $(EQUIV_DIR)/wfc_top/job.yaml
+	cd $(EQUIV_DIR)/wfc_top && $(EQUIV_RUN) job.yaml > run.log 2>&1 || (tail -n 3 run.log; exit 1)
+	@tail -n 1 $(EQUIV_DIR)/wfc_top/run.log
+
+# ------------------------------------------------------------------
+# Lint
+# ------------------------------------------------------------------
+
+lint: build/sim/models/ihp_clock_gate.v
+	$(call synth_lint,wfc_top,$(IHP_MODELS),$(TOP_RTL))
+
+# ------------------------------------------------------------------
+# Sign-off checks
+# ------------------------------------------------------------------
+
+# Each level's placed DEF where the flow has made one from the current
+# netlist, else the netlist. The top takes its DEF only beside a current
+# abstract of the partition, and runs with a black box otherwise.
+newer       = $(shell test $(1) -nt $(2) && echo $(1))
+QUAD_EARLY  = $(or $(call newer,build/flow/quad/4_place.def,build/synth/wfc_quad/wfc_quad.v),build/synth/wfc_quad/wfc_quad.v)
+TOP_EARLY   = $(or $(if $(QUAD_FRESH),$(call newer,build/flow/top/4_place.def,build/synth/wfc_top/wfc_top.v)),build/synth/wfc_top/wfc_top.v)
+
+early: synth
+	signoff run signoff/wfc_quad.toml --early $(QUAD_EARLY) --out build/signoff-quad-early
+	signoff run signoff/wfc_top.toml --early $(TOP_EARLY) $(if $(QUAD_FRESH),,-D quad_views=build/synth/no_abstract) \
+	  --out build/signoff-top-early
+
+check:
+	signoff run signoff/wfc_quad.toml --only lock,design,bench --out build/signoff-quad-check
+	signoff run signoff/wfc_top.toml --only lock,design,bench --out build/signoff-top-check
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+QUAD_NETLIST := build/synth/wfc_quad/wfc_quad.v
+TOP_NETLIST  := build/synth/wfc_top/wfc_top.v
+OPENROAD     ?= openroad
+
+include flow/flow.mk

@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------
+# wfc_quad.toml    Partition sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/wfc_quad.limits.toml"
+design  = "designs/wfc_quad.json"
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+[files]
+synth = "build/synth/wfc_quad/wfc_quad.v"
+def   = "build/flow/quad/6_detail.def"
+gds   = "build/flow/quad/wfc_quad.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wfc_quad.sdc"]
+vars = { WFC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wfc_quad.sdc"]
+vars = { WFC_MODE = "shift" }
+
+# ------------------------------------------------------------------
+# Boundary budgets, both modes
+# ------------------------------------------------------------------
+
+# The ADC path gets the top's 1.2 ns on top of the 4.4 ns outside.
+[[timing.port]]
+name     = "adc_*"
+input_ns = [0.0, 5.6]
+
+# Every other port meets a flop of the top's slice.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# The output banks are outside the partition, in the top that its bench runs.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"

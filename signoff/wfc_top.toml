@@ -1,0 +1,175 @@
+# ------------------------------------------------------------------
+# wfc_top.toml    Top-level sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/wfc_top.limits.toml"
+design  = "designs/wfc_top.json"
+
+# The partition's views; an early run can name another folder with -D.
+[vars]
+quad_views = "build/flow/quad"
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+[files]
+synth = "build/synth/wfc_top/wfc_top.v"
+def   = "build/flow/top/6_detail.def"
+gds   = "build/flow/top/wfc_top.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wfc_top.sdc"]
+vars = { WFC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wfc_top.sdc"]
+vars = { WFC_MODE = "shift" }
+
+# ------------------------------------------------------------------
+# Port budgets that the specification leaves to the implementation
+# ------------------------------------------------------------------
+
+# evt_ready is held to the stream's budget.
+[[timing.port]]
+name      = "evt_ready"
+output_ns = [0.0, 3.9]
+
+# Scan ports carry data only in shift. In func they keep a nominal budget.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# The functional budgets hold while shifting too.
+[[timing.port]]
+name      = "adc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.4]
+
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = "trig_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Drive and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "wfc_quad"
+lef  = "$quad_views/wfc_quad.lef"
+gds  = "$quad_views/wfc_quad.gds"
+lib  = { slow = "$quad_views/wfc_quad_slow.lib", typical = "$quad_views/wfc_quad_typ.lib", fast = "$quad_views/wfc_quad_fast.lib" }
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# The shift mode bypasses the reset synchronizers with scan_mode.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers while shifting, and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "clk-domain reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "pclk-domain reset, asserted asynchronously and released through its reset synchronizer"
+
+# APB handshake: the request and its held fields go from pclk to clk.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.cross_req"]
+reason = "four-phase request, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.cross_write", "u_apb.cross_addr", "u_apb.cross_cell", "u_apb.cross_wdata"]
+reason = "request fields, held from the rise of the request until its fall and read only behind the synchronized request"
+
+# APB handshake: the acknowledge and the read result go from clk to pclk.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ldpath.cross_ack"]
+reason = "four-phase acknowledge, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ldpath.cross_rdata", "u_ldpath.cross_error"]
+reason = "read data and error, held while the acknowledge is high and read only behind the synchronized acknowledge"
+
+# Out-of-reset flag of the clk domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ldpath.cross_alive"]
+reason = "level that rises once the clk domain leaves reset and falls with rst_n"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
