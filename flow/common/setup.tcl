@@ -1,0 +1,273 @@
+# ------------------------------------------------------------------
+# setup.tcl    Views, stage files and queries shared by the stages
+# ------------------------------------------------------------------
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set level    $::env(FLOW_LEVEL)
+set out_dir  $::env(FLOW_OUT)
+
+source $::env(FLOW_PLATFORM)/platform.tcl
+source $flow_dir/$level/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $out_dir/reports
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# Hardened blocks of a lower level come in through FLOW_BLOCK_LEF and
+# FLOW_BLOCK_LIB, which are empty for the partition.
+proc block_views {kind} {
+  if {[info exists ::env(FLOW_BLOCK_$kind)]} {
+    return $::env(FLOW_BLOCK_$kind)
+  }
+  return {}
+}
+
+# Timing is at the slow corner unless FLOW_CORNER names another one.
+proc read_libraries {} {
+  set corner slow
+  if {[info exists ::env(FLOW_CORNER)]} {
+    set corner $::env(FLOW_CORNER)
+  }
+  foreach lib [concat $::platform(lib,$corner) [block_views LIB]] {
+    read_liberty $lib
+  }
+}
+
+proc read_netlist {} {
+  read_lef -tech -library $::platform(tech_lef)
+  read_lef -library $::platform(cell_lef)
+  foreach lef [concat $::platform(sram_lefs) [block_views LEF]] {
+    read_lef -library $lef
+  }
+  read_libraries
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $::design_top
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::platform(wire_rc)
+  set_dont_use $::platform(dont_use)
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::out_dir/$name.odb
+  read_constraints
+  set_routing_layers -signal $::min_route_layer-$::max_route_layer
+}
+
+proc save_stage {name} {
+  write_db  $::out_dir/$name.odb
+  write_def $::out_dir/$name.def
+}
+
+# ------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {int(round($microns * [[block] getDbUnitsPerMicron]))}]
+}
+
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Channel or partition number of a macro, taken from the first number
+# in its instance path (u_ch2/u_ram/u_mem, u_quad3).
+proc instance_index {inst} {
+  if {![regexp {(\d+)} [$inst getName] -> index]} {
+    error "no index in the instance name [$inst getName]"
+  }
+  return $index
+}
+
+proc sort_by_index {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [instance_index $inst] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc require_count {insts count what} {
+  if {[llength $insts] != $count} {
+    error "expected $count $what, found [llength $insts]"
+  }
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+proc std_cell_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Port names of the buses, each bus in bit order.
+proc bus_bits {buses} {
+  set bits {}
+  foreach bus $buses {
+    set keyed {}
+    foreach port [get_ports -quiet $bus*] {
+      set name [get_name $port]
+      if {![regexp {\[(\d+)\]$} $name -> index]} {
+        set index 0
+      }
+      lappend keyed [list $index $name]
+    }
+    foreach pair [lsort -integer -index 0 $keyed] {
+      lappend bits [lindex $pair 1]
+    }
+  }
+  return $bits
+}
+
+proc bit_of {port} {
+  if {[regexp {\[(\d+)\]$} $port -> index]} {
+    return $index
+  }
+  return 0
+}
+
+# ------------------------------------------------------------------
+# Stage checks
+# ------------------------------------------------------------------
+
+# Every supply pin of every cell and macro sits on a supply net.
+proc check_supplies {} {
+  set open {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins are not connected, first [lindex $open 0]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# Every macro is fixed inside the core, on the manufacturing grid and
+# clear of every other macro.
+proc check_macros {} {
+  set grid  [[ord::get_db] getTech]
+  set step  [expr {[$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1}]
+  set core  [[block] getCoreArea]
+  set boxes {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name reaches outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $step || $y % $step} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        error "macro $name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Every endpoint is timed and every register has a clock.
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+    error "the constraints leave endpoints untimed or registers unclocked"
+  }
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+# Area, utilization and, once cells have places, setup slack at the
+# slow corner with placement parasitics.
+proc report_stage {name {timed 1}} {
+  set core      [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set macros    0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set cells [std_cell_area]
+
+  set lines {}
+  lappend lines [format "%-20s %s"   stage             $name]
+  lappend lines [format "%-20s %d"   instances         [llength [[block] getInsts]]]
+  lappend lines [format "%-20s %.1f" std_cell_area_um2 $cells]
+  lappend lines [format "%-20s %.1f" macro_area_um2    $macros]
+  lappend lines [format "%-20s %.1f" core_area_um2     $core_area]
+  lappend lines [format "%-20s %.2f" utilization_pct   [expr {100.0 * $cells / ($core_area - $macros)}]]
+  if {$timed} {
+    estimate_parasitics -placement
+    lappend lines [format "%-20s %s" wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]]
+    lappend lines [format "%-20s %s" tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+  }
+
+  set report [open $::out_dir/reports/$name.rpt w]
+  puts $report [join $lines "\n"]
+  close $report
+  puts [join $lines "\n"]
+}

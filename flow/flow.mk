@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------
+# flow.mk    Layout stages of the partition and the top
+# ------------------------------------------------------------------
+
+FLOW_THREADS  := 8
+FLOW_BUILD    := build/flow
+FLOW_PLATFORM := $(FLOW_BUILD)/platform
+PYTHON        ?= python3
+
+QUAD_NETLIST  ?= build/synth/wfc_quad/wfc_quad.v
+QUAD_SDC      ?= constraints/wfc_quad.sdc
+TOP_NETLIST   ?= build/synth/wfc_top/wfc_top.v
+TOP_SDC       ?= constraints/wfc_top.sdc
+
+QUAD_DIR      := $(FLOW_BUILD)/quad
+TOP_DIR       := $(FLOW_BUILD)/top
+QUAD_LEF      := $(QUAD_DIR)/wfc_quad.lef
+QUAD_LIB      := $(QUAD_DIR)/wfc_quad_slow.lib
+QUAD_VIEWS    := $(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_typ.lib $(QUAD_DIR)/wfc_quad_fast.lib
+
+FLOW_COMMON   := flow/common/setup.tcl $(FLOW_PLATFORM)/platform.tcl
+
+.PHONY: flow flow-quad flow-top flow-pictures flow-check flow-check-quad flow-check-top \
+        flow-check-test flow-clean
+
+flow: flow-quad flow-top
+
+flow-quad: $(QUAD_DIR)/6_detail.odb $(QUAD_VIEWS)
+
+flow-top: $(TOP_DIR)/6_detail.odb
+
+flow-pictures: $(QUAD_DIR)/wfc_quad.png $(TOP_DIR)/wfc_top.png
+
+# ------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------
+
+$(FLOW_PLATFORM)/platform.tcl: flow/platform.py
+	$(PYTHON) flow/platform.py $(FLOW_PLATFORM)
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# $(call flow_stage,level,netlist,sdc,block views,script[,corner])
+define flow_stage
+	@mkdir -p $(dir $@)logs
+	FLOW_LEVEL=$(1) FLOW_OUT=$(dir $@) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_NETLIST=$(2) FLOW_SDC=$(3) FLOW_BLOCK_LEF="$(word 1,$(4))" FLOW_BLOCK_LIB="$(word 2,$(4))" \
+	FLOW_CORNER=$(or $(6),slow) \
+	$(PNR) -no_init -threads $(FLOW_THREADS) -log $(dir $@)logs/$(basename $(notdir $@)).log -exit $(5)
+endef
+
+define level_stages
+$(2)/1_floorplan.odb: $(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(3) $(4) $(5)
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/$(1)/floorplan.tcl)
+
+$(2)/2_scan.odb: $(2)/1_floorplan.odb flow/common/scan.tcl flow/common/scan_swap.tcl
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/scan_swap.tcl)
+
+$(2)/3_grid.odb: $(2)/2_scan.odb flow/$(1)/grid.tcl
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/$(1)/grid.tcl)
+
+$(2)/4_place.odb: $(2)/3_grid.odb flow/common/scan.tcl flow/common/place.tcl
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/place.tcl)
+
+$(2)/5_repair.odb: $(2)/4_place.odb flow/common/repair.tcl
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/repair.tcl)
+
+$(2)/6_detail.odb: $(2)/5_repair.odb flow/common/detail.tcl
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/detail.tcl)
+endef
+
+$(eval $(call level_stages,quad,$(QUAD_DIR),$(QUAD_NETLIST),$(QUAD_SDC),))
+$(eval $(call level_stages,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_LEF) $(QUAD_LIB)))
+
+# The top places the partition from its abstract and its slow timing
+# view, which come from the placed partition until it is routed. Each
+# corner's view is written in a session of its own.
+$(QUAD_LEF) $(QUAD_LIB) &: $(QUAD_DIR)/6_detail.odb flow/quad/abstract.tcl
+	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,slow)
+
+$(QUAD_DIR)/wfc_quad_%.lib: $(QUAD_DIR)/6_detail.odb flow/quad/abstract.tcl
+	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,$*)
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+# The pictures are drawn from the DEF, since the drawing tool cannot
+# read the placer's database.
+# $(call flow_picture,def,block views)
+define flow_picture
+	$(if $(OPENROAD),,$(error OPENROAD is not set in tools/tools.mk))
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(1) FLOW_PICTURE=$@ \
+	FLOW_BLOCK_LEF="$(2)" $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/common/picture.tcl
+endef
+
+$(QUAD_DIR)/wfc_quad.png: $(QUAD_DIR)/6_detail.odb flow/common/picture.tcl
+	$(call flow_picture,$(QUAD_DIR)/6_detail.def,)
+
+$(TOP_DIR)/wfc_top.png: $(TOP_DIR)/6_detail.odb $(QUAD_LEF) flow/common/picture.tcl
+	$(call flow_picture,$(TOP_DIR)/6_detail.def,$(QUAD_LEF))
+
+# ------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------
+
+flow-check: flow-check-quad flow-check-top
+
+flow-check-quad: $(QUAD_DIR)/6_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --level quad --platform $(FLOW_PLATFORM)/platform.json \
+	  --settings flow/quad/settings.tcl --def $(QUAD_DIR)/6_detail.def
+
+flow-check-top: $(TOP_DIR)/6_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --level top --platform $(FLOW_PLATFORM)/platform.json \
+	  --settings flow/top/settings.tcl --def $(TOP_DIR)/6_detail.def --lef $(QUAD_LEF)
+
+flow-check-test: $(QUAD_DIR)/6_detail.odb $(TOP_DIR)/6_detail.odb
+	tests/check_floorplan_bad.sh $(QUAD_DIR)/6_detail.def $(TOP_DIR)/6_detail.def $(QUAD_LEF) \
+	  $(FLOW_PLATFORM)/platform.json
+
+flow-clean:
+	rm -rf $(QUAD_DIR) $(TOP_DIR) $(FLOW_PLATFORM)

@@ -1,0 +1,31 @@
+# ------------------------------------------------------------------
+# abstract.tcl    Partition abstract and timing view of one corner
+# ------------------------------------------------------------------
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common setup.tcl]
+
+read_libraries
+read_db $out_dir/6_detail.odb
+
+# The view is written without the SDC's driving cells, which would
+# count into every arc of it, and in a session of its own, because a
+# second corner loaded beside it would give it the slow corner's
+# clock-to-output times.
+set corner  $::env(FLOW_CORNER)
+set source  [open $::env(FLOW_SDC)]
+set written [open $out_dir/abstract_$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $written $line
+  }
+}
+close $source
+close $written
+read_sdc $out_dir/abstract_$corner.sdc
+source $platform(wire_rc)
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+}

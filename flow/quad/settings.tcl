@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# settings.tcl    Partition layout settings by flow stage
+# ------------------------------------------------------------------
+
+set design_top          wfc_quad
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The outline is sized from the netlist: the cell area, grown by scan,
+# clock tree and repair, fills the core less the SRAMs at the target.
+set utilization_target  0.52
+set utilization_growth  0.30
+set aspect_ratio        1.381
+set core_margin_um      2.0
+set input_strip_um      60.0
+set cal_channel_um      150.0
+set middle_gap_min_um   120.0
+set north_region_min_um 300.0
+
+set sram_master         RM_IHPSG13_1P_1024x32_c2_bm_bist
+set sram_count          4
+set sram_halo_um        10.0
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set adc_buses           {adc_sample adc_cell adc_valid}
+set channels            4
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_across   {Metal3 Metal5}
+set pin_edge_margin_um  10.0
+set clock_port          clk
+
+# ------------------------------------------------------------------
+# Routing and grid
+# ------------------------------------------------------------------
+
+set min_route_layer     Metal2
+set max_route_layer     Metal5
+set supply_pin_layer    TopMetal1
+set rail_width_um       0.44
+set strap_width_um      2.20
+set strap_pitch_um      75.60
+set sram_strap_pitch_um 20.00
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# Chains of each clock, with the scan_in and scan_out bits they use
+set scan_chains         {clk {0 1 2 3}}
+set scan_enable_port    scan_en
+
+# ------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------
+
+set place_density       0.62
+set scan_band_um        40.0
+set setup_margin_ns     0.0
