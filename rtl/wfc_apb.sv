@@ -7,6 +7,7 @@ module wfc_apb
 (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        clk_rst_n,
 
   // APB3
   input  logic        apb_psel,
@@ -19,6 +20,7 @@ module wfc_apb
 
   // Request toward the clk domain, held while cross_req is high
   output logic        cross_req,
+  output logic        cross_tag,
   output logic        cross_write,
   output logic [6:0]  cross_addr,
   output logic [13:0] cross_cell,
@@ -26,6 +28,7 @@ module wfc_apb
 
   // Acknowledge and state from the clk domain
   input  logic        cross_ack,
+  input  logic        cross_ack_tag,
   input  logic [31:0] cross_rdata,
   input  logic        cross_error,
   input  logic        cross_alive
@@ -51,9 +54,8 @@ module wfc_apb
   logic ack_sync;
   logic alive_sync;
 
-  // Both synchronizers carry clk-domain state, which this domain's reset
-  // does not change, so they have no reset. An access in the first cycle
-  // after presetn then sees the clk domain as it is.
+  // The acknowledge carries clk-domain state, which this domain's reset
+  // does not change, so its synchronizer has no reset.
   wfc_sync u_sync_ack (
     .clk   (pclk),
     .rst_n (1'b1),
@@ -61,9 +63,14 @@ module wfc_apb
     .q     (ack_sync)
   );
 
+  // The out-of-reset flag is cleared by the raw rst_n, so that even a
+  // pulse shorter than a pclk period is seen here. presetn leaves it
+  // alone, and an access right after presetn sees the clk domain as it
+  // is. cross_alive is still low when rst_n rises, so the release is
+  // clean.
   wfc_sync u_sync_alive (
     .clk   (pclk),
-    .rst_n (1'b1),
+    .rst_n (clk_rst_n),
     .d     (cross_alive),
     .q     (alive_sync)
   );
@@ -110,12 +117,41 @@ module wfc_apb
                || (apb_pwrite && (is_id || is_clk_ro));
 
   // ---------------------------------------------------------------
+  // Response capture
+  // ---------------------------------------------------------------
+
+  // The acknowledge's tag and error go only into these registers,
+  // enabled by the synchronized acknowledge, and are compared one
+  // cycle later. The read data goes the same way into apb_prdata, and
+  // the clk side returns it as 0 for writes and errors.
+  logic ack_held;
+  logic response_tag;
+  logic response_error;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_held <= 1'b0;
+    end else begin
+      ack_held <= ack_sync;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (ack_sync) begin
+      response_tag   <= cross_ack_tag;
+      response_error <= cross_error;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Transfer control
   // ---------------------------------------------------------------
 
   logic        waiting;
   logic        answered;
   logic        start;
+  logic        raise;
+  logic        own_ack;
   logic [13:0] cal_addr;
 
   // A transfer is taken in its setup cycle, or in an access cycle whose
@@ -123,9 +159,13 @@ module wfc_apb
   // needed.
   assign start = apb_psel && !apb_pready && !waiting;
 
-  // The acknowledge's data and error go only into the response
-  // registers, enabled by the synchronized acknowledge. CAL_ADDR steps
-  // one cycle later, from the response registers.
+  // A new request waits until the last acknowledge has fallen
+  assign raise = start && !is_bad && !is_local && alive_sync && !ack_sync;
+
+  assign own_ack = ack_held && response_tag == cross_tag;
+
+  // CAL_ADDR steps one cycle after the access, from the response
+  // registers.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       waiting     <= 1'b0;
@@ -160,7 +200,7 @@ module wfc_apb
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= '0;
-        end else if (!ack_sync) begin
+        end else if (raise) begin
           waiting   <= 1'b1;
           cross_req <= 1'b1;
         end
@@ -171,25 +211,40 @@ module wfc_apb
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= '0;
-        end else if (ack_sync) begin
+        end else if (own_ack) begin
           waiting     <= 1'b0;
           answered    <= 1'b1;
           cross_req   <= 1'b0;
           apb_pready  <= 1'b1;
-          apb_pslverr <= cross_error;
-          apb_prdata  <= cross_write ? 32'd0 : cross_rdata;
+          apb_pslverr <= response_error;
+        end else if (ack_sync) begin
+          apb_prdata <= cross_rdata;
         end
       end
     end
   end
 
-  // Request fields, stable from the rise of cross_req until its fall
+  // Request fields, stable from the rise of cross_req until its fall.
+  // The tag is the opposite of the last one that the clk side took, so
+  // after presetn the next request never matches a request that the
+  // clk side may still be finishing.
   always_ff @(posedge pclk) begin
-    if (start) begin
+    if (raise) begin
+      cross_tag   <= !cross_ack_tag;
       cross_write <= apb_pwrite;
       cross_addr  <= word[6:0];
       cross_cell  <= cal_addr;
       cross_wdata <= apb_pwdata;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  always @(posedge pclk) begin
+    if (raise) begin
+      assert (!cross_req);
     end
   end
 

@@ -1,44 +1,52 @@
 // ----------------------------------------------------------------
-// wfc_asm.sv    Event assembler: bank writes, counts and header
+// wfc_asm.sv    Event assembler: bank writes, counts and features
 // ----------------------------------------------------------------
 
 module wfc_asm
   import wfc_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
   // Slices
-  input  logic [QUADS-1:0]           word_push,
-  output logic [QUADS-1:0]           word_pop,
-  input  logic [QUADS*WORD_BITS-1:0] word_data,
-  input  logic [QUADS*2-1:0]         word_chan,
-  input  logic [QUADS-1:0]           word_bank,
-  input  logic [QUADS-1:0]           word_last,
-  input  logic [QUADS-1:0]           word_trunc,
+  input  logic [QUADS-1:0]             word_push,
+  output logic [QUADS-1:0]             word_pop,
+  input  logic [QUADS*WORD_BITS-1:0]   word_data,
+  input  logic [QUADS*2-1:0]           word_chan,
+  input  logic [QUADS-1:0]             word_bank,
+  input  logic [QUADS-1:0]             word_last,
+  input  logic [QUADS-1:0]             word_trunc,
 
   // Event control
-  input  logic                       ev_start,
-  input  logic [CELL_BITS-1:0]       ev_roi_start,
-  input  logic [ROI_BITS-1:0]        ev_roi_len,
-  input  logic                       ev_bank,
-  input  logic [15:0]                event_count,
-  output logic                       bank_close,
-  output logic                       bank_close_id,
+  input  logic                         ev_start,
+  input  logic [CELL_BITS-1:0]         ev_roi_start,
+  input  logic [ROI_BITS-1:0]          ev_roi_len,
+  input  logic                         ev_bank,
+  input  logic [15:0]                  event_count,
+  output logic                         bank_close,
+  output logic                         bank_close_id,
+  output logic [1:0]                   bank_open,
 
   // Load path
-  input  logic [17:0]                coder,
-  output logic                       trunc_seen,
+  input  logic [17:0]                  coder,
+  output logic                         trunc_seen,
 
   // Bank write port
-  output logic                       wr_en,
-  output logic                       wr_bank,
-  output logic [8:0]                 wr_addr,
-  output logic [WORD_BITS-1:0]       wr_data
+  output logic                         wr_en,
+  output logic                         wr_bank,
+  output logic [8:0]                   wr_addr,
+  output logic [WORD_BITS-1:0]         wr_data,
+
+  // Header and feature words toward the stream
+  input  logic                         head_bank,
+  input  logic [4:0]                   head_index,
+  output logic [WORD_BITS-1:0]         head_word,
+  input  logic                         count_bank,
+  output logic [CHANNELS*5-1:0]        counts
 );
 
-  localparam int          COUNT_BITS = 5;
-  localparam logic [8:0]  TOTAL_BASE = 9'(HEADER_WORDS + CHANNELS);
+  localparam int         COUNT_BITS = 5;
+  localparam logic [8:0] TOTAL_BASE = 9'(HEADER_WORDS + CHANNELS);
 
   // ---------------------------------------------------------------
   // Round-robin grant
@@ -53,7 +61,6 @@ module wfc_asm
   logic [1:0]       last_grant;
   logic [1:0]       grant_index;
   logic             grant_any;
-  logic             header_hold;
 
   always_comb begin
     for (int s = 0; s < QUADS; s++) begin
@@ -66,7 +73,7 @@ module wfc_asm
     grant_index = last_grant;
     grant_any   = 1'b0;
     for (int offset = 1; offset <= QUADS; offset++) begin
-      if (!grant_any && !header_hold && candidate[2'(32'(last_grant) + offset)]) begin
+      if (!grant_any && candidate[2'(32'(last_grant) + offset)]) begin
         grant_any   = 1'b1;
         grant_index = 2'(32'(last_grant) + offset);
       end
@@ -126,51 +133,50 @@ module wfc_asm
     end
   end
 
+  logic data_word;
+  logic feature_word;
+
+  assign data_word    = word_valid && !word_feature;
+  assign feature_word = word_valid && word_feature;
+
   // ---------------------------------------------------------------
-  // Event state per bank
+  // Event registers per bank
   // ---------------------------------------------------------------
 
+  // Everything but the data words is kept here and read by the stream
+  // while the bank is closed. The next event of a bank starts only once
+  // the stream has sent it, so ev_start clears the bank's state.
   logic [15:0]           event_number [2];
   logic [CELL_BITS-1:0]  roi_start    [2];
   logic [ROI_BITS-1:0]   roi_len      [2];
+  logic [17:0]           event_coder  [2];
+  logic [WORD_BITS-1:0]  feature      [2][CHANNELS];
 
   always_ff @(posedge clk) begin
     if (ev_start) begin
       event_number[ev_bank] <= event_count;
       roi_start[ev_bank]    <= ev_roi_start;
       roi_len[ev_bank]      <= ev_roi_len;
+      event_coder[ev_bank]  <= coder;
+    end
+    if (feature_word) begin
+      feature[word_bank_sel][word_channel] <= word;
     end
   end
 
-  logic [COUNT_BITS-1:0] word_count    [2][CHANNELS];
-  logic [CHANNELS-1:0]   trunc_mask    [2];
-  logic [4:0]            feature_count [2];
-  logic [8:0]            total         [2];
-  logic                  close_bank;
-  logic [1:0]            header_index;
-  logic                  header_due;
-  logic                  header_write;
-  logic                  header_done;
-  logic [1:0]            holes;
+  logic [COUNT_BITS-1:0] word_count   [2][CHANNELS];
+  logic [CHANNELS-1:0]   feature_seen [2];
+  logic [CHANNELS-1:0]   trunc_mask   [2];
+  logic [8:0]            total        [2];
+  logic [CHANNELS-1:0]   seen_after;
+  logic                  closing;
 
-  assign header_due   = feature_count[close_bank] == 5'(CHANNELS);
-  assign header_write = header_due && !word_valid;
-  assign header_done  = header_write && header_index == 2'd2;
-
-  // Three empty slots are made for the header by holding the grants,
-  // counted from the grant side, since a slot reaches the write stage
-  // two cycles after its grant.
-  assign header_hold = header_due && holes != 2'd3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      holes <= '0;
-    end else if (!header_due || header_done) begin
-      holes <= '0;
-    end else if (!grant_any && holes != 2'd3) begin
-      holes <= holes + 2'd1;
-    end
+  always_comb begin
+    seen_after               = feature_seen[word_bank_sel];
+    seen_after[word_channel] = 1'b1;
   end
+
+  assign closing = feature_word && seen_after == '1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,105 +184,123 @@ module wfc_asm
         for (int c = 0; c < CHANNELS; c++) begin
           word_count[b][c] <= '0;
         end
-        trunc_mask[b]    <= '0;
-        feature_count[b] <= '0;
-        total[b]         <= TOTAL_BASE;
+        feature_seen[b] <= '0;
+        trunc_mask[b]   <= '0;
+        total[b]        <= TOTAL_BASE;
       end
-      close_bank   <= 1'b0;
-      header_index <= '0;
+      bank_open <= 2'b00;
     end else begin
-      if (word_valid) begin
-        if (word_feature) begin
-          feature_count[word_bank_sel]             <= feature_count[word_bank_sel] + 5'd1;
-          trunc_mask[word_bank_sel][word_channel]  <= word_cut;
-        end else begin
-          word_count[word_bank_sel][word_channel] <= word_count[word_bank_sel][word_channel] + 5'd1;
-          total[word_bank_sel]                    <= total[word_bank_sel] + 9'd1;
-        end
+      if (data_word) begin
+        word_count[word_bank_sel][word_channel] <= word_count[word_bank_sel][word_channel] + 5'd1;
+        total[word_bank_sel]                    <= total[word_bank_sel] + 9'd1;
       end
-      if (header_write) begin
-        header_index <= header_index + 2'd1;
+      if (feature_word) begin
+        feature_seen[word_bank_sel]             <= seen_after;
+        trunc_mask[word_bank_sel][word_channel] <= word_cut;
       end
-      if (header_done) begin
+      if (closing) begin
+        bank_open[word_bank_sel] <= 1'b0;
+      end
+      if (ev_start) begin
         for (int c = 0; c < CHANNELS; c++) begin
-          word_count[close_bank][c] <= '0;
+          word_count[ev_bank][c] <= '0;
         end
-        trunc_mask[close_bank]    <= '0;
-        feature_count[close_bank] <= '0;
-        total[close_bank]         <= TOTAL_BASE;
-        close_bank                <= ~close_bank;
-        header_index              <= '0;
+        feature_seen[ev_bank] <= '0;
+        trunc_mask[ev_bank]   <= '0;
+        total[ev_bank]        <= TOTAL_BASE;
+        bank_open[ev_bank]    <= 1'b1;
       end
     end
-  end
-
-  // ---------------------------------------------------------------
-  // Header words
-  // ---------------------------------------------------------------
-
-  logic [WORD_BITS-1:0] header_word;
-  logic [8*COUNT_BITS-1:0] counts_low;
-  logic [8*COUNT_BITS-1:0] counts_high;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      counts_low[(7-c)*COUNT_BITS +: COUNT_BITS]  = word_count[close_bank][c];
-      counts_high[(7-c)*COUNT_BITS +: COUNT_BITS] = word_count[close_bank][c+8];
-    end
-  end
-
-  always_comb begin
-    case (header_index)
-      2'd0: header_word = {HEADER_MARKER,
-                           event_number[close_bank],
-                           roi_start[close_bank],
-                           roi_len[close_bank],
-                           coder[3:0],
-                           coder[7:4],
-                           coder[11:8],
-                           coder[17:12],
-                           1'b0};
-      2'd1: header_word = {trunc_mask[close_bank], counts_low, 8'd0};
-      default: header_word = {counts_high, total[close_bank], 15'd0};
-    endcase
   end
 
   // ---------------------------------------------------------------
   // Write stage
   // ---------------------------------------------------------------
 
+  // Data words only. Channel c owns addresses 30c to 30c + 29.
   logic [8:0] region_base;
 
-  assign region_base = 9'(REGION_BASE) + 9'(REGION_WORDS) * 9'(word_channel);
+  assign region_base = 9'(REGION_WORDS) * 9'(word_channel);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en         <= 1'b0;
-      bank_close    <= 1'b0;
-      trunc_seen    <= 1'b0;
+      wr_en      <= 1'b0;
+      bank_close <= 1'b0;
+      trunc_seen <= 1'b0;
     end else begin
-      wr_en      <= word_valid || header_write;
-      bank_close <= header_done;
-      trunc_seen <= word_valid && word_feature && word_cut;
+      wr_en      <= data_word;
+      bank_close <= closing;
+      trunc_seen <= feature_word && word_cut;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
+    if (data_word) begin
       wr_bank <= word_bank_sel;
       wr_data <= word;
-      if (word_feature) begin
-        wr_addr <= 9'(FEATURE_BASE) + 9'(word_channel);
-      end else begin
-        wr_addr <= region_base + 9'(word_count[word_bank_sel][word_channel]);
-      end
-    end else begin
-      wr_bank <= close_bank;
-      wr_data <= header_word;
-      wr_addr <= 9'(header_index);
+      wr_addr <= region_base + 9'(word_count[word_bank_sel][word_channel]);
     end
-    if (header_done) begin
-      bank_close_id <= close_bank;
+    if (closing) begin
+      bank_close_id <= word_bank_sel;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Header and feature words
+  // ---------------------------------------------------------------
+
+  logic [8*COUNT_BITS-1:0] counts_low;
+  logic [8*COUNT_BITS-1:0] counts_high;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      counts_low[(7-c)*COUNT_BITS +: COUNT_BITS]  = word_count[head_bank][c];
+      counts_high[(7-c)*COUNT_BITS +: COUNT_BITS] = word_count[head_bank][c+8];
+    end
+  end
+
+  always_comb begin
+    case (head_index)
+      5'd0: head_word = {HEADER_MARKER,
+                         event_number[head_bank],
+                         roi_start[head_bank],
+                         roi_len[head_bank],
+                         event_coder[head_bank][3:0],
+                         event_coder[head_bank][7:4],
+                         event_coder[head_bank][11:8],
+                         event_coder[head_bank][17:12],
+                         1'b0};
+      5'd1: head_word = {trunc_mask[head_bank], counts_low, 8'd0};
+      5'd2: head_word = {counts_high, total[head_bank], 15'd0};
+      default: head_word = feature[head_bank][4'(head_index - 5'(HEADER_WORDS))];
+    endcase
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      counts[c*COUNT_BITS +: COUNT_BITS] = word_count[count_bank][c];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  always @(posedge clk) begin
+    // The sum is each slice's fill at the end of the last cycle, which
+    // the partition's credits keep within its four entries
+    for (int s = 0; s < QUADS; s++) begin
+      assert (held[s] + 3'(word_push[s]) + 3'(word_pop[s]) <= 3'(SLICE_DEPTH));
+    end
+    if (ev_start) begin
+      assert (!bank_open[ev_bank]);
+    end
+    if (word_valid) begin
+      assert (bank_open[word_bank_sel]);
+      assert (!feature_seen[word_bank_sel][word_channel]);
+    end
+    if (data_word) begin
+      assert (word_count[word_bank_sel][word_channel] < 5'(REGION_WORDS));
     end
   end
 

@@ -5,32 +5,39 @@
 module wfc_axis
   import wfc_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
   // Bank state
-  input  logic                 bank_close,
-  input  logic                 bank_close_id,
-  output logic                 bank_free,
-  output logic                 bank_free_id,
+  input  logic                  bank_close,
+  input  logic                  bank_close_id,
+  output logic                  bank_free,
+  output logic                  bank_free_id,
+
+  // Header and feature words from the assembler
+  output logic                  head_bank,
+  output logic [4:0]            head_index,
+  input  logic [WORD_BITS-1:0]  head_word,
+  output logic                  count_bank,
+  input  logic [CHANNELS*5-1:0] counts,
 
   // Bank reads
-  output logic                 rd_en,
-  output logic                 rd_bank,
-  output logic [8:0]           rd_addr,
-  input  logic [WORD_BITS-1:0] rd_data0,
-  input  logic [WORD_BITS-1:0] rd_data1,
+  output logic                  rd_en,
+  output logic                  rd_bank,
+  output logic [8:0]            rd_addr,
+  input  logic [WORD_BITS-1:0]  rd_data0,
+  input  logic [WORD_BITS-1:0]  rd_data1,
 
   // Stream
-  output logic [WORD_BITS-1:0] m_axis_tdata,
-  output logic                 m_axis_tvalid,
-  output logic                 m_axis_tlast,
-  input  logic                 m_axis_tready
+  output logic [WORD_BITS-1:0]  m_axis_tdata,
+  output logic                  m_axis_tvalid,
+  output logic                  m_axis_tlast,
+  input  logic                  m_axis_tready
 );
 
-  localparam int          COUNT_BITS  = 5;
-  localparam int          DEPTH       = 4;
-  localparam logic [4:0]  LAST_HEADER = 5'(FEATURE_BASE + CHANNELS - 1);
+  localparam int         COUNT_BITS = 5;
+  localparam int         DEPTH      = 4;
+  localparam logic [4:0] LAST_HEAD  = 5'(HEADER_WORDS + CHANNELS - 1);
 
   typedef enum logic [1:0] {
     READ_IDLE,
@@ -49,9 +56,8 @@ module wfc_axis
   logic        begin_event;
   logic        end_event;
 
-  // The close pulse starts the reads at once. The header's last word is
-  // written in the cycle of the pulse, and the first read reaches the
-  // bank one cycle later.
+  // The close pulse starts the reads at once, since the bank's last
+  // feature word is already in its register.
   assign closed = bank_ready[read_bank] || (bank_close && bank_close_id == read_bank);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,25 +75,27 @@ module wfc_axis
   end
 
   // ---------------------------------------------------------------
-  // Word counts from the header
+  // Word counts of the bank being read
   // ---------------------------------------------------------------
 
-  logic [COUNT_BITS-1:0] counts [CHANNELS];
+  logic [COUNT_BITS-1:0] count [CHANNELS];
   logic [CHANNELS-1:0]   nonzero;
   logic [CHANNELS-1:0]   above;
   logic [3:0]            first_channel;
   logic [3:0]            next_channel;
+  logic [3:0]            channel;
+  logic [4:0]            offset;
+
+  assign count_bank = read_bank;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      nonzero[c] = counts[c] != '0;
+      count[c]   = counts[c*COUNT_BITS +: COUNT_BITS];
+      nonzero[c] = count[c] != '0;
     end
   end
 
   // Channels after the current one that have data words
-  logic [3:0] channel;
-  logic [4:0] offset;
-
   assign above = nonzero & ~((16'd2 << channel) - 16'd1);
 
   always_comb begin
@@ -107,24 +115,31 @@ module wfc_axis
   // Read sequencer
   // ---------------------------------------------------------------
 
+  // The three header words and the 16 feature words come from the
+  // assembler's registers, the data words from the bank.
   logic       issue;
+  logic       issue_head;
   logic       can_issue;
+  logic [4:0] issue_index;
   logic [8:0] issue_addr;
   logic       issue_last;
   logic       channel_done;
-  logic [4:0] head_addr;
+  logic [4:0] next_index;
   logic [2:0] in_flight;
   logic [2:0] fifo_count;
+  logic       a_valid;
   logic       b_valid;
   logic       c_valid;
 
-  assign in_flight = 3'(rd_en) + 3'(b_valid) + 3'(c_valid);
+  assign in_flight = 3'(a_valid) + 3'(b_valid) + 3'(c_valid);
   assign can_issue = 4'(in_flight) + 4'(fifo_count) < 4'(DEPTH);
 
-  assign channel_done = offset == counts[channel] - 5'd1;
+  assign channel_done = offset == count[channel] - 5'd1;
 
   always_comb begin
     issue       = 1'b0;
+    issue_head  = 1'b0;
+    issue_index = '0;
     issue_addr  = '0;
     issue_last  = 1'b0;
     begin_event = 1'b0;
@@ -132,17 +147,19 @@ module wfc_axis
     case (state)
       READ_IDLE: begin
         issue       = closed && can_issue;
+        issue_head  = 1'b1;
         begin_event = issue;
       end
       READ_HEAD: begin
-        issue      = can_issue;
-        issue_addr = 9'(head_addr);
-        issue_last = head_addr == LAST_HEADER && nonzero == '0;
-        end_event  = issue && issue_last;
+        issue       = can_issue;
+        issue_head  = 1'b1;
+        issue_index = next_index;
+        issue_last  = next_index == LAST_HEAD && nonzero == '0;
+        end_event   = issue && issue_last;
       end
       default: begin
         issue      = can_issue;
-        issue_addr = 9'(REGION_BASE) + 9'(REGION_WORDS) * 9'(channel) + 9'(offset);
+        issue_addr = 9'(REGION_WORDS) * 9'(channel) + 9'(offset);
         issue_last = channel_done && above == '0;
         end_event  = issue && issue_last;
       end
@@ -151,23 +168,23 @@ module wfc_axis
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= READ_IDLE;
-      read_bank <= 1'b0;
-      head_addr <= '0;
-      channel   <= '0;
-      offset    <= '0;
+      state      <= READ_IDLE;
+      read_bank  <= 1'b0;
+      next_index <= '0;
+      channel    <= '0;
+      offset     <= '0;
     end else begin
       case (state)
         READ_IDLE: begin
           if (begin_event) begin
-            state     <= READ_HEAD;
-            head_addr <= 5'd1;
+            state      <= READ_HEAD;
+            next_index <= 5'd1;
           end
         end
         READ_HEAD: begin
           if (issue) begin
-            head_addr <= head_addr + 5'd1;
-            if (head_addr == LAST_HEADER) begin
+            next_index <= next_index + 5'd1;
+            if (next_index == LAST_HEAD) begin
               state   <= issue_last ? READ_IDLE : READ_DATA;
               channel <= first_channel;
               offset  <= '0;
@@ -197,62 +214,68 @@ module wfc_axis
   // Read pipeline
   // ---------------------------------------------------------------
 
-  // Stage a drives the bank, the bank's read data register holds the
-  // word in stage c. Header words 1 and 2 carry the word counts.
-  logic a_last;
-  logic a_count_low;
-  logic a_count_high;
-  logic b_bank;
-  logic b_last;
-  logic b_count_low;
-  logic b_count_high;
-  logic c_bank;
-  logic c_last;
-  logic c_count_low;
-  logic c_count_high;
+  // Stage a drives the bank or holds the register index. In stage b
+  // the bank's output is valid for this one cycle only (the sky130
+  // macros do not hold it), and both its output register and the
+  // register word take their word at the end of stage b.
+  logic                 a_head;
+  logic                 a_bank;
+  logic [4:0]           a_index;
+  logic                 a_last;
+  logic                 b_head;
+  logic                 b_bank;
+  logic [4:0]           b_index;
+  logic                 b_last;
+  logic                 c_head;
+  logic                 c_bank;
+  logic                 c_last;
+  logic [WORD_BITS-1:0] c_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      a_valid <= 1'b0;
       rd_en   <= 1'b0;
       b_valid <= 1'b0;
       c_valid <= 1'b0;
     end else begin
-      rd_en   <= issue;
-      b_valid <= rd_en;
+      a_valid <= issue;
+      rd_en   <= issue && !issue_head;
+      b_valid <= a_valid;
       c_valid <= b_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      rd_bank      <= read_bank;
-      rd_addr      <= issue_addr;
-      a_last       <= issue_last;
-      a_count_low  <= state == READ_HEAD && head_addr == 5'd1;
-      a_count_high <= state == READ_HEAD && head_addr == 5'd2;
+      a_head  <= issue_head;
+      a_bank  <= read_bank;
+      a_index <= issue_index;
+      a_last  <= issue_last;
+      rd_bank <= read_bank;
+      rd_addr <= issue_addr;
     end
-    b_bank       <= rd_bank;
-    b_last       <= a_last;
-    b_count_low  <= rd_en && a_count_low;
-    b_count_high <= rd_en && a_count_high;
-    c_bank       <= b_bank;
-    c_last       <= b_last;
-    c_count_low  <= b_valid && b_count_low;
-    c_count_high <= b_valid && b_count_high;
+    b_head  <= a_head;
+    b_bank  <= a_bank;
+    b_index <= a_index;
+    b_last  <= a_last;
+    c_head  <= b_head;
+    c_bank  <= b_bank;
+    c_last  <= b_last;
+    c_word  <= head_word;
   end
+
+  assign head_bank  = b_bank;
+  assign head_index = b_index;
 
   logic [WORD_BITS-1:0] c_data;
 
-  assign c_data = c_bank ? rd_data1 : rd_data0;
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      if (c_valid && c_count_low) begin
-        counts[c] <= c_data[47 - COUNT_BITS * c -: COUNT_BITS];
-      end
-      if (c_valid && c_count_high) begin
-        counts[c + 8] <= c_data[63 - COUNT_BITS * c -: COUNT_BITS];
-      end
+  always_comb begin
+    if (c_head) begin
+      c_data = c_word;
+    end else if (c_bank) begin
+      c_data = rd_data1;
+    end else begin
+      c_data = rd_data0;
     end
   end
 
@@ -333,6 +356,17 @@ module wfc_axis
       m_axis_tdata <= entry[read_ptr][WORD_BITS-1:0];
     end else if (bypass) begin
       m_axis_tdata <= c_data;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  always @(posedge clk) begin
+    assert (in_flight + fifo_count <= 3'(DEPTH));
+    if (state == READ_DATA) begin
+      assert (offset < count[channel]);
     end
   end
 

@@ -15,19 +15,19 @@ module wfc_evctl
   output logic                 evt_ready,
 
   // Partition status, from the slices
-  input  logic [QUADS-1:0]     roi_busy,
+  input  logic [QUADS-1:0]     busy,
   input  logic [QUADS-1:0]     queue_low,
+  input  logic [QUADS-1:0]     adc_quiet,
 
   // Load path
   input  logic                 load_mode,
-  output logic                 quiet,
+  output logic                 stopped,
   output logic [15:0]          event_count,
 
   // Bank state
-  input  logic                 bank_close,
-  input  logic                 bank_close_id,
   input  logic                 bank_free,
   input  logic                 bank_free_id,
+  input  logic [1:0]           bank_open,
 
   // Event broadcast
   output logic                 ev_start,
@@ -36,11 +36,11 @@ module wfc_evctl
   output logic                 ev_bank
 );
 
-  // Cycles after a taken start during which the partitions' q_roi_busy
-  // is not trusted. It covers two cycles here, the slice each way and
-  // up to 8 cycles from ev_start to q_roi_busy at the partition pins.
-  localparam int                GUARD_CYCLES = 10;
-  localparam logic [ROI_BITS-1:0] ROI_MAX    = ROI_BITS'(CELLS);
+  // Cycles after a taken start during which the partitions' q_busy is
+  // not trusted. It covers two cycles here, the slice each way and up
+  // to 8 cycles from ev_start to q_busy at the partition pins.
+  localparam int                  GUARD_CYCLES = 10;
+  localparam logic [ROI_BITS-1:0] ROI_MAX      = ROI_BITS'(CELLS);
 
   // ---------------------------------------------------------------
   // Input registers
@@ -73,6 +73,8 @@ module wfc_evctl
   // Broadcast and numbering
   // ---------------------------------------------------------------
 
+  // The start leaves here in cycle T + 2 and one slice flop later
+  // reaches every partition in cycle T + 3.
   logic next_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,26 +112,18 @@ module wfc_evctl
   // ---------------------------------------------------------------
 
   // A bank is busy from its start until its last word has left the
-  // stream, and open until its header has been written.
+  // stream.
   logic [1:0] bank_busy;
-  logic [1:0] bank_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_busy <= 2'b00;
-      bank_open <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (taken && next_bank == 1'(b)) begin
           bank_busy[b] <= 1'b1;
-          bank_open[b] <= 1'b1;
-        end else begin
-          if (bank_free && bank_free_id == 1'(b)) begin
-            bank_busy[b] <= 1'b0;
-          end
-          if (bank_close && bank_close_id == 1'(b)) begin
-            bank_open[b] <= 1'b0;
-          end
+        end else if (bank_free && bank_free_id == 1'(b)) begin
+          bank_busy[b] <= 1'b0;
         end
       end
     end
@@ -140,6 +134,7 @@ module wfc_evctl
   // ---------------------------------------------------------------
 
   logic [3:0] guard;
+  logic       quiet_seen;
   logic       bank_ready;
   logic       ready_next;
 
@@ -153,14 +148,26 @@ module wfc_evctl
     end
   end
 
+  // The ADC is not reset with the block and may still send samples of
+  // an event lost to the reset. No start is taken after a reset until
+  // every partition has seen its ADC channels quiet once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_seen <= 1'b0;
+    end else if (adc_quiet == '1) begin
+      quiet_seen <= 1'b1;
+    end
+  end
+
   // The free pulse is used at once, so that ready can rise in the
   // second cycle after the bank's last word was transferred.
   assign bank_ready = !bank_busy[next_bank] || (bank_free && bank_free_id == next_bank);
 
-  assign ready_next = !load_mode
+  assign ready_next = quiet_seen
+                    && !load_mode
                     && !taken
                     && guard == 4'd0
-                    && roi_busy == '0
+                    && busy == '0
                     && queue_low == '1
                     && bank_ready;
 
@@ -175,7 +182,19 @@ module wfc_evctl
     end
   end
 
-  // No start can be taken and no bank is being written
-  assign quiet = !evt_ready && !taken && bank_open == 2'b00;
+  // No start can be taken and no bank is being written. The assembler
+  // opens the bank in the cycle after ev_start, so taken and ev_start
+  // cover the two cycles before.
+  assign stopped = !evt_ready && !taken && !ev_start && bank_open == 2'b00;
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (taken) begin
+      assert (!bank_busy[next_bank]);
+    end
+  end
 
 endmodule

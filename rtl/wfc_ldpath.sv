@@ -10,6 +10,7 @@ module wfc_ldpath
 
   // Request from the pclk domain, held while cross_req is high
   input  logic                 cross_req,
+  input  logic                 cross_tag,
   input  logic                 cross_write,
   input  logic [6:0]           cross_addr,
   input  logic [13:0]          cross_cell,
@@ -17,13 +18,14 @@ module wfc_ldpath
 
   // Acknowledge and state toward the pclk domain
   output logic                 cross_ack,
+  output logic                 cross_ack_tag,
   output logic [31:0]          cross_rdata,
   output logic                 cross_error,
   output logic                 cross_alive,
 
   // Block state
   input  logic                 evt_ready,
-  input  logic                 quiet,
+  input  logic                 stopped,
   input  logic [15:0]          event_count,
   input  logic                 trunc_seen,
   input  logic [QUADS-1:0]     idle,
@@ -95,7 +97,7 @@ module wfc_ldpath
       load_active <= 1'b0;
       trunc_count <= '0;
     end else begin
-      load_active <= load_mode && quiet && idle == '1;
+      load_active <= load_mode && stopped && idle == '1;
       if (trunc_seen) begin
         trunc_count <= trunc_count + 16'd1;
       end
@@ -107,11 +109,13 @@ module wfc_ldpath
   // ---------------------------------------------------------------
 
   // A request is taken only after it has been seen low, which drops a
-  // request left over from before a reset of this domain. Such a
-  // request gets an error acknowledge and is not carried out.
+  // request left over from before a reset of this domain without
+  // carrying it out. The pclk side has ended that access itself.
   load_state_t state;
   logic        armed;
   logic        take;
+  logic        tag_now;
+  logic        wanted;
   logic        req_write;
   logic [6:0]  req_addr;
   logic [13:0] req_cell;
@@ -119,7 +123,9 @@ module wfc_ldpath
 
   assign take = state == LOAD_IDLE && req_sync && armed;
 
-  // The held fields go straight into these registers
+  // The held fields go straight into these registers. The tag is taken
+  // again in every cycle of the request, so that a request withdrawn
+  // and raised anew is told apart.
   always_ff @(posedge clk) begin
     if (take) begin
       req_write <= cross_write;
@@ -127,7 +133,14 @@ module wfc_ldpath
       req_cell  <= cross_cell;
       req_wdata <= cross_wdata;
     end
+    if (req_sync) begin
+      tag_now <= cross_tag;
+    end
   end
+
+  // Answer only the request that was taken, still high and never seen
+  // low since.
+  assign wanted = req_sync && !armed && tag_now == cross_ack_tag;
 
   // ---------------------------------------------------------------
   // Request decode
@@ -201,14 +214,17 @@ module wfc_ldpath
       targets = QUADS'(1) << req_addr[1:0];
     end else if (is_cal) begin
       targets = QUADS'(1) << req_cell[13:12];
-    end else if (is_tap && !req_write) begin
+    end else if ((is_tap || is_coder) && !req_write) begin
       targets = QUADS'(1);
     end else begin
       targets = '1;
     end
   end
 
-  assign needs_load = is_drop || is_tap || is_cal || (is_coder && req_write);
+  // Coefficient and coder writes go to every partition, and their
+  // reads come from u_quad0. The top keeps its own coder copy for the
+  // header.
+  assign needs_load = is_drop || is_tap || is_cal || is_coder;
 
   // Loads outside load mode and bad coder parameters are refused
   assign refused = ((req_write && (is_tap || is_coder)) || is_cal) && !load_active
@@ -224,22 +240,21 @@ module wfc_ldpath
       local_data = 32'(event_count);
     end else if (is_truncs) begin
       local_data = 32'(trunc_count);
-    end else if (is_coder) begin
-      local_data = 32'(coder);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= LOAD_IDLE;
-      armed       <= 1'b0;
-      pending     <= '0;
-      ld_valid    <= '0;
-      cross_ack   <= 1'b0;
-      cross_error <= 1'b0;
-      cross_rdata <= '0;
-      load_mode   <= 1'b0;
-      coder       <= CODER_RESET;
+      state         <= LOAD_IDLE;
+      armed         <= 1'b0;
+      pending       <= '0;
+      ld_valid      <= '0;
+      cross_ack     <= 1'b0;
+      cross_ack_tag <= 1'b0;
+      cross_error   <= 1'b0;
+      cross_rdata   <= '0;
+      load_mode     <= 1'b0;
+      coder         <= CODER_RESET;
     end else begin
       ld_valid <= '0;
       if (!req_sync) begin
@@ -247,14 +262,10 @@ module wfc_ldpath
       end
       case (state)
         LOAD_IDLE: begin
-          if (req_sync && !armed) begin
-            state       <= LOAD_ACK;
-            cross_ack   <= 1'b1;
-            cross_error <= 1'b1;
-            cross_rdata <= '0;
-          end else if (take) begin
-            armed <= 1'b0;
-            state <= LOAD_TAKE;
+          if (take) begin
+            armed         <= 1'b0;
+            cross_ack_tag <= cross_tag;
+            state         <= LOAD_TAKE;
           end
         end
         LOAD_TAKE: begin
@@ -270,9 +281,11 @@ module wfc_ldpath
             state    <= LOAD_WAIT;
             pending  <= targets;
             ld_valid <= targets;
-          end else begin
+          end else if (wanted) begin
             state     <= LOAD_ACK;
             cross_ack <= 1'b1;
+          end else begin
+            state <= LOAD_IDLE;
           end
         end
         LOAD_WAIT: begin
@@ -281,11 +294,11 @@ module wfc_ldpath
             cross_rdata <= done_data & read_mask(ld_kind);
           end
           if (remaining == '0) begin
-            if (armed) begin
-              state <= LOAD_IDLE;
-            end else begin
+            if (wanted) begin
               state     <= LOAD_ACK;
               cross_ack <= 1'b1;
+            end else begin
+              state <= LOAD_IDLE;
             end
           end
         end
@@ -322,10 +335,22 @@ module wfc_ldpath
     end
   end
 
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  always @(posedge clk) begin
+    assert ((ld_done & ~pending) == '0);
+    if (cross_ack) begin
+      assert (state == LOAD_ACK);
+    end
+  end
+
   function automatic logic [31:0] read_mask(input logic [1:0] kind);
     case (kind)
       LOAD_STATUS: read_mask = 32'h0000_FFFF;
       LOAD_COEF:   read_mask = 32'(2 ** COEF_BITS - 1);
+      LOAD_CODER:  read_mask = 32'h0003_FFFF;
       default:     read_mask = 32'hFFFF_FFFF;
     endcase
   endfunction

@@ -89,11 +89,23 @@ module wfc_obuf
   // Read data registers
   // ---------------------------------------------------------------
 
-  // Each bank's read data goes straight into flops at its pin edge.
-  // The macro holds its output between reads, so no enable is needed.
+  // Each bank's read data goes straight into flops at its pin edge,
+  // with no enable in front. The sky130 macros keep their output only
+  // until their next clock, so these flops take the word in the cycle
+  // after the read and the stream uses it in the cycle after that.
   always_ff @(posedge clk) begin
     rd_data0 <= mem_data0;
     rd_data1 <= mem_data1;
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (wr_en && rd_en) begin
+      assert (wr_bank != rd_bank);
+    end
   end
 
 endmodule

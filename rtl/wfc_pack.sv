@@ -10,17 +10,14 @@ module wfc_pack
 
   input  logic                  code_valid,
   input  logic                  code_first,
-  input  logic [CODE_BITS-1:0]  code_bits,
+  input  logic [DYN_BITS-1:0]   code_bits,
   input  logic [5:0]            code_len,
-  input  logic                  code_bank,
   input  logic                  code_close,
 
   output logic                  word_valid,
   output logic [WORD_BITS-1:0]  word_data,
-  output logic                  word_bank,
   output logic                  done,
-  output logic                  done_trunc,
-  output logic [4:0]            done_count
+  output logic                  done_trunc
 );
 
   localparam int FILL_BITS   = 6;
@@ -64,7 +61,7 @@ module wfc_pack
   assign step    = (&index) && (credit != CREDIT_MAX);
   assign allowed = code_first ? CREDIT_START : credit + 5'(step);
   assign room    = !cut_start && (words_start < allowed);
-  assign keep    = full && room;
+  assign keep    = code_valid && full && room;
 
   // The padded word at the close is checked against the last sample
   assign pad      = fill != '0;
@@ -91,79 +88,29 @@ module wfc_pack
   end
 
   // ---------------------------------------------------------------
-  // Placement stage
-  // ---------------------------------------------------------------
-
-  logic                    place_valid;
-  logic                    place_first;
-  logic                    place_full;
-  logic                    place_keep;
-  logic                    place_pad;
-  logic                    place_bank;
-  logic                    place_close;
-  logic                    place_trunc;
-  logic [4:0]              place_count;
-  logic [DYN_BITS-1:0]     place_code;
-  logic [SHIFT_BITS-1:0]   place_shift;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      place_valid <= 1'b0;
-      place_first <= 1'b0;
-      place_full  <= 1'b0;
-      place_keep  <= 1'b0;
-      place_pad   <= 1'b0;
-      place_bank  <= 1'b0;
-      place_close <= 1'b0;
-      place_trunc <= 1'b0;
-      place_count <= '0;
-    end else begin
-      place_valid <= code_valid;
-      place_first <= code_first;
-      place_pad   <= code_close && pad_keep;
-      place_close <= code_close;
-      if (code_valid) begin
-        place_full <= full;
-        place_keep <= keep;
-      end
-      if (code_valid || code_close) begin
-        place_bank <= code_bank;
-      end
-      if (code_close) begin
-        place_trunc <= cut || (pad && !pad_keep);
-        place_count <= words + 5'(pad_keep);
-      end
-    end
-  end
-
-  // A code has ones only in its low DYN_BITS bits, because its unary
-  // part and escape prefix are zeros, so only those bits are placed. The
-  // code's last bit goes to window bit WINDOW_BITS - fill - length.
-  always_ff @(posedge clk) begin
-    if (code_valid) begin
-      place_code  <= code_bits[DYN_BITS-1:0];
-      place_shift <= SHIFT_BITS'(WINDOW_BITS) - SHIFT_BITS'(fill_sum);
-    end
-  end
-
-  // ---------------------------------------------------------------
   // Word assembly
   // ---------------------------------------------------------------
 
   // The window holds the open word in its upper 64 bits and the spill
-  // of a code that completes the word below them.
+  // of a code that completes the word below them. A code has ones only
+  // in its low DYN_BITS bits, because its unary part and escape prefix
+  // are zeros, so only those bits are placed, with the code's last bit
+  // at window bit WINDOW_BITS - fill - length. A completed word goes
+  // from the window straight into the channel queue.
   logic [WORD_BITS-1:0]   acc;
   logic [WORD_BITS-1:0]   acc_base;
+  logic [SHIFT_BITS-1:0]  shift;
   logic [WINDOW_BITS-1:0] placed;
   logic [WINDOW_BITS-1:0] window;
 
-  assign acc_base = place_first ? '0 : acc;
-  assign placed   = WINDOW_BITS'(place_code) << place_shift;
+  assign acc_base = code_first ? '0 : acc;
+  assign shift    = SHIFT_BITS'(WINDOW_BITS) - SHIFT_BITS'(fill_sum);
+  assign placed   = WINDOW_BITS'(code_bits) << shift;
   assign window   = {acc_base, CODE_BITS'(0)} | placed;
 
   always_ff @(posedge clk) begin
-    if (place_valid) begin
-      if (place_full) begin
+    if (code_valid) begin
+      if (full) begin
         acc <= {window[CODE_BITS-1:0], SPILL_BITS'(0)};
       end else begin
         acc <= window[WINDOW_BITS-1:CODE_BITS];
@@ -171,54 +118,35 @@ module wfc_pack
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place_valid && place_full) begin
-      word_data <= window[WINDOW_BITS-1:CODE_BITS];
-    end else if (place_pad) begin
-      word_data <= acc;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-      word_bank  <= 1'b0;
-    end else begin
-      word_valid <= (place_valid && place_full && place_keep) || place_pad;
-      if (place_valid || place_close) begin
-        word_bank <= place_bank;
-      end
-    end
-  end
+  assign word_valid = keep || (code_close && pad_keep);
+  assign word_data  = code_close ? acc : window[WINDOW_BITS-1:CODE_BITS];
 
   // ---------------------------------------------------------------
   // Close
   // ---------------------------------------------------------------
 
-  // done waits one more cycle, so it always follows the padded word
-  logic       flush_close;
-  logic       flush_trunc;
-  logic [4:0] flush_count;
-
+  // The padded word leaves in the cycle of the close. done_trunc holds
+  // until the next close, because the feature word takes it much later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_close <= 1'b0;
-      flush_trunc <= 1'b0;
-      flush_count <= '0;
-      done        <= 1'b0;
-      done_trunc  <= 1'b0;
-      done_count  <= '0;
+      done       <= 1'b0;
+      done_trunc <= 1'b0;
     end else begin
-      flush_close <= place_close;
-      done        <= flush_close;
-      if (place_close) begin
-        flush_trunc <= place_trunc;
-        flush_count <= place_count;
+      done <= code_close;
+      if (code_close) begin
+        done_trunc <= cut || (pad && !pad_keep);
       end
-      if (flush_close) begin
-        done_trunc <= flush_trunc;
-        done_count <= flush_count;
-      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  // The padded word uses the cycle of the close, so no code may share it
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(code_valid && code_close));
     end
   end
 

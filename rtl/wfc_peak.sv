@@ -4,9 +4,6 @@
 
 module wfc_peak
   import wfc_pkg::*;
-#(
-  localparam int TIME_BITS = 18
-)
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
@@ -16,17 +13,16 @@ module wfc_peak
   input  logic signed [DYN_BITS-1:0]                  smp_y,
   input  logic [WIDTH_BITS-1:0]                       smp_w,
   input  logic                                        close,
-  input  logic [ROI_BITS-1:0]                         close_count,
 
   output logic [FIT_TAPS-1:0][DYN_BITS-1:0]           window_sample,
   output logic [FIT_TAPS-1:0][WIDTH_BITS-1:0]         window_width,
   output logic [TIME_BITS-1:0]                        window_time,
-  output logic [CELL_BITS-1:0]                        peak_index,
-  output logic [ROI_BITS-1:0]                         sample_count
+  output logic [CELL_BITS-1:0]                        peak_index
 );
 
-  localparam int LEAD = (FIT_TAPS - 1) / 2;
-  localparam int TAIL = FIT_TAPS - 1 - LEAD;
+  localparam int LEAD       = (FIT_TAPS - 1) / 2;
+  localparam int TAIL       = FIT_TAPS - 1 - LEAD;
+  localparam int AHEAD_BITS = $clog2(FIT_TAPS);
 
   // ---------------------------------------------------------------
   // Sample index and maximum
@@ -51,8 +47,6 @@ module wfc_peak
         peak_value <= smp_y;
         peak_index <= index_now;
       end
-    end else if (close && (close_count == '0)) begin
-      peak_index <= '0;
     end
   end
 
@@ -99,54 +93,50 @@ module wfc_peak
   // Window capture
   // ---------------------------------------------------------------
 
-  // After a new maximum at p, the window is copied from the history
-  // when sample max(p - LEAD, 0) + FIT_TAPS - 1 arrives. If the ROI
-  // ends first, the window is the last FIT_TAPS samples.
-  logic                pending;
-  logic [ROI_BITS-1:0] window_end;
-  logic                capture;
+  // After a new maximum at p, the window is complete when sample
+  // max(p - LEAD, 0) + FIT_TAPS - 1 arrives, which is ahead samples
+  // later, and it is copied from the history in the next cycle. If the
+  // ROI ends first, the window is the last FIT_TAPS samples. A window
+  // is pending while ahead is not zero.
+  logic [AHEAD_BITS-1:0] ahead;
+  logic [AHEAD_BITS-1:0] ahead_start;
+  logic                  complete;
+  logic                  capture;
 
-  assign capture = smp_valid && !new_peak && pending && (ROI_BITS'(index_now) == window_end);
+  assign ahead_start = (index_now < CELL_BITS'(LEAD))
+                     ? AHEAD_BITS'(FIT_TAPS - 1) - AHEAD_BITS'(index_now)
+                     : AHEAD_BITS'(TAIL);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending    <= 1'b0;
-      window_end <= '0;
-    end else if (smp_valid) begin
-      if (new_peak) begin
-        pending <= 1'b1;
-        if (index_now >= CELL_BITS'(LEAD)) begin
-          window_end <= ROI_BITS'(index_now) + ROI_BITS'(TAIL);
-        end else begin
-          window_end <= ROI_BITS'(FIT_TAPS - 1);
+      ahead    <= '0;
+      complete <= 1'b0;
+    end else begin
+      complete <= smp_valid && !new_peak && (ahead == AHEAD_BITS'(1));
+      if (smp_valid) begin
+        if (new_peak) begin
+          ahead <= ahead_start;
+        end else if (ahead != '0) begin
+          ahead <= ahead - 1'b1;
         end
-      end else if (capture) begin
-        pending <= 1'b0;
       end
     end
   end
+
+  assign capture = complete || (close && (ahead != '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_width <= '0;
       window_time  <= '0;
-      sample_count <= '0;
     end else if (capture) begin
-      window_width <= shifted_width;
-      window_time  <= shifted_time;
-    end else if (close) begin
-      sample_count <= close_count;
-      if (pending) begin
-        window_width <= history_width;
-        window_time  <= history_time;
-      end
+      window_width <= history_width;
+      window_time  <= history_time;
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      window_sample <= shifted_sample;
-    end else if (close && pending) begin
       window_sample <= history_sample;
     end
   end

@@ -9,7 +9,7 @@ package wfc_pkg;
   // ---------------------------------------------------------------
 
   // Template-fit length, accepted from 4 to 8
-  localparam int FIT_TAPS      = 6;
+  localparam int FIT_TAPS      = 4;
 
   localparam int CHANNELS      = 16;
   localparam int QUAD_CHANNELS = 4;
@@ -25,8 +25,10 @@ package wfc_pkg;
   localparam int ROI_BITS      = 11;
   localparam int DYN_BITS      = 14;
   localparam int WIDTH_BITS    = 8;
+  localparam int TIME_BITS     = 18;
   localparam int COEF_BITS     = 12;
   localparam int ROI_TIMEOUT   = 256;
+  localparam int QUIET_CYCLES  = 32;
 
   // ---------------------------------------------------------------
   // Coder and packer
@@ -37,6 +39,10 @@ package wfc_pkg;
   localparam int REGION_WORDS  = 30;
   localparam int CREDIT_BURST  = 5;
   localparam int CREDIT_SHIFT  = 4;
+
+  // Coder accumulator S and counter G
+  localparam int CODER_ACC_BITS   = 25;
+  localparam int CODER_COUNT_BITS = 11;
 
   localparam logic [3:0] GAMMA0_RESET     = 4'd1;
   localparam logic [3:0] K_RESET          = 4'd3;

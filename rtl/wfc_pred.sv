@@ -11,13 +11,11 @@ module wfc_pred
   input  logic                       smp_valid,
   input  logic                       smp_first,
   input  logic signed [DYN_BITS-1:0] smp_y,
-  input  logic                       smp_bank,
   input  logic                       close,
 
   output logic                       map_valid,
   output logic                       map_first,
   output logic        [DYN_BITS-1:0] map_delta,
-  output logic                       map_bank,
   output logic                       map_close
 );
 
@@ -38,15 +36,15 @@ module wfc_pred
   logic signed [DYN_BITS-1:0]   prediction;
   logic signed [SUM_BITS-1:0]   extrapolated;
   logic signed [DYN_BITS-1:0]   clipped;
-  logic signed [RESID_BITS-1:0] residual_in;
-  logic        [DYN_BITS-2:0]   theta_in;
+  logic signed [RESID_BITS-1:0] residual;
+  logic        [DYN_BITS-2:0]   theta;
 
   // Residual of this sample
-  assign prediction  = smp_first ? '0 : next_prediction;
-  assign residual_in = RESID_BITS'(smp_y) - RESID_BITS'(prediction);
+  assign prediction = smp_first ? '0 : next_prediction;
+  assign residual   = RESID_BITS'(smp_y) - RESID_BITS'(prediction);
 
   // min(s + 8192, 8191 - s) reduces to the low bits of s, inverted for s >= 0
-  assign theta_in = prediction[DYN_BITS-1] ? prediction[DYN_BITS-2:0] : ~prediction[DYN_BITS-2:0];
+  assign theta = prediction[DYN_BITS-1] ? prediction[DYN_BITS-2:0] : ~prediction[DYN_BITS-2:0];
 
   // Prediction of the next sample
   assign extrapolated = (SUM_BITS'(smp_y) <<< 1) - SUM_BITS'(last_y);
@@ -65,40 +63,6 @@ module wfc_pred
     if (smp_valid) begin
       last_y          <= smp_y;
       next_prediction <= smp_first ? smp_y : clipped;
-    end
-  end
-
-  // ---------------------------------------------------------------
-  // Residual stage
-  // ---------------------------------------------------------------
-
-  logic                         resid_valid;
-  logic                         resid_first;
-  logic                         resid_bank;
-  logic                         resid_close;
-  logic signed [RESID_BITS-1:0] residual;
-  logic        [DYN_BITS-2:0]   theta;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resid_valid <= 1'b0;
-      resid_first <= 1'b0;
-      resid_bank  <= 1'b0;
-      resid_close <= 1'b0;
-    end else begin
-      resid_valid <= smp_valid;
-      resid_first <= smp_valid && smp_first;
-      resid_close <= close;
-      if (smp_valid || close) begin
-        resid_bank <= smp_bank;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (smp_valid) begin
-      residual <= residual_in;
-      theta    <= theta_in;
     end
   end
 
@@ -131,22 +95,16 @@ module wfc_pred
     if (!rst_n) begin
       map_valid <= 1'b0;
       map_first <= 1'b0;
-      map_bank  <= 1'b0;
       map_close <= 1'b0;
     end else begin
-      map_valid <= resid_valid;
-      map_first <= resid_first;
-      map_close <= resid_close;
-      if (resid_valid || resid_close) begin
-        map_bank <= resid_bank;
-      end
+      map_valid <= smp_valid;
+      map_first <= smp_valid && smp_first;
+      map_close <= close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (resid_valid) begin
-      map_delta <= delta;
-    end
+    map_delta <= delta;
   end
 
 endmodule

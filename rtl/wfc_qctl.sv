@@ -13,9 +13,10 @@ module wfc_qctl
   input  logic [1:0]                 feature_channel,
   input  logic [QUAD_CHANNELS-1:0]   cal_select,
   input  logic                       queues_empty,
+  input  logic                       credits_full,
 
   output logic [QUAD_CHANNELS-1:0]   gate_enable,
-  output logic                       q_roi_busy,
+  output logic                       q_busy,
   output logic                       q_idle
 );
 
@@ -59,10 +60,12 @@ module wfc_qctl
   // The enable stays on a few cycles after the channel goes idle, so
   // that every one-cycle pulse in the gated pipeline has returned to
   // zero before its clock stops. A calibration load needs the clock
-  // for the memory's read register.
+  // for the memory's read register. The gated clocks run during reset,
+  // so that a simulation that starts with rst_n already low still
+  // resets the channel registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= '0;
+      gate_enable <= '1;
     end else begin
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
         gate_enable[c] <= event_open || active[c] || (hold[c] != '0) || cal_select[c];
@@ -76,11 +79,23 @@ module wfc_qctl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_roi_busy <= 1'b0;
-      q_idle     <= 1'b0;
+      q_busy <= 1'b0;
+      q_idle <= 1'b0;
     end else begin
-      q_roi_busy <= event_open || (active != '0);
-      q_idle     <= !event_open && (active == '0) && queues_empty;
+      q_busy <= event_open || (active != '0);
+      q_idle <= !event_open && (active == '0) && queues_empty && credits_full;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  // The fit reads the windows and sample counts of closed channels in
+  // place, so no event may open before every feature word is queued.
+  always @(posedge clk) begin
+    if (rst_n && event_open) begin
+      assert (active == '0);
     end
   end
 

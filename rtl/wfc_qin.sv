@@ -25,12 +25,14 @@ module wfc_qin
   output logic [QUAD_CHANNELS-1:0][SAMPLE_BITS-1:0]       take_sample,
   output logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]         take_cell,
   output logic [QUAD_CHANNELS-1:0]                        take_close,
-  output logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]          take_count,
+  output logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]          sample_count,
 
-  output logic [15:0]                                     drop_count
+  output logic [15:0]                                     drop_count,
+  output logic                                            q_quiet
 );
 
-  localparam int IDLE_BITS = $clog2(ROI_TIMEOUT);
+  localparam int IDLE_BITS  = $clog2(ROI_TIMEOUT);
+  localparam int QUIET_BITS = $clog2(QUIET_CYCLES) + 1;
 
   // ---------------------------------------------------------------
   // Pin registers
@@ -101,17 +103,18 @@ module wfc_qin
   // Channel state
   // ---------------------------------------------------------------
 
+  // The ROI length is common to the channels of an event
   logic [QUAD_CHANNELS-1:0]                  open;
   logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]   expect_cell;
   logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    taken;
-  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    length;
+  logic [ROI_BITS-1:0]                       length;
   logic [QUAD_CHANNELS-1:0][IDLE_BITS-1:0]   idle;
   logic [QUAD_CHANNELS-1:0]                  closing;
 
   logic [QUAD_CHANNELS-1:0]                  now_open;
   logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]   now_cell;
   logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    now_taken;
-  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    now_length;
+  logic [ROI_BITS-1:0]                       now_length;
   logic [QUAD_CHANNELS-1:0][IDLE_BITS-1:0]   now_idle;
   logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]    taken_next;
   logic [QUAD_CHANNELS-1:0]                  take;
@@ -119,19 +122,19 @@ module wfc_qin
   logic [QUAD_CHANNELS-1:0]                  timeout;
   logic                                      empty_roi;
 
-  assign empty_roi = pin_start && (pin_roi_len == '0);
+  assign empty_roi  = pin_start && (pin_roi_len == '0);
+  assign now_length = pin_start ? pin_roi_len : length;
 
   always_comb begin
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
       now_open[c]   = pin_start ? !empty_roi : open[c];
       now_cell[c]   = pin_start ? pin_roi_start : expect_cell[c];
       now_taken[c]  = pin_start ? '0 : taken[c];
-      now_length[c] = pin_start ? pin_roi_len : length[c];
       now_idle[c]   = pin_start ? '0 : idle[c];
 
       take[c]       = check_valid[c] && now_open[c] && (check_cell[c] == now_cell[c]);
       taken_next[c] = now_taken[c] + 1'b1;
-      last[c]       = take[c] && (taken_next[c] == now_length[c]);
+      last[c]       = take[c] && (taken_next[c] == now_length);
       timeout[c]    = now_open[c] && !take[c] && (&now_idle[c]);
     end
   end
@@ -147,9 +150,9 @@ module wfc_qin
       idle        <= '0;
       closing     <= '0;
     end else begin
+      length <= now_length;
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
         open[c]    <= now_open[c] && !last[c] && !timeout[c];
-        length[c]  <= now_length[c];
         closing[c] <= last[c] || timeout[c] || empty_roi;
         if (take[c]) begin
           expect_cell[c] <= now_cell[c] + 1'b1;
@@ -173,16 +176,18 @@ module wfc_qin
       take_valid <= '0;
       take_first <= '0;
       take_close <= '0;
-      take_count <= '0;
     end else begin
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
         take_valid[c] <= take[c];
         take_first[c] <= take[c] && (now_taken[c] == '0);
         take_close[c] <= closing[c];
-        take_count[c] <= taken[c];
       end
     end
   end
+
+  // The count of a closed channel holds until the next event opens,
+  // which waits for every feature word, so the fit reads it here.
+  assign sample_count = taken;
 
   always_ff @(posedge clk) begin
     take_sample <= check_sample;
@@ -218,5 +223,26 @@ module wfc_qin
       drop_count <= drop_count + 16'(drop_sum);
     end
   end
+
+  // ---------------------------------------------------------------
+  // Quiet ADC
+  // ---------------------------------------------------------------
+
+  // The top bit of the run counter is q_quiet. It rises once adc_valid
+  // has been low for QUIET_CYCLES pin cycles in a row, and falls with
+  // the next valid.
+  logic [QUIET_BITS-1:0] quiet_run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_run <= '0;
+    end else if (pin_valid != '0) begin
+      quiet_run <= '0;
+    end else if (!quiet_run[QUIET_BITS-1]) begin
+      quiet_run <= quiet_run + 1'b1;
+    end
+  end
+
+  assign q_quiet = quiet_run[QUIET_BITS-1];
 
 endmodule

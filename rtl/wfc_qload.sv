@@ -26,11 +26,18 @@ module wfc_qload
 
   output logic [FIT_TAPS-1:0][COEF_BITS-1:0]       coef_a,
   output logic [FIT_TAPS-1:0][COEF_BITS-1:0]       coef_b,
-  output logic [3:0]                               gamma0,
-  output logic [3:0]                               k_init,
-  output logic [3:0]                               gamma_star,
+  output logic [CODER_ACC_BITS-1:0]                acc_start,
+  output logic [CODER_COUNT_BITS-1:0]              count_start,
+  output logic [CODER_COUNT_BITS-1:0]              count_limit,
   output logic [5:0]                               umax
 );
+
+  localparam int ACC_BITS   = CODER_ACC_BITS;
+  localparam int COUNT_BITS = CODER_COUNT_BITS;
+
+  // With gamma0 <= 8 and K <= 12, S starts below 2^21 and G at most 2^8
+  localparam int START_BITS = 21;
+  localparam int G_BITS     = 9;
 
   // ---------------------------------------------------------------
   // Pin registers
@@ -52,9 +59,16 @@ module wfc_qload
 
   always_ff @(posedge clk) begin
     pin_write <= ld_write;
-    pin_kind  <= ld_kind;
-    pin_addr  <= ld_addr;
     pin_wdata <= ld_wdata;
+  end
+
+  // Kind and address hold until the read-back, since a new request
+  // only follows ld_done
+  always_ff @(posedge clk) begin
+    if (ld_valid) begin
+      pin_kind <= ld_kind;
+      pin_addr <= ld_addr;
+    end
   end
 
   // ---------------------------------------------------------------
@@ -103,6 +117,10 @@ module wfc_qload
     end
   end
 
+  logic [3:0] gamma0;
+  logic [3:0] k_init;
+  logic [3:0] gamma_star;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gamma0     <= GAMMA0_RESET;
@@ -118,22 +136,58 @@ module wfc_qload
   end
 
   // ---------------------------------------------------------------
+  // Coder start state
+  // ---------------------------------------------------------------
+
+  // G = 2^gamma0, and S = floor((3 * 2^(K+6) - 49) * G / 128) is formed
+  // as 3 * 2^(K+gamma0-1) - ceil(49 * 2^gamma0 / 128). The four coders
+  // share these registers, which follow the fields one cycle later.
+  function automatic logic [START_BITS-1:0] start_acc(logic [3:0] g0, logic [3:0] k);
+    logic [4:0] shift;
+    logic [6:0] offset;
+    shift  = 5'(k) + 5'(g0) - 5'd1;
+    offset = 7'(((15'd49 << g0) + 15'd127) >> 7);
+    return (START_BITS'(3) << shift) - START_BITS'(offset);
+  endfunction
+
+  localparam logic [START_BITS-1:0] ACC_RESET   = start_acc(GAMMA0_RESET, K_RESET);
+  localparam logic [G_BITS-1:0]     COUNT_RESET = G_BITS'(1) << GAMMA0_RESET;
+  localparam logic [COUNT_BITS-1:0] LIMIT_RESET = (COUNT_BITS'(1) << GAMMA_STAR_RESET) - COUNT_BITS'(1);
+
+  logic [START_BITS-1:0] start_s;
+  logic [G_BITS-1:0]     start_g;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_s     <= ACC_RESET;
+      start_g     <= COUNT_RESET;
+      count_limit <= LIMIT_RESET;
+    end else begin
+      start_s     <= start_acc(gamma0, k_init);
+      start_g     <= G_BITS'(1) << gamma0;
+      count_limit <= (COUNT_BITS'(1) << gamma_star) - COUNT_BITS'(1);
+    end
+  end
+
+  assign acc_start   = ACC_BITS'(start_s);
+  assign count_start = COUNT_BITS'(start_g);
+
+  // ---------------------------------------------------------------
   // Read-back
   // ---------------------------------------------------------------
 
   // Every request takes the four cycles of a calibration read: pin
   // register, memory, read register in the channel, then ld_rdata.
   logic [31:0] register_word;
-  logic [31:0] held_word;
-  logic        held_cal;
-  logic [1:0]  held_channel;
   logic [1:0]  stage;
 
   always_comb begin
     register_word = '0;
     case (pin_kind)
       LOAD_COEF: begin
-        register_word = 32'(tap_b ? coef_b[tap] : coef_a[tap]);
+        if (32'(tap) < FIT_TAPS) begin
+          register_word = 32'(tap_b ? coef_b[tap] : coef_a[tap]);
+        end
       end
       LOAD_CODER: begin
         register_word = {14'b0, umax, gamma_star, k_init, gamma0};
@@ -142,30 +196,18 @@ module wfc_qload
         register_word = {16'b0, drop_count};
       end
       default: begin
-        register_word = '0;
+        register_word = cal_word[pin_addr[11:10]];
       end
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage        <= '0;
-      held_cal     <= 1'b0;
-      held_channel <= '0;
-      ld_done      <= 1'b0;
+      stage   <= '0;
+      ld_done <= 1'b0;
     end else begin
       stage   <= {stage[0], pin_valid};
       ld_done <= stage[1];
-      if (pin_valid) begin
-        held_cal     <= is_cal;
-        held_channel <= pin_addr[11:10];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      held_word <= register_word;
     end
   end
 
@@ -173,7 +215,7 @@ module wfc_qload
     if (!rst_n) begin
       ld_rdata <= '0;
     end else if (stage[1]) begin
-      ld_rdata <= held_cal ? cal_word[held_channel] : held_word;
+      ld_rdata <= register_word;
     end
   end
 

@@ -10,8 +10,6 @@ module wfc_qout
 
   input  logic [QUAD_CHANNELS-1:0]                   word_valid,
   input  logic [QUAD_CHANNELS-1:0][WORD_BITS-1:0]    word_data,
-  input  logic [QUAD_CHANNELS-1:0]                   word_bank,
-  input  logic [QUAD_CHANNELS-1:0]                   done,
   input  logic [QUAD_CHANNELS-1:0]                   done_trunc,
 
   input  logic                                       feature_valid,
@@ -28,7 +26,8 @@ module wfc_qout
   output logic                                       q_trunc,
 
   output logic                                       q_low,
-  output logic                                       queues_empty
+  output logic                                       queues_empty,
+  output logic                                       credits_full
 );
 
   localparam int SLOT_BITS  = $clog2(QUEUE_DEPTH);
@@ -37,29 +36,14 @@ module wfc_qout
   localparam int CREDITS    = SLICE_DEPTH;
 
   // ---------------------------------------------------------------
-  // Truncation flags
-  // ---------------------------------------------------------------
-
-  logic [QUAD_CHANNELS-1:0] trunc;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trunc <= '0;
-    end else begin
-      for (int c = 0; c < QUAD_CHANNELS; c++) begin
-        if (done[c]) begin
-          trunc[c] <= done_trunc[c];
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------
   // Queues
   // ---------------------------------------------------------------
 
   // An entry is {word, bank, last, trunc}. The feature word is pushed
   // only after the packer is done, so a queue takes one push a cycle.
+  // Words of one event leave the pipeline before the next event opens,
+  // so every word takes the bank of the open event. The packer holds
+  // the truncation flag from done until its next close.
   logic [QUAD_CHANNELS-1:0][QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [QUAD_CHANNELS-1:0][SLOT_BITS-1:0]                   write_slot;
   logic [QUAD_CHANNELS-1:0][SLOT_BITS-1:0]                   read_slot;
@@ -73,9 +57,9 @@ module wfc_qout
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
       push[c] = word_valid[c] || (feature_valid && (feature_channel == 2'(c)));
       if (word_valid[c]) begin
-        push_entry[c] = {word_data[c], word_bank[c], 1'b0, 1'b0};
+        push_entry[c] = {word_data[c], event_bank, 1'b0, 1'b0};
       end else begin
-        push_entry[c] = {feature_word, event_bank, 1'b1, trunc[c]};
+        push_entry[c] = {feature_word, event_bank, 1'b1, done_trunc[c]};
       end
       head[c] = entry[c][read_slot[c]];
     end
@@ -101,13 +85,6 @@ module wfc_qout
         fill[c]       <= fill[c] + FILL_BITS'(push[c]) - FILL_BITS'(pop[c]);
       end
     end
-  end
-
-  // Credits bound every queue to QUEUE_DEPTH words, so a push into a
-  // full queue is a design fault.
-  for (genvar c = 0; c < QUAD_CHANNELS; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(push[c] && (fill[c] == FILL_BITS'(QUEUE_DEPTH))));
-    assert property (@(posedge clk) disable iff (!rst_n) !(word_valid[c] && feature_valid && (feature_channel == 2'(c))));
   end
 
   // ---------------------------------------------------------------
@@ -148,8 +125,6 @@ module wfc_qout
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'(CREDITS));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit       <= 3'(CREDITS);
@@ -184,10 +159,9 @@ module wfc_qout
     end
   end
 
+  // The word is only read with q_valid
   always_ff @(posedge clk) begin
-    if (send) begin
-      q_data <= head[pick][ENTRY_BITS-1:3];
-    end
+    q_data <= head[pick][ENTRY_BITS-1:3];
   end
 
   // ---------------------------------------------------------------
@@ -214,6 +188,26 @@ module wfc_qout
       q_low <= 1'b0;
     end else begin
       q_low <= !deep;
+    end
+  end
+
+  assign credits_full = credit == 3'(CREDITS);
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  // The packer's credit and the event guard bound every queue to
+  // QUEUE_DEPTH words, the top returns no more credits than it was
+  // given, and a feature word never meets a data word of its channel.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < QUAD_CHANNELS; c++) begin
+        assert (!(push[c] && !pop[c] && (fill[c] == FILL_BITS'(QUEUE_DEPTH))));
+        assert (!(word_valid[c] && feature_valid && (feature_channel == 2'(c))));
+      end
+      assert (credit <= 3'(CREDITS));
+      assert (!(credit_pin && (credit == 3'(CREDITS))));
     end
   end
 

@@ -21,9 +21,10 @@ module wfc_quad
   input  logic [ROI_BITS-1:0]                     ev_roi_len,
   input  logic                                    ev_bank,
 
-  output logic                                    q_roi_busy,
+  output logic                                    q_busy,
   output logic                                    q_idle,
   output logic                                    q_low,
+  output logic                                    q_quiet,
 
   input  logic                                    ld_valid,
   input  logic                                    ld_write,
@@ -42,8 +43,6 @@ module wfc_quad
   output logic                                    q_trunc
 );
 
-  localparam int TIME_BITS = 18;
-
   // Chains are stitched in the layout flow
   assign scan_out = '0;
 
@@ -58,7 +57,7 @@ module wfc_quad
   logic [QUAD_CHANNELS-1:0][SAMPLE_BITS-1:0]    take_sample;
   logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]      take_cell;
   logic [QUAD_CHANNELS-1:0]                     take_close;
-  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]       take_count;
+  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]       sample_count;
   logic [15:0]                                  drop_count;
 
   wfc_qin u_qin (
@@ -78,8 +77,9 @@ module wfc_quad
     .take_sample  (take_sample),
     .take_cell    (take_cell),
     .take_close   (take_close),
-    .take_count   (take_count),
-    .drop_count   (drop_count)
+    .sample_count (sample_count),
+    .drop_count   (drop_count),
+    .q_quiet      (q_quiet)
   );
 
   // ---------------------------------------------------------------
@@ -93,9 +93,9 @@ module wfc_quad
   logic [QUAD_CHANNELS-1:0][31:0]               cal_word;
   logic [FIT_TAPS-1:0][COEF_BITS-1:0]           coef_a;
   logic [FIT_TAPS-1:0][COEF_BITS-1:0]           coef_b;
-  logic [3:0]                                   gamma0;
-  logic [3:0]                                   k_init;
-  logic [3:0]                                   gamma_star;
+  logic [CODER_ACC_BITS-1:0]                    acc_start;
+  logic [CODER_COUNT_BITS-1:0]                  count_start;
+  logic [CODER_COUNT_BITS-1:0]                  count_limit;
   logic [5:0]                                   umax;
 
   wfc_qload u_qload (
@@ -116,9 +116,9 @@ module wfc_quad
     .drop_count   (drop_count),
     .coef_a       (coef_a),
     .coef_b       (coef_b),
-    .gamma0       (gamma0),
-    .k_init       (k_init),
-    .gamma_star   (gamma_star),
+    .acc_start    (acc_start),
+    .count_start  (count_start),
+    .count_limit  (count_limit),
     .umax         (umax)
   );
 
@@ -130,6 +130,7 @@ module wfc_quad
   logic [1:0]                                   feature_channel;
   logic [WORD_BITS-1:0]                         feature_word;
   logic                                         queues_empty;
+  logic                                         credits_full;
   logic [QUAD_CHANNELS-1:0]                     gate_enable;
   logic [QUAD_CHANNELS-1:0]                     gclk;
 
@@ -141,8 +142,9 @@ module wfc_quad
     .feature_channel (feature_channel),
     .cal_select      (cal_select),
     .queues_empty    (queues_empty),
+    .credits_full    (credits_full),
     .gate_enable     (gate_enable),
-    .q_roi_busy      (q_roi_busy),
+    .q_busy          (q_busy),
     .q_idle          (q_idle)
   );
 
@@ -154,10 +156,8 @@ module wfc_quad
   logic [QUAD_CHANNELS-1:0][FIT_TAPS-1:0][WIDTH_BITS-1:0]   window_width;
   logic [QUAD_CHANNELS-1:0][TIME_BITS-1:0]                  window_time;
   logic [QUAD_CHANNELS-1:0][CELL_BITS-1:0]                  peak_index;
-  logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]                   sample_count;
   logic [QUAD_CHANNELS-1:0]                                 word_valid;
   logic [QUAD_CHANNELS-1:0][WORD_BITS-1:0]                  word_data;
-  logic [QUAD_CHANNELS-1:0]                                 word_bank;
   logic [QUAD_CHANNELS-1:0]                                 done;
   logic [QUAD_CHANNELS-1:0]                                 done_trunc;
 
@@ -167,21 +167,16 @@ module wfc_quad
     logic                       smp_first;
     logic signed [DYN_BITS-1:0] smp_y;
     logic [WIDTH_BITS-1:0]      smp_w;
-    logic                       smp_bank;
     logic                       close;
-    logic [ROI_BITS-1:0]        close_count;
     logic                       map_valid;
     logic                       map_first;
     logic [DYN_BITS-1:0]        map_delta;
-    logic                       map_bank;
     logic                       map_close;
     logic                       code_valid;
     logic                       code_first;
-    logic [CODE_BITS-1:0]       code_bits;
+    logic [DYN_BITS-1:0]        code_bits;
     logic [5:0]                 code_len;
-    logic                       code_bank;
     logic                       code_close;
-    logic [4:0]                 done_count;
 
     wfc_cg u_gate (
       .clk         (clk),
@@ -199,8 +194,6 @@ module wfc_quad
       .take_sample (take_sample[c]),
       .take_cell   (take_cell[c]),
       .take_close  (take_close[c]),
-      .take_count  (take_count[c]),
-      .event_bank  (event_bank),
       .load_select (cal_select[c]),
       .load_write  (cal_write),
       .load_cell   (cal_cell),
@@ -210,9 +203,7 @@ module wfc_quad
       .smp_first   (smp_first),
       .smp_y       (smp_y),
       .smp_w       (smp_w),
-      .smp_bank    (smp_bank),
-      .close       (close),
-      .close_count (close_count)
+      .close       (close)
     );
 
     wfc_peak u_peak (
@@ -223,12 +214,10 @@ module wfc_quad
       .smp_y         (smp_y),
       .smp_w         (smp_w),
       .close         (close),
-      .close_count   (close_count),
       .window_sample (window_sample[c]),
       .window_width  (window_width[c]),
       .window_time   (window_time[c]),
-      .peak_index    (peak_index[c]),
-      .sample_count  (sample_count[c])
+      .peak_index    (peak_index[c])
     );
 
     wfc_pred u_pred (
@@ -237,33 +226,29 @@ module wfc_quad
       .smp_valid (smp_valid),
       .smp_first (smp_first),
       .smp_y     (smp_y),
-      .smp_bank  (smp_bank),
       .close     (close),
       .map_valid (map_valid),
       .map_first (map_first),
       .map_delta (map_delta),
-      .map_bank  (map_bank),
       .map_close (map_close)
     );
 
     wfc_coder u_coder (
-      .clk        (gclk[c]),
-      .rst_n      (rst_n),
-      .gamma0     (gamma0),
-      .k_init     (k_init),
-      .gamma_star (gamma_star),
-      .umax       (umax),
-      .map_valid  (map_valid),
-      .map_first  (map_first),
-      .map_delta  (map_delta),
-      .map_bank   (map_bank),
-      .map_close  (map_close),
-      .code_valid (code_valid),
-      .code_first (code_first),
-      .code_bits  (code_bits),
-      .code_len   (code_len),
-      .code_bank  (code_bank),
-      .code_close (code_close)
+      .clk         (gclk[c]),
+      .rst_n       (rst_n),
+      .acc_start   (acc_start),
+      .count_start (count_start),
+      .count_limit (count_limit),
+      .umax        (umax),
+      .map_valid   (map_valid),
+      .map_first   (map_first),
+      .map_delta   (map_delta),
+      .map_close   (map_close),
+      .code_valid  (code_valid),
+      .code_first  (code_first),
+      .code_bits   (code_bits),
+      .code_len    (code_len),
+      .code_close  (code_close)
     );
 
     wfc_pack u_pack (
@@ -273,14 +258,11 @@ module wfc_quad
       .code_first (code_first),
       .code_bits  (code_bits),
       .code_len   (code_len),
-      .code_bank  (code_bank),
       .code_close (code_close),
       .word_valid (word_valid[c]),
       .word_data  (word_data[c]),
-      .word_bank  (word_bank[c]),
       .done       (done[c]),
-      .done_trunc (done_trunc[c]),
-      .done_count (done_count)
+      .done_trunc (done_trunc[c])
     );
 
   end
@@ -314,8 +296,6 @@ module wfc_quad
     .rst_n           (rst_n),
     .word_valid      (word_valid),
     .word_data       (word_data),
-    .word_bank       (word_bank),
-    .done            (done),
     .done_trunc      (done_trunc),
     .feature_valid   (feature_valid),
     .feature_channel (feature_channel),
@@ -329,7 +309,8 @@ module wfc_quad
     .q_last          (q_last),
     .q_trunc         (q_trunc),
     .q_low           (q_low),
-    .queues_empty    (queues_empty)
+    .queues_empty    (queues_empty),
+    .credits_full    (credits_full)
   );
 
 endmodule

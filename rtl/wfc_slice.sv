@@ -19,12 +19,14 @@ module wfc_slice
   output logic                  quad_ev_bank,
 
   // Status
-  input  logic                  quad_roi_busy,
+  input  logic                  quad_busy,
   input  logic                  quad_idle,
   input  logic                  quad_low,
-  output logic                  roi_busy,
+  input  logic                  quad_quiet,
+  output logic                  busy,
   output logic                  idle,
   output logic                  queue_low,
+  output logic                  adc_quiet,
 
   // Load port
   input  logic                  ld_valid,
@@ -89,17 +91,20 @@ module wfc_slice
   // Status and load responses
   // ---------------------------------------------------------------
 
-  // Status resets to the safe side: not idle, queues not low
+  // Status resets to the safe side: not idle, queues not low, ADC
+  // not quiet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      roi_busy  <= 1'b0;
+      busy      <= 1'b0;
       idle      <= 1'b0;
       queue_low <= 1'b0;
+      adc_quiet <= 1'b0;
       ld_done   <= 1'b0;
     end else begin
-      roi_busy  <= quad_roi_busy;
+      busy      <= quad_busy;
       idle      <= quad_idle;
       queue_low <= quad_low;
+      adc_quiet <= quad_quiet;
       ld_done   <= quad_ld_done;
     end
   end

@@ -83,9 +83,10 @@ module wfc_top
   logic [15:0]                event_count;
 
   // Partition status, registered in the slices
-  logic [QUADS-1:0]           roi_busy;
+  logic [QUADS-1:0]           busy;
   logic [QUADS-1:0]           idle;
   logic [QUADS-1:0]           queue_low;
+  logic [QUADS-1:0]           adc_quiet;
 
   // Load bus
   logic [QUADS-1:0]           ld_valid;
@@ -110,9 +111,10 @@ module wfc_top
   logic [QUADS*CELL_BITS-1:0] quad_ev_roi_start;
   logic [QUADS*ROI_BITS-1:0]  quad_ev_roi_len;
   logic [QUADS-1:0]           quad_ev_bank;
-  logic [QUADS-1:0]           quad_roi_busy;
+  logic [QUADS-1:0]           quad_busy;
   logic [QUADS-1:0]           quad_idle;
   logic [QUADS-1:0]           quad_low;
+  logic [QUADS-1:0]           quad_quiet;
   logic [QUADS-1:0]           quad_ld_valid;
   logic [QUADS-1:0]           quad_ld_write;
   logic [QUADS*2-1:0]         quad_ld_kind;
@@ -133,6 +135,12 @@ module wfc_top
   logic                       bank_close_id;
   logic                       bank_free;
   logic                       bank_free_id;
+  logic [1:0]                 bank_open;
+  logic                       head_bank;
+  logic [4:0]                 head_index;
+  logic [WORD_BITS-1:0]       head_word;
+  logic                       count_bank;
+  logic [CHANNELS*5-1:0]      counts;
   logic                       wr_en;
   logic                       wr_bank;
   logic [8:0]                 wr_addr;
@@ -145,17 +153,19 @@ module wfc_top
 
   // Control and status
   logic                       load_mode;
-  logic                       quiet;
+  logic                       stopped;
   logic [17:0]                coder;
   logic                       trunc_seen;
 
   // Register crossing
   logic                       cross_req;
+  logic                       cross_tag;
   logic                       cross_write;
   logic [6:0]                 cross_addr;
   logic [13:0]                cross_cell;
   logic [31:0]                cross_wdata;
   logic                       cross_ack;
+  logic                       cross_ack_tag;
   logic [31:0]                cross_rdata;
   logic                       cross_error;
   logic                       cross_alive;
@@ -178,9 +188,10 @@ module wfc_top
     .ev_roi_start (quad_ev_roi_start[9:0]),
     .ev_roi_len   (quad_ev_roi_len[10:0]),
     .ev_bank      (quad_ev_bank[0]),
-    .q_roi_busy   (quad_roi_busy[0]),
+    .q_busy       (quad_busy[0]),
     .q_idle       (quad_idle[0]),
     .q_low        (quad_low[0]),
+    .q_quiet      (quad_quiet[0]),
     .ld_valid     (quad_ld_valid[0]),
     .ld_write     (quad_ld_write[0]),
     .ld_kind      (quad_ld_kind[1:0]),
@@ -211,9 +222,10 @@ module wfc_top
     .ev_roi_start (quad_ev_roi_start[19:10]),
     .ev_roi_len   (quad_ev_roi_len[21:11]),
     .ev_bank      (quad_ev_bank[1]),
-    .q_roi_busy   (quad_roi_busy[1]),
+    .q_busy       (quad_busy[1]),
     .q_idle       (quad_idle[1]),
     .q_low        (quad_low[1]),
+    .q_quiet      (quad_quiet[1]),
     .ld_valid     (quad_ld_valid[1]),
     .ld_write     (quad_ld_write[1]),
     .ld_kind      (quad_ld_kind[3:2]),
@@ -244,9 +256,10 @@ module wfc_top
     .ev_roi_start (quad_ev_roi_start[29:20]),
     .ev_roi_len   (quad_ev_roi_len[32:22]),
     .ev_bank      (quad_ev_bank[2]),
-    .q_roi_busy   (quad_roi_busy[2]),
+    .q_busy       (quad_busy[2]),
     .q_idle       (quad_idle[2]),
     .q_low        (quad_low[2]),
+    .q_quiet      (quad_quiet[2]),
     .ld_valid     (quad_ld_valid[2]),
     .ld_write     (quad_ld_write[2]),
     .ld_kind      (quad_ld_kind[5:4]),
@@ -277,9 +290,10 @@ module wfc_top
     .ev_roi_start (quad_ev_roi_start[39:30]),
     .ev_roi_len   (quad_ev_roi_len[43:33]),
     .ev_bank      (quad_ev_bank[3]),
-    .q_roi_busy   (quad_roi_busy[3]),
+    .q_busy       (quad_busy[3]),
     .q_idle       (quad_idle[3]),
     .q_low        (quad_low[3]),
+    .q_quiet      (quad_quiet[3]),
     .ld_valid     (quad_ld_valid[3]),
     .ld_write     (quad_ld_write[3]),
     .ld_kind      (quad_ld_kind[7:6]),
@@ -314,12 +328,14 @@ module wfc_top
     .quad_ev_roi_start (quad_ev_roi_start[9:0]),
     .quad_ev_roi_len   (quad_ev_roi_len[10:0]),
     .quad_ev_bank      (quad_ev_bank[0]),
-    .quad_roi_busy     (quad_roi_busy[0]),
+    .quad_busy         (quad_busy[0]),
     .quad_idle         (quad_idle[0]),
     .quad_low          (quad_low[0]),
-    .roi_busy          (roi_busy[0]),
+    .quad_quiet        (quad_quiet[0]),
+    .busy              (busy[0]),
     .idle              (idle[0]),
     .queue_low         (queue_low[0]),
+    .adc_quiet         (adc_quiet[0]),
     .ld_valid          (ld_valid[0]),
     .ld_write          (ld_write),
     .ld_kind           (ld_kind),
@@ -361,12 +377,14 @@ module wfc_top
     .quad_ev_roi_start (quad_ev_roi_start[19:10]),
     .quad_ev_roi_len   (quad_ev_roi_len[21:11]),
     .quad_ev_bank      (quad_ev_bank[1]),
-    .quad_roi_busy     (quad_roi_busy[1]),
+    .quad_busy         (quad_busy[1]),
     .quad_idle         (quad_idle[1]),
     .quad_low          (quad_low[1]),
-    .roi_busy          (roi_busy[1]),
+    .quad_quiet        (quad_quiet[1]),
+    .busy              (busy[1]),
     .idle              (idle[1]),
     .queue_low         (queue_low[1]),
+    .adc_quiet         (adc_quiet[1]),
     .ld_valid          (ld_valid[1]),
     .ld_write          (ld_write),
     .ld_kind           (ld_kind),
@@ -408,12 +426,14 @@ module wfc_top
     .quad_ev_roi_start (quad_ev_roi_start[29:20]),
     .quad_ev_roi_len   (quad_ev_roi_len[32:22]),
     .quad_ev_bank      (quad_ev_bank[2]),
-    .quad_roi_busy     (quad_roi_busy[2]),
+    .quad_busy         (quad_busy[2]),
     .quad_idle         (quad_idle[2]),
     .quad_low          (quad_low[2]),
-    .roi_busy          (roi_busy[2]),
+    .quad_quiet        (quad_quiet[2]),
+    .busy              (busy[2]),
     .idle              (idle[2]),
     .queue_low         (queue_low[2]),
+    .adc_quiet         (adc_quiet[2]),
     .ld_valid          (ld_valid[2]),
     .ld_write          (ld_write),
     .ld_kind           (ld_kind),
@@ -455,12 +475,14 @@ module wfc_top
     .quad_ev_roi_start (quad_ev_roi_start[39:30]),
     .quad_ev_roi_len   (quad_ev_roi_len[43:33]),
     .quad_ev_bank      (quad_ev_bank[3]),
-    .quad_roi_busy     (quad_roi_busy[3]),
+    .quad_busy         (quad_busy[3]),
     .quad_idle         (quad_idle[3]),
     .quad_low          (quad_low[3]),
-    .roi_busy          (roi_busy[3]),
+    .quad_quiet        (quad_quiet[3]),
+    .busy              (busy[3]),
     .idle              (idle[3]),
     .queue_low         (queue_low[3]),
+    .adc_quiet         (adc_quiet[3]),
     .ld_valid          (ld_valid[3]),
     .ld_write          (ld_write),
     .ld_kind           (ld_kind),
@@ -502,15 +524,15 @@ module wfc_top
     .evt_roi_start (evt_roi_start),
     .evt_roi_len   (evt_roi_len),
     .evt_ready     (evt_ready),
-    .roi_busy      (roi_busy),
+    .busy          (busy),
     .queue_low     (queue_low),
+    .adc_quiet     (adc_quiet),
     .load_mode     (load_mode),
-    .quiet         (quiet),
+    .stopped       (stopped),
     .event_count   (event_count),
-    .bank_close    (bank_close),
-    .bank_close_id (bank_close_id),
     .bank_free     (bank_free),
     .bank_free_id  (bank_free_id),
+    .bank_open     (bank_open),
     .ev_start      (ev_start),
     .ev_roi_start  (ev_roi_start),
     .ev_roi_len    (ev_roi_len),
@@ -534,12 +556,18 @@ module wfc_top
     .event_count   (event_count),
     .bank_close    (bank_close),
     .bank_close_id (bank_close_id),
+    .bank_open     (bank_open),
     .coder         (coder),
     .trunc_seen    (trunc_seen),
     .wr_en         (wr_en),
     .wr_bank       (wr_bank),
     .wr_addr       (wr_addr),
-    .wr_data       (wr_data)
+    .wr_data       (wr_data),
+    .head_bank     (head_bank),
+    .head_index    (head_index),
+    .head_word     (head_word),
+    .count_bank    (count_bank),
+    .counts        (counts)
   );
 
   wfc_obuf u_obuf (
@@ -567,6 +595,11 @@ module wfc_top
     .bank_close_id (bank_close_id),
     .bank_free     (bank_free),
     .bank_free_id  (bank_free_id),
+    .head_bank     (head_bank),
+    .head_index    (head_index),
+    .head_word     (head_word),
+    .count_bank    (count_bank),
+    .counts        (counts),
     .rd_en         (rd_en),
     .rd_bank       (rd_bank),
     .rd_addr       (rd_addr),
@@ -583,52 +616,57 @@ module wfc_top
   // ---------------------------------------------------------------
 
   wfc_apb u_apb (
-    .pclk        (pclk),
-    .rst_n       (rst_pclk_n),
-    .apb_psel    (apb_psel),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .cross_req   (cross_req),
-    .cross_write (cross_write),
-    .cross_addr  (cross_addr),
-    .cross_cell  (cross_cell),
-    .cross_wdata (cross_wdata),
-    .cross_ack   (cross_ack),
-    .cross_rdata (cross_rdata),
-    .cross_error (cross_error),
-    .cross_alive (cross_alive)
+    .pclk          (pclk),
+    .rst_n         (rst_pclk_n),
+    .clk_rst_n     (rst_n),
+    .apb_psel      (apb_psel),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .cross_req     (cross_req),
+    .cross_tag     (cross_tag),
+    .cross_write   (cross_write),
+    .cross_addr    (cross_addr),
+    .cross_cell    (cross_cell),
+    .cross_wdata   (cross_wdata),
+    .cross_ack     (cross_ack),
+    .cross_ack_tag (cross_ack_tag),
+    .cross_rdata   (cross_rdata),
+    .cross_error   (cross_error),
+    .cross_alive   (cross_alive)
   );
 
   wfc_ldpath u_ldpath (
-    .clk         (clk),
-    .rst_n       (rst_clk_n),
-    .cross_req   (cross_req),
-    .cross_write (cross_write),
-    .cross_addr  (cross_addr),
-    .cross_cell  (cross_cell),
-    .cross_wdata (cross_wdata),
-    .cross_ack   (cross_ack),
-    .cross_rdata (cross_rdata),
-    .cross_error (cross_error),
-    .cross_alive (cross_alive),
-    .evt_ready   (evt_ready),
-    .quiet       (quiet),
-    .event_count (event_count),
-    .trunc_seen  (trunc_seen),
-    .idle        (idle),
-    .load_mode   (load_mode),
-    .coder       (coder),
-    .ld_valid    (ld_valid),
-    .ld_write    (ld_write),
-    .ld_kind     (ld_kind),
-    .ld_addr     (ld_addr),
-    .ld_wdata    (ld_wdata),
-    .ld_done     (ld_done),
-    .ld_rdata    (ld_rdata)
+    .clk           (clk),
+    .rst_n         (rst_clk_n),
+    .cross_req     (cross_req),
+    .cross_tag     (cross_tag),
+    .cross_write   (cross_write),
+    .cross_addr    (cross_addr),
+    .cross_cell    (cross_cell),
+    .cross_wdata   (cross_wdata),
+    .cross_ack     (cross_ack),
+    .cross_ack_tag (cross_ack_tag),
+    .cross_rdata   (cross_rdata),
+    .cross_error   (cross_error),
+    .cross_alive   (cross_alive),
+    .evt_ready     (evt_ready),
+    .stopped       (stopped),
+    .event_count   (event_count),
+    .trunc_seen    (trunc_seen),
+    .idle          (idle),
+    .load_mode     (load_mode),
+    .coder         (coder),
+    .ld_valid      (ld_valid),
+    .ld_write      (ld_write),
+    .ld_kind       (ld_kind),
+    .ld_addr       (ld_addr),
+    .ld_wdata      (ld_wdata),
+    .ld_done       (ld_done),
+    .ld_rdata      (ld_rdata)
   );
 
   // ---------------------------------------------------------------
@@ -643,5 +681,20 @@ module wfc_top
     .out_data  (trig_out_data),
     .out_valid (trig_out_valid)
   );
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  // A bank is written only while its event is open and read only after
+  // it has closed, so the assembler and the stream never share a bank.
+  always @(posedge clk) begin
+    if (wr_en) begin
+      assert (bank_open[wr_bank]);
+    end
+    if (rd_en) begin
+      assert (!bank_open[rd_bank]);
+    end
+  end
 
 endmodule
