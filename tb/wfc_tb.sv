@@ -1031,9 +1031,17 @@ module wfc_tb;
   // Run
   // ----------------------------------------------------------------
 
+  // Both resets fall shortly after time 0, so that every asynchronous reset
+  // sees an edge, also behind a clock gate that starts closed.
   initial begin
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #0.5;
     rst_n   = 1'b0;
     presetn = 1'b0;
+  end
+
+  initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
       finish_run(1'b0);
