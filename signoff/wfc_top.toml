@@ -144,7 +144,7 @@ reason = "four-phase request, held until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.cross_write", "u_apb.cross_addr", "u_apb.cross_cell", "u_apb.cross_wdata"]
+from   = ["u_apb.cross_tag", "u_apb.cross_write", "u_apb.cross_addr", "u_apb.cross_cell", "u_apb.cross_wdata"]
 reason = "request fields, held from the rise of the request until its fall and read only behind the synchronized request"
 
 # APB handshake: the acknowledge and the read result go from clk to pclk.
@@ -155,8 +155,8 @@ reason = "four-phase acknowledge, held until the request falls"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ldpath.cross_rdata", "u_ldpath.cross_error"]
-reason = "read data and error, held while the acknowledge is high and read only behind the synchronized acknowledge"
+from   = ["u_ldpath.cross_ack_tag", "u_ldpath.cross_rdata", "u_ldpath.cross_error"]
+reason = "tag, read data and error, held while the acknowledge is high and read only behind the synchronized acknowledge; the tag also holds while the acknowledge is low, when the pclk side reads it before raising a request"
 
 # Out-of-reset flag of the clk domain
 [[crossing]]
