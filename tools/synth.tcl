@@ -40,12 +40,14 @@ if {$abstract} {
     read_lef $::env(WFC_QUAD_LEF)
 }
 
-# Scan flops are swapped in by the flow. Clock gates come only from the
-# wrappers, and delay cells are left for hold repair.
+# Scan flops are swapped in by the flow, and delay cells are left for
+# hold repair. Enables become clock gates with a test pin, which the flow
+# ties to scan_en.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_dlygate* sg13g2_dfrbp_2
               sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
               sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+set_clock_gating -cells sg13g2_slgcp_1
 
 # ------------------------------------------------------------------
 # Design rules and registers
