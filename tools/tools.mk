@@ -35,13 +35,13 @@ SIM_RUN      = $(SIM) sim --threads $(THREADS)
 
 EQUIV       ?= eqcheck
 
-# $(call equiv_job,top,libraries,clocks,resets,control rule) > job.yaml
+# $(call equiv_job,top,libraries,clocks,resets,control rule[,constants]) > job.yaml
 equiv_job    = sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(2)|" -e "s|@CLOCKS@|$(3)|" \
-                   -e "s|@RESETS@|$(4)|" -e "s|@CONTROL_RULE@|$(5)|" -e "s|@THREADS@|$(THREADS)|" \
-                   tools/eqcheck.yaml.in
+                   -e "s|@RESETS@|$(4)|" -e "s|@CONTROL_RULE@|$(5)|" -e "s|@CONSTANTS@|$(6)|" \
+                   -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in
 
-# $(call equiv_ref,top,libraries,boxes,reference,sources)
+# $(call equiv_ref,top,libraries,boxes,reference,sources[,outputs the netlist lacks])
 equiv_ref    = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) \
-               -o $(4) --findings $(4).findings $(5)
+               $(addprefix --remove-port ,$(6)) -o $(4) --findings $(4).findings $(5)
 
 EQUIV_RUN    = $(EQUIV) --config
