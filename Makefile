@@ -149,6 +149,20 @@ equiv-quad: build/synth/wfc_quad/wfc_quad.v
 	cd $(EQUIV_DIR)/wfc_quad && $(EQUIV_RUN) job.yaml > run.log 2>&1 || (tail -n 3 run.log; exit 1)
 	@tail -n 1 $(EQUIV_DIR)/wfc_quad/run.log
 
+# The placed partition has scan: the comparison holds scan_en at 0, and
+# the chain outputs leave both designs, since the RTL ties them low.
+equiv-quad-place: build/flow/quad/6_detail.odb
+	rm -rf $(EQUIV_DIR)/wfc_quad_place && mkdir -p $(EQUIV_DIR)/wfc_quad_place/in
+	$(call equiv_ref,wfc_quad,$(QUAD_LIBS),,$(EQUIV_DIR)/wfc_quad_place/in/ref.v,$(QUAD_RTL),scan_out) \
+	  > $(EQUIV_DIR)/wfc_quad_place/ref.log 2>&1
+	python3 scripts/drop_output.py build/flow/quad/6_detail.v wfc_quad scan_out \
+	  $(EQUIV_DIR)/wfc_quad_place/in/net.v
+	cp -r build/synth/wfc_quad/stages $(EQUIV_DIR)/wfc_quad_place/in/st
+	$(call equiv_job,wfc_quad,$(call yaml_list,$(QUAD_LIBS)),clk,rst_n: 0,on,scan_en: 0$(comma) scan_mode: 0) \
+	  > $(EQUIV_DIR)/wfc_quad_place/job.yaml
+	cd $(EQUIV_DIR)/wfc_quad_place && $(EQUIV_RUN) job.yaml > run.log 2>&1 || (tail -n 3 run.log; exit 1)
+	@tail -n 1 $(EQUIV_DIR)/wfc_quad_place/run.log
+
 # Two clocks: pulses and crossings are left to the sign-off crossing check.
 equiv-top: build/synth/wfc_top/wfc_top.v
 	rm -rf $(EQUIV_DIR)/wfc_top && mkdir -p $(EQUIV_DIR)/wfc_top/in

@@ -21,7 +21,7 @@ QUAD_VIEWS    := $(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_typ.lib $(QUAD_DIR
 FLOW_COMMON   := flow/common/setup.tcl $(FLOW_PLATFORM)/platform.tcl
 
 .PHONY: flow flow-quad flow-top flow-pictures flow-check flow-check-quad flow-check-top \
-        flow-check-test flow-clean
+        flow-check-test flow-clean flow-quad-place flow-check-quad-place flow-check-test-quad
 
 flow: flow-quad flow-top
 
@@ -51,9 +51,15 @@ define flow_stage
 	$(PNR) -no_init -threads $(FLOW_THREADS) -log $(dir $@)logs/$(basename $(notdir $@)).log -exit $(5)
 endef
 
+# A constraint that matches nothing is only a warning of the timer, so the
+# floorplan log is searched for one.
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
 define level_stages
 $(2)/1_floorplan.odb: $(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(3) $(4) $(5)
 	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/$(1)/floorplan.tcl)
+	@if grep -E '$$(UNMATCHED)' $$(dir $$@)logs/1_floorplan.log; then \
+	  echo "constraints that match nothing"; rm -f $$@; exit 1; fi
 
 $(2)/2_scan.odb: $(2)/1_floorplan.odb flow/common/scan.tcl flow/common/scan_swap.tcl
 	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/scan_swap.tcl)
@@ -119,6 +125,17 @@ flow-check-top: $(TOP_DIR)/6_detail.odb
 flow-check-test: $(QUAD_DIR)/6_detail.odb $(TOP_DIR)/6_detail.odb
 	tests/check_floorplan_bad.sh $(QUAD_DIR)/6_detail.def $(TOP_DIR)/6_detail.def $(QUAD_LEF) \
 	  $(FLOW_PLATFORM)/platform.json
+
+# Checks of every landing: the partition through global placement, and
+# on through legalization, since keep-outs hold only for legal cells
+flow-quad-place: $(QUAD_DIR)/6_detail.odb
+
+flow-check-quad-place: $(QUAD_DIR)/6_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --level quad --platform $(FLOW_PLATFORM)/platform.json \
+	  --settings flow/quad/settings.tcl --def $(QUAD_DIR)/6_detail.def
+
+flow-check-test-quad: $(QUAD_DIR)/6_detail.odb
+	tests/check_floorplan_bad.sh $(QUAD_DIR)/6_detail.def - - $(FLOW_PLATFORM)/platform.json
 
 flow-clean:
 	rm -rf $(QUAD_DIR) $(TOP_DIR) $(FLOW_PLATFORM)

@@ -11,8 +11,14 @@ quad_lef=${3:-build/flow/quad/wfc_quad.lef}
 platform=${4:-build/flow/platform/platform.json}
 check=scripts/check_floorplan.py
 
-for file in "$quad_def" "$top_def" "$quad_lef" "$platform" \
-            flow/quad/settings.tcl flow/top/settings.tcl "$check"; do
+# A top DEF of '-' leaves the top's cases out, for a partition alone.
+levels="quad top"
+if [ "$top_def" = - ]; then
+  levels=quad
+fi
+
+for file in "$quad_def" "$platform" flow/quad/settings.tcl "$check" \
+            $([ "$levels" = quad ] || echo "$top_def" "$quad_lef" flow/top/settings.tcl); do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     echo "TEST FAIL"
@@ -31,11 +37,11 @@ def_of() {
 # run_check level settings def log
 run_check() {
   python3 "$check" --level "$1" --platform "$platform" --settings "$2" --def "$3" \
-    --lef "$quad_lef" >"$4" 2>&1
+    $([ "$1" = quad ] || echo --lef "$quad_lef") >"$4" 2>&1
 }
 
 # The placed levels must pass as they are, or the broken copies prove nothing.
-for level in quad top; do
+for level in $levels; do
   if run_check "$level" "flow/$level/settings.tcl" "$(def_of $level)" "$work/clean_$level.log"; then
     echo "clean $level: passes"
   else
@@ -137,8 +143,10 @@ expect_failure quad keep_out            "SRAM keep-out"
 expect_failure quad pin_layer           "signal pin layers"
 expect_failure quad route_layer_setting "max signal layer setting"
 expect_failure quad utilization         "utilization"
-expect_failure top  bank_flush          "banks"
-expect_failure top  channel_cell        "channels clear"
+if [ "$levels" != quad ]; then
+  expect_failure top bank_flush         "banks"
+  expect_failure top channel_cell       "channels clear"
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "TEST FAIL ($failures cases)"

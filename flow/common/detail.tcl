@@ -42,3 +42,4 @@ report_design_area
 
 report_stage 6_detail
 save_stage 6_detail
+write_verilog $out_dir/6_detail.v

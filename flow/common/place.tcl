@@ -37,5 +37,14 @@ puts [join $lines "\n"]
 
 global_placement -density $place_density -routability_driven -timing_driven -incremental
 
+# ------------------------------------------------------------------
+# Flow checks
+# ------------------------------------------------------------------
+
+global_connect
+check_supplies -pins
+check_macros
+check_constraints
+
 report_stage 4_place
 save_stage 4_place

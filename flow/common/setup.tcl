@@ -176,8 +176,10 @@ proc bit_of {port} {
 # Stage checks
 # ------------------------------------------------------------------
 
-# Every supply pin of every cell and macro sits on a supply net.
-proc check_supplies {} {
+# Every supply pin of every cell and macro sits on a supply net. Before
+# legalization the cells are not on the rails yet, so the grid itself is
+# checked only with -grid.
+proc check_supplies {{grid -grid}} {
   set open {}
   foreach inst [[block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -189,8 +191,10 @@ proc check_supplies {} {
   if {[llength $open] > 0} {
     error "[llength $open] supply pins are not connected, first [lindex $open 0]"
   }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  if {$grid eq "-grid"} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
   }
 }
 

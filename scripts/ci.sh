@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# ci.sh    Checks of every landing
+# ------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run_step name command...
+run_step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  mkdir -p build/ci
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s, $log)"
+    tail -n 15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# signoff_step name config out [options...]: the verdict must be PASS or PARTIAL
+signoff_step() {
+  local name=$1 config=$2 out=$3
+  shift 3
+  run_step "$name" bash -c '
+    signoff run "$0" --out "$1" "${@:2}" | tee "$1.txt"
+    status=${PIPESTATUS[0]}
+    [ "$status" = 0 ] && tail -n 1 "$1.txt" | grep -qE "^SIGNOFF (PASS|PARTIAL)"
+  ' "$config" "$out" "$@"
+}
+
+# ------------------------------------------------------------------
+# Reference model and cases
+# ------------------------------------------------------------------
+
+run_step model-tests python3 model/test_model.py
+run_step cases-current bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases'
+run_step cases-consistent bash -c 'python3 model/wfc_system.py tests/cases/*.cmd'
+
+# ------------------------------------------------------------------
+# Testbench, coverage and mutants
+# ------------------------------------------------------------------
+
+signoff_step signoff-quad-function signoff/wfc_quad.toml build/signoff-quad-ci --only lock,design,bench,mutants
+signoff_step signoff-top-function signoff/wfc_top.toml build/signoff-top-ci --only lock,design,bench,mutants
+
+# ------------------------------------------------------------------
+# Partition through global placement, and equivalence
+# ------------------------------------------------------------------
+
+run_step quad-placement make flow-quad-place
+run_step quad-equivalence make equiv-quad-place
+run_step floorplan-check make flow-check-quad-place
+run_step floorplan-check-bad make flow-check-test-quad
+
+# ------------------------------------------------------------------
+# Constraints and taps before routing
+# ------------------------------------------------------------------
+
+signoff_step early-quad signoff/wfc_quad.toml build/signoff-quad-early --early build/flow/quad/4_place.def
+run_step synth-top make synth-top
+signoff_step early-top signoff/wfc_top.toml build/signoff-top-early --early build/synth/wfc_top/wfc_top.v -D quad_views=build/synth/no_abstract
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
