@@ -4,6 +4,8 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 PDK_ROOT   ?= /opt/pdk
 PERIOD_NS  := 9.71
 empty      :=
@@ -211,3 +213,19 @@ TOP_NETLIST  := build/synth/wfc_top/wfc_top.v
 OPENROAD     ?= openroad
 
 include flow/flow.mk
+
+# ------------------------------------------------------------------
+# Every result, and the checks of every landing
+# ------------------------------------------------------------------
+
+.PHONY: all ci pictures
+
+all: synth flow flow-pictures
+
+# The committed pictures are copies of the flow's, made by this target.
+pictures: flow-pictures
+	cp build/flow/top/wfc_top.png doc/img/wfc_top_placed.png
+	cp build/flow/quad/wfc_quad.png doc/img/wfc_quad_placed.png
+
+ci:
+	scripts/ci.sh

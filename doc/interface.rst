@@ -2,9 +2,9 @@
 .. interface.rst    Hooghly-WFC ports, registers and timing rules
 .. ------------------------------------------------------------------
 
-==================================
+===================================
 Hooghly-WFC interface specification
-==================================
+===================================
 
 1. Conventions
 ==============

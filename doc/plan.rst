@@ -2,9 +2,9 @@
 .. plan.rst    Hooghly-WFC specification and implementation plan
 .. ------------------------------------------------------------------
 
-=====================================
+=======================================
 Hooghly-WFC waveform feature compressor
-=====================================
+=======================================
 
 1. Design
 =========
@@ -118,7 +118,7 @@ taken as 1024. The header records the length as taken.
 Each channel has one 1024x32 calibration SRAM, addressed by the cell index.
 Its word holds the offset in bits 31 to 20 (unsigned), the gain in bits 19 to 8
 (unsigned Q1.11) and the cell width in bits 7 to 0 (unsigned). For a raw sample
-x the calibrated sample is
+x the calibrated sample is::
 
    y = ((x - offset) * gain + 1024) >>> 11
 
@@ -134,26 +134,31 @@ cell widths of samples 0 to n-1, so t[0] = 0. The peak index p is the index of
 the first sample that holds the largest calibrated value (signed compare).
 
 The fit window has ``FIT_TAPS`` = T samples. With P = floor((T - 1) / 2) its
-first sample is
+first sample is::
 
    m0 = min(max(p - P, 0), N - T)
 
 where N is the number of samples taken. For N >= T the window is therefore
 always inside the ROI. For N < T no window is formed and there is no fit. For
-N = 0 the peak index is 0. The peak finder keeps the window's samples y, times t and widths w,
-captured while the ROI passes, so that nothing is read again.
+N = 0 the peak index is 0. The peak finder keeps the window's samples y and
+widths w and the time t[m0] of its first sample, captured while the ROI
+passes, so that nothing is read again. The fit rebuilds t[m] from t[m0] and
+the widths.
 
 3.4 Template fit
 ----------------
 
 One fit unit serves the four channels of a partition. The coefficients a[k]
 and b[k] (k from 0 to T - 1) are signed 12-bit values, common to all channels.
-For each channel the fit computes
+For each channel the fit computes::
 
    A = sum of a[k] * y[m0 + k],  B = sum of b[k] * y[m0 + k]
 
-exactly, with T products of each kind in parallel. A channel has a fit when
-N >= T, A > 0, B >= 0 and B < T * A. Then
+exactly. One set of T multipliers forms the T products of A in one cycle and
+those of B in the next, so a channel takes two cycles and the four channels of
+a partition are done within 30 cycles of the last close. A channel has a fit
+when
+N >= T, A > 0, B >= 0 and B < T * A. Then::
 
    q = floor(256 * B / A)      (0 <= q < 256 T)
    m = m0 + (q >> 8),  f = q mod 256
@@ -170,12 +175,12 @@ Each channel is coded as a single-band image of one row, following the
 lossless mode of CCSDS 123.0-B-2, Low-Complexity Lossless and Near-Lossless
 Multispectral and Hyperspectral Image Compression (mapped quantizer index,
 sample-adaptive entropy coder and output bit order). Its spectral predictor is
-not used. The predicted sample is
+not used. The predicted sample is::
 
    s(0) = 0,  s(1) = y[0],  s(n) = clip(2 y[n-1] - y[n-2]) for n >= 2
 
 where clip limits to -8192 to +8191. With the residual d = y[n] - s(n) and
-theta = min(s(n) + 8192, 8191 - s(n)), the mapped residual is
+theta = min(s(n) + 8192, 8191 - s(n)), the mapped residual is::
 
    delta = |d| + theta   if |d| > theta
    delta = 2 d           if 0 <= d <= theta
@@ -190,19 +195,19 @@ This is the standard's mapping with an even double-resolution prediction
 The coder parameters are the initial count exponent gamma0 (1 to 8), the
 accumulator constant K (0 to 12), the rescaling counter size gamma* (from
 max(4, gamma0 + 1) to 11) and the unary length limit Umax (8 to 32). They are
-equal for all channels. For each channel and event the coder state starts at
+equal for all channels. For each channel and event the coder state starts at::
 
    G = 2^gamma0,  S = floor((3 * 2^(K+6) - 49) * G / 128)
 
 Sample 0 is written as delta in 14 bits, most significant bit first, and leaves
-the state unchanged. Every later sample is coded with
+the state unchanged. Every later sample is coded with::
 
    k = 0                     if 2 G > S + floor(49 G / 128)
    k = the largest i <= 12 with G * 2^i <= S + floor(49 G / 128), otherwise
 
 as floor(delta / 2^k) zeros, a one and the k low bits of delta, when
 floor(delta / 2^k) < Umax, and otherwise as Umax zeros followed by delta in 14
-bits. After samples 1 to N-2 the state is updated with that sample's delta:
+bits. After samples 1 to N-2 the state is updated with that sample's delta::
 
    if G < 2^gamma* - 1:  S = S + delta,  G = G + 1
    otherwise:            S = floor((S + delta + 1) / 2),  G = floor((G + 1) / 2)
@@ -222,7 +227,7 @@ data word. After the last sample the last word is filled with zeros. A channel
 with no samples sends no data words, and a code that ends exactly on a word
 boundary gets no padded word.
 
-A channel may send at most
+A channel may send at most::
 
    allowed(i) = min(30, 5 + floor((i + 1) / 16))
 
@@ -519,8 +524,8 @@ specification, section 2).
 8. Floorplan
 ============
 
-The die is a rectangle of about 2.5:1, long side east-west, first estimated
-at 4.5 mm by 1.78 mm and sized from the first synthesis.
+The die is a rectangle of about 2.5:1, long side east-west. It was first
+estimated at 4.5 mm by 1.78 mm and is sized from synthesis, as below.
 
 - South row. The four partitions, ``u_quad0`` at the west, separated by three
   channels of at most 30 um. A strip of at least 20 um along the south edge
@@ -537,7 +542,25 @@ at 4.5 mm by 1.78 mm and sized from the first synthesis.
   three channels in bit order west to east. Stage one sits at each channel's
   south mouth and stage two near the north edge above the channel.
 
-A partition is first estimated at 1.05 mm by 1.45 mm. Its four SRAMs form two
+The partition's outline follows from its synthesized cell area. That area
+grows by 30% for scan, the clock tree and repair, and must fill 52% of the
+core less the four SRAMs. The aspect ratio is 1.38, and the calibration
+channel is 150 um wide. The figures below come from the synthesis of
+section 9.3.
+
+.. table:: Outlines
+
+   =========  ===========================  =============  ==========================
+   Level      Size (um)                    Area (mm2)     Basis
+   =========  ===========================  =============  ==========================
+   wfc_quad   1123.68 x 1553.58            1.746          467,105 um2 of cells
+   wfc_top    4788.96 x 1890.00 (2.53:1)   9.051          four partitions, three
+                                                          30 um channels, 24 um
+                                                          south strip, 200 um east
+                                                          strip, 110 um north band
+   =========  ===========================  =============  ==========================
+
+The outlines stay estimates until the RTL is frozen. Its four SRAMs form two
 facing pairs. The lower pair is mirrored (pins up) and the upper pair is not
 (pins down), so all pins face a calibration channel between the pairs, which
 holds the four calibration pipelines. The input registers are on a south
@@ -564,13 +587,13 @@ A top share counts from the top's port or flop to the partition pin.
 
 .. table:: Partition boundary budgets (ns, at 9.71 ns)
 
-   ==================  ===========  =============  ===============================
-   Path                Top share    Partition      Partition SDC
-   ==================  ===========  =============  ===============================
-   adc_* pin to flop   4.4 + 1.2    3.8 less setup  input delay 5.6
-   top flop to input   4.0          5.4 less setup  input delay 4.0
-   output to top flop  4.0          5.4             output delay 4.0
-   ==================  ===========  =============  ===============================
+   ==================  ===========  ===============  =================
+   Path                Top share    Partition        Partition SDC
+   ==================  ===========  ===============  =================
+   adc_* pin to flop   4.4 + 1.2    3.8 less setup   input delay 5.6
+   top flop to input   4.0          5.4 less setup   input delay 4.0
+   output to top flop  4.0          5.4              output delay 4.0
+   ==================  ===========  ===============  =================
 
 The ADC path is timed flat at sign-off. Its top share of 1.2 ns covers the
 port buffer in the south strip and at most 400 um of wire to the partition's
@@ -597,6 +620,31 @@ area less the SRAM footprints. It is 52% in the partitions at the routed
 database, with 50 to 54 accepted, and the project's own script measures it.
 The planned sizes are 24,000 cells for the partition and 16,000 for the top's
 own logic, so the size check's ceilings are 36,000 and 24,000 cells.
+
+The requirements estimate the partition at 18,000 cells and the top at
+12,000, with ``FIT_TAPS`` set within 4 to 8 to come nearest. The synthesis
+runs of ``runs/`` gave the partition counts below (IHP slow corner, with
+clock gates inferred). Each tap adds one multiplier to the fit and one sample
+to each of the four windows.
+
+.. table:: Partition cells against FIT_TAPS
+
+   ========  ======
+   FIT_TAPS  Cells
+   ========  ======
+   4         25,829
+   5         27,122
+   6         28,307
+   7         29,731
+   8         30,808
+   ========  ======
+
+``FIT_TAPS`` is therefore 4, and the partition is about 26,000 cells, not
+18,000. The channel queues (2,144 bits of register) and the four coders and
+packers hold most of it, and no value of ``FIT_TAPS`` removes them. The top's
+own logic is about 21,000 cells, not 12,000, since each bank keeps its 16
+feature words in registers (DR-15). Both stay under the size check's
+ceilings.
 
 10. Verification
 ================

@@ -95,18 +95,19 @@ $(QUAD_DIR)/wfc_quad_%.lib: $(QUAD_DIR)/6_detail.odb flow/quad/abstract.tcl
 
 # The pictures are drawn from the DEF, since the drawing tool cannot
 # read the placer's database.
-# $(call flow_picture,def,block views)
+# $(call flow_picture,def,block views,width in pixels)
 define flow_picture
 	$(if $(OPENROAD),,$(error OPENROAD is not set in tools/tools.mk))
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(1) FLOW_PICTURE=$@ \
+	FLOW_PICTURE_WIDTH=$(3) \
 	FLOW_BLOCK_LEF="$(2)" $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/common/picture.tcl
 endef
 
 $(QUAD_DIR)/wfc_quad.png: $(QUAD_DIR)/6_detail.odb flow/common/picture.tcl
-	$(call flow_picture,$(QUAD_DIR)/6_detail.def,)
+	$(call flow_picture,$(QUAD_DIR)/6_detail.def,,480)
 
 $(TOP_DIR)/wfc_top.png: $(TOP_DIR)/6_detail.odb $(QUAD_LEF) flow/common/picture.tcl
-	$(call flow_picture,$(TOP_DIR)/6_detail.def,$(QUAD_LEF))
+	$(call flow_picture,$(TOP_DIR)/6_detail.def,$(QUAD_LEF),800)
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets

@@ -13,7 +13,7 @@ read_def $::env(FLOW_DEF)
 
 # Macros, pins and a map of the cell density: single cells are below
 # a pixel at this size, and the grid would cover them.
-save_image -width 800 \
+save_image -width $::env(FLOW_PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \

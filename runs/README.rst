@@ -1,0 +1,34 @@
+.. ------------------------------------------------------------------
+.. README.rst    Table of implementation runs
+.. ------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something has a record in this folder. The table
+lists them in order. Slacks are setup at the slow corner (1.08 V, 125 C)
+with 5% derates and 0.29 ns uncertainty, by ideal clocks and placement
+estimates until a clock tree exists. Hold, overflow and DRC counts stay empty
+until the run reaches the stage that gives them.
+
+.. table:: Runs
+
+   ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
+   Run       Commit    Stage reached             Level       WNS ns  TNS ns    Hold  Overflow  DRC  Cells          Record
+   ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
+   S1        b1d0302   synthesis                 wfc_quad    -       -         -     -         -    52,394         ``synth-01-first.rst``
+   P1        b1d0302   detailed placement        wfc_quad    +1.427  0         -     -         -    52,394         ``synth-01-first.rst``
+   S2        c7b13cf   synthesis, FIT_TAPS 4-8   wfc_quad    -       -         -     -         -    25,829-30,808  ``synth-02-fit-taps.rst``
+   S3        c7b13cf   synthesis                 wfc_quad    -1.10   -100.3    -     -         -    25,875         ``place-01.rst``
+   S3        c7b13cf   synthesis                 wfc_top     -       -         -     -         -    21,146         ``place-01.rst``
+   P2        9b79395   global placement          wfc_quad    -0.461  -0.945    -     -         -    28,773         ``place-01.rst``
+   P2        9b79395   detailed placement        wfc_quad    +1.266  0         -     -         -    29,743         ``place-01.rst``
+   P2        9b79395   global placement          wfc_top     +1.092  0         -     -         -    26,443         ``place-01.rst``
+   P2        9b79395   detailed placement        wfc_top     +1.228  0         -     -         -    27,004         ``place-01.rst``
+   ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
+
+Cells are the synthesis tool's count for synthesis runs and placed instances
+for placement runs, macros and the top's four partitions included. The
+synthesis slack of S3 is the tool's own path report, by ideal clocks and
+wires by fan-out before any repair.
