@@ -28,16 +28,46 @@ run_step() {
   fi
 }
 
-# signoff_step name config out [options...]: the verdict must be PASS or PARTIAL
+# A sign-off run passes with the verdict PASS or PARTIAL alone.
+SIGNOFF_STEP='
+  signoff run "$0" --out "$1" "${@:2}" | tee "$1.txt"
+  status=${PIPESTATUS[0]}
+  [ "$status" = 0 ] && tail -n 1 "$1.txt" | grep -qE "^SIGNOFF (PASS|PARTIAL)"
+'
+
+# signoff_step name config out [options...]
 signoff_step() {
   local name=$1 config=$2 out=$3
   shift 3
-  run_step "$name" bash -c '
-    signoff run "$0" --out "$1" "${@:2}" | tee "$1.txt"
-    status=${PIPESTATUS[0]}
-    [ "$status" = 0 ] && tail -n 1 "$1.txt" | grep -qE "^SIGNOFF (PASS|PARTIAL)"
-  ' "$config" "$out" "$@"
+  run_step "$name" bash -c "$SIGNOFF_STEP" "$config" "$out" "$@"
 }
+
+# The two function checks take minutes each, so they run beside the rest
+# and are collected at the end.
+background_signoff() {
+  local name=$1 config=$2 out=$3
+  shift 3
+  mkdir -p build/ci
+  ( bash -c "$SIGNOFF_STEP" "$config" "$out" "$@" >"build/ci/$name.log" 2>&1
+    echo $? >"build/ci/$name.status" ) &
+}
+
+collect_signoff() {
+  local name=$1
+  run_step "$name" bash -c 'wait_for=build/ci/$0.status
+    while [ ! -f "$wait_for" ]; do sleep 5; done
+    cat build/ci/$0.log
+    [ "$(cat "$wait_for")" = 0 ]' "$name"
+}
+
+rm -f build/ci/*.status
+
+# ------------------------------------------------------------------
+# Testbench, coverage and mutants, beside the rest
+# ------------------------------------------------------------------
+
+background_signoff signoff-quad-function signoff/wfc_quad.toml build/signoff-quad-ci -j 5 --only lock,design,bench,coverage,mutants
+background_signoff signoff-top-function signoff/wfc_top.toml build/signoff-top-ci -j 5 --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------
 # Reference model and cases
@@ -47,12 +77,6 @@ run_step model-tests python3 model/test_model.py
 run_step cases-current bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases'
 run_step cases-consistent bash -c 'python3 model/wfc_system.py tests/cases/*.cmd'
 
-# ------------------------------------------------------------------
-# Testbench, coverage and mutants
-# ------------------------------------------------------------------
-
-signoff_step signoff-quad-function signoff/wfc_quad.toml build/signoff-quad-ci --only lock,design,bench,mutants
-signoff_step signoff-top-function signoff/wfc_top.toml build/signoff-top-ci --only lock,design,bench,mutants
 
 # ------------------------------------------------------------------
 # Partition through global placement, and equivalence
@@ -70,6 +94,9 @@ run_step floorplan-check-bad make flow-check-test-quad
 signoff_step early-quad signoff/wfc_quad.toml build/signoff-quad-early --early build/flow/quad/4_place.def
 run_step synth-top make synth-top
 signoff_step early-top signoff/wfc_top.toml build/signoff-top-early --early build/synth/wfc_top/wfc_top.v -D quad_views=build/synth/no_abstract
+
+collect_signoff signoff-quad-function
+collect_signoff signoff-top-function
 
 echo
 if [ "$failed" -gt 0 ]; then
