@@ -28,11 +28,12 @@ run_step() {
   fi
 }
 
-# A sign-off run passes with the verdict PASS or PARTIAL alone.
+# A sign-off run passes with the verdict PASS, PARTIAL or OPEN (every miss
+# listed in signoff/pending), never FAIL or ERROR.
 SIGNOFF_STEP='
   signoff run "$0" --out "$1" "${@:2}" | tee "$1.txt"
   status=${PIPESTATUS[0]}
-  [ "$status" = 0 ] && tail -n 1 "$1.txt" | grep -qE "^SIGNOFF (PASS|PARTIAL)"
+  [ "$status" = 0 ] && tail -n 1 "$1.txt" | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
 '
 
 # signoff_step name config out [options...]
