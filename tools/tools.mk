@@ -10,6 +10,7 @@ THREADS     ?= 4
 
 SYNTH       ?= gatesyn
 SYNTH_RUN    = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+SYNTH_SKY130_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth_sky130.tcl
 
 # $(call synth_lint,top,cell and macro models,sources)
 synth_lint   = $(SYNTH) lint --rules chip --portable --threads $(THREADS) \
