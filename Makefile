@@ -124,6 +124,48 @@ build/synth/wfc_top/wfc_top.v: $(TOP_RTL) constraints/wfc_top.sdc tools/synth.tc
 	@cat $(@D)/counts.txt
 
 # ------------------------------------------------------------------
+# sky130 reference synthesis at 80 MHz
+# ------------------------------------------------------------------
+
+.PHONY: synth-sky130
+
+STA       ?= sta
+SKY_SYNTH := build/synth/sky130
+
+synth-sky130: $(SKY_SYNTH)/sta.txt
+
+# A failed check removes the netlist, so that the next call runs again.
+$(SKY_SYNTH)/wfc_top.v: $(SKY130_RTL) constraints/wfc_top_sky130.sdc tools/synth_sky130.tcl
+	@mkdir -p $(@D)
+	$(SYNTH_SKY130_RUN) $(@D) $(SKY130_RTL) > $(@D)/synth.log 2>&1 \
+	  || (rm -f $@; tail -n 20 $(@D)/synth.log; exit 1)
+	@cat $(@D)/summary.txt
+
+# The netlist is timed again in OpenSTA with the kit's wire-load model.
+# Recovery is left out, because the reset trees are built in layout, as
+# the clock trees are.
+define SKY130_STA
+read_liberty $(SKY_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $(SKY_LIB)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+read_liberty $(SKY_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_verilog $(SKY_SYNTH)/wfc_top.v
+link_design wfc_top
+read_sdc constraints/wfc_top_sky130.sdc
+set sta_recovery_removal_checks_enabled 0
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay max -through [get_pins -hierarchical *u_mem/dout0*] -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max
+if {[worst_slack -max] < 0} { exit 1 }
+endef
+
+$(SKY_SYNTH)/sta.txt: $(SKY_SYNTH)/wfc_top.v
+	$(file > $(@D)/sta.tcl,$(SKY130_STA))
+	$(STA) -no_splash -exit $(@D)/sta.tcl > $@ 2>&1 \
+	  || (mv $@ $@.failed; tail -n 20 $@.failed; exit 1)
+	@tail -n 1 $@
+
+# ------------------------------------------------------------------
 # Equivalence of the synthesized netlists with the RTL
 # ------------------------------------------------------------------
 

@@ -26,9 +26,12 @@ until the run reaches the stage that gives them.
    P2        9b79395   detailed placement        wfc_quad    +1.266  0         -     -         -    29,743         ``place-01.rst``
    P2        9b79395   global placement          wfc_top     +1.092  0         -     -         -    26,443         ``place-01.rst``
    P2        9b79395   detailed placement        wfc_top     +1.228  0         -     -         -    27,004         ``place-01.rst``
+   R1        54c9be2   synthesis, sky130 80 MHz  wfc_top     +0.171  0         -     -         -    113,661        ``sky130-reference.rst``
    ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
 for placement runs, macros and the top's four partitions included. The
 synthesis slack of S3 is the tool's own path report, by ideal clocks and
-wires by fan-out before any repair.
+wires by fan-out before any repair. The slack of R1 is the synthesis tool's
+layout estimate at the sky130 ss corner (1.60 V, 100 C), and its TNS is
+OpenSTA's with the kit's wire-load model.
