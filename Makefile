@@ -6,6 +6,24 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their
+# dates: each stamp is rewritten only when the checksum of its files
+# changes, and the stages depend on stamps instead of the files.
+# $(call stamp,name,files)
+stamp = $(eval STAMP_FILES_$(1) := $(2))build/stamps/$(1).sum
+
+.PHONY: FORCE
+FORCE:
+
+build/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
 PDK_ROOT   ?= /opt/pdk
 PERIOD_NS  := 9.71
 empty      :=
@@ -70,12 +88,12 @@ endef
 build/sim/models/ihp_clock_gate.v:
 	$(shell mkdir -p $(@D))$(file > $@,$(IHP_CLOCK_GATE))
 
-build/sim/ihp/Vwfc_tb: $(TOP_RTL) $(BENCH) build/sim/models/ihp_clock_gate.v
+build/sim/ihp/Vwfc_tb: $(call stamp,sim-ihp,$(TOP_RTL) $(BENCH) Makefile) build/sim/models/ihp_clock_gate.v
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VL_FLAGS) -Mdir $(@D) $(IHP_MODELS) $(TOP_RTL) $(BENCH) > $(@D)/build.log 2>&1 \
 	  || (tail -n 20 $(@D)/build.log; exit 1)
 
-build/sim/sky130/Vwfc_tb: $(SKY130_RTL) $(BENCH)
+build/sim/sky130/Vwfc_tb: $(call stamp,sim-sky130,$(SKY130_RTL) $(BENCH) Makefile)
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VL_FLAGS) -Mdir $(@D) $(SKY_MODELS) $(SKY130_RTL) $(BENCH) > $(@D)/build.log 2>&1 \
 	  || (tail -n 20 $(@D)/build.log; exit 1)
@@ -112,12 +130,12 @@ synth-quad: build/synth/wfc_quad/wfc_quad.v
 synth-top:  build/synth/wfc_top/wfc_top.v
 synth: synth-quad synth-top
 
-build/synth/wfc_quad/wfc_quad.v: $(QUAD_RTL) constraints/wfc_quad.sdc tools/synth.tcl
+build/synth/wfc_quad/wfc_quad.v: $(call stamp,synth-quad,$(QUAD_RTL) constraints/wfc_quad.sdc tools/synth.tcl)
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) wfc_quad $(@D) $(QUAD_RTL) > $(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
 	@cat $(@D)/counts.txt
 
-build/synth/wfc_top/wfc_top.v: $(TOP_RTL) constraints/wfc_top.sdc tools/synth.tcl
+build/synth/wfc_top/wfc_top.v: $(call stamp,synth-top,$(TOP_RTL) constraints/wfc_top.sdc tools/synth.tcl)
 	@mkdir -p $(@D)
 	WFC_QUAD_LIB=$(QUAD_ABSTRACT_LIB) WFC_QUAD_LEF=$(QUAD_ABSTRACT_LEF) \
 	  $(SYNTH_RUN) wfc_top $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
@@ -135,7 +153,7 @@ SKY_SYNTH := build/synth/sky130
 synth-sky130: $(SKY_SYNTH)/sta.txt
 
 # A failed check removes the netlist, so that the next call runs again.
-$(SKY_SYNTH)/wfc_top.v: $(SKY130_RTL) constraints/wfc_top_sky130.sdc tools/synth_sky130.tcl
+$(SKY_SYNTH)/wfc_top.v: $(call stamp,synth-sky130,$(SKY130_RTL) constraints/wfc_top_sky130.sdc tools/synth_sky130.tcl)
 	@mkdir -p $(@D)
 	$(SYNTH_SKY130_RUN) $(@D) $(SKY130_RTL) > $(@D)/synth.log 2>&1 \
 	  || (rm -f $@; tail -n 20 $(@D)/synth.log; exit 1)
