@@ -76,19 +76,19 @@ after their ``+test`` plusarg, and model tests are in ``model/test_model.py``.
      - Run ``workload``: ``FIGURE event_cycles`` and ``FIGURE compression_ratio`` against the goals.
    * - DR-11
      - high
-     - The partition outline could not hold the      O units at 52%.
-     - utline sized from the first          F synthesis. ``FIT_TAPS`` set nearest 18,000 cells.
-     - irst synthesis counts for each ``FIT_TAPS`` in ``runs/``, and the utilization check at placement.
+     - The partition outline could not hold the units at 52%.
+     - Outline sized from the first synthesis. ``FIT_TAPS`` set nearest 18,000 cells.
+     - First synthesis counts for each ``FIT_TAPS`` in ``runs/``, and the utilization check at placement.
    * - DR-12
      - medium
-     - "Twice the estimate" read as 36,000 cells     C against a check of 1.5 times the plan.
-     - eilings stated as 1.5 times the      S planned sizes (36,000 and 24,000).
-     - ize check of each level's sign-off run.
+     - "Twice the estimate" read as 36,000 cells against a check of 1.5 times the plan.
+     - Ceilings stated as 1.5 times the planned sizes (36,000 and 24,000).
+     - Size check of each level's sign-off run.
    * - DR-13
      - medium
-     - Both banks at the east end left 109 um for    O the east-end units and blocked channel 3.
-     - ne bank above ``u_quad2`` and one    T above ``u_quad3``, an east strip.
-     - op placement picture, global-route overflow and the floorplan check.
+     - Both banks at the east end left 109 um for the east-end units and blocked channel 3.
+     - One bank above ``u_quad2`` and one above ``u_quad3``, an east strip.
+     - Top placement picture, global-route overflow and the floorplan check.
 
 2. Review of the specification
 ==============================
@@ -110,8 +110,8 @@ specification.
    * - DR-14
      - high
      - Two 16-sample events back to back, the first flat then escapes, overflowed an 8-word queue before its words had reached the queues.
-     - An event starts only after the last one has left every channel pipeline  e (``q_busy``), and with ``q_low``.
-     - Run ``truncation`` (short incompressible vents back to back), queue overflow assertion in the RTL.
+     - An event starts only after the last one has left every channel pipeline (``q_busy``), and with ``q_low``.
+     - Run ``truncation`` (short incompressible events back to back), queue overflow assertion in the RTL.
    * - DR-15
      - high
      - A pedestal-then-pulse event at exactly 2:1 kept its bank busy for 231 cycles after its first data word, against 256 for two events.
@@ -121,37 +121,37 @@ specification.
      - high
      - A ``rst_n`` pulse shorter than a pclk period was never seen by the pclk side, and APB hung.
      - The pclk-side out-of-reset synchronizer is cleared by ``rst_n``.
-     - Run ``reset_clk`` (short ``rst_n`` pulse during an APB access).
+     - Run ``reset_clk`` (pulses of 3 and 15 ns during a clk-domain access).
    * - DR-17
      - medium
      - ``presetn`` during a clk-side access let its late acknowledge complete the next access.
      - Request tag that toggles, answered only with the same tag.
-     - Run ``reset_apb`` (``presetn`` during a CAL_DATA access, then a CODER write read back).
+     - Run ``reset_apb`` (``presetn`` during a CAL_DATA access, then a CODER write read back). The RTL's timing does not let the hazard arise there, so this run does not prove the tag.
    * - DR-18
      - medium
-     - CODER reset value did not match its fields.
+     - The CODER reset value did not match its fields.
      - 0x0001_2531.
      - Run ``load_mode`` reads CODER after reset.
    * - DR-19
      - medium
      - Word numbering from 0 let a channel's 31st word overwrite the next channel's region.
      - Cut when the count of data words would exceed allowed(i).
-     - Run ``truncation`` (long ROI at the 30-word region).
+     - Runs ``truncation`` and ``roi_lengths`` (long ROI at the 30-word region).
    * - DR-20
      - medium
      - Late samples of an event lost to ``rst_n`` matched the cell sequence of the next event.
      - After a clk reset no start is taken until ``adc_valid`` has been low for 32 cycles.
-     - Run ``reset_clk`` (the ADC schedule plays on across the reset).
+     - Run ``reset_clk`` (the ADC schedule plays on across the reset with the next event's cells).
    * - DR-21
      - medium
-     - Event-start latency to each partition was not given, so sample 0 could miss the event.
+     - The event-start latency to each partition was not given, so sample 0 could miss the event.
      - ``ev_start`` on every partition's pins at T + 3, samples from T + 2.
      - Every run (sample 0 on the pins two cycles after the start).
    * - DR-22
      - medium
      - A second start could be taken before the first had reached the partitions.
-     - 10-cycle guard after each start.
-     - Runs ``workload`` and ``roi_lengths`` (ROI length 0).
+     - A 10-cycle guard after each start.
+     - Runs ``workload`` and ``roi_lengths`` (ROI length 0 back to back).
    * - DR-23
      - medium
      - The next event's samples could overwrite a peak window before the fit had read it.
@@ -161,7 +161,7 @@ specification.
      - low
      - ``trig_in_valid`` just after reset was not specified.
      - Dropped while the clk domain is in reset, synchronizer cycles included.
-     - Bench check of the pass-through across ``rst_n``.
+     - Bench check of the pass-through across ``rst_n`` in every run.
 
 3. Changes after review
 =======================

@@ -436,6 +436,12 @@ def test_registers():
     assert outcome(system, "WR", 0x00C, 0x20BC8, None)[2] == 0
     assert system.coder == wm.CoderParams(8, 12, 11, 32)
 
+    # Coefficient addresses beyond FIT_TAPS, in load mode
+    for addr in (0x100 + 4 * T, 0x120, 0x13C, 0x140 + 4 * T, 0x160, 0x17C):
+        assert outcome(system, "WR", addr, 0x7FF, None)[2] == 1, hex(addr)
+        assert outcome(system, "RD", addr, None, None, None)[3] == 1, hex(addr)
+    assert system.taps_a == [0] * T and system.taps_b == [0] * T
+
     assert outcome(system, "WR", 0x034, 0xDEADBEEF, None)[2] == 0
     assert system.cal_addr == 0 and system.cal[15][1023] == 0xDEADBEEF
     outcome(system, "WR", 0x140 + 4 * (T - 1), 0xFFFFF800, None)
@@ -463,6 +469,20 @@ def test_reset_rules():
     assert outcome(system, "RD", 0x00C, None, 0xFFFFFFFF, None)[1] == 0x12531
     system.apply(ws.Command("RSTP", 4))
     assert outcome(system, "RD", 0x030, None, 0xFFFFFFFF, None)[1] == 0
+
+
+def test_scan_mode_after_clk_reset():
+    system = system_after_start()
+    system.apply(ws.Command("SCANMODE", 1))
+    system.apply(ws.Command("RSTC", 6))
+    assert undetermined(system, ws.Command("SCANMODE", 0))
+    assert system.scan_mode == 1
+    system.apply(ws.Command("IDLE", ws.SCAN_SETTLE))
+    system.apply(ws.Command("SCANMODE", 0))
+    assert system.scan_mode == 0
+    system.apply(ws.Command("RSTCNS", 1, 2))
+    system.apply(ws.Command("PIDLE", 1))
+    assert undetermined(system, ws.Command("SCANMODE", 1))
 
 
 def test_lost_and_cut_events():

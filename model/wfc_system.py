@@ -39,6 +39,7 @@ CLK_ALIGN_NS = 10
 CUT_FIRST_NS = 40
 CUT_LAST_NS  = 90
 SCHEDULE_LAG = 4
+SCAN_SETTLE  = 8
 
 
 def register_at(addr, taps=wm.FIT_TAPS):
@@ -220,6 +221,8 @@ class System:
         self.align = None
         self.last_event = None
         self.playing = None
+        self.scan_mode = 0
+        self.reset_age = math.inf
         self.reset_clk_domain()
 
     def reset_clk_domain(self, drops_known=True):
@@ -243,6 +246,7 @@ class System:
 
     def advance(self, lower, upper):
         self.view_elapsed += lower
+        self.reset_age += lower
         if self.background is not None:
             self.background["elapsed"] += lower
         if self.last_event is not None:
@@ -372,7 +376,7 @@ class System:
                            % (command.name, command.args[index], index, value))
 
     ALIGN_PCLK = ("WR", "RD", "POLL", "PIDLE", "RSTP")
-    ALIGN_CLK  = ("IDLE", "EVT", "WAITADC", "DRAIN", "RSTC")
+    ALIGN_CLK  = ("IDLE", "EVT", "WAITADC", "DRAIN", "RSTC", "SCANMODE")
 
     def apply(self, command):
         name = command.name
@@ -453,6 +457,15 @@ class System:
 
     def do_stall(self, command):
         pass
+
+    def do_scanmode(self, command):
+        # scan_mode moves only the release of the resets, on which no expected
+        # value depends. A change just after a clk reset would decide when the
+        # domain leaves it.
+        if self.reset_age < SCAN_SETTLE:
+            raise Undetermined("scan_mode changed %d clk cycles after a clk reset"
+                               % self.reset_age)
+        self.scan_mode = command.args[0] & 1
 
     def do_mark(self, command):
         pass
@@ -610,6 +623,7 @@ class System:
         self.last_event = None
         self.view = "clk_reset"
         self.view_elapsed = 0 if delay is None else 1
+        self.reset_age = 0
 
     def do_rstcns(self, command):
         self.do_rstc(command, delay=command.args[0])

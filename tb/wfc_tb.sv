@@ -148,6 +148,11 @@ module wfc_tb;
 
   adc_entry_t  adc_queue [16][$];
 
+  int          reset_low_run  = 0;
+  int          reset_high_run = 0;
+  bit          reset_pulse    = 1'b0;
+  int          sync_cycles    = RESET_SYNC;
+
   int          stall_mode    = 0;
   int unsigned stall_release = 0;
 
@@ -323,9 +328,12 @@ module wfc_tb;
     end
   end
 
+  // trig_in_valid is held high from rst_n low up to the fourth edge after it
+  // rises, so that both the valids dropped in reset and the first one taken
+  // after it are seen at the output.
   always @(negedge clk) begin
     trig_in_data  = {draw(trig_random), draw(trig_random), draw(trig_random)};
-    trig_in_valid = draw(trig_random) > 32'h7FFF_FFFF;
+    trig_in_valid = draw(trig_random) > 32'h7FFF_FFFF || reset_high_run < TRIG_BLOCKED;
   end
 
   always @(negedge clk) begin
@@ -343,9 +351,6 @@ module wfc_tb;
   // clk-domain monitor
   // ----------------------------------------------------------------
 
-  int          reset_low_run  = 0;
-  int          reset_high_run = 0;
-  bit          reset_pulse    = 1'b0;
   int          adc_quiet_run  = 0;
   bit          adc_quiet_seen = 1'b0;
   bit          guard_failed   = 1'b0;
@@ -436,9 +441,13 @@ module wfc_tb;
     end
     reset_pulse = 1'b0;
 
+    // scan_mode bypasses the synchronizer, so the domain then leaves reset
+    // with rst_n itself.
+    sync_cycles = scan_mode === 1'b1 ? 0 : RESET_SYNC;
+
     // outputs held in reset, which asserts asynchronously, and in the
     // synchronizer cycles after it
-    if (reset_high_run <= RESET_SYNC) begin
+    if (reset_high_run <= sync_cycles) begin
       if (evt_ready !== 1'b0)
         fail($sformatf("evt_ready is %b with the clk domain in reset (edge %0d after rst_n rose)",
                        evt_ready, reset_high_run));
@@ -460,17 +469,19 @@ module wfc_tb;
 
     // pass-through
     // A valid sampled while rst_n is low or in the two synchronizer cycles after
-    // it rises is dropped, so the output stays low up to the fourth edge after.
+    // it rises is dropped, so the output stays low up to the fourth edge after,
+    // or up to the second with scan_mode high.
     if (cycle > 2) begin
       if (trig_out_data !== trig_data_2)
         fail($sformatf("trig_out_data %024h, expected %024h from two cycles earlier", trig_out_data, trig_data_2));
-      if (reset_high_run > TRIG_BLOCKED) begin
+      if (reset_high_run > sync_cycles + 2) begin
         if (trig_out_valid !== trig_valid_2)
-          fail($sformatf("trig_out_valid %b, expected %b from two cycles earlier", trig_out_valid, trig_valid_2));
+          fail($sformatf("trig_out_valid %b, expected %b from two cycles earlier (scan_mode %b)",
+                         trig_out_valid, trig_valid_2, scan_mode));
       end
       else if (reset_high_run > 0 && trig_out_valid !== 1'b0)
         fail($sformatf("trig_out_valid %b at edge %0d after rst_n rose, expected low up to edge %0d",
-                       trig_out_valid, reset_high_run, TRIG_BLOCKED));
+                       trig_out_valid, reset_high_run, sync_cycles + 2));
     end
     trig_data_2  = trig_data_1;
     trig_valid_2 = trig_valid_1;
@@ -983,6 +994,11 @@ module wfc_tb;
           command_rstcns();
         "RSTP":
           command_rstp();
+        "SCANMODE": begin
+          length = argument();
+          to_clk_fall();
+          scan_mode = length[0];
+        end
         "STALL": begin
           stall_mode    = int'(argument());
           stall_release = cycle + STALL_CYCLES;

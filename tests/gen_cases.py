@@ -29,6 +29,12 @@ TAP_A    = ws.ADDR_TAP_A
 TAP_B    = ws.ADDR_TAP_B
 ALL      = 0xFFFFFFFF
 
+# Waits that place a reset in mid-stream and across the close of a 32-sample
+# ROI, at the latencies seen in the testbench. No expected value depends on
+# where the reset lands.
+STREAM_MIDDLE = 170
+CLOSE_WAITS   = range(32, 48)
+
 PULSE_SHAPES = [
     [4, 30, 85, 100, 70, 42, 24, 13, 7, 4, 2, 1],
     [15, 60, 100, 88, 58, 34, 19, 10, 5, 3, 1],
@@ -103,6 +109,11 @@ def load(case, coder=None, taps=None, cal=None):
                 case.wr(CAL_ADDR, target, 0)
             case.wr(CAL_DATA, cal[(channel, cell)], 0)
             address = (target + 1) & 0x3FFF
+
+
+def tap_holes(first):
+    """Addresses of TAP_A[k] and TAP_B[k] for k from first up to 15, outside the map."""
+    return [base + 4 * k for base in (TAP_A, TAP_B) for k in range(first, 16)]
 
 
 def enter_load_mode(case):
@@ -280,6 +291,23 @@ def run_stall_gaps(case):
     case.op("DRAIN")
     case.op("STALL", 0)
     read_counters(case, 10, 0)
+
+    # One sample every other cycle, so that the coder state holds across a gap
+    # after every sample, also at a rescale (gamma* 4) and with the counter
+    # above 127 (gamma0 7, gamma* 8)
+    case.op("MARK", "gap_after_every_sample")
+    for coder in (wm.CoderParams(1, 2, 4, 18), wm.CoderParams(7, 3, 8, 20)):
+        enter_load_mode(case)
+        load(case, coder)
+        case.wr(CTRL, 0, 0)
+        schedules = {}
+        for c in channels:
+            raws = camera_raw(rng, c, roi, camera_signal(rng, 64, 0.7), cal, 3)
+            schedules[c] = [entry for sample in contiguous(roi, raws)
+                            for entry in (sample, junk(rng))][:-1]
+        case.evt(roi, 64, schedules)
+    case.op("DRAIN")
+    case.rd(EVENTS, 12)
 
 
 def run_roi_lengths(case):
@@ -474,6 +502,57 @@ def run_reset_clk(case):
     case.rd(EVENTS, 1)
     read_drops_unchecked(case)
 
+    # A reset while the stream holds a word under back-pressure drops the
+    # event, and the stream then starts with the next event's header.
+    case.op("MARK", "reset_held_word")
+    case.op("STALL", 2)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 1.0))
+    case.op("WAITADC")
+    case.op("IDLE", 120)
+    case.op("RSTC", 5)
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 0)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.op("STALL", 0)
+
+    # With scan_mode high the clk domain leaves reset with rst_n itself. A
+    # pulse of 2 ns between two clk edges then resets the stream output in
+    # mid-event without any clock edge inside the reset.
+    case.op("MARK", "scan_mode")
+    case.op("SCANMODE", 1)
+    case.op("RSTC", 6)
+    case.rd(EVENTS, 0, 0, 1)
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 0)
+    case.rd(CTRL, 0)
+    case.rd(STATUS, 2, 3)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.evt(roi, 32, {c: contiguous(roi, [rng.randrange(4096) for _ in range(32)])
+                       for c in channels})
+    case.op("WAITADC")
+    case.op("IDLE", STREAM_MIDDLE)
+    case.op("RSTCNS", 1, 2)
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 0)
+    case.rd(TRUNC, 0)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+
+    # Such pulses around the end of the ROI, where the channels close
+    case.op("MARK", "scan_pulse_at_close")
+    for wait in CLOSE_WAITS:
+        case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+        case.op("IDLE", wait)
+        case.op("RSTCNS", 1, 2)
+        case.op("PIDLE", 12)
+        case.rd(EVENTS, 0)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.op("SCANMODE", 0)
+    case.rd(EVENTS, 1)
+
 
 def run_reset_apb(case):
     rng = case.rng
@@ -592,6 +671,9 @@ def run_load_mode(case):
         case.wr(addr, ALL, 1)
     for addr in (ws.ADDR_ID, STATUS, EVENTS, TRUNC, DROP, DROP + 4, DROP + 8, DROP + 12):
         case.wr(addr, 0, 1)
+    for addr in tap_holes(T + 1):
+        case.rd(addr, 0, 0, 1)
+        case.wr(addr, ALL, 1)
 
     # Addresses with bits 1:0 set are not in the map
     for addr in (0x001, 0x002, 0x003, 0x005, 0x00E, 0x013, 0x031, 0x035, 0x036,
@@ -644,6 +726,9 @@ def run_load_mode(case):
     load(case, taps=taps)
     case.wr(TAP_A + 4, 0xABCDE000 | signed12(taps[0][1]), 0)
     case.wr(TAP_B + 4 * (T - 1) + 1, 0, 1)
+    for addr in tap_holes(T):
+        case.wr(addr, 0x800 | (addr & 0x7F), 1)
+        case.rd(addr, 0, 0, 1)
     for k in range(T):
         case.rd(TAP_A + 4 * k, signed12(taps[0][k]))
         case.rd(TAP_B + 4 * k, signed12(taps[1][k]))
