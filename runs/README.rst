@@ -27,6 +27,7 @@ until the run reaches the stage that gives them.
    P2        9b79395   global placement          wfc_top     +1.092  0         -     -         -    26,443         ``place-01.rst``
    P2        9b79395   detailed placement        wfc_top     +1.228  0         -     -         -    27,004         ``place-01.rst``
    R1        54c9be2   synthesis, sky130 80 MHz  wfc_top     +0.171  0         -     -         -    113,661        ``sky130-reference.rst``
+   M1        a86e988   mutants, both levels      both        -       -         -     -         -    -              ``mutants-01.rst``
    ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
