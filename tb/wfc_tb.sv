@@ -446,8 +446,10 @@ module wfc_tb;
     sync_cycles = scan_mode === 1'b1 ? 0 : RESET_SYNC;
 
     // outputs held in reset, which asserts asynchronously, and in the
-    // synchronizer cycles after it
-    if (reset_high_run <= sync_cycles) begin
+    // synchronizer cycles after it. From a random power-up state a reset
+    // net may already be low and see no falling edge, so the first reset
+    // is judged from the second clock edge, once it has acted.
+    if (reset_high_run <= sync_cycles && cycle > 1) begin
       if (evt_ready !== 1'b0)
         fail($sformatf("evt_ready is %b with the clk domain in reset (edge %0d after rst_n rose)",
                        evt_ready, reset_high_run));
@@ -555,12 +557,16 @@ module wfc_tb;
 
   int preset_low_run = 0;
 
+  int pclk_edges = 0;
+
+  // The first edge is not judged, for the reason given at the clk monitor.
   always @(posedge pclk) begin
+    pclk_edges++;
     if (presetn === 1'b1)
       preset_low_run = 0;
     else
       preset_low_run++;
-    if (preset_low_run > 0 && apb_pready !== 1'b0)
+    if (preset_low_run > 0 && pclk_edges > 1 && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is %b while presetn is low", apb_pready));
   end
 
