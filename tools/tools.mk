@@ -46,3 +46,20 @@ equiv_ref    = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --bl
                $(addprefix --remove-port ,$(6)) -o $(4) --findings $(4).findings $(5)
 
 EQUIV_RUN    = $(EQUIV) --config
+# ------------------------------------------------------------------
+# Simulation of netlists and the project's benches
+# ------------------------------------------------------------------
+
+# $(call sim_cell_models,libraries,output): delay-free cell models from Liberty
+sim_cell_models = $(SYNTH) models $(addprefix --lib ,$(1)) -o $(2)
+
+# A four-state run for the project's scripts, which fill in the bench's
+# top module, the file list and the plusargs
+SIM_BATCH   = $(SIM) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps --top {top} -f {files} {plusargs}
+
+# ------------------------------------------------------------------
+# Timing sessions
+# ------------------------------------------------------------------
+
+# Runs the Tcl script that is named after it
+TIMER_RUN   = $(PNR_RUN)
