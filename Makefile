@@ -289,3 +289,124 @@ pictures: flow-pictures
 
 ci:
 	scripts/ci.sh
+
+# ------------------------------------------------------------------
+# Project checks of the routed levels
+# ------------------------------------------------------------------
+
+CHECK_DIR      ?= build/checks
+QUAD_FINAL     := $(QUAD_DIR)/11_final
+TOP_FINAL      := $(TOP_DIR)/11_final
+QUAD_SIGNOFF   := build/signoff/wfc_quad
+TOP_SIGNOFF    := build/signoff/wfc_top
+PLATFORM_JSON  := $(FLOW_PLATFORM)/platform.json
+CELL_MODELS    := $(CHECK_DIR)/models/sg13g2_cells.v
+GATE_MODELS    := $(CELL_MODELS) $(IHP_MODELS)
+SCAN_REPORT    = $(1)/reports/scan_chains.rpt
+OWN_CHECKS     := scan_shift_quad scan_shift_top control_x_rtl control_x_netlist flat_timing targets
+
+.PHONY: check-scan check-control-x check-flat check-targets check-bad-inputs \
+        signoff signoff-clean signoff-build signoff-runs signoff-checks
+
+$(CELL_MODELS): $(CELL_LIB)
+	@mkdir -p $(@D)
+	$(call sim_cell_models,$(CELL_LIB),$@) > $(@D)/models.log 2>&1 || (cat $(@D)/models.log; exit 1)
+
+# $(call record,name,command): the command's table in CHECK_DIR/name.txt
+record = @mkdir -p $(CHECK_DIR); $(2) 2>&1 | tee $(CHECK_DIR)/$(1).txt; exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------------
+# Scan shift through every chain of both levels
+# ------------------------------------------------------------------
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --platform $(PLATFORM_JSON) $(addprefix --model ,$(GATE_MODELS)) \
+             --simulator '$(SIM_BATCH)'
+
+check-scan: SHELL := /bin/bash
+check-scan: $(QUAD_FINAL).odb $(TOP_FINAL).odb $(GATE_MODELS)
+	-$(call record,scan_shift_quad,$(SCAN_SHIFT) --level quad --netlist $(QUAD_FINAL).v \
+	  --chains $(call SCAN_REPORT,$(QUAD_DIR)) --work $(CHECK_DIR)/scan_shift_quad)
+	$(call record,scan_shift_top,$(SCAN_SHIFT) --level top --netlist $(TOP_FINAL).v \
+	  --chains $(call SCAN_REPORT,$(TOP_DIR)) --partition-netlist $(QUAD_FINAL).v \
+	  --partition-chains $(call SCAN_REPORT,$(QUAD_DIR)) --work $(CHECK_DIR)/scan_shift_top)
+
+# ------------------------------------------------------------------
+# Control outputs after reset, four states, RTL and netlists
+# ------------------------------------------------------------------
+
+CONTROL_X = python3 scripts/control_x.py --simulator '$(SIM_BATCH)'
+
+check-control-x: SHELL := /bin/bash
+check-control-x: $(QUAD_FINAL).odb $(TOP_FINAL).odb $(GATE_MODELS)
+	-$(call record,control_x_rtl,$(CONTROL_X) --design rtl $(addprefix --source ,$(IHP_MODELS) $(TOP_RTL)) \
+	  --work $(CHECK_DIR)/control_x_rtl)
+	$(call record,control_x_netlist,$(CONTROL_X) --design netlist \
+	  $(addprefix --source ,$(GATE_MODELS) $(QUAD_FINAL).v $(TOP_FINAL).v) --work $(CHECK_DIR)/control_x_netlist)
+
+# ------------------------------------------------------------------
+# Flat timing with the sign-off parasitics of both levels
+# ------------------------------------------------------------------
+
+check-flat: SHELL := /bin/bash
+check-flat: $(QUAD_FINAL).odb $(TOP_FINAL).odb
+	$(call record,flat_timing,python3 scripts/flat_timing.py --top-netlist $(TOP_FINAL).v \
+	  --partition-netlist $(QUAD_FINAL).v --top-parasitics '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+	  --partition-parasitics '$(QUAD_SIGNOFF)/parasitics/{corner}.spef' --sdc $(TOP_SDC) \
+	  --timer '$(TIMER_RUN)' --work $(CHECK_DIR)/flat_timing)
+
+# ------------------------------------------------------------------
+# Utilization, channels, outline, pass-through latency, IR drop
+# ------------------------------------------------------------------
+
+check-targets: SHELL := /bin/bash
+check-targets: $(QUAD_FINAL).odb $(TOP_FINAL).odb
+	$(call record,targets,python3 scripts/check_targets.py --partition-def $(QUAD_FINAL).def \
+	  --top-def $(TOP_FINAL).def --top-netlist $(TOP_FINAL).v --partition-lef $(QUAD_LEF) \
+	  --platform $(PLATFORM_JSON) --partition-signoff $(QUAD_SIGNOFF) --top-signoff $(TOP_SIGNOFF))
+
+# ------------------------------------------------------------------
+# Each check against broken inputs
+# ------------------------------------------------------------------
+
+# Every test runs, and the target fails if one of them does.
+check-bad-inputs: $(QUAD_FINAL).odb $(TOP_FINAL).odb $(GATE_MODELS)
+	@status=0; \
+	tests/scan_shift_bad.sh $(QUAD_FINAL).v $(call SCAN_REPORT,$(QUAD_DIR)) $(PLATFORM_JSON) '$(SIM_BATCH)' \
+	  $(GATE_MODELS) || status=1; \
+	tests/control_x_bad.sh '$(SIM_BATCH)' $(IHP_MODELS) $(TOP_RTL) || status=1; \
+	tests/flat_timing_bad.sh $(TOP_FINAL).v $(QUAD_FINAL).v '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+	  '$(QUAD_SIGNOFF)/parasitics/{corner}.spef' $(TOP_SDC) '$(TIMER_RUN)' || status=1; \
+	tests/check_targets_bad.sh $(QUAD_FINAL).def $(TOP_FINAL).def $(TOP_FINAL).v $(QUAD_LEF) $(PLATFORM_JSON) \
+	  || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Sign-off: both levels rebuilt from the sources, judged, then checked
+# ------------------------------------------------------------------
+
+# The top is synthesized in a make run of its own, since the choice of
+# the partition's abstract is made when the Makefile is read.
+signoff: SHELL := /bin/bash
+signoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-clean
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-build
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-runs
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k signoff-checks
+	$(call record,summary,python3 scripts/signoff_summary.py --pending signoff/pending \
+	  --signoff $(CHECK_DIR)/signoff_wfc_quad.txt $(CHECK_DIR)/signoff_wfc_top.txt \
+	  --own $(addprefix $(CHECK_DIR)/,$(addsuffix .txt,$(OWN_CHECKS))))
+
+signoff-clean:
+	rm -rf build/synth build/flow $(QUAD_SIGNOFF) $(TOP_SIGNOFF) $(CHECK_DIR)
+
+signoff-build:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-quad flow-quad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top flow-top-route
+
+# One level at a time, the partition first, since the top's run needs its pass.
+signoff-runs: SHELL := /bin/bash
+signoff-runs:
+	-$(call record,signoff_wfc_quad,signoff run signoff/wfc_quad.toml)
+	-$(call record,signoff_wfc_top,signoff run signoff/wfc_top.toml)
+
+signoff-checks: check-scan check-control-x check-flat check-targets

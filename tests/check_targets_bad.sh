@@ -134,7 +134,8 @@ text = re.sub(r"(- u_quad[123] wfc_quad \+ \w+ \( )(-?\d+)", lambda m: f"{m.grou
 open(sys.argv[2], "w").write(text)
 PYTHON
 run_check wide_channel "$partition_def" "$work/wide.def" "$top_netlist" "$platform" "$work/good"
-expect wide_channel "channel widths" FAIL "39.76"
+first=$(sed -nE 's/^channel widths +pass +([0-9.]+),.*/\1/p' "$work/clean.log")
+expect wide_channel "channel widths" FAIL "$(awk -v w="$first" 'BEGIN { printf "%.2f", w + 10 }'), "
 
 # The die grows to half again its height.
 python3 - "$top_def" "$work/tall.def" <<'PYTHON'
@@ -147,7 +148,13 @@ text = re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
 open(sys.argv[2], "w").write(text)
 PYTHON
 run_check tall_outline "$partition_def" "$work/tall.def" "$top_netlist" "$platform" "$work/good"
-expect tall_outline "outline aspect" FAIL "1.689"
+expect tall_outline "outline aspect" FAIL ":1,"
+clean_aspect=$(sed -nE 's/^outline aspect +pass .* ([0-9.]+):1,.*/\1/p' "$work/clean.log")
+tall_aspect=$(sed -nE 's/^outline aspect +FAIL .* ([0-9.]+):1,.*/\1/p' "$work/tall_outline.log")
+if ! awk -v a="${clean_aspect:-0}" -v b="${tall_aspect:-0}" 'BEGIN { d = b - a / 1.5; exit !(a > 0 && d < 0.005 && d > -0.005) }'; then
+  echo "tall_outline: aspect ${tall_aspect:-none}, not two thirds of ${clean_aspect:-none}"
+  failures=$((failures + 1))
+fi
 
 # ------------------------------------------------------------------
 # Pass-through latency

@@ -116,7 +116,24 @@ fi
 # The partition's parasitics are missing.
 run_check no_partition_spef "$top_netlist" "$partition_netlist" "$top_parasitics" "$work/empty/{corner}.spef" "$sdc" \
   "$timer"
-expect_failure no_partition_spef "func slow parasitics" "missing u_quad0"
+expect_failure no_partition_spef "func slow parasitics" "u_quad0 ($work/empty/"
+
+# One net of the top loses its parasitics.
+python3 - "$top_parasitics" "$work/dropped" <<'PYTHON'
+import re
+import sys
+from pathlib import Path
+
+template, folder = sys.argv[1], Path(sys.argv[2])
+folder.mkdir(parents=True, exist_ok=True)
+for corner, role in (("slow_1p08V_125C", "slow"), ("fast_1p32V_m40C", "fast")):
+    text = Path(template.format(corner=corner, role=role)).read_text()
+    text = re.sub(r"^\*D_NET .*?^\*END\n", "", text, count=1, flags=re.M | re.S)
+    (folder / f"{corner}.spef").write_text(text)
+PYTHON
+run_check dropped_net "$top_netlist" "$partition_netlist" "$work/dropped/{corner}.spef" "$partition_parasitics" "$sdc" \
+  "$timer"
+expect_failure dropped_net "func slow parasitics" "1 drivers without parasitics"
 
 # The partition netlist is missing.
 run_check no_netlist "$top_netlist" "$work/none.v" "$top_parasitics" "$partition_parasitics" "$sdc" "$timer"
