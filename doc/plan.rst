@@ -658,3 +658,155 @@ least 16 back-to-back 64-sample events, and ``FIGURE compression_ratio R`` as
 defined in section 2.1. The goals are at most 128 and at least 2.0. The
 partition is tested where it stands, from the top's testbench, and the same
 testbench runs with the sky130 maps.
+
+11. Sign-off
+============
+
+Both levels are judged by the sign-off command, configured in ``signoff/``
+for ``wfc_quad`` and ``wfc_top``. The project's own checks cover what that
+command does not measure: scan shift, unknown control outputs after reset,
+timing across the hierarchy, and the targets of sections 8 and 9 that it has
+no check for. They run on the final databases of both levels.
+
+11.1 Sign-off run
+-----------------
+
+``make signoff`` is the only way the sign-off figures are made. It removes the
+build folders of synthesis, layout, sign-off and the checks, and rebuilds both
+levels from the sources. The partition is synthesized and laid out to its
+final database and GDS, and its abstract and timing views are written. The top
+is then synthesized and laid out against those views, in a make run of its
+own. The sign-off command runs on the partition and then on the top, one at a
+time, because the top's run needs the partition's pass on the same GDS. The
+project's checks follow, and the run ends with a table of every check of both
+levels and of the project.
+
+The design is signed off when both levels give SIGNOFF PASS and every project
+check passes. A check that cannot run, because a file, a report section or a
+tool is missing, fails. A project check that misses stands in
+``signoff/pending`` under its name, which has no colon, with its figure and
+cause. The project checks are listed below.
+
+.. table:: Project checks
+
+   =================  ================  ==========================================
+   Name               Target            Passes when
+   =================  ================  ==========================================
+   scan_shift_quad    check-scan        every chain of the partition shifts
+                                        exactly its length (11.2)
+   scan_shift_top     check-scan        every chain of the top, through the
+                                        partition netlists, shifts exactly its
+                                        length (11.2)
+   control_x_rtl      check-control-x   no control output of the RTL is unknown
+                                        after reset (11.3)
+   control_x_netlist  check-control-x   the same for the final netlists (11.3)
+   flat_timing        check-flat        no setup or hold slack is negative in
+                                        the flat design (11.4)
+   targets            check-targets     every target of 11.5 holds
+   =================  ================  ==========================================
+
+``make check-bad-inputs`` runs each check on copies of its inputs that are
+broken on purpose (``tests/*_bad.sh``) and expects the failure. It needs the
+final databases and is run after ``make signoff``.
+
+11.2 Scan shift
+---------------
+
+The final netlists are simulated in four states with delay-free cell models
+written from the slow Liberty, the kit's SRAM models and the testbench's model
+of the clock gate. ``scan_mode`` and ``scan_en`` are held at 1, the resets are
+inactive, every functional input is 0, and ``clk`` and ``pclk`` run in phase
+at 40 ns. Each chain gets its own pseudo-random sequence. The chain lengths are
+taken from the layout's chain report. A chain passes when the 64 bits that
+follow its length arrive at its ``scan_out`` exactly that many edges after
+they were applied. Every register of a netlist must be a scan flop, and the
+lengths of its chains must add up to their number. The chains are listed
+below.
+
+.. table:: Scan chains
+
+   ========  ==========  =====  ====================================
+   Level     scan_in     Clock  Registers
+   ========  ==========  =====  ====================================
+   wfc_quad  0 to 3      clk    the partition's four chains
+   wfc_top   4q + i      clk    chain i of ``u_quadq``
+   wfc_top   16, 17      clk    the top's own clk registers
+   wfc_top   18          pclk   the APB block's registers
+   ========  ==========  =====  ====================================
+
+11.3 Control outputs after reset
+--------------------------------
+
+A testbench of its own runs the RTL, and the final netlists of both levels, in
+four states. Registers and SRAM words start unknown. ``rst_n`` and
+``presetn`` fall 1 ns and 2 ns after time 0, so that every asynchronous reset
+sees an edge, and rise after 20 ``clk`` cycles and 4 ``pclk`` cycles later.
+The testbench then reads ID and STATUS, sets load mode, writes the calibration
+words of cells 0 to 7 on every channel, clears load mode, sends one word
+through the pass-through and one event of 8 samples on every channel, and
+takes the event from the stream. The calibration words are written first,
+because an unwritten SRAM word is unknown and would reach the word counts.
+
+The outputs below are sampled at every falling edge of their clock, from the
+first cycle of reset to the end of the run, and none may be unknown.
+
+.. table:: Control outputs
+
+   ================  =====
+   Output            Clock
+   ================  =====
+   evt_ready         clk
+   m_axis_tvalid     clk
+   m_axis_tlast      clk
+   trig_out_valid    clk
+   apb_pready        pclk
+   apb_pslverr       pclk
+   ================  =====
+
+11.4 Flat timing
+----------------
+
+The final netlists of the top and the partition are linked as one design
+that keeps its hierarchy. The parasitics that the sign-off run extracted at
+each level are read, the partition's at each of ``u_quad0`` to ``u_quad3``.
+The top's constraints are read for each mode, with clocks propagated. Modes
+``func`` and ``shift`` are each timed at the slow corner (1.08 V, 125 C,
+maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
+
+The layout keeps a port's name on the net ahead of that port's buffer, and the
+netlist writer renames that net. Each net of the parasitics therefore takes
+the name that the netlist gives the pins it connects, so that no net is left
+without parasitics or given another's.
+
+The check fails on a negative setup or hold slack anywhere in the flat design,
+and on any loaded net without parasitics. The worst slack is also given for
+paths between registers alone. For each partition it reports the worst
+register paths into and out of its pins and the worst path from the ADC ports
+to its pin registers. It also reports the clock arrival at the partition's pin
+registers, at the top's registers that face them and at the registers of the
+top's ports, with the spread of each group. These clock figures are reported
+only, since each level's clocks are judged by its sign-off run.
+
+11.5 Targets outside the sign-off command
+-----------------------------------------
+
+The targets below are measured on the final databases. The drop of each
+supply rail is the sum of the worst static drops that the two sign-off runs
+give for it, since the partition's drop adds to the top's.
+
+.. table:: Targets measured by the project
+
+   =====================  ===========================================  ===============
+   Target                 Measured                                     Limit
+   =====================  ===========================================  ===============
+   Utilization            standard-cell area without fill and decap    section 9.3
+                          over the core less the SRAMs, final
+                          partition
+   Channel width          gap between neighbouring partitions,         section 8
+                          final top
+   Outline                die width over height, final top             2.3 to 2.7
+   Pass-through latency   register stages through data inputs from     section 4.4
+                          each bit of ``trig_in_*`` to the same bit
+                          of ``trig_out_*``, final top netlist
+   Static IR drop         partition drop plus top drop, each rail      section 8
+   =====================  ===========================================  ===============
