@@ -243,8 +243,10 @@ module wfc_apb
   // ---------------------------------------------------------------
 
   always @(posedge pclk) begin
-    if (raise) begin
-      assert (!cross_req);
+    if (rst_n) begin
+      if (raise) begin
+        assert (!cross_req);
+      end
     end
   end
 

@@ -287,20 +287,22 @@ module wfc_asm
   // ---------------------------------------------------------------
 
   always @(posedge clk) begin
-    // The sum is each slice's fill at the end of the last cycle, which
-    // the partition's credits keep within its four entries
-    for (int s = 0; s < QUADS; s++) begin
-      assert (held[s] + 3'(word_push[s]) + 3'(word_pop[s]) <= 3'(SLICE_DEPTH));
-    end
-    if (ev_start) begin
-      assert (!bank_open[ev_bank]);
-    end
-    if (word_valid) begin
-      assert (bank_open[word_bank_sel]);
-      assert (!feature_seen[word_bank_sel][word_channel]);
-    end
-    if (data_word) begin
-      assert (word_count[word_bank_sel][word_channel] < 5'(REGION_WORDS));
+    if (rst_n) begin
+      // The sum is each slice's fill at the end of the last cycle, which
+      // the partition's credits keep within its four entries
+      for (int s = 0; s < QUADS; s++) begin
+        assert (held[s] + 3'(word_push[s]) + 3'(word_pop[s]) <= 3'(SLICE_DEPTH));
+      end
+      if (ev_start) begin
+        assert (!bank_open[ev_bank]);
+      end
+      if (word_valid) begin
+        assert (bank_open[word_bank_sel]);
+        assert (!feature_seen[word_bank_sel][word_channel]);
+      end
+      if (data_word) begin
+        assert (word_count[word_bank_sel][word_channel] < 5'(REGION_WORDS));
+      end
     end
   end
 

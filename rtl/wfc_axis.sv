@@ -364,9 +364,11 @@ module wfc_axis
   // ---------------------------------------------------------------
 
   always @(posedge clk) begin
-    assert (in_flight + fifo_count <= 3'(DEPTH));
-    if (state == READ_DATA) begin
-      assert (offset < count[channel]);
+    if (rst_n) begin
+      assert (in_flight + fifo_count <= 3'(DEPTH));
+      if (state == READ_DATA) begin
+        assert (offset < count[channel]);
+      end
     end
   end
 

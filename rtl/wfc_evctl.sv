@@ -192,8 +192,10 @@ module wfc_evctl
   // ---------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (taken) begin
-      assert (!bank_busy[next_bank]);
+    if (rst_n) begin
+      if (taken) begin
+        assert (!bank_busy[next_bank]);
+      end
     end
   end
 

@@ -340,9 +340,11 @@ module wfc_ldpath
   // ---------------------------------------------------------------
 
   always @(posedge clk) begin
-    assert ((ld_done & ~pending) == '0);
-    if (cross_ack) begin
-      assert (state == LOAD_ACK);
+    if (rst_n) begin
+      assert ((ld_done & ~pending) == '0);
+      if (cross_ack) begin
+        assert (state == LOAD_ACK);
+      end
     end
   end
 

@@ -98,14 +98,4 @@ module wfc_obuf
     rd_data1 <= mem_data1;
   end
 
-  // ---------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------
-
-  always @(posedge clk) begin
-    if (wr_en && rd_en) begin
-      assert (wr_bank != rd_bank);
-    end
-  end
-
 endmodule

@@ -688,12 +688,15 @@ module wfc_top
 
   // A bank is written only while its event is open and read only after
   // it has closed, so the assembler and the stream never share a bank.
+  // The output buffer has no reset, so the check stands here.
   always @(posedge clk) begin
-    if (wr_en) begin
-      assert (bank_open[wr_bank]);
-    end
-    if (rd_en) begin
-      assert (!bank_open[rd_bank]);
+    if (rst_clk_n) begin
+      if (wr_en) begin
+        assert (bank_open[wr_bank]);
+      end
+      if (rd_en) begin
+        assert (!bank_open[rd_bank]);
+      end
     end
   end
 
