@@ -2,7 +2,7 @@
 # flow.mk    Layout stages of the partition and the top
 # ------------------------------------------------------------------
 
-FLOW_THREADS  := 8
+FLOW_THREADS  := 6
 FLOW_BUILD    := build/flow
 FLOW_PLATFORM := $(FLOW_BUILD)/platform
 PYTHON        ?= python3
@@ -16,7 +16,11 @@ QUAD_DIR      := $(FLOW_BUILD)/quad
 TOP_DIR       := $(FLOW_BUILD)/top
 QUAD_LEF      := $(QUAD_DIR)/wfc_quad.lef
 QUAD_LIB      := $(QUAD_DIR)/wfc_quad_slow.lib
+QUAD_GDS      := $(QUAD_DIR)/wfc_quad.gds
 QUAD_VIEWS    := $(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_typ.lib $(QUAD_DIR)/wfc_quad_fast.lib
+QUAD_SPEF     := $(foreach corner,slow typ fast,$(QUAD_DIR)/wfc_quad_$(corner).spef)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_MERGE     := $(KLAYOUT_PYTHON) flow/common/gds_merge.py
 
 FLOW_COMMON   := flow/common/setup.tcl $(FLOW_PLATFORM)/platform.tcl
 
@@ -25,9 +29,11 @@ FLOW_COMMON   := flow/common/setup.tcl $(FLOW_PLATFORM)/platform.tcl
 
 flow: flow-quad flow-top
 
-flow-quad: $(QUAD_DIR)/6_detail.odb $(QUAD_VIEWS)
+flow-quad: $(QUAD_DIR)/11_final.odb $(QUAD_GDS) $(QUAD_VIEWS) $(QUAD_SPEF)
 
 flow-top: $(TOP_DIR)/6_detail.odb
+
+flow-top-route: $(TOP_DIR)/11_final.odb $(TOP_DIR)/wfc_top.gds
 
 flow-pictures: $(QUAD_DIR)/wfc_quad.png $(TOP_DIR)/wfc_top.png
 
@@ -75,18 +81,40 @@ $(2)/5_repair.odb: $(2)/4_place.odb flow/common/repair.tcl
 
 $(2)/6_detail.odb: $(2)/5_repair.odb flow/common/detail.tcl
 	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/detail.tcl)
+
+$(2)/7_cts.odb: $(2)/6_detail.odb flow/common/7_cts.tcl $(wildcard flow/$(1)/7_cts_*.tcl)
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/7_cts.tcl)
+
+$(2)/8_groute.odb: $(2)/7_cts.odb flow/common/8_groute.tcl $(wildcard flow/$(1)/8_groute_*.tcl)
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/8_groute.tcl)
+
+$(2)/9_droute.odb: $(2)/8_groute.odb flow/common/9_droute.tcl $(wildcard flow/$(1)/9_droute_*.tcl)
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/9_droute.tcl)
+
+$(2)/10_fill.odb: $(2)/9_droute.odb flow/common/10_fill.tcl $(wildcard flow/$(1)/10_fill_*.tcl)
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/10_fill.tcl)
+
+$(2)/11_final.odb: $(2)/10_fill.odb flow/common/11_final.tcl $(wildcard flow/$(1)/11_final_*.tcl)
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/11_final.tcl)
+
+# The GDS is merged from the final DEF, the kit's cell layouts and the
+# SRAM layouts, with the layouts of lower levels where there are some.
+$(2)/wfc_$(1).gds: $(2)/11_final.odb flow/common/gds_merge.py $(FLOW_PLATFORM)/platform.json
+	$$(GDS_MERGE) --platform $(FLOW_PLATFORM)/platform.json --def $(2)/11_final.def \
+	  --top wfc_$(1) $$(addprefix --block ,$(6)) --out $$@ > $(2)/logs/gds_merge.log 2>&1 \
+	  || (tail -n 20 $(2)/logs/gds_merge.log; exit 1)
 endef
 
-$(eval $(call level_stages,quad,$(QUAD_DIR),$(QUAD_NETLIST),$(QUAD_SDC),))
-$(eval $(call level_stages,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_LEF) $(QUAD_LIB)))
+$(eval $(call level_stages,quad,$(QUAD_DIR),$(QUAD_NETLIST),$(QUAD_SDC),,))
+$(eval $(call level_stages,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_LEF) $(QUAD_LIB),$(QUAD_GDS)))
 
-# The top places the partition from its abstract and its slow timing
-# view, which come from the placed partition until it is routed. Each
-# corner's view is written in a session of its own.
-$(QUAD_LEF) $(QUAD_LIB) &: $(QUAD_DIR)/6_detail.odb flow/quad/abstract.tcl
+# The top places the partition from its abstract and timing views,
+# written from the routed partition with extracted wires. Each corner's
+# view is written in a session of its own.
+$(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_slow.spef &: $(QUAD_DIR)/11_final.odb flow/quad/abstract.tcl
 	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,slow)
 
-$(QUAD_DIR)/wfc_quad_%.lib: $(QUAD_DIR)/6_detail.odb flow/quad/abstract.tcl
+$(QUAD_DIR)/wfc_quad_%.lib $(QUAD_DIR)/wfc_quad_%.spef: $(QUAD_DIR)/11_final.odb flow/quad/abstract.tcl
 	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,$*)
 
 # ------------------------------------------------------------------

@@ -102,6 +102,12 @@ def main():
     rcx_rules = copy(rcx, folder)
     wire_rc = copy(wire_values, folder)
 
+    # Layouts for the GDS merge, and the map from DEF layers to GDS ones
+    (folder / "gds").mkdir(parents=True, exist_ok=True)
+    gds_map = copy(flow_home / "platforms" / KIT / "sg13g2.map", folder)
+    cell_gds = copy(cells / "gds" / f"{CELL_LIBRARY}.gds", folder / "gds")
+    sram_gds = [copy(srams / "gds" / f"{name}.gds", folder / "gds") for name in SRAMS]
+
     # Tracks
     lines = []
     for layer in THIN_LAYERS:
@@ -143,6 +149,7 @@ def main():
     # The same for the floorplan check
     description = {"kit": KIT, "tech_lef": tech_lef, "cell_lef": cell_lef,
                    "sram_lefs": sram_lefs, "libs": libs, "fill_cells": FILL_CELLS,
+                   "gds_map": gds_map, "cell_gds": cell_gds, "sram_gds": sram_gds,
                    "scan_twins": SCAN_TWINS,
                    "scan_pins": SCAN_PINS, "buffers": BUFFERS, "inverters": INVERTERS,
                    "clock_gates": {name: list(pins) for name, pins in CLOCK_GATES.items()}}

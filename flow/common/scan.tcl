@@ -365,6 +365,14 @@ proc drive_scan_out {port source} {
     $bterm disconnect
     remove_unread $old
   }
+
+  # Logic may still read the constant that synthesis put on the port.
+  # Its net then loses the port's name, which a netlist written from
+  # the layout would join to the port and give two drivers.
+  set stale [[block] findNet $port]
+  if {$stale ne "NULL"} {
+    $stale rename "[string map {[ _ ] {}} $port]_constant"
+  }
   set target [new_net "[string map {[ _ ] {}} $port]_scan"]
   $bterm connect $target
   set master [[ord::get_db] findMaster $::platform(buffer_cell)]

@@ -24,13 +24,41 @@ proc block_views {kind} {
   return {}
 }
 
+# A block's view of another corner lies beside its slow view, with the
+# corner's name in place of slow.
+proc block_libs {corner} {
+  set libs {}
+  foreach lib [block_views LIB] {
+    if {$corner ne "slow"} {
+      regsub {_slow\.lib$} $lib "_$corner.lib" lib
+    }
+    if {![file exists $lib]} {
+      error "no $corner timing view $lib"
+    }
+    lappend libs $lib
+  }
+  return $libs
+}
+
 # Timing is at the slow corner unless FLOW_CORNER names another one.
-proc read_libraries {} {
+# With a list of corners, each gets its own libraries in one session.
+proc read_libraries {{corners {}}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat $::platform(lib,$corner) [block_libs $corner]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    return
+  }
   set corner slow
-  if {[info exists ::env(FLOW_CORNER)]} {
+  if {[llength $corners] == 1} {
+    set corner $corners
+  } elseif {[info exists ::env(FLOW_CORNER)]} {
     set corner $::env(FLOW_CORNER)
   }
-  foreach lib [concat $::platform(lib,$corner) [block_views LIB]] {
+  foreach lib [concat $::platform(lib,$corner) [block_libs $corner]] {
     read_liberty $lib
   }
 }
@@ -46,17 +74,31 @@ proc read_netlist {} {
   link_design $::design_top
 }
 
+# Behind the clock tree the port budgets count from the tree's mean
+# arrival, which the SDC finds once clock_tree_built is set.
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform(wire_rc)
   set_dont_use $::platform(dont_use)
 }
 
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners {}}} {
+  read_libraries $corners
   read_db $::out_dir/$name.odb
   read_constraints
   set_routing_layers -signal $::min_route_layer-$::max_route_layer
+}
+
+# Level hooks: flow/<level>/<stage>_pre.tcl and _post.tcl, where present
+proc source_hook {stage when} {
+  set hook [file join $::flow_dir $::level ${stage}_$when.tcl]
+  if {[file exists $hook]} {
+    puts "hook: $hook"
+    uplevel #0 [list source $hook]
+  }
 }
 
 proc save_stage {name} {
@@ -127,15 +169,25 @@ proc find_site {name} {
   error "no site $name"
 }
 
+# Fillers do not count, since utilization is that of the logic.
 proc std_cell_area {} {
   set area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && ![master_is_fill $master]} {
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
   return $area
+}
+
+proc master_is_fill {master} {
+  foreach pattern $::platform(fill_cells) {
+    if {[string match $pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc snap {value step} {
@@ -244,7 +296,9 @@ proc check_constraints {} {
 # ------------------------------------------------------------------
 
 # Area, utilization and, once cells have places, setup slack at the
-# slow corner with placement parasitics.
+# slow corner with placement parasitics. A routed stage names its own
+# parasitics (global_routing, or extracted once they are read), and
+# behind the tree hold is reported too, worst over the corners.
 proc report_stage {name {timed 1}} {
   set core      [[block] getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -264,10 +318,18 @@ proc report_stage {name {timed 1}} {
   lappend lines [format "%-20s %.1f" macro_area_um2    $macros]
   lappend lines [format "%-20s %.1f" core_area_um2     $core_area]
   lappend lines [format "%-20s %.2f" utilization_pct   [expr {100.0 * $cells / ($core_area - $macros)}]]
-  if {$timed} {
-    estimate_parasitics -placement
+  if {$timed ne "0"} {
+    if {$timed eq "1"} {
+      estimate_parasitics -placement
+    } elseif {$timed eq "global_routing"} {
+      estimate_parasitics -global_routing
+    }
     lappend lines [format "%-20s %s" wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]]
     lappend lines [format "%-20s %s" tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      lappend lines [format "%-20s %s" hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]]
+      lappend lines [format "%-20s %s" hold_tns_ns [sta::format_time [sta::total_negative_slack_cmd min] 3]]
+    }
   }
 
   set report [open $::out_dir/reports/$name.rpt w]

@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------
-# abstract.tcl    Partition abstract and timing view of one corner
+# abstract.tcl    Partition abstract, timing view and SPEF of a corner
 # ------------------------------------------------------------------
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common setup.tcl]
 
+set ::clock_tree_built 1
 read_libraries
-read_db $out_dir/6_detail.odb
+read_db $out_dir/11_final.odb
 
 # The view is written without the SDC's driving cells, which would
 # count into every arc of it, and in a session of its own, because a
@@ -22,8 +23,13 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $written
 read_sdc $out_dir/abstract_$corner.sdc
+set_propagated_clock [all_clocks]
 source $platform(wire_rc)
-estimate_parasitics -placement
+
+# The extraction rules hold one model, so every corner's SPEF has the
+# same wires and differs only in the cells' timing.
+extract_parasitics -ext_model_file $platform(rcx_rules)
+write_spef $out_dir/${design_top}_$corner.spef
 
 write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
 if {$corner eq "slow"} {

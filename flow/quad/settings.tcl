@@ -61,3 +61,35 @@ set scan_enable_port    scan_en
 set place_density       0.62
 set scan_band_um        40.0
 set setup_margin_ns     0.0
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Leaf clusters stay within the kit's fanout limit. The SRAM clock pins
+# are tapped from the tree at least the lead ahead of the flops that
+# take their read data, each through a buffer of its own.
+set cts_cluster_size    8
+set cts_max_skew_ns     0.15
+set sram_tap_master     RM_IHPSG13_1P_1024x32_c2_bm_bist
+set sram_clock_pin      A_CLK
+set sram_read_pins      A_DOUT
+set sram_clock_lead_ns  0.50
+set sram_tap_buffer     sg13g2_buf_4
+set sram_tap_delay_ns   0.15
+set sram_tap_wire_ns_per_um 0.0002
+
+# Hold into the SRAMs needs a margin beyond the flops' own.
+set cts_setup_margin_ns 0.0
+set hold_margin_ns      0.10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Metal2 and Metal3 carry most pin access beside the SRAM strips, so
+# their global capacity is cut hardest.
+set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin_pct  10
+set groute_setup_margin_ns 0.0
