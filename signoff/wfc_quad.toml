@@ -11,7 +11,7 @@ design  = "designs/wfc_quad.json"
 
 [files]
 synth = "build/synth/wfc_quad/wfc_quad.v"
-def   = "build/flow/quad/6_detail.def"
+def   = "build/flow/quad/11_final.def"
 gds   = "build/flow/quad/wfc_quad.gds"
 
 # ------------------------------------------------------------------
@@ -65,3 +65,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# The top's reset synchronizers take the scan bypass, so the partition
+# reads no scan_mode. The port stays, so that the partition and the top
+# keep one set of scan ports.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the scan reset bypass is in the top's reset synchronizers; the partition keeps the port with the other scan ports"
