@@ -14,25 +14,34 @@ until the run reaches the stage that gives them.
 
 .. table:: Runs
 
-   ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
-   Run       Commit    Stage reached             Level       WNS ns  TNS ns    Hold  Overflow  DRC  Cells          Record
-   ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
-   S1        b1d0302   synthesis                 wfc_quad    -       -         -     -         -    52,394         ``synth-01-first.rst``
-   P1        b1d0302   detailed placement        wfc_quad    +1.427  0         -     -         -    52,394         ``synth-01-first.rst``
-   S2        c7b13cf   synthesis, FIT_TAPS 4-8   wfc_quad    -       -         -     -         -    25,829-30,808  ``synth-02-fit-taps.rst``
-   S3        c7b13cf   synthesis                 wfc_quad    -1.10   -100.3    -     -         -    25,875         ``place-01.rst``
-   S3        c7b13cf   synthesis                 wfc_top     -       -         -     -         -    21,146         ``place-01.rst``
-   P2        9b79395   global placement          wfc_quad    -0.461  -0.945    -     -         -    28,773         ``place-01.rst``
-   P2        9b79395   detailed placement        wfc_quad    +1.266  0         -     -         -    29,743         ``place-01.rst``
-   P2        9b79395   global placement          wfc_top     +1.092  0         -     -         -    26,443         ``place-01.rst``
-   P2        9b79395   detailed placement        wfc_top     +1.228  0         -     -         -    27,004         ``place-01.rst``
-   R1        54c9be2   synthesis, sky130 80 MHz  wfc_top     +0.171  0         -     -         -    113,661        ``sky130-reference.rst``
-   M1        a86e988   mutants, both levels      both        -       -         -     -         -    -              ``mutants-01.rst``
-   ========  ========  ========================  ==========  ======  ========  ====  ========  ===  =============  ==========================
+   ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
+   Run  Commit   Stage reached             Level     WNS ns  TNS ns  Hold ns  Overflow  DRC  Cells          Record
+   ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
+   S1   b1d0302  synthesis                 wfc_quad  -       -       -        -         -    52,394         ``synth-01-first.rst``
+   P1   b1d0302  detailed placement        wfc_quad  +1.427  0       -        -         -    52,394         ``synth-01-first.rst``
+   S2   c7b13cf  synthesis, FIT_TAPS 4-8   wfc_quad  -       -       -        -         -    25,829-30,808  ``synth-02-fit-taps.rst``
+   S3   c7b13cf  synthesis                 wfc_quad  -1.10   -100.3  -        -         -    25,875         ``place-01.rst``
+   S3   c7b13cf  synthesis                 wfc_top   -       -       -        -         -    21,146         ``place-01.rst``
+   P2   9b79395  global placement          wfc_quad  -0.461  -0.945  -        -         -    28,773         ``place-01.rst``
+   P2   9b79395  detailed placement        wfc_quad  +1.266  0       -        -         -    29,743         ``place-01.rst``
+   P2   9b79395  global placement          wfc_top   +1.092  0       -        -         -    26,443         ``place-01.rst``
+   P2   9b79395  detailed placement        wfc_top   +1.228  0       -        -         -    27,004         ``place-01.rst``
+   R1   54c9be2  synthesis, sky130 80 MHz  wfc_top   +0.171  0       -        -         -    113,661        ``sky130-reference.rst``
+   M1   a86e988  mutants, both levels      both      -       -       -        -         -    -              ``mutants-01.rst``
+   L1   a86e988  routed, GDS               wfc_quad  +1.201  0       +0.090   51 (1)    0    31,689         ``route-quad-01.rst``
+   L2   a86e988  routed, GDS               wfc_quad  +1.472  0       +0.083   38 (1)    0    31,514         ``route-quad-01.rst``
+   L3   a86e988  routed, GDS               wfc_quad  +0.971  0       +0.095   42 (1)    0    31,791         ``route-quad-01.rst``
+   L4   d3a451a  routed, GDS, sign-off     wfc_quad  +1.095  0       +0.095   42 (1)    0    31,743         ``signoff-quad-01.rst``
+   ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
 for placement runs, macros and the top's four partitions included. The
 synthesis slack of S3 is the tool's own path report, by ideal clocks and
 wires by fan-out before any repair. The slack of R1 is the synthesis tool's
 layout estimate at the sky130 ss corner (1.60 V, 100 C), and its TNS is
-OpenSTA's with the kit's wire-load model.
+OpenSTA's with the kit's wire-load model. Runs L1 to L4 give the flow's own
+slacks at the final stage; their overflow (1) counts tracks over the derated
+capacity of global route, 37 gcell edges at the east mouth of the
+calibration channel, with none over the real tracks. L4's sign-off slacks
+are +1.352 ns setup and +0.102 ns hold. Runs L1 to L3 used the flow as it
+stood while the port buffering was mended, before commit d3a451a.
