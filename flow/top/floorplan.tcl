@@ -5,6 +5,46 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] common setup.tcl]
 source [file join $flow_dir common scan.tcl]
 
+# ------------------------------------------------------------------
+# Partition abstract
+# ------------------------------------------------------------------
+
+# The partition's abstract draws its obstructions past its outline,
+# over the ends of the north pins, which leaves the router no way into
+# them. The top reads a run-time copy whose obstructions stop at the
+# outline, and so does sign-off.
+proc clip_obstructions {source target} {
+  set file [open $source]
+  set lines [split [read $file] "\n"]
+  close $file
+  set within 0
+  set clipped {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^\s*OBS\M} $line]} {
+      set within 1
+    } elseif {$within && [regexp {^\s*END\s*$} $line]} {
+      set within 0
+    } elseif {$within && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      lassign $size width height
+      set line "$head$x0 $y0 [expr {min($x1, $width)}] [expr {min($y1, $height)}]$tail"
+    }
+    lappend clipped $line
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $clipped "\n"]
+  close $file
+}
+
+set block_lefs {}
+foreach lef [block_views LEF] {
+  set copy $out_dir/[file rootname [file tail $lef]]_clipped.lef
+  clip_obstructions $lef $copy
+  lappend block_lefs $copy
+}
+set ::env(FLOW_BLOCK_LEF) $block_lefs
+
 read_netlist
 read_constraints
 
@@ -106,128 +146,111 @@ foreach bank $banks {
 }
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# The ADC and pass-through ports get their buffers here, to be placed
+# in the south strip and the channels. Repair buffers the other ports.
+source $flow_dir/top/pass_through.tcl
+
+set port_buffers [buffer_ports_of [concat [bus_bits $adc_buses] [bus_bits $pass_in_buses] \
+                    [bus_bits $pass_out_buses]] {} $port_buffer_cell]
+puts "port buffers: [dict size $port_buffers]"
+
+# ------------------------------------------------------------------
 # Pass-through stages
 # ------------------------------------------------------------------
 
-# Bits are dealt to the channels in bit order, west to east, and the
-# western channels take one more where the count does not divide.
-proc split_bits {bits parts} {
-  set size  [expr {[llength $bits] / $parts}]
-  set extra [expr {[llength $bits] % $parts}]
-  set groups {}
-  set first 0
-  for {set k 0} {$k < $parts} {incr k} {
-    set count [expr {$size + ($k < $extra ? 1 : 0)}]
-    lappend groups [lrange $bits $first [expr {$first + $count - 1}]]
-    incr first $count
-  }
-  return $groups
-}
-
-proc is_flop {inst} {
-  return [dict exists $::platform(scan_twins) [[$inst getMaster] getName]]
-}
-
-proc flop_reading {port} {
-  foreach iterm [[port_net $port] getITerms] {
-    if {[is_flop [$iterm getInst]]} {
-      return [$iterm getInst]
-    }
-  }
-  error "no flop reads $port"
-}
-
-proc flop_driving {port} {
-  set driver [net_driver [port_net $port]]
-  if {$driver ne "" && [master_matches [$driver getInst] $::platform(buffers)]} {
-    set driver [net_driver [net_of_pin [$driver getInst] A]]
-  }
-  if {$driver eq "" || ![is_flop [$driver getInst]]} {
-    error "$port does not come from a flop"
-  }
-  return [$driver getInst]
-}
-
-# Width of a flop once the scan swap has made it its twin
-proc twin_width {flop} {
-  set twin [[ord::get_db] findMaster [dict get $::platform(scan_twins) [[$flop getMaster] getName]]]
-  return [microns [expr {max([$twin getWidth], [[$flop getMaster] getWidth])}]]
-}
-
-# The first x of the row piece at height y that overlaps the span, and
-# the orientation of that row.
-proc channel_row {y from to} {
-  foreach row [[block] getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == [dbu $y] && [$box xMax] > [dbu $from] && [$box xMin] < [dbu $to]} {
-      return [list [expr {max($from, [microns [$box xMin]])}] [$row getOrient]]
-    }
-  }
-  error "no row in the channel at $y um"
-}
-
-# A column of flops, one a row from first_row on, all at the first x
-# that every one of their rows offers. Returns that x.
-proc place_column {flops from to first_row step} {
-  set x $from
-  set y $first_row
-  foreach flop $flops {
-    set x [expr {max($x, [lindex [channel_row $y $from $to] 0])}]
-    set y [expr {$y + $step}]
-  }
-  set x [snap_up $x $::site_width]
-  set y $first_row
-  foreach flop $flops {
-    $flop setOrient [lindex [channel_row $y $from $to] 1]
-    $flop setLocation [dbu $x] [dbu $y]
-    $flop setPlacementStatus FIRM
-    set y [expr {$y + $step}]
-  }
-  return $x
-}
-
-set pass_in  [split_bits [bus_bits $pass_in_buses] [llength $channels]]
 set pass_out [split_bits [bus_bits $pass_out_buses] [llength $channels]]
 set top_row 0.0
 foreach row [[block] getRows] {
   set top_row [expr {max($top_row, [microns [lindex [$row getOrigin] 1]])}]
 }
 
-# Stage one sits at the south mouth of its channel from the bottom row
-# up, stage two at the north end of the column from the top row down.
-foreach span $channels inputs $pass_in outputs $pass_out {
+# Each channel with the column above it is an exclusive region, whose
+# group will hold the bus alone. Stage one and its input buffers sit at
+# the south mouth from the bottom row up, stage two and its output
+# buffers at the north end from the top row down. The cells are fixed,
+# and join the group only behind the placer, which stops on a group of
+# fixed cells.
+set k 0
+foreach span $channels outputs $pass_out {
   lassign $span from to
-  set first {}
-  foreach port $inputs {
-    lappend first [flop_reading $port]
-  }
-  set second {}
-  foreach port $outputs {
-    lappend second [flop_driving $port]
-  }
-  set first_x  [place_column $first $from $to $margin_y $row_height]
-  set second_x [place_column $second $from $to $top_row [expr {-$row_height}]]
-  puts [format "pass-through: channel %.2f-%.2f um, %d bits" $from $to [llength $inputs]]
+  set region [odb::dbRegion_create [block] pass_channel_$k]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $from] [dbu $margin_y] [dbu $to] [dbu $core_top]
+  odb::dbGroup_create $region pass_channel_$k
 
-  # The channel and the column above it are closed to every other
-  # cell. The blockages leave out the fixed stage flops at the width
-  # that the scan swap will give them.
-  set width 0.0
-  foreach flop [concat $first $second] {
-    set width [expr {max($width, [twin_width $flop])}]
+  set first  {}
+  set second {}
+  set links  {}
+  foreach port $outputs {
+    lassign [pass_through_cells $port] output_buffer stage_two stage_one input_buffer
+    lappend second $stage_two $output_buffer
+    lappend first  $stage_one $input_buffer
+    lappend links  $stage_one
   }
-  set first_top  [expr {$margin_y + [llength $first] * $row_height}]
-  set second_low [expr {$top_row + $row_height - [llength $second] * $row_height}]
-  foreach box [list [list $from                         $first_top  $to        $second_low] \
-                    [list $from                         $margin_y   $first_x   $first_top] \
-                    [list [expr {$first_x + $width}]    $margin_y   $to        $first_top] \
-                    [list $from                         $second_low $second_x  $core_top] \
-                    [list [expr {$second_x + $width}]   $second_low $to        $core_top]] {
-    lassign $box x0 y0 x1 y1
-    if {$x1 > $x0} {
-      odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set first_end  [pack_cells $first  $from $to $margin_y $row_height]
+  set second_end [pack_cells $second $from $to $top_row [expr {-$row_height}]]
+
+  # The reset of stage one, which the clock tree's neighbours would
+  # reach only round the partitions, follows the bus down the channel
+  # through one buffer a row of repeaters and one at the north end.
+  set reset_chains {}
+  foreach flop $links {
+    set reset [$flop findITerm $stage_reset_pin]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [is_constant [$reset getNet]]} {
+      continue
+    }
+    set load  [get_pins "[$flop getName]/$stage_reset_pin"]
+    set chain {}
+    for {set level 0} {$level <= $pass_repeater_rows} {incr level} {
+      set buffer [[block] findInst [get_full_name [insert_buffer -load_pins $load \
+        -buffer_cell $pass_repeater_cell -buffer_name pass_reset -net_name pass_reset]]]
+      lappend chain $buffer
+      set load [get_pins "[$buffer getName]/A"]
+    }
+    lappend reset_chains $chain
+  }
+  set north_resets {}
+  foreach chain $reset_chains {
+    lappend north_resets [lindex $chain end]
+  }
+  pack_cells $north_resets $from $to [expr {$second_end - $row_height}] [expr {-$row_height}]
+
+  # The long segment between the stages is cut by rows of repeaters at
+  # even spaces, so that no repair has to buffer it outside the channel.
+  set low  [expr {($margin_y + $first_end) / 2.0}]
+  set high [expr {($second_end + $top_row) / 2.0}]
+  set repeaters $north_resets
+  for {set level 1} {$level <= $pass_repeater_rows} {incr level} {
+    set row [expr {$margin_y + [snap [expr {$low + ($high - $low) * $level / ($pass_repeater_rows + 1.0) - $margin_y}] $row_height]}]
+    set column {}
+    foreach chain $reset_chains {
+      lappend column [lindex $chain [expr {$level - 1}]]
+    }
+    foreach driver $links {
+      set net [output_net_of $driver]
+      set repeater [[block] findInst [get_full_name [insert_buffer -net [$net getName] \
+        -buffer_cell $pass_repeater_cell -buffer_name pass_repeater -net_name pass_segment]]]
+      lappend column $repeater
+    }
+    pack_cells $column $from $to $row $row_height
+    set repeaters [concat $repeaters $column]
+    set links [lrange $column [llength $reset_chains] end]
+  }
+
+  # Repair would buffer the output ports again behind their buffers, and
+  # remove the repeaters. The input buffers stay free, because repair
+  # puts a second buffer ahead of a held one.
+  foreach inst [concat $second $repeaters] {
+    if {![is_flop $inst]} {
+      $inst setDoNotTouch 1
     }
   }
+  puts [format "pass-through: channel %.2f-%.2f um, %d bits, %d repeaters" \
+          $from $to [llength $outputs] [llength $repeaters]]
+  incr k
 }
 
 # ------------------------------------------------------------------
@@ -238,7 +261,8 @@ foreach span $channels inputs $pass_in outputs $pass_out {
 set placed {}
 foreach port [bus_bits $adc_buses] {
   set target ""
-  foreach iterm [[port_net $port] getITerms] {
+  set buffer [dict get $port_buffers $port]
+  foreach iterm [[net_of_pin $buffer X] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set target $iterm
     }
@@ -249,13 +273,14 @@ foreach port [bus_bits $adc_buses] {
   set box   [$target getBBox]
   set shape [lindex [[lindex [[$target getMTerm] getMPins] 0] getGeometry] 0]
   place_pin -pin_name $port -layer [[$shape getTechLayer] getName] \
-    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] 0] \
-    -pin_size [list [microns [$box dx]] 0.72]
+    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$adc_pin_depth_um / 2.0}]] \
+    -pin_size [list [microns [$box dx]] $adc_pin_depth_um]
   lappend placed $port
 }
 
 # The pass-through enters at the south mouth of its channel and leaves
 # at the north end of the column above it.
+set pass_in [split_bits [bus_bits $pass_in_buses] [llength $channels]]
 foreach span $channels inputs $pass_in outputs $pass_out {
   lassign $span from to
   set region "[expr {$from + $pass_pin_margin_um}]-[expr {$to - $pass_pin_margin_um}]"
@@ -276,6 +301,50 @@ set_io_pin_constraint -pin_names [lsort -unique $east_ports] \
   -region "right:$pin_edge_margin_um-[expr {$die_height - $pin_edge_margin_um}]"
 
 place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_vertical -min_distance 0.48
+
+# ------------------------------------------------------------------
+# ADC strip
+# ------------------------------------------------------------------
+
+# Each ADC port buffer stands in the south strip above its pin, in the
+# row where it lands nearest to the pin. Pins of one partition lie as
+# close as one track, so the buffers spread over the rows. The row under
+# the partitions was cut with them.
+set strip_rows [expr {int(round($south_strip / $row_height))}]
+set row_ends   [lrepeat $strip_rows 0.0]
+set keyed {}
+foreach port [bus_bits $adc_buses] {
+  set box [[[block] findBTerm $port] getBBox]
+  lappend keyed [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $port]
+}
+foreach pair [lsort -real -index 0 $keyed] {
+  lassign $pair pin_x port
+  set buffer  [dict get $port_buffers $port]
+  set width   [microns [[$buffer getMaster] getWidth]]
+  set desired [snap_up [expr {$pin_x - $width / 2.0 - $margin_x}] $site_width]
+  set best    -1
+  for {set r 0} {$r < $strip_rows} {incr r} {
+    set x [expr {max($desired, [lindex $row_ends $r])}]
+    set y [expr {$margin_y + $r * $row_height}]
+    set span [free_span $y [expr {$margin_x + $x}] [expr {$margin_x + $x + $width}]]
+    if {$span eq "" || [lindex $span 1] < $margin_x + $x + $width - 1e-6} {
+      continue
+    }
+    if {$best < 0 || $x < $best_x} {
+      set best   $r
+      set best_x $x
+    }
+  }
+  if {$best < 0} {
+    error "no room in the south strip for the buffer of $port"
+  }
+  set y [expr {$margin_y + $best * $row_height}]
+  set x [expr {$margin_x + $best_x}]
+  $buffer setOrient [lindex [free_span $y $x [expr {$x + $width}]] 2]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus FIRM
+  lset row_ends $best [expr {$best_x + $width}]
+}
 
 report_stage 1_floorplan 0
 save_stage 1_floorplan

@@ -3,8 +3,15 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common setup.tcl]
+source [file join $flow_dir top pass_through.tcl]
 
 load_stage 2_scan
+
+# ------------------------------------------------------------------
+# Pass-through segments
+# ------------------------------------------------------------------
+
+puts "pass-through: [hold_pass_segments] segments held"
 
 # ------------------------------------------------------------------
 # Supply nets

@@ -10,13 +10,15 @@ set design_top          wfc_top
 
 # The outline follows from the partition row: four partitions and the
 # three channels between them, the east strip beside the row, the ADC
-# strip below it and the band with the banks above it.
+# strip below it and the band with the banks above it. Every bus of the
+# top runs east-west through the strip under the banks, which the
+# global router could not fit into 110 um.
 set partition_master    wfc_quad
 set partition_count     4
 set channel_um          30.0
 set south_strip_um      24.0
 set east_strip_um       200.0
-set assembler_strip_um  110.0
+set assembler_strip_um  170.0
 set core_margin_um      2.0
 
 # Bank 0 sits above u_quad2 flush with its west side, bank 1 above
@@ -36,7 +38,16 @@ set pass_out_buses      {trig_out_data trig_out_valid}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_across   {Metal3 Metal5}
 set pin_edge_margin_um  10.0
+set adc_pin_depth_um    0.72
 set pass_pin_margin_um  2.0
+
+set port_buffer_cell    sg13g2_buf_4
+
+# Three repeaters cut the 1.7 mm between the stages into segments of
+# about 440 um, which a buf_4 drives well inside the slew limit.
+set pass_repeater_cell  sg13g2_buf_4
+set pass_repeater_rows  3
+set stage_reset_pin     RESET_B
 
 # ------------------------------------------------------------------
 # Routing and grid
@@ -66,3 +77,41 @@ set scan_enable_port    scan_en
 set place_density       0.55
 set scan_band_um        40.0
 set setup_margin_ns     0.0
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Leaf clusters stay within the kit's fanout limit. The partitions'
+# clock pins are balanced by the insertion delay of their timing view.
+set cts_cluster_size    8
+set cts_max_skew_ns     0.15
+
+# Each bank's clock gate is fed from the tree at least the lead ahead
+# of the flops that take the read data, through a buffer of its own.
+# The SRAM clock pins themselves sit behind those gates, so the common
+# SRAM tap is not used here.
+set bank_gate_pin       CLK
+set sram_clock_pin      A_CLK
+set sram_read_pins      A_DOUT
+set sram_clock_lead_ns  0.50
+set sram_tap_buffer     sg13g2_buf_4
+set sram_tap_delay_ns   0.40
+set sram_tap_wire_ns_per_um 0.0002
+
+set cts_setup_margin_ns 0.0
+set hold_margin_ns      0.10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# The partitions close every layer up to TopMetal1, so the top routes
+# only in the north band, the east strip and the channels, and keeps
+# more of Metal2 and Metal3 than the partition does.
+set route_adjustments   {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin_pct  10
+set route_cap_margin_pct 20
+set route_slew_margin_pct 10
+set groute_setup_margin_ns 0.0
