@@ -539,28 +539,34 @@ estimated at 4.5 mm by 1.78 mm and is sized from synthesis, as below.
   holds event control, the stream output, the APB block, the load path and the
   buffers of the east-edge pins.
 - Channels. They carry the pass-through bus only, its bits split over the
-  three channels in bit order west to east. Stage one sits at each channel's
-  south mouth and stage two near the north edge above the channel.
+  three channels in bit order west to east (32, 32 and 33 with the valid).
+  Stage one sits at each channel's south mouth and stage two near the north
+  edge above the channel. Each channel and the column above it is a
+  placement region of the bus alone, with three rows of repeaters about
+  440 um apart.
 
 The partition's outline follows from its synthesized cell area. That area
 grows by 30% for scan, the clock tree and repair, and must fill 52% of the
 core less the four SRAMs. The aspect ratio is 1.38, and the calibration
-channel is 150 um wide. The figures below come from the synthesis of
-section 9.3.
+channel is 150 um wide. The die holds the four partitions, the three
+channels, a 24 um south strip, a 200 um east strip and a north band of
+170 um under the banks. That band was first 110 um, and global routing
+overflowed there by 29,000 tracks (``runs/route-top-01.rst``).
 
-.. table:: Outlines
+The outlines below are fixed at the RTL freeze of commit ``36d8239``. After
+the freeze an RTL change needs a reason from a report, a review finding or a
+failing test, given in its commit message.
 
-   =========  ===========================  =============  ==========================
-   Level      Size (um)                    Area (mm2)     Basis
-   =========  ===========================  =============  ==========================
-   wfc_quad   1123.68 x 1553.58            1.746          467,105 um2 of cells
-   wfc_top    4788.96 x 1890.00 (2.53:1)   9.051          four partitions, three
-                                                          30 um channels, 24 um
-                                                          south strip, 200 um east
-                                                          strip, 110 um north band
-   =========  ===========================  =============  ==========================
+.. table:: Outlines at RTL freeze
 
-The outlines stay estimates until the RTL is frozen. Its four SRAMs form two
+   =========  ===================  ====================  =====================================
+   Level      Width x height (um)  Area (um2)            Basis
+   =========  ===================  ====================  =====================================
+   wfc_quad   1123.68 x 1553.58    1,745,727             52.0% utilization routed (run L4)
+   wfc_top    4788.96 x 1950.48    9,340,771             2.46:1, four partitions in a row
+   =========  ===================  ====================  =====================================
+
+The partition's four SRAMs form two
 facing pairs. The lower pair is mirrored (pins up) and the upper pair is not
 (pins down), so all pins face a calibration channel between the pairs, which
 holds the four calibration pipelines. The input registers are on a south
