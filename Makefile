@@ -283,9 +283,11 @@ include flow/flow.mk
 all: synth flow flow-pictures
 
 # The committed pictures are copies of the flow's, made by this target.
-pictures: flow-pictures
+pictures: flow-pictures flow-pictures-routed
 	cp build/flow/top/wfc_top.png doc/img/wfc_top_placed.png
 	cp build/flow/quad/wfc_quad.png doc/img/wfc_quad_placed.png
+	cp build/flow/top/wfc_top_routed.png doc/img/wfc_top_routed.png
+	cp build/flow/quad/wfc_quad_routed.png doc/img/wfc_quad_routed.png
 
 ci:
 	scripts/ci.sh

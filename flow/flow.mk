@@ -37,6 +37,8 @@ flow-top-route: $(TOP_DIR)/11_final.odb $(TOP_DIR)/wfc_top.gds
 
 flow-pictures: $(QUAD_DIR)/wfc_quad.png $(TOP_DIR)/wfc_top.png
 
+flow-pictures-routed: $(QUAD_DIR)/wfc_quad_routed.png $(TOP_DIR)/wfc_top_routed.png
+
 # ------------------------------------------------------------------
 # Technology set-up
 # ------------------------------------------------------------------
@@ -136,6 +138,12 @@ $(QUAD_DIR)/wfc_quad.png: $(QUAD_DIR)/6_detail.odb flow/common/picture.tcl
 
 $(TOP_DIR)/wfc_top.png: $(TOP_DIR)/6_detail.odb $(QUAD_LEF) flow/common/picture.tcl
 	$(call flow_picture,$(TOP_DIR)/6_detail.def,$(QUAD_LEF),800)
+
+$(QUAD_DIR)/wfc_quad_routed.png: $(QUAD_DIR)/11_final.odb flow/common/picture.tcl
+	$(call flow_picture,$(QUAD_DIR)/11_final.def,,480)
+
+$(TOP_DIR)/wfc_top_routed.png: $(TOP_DIR)/11_final.odb $(QUAD_LEF) flow/common/picture.tcl
+	$(call flow_picture,$(TOP_DIR)/11_final.def,$(QUAD_LEF),800)
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets
