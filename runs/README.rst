@@ -32,6 +32,7 @@ until the run reaches the stage that gives them.
    L2   a86e988  routed, GDS               wfc_quad  +1.472  0       +0.083   38 (1)    0    31,514         ``route-quad-01.rst``
    L3   a86e988  routed, GDS               wfc_quad  +0.971  0       +0.095   42 (1)    0    31,791         ``route-quad-01.rst``
    L4   d3a451a  routed, GDS, sign-off     wfc_quad  +1.095  0       +0.095   42 (1)    0    31,743         ``signoff-quad-01.rst``
+   Q6   b8ed612  sign-off of L4, OPEN      wfc_quad  +1.352  0       +0.102   -         0    31,739         ``signoff-quad-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -44,4 +45,6 @@ slacks at the final stage; their overflow (1) counts tracks over the derated
 capacity of global route, 37 gcell edges at the east mouth of the
 calibration channel, with none over the real tracks. L4's sign-off slacks
 are +1.352 ns setup and +0.102 ns hold. Runs L1 to L3 used the flow as it
-stood while the port buffering was mended, before commit d3a451a.
+stood while the port buffering was mended, before commit d3a451a. Q6 is the
+whole sign-off of the L4 layout, with the sign-off command's own extraction,
+slacks and DRC count.

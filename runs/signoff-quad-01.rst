@@ -126,7 +126,33 @@ at the bank assertion of ``wfc_obuf`` in the top RTL at the first clock edge.
 ``gatesim`` were added there after the recorded run, beside the one for
 ``mutants``, and no whole run has been made with them since.
 
-5. Not checked
+5. Run after the fixes
+======================
+
+The top RTL's assertions were then held off in reset (commit ``36d8239``),
+and ``scan_mode`` was allowed as an unread partition input with its reason.
+A run of ``structure`` and ``gatesim`` alone passed both (7 of 7 and 20 of
+20). The whole run was then made again on the L4 layout and its merged GDS,
+at commit ``b8ed612``, in 33 minutes with six jobs.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  slack        42 of 42 items passed, 204 s
+   PASS  rtl          7 of 7 items passed, 676 s
+   PASS  lvs          10 of 10 items passed, 696 s
+   PASS  gatesim      20 of 20 items passed, 915 s
+   OPEN  mutants      1 of 2 items passed, 1577 s
+   PASS  drc          3 of 3 items passed, 1988 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN wfc_quad (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults
+
+Every check but the mutants passes, and its figures lie within 2% of the
+recorded row. The mutant bar stays open under its row in
+``signoff/pending`` (``runs/mutants-01.rst``).
+
+6. Not checked
 ==============
 
 After the recorded run the flow was run again with a reworded comment, and
