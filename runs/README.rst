@@ -33,6 +33,8 @@ until the run reaches the stage that gives them.
    L3   a86e988  routed, GDS               wfc_quad  +0.971  0       +0.095   42 (1)    0    31,791         ``route-quad-01.rst``
    L4   d3a451a  routed, GDS, sign-off     wfc_quad  +1.095  0       +0.095   42 (1)    0    31,743         ``signoff-quad-01.rst``
    Q6   b8ed612  sign-off of L4, OPEN      wfc_quad  +1.352  0       +0.102   -         0    31,739         ``signoff-quad-01.rst``
+   R3   b8ed612  routed, GDS               wfc_top   +1.287  0       +0.088   (2)       0    139,997        ``route-top-01.rst``
+   C1   b8ed612  project checks            both      -       -       -        -         -    -              ``own-checks-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -47,4 +49,8 @@ calibration channel, with none over the real tracks. L4's sign-off slacks
 are +1.352 ns setup and +0.102 ns hold. Runs L1 to L3 used the flow as it
 stood while the port buffering was mended, before commit d3a451a. Q6 is the
 whole sign-off of the L4 layout, with the sign-off command's own extraction,
-slacks and DRC count.
+slacks and DRC count. R3 is the top rebuilt by ``make flow-top-route`` from
+the committed flow, on the partition's routed views; its slacks are the
+flow's own, its cells include fillers, and its overflow (2) is 450 gcell
+edges short against the derated capacity, which the detailed router
+closed with no violation.

@@ -125,3 +125,13 @@ longer matches the layout.
 
 Not run: flat timing across the partition boundary and the stricter
 antenna deck on the GDS. Sign-off has a record of its own.
+
+Run R3
+======
+
+The committed flow of commit ``b8ed612`` rebuilt the top by
+``make flow-top-route``, from synthesis (the top RTL had changed only in its
+assertions) on the partition's routed views and GDS. It reached the final
+stage with the flow's own slacks of +1.287 ns setup and +0.088 ns hold, 27.4%
+utilization, no router or antenna violation, and 139,997 instances with the
+fillers. This is the layout of the top's whole sign-off run that followed.
