@@ -175,3 +175,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# The APB block follows the transfer from apb_psel alone: the access phase
+# is always the cycle after the setup phase in APB3, so apb_penable carries
+# nothing that the block does not already know.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB block tracks the setup and access phases from apb_psel; APB3 makes the access phase the cycle after setup"

@@ -88,21 +88,27 @@ proc buffer_port {port cell} {
   set bterm [[block] findBTerm $port]
   set net   [$bterm getNet]
   set name  [port_name_of $port]
-  set inner [new_net "${name}_port"]
   set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create [block] $master "${name}_port_buffer"]
+
+  # The port keeps its own net and the cells move to a new one, because a
+  # net left behind with the port's name is joined to the port again in a
+  # netlist written from the DEF.
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
+    set inner [new_net "${name}_port"]
+  } else {
+    set inner [new_net "${name}_core"]
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
   return $buffer
 }
