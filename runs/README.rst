@@ -35,6 +35,8 @@ until the run reaches the stage that gives them.
    Q6   b8ed612  sign-off of L4, OPEN      wfc_quad  +1.352  0       +0.102   -         0    31,739         ``signoff-quad-01.rst``
    R3   b8ed612  routed, GDS               wfc_top   +1.287  0       +0.088   (2)       0    139,997        ``route-top-01.rst``
    C1   b8ed612  project checks            both      -       -       -        -         -    -              ``own-checks-01.rst``
+   T2   b8ed612  sign-off of R3, FAIL      wfc_top   pass    0       pass     -         -    -              ``signoff-top-01.rst``
+   R4   a99905b  routed, port nets fixed   wfc_top   +0.936  0       +0.097   (2)       0    140,950        ``signoff-top-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances

@@ -71,3 +71,52 @@ T1 was not repeated on R2, so the fixes above are unproven by sign-off.
 The drc and mutants checks of T1 had not ended, and the levels check
 cannot pass while the partition's own run fails. Flat timing across the
 partition boundary is not part of the run.
+
+Run T2: whole sign-off of the top, R3
+=====================================
+
+The flow of commit ``b8ed612`` rebuilt the top (R3), with the fixes of R2,
+on the partition's routed views and GDS. After the partition's whole run Q6
+had ended, the top's whole run started with ten jobs and ``--record``.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 192 s
+   PASS  clocks       16 of 16 items passed, 471 s
+   PASS  routing      6 of 6 items passed, 726 s
+   PASS  mutants      2 of 2 items passed, 1439 s
+   FAIL  structure    3 of 7 items passed, 23 s
+           fail loop: 97 combinational loops ... (hold12685, trig_out_data_65_port_buffer), ...
+           fail unread_input: ... apb_penable
+           fail drivers: 97 nets with drivers that can fight ...: trig_out_data[0], ...
+   FAIL  electrical   16 of 19 items passed, 188 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _16427_/Y 303.6 fF (at most 300)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: presetn
+   FAIL  equiv        5 of 8 items passed, 198 s
+           fail outputs: 97 of 198 outputs differ from the synthesised netlist: trig_out_valid, ...
+   FAIL  rtl          5 of 8 items passed, 340 s
+           fail outputs: 97 of 198 outputs differ from the RTL: trig_out_valid, ...
+   OPEN  power, ir    the workload fails on the final netlist at trig_out_data
+   FAIL  lvs          11 of 12 items passed, 1871 s (only a stale pending row)
+
+Lock, design, size, bench, coverage, placement, grid, antenna, corners,
+macros, exceptions, constrained and sdc passed as well. The other failures
+named only pending rows of T1 under which nothing failed any more
+(crossings, parasitics, lvs).
+
+Diagnosis. Every output fault comes from one naming fault of the top's port
+buffers. Each output's buffer took a new net for the port and left the old
+net, still named after the port, on the flop's side. The netlist that the
+sign-off command writes from the DEF joined that net to the port again, so
+each ``trig_out`` bit had two drivers and a loop through its hold cell, and
+the outputs, the equivalence and the workload on the final netlist failed.
+The flow now keeps the port's own net on the port and moves the cells to a
+new net (commit ``a99905b``). ``apb_penable`` is allowed as unread with its
+reason, since the APB block follows the transfer from ``apb_psel``.
+
+The fixed flow built layout R4 (setup +0.936 ns, hold +0.097 ns by the
+flow's own extraction, no router violation). A run of structure, equiv,
+rtl, electrical and parasitics alone on R4 passed all five (7 of 7, 6 of 6,
+6 of 6, 19 of 19, 3 of 3), which also clears the capacitance and the
+``presetn`` buffer. The misses of T2 stand in ``signoff/pending`` until a
+whole run on R4.
