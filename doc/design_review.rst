@@ -162,6 +162,21 @@ specification.
      - ``trig_in_valid`` just after reset was not specified.
      - Dropped while the clk domain is in reset, synchronizer cycles included.
      - Bench check of the pass-through across ``rst_n`` in every run.
+   * - DR-25
+     - high
+     - After a ``rst_n`` pulse in mid-ROI the ADC paused for longer than the 32-cycle quiet guard. The next event, whose ROI overlapped, was taken in the pause and took the lost event's late samples as its own. After a timeout no guard applied at all.
+     - The ADC's gaps are bounded to 250 cycles. The quiet guard after reset is 256 cycles, and a partition with a timed-out channel stays busy until its ADC inputs have been quiet for 256 cycles.
+     - Runs ``reset_clk`` (``reset_late_cells``) and ``timeout`` (``late_after_timeout``), and the bench's check that no start is taken within 256 quiet cycles of a reset.
+   * - DR-26
+     - high
+     - At exactly 2:1 the workload gave 127.8 cycles per event, and with pedestal-first waveforms 128.3, because a bank stayed busy until its last word had left the stream.
+     - A bank is free once the stream has issued its last read (plan, section 2.1).
+     - Run ``workload``, figure window tuned to a ratio of 2.00 to 2.05 (126.2 cycles at 2.03).
+   * - DR-27
+     - high
+     - A ``rst_n`` asserted 0.3 ns after the clock edge of a calibration write cleared the memory's enable and address inside its hold time. The write could land in another cell, and later events used the damaged word.
+     - Load mode is on after ``rst_n``, so no event is taken until software has reloaded the tables and cleared it (plan, section 6).
+     - Run ``reset_clk`` (``reset_load_mode``), and the bench's check that ``evt_ready`` stays low while load mode is set.
 
 3. Changes after review
 =======================

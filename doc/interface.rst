@@ -96,7 +96,10 @@ are both high. ``evt_roi_start`` and ``evt_roi_len`` are sampled in that
 cycle. The ADC sends the samples of an event only after its start was taken,
 and the first of them no earlier than two cycles later. A sample may be sent
 in any later cycle, with gaps in ``adc_valid``, and each channel is
-independent. A sample whose cell index is not the next one expected is
+independent. On every channel the first sample comes within 250 cycles after
+the start was taken, and each later sample of the event within 250 cycles
+after the one before. The block relies on this bound after a reset and after
+a timeout (plan, sections 3.1 and 4.1). A sample whose cell index is not the next one expected is
 dropped and counted (plan, section 3.1).
 
 4. Stream
@@ -142,7 +145,8 @@ the clk domain are reached through the handshake and answer after a few
 Unused bits read as 0, and unused bits of a write are ignored. TAP_A and
 TAP_B read back as 12 bits with bits 31:12 at 0. ``apb_prdata`` is 0 in a
 transfer that ends with ``apb_pslverr``. The reset
-values are 0, except ID, CODER, whose reset value sets gamma0 = 1, K = 3,
+values are 0, except ID, CTRL, whose LOAD_MODE is 1 after ``rst_n``
+(0x0000_0001), CODER, whose reset value sets gamma0 = 1, K = 3,
 gamma* = 5 and Umax = 18 (0x0001_2531), and CAL_DATA, which reads the SRAM and
 has no reset value. The counters wrap.
 
@@ -173,6 +177,10 @@ has no reset value. The counters wrap.
 - If the clk domain enters reset while a clk-domain access waits, the access
   ends with ``apb_pslverr``. A write whose request had already reached the
   clk side may have been carried out.
+- After ``rst_n`` load mode is on, and the calibration memories, the
+  coefficients and the coder parameters must be loaded again before
+  CTRL.LOAD_MODE is cleared. A calibration access cut by the reset can have
+  damaged a word (plan, section 6).
 
 6. Requests that meet
 =====================
@@ -196,9 +204,9 @@ resource. Each gives the outcome.
                                                so both banks can be open. Each word goes to the bank
                                                of its tag.
    Event start in the cycle a bank frees       The bank counts as free from the cycle after its last
-                                               word was transferred. ``evt_ready`` can rise in that
-                                               cycle at the earliest, so no start is taken into a
-                                               bank still being read.
+                                               read was issued. ``evt_ready`` can rise in that cycle
+                                               at the earliest, and the new event writes the bank
+                                               after the last read has taken its word.
    APB access while the clk domain is in       Ends at once with ``apb_pslverr``, no effect. The
    reset, and in its first cycle after         same holds until the pclk side sees the clk domain
                                                out of reset (section 5.1).
@@ -212,9 +220,15 @@ resource. Each gives the outcome.
                                                and the closed bank is sent after the bank before it.
    ``rst_n`` during an event                   The event is lost. The ADC, which is not reset, may
                                                send its late samples. They are dropped, because no
-                                               event is taken until ``adc_valid`` has been low for 32
+                                               event is taken until ``adc_valid`` has been low for 256
                                                cycles (plan, section 4.1). The first start after
                                                reset gets event number 0 and bank 0.
+   ``rst_n`` during a calibration load         The access ends with ``apb_pslverr``. The addressed
+                                               word, or another, may be damaged, so load mode is on
+                                               after the reset and every table is loaded again.
+   Timeout of a channel while its ADC sends    The late samples are dropped. The partition stays busy
+                                               until its ADC inputs have been quiet for 256 cycles,
+                                               so the next event cannot take them.
    ``rst_n`` pulse shorter than a pclk period  The pclk side sees the clk domain in reset, because
                                                its synchronizer is cleared by ``rst_n`` itself. A
                                                waiting access ends with ``apb_pslverr``.
@@ -251,11 +265,12 @@ south edge in channel order, every other port on its north edge.
    ev_bank       in    1      bank of the event, with ev_start
    q_busy        out   1      event in progress, high at most 8 cycles
                               after ev_start until every channel has closed,
-                              flushed its packer and queued its feature word
+                              flushed its packer and queued its feature word,
+                              and after a timeout until q_quiet is high
    q_idle        out   1      q_busy low and every queue and slice word gone
    q_low         out   1      every channel queue holds at most one word
    q_quiet       out   1      adc_valid low on all four channels for the
-                              last 32 cycles
+                              last 256 cycles
    ld_valid      in    1      one-cycle load request
    ld_write      in    1      1 write, 0 read
    ld_kind       in    2      0 calibration, 1 coefficient, 2 coder, 3 status

@@ -56,13 +56,17 @@ event at most 96 + 16 + 3 = 115 words.
 Each bank takes one data word per cycle, and the stream sends one word per
 cycle. With W data words, and the first of them reaching the bank t1 cycles
 after the start, a bank is busy for at least t1 + W + 19 + W cycles, since the
-header and feature words come from registers. At 2:1 (W = 96) the event two
+header and feature words come from registers. It is free again once its last
+read is issued, while its last words still pass the stream's pipeline and
+buffer. At 2:1 (W = 96) the event two
 later finds the bank free at cycle 256 when t1 is at most 45 cycles. The first
 data word of a channel is complete once 64 code bits have been packed, so t1
 grows when an ROI begins with a long quiet pedestal that codes to one or two
 bits per sample. The rate of one event every 128 cycles is therefore met for
 waveforms that reach 64 code bits per channel within about 30 samples, or that
-compress better than 2:1, and the workload of section 10 is such a set. The
+compress better than 2:1, and the workload of section 10 is such a set. Its
+figure window compresses 2.03:1 and gives 126.2 cycles per event
+(``runs/review-02.rst``). The
 channel queues hold the backlog while data words arrive faster than one word
 per cycle.
 
@@ -104,6 +108,17 @@ equals (ROI start + n) mod 1024, where n is the number of samples already taken
 in this event. Every other sample with ``adc_valid`` high, including every
 sample of a closed channel, is dropped and counted
 in the partition's 16-bit drop counter, which wraps.
+
+A channel closed by timeout sends its codes and feature word like any other.
+Its feature word gives the samples taken N, which is then below the ROI
+length in the header, and its truncation bit stays clear because every word
+it sent is complete. A decoder stops at N. The ADC may still be sending the
+channel's later samples, each of which is dropped because its cell index runs
+ahead of the expected one. Such a sample could match the cells of the next
+event, so a partition in which a channel closed by timeout reports
+``q_busy`` until ``adc_valid`` has been low on its four channels for 256
+consecutive cycles. The interface specification, section 3, bounds the ADC's
+gaps to 250 cycles, so the partition's inputs are then free of the old event.
 
 A sample that is on the pins two or more cycles after the cycle in which
 ``evt_start`` was taken at the top is checked against the new event. The
@@ -303,13 +318,16 @@ pipeline is empty, so a load never shares a cycle with a sample read.
 - a bank is free (closed and completely read, or never used),
 - every channel queue holds at most one word,
 - after a reset of the clk domain, ``adc_valid`` has been low on every
-  channel for 32 consecutive cycles at least once.
+  channel for 256 consecutive cycles at least once.
 
 ``evt_ready`` falls in the cycle after a start is taken. The 10-cycle guard
 covers the round trip from the event control to the farthest partition and
 back. The quiet guard after reset lets an ADC that was not reset finish the
 samples of a lost event before a new event could take them, since the ADC
-runs on without ``rst_n``.
+runs on without ``rst_n``. It is longer than the ADC's longest gap of 250
+cycles (interface specification, section 3), so a pause of the ADC cannot
+end it early. After a reset load mode is also on (section 7.2), so the first
+start waits for software as well.
 
 The start reaches every partition with the same latency. ``ev_start`` is on
 the pins of all four partitions in cycle T + 3, where T is the cycle in which
@@ -340,7 +358,7 @@ header words and the 16 feature words from the bank's registers, and then for
 each channel in order its data words from the SRAM, so an event has 19 plus
 the sum of the word counts words.
 ``m_axis_tlast`` marks its last word. A bank is free once its last word has
-been accepted. AXI4-Stream rules apply, so ``m_axis_tdata`` and
+been read from it (section 2.1). AXI4-Stream rules apply, so ``m_axis_tdata`` and
 ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
 low.
 
@@ -408,7 +426,9 @@ sense of the code bit order.
 A decoder recovers every channel from the event alone. The header gives the
 coder parameters, each channel's word count and truncation flag, and the
 feature word gives the number of samples. A truncated channel decodes into
-the samples whose codes lie wholly inside the words sent.
+the samples whose codes lie wholly inside the words sent. A channel closed by
+timeout decodes into its N samples, and its N below the ROI length shows
+where it ended.
 
 6. Memories and wrappers
 ========================
@@ -435,7 +455,19 @@ half-cycle reads.
 
 At the slow corner the IHP macros give read data 7.3 ns (1024x32) and 6.5 ns
 (512x64) after the clock. Each read-data bit goes straight into a flop with no
-logic. ``A_DLY`` is tied to 1 and the BIST pins are tied inactive. The other
+logic. ``A_DLY`` is tied to 1 and the BIST pins are tied inactive.
+
+The asynchronous assertion of ``rst_n`` clears the registers that drive a
+memory's enables, address and data up to the macro's hold time (0.85 to
+0.99 ns at slow) after the clock edge that started an access. Such an access
+can damage the word that it addresses or another one. The calibration
+memories are therefore taken as invalid after every reset of the clk domain.
+Load mode is on after ``rst_n`` (section 7.2), and software reloads the
+calibration words, the coefficients and the coder parameters before it
+clears it. The output banks need no such rule, because no word written
+before a reset is read after it.
+
+The other
 wrappers are ``wfc_cg`` (clock gate with test enable, IHP ``sg13g2_slgcp_1``),
 ``wfc_clkbuf`` (clock buffer) and ``wfc_sync`` (two-flop synchronizer).
 
@@ -487,9 +519,12 @@ idle without a false transfer on the other side.
 
 While the clk domain is in reset, ``evt_ready``, ``m_axis_tvalid`` and
 ``trig_out_valid`` are low, samples are ignored, and the pclk side ends every
-access to clk-domain registers at once with ``apb_pslverr``. An event cut by
-``rst_n`` is lost, and its late samples are dropped by the cell-index check of
-the next event. The stream's consumer must be reset with ``rst_n``. After
+access to clk-domain registers at once with ``apb_pslverr``. The reset turns
+load mode on, so no event is taken until software has reloaded the
+calibration memories and cleared ``CTRL.LOAD_MODE`` (section 6). An event
+cut by ``rst_n`` is lost. Its late samples end before the next start can be
+taken, because of the quiet guard of section 4.1. The stream's consumer must
+be reset with ``rst_n``. After
 ``rst_n`` the clk side takes a request only once it has seen the request
 low, so a request that was pending across the reset is never carried out.
 
@@ -500,7 +535,7 @@ already reached the clk side is completed there and then dropped.
 -------------
 
 Load mode is set and cleared by ``CTRL.LOAD_MODE``, which lives in the clk
-domain. When it is set, the event in progress completes normally and no new
+domain. It is on after ``rst_n`` and unchanged by ``presetn``. When it is set, the event in progress completes normally and no new
 start is taken. Load mode becomes active (``STATUS.LOAD_ACTIVE``) once every
 channel is closed, every pipeline, queue and fit is empty, and every bank has
 been closed. Calibration, coefficient and coder loads are taken only while
@@ -617,6 +652,11 @@ serves every non-empty channel at least once in 16 assembler cycles, and the
 assembler writes data words only, so nothing else takes its cycles. With the
 one old word, the 5 words of credit, the feature word and one word of
 rounding, a queue holds at most 8 words.
+
+The backlogs of two events therefore never add up. Even when two events are
+started as closely as ``evt_ready`` allows, the second one opens only after
+every channel has queued the first one's feature word and every queue has
+drained to one word, so the queues are sized for one ROI.
 
 9.3 Size and utilization
 ------------------------
