@@ -364,6 +364,32 @@ def test_decoder_rejects():
         raise AssertionError("decoder took a damaged event")
 
 
+def test_decoder_stops_at_count():
+    # Channel 3 closed by timeout after 40 of 64 samples
+    rng = random.Random(40)
+    full = [rng.randint(-40, 40) for _ in range(64)]
+    samples = [full] * 16
+    samples[3] = full[:40]
+    words, channels = wm.code_event(2, 100, 64, samples, [[128] * 64] * 16,
+                                    wm.CODER_RESET, CENTROID_A, CENTROID_B)
+    decoded = wm.decode_event(words)
+    assert decoded.roi_length == 64 and decoded.features[3].count == 40
+    assert decoded.samples[3] == full[:40] and not decoded.truncated[3]
+    assert decoded.samples[2] == full
+
+    # Words of 64 samples under a count of 40 leave more than padding
+    position = 19 + sum(decoded.counts[:3])
+    long_words = channels[2].words
+    try:
+        wm.decode_channel(long_words, 40, wm.CODER_RESET, False)
+    except wm.DecodeError:
+        pass
+    else:
+        raise AssertionError("decoder read past the samples taken")
+    assert wm.decode_channel(words[position:position + decoded.counts[3]], 40,
+                             wm.CODER_RESET, False) == full[:40]
+
+
 def test_pedestal_event():
     words, channels = wm.code_event(0, 0, 64, [[0] * 64] * 16, [[128] * 64] * 16,
                                     wm.CODER_RESET, [409] * T, [409 * k for k in range(T)])
@@ -406,7 +432,8 @@ def test_input_stage():
 
 def system_after_start():
     system = ws.System()
-    system.apply(ws.Command("POLL", 0x008, 2, 3))
+    system.apply(ws.Command("POLL", 0x008, 1, 3))
+    system.apply(ws.Command("WR", 0x004, 0, None))
     return system
 
 
@@ -465,7 +492,8 @@ def test_reset_rules():
     else:
         raise AssertionError("an access soon after reset was decided")
     system.apply(ws.Command("PIDLE", 12))
-    assert outcome(system, "RD", 0x004, None, 0xFFFFFFFF, None)[1] == 0
+    assert outcome(system, "RD", 0x004, None, 0xFFFFFFFF, None)[1] == 1
+    assert outcome(system, "RD", 0x008, None, 3, None)[1] == 1
     assert outcome(system, "RD", 0x00C, None, 0xFFFFFFFF, None)[1] == 0x12531
     system.apply(ws.Command("RSTP", 4))
     assert outcome(system, "RD", 0x030, None, 0xFFFFFFFF, None)[1] == 0
@@ -498,13 +526,20 @@ def test_lost_and_cut_events():
     system.apply(ws.Command("IDLE", 10))
     system.apply(ws.Command("RSTC", 5))
     assert system.events == []
+    clear_load_mode(system)
     system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
     system.apply(ws.Command("WAITADC"))
     system.apply(ws.Command("RSTC", 5))
     assert len(system.events) == 1 and system.events[0]["flag"] == 1
+    clear_load_mode(system)
     system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
     system.apply(ws.Command("DRAIN"))
     assert system.events[1]["number"] == 0 and system.events[1]["flag"] == 0
+
+
+def clear_load_mode(system):
+    system.apply(ws.Command("PIDLE", 12))
+    outcome(system, "WR", 0x004, 0, None)
 
 
 def undetermined(system, command):
@@ -536,6 +571,7 @@ def test_schedule_across_clk_reset():
     system.apply(ws.Command("PIDLE", 12))
     assert undetermined(system, ws.Command("RD", 0x020, None, 0xFFFF, None))
     assert outcome(system, "RD", 0x020, 0, 0, None)[3] == 0
+    outcome(system, "WR", 0x004, 0, None)
     system.apply(ws.Command("EVT", 0, 40, schedules=schedule))
     system.apply(ws.Command("WAITADC"))
     assert undetermined(system, ws.Command("RD", 0x024, None, 0xFFFF, None))
@@ -544,19 +580,56 @@ def test_schedule_across_clk_reset():
     system.apply(ws.Command("RSTC", 5))
     system.apply(ws.Command("PIDLE", 12))
     assert outcome(system, "RD", 0x020, None, 0xFFFF, None)[1] == 0
+    outcome(system, "WR", 0x004, 0, None)
 
     # A quiet stretch inside a schedule could let the next start in early
     gap = [(0, 0, 0)] * ws.QUIET_SAFE
-    quiet = {0: [(1, n, 100) for n in range(10)] + gap + [(1, 10, 100)]}
+    quiet = {0: [(1, n, 100) for n in range(10)] + gap + [(1, 500, 100)]}
     system.apply(ws.Command("EVT", 0, 40, schedules=quiet))
     system.apply(ws.Command("IDLE", 3))
     assert undetermined(system, ws.Command("RSTC", 5))
     system = loaded_system()
-    short_gap = {0: [(1, n, 100) for n in range(10)] + gap[1:] + [(1, 10, 100)]}
+    short_gap = {0: [(1, n, 100) for n in range(10)] + gap[1:] + [(1, 500, 100)]}
     system.apply(ws.Command("EVT", 0, 40, schedules=short_gap))
     system.apply(ws.Command("IDLE", 3))
     system.apply(ws.Command("RSTC", 5))
     assert system.events == []
+
+
+def test_load_mode_after_clk_reset():
+    system = loaded_system()
+    system.apply(ws.Command("RSTC", 5))
+    system.apply(ws.Command("IDLE", 300))
+    assert outcome(system, "RD", 0x008, None, 3, None)[1:] == [1, 3, 0]
+    assert outcome(system, "RD", 0x004, None, 0xFFFFFFFF, None)[1] == 1
+    assert undetermined(system, ws.Command("EVT", 0, 40, schedules={}))
+    outcome(system, "WR", 0x004, 0, None)
+    assert outcome(system, "RD", 0x008, None, 3, None)[1] == 2
+    system.apply(ws.Command("EVT", 0, 40, schedules={}))
+    assert system.events[-1]["number"] == 0
+
+
+def test_timeout_tail_guard():
+    # A schedule that outlasts a timeout holds the partition busy while it plays
+    lost = [(1, n, 100) for n in range(10)] + [(0, 0, 0)]
+    late = [entry for n in range(11, 40) for entry in [(0, 0, 0)] * 7 + [(1, n, 100)]]
+    system = loaded_system()
+    system.apply(ws.Command("EVT", 0, 40, schedules={0: lost + late}))
+    assert system.adc_trailing and system.adc_guarded
+    system.apply(ws.Command("EVT", 0, 40, schedules={0: [(1, n, 100) for n in range(40)]}))
+    assert system.events[0]["channels"][0].feature.count == 10
+
+    # Not when the partition falls quiet for the guard's length
+    quiet = lost + [(0, 0, 0)] * ws.QUIET_SAFE + [(1, 11, 100)]
+    system = loaded_system()
+    system.apply(ws.Command("EVT", 0, 40, schedules={0: quiet}))
+    assert not system.adc_guarded
+    assert undetermined(system, ws.Command("EVT", 0, 40, schedules={}))
+
+    # Nor for samples that meet no open channel
+    system = loaded_system()
+    system.apply(ws.Command("EVT", 0, 0, schedules={0: [(1, n, 100) for n in range(6)]}))
+    assert system.adc_trailing and not system.adc_guarded
 
 
 def test_clk_reset_cuts_background_write():
@@ -565,7 +638,7 @@ def test_clk_reset_cuts_background_write():
                                  (1, 0, False), (1, 39, False), (1, 40, True), (4, 0, False)):
         system = system_after_start()
         outcome(system, "RD", 0x004, None, None, None)
-        command = ws.Command("APBBG", 0x004, 1, None)
+        command = ws.Command("APBBG", 0x004, 0, None)
         system.apply(command)
         if wait:
             system.apply(ws.Command("PIDLE", wait))
@@ -573,7 +646,7 @@ def test_clk_reset_cuts_background_write():
         assert undetermined(system, reset) != decided, (wait, delay)
         if decided:
             system.apply(ws.Command("APBWAIT"))
-            assert command.args[2] == 1 and system.load_mode == 0
+            assert command.args[2] == 1 and system.load_mode == 1
 
     # Without a pclk edge to start from, one more cycle may pass
     system = system_after_start()

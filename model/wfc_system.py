@@ -32,8 +32,8 @@ TIMEOUT_SAFE = wm.ROI_TIMEOUT - 26
 TIMEOUT_SURE = wm.ROI_TIMEOUT + 34
 VISIBLE_CLK  = 48
 ACCESS_CLK   = 8
-QUIET_CYCLES = 32
-QUIET_SAFE   = 24
+QUIET_CYCLES = 256
+QUIET_SAFE   = 240
 PCLK_NS      = 40
 CLK_ALIGN_NS = 10
 CUT_FIRST_NS = 40
@@ -204,6 +204,24 @@ def quiet_run(schedules, first):
     return longest, end
 
 
+def guarded_tails(schedules, tails, timed_out):
+    """Whether every partition whose schedule outlasts its close stays busy
+    until that schedule has ended. A partition with a channel closed by
+    timeout is busy until its four channels have been quiet for 256 cycles,
+    so this holds when none of its quiet stretches reaches that length."""
+    for q in tails:
+        if q not in timed_out:
+            return False
+        own = {c: entries for c, entries in schedules.items() if c // 4 == q}
+        last = max((i for entries in own.values() for i, entry in enumerate(entries)
+                    if entry[0]), default=-1)
+        own = {c: entries[:last + 1] for c, entries in own.items()}
+        longest, _ = quiet_run(own, 0)
+        if longest >= QUIET_SAFE:
+            return False
+    return True
+
+
 # ------------------------------------------------------------------
 # System
 # ------------------------------------------------------------------
@@ -225,9 +243,11 @@ class System:
         self.reset_age = math.inf
         self.reset_clk_domain()
 
+    # Load mode is on after rst_n. The block is idle at once, so LOAD_ACTIVE is
+    # high before the pclk side can see the clk domain out of reset.
     def reset_clk_domain(self, drops_known=True):
-        self.load_mode = 0
-        self.load_active = False
+        self.load_mode = 1
+        self.load_active = True
         self.coder = wm.CODER_RESET
         self.taps_a = [0] * self.taps
         self.taps_b = [0] * self.taps
@@ -237,6 +257,7 @@ class System:
         self.drops_known = drops_known
         self.in_flight = 0
         self.adc_trailing = False
+        self.adc_guarded = False
         self.adc_settled = True
         self.trunc_settled = True
 
@@ -478,6 +499,7 @@ class System:
 
     def do_waitadc(self, command):
         self.adc_trailing = False
+        self.adc_guarded = False
         self.adc_settled = True
         self.playing = None
         self.advance(0, math.inf)
@@ -529,7 +551,7 @@ class System:
         roi_start, roi_length = command.args
         if self.load_mode:
             raise Undetermined("event start offered in load mode is never taken")
-        if self.adc_trailing:
+        if self.adc_trailing and not self.adc_guarded:
             raise Undetermined("the previous schedule may still play: WAITADC first")
 
         number = self.event_count
@@ -537,11 +559,17 @@ class System:
         samples, widths = [], []
         close_lower = 0
         trailing = False
+        tails = set()
+        timed_out = set()
         for c in range(wm.CHANNELS):
             schedule = command.schedules.get(c, [])
             taken, dropped, close, tail = input_stage(schedule, roi_start, roi_length)
             self.drops[c // 4] += dropped
             trailing = trailing or tail
+            if tail:
+                tails.add(c // 4)
+            if len(taken) < wm.roi_taken(roi_length):
+                timed_out.add(c // 4)
             if wm.roi_taken(roi_length):
                 close_lower = max(close_lower, close)
             ys, ws = [], []
@@ -566,6 +594,7 @@ class System:
         self.playing = {"schedules": command.schedules, "lower": 0} if command.schedules else None
         self.in_flight += 1
         self.adc_trailing = trailing
+        self.adc_guarded = trailing and guarded_tails(command.schedules, tails, timed_out)
         self.adc_settled = False
         self.trunc_settled = False
         self.advance(1, 0)

@@ -19,10 +19,11 @@ module wfc_tb;
   localparam int  COMMAND_LIMIT = 300000;
   localparam int  ERROR_LIMIT   = 50;
   localparam int  START_GUARD   = 10;
-  localparam int  QUIET_GUARD   = 32;
+  localparam int  QUIET_GUARD   = 256;
   localparam int  RESET_SYNC    = 2;
   localparam int  TRIG_BLOCKED  = 4;
   localparam int  STALL_CYCLES  = 300;
+  localparam logic [11:0] CTRL_ADDR = 12'h004;
   localparam real PCLK_HALF     = 20.0;
   localparam real PCLK_PHASE    = 7.3;
   localparam real PRESET_TIME   = 173.4;
@@ -354,6 +355,8 @@ module wfc_tb;
   int          adc_quiet_run  = 0;
   bit          adc_quiet_seen = 1'b0;
   bit          guard_failed   = 1'b0;
+  bit          load_mode_on   = 1'b1;
+  bit          load_failed    = 1'b0;
   logic [95:0] trig_data_1;
   logic [95:0] trig_data_2;
   logic        trig_valid_1;
@@ -414,8 +417,12 @@ module wfc_tb;
     end
   endfunction
 
-  always @(negedge rst_n)
-    reset_pulse = 1'b1;
+  // rst_n sets CTRL.LOAD_MODE
+  always @(negedge rst_n) begin
+    reset_pulse  = 1'b1;
+    load_mode_on = 1'b1;
+    load_failed  = 1'b0;
+  end
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -512,6 +519,11 @@ module wfc_tb;
       adc_quiet_run = adc_valid == '0 ? adc_quiet_run + 1 : 0;
       if (adc_quiet_run >= QUIET_GUARD)
         adc_quiet_seen = 1'b1;
+      if (load_mode_on && evt_ready !== 1'b0 && !load_failed) begin
+        fail($sformatf("evt_ready is %b while CTRL.LOAD_MODE is set (%0d cycles after rst_n rose)",
+                       evt_ready, reset_high_run));
+        load_failed = 1'b1;
+      end
     end
 
     // event start
@@ -580,6 +592,7 @@ module wfc_tb;
                               output bit aborted);
     int waited;
     logic [31:0] junk;
+    bit load_before;
 
     while (apb_busy) begin
       @(negedge pclk);
@@ -594,6 +607,10 @@ module wfc_tb;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = write ? wdata : draw(bus_random);
+    // A CTRL write that clears load mode may act before its access ends
+    load_before = load_mode_on;
+    if (write && address == CTRL_ADDR && !wdata[0])
+      load_mode_on = 1'b0;
     @(negedge pclk);
     apb_penable = 1'b1;
 
@@ -610,6 +627,12 @@ module wfc_tb;
       if (apb_pready === 1'b1) begin
         rdata = apb_prdata;
         error = apb_pslverr;
+        if (write && address == CTRL_ADDR && wdata[0] && apb_pslverr === 1'b0) begin
+          load_mode_on = 1'b1;
+          load_failed  = 1'b0;
+        end
+        if (write && address == CTRL_ADDR && !wdata[0] && apb_pslverr === 1'b1)
+          load_mode_on = load_mode_on | load_before;
         if ($isunknown(apb_pslverr))
           fail($sformatf("apb_pslverr unknown at the end of the access to %03h", address));
         if (apb_pslverr === 1'b1 && apb_prdata !== '0)

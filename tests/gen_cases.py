@@ -35,6 +35,14 @@ ALL      = 0xFFFFFFFF
 STREAM_MIDDLE = 170
 CLOSE_WAITS   = range(32, 48)
 
+# Spacing of a lost event's late samples, so that sample 40 arrives about
+# 120 cycles after the next start is first offered
+LATE_SPACING  = 26
+
+# Pulse rate and noise level of the workload's figure window
+WORKLOAD_HITS  = 0.6
+WORKLOAD_NOISE = 5
+
 PULSE_SHAPES = [
     [4, 30, 85, 100, 70, 42, 24, 13, 7, 4, 2, 1],
     [15, 60, 100, 88, 58, 34, 19, 10, 5, 3, 1],
@@ -121,19 +129,27 @@ def enter_load_mode(case):
     case.poll(STATUS, 1, 1)
 
 
+# Load mode is on from reset, so the first poll waits for LOAD_ACTIVE
 def start(case, coder, taps, cal, reset_values=False):
     case.poll(ws.ADDR_ID, ws.ID_VALUE, ALL)
-    case.poll(STATUS, 2, 3)
+    case.poll(STATUS, 1, 3)
     if reset_values:
         case.rd(CODER, wm.CODER_RESET.register())
-        case.rd(CTRL, 0)
+        case.rd(CTRL, 1)
         case.rd(TAP_A, 0)
         case.rd(TAP_B + 4 * (T - 1), 0)
         case.rd(CAL_ADDR, 0)
-    enter_load_mode(case)
     load(case, coder, taps, cal)
     case.wr(CTRL, 0, 0)
     case.op("MARK", "loaded")
+
+
+# An SRAM access cut by rst_n may damage a calibration word, so after every
+# clk reset the cells of the next events are written again in load mode.
+def reload(case, cal, coder=None, taps=None):
+    case.poll(STATUS, 1, 1)
+    load(case, coder, taps, cal)
+    case.wr(CTRL, 0, 0)
 
 
 def read_counters(case, events=None, trunc=None, drops=None):
@@ -168,6 +184,10 @@ def camera_cal(rng, channels, cells, cal=None):
             width = 128 + rng.randint(-10, 10)
             cal[(c, cell)] = wm.cal_word(offset, gain, width)
     return cal
+
+
+def cal_subset(cal, channels, start, length):
+    return {(c, cell): cal[(c, cell)] for c in channels for cell in roi_cells(start, length)}
 
 
 def noise(rng, level):
@@ -252,11 +272,12 @@ def run_workload(case):
     cal = camera_cal(rng, channels, range(200, 268))
     start(case, coder, template_taps(), cal)
 
+    # Noise and pulse rate set the window's compression at 2.00 to 2.05
     case.op("STALL", 0)
     case.op("FIGSTART")
     for _ in range(20):
         roi = 200 + rng.randint(0, 4)
-        case.evt(roi, 64, camera_event(rng, channels, roi, 64, cal))
+        case.evt(roi, 64, camera_event(rng, channels, roi, 64, cal, WORKLOAD_HITS, WORKLOAD_NOISE))
     case.op("FIGSTOP")
     case.op("DRAIN")
 
@@ -402,9 +423,10 @@ def run_reset_clk(case):
     case.rd(CODER, wm.CODER_RESET.register())
     case.rd(TAP_A, 0)
     case.rd(TAP_B + 4 * (T - 1), 0)
-    case.rd(CTRL, 0)
-    case.rd(STATUS, 2, 3)
+    case.rd(CTRL, 1)
+    case.rd(STATUS, 1, 3)
     case.rd(CAL_ADDR, (9 << 10) | 777)
+    reload(case, cal)
 
     # Late samples of the lost event meet the next one and are dropped
     late = {}
@@ -420,36 +442,43 @@ def run_reset_clk(case):
     case.rd(EVENTS, 1)
     read_drops_unchecked(case)
 
-    # Reset in mid-stream, then a start in the first cycle after it
+    # Reset in mid-stream. The next start is offered in the first cycle after
+    # load mode is cleared.
     case.op("MARK", "reset_mid_stream")
     case.op("STALL", 3)
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 1.0))
     case.op("WAITADC")
     case.op("IDLE", 150)
     case.op("RSTC", 6)
+    case.op("PIDLE", 12)
+    reload(case, cal)
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("STALL", 0)
     case.op("DRAIN")
     case.op("PIDLE", 12)
 
-    # Load mode does not survive the reset
+    # The reset sets load mode. With the ADC quiet for longer than the quiet
+    # guard, only load mode holds evt_ready low.
     case.op("MARK", "reset_load_mode")
-    enter_load_mode(case)
     case.op("RSTC", 8)
-    case.op("PIDLE", 12)
+    case.op("IDLE", 300)
+    case.rd(STATUS, 1, 3)
+    case.rd(CTRL, 1)
+    case.op("IDLE", 300)
+    case.rd(STATUS, 1, 3)
+    reload(case, cal)
     case.rd(CTRL, 0)
-    case.rd(STATUS, 2, 3)
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
 
     # A write during a long reset fails and has no effect
     case.op("MARK", "reset_long")
-    case.add("APBBG", CTRL, 1, 1)
+    case.add("APBBG", CTRL, 0, 1)
     case.op("RSTC", 300)
     case.op("APBWAIT")
     case.op("PIDLE", 12)
-    case.rd(CTRL, 0)
-    case.rd(STATUS, 2, 3)
+    case.rd(CTRL, 1)
+    case.rd(STATUS, 1, 3)
 
     # Pulses shorter than a pclk period while a clk-domain write waits. After
     # the last one, of 3 ns just after a pclk edge, the clk domain is out of
@@ -464,39 +493,48 @@ def run_reset_clk(case):
     case.op("APBWAIT")
     case.op("PIDLE", 12)
     case.rd(CODER, wm.CODER_RESET.register())
-    case.rd(CTRL, 0)
-    case.rd(STATUS, 2, 3)
+    case.rd(CTRL, 1)
+    case.rd(STATUS, 1, 3)
     for delay, length in ((0, 15), (22, 3)):
-        case.add("APBBG", CTRL, 1, 1)
+        case.add("APBBG", CTRL, 0, 1)
         case.op("PIDLE", 2)
         case.op("RSTCNS", delay, length)
         case.op("APBWAIT")
         case.op("PIDLE", 12)
-        case.rd(CTRL, 0)
-        case.rd(STATUS, 2, 3)
+        case.rd(CTRL, 1)
+        case.rd(STATUS, 1, 3)
 
-    # Later events are exact under reloaded settings
-    enter_load_mode(case)
-    load(case, wm.CoderParams(3, 4, 8, 24), template_taps())
-    case.wr(CTRL, 0, 0)
+    # Later events are exact under reloaded settings. The calibration of the
+    # next part's longer ROI is loaded with them.
+    spread = [0, 1, 6, 9, 13]
+    cal.update(camera_cal(rng, spread, roi_cells(roi + 32, 32)))
+    reload(case, cal, wm.CoderParams(3, 4, 8, 24), template_taps())
     for _ in range(3):
         case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
     case.rd(EVENTS, 3)
 
-    # The lost event's late samples carry the next event's cells, one every
-    # third cycle, so only the quiet guard after the reset keeps them out.
+    # The lost event's late samples resume after a pause of 150 cycles, one
+    # every LATE_SPACING cycles up to sample 39 and then back to back. The
+    # next ROI starts at sample 40's cell, and its start is offered once 16
+    # cells are reloaded, before sample 40 arrives. Load mode is then off, so
+    # only the quiet guard of 256 cycles keeps the late samples out.
     case.op("MARK", "reset_late_cells")
-    slow = {}
-    for c in channels:
-        raws = camera_raw(rng, c, roi, camera_signal(rng, 32, 0.5), cal)
-        slow[c] = [entry for sample in contiguous(roi, raws)
-                   for entry in (sample, junk(rng), junk(rng))]
-    case.evt(roi, 32, slow)
-    case.op("IDLE", 10)
+    spread_schedules = {}
+    for c in spread:
+        raws = camera_raw(rng, c, roi, camera_signal(rng, 64, 0.5), cal)
+        samples = contiguous(roi, raws)
+        entries = samples[:12] + [junk(rng) for _ in range(150)] + samples[12:13]
+        for sample in samples[13:40]:
+            entries += [junk(rng) for _ in range(LATE_SPACING - 1)] + [sample]
+        spread_schedules[c] = entries + samples[40:]
+    case.evt(roi, 64, spread_schedules)
+    case.op("IDLE", 6)
     case.op("RSTC", 4)
-    late = roi + 16
-    case.evt(late, 16, camera_event(rng, channels, late, 16, cal, 1.0))
+    case.op("PIDLE", 12)
+    reload(case, cal_subset(cal, [0], roi + 40, 16))
+    case.evt(roi + 40, 16, {0: contiguous(roi + 40, camera_raw(
+        rng, 0, roi + 40, camera_signal(rng, 16, 1.0), cal))})
     case.op("DRAIN")
     case.op("PIDLE", 12)
     case.rd(EVENTS, 1)
@@ -512,6 +550,7 @@ def run_reset_clk(case):
     case.op("RSTC", 5)
     case.op("PIDLE", 12)
     case.rd(EVENTS, 0)
+    reload(case, cal_subset(cal, channels, roi, 32))
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
     case.op("STALL", 0)
@@ -525,8 +564,9 @@ def run_reset_clk(case):
     case.rd(EVENTS, 0, 0, 1)
     case.op("PIDLE", 12)
     case.rd(EVENTS, 0)
-    case.rd(CTRL, 0)
-    case.rd(STATUS, 2, 3)
+    case.rd(CTRL, 1)
+    case.rd(STATUS, 1, 3)
+    reload(case, cal_subset(cal, channels, roi, 32))
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
     case.evt(roi, 32, {c: contiguous(roi, [rng.randrange(4096) for _ in range(32)])
@@ -537,6 +577,7 @@ def run_reset_clk(case):
     case.op("PIDLE", 12)
     case.rd(EVENTS, 0)
     case.rd(TRUNC, 0)
+    reload(case, cal_subset(cal, channels, roi, 32))
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
 
@@ -548,6 +589,7 @@ def run_reset_clk(case):
         case.op("RSTCNS", 1, 2)
         case.op("PIDLE", 12)
         case.rd(EVENTS, 0)
+        reload(case, cal_subset(cal, channels, roi, 32))
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
     case.op("SCANMODE", 0)
@@ -808,6 +850,20 @@ def run_truncation(case):
         case.evt(roi, 64, schedules)
         case.op("DRAIN")
 
+    # Two such events at 8 bits or a little less, started as early as
+    # evt_ready allows. The second start needs every queue down to one word.
+    case.op("MARK", "eight_bits_back_to_back")
+    case.op("STALL", 0)
+    for _ in range(2):
+        schedules = {c: contiguous(roi, raws(wm.shape_samples(rng, 64, [8, 8, 7, 8, 6, 8, 8, 7],
+                                                              coder, -2000, 2000)))
+                     for c in channels}
+        case.evt(roi, 64, schedules)
+    case.op("DRAIN")
+    for event in case.system.events[-2:]:
+        assert not any(ch.truncated for ch in event["channels"])
+    case.rd(TRUNC, 0)
+
     # Seven bits a sample under back-pressure
     case.op("STALL", 2)
     schedules = {c: contiguous(roi, raws(wm.shape_samples(rng, 64, 7, coder, -2000, 2000)))
@@ -853,7 +909,7 @@ def run_truncation(case):
         case.evt(roi, 16, schedules)
     case.op("STALL", 0)
     case.op("DRAIN")
-    read_counters(case, 12, None, [0, 0, 0, 0])
+    read_counters(case, 14, None, [0, 0, 0, 0])
 
 
 def run_calibration(case):
@@ -986,6 +1042,50 @@ def run_timeout(case):
     case.op("DRAIN")
     read_counters(case, 3, 0, [55, 51, 0, 0])
 
+    # Calibration of partition 0 for two 64-sample ROIs 52 cells apart
+    quad = range(4)
+    first = 100
+    second = first + 52
+    enter_load_mode(case)
+    extra = camera_cal(rng, quad, roi_cells(first, second + 64 - first))
+    load(case, cal=extra)
+    case.wr(CTRL, 0, 0)
+
+    def whole(c, roi):
+        raws = camera_raw(rng, c, roi, camera_signal(rng, 64, 1.0), extra)
+        return contiguous(roi, raws)
+
+    # Channel 3 misses the valid of sample 40. Samples 41 to 63 follow with
+    # their own cells and are dropped, and the channel times out with N = 40.
+    case.op("MARK", "lost_valid")
+    schedules = {c: whole(c, first) for c in quad}
+    schedules[3] = schedules[3][:40] + [junk(rng)] + schedules[3][41:]
+    case.evt(first, 64, schedules)
+    case.op("DRAIN")
+    read_counters(case, 4, 0, [78, 51, 0, 0])
+    event = case.system.events[-1]
+    decoded = wm.decode_event(event["words"])
+    assert decoded.roi_length == 64 and not decoded.truncated[3]
+    assert decoded.features[3].count == 40 and len(decoded.samples[3]) == 40
+    assert decoded.samples[3] == event["samples"][3]
+
+    # Channel 3 misses the valid of sample 10 and then sends samples 11 to 63,
+    # one every 8 cycles, past its timeout at about cycle 265. The next ROI
+    # starts at the cell of sample 52, which arrives about 350 cycles after
+    # the first start. Only a partition kept busy until its channels have
+    # been quiet for 256 cycles keeps the next start after sample 63.
+    case.op("MARK", "late_after_timeout")
+    schedules = {c: whole(c, first) for c in quad}
+    late = schedules[3][:10] + [junk(rng)]
+    for sample in schedules[3][11:]:
+        late += [junk(rng) for _ in range(7)] + [sample]
+    schedules[3] = late
+    case.evt(first, 64, schedules)
+    case.evt(second, 64, {c: whole(c, second) for c in quad})
+    case.op("WAITADC")
+    case.op("DRAIN")
+    read_counters(case, 6, 0, [131, 51, 0, 0])
+
 
 def run_random(case):
     rng = case.rng
@@ -1060,9 +1160,7 @@ def run_random(case):
             case.op("RSTC", rng.randint(3, 40))
             case.op("PIDLE", 12)
             case.rd(EVENTS, 0)
-            enter_load_mode(case)
-            load(case, coder_params(), random_taps())
-            case.wr(CTRL, 0, 0)
+            reload(case, cal, coder_params(), random_taps())
     case.op("STALL", 0)
     case.op("WAITADC")
     case.op("DRAIN")
@@ -1186,7 +1284,8 @@ def main():
         print(summary(case))
         if name == "workload":
             ratio, longest = workload_ratio(case)
-            print("%-12s window ratio %.2f, longest event %d words" % ("", ratio, longest))
+            print("%-12s window ratio %.3f, longest event %d words" % ("", ratio, longest))
+            assert 2.0 <= ratio <= 2.05
     return 0
 
 
