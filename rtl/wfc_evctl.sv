@@ -150,7 +150,8 @@ module wfc_evctl
 
   // The ADC is not reset with the block and may still send samples of
   // an event lost to the reset. No start is taken after a reset until
-  // every partition has seen its ADC channels quiet once.
+  // every partition has seen its ADC channels quiet for longer than the
+  // ADC's longest gap between samples.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_seen <= 1'b0;

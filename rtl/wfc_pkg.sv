@@ -28,7 +28,7 @@ package wfc_pkg;
   localparam int TIME_BITS     = 18;
   localparam int COEF_BITS     = 12;
   localparam int ROI_TIMEOUT   = 256;
-  localparam int QUIET_CYCLES  = 32;
+  localparam int QUIET_CYCLES  = 256;
 
   // ---------------------------------------------------------------
   // Coder and packer

@@ -14,6 +14,7 @@ module wfc_qctl
   input  logic [QUAD_CHANNELS-1:0]   cal_select,
   input  logic                       queues_empty,
   input  logic                       credits_full,
+  input  logic                       quiet_wait,
 
   output logic [QUAD_CHANNELS-1:0]   gate_enable,
   output logic                       q_busy,
@@ -82,7 +83,7 @@ module wfc_qctl
       q_busy <= 1'b0;
       q_idle <= 1'b0;
     end else begin
-      q_busy <= event_open || (active != '0);
+      q_busy <= event_open || (active != '0) || quiet_wait;
       q_idle <= !event_open && (active == '0) && queues_empty && credits_full;
     end
   end

@@ -28,7 +28,8 @@ module wfc_qin
   output logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]          sample_count,
 
   output logic [15:0]                                     drop_count,
-  output logic                                            q_quiet
+  output logic                                            q_quiet,
+  output logic                                            quiet_wait
 );
 
   localparam int IDLE_BITS  = $clog2(ROI_TIMEOUT);
@@ -244,5 +245,18 @@ module wfc_qin
   end
 
   assign q_quiet = quiet_run[QUIET_BITS-1];
+
+  // A timed-out channel's ADC may still be sending. The partition waits
+  // for quiet inputs before it reports idle, so that no late sample of
+  // the closed channel can match the next event's cells.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_wait <= 1'b0;
+    end else if (timeout != '0) begin
+      quiet_wait <= 1'b1;
+    end else if (q_quiet) begin
+      quiet_wait <= 1'b0;
+    end
+  end
 
 endmodule

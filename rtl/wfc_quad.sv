@@ -59,6 +59,7 @@ module wfc_quad
   logic [QUAD_CHANNELS-1:0]                     take_close;
   logic [QUAD_CHANNELS-1:0][ROI_BITS-1:0]       sample_count;
   logic [15:0]                                  drop_count;
+  logic                                         quiet_wait;
 
   wfc_qin u_qin (
     .clk          (clk),
@@ -79,7 +80,8 @@ module wfc_quad
     .take_close   (take_close),
     .sample_count (sample_count),
     .drop_count   (drop_count),
-    .q_quiet      (q_quiet)
+    .q_quiet      (q_quiet),
+    .quiet_wait   (quiet_wait)
   );
 
   // ---------------------------------------------------------------
@@ -143,6 +145,7 @@ module wfc_quad
     .cal_select      (cal_select),
     .queues_empty    (queues_empty),
     .credits_full    (credits_full),
+    .quiet_wait      (quiet_wait),
     .gate_enable     (gate_enable),
     .q_busy          (q_busy),
     .q_idle          (q_idle)
