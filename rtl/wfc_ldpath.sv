@@ -243,6 +243,9 @@ module wfc_ldpath
     end
   end
 
+  // Load mode is on after rst_n. A calibration access cut by the
+  // reset's assertion can break the memory's hold time, so software
+  // reloads the tables before the next event is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= LOAD_IDLE;
@@ -253,7 +256,7 @@ module wfc_ldpath
       cross_ack_tag <= 1'b0;
       cross_error   <= 1'b0;
       cross_rdata   <= '0;
-      load_mode     <= 1'b0;
+      load_mode     <= 1'b1;
       coder         <= CODER_RESET;
     end else begin
       ld_valid <= '0;
