@@ -286,7 +286,7 @@ module wfc_axis
   // A word goes straight to the stream registers when the buffer is
   // empty. Reads are issued only while the buffer has room for every
   // read in flight, and four entries keep one word per cycle.
-  localparam int ENTRY_BITS = WORD_BITS + 2;
+  localparam int ENTRY_BITS = WORD_BITS + 1;
 
   logic [ENTRY_BITS-1:0] entry [DEPTH];
   logic [1:0]            write_ptr;
@@ -295,7 +295,6 @@ module wfc_axis
   logic                  pop;
   logic                  bypass;
   logic                  push;
-  logic                  out_bank;
 
   // m_axis_tready is used directly here and nowhere else, because the
   // stream must hold or advance its word in the cycle after a transfer.
@@ -306,7 +305,7 @@ module wfc_axis
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_ptr] <= {c_bank, c_last, c_data};
+      entry[write_ptr] <= {c_last, c_data};
     end
   end
 
@@ -334,20 +333,30 @@ module wfc_axis
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
-      out_bank      <= 1'b0;
-      bank_free     <= 1'b0;
-      bank_free_id  <= 1'b0;
     end else begin
       if (load) begin
         m_axis_tvalid <= pop || bypass;
       end
       if (pop) begin
-        {out_bank, m_axis_tlast} <= entry[read_ptr][ENTRY_BITS-1 -: 2];
+        m_axis_tlast <= entry[read_ptr][ENTRY_BITS-1];
       end else if (bypass) begin
-        {out_bank, m_axis_tlast} <= {c_bank, c_last};
+        m_axis_tlast <= c_last;
       end
-      bank_free    <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-      bank_free_id <= out_bank;
+    end
+  end
+
+  // A bank is free once its last read is issued. Its last memory word
+  // and register word are taken in stage b, two cycles later, and the
+  // next event of the bank writes its registers four cycles later at
+  // the earliest, so the words still in the pipeline and the buffer
+  // need not hold the bank.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_free    <= 1'b0;
+      bank_free_id <= 1'b0;
+    end else begin
+      bank_free    <= end_event;
+      bank_free_id <= read_bank;
     end
   end
 

@@ -111,8 +111,8 @@ module wfc_evctl
   // Banks
   // ---------------------------------------------------------------
 
-  // A bank is busy from its start until its last word has left the
-  // stream.
+  // A bank is busy from its start until the stream has issued its last
+  // read.
   logic [1:0] bank_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,7 +161,7 @@ module wfc_evctl
   end
 
   // The free pulse is used at once, so that ready can rise in the
-  // second cycle after the bank's last word was transferred.
+  // second cycle after the bank's last read was issued.
   assign bank_ready = !bank_busy[next_bank] || (bank_free && bank_free_id == next_bank);
 
   assign ready_next = quiet_seen
