@@ -405,10 +405,12 @@ signoff-build:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-quad flow-quad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top flow-top-route
 
-# One level at a time, the partition first, since the top's run needs its pass.
+# One level at a time, the partition first, since the top's run needs its
+# pass. Each run writes its figures into runs/signoff.csv.
+SIGNOFF_CORES ?= 12
 signoff-runs: SHELL := /bin/bash
 signoff-runs:
-	-$(call record,signoff_wfc_quad,signoff run signoff/wfc_quad.toml)
-	-$(call record,signoff_wfc_top,signoff run signoff/wfc_top.toml)
+	-$(call record,signoff_wfc_quad,signoff run signoff/wfc_quad.toml --record -j $(SIGNOFF_CORES))
+	-$(call record,signoff_wfc_top,signoff run signoff/wfc_top.toml --record -j $(SIGNOFF_CORES))
 
 signoff-checks: check-scan check-control-x check-flat check-targets
