@@ -170,7 +170,8 @@ def read_def(path):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
             continue
-        connections = re.findall(r"\( (\S+) (\S+) \)", entry)
+        # A routed net's wiring follows its connections, after the first '+'
+        connections = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ")[0])
         layout["nets"][words[1]] = connections
 
     special = sections.get("SPECIALNETS", "")
@@ -577,6 +578,36 @@ def check_top_pins(design, channels, boxes, report):
                "; ".join(problems[:3]) if problems else "entry and exit in the channels, bits west to east")
 
 
+def serves_only(design, name, flops, buses):
+    """Whether a buffer or inverter drives, through buffers alone, nothing
+    but the given flops and the pins of the given buses."""
+    if not design.matches(name, design.platform["buffers"] + design.platform["inverters"]):
+        return False
+    frontier, seen = [name], set()
+    while frontier:
+        cell = frontier.pop()
+        if cell in seen:
+            continue
+        seen.add(cell)
+        for pin, net in design.pins_of[cell].items():
+            if design.pin_direction(cell, pin) != "OUTPUT":
+                continue
+            loads = design.loads.get(net, [])
+            if not loads:
+                return False
+            for owner, load_pin in loads:
+                if owner == "PIN":
+                    if bus_name(load_pin) not in buses:
+                        return False
+                elif owner in flops:
+                    continue
+                elif design.matches(owner, design.platform["buffers"] + design.platform["inverters"]):
+                    frontier.append(owner)
+                else:
+                    return False
+    return True
+
+
 def check_pass_stages(design, channels, boxes, report):
     pins = design.layout["pins"]
     scan_masters = set(design.platform["scan_twins"].values()) | set(design.platform["scan_twins"].keys())
@@ -622,9 +653,14 @@ def check_pass_stages(design, channels, boxes, report):
         if channel_of != sorted(channel_of):
             problems.append(f"stage {kind} bits not in order west to east")
 
+    # Besides the stage flops, the channels may hold the bus's own buffers
+    # (port buffers, repeaters and the stage flops' reset buffers) and
+    # cells without signal pins, such as fillers.
     others = []
     for name in design.std_cells():
         if name in stage or design.components[name]["x"] is None:
+            continue
+        if not design.pins_of.get(name) or serves_only(design, name, set(stage), PASS_OUT):
             continue
         box = design.box(name)
         for a, b in channels:
