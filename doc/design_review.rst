@@ -140,7 +140,7 @@ specification.
    * - DR-20
      - medium
      - Late samples of an event lost to ``rst_n`` matched the cell sequence of the next event.
-     - After a clk reset no start is taken until ``adc_valid`` has been low for 32 cycles.
+     - After a clk reset no start is taken until ``adc_valid`` has been low for 32 cycles, 256 since DR-25.
      - Run ``reset_clk`` (the ADC schedule plays on across the reset with the next event's cells).
    * - DR-21
      - medium
