@@ -107,11 +107,9 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The layout was made with a copy of the partition's abstract whose
-# obstructions stop at its outline, and is judged with the same copy.
 [[macro]]
 name = "wfc_quad"
-lef  = "build/flow/top/wfc_quad_clipped.lef"
+lef  = "$quad_views/wfc_quad.lef"
 gds  = "$quad_views/wfc_quad.gds"
 lib  = { slow = "$quad_views/wfc_quad_slow.lib", typical = "$quad_views/wfc_quad_typ.lib", fast = "$quad_views/wfc_quad_fast.lib" }
 

@@ -32,6 +32,34 @@ extract_parasitics -ext_model_file $platform(rcx_rules)
 write_spef $out_dir/${design_top}_$corner.spef
 
 write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
+# The abstract's obstructions reach past the outline, over the ends of
+# the north pins, and would leave the top's router no way into them.
+# They are cut back to the outline before the view is handed on.
+proc clip_obstructions {lef} {
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set within 0
+  set clipped {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^\s*OBS\M} $line]} {
+      set within 1
+    } elseif {$within && [regexp {^\s*END\s*$} $line]} {
+      set within 0
+    } elseif {$within && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      lassign $size width height
+      set line "$head[expr {max($x0, 0)}] [expr {max($y0, 0)}] [expr {min($x1, $width)}] [expr {min($y1, $height)}]$tail"
+    }
+    lappend clipped $line
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $clipped "\n"]
+  close $file
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+  clip_obstructions $out_dir/$design_top.lef
 }

@@ -5,46 +5,6 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] common setup.tcl]
 source [file join $flow_dir common scan.tcl]
 
-# ------------------------------------------------------------------
-# Partition abstract
-# ------------------------------------------------------------------
-
-# The partition's abstract draws its obstructions past its outline,
-# over the ends of the north pins, which leaves the router no way into
-# them. The top reads a run-time copy whose obstructions stop at the
-# outline, and so does sign-off.
-proc clip_obstructions {source target} {
-  set file [open $source]
-  set lines [split [read $file] "\n"]
-  close $file
-  set within 0
-  set clipped {}
-  foreach line $lines {
-    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
-      set size [list $width $height]
-    } elseif {[regexp {^\s*OBS\M} $line]} {
-      set within 1
-    } elseif {$within && [regexp {^\s*END\s*$} $line]} {
-      set within 0
-    } elseif {$within && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> head x0 y0 x1 y1 tail]} {
-      lassign $size width height
-      set line "$head$x0 $y0 [expr {min($x1, $width)}] [expr {min($y1, $height)}]$tail"
-    }
-    lappend clipped $line
-  }
-  set file [open $target w]
-  puts -nonewline $file [join $clipped "\n"]
-  close $file
-}
-
-set block_lefs {}
-foreach lef [block_views LEF] {
-  set copy $out_dir/[file rootname [file tail $lef]]_clipped.lef
-  clip_obstructions $lef $copy
-  lappend block_lefs $copy
-}
-set ::env(FLOW_BLOCK_LEF) $block_lefs
-
 read_netlist
 read_constraints
 
