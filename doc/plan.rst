@@ -535,8 +535,8 @@ already reached the clk side is completed there and then dropped.
 -------------
 
 Load mode is set and cleared by ``CTRL.LOAD_MODE``, which lives in the clk
-domain. It is on after ``rst_n`` and unchanged by ``presetn``. When it is set, the event in progress completes normally and no new
-start is taken. Load mode becomes active (``STATUS.LOAD_ACTIVE``) once every
+domain. It is on after ``rst_n`` and unchanged by ``presetn``. When it is
+set, the event in progress completes normally and no new start is taken. Load mode becomes active (``STATUS.LOAD_ACTIVE``) once every
 channel is closed, every pipeline, queue and fit is empty, and every bank has
 been closed. Calibration, coefficient and coder loads are taken only while
 load mode is active, so one event is never coded under two settings.
@@ -550,6 +550,13 @@ pipeline from calibration to packer is clocked through its own ``wfc_cg``,
 enabled while the channel is open or still has samples or bits in flight.
 Each output bank's SRAM clock goes through its own ``wfc_cg``, enabled in
 cycles with an access to it. The clock gates' test enable is ``scan_en``.
+
+The top's clock tree is balanced against the partitions' own. Each
+partition's timing view is written with its extracted wires, and beside it
+the mean clock arrival at its registers behind its clock pin (1.445 ns at
+slow in layout L5). The top's tree meets the partition's clock pin early by
+the view's clock tree paths, and its report gives the partition's register
+arrival against the mean of the top's own registers.
 
 Each partition has four scan chains, and the top has two ``clk`` chains and
 one ``pclk`` chain. No chain mixes clocks or ends on a synchronizer's first

@@ -17,7 +17,8 @@ TOP_DIR       := $(FLOW_BUILD)/top
 QUAD_LEF      := $(QUAD_DIR)/wfc_quad.lef
 QUAD_LIB      := $(QUAD_DIR)/wfc_quad_slow.lib
 QUAD_GDS      := $(QUAD_DIR)/wfc_quad.gds
-QUAD_VIEWS    := $(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_typ.lib $(QUAD_DIR)/wfc_quad_fast.lib
+QUAD_VIEWS    := $(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_typ.lib $(QUAD_DIR)/wfc_quad_fast.lib \
+                 $(foreach corner,slow typ fast,$(QUAD_DIR)/wfc_quad_$(corner).latency)
 QUAD_SPEF     := $(foreach corner,slow typ fast,$(QUAD_DIR)/wfc_quad_$(corner).spef)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_MERGE     := $(KLAYOUT_PYTHON) flow/common/gds_merge.py
@@ -113,10 +114,12 @@ $(eval $(call level_stages,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_LEF) 
 # The top places the partition from its abstract and timing views,
 # written from the routed partition with extracted wires. Each corner's
 # view is written in a session of its own.
-$(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_slow.spef &: $(QUAD_DIR)/11_final.odb flow/quad/abstract.tcl
+$(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_slow.spef $(QUAD_DIR)/wfc_quad_slow.latency &: $(QUAD_DIR)/11_final.odb \
+  flow/quad/abstract.tcl
 	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,slow)
 
-$(QUAD_DIR)/wfc_quad_%.lib $(QUAD_DIR)/wfc_quad_%.spef: $(QUAD_DIR)/11_final.odb flow/quad/abstract.tcl
+$(QUAD_DIR)/wfc_quad_%.lib $(QUAD_DIR)/wfc_quad_%.spef $(QUAD_DIR)/wfc_quad_%.latency: $(QUAD_DIR)/11_final.odb \
+  flow/quad/abstract.tcl
 	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,$*)
 
 # ------------------------------------------------------------------

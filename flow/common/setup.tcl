@@ -24,6 +24,17 @@ proc block_views {kind} {
   return {}
 }
 
+# A block's mean register clock arrival, from the file beside its view
+proc block_latency {lib} {
+  set file [open [regsub {\.lib$} $lib .latency]]
+  set text [read $file]
+  close $file
+  if {![regexp {mean_ns\s+(-?[0-9.]+)} $text -> mean]} {
+    error "no mean arrival beside $lib"
+  }
+  return $mean
+}
+
 # A block's view of another corner lies beside its slow view, with the
 # corner's name in place of slow.
 proc block_libs {corner} {

@@ -31,7 +31,39 @@ source $platform(wire_rc)
 extract_parasitics -ext_model_file $platform(rcx_rules)
 write_spef $out_dir/${design_top}_$corner.spef
 
+# The timer uses the extracted wires only once they are read back, so
+# the view and the arrivals below are timed with them.
+read_spef $out_dir/${design_top}_$corner.spef
+
 write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
+
+# ------------------------------------------------------------------
+# Register clock arrival
+# ------------------------------------------------------------------
+
+# The view's clock tree paths run to the earliest and the latest sink,
+# the SRAMs among them, so the top balances its tree against the mean
+# arrival at the registers, which is written beside the view.
+set clock_pin [dict get $platform(scan_pins) clock]
+set flops     [concat [dict keys $platform(scan_twins)] [dict values $platform(scan_twins)]]
+set arrivals  {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $flops} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 4 [$inst getName]/$clock_pin]
+  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    lappend arrivals $late
+  }
+}
+if {[llength $arrivals] == 0} {
+  error "no register clock arrival found"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $out_dir/${design_top}_$corner.latency w]
+puts $file [format "registers %d\nmean_ns %.4f\nmin_ns %.4f\nmax_ns %.4f" [llength $arrivals] $mean \
+              [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $file
 # The abstract's obstructions reach past the outline, over the ends of
 # the north pins, and would leave the top's router no way into them.
 # They are cut back to the outline before the view is handed on.

@@ -109,6 +109,42 @@ close $report
 puts [join $lines "\n"]
 
 # ------------------------------------------------------------------
+# Partition clock balance
+# ------------------------------------------------------------------
+
+# The partition's registers follow its clock pin by the mean arrival
+# written beside its view. Their arrival is reported against the mean
+# of the top's own registers.
+proc top_register_mean {} {
+  set arrivals {}
+  foreach inst [[block] getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set arrival [rise_arrival [$inst getName]/[dict get $::platform(scan_pins) clock]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no clock arrival at the top's registers"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set top_mean [top_register_mean]
+set latency  [block_latency [lindex [block_views LIB] 0]]
+set lines    [list [format "%-10s %10s %14s %12s" partition pin_ns registers_ns top_ns]]
+foreach partition [sort_by_index [insts_of_master $partition_master]] {
+  set pin [rise_arrival [$partition getName]/$partition_clock_pin]
+  lappend lines [format "%-10s %10.3f %14.3f %12.3f" [$partition getName] $pin [expr {$pin + $latency}] $top_mean]
+}
+set report [open $out_dir/reports/7_partition_clock.rpt w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+
+# ------------------------------------------------------------------
 # Repair behind the taps
 # ------------------------------------------------------------------
 

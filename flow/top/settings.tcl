@@ -98,6 +98,7 @@ set sram_clock_lead_ns  0.50
 set sram_tap_buffer     sg13g2_buf_4
 set sram_tap_delay_ns   0.40
 set sram_tap_wire_ns_per_um 0.0002
+set partition_clock_pin clk
 
 set cts_setup_margin_ns 0.0
 set hold_margin_ns      0.10
