@@ -2,9 +2,9 @@
 .. review-02.rst    Second review cases: tests, fixes and figures
 .. ------------------------------------------------------------------
 
-===========================================
-Run V2: second review cases on frozen RTL
-===========================================
+=========================================
+Run V1: second review cases on frozen RTL
+=========================================
 
 Five cases were raised against the specification after the RTL freeze.
 Each got a directed testbench case or check, run first on the RTL of

@@ -152,3 +152,32 @@ placement, routing and extraction, the fast corner, scan shift and power
 were not run. The netlist was neither proved equal to the RTL nor
 simulated. Synthesis warned that, from power-up, it may show unknown values
 where the RTL has known ones, as it did for the main synthesis of the top.
+
+Run S4 on the RTL after review
+==============================
+
+The RTL changes of ``runs/review-02.rst`` (quiet guard, load mode after
+reset, bank free at its last read) were synthesized again with
+``make synth-sky130``, on the RTL of commit ``54d2eab``, in about one minute
+on four threads. The clock is still met by both readings, with less margin
+in the layout estimate, on a template-fit divider path.
+
+.. table:: Runs R1 and S4
+
+   ===================================  ===============  ===============
+   Figure                               R1 (54c9be2)     S4 (54d2eab)
+   ===================================  ===============  ===============
+   Instances                            113,661          114,176
+   Unmapped instances                   0                0
+   Registers                            27,027           27,038
+   Setup slack, layout estimate         +0.171 ns        +0.031 ns
+   Setup slack, OpenSTA, wire-load      +1.30 ns         +1.16 ns
+   Setup slack, synthesis path report   -3.908 ns        -4.333 ns
+   SRAM read slack (estimate)           +5.04 ns         +5.04 ns
+   SRAM input slack (estimate)          +5.40 ns         +5.54 ns
+   ===================================  ===============  ===============
+
+.. code-block:: text
+
+   Path from u_quad3.u_fit.sum_second$_DFF_PP0_/Q to u_quad3.u_fit.remainder[22]$_DFF_P_/D:
+   starts at 0.000, arrives at 11.794, is needed at 11.825, slack 0.031
