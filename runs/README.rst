@@ -37,6 +37,15 @@ until the run reaches the stage that gives them.
    C1   b8ed612  project checks            both      -       -       -        -         -    -              ``own-checks-01.rst``
    T2   b8ed612  sign-off of R3, FAIL      wfc_top   pass    0       pass     -         -    -              ``signoff-top-01.rst``
    R4   a99905b  routed, port nets fixed   wfc_top   +0.936  0       +0.097   (2)       0    140,950        ``signoff-top-01.rst``
+   V1   6067c5f  testbench, review cases   both      -       -       -        -         -    -              ``review-02.rst``
+   S4   54d2eab  synthesis, sky130 80 MHz  wfc_top   +0.031  0       -        -         -    114,176        ``sky130-reference.rst``
+   L5   54d2eab  routed, GDS (G1)          wfc_quad  +1.461  0       +0.089   144 (1)   0    80,545 (3)     ``signoff-02.rst``
+   Q7   54d2eab  sign-off of L5, OPEN      wfc_quad  +1.469  0       +0.099   -         0    24,818 (4)     ``signoff-02.rst``
+   R5   54d2eab  routed, GDS (G1)          wfc_top   +1.149  0       +0.096   -         0    139,991        ``signoff-02.rst``
+   T3   54d2eab  sign-off of R5, OPEN      wfc_top   +0.397  0       +0.112   -         0    18,831 (4)     ``signoff-02.rst``
+   C2   54d2eab  project checks (G1)       both      -1.341  -       -0.117   -         -    -              ``signoff-02.rst``
+   R6   4876bb9  routed, corrected views   wfc_top   +1.130  0       +0.096   2,338 (2) 0    139,991        ``signoff-02.rst``
+   C3   4876bb9  flat timing of R6         both      +0.672  -       +0.028   -         -    -              ``signoff-02.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -56,3 +65,14 @@ the committed flow, on the partition's routed views; its slacks are the
 flow's own, its cells include fillers, and its overflow (2) is 450 gcell
 edges short against the derated capacity, which the detailed router
 closed with no violation.
+
+Runs G1 and G2 are whole ``make signoff`` runs. The flow's slacks of L5, R5
+and R6 are its own final report, and their overflow counts the gcell edges
+of the last global route over the derated capacity, which detailed
+routing closed. R5's count was not kept. (3) counts placed instances with fillers, like
+R3 and R4. (4) is the sign-off size check's count, which leaves out buffers
+and ties. Q7 and T3 give the sign-off command's slacks. C2 and C3 give the
+worst setup at slow and hold at fast of the flat design with the sign-off
+parasitics of both levels; C3 used the top's parasitics of a sign-off run
+of ``parasitics`` alone on R6.
+
