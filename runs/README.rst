@@ -74,5 +74,6 @@ R3 and R4. (4) is the sign-off size check's count, which leaves out buffers
 and ties. Q7 and T3 give the sign-off command's slacks. C2 and C3 give the
 worst setup at slow and hold at fast of the flat design with the sign-off
 parasitics of both levels; C3 used the top's parasitics of a sign-off run
-of ``parasitics`` alone on R6.
+of ``parasitics`` alone on R6. R6 and C3 re-ran the layout stages alone, on a
+top netlist synthesized before the stream change of commit ``1dcb82a``.
 

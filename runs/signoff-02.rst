@@ -95,7 +95,10 @@ the partition's registers beside each view (1.445 ns at slow). The
 partition's layout did not change. The top laid out again on those views
 (run R6) has its registers and the partitions' in line, and flat timing
 with parasitics extracted by the sign-off command on R6 (run C3) passes in
-both modes at both corners.
+both modes at both corners. R6 re-ran the layout stages alone, on a top
+netlist synthesized before the stream change of commit ``1dcb82a``, so its
+figures show the effect of the views only. Run G2 gives those of the
+current design.
 
 .. table:: Flat timing before and after the view fix
 
