@@ -554,7 +554,7 @@ cycles with an access to it. The clock gates' test enable is ``scan_en``.
 The top's clock tree is balanced against the partitions' own. Each
 partition's timing view is written with its extracted wires, and beside it
 the mean clock arrival at its registers behind its clock pin (1.445 ns at
-slow in run R6). The top's tree meets the partition's clock pin early by
+slow in run G2). The top's tree meets the partition's clock pin early by
 the view's clock tree paths, and its report gives the partition's register
 arrival against the mean of the top's own registers.
 
