@@ -58,8 +58,8 @@ cycle. With W data words, and the first of them reaching the bank t1 cycles
 after the start, a bank is busy for at least t1 + W + 19 + W cycles, since the
 header and feature words come from registers. It is free again once its last
 read is issued, while its last words still pass the stream's pipeline and
-buffer. At 2:1 (W = 96) the event two
-later finds the bank free at cycle 256 when t1 is at most 45 cycles. The first
+buffer. At 2:1 (W = 96) the event two later finds the bank free at cycle 256
+when t1 is at most 45 cycles. The first
 data word of a channel is complete once 64 code bits have been packed, so t1
 grows when an ROI begins with a long quiet pedestal that codes to one or two
 bits per sample. The rate of one event every 128 cycles is therefore met for
@@ -358,9 +358,9 @@ header words and the 16 feature words from the bank's registers, and then for
 each channel in order its data words from the SRAM, so an event has 19 plus
 the sum of the word counts words.
 ``m_axis_tlast`` marks its last word. A bank is free once its last word has
-been read from it (section 2.1). AXI4-Stream rules apply, so ``m_axis_tdata`` and
-``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
-low.
+been read from it (section 2.1). AXI4-Stream rules apply, so
+``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high
+and ``m_axis_tready`` is low.
 
 4.4 Pass-through
 ----------------
@@ -536,9 +536,10 @@ already reached the clk side is completed there and then dropped.
 
 Load mode is set and cleared by ``CTRL.LOAD_MODE``, which lives in the clk
 domain. It is on after ``rst_n`` and unchanged by ``presetn``. When it is
-set, the event in progress completes normally and no new start is taken. Load mode becomes active (``STATUS.LOAD_ACTIVE``) once every
-channel is closed, every pipeline, queue and fit is empty, and every bank has
-been closed. Calibration, coefficient and coder loads are taken only while
+set, the event in progress completes normally and no new start is taken.
+Load mode becomes active (``STATUS.LOAD_ACTIVE``) once every channel is
+closed, every pipeline, queue and fit is empty, and every bank has been
+closed. Calibration, coefficient and coder loads are taken only while
 load mode is active, so one event is never coded under two settings.
 
 7.3 Modes and clock gating
