@@ -44,8 +44,13 @@ until the run reaches the stage that gives them.
    R5   54d2eab  routed, GDS (G1)          wfc_top   +1.149  0       +0.096   -         0    139,991        ``signoff-02.rst``
    T3   54d2eab  sign-off of R5, OPEN      wfc_top   +0.397  0       +0.112   -         0    18,831 (4)     ``signoff-02.rst``
    C2   54d2eab  project checks (G1)       both      -1.341  -       -0.117   -         -    -              ``signoff-02.rst``
-   R6   4876bb9  routed, corrected views   wfc_top   +1.130  0       +0.096   2,338 (2) 0    139,991        ``signoff-02.rst``
+   R6   4876bb9  routed, corrected views   wfc_top   +1.130  0       +0.096   2338 (2)  0    139,991        ``signoff-02.rst``
    C3   4876bb9  flat timing of R6         both      +0.672  -       +0.028   -         -    -              ``signoff-02.rst``
+   L6   1ae54e1  routed, GDS (G2)          wfc_quad  +1.461  0       +0.089   144 (1)   0    80,545 (3)     ``signoff-02.rst``
+   Q8   1ae54e1  sign-off of L6, OPEN      wfc_quad  +1.469  0       +0.099   -         0    24,818 (4)     ``signoff-02.rst``
+   R7   1ae54e1  routed, GDS (G2)          wfc_top   +1.222  0       +0.109   -         0    139,686        ``signoff-02.rst``
+   T4   1ae54e1  sign-off of R7, FAIL      wfc_top   +0.956  0       +0.107   -         0    18,881 (4)     ``signoff-02.rst``
+   C4   1ae54e1  project checks (G2)       both      +0.870  -       +0.044   -         -    -              ``signoff-02.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -69,7 +74,7 @@ closed with no violation.
 Runs G1 and G2 are whole ``make signoff`` runs. The flow's slacks of L5, R5
 and R6 are its own final report, and their overflow counts the gcell edges
 of the last global route over the derated capacity, which detailed
-routing closed. R5's count was not kept. (3) counts placed instances with fillers, like
+routing closed. The counts of R5 and R7 were not kept. (3) counts placed instances with fillers, like
 R3 and R4. (4) is the sign-off size check's count, which leaves out buffers
 and ties. Q7 and T3 give the sign-off command's slacks. C2 and C3 give the
 worst setup at slow and hold at fast of the flat design with the sign-off

@@ -117,4 +117,51 @@ The commit also cuts the hand-off LEF's obstructions back to the outline,
 which the top had done in a run-time copy. The routed DEFs of both levels
 were compared before and after it and did not differ.
 
-Run G2 repeats ``make signoff`` on the commit with both fixes.
+3. Run G2
+=========
+
+Run G2 repeated ``make signoff`` at commit ``1ae54e1``, with the corrected
+partition views and the pending rows that G1 had settled, and took
+135 minutes. Its layouts are L6 and R7, its sign-off runs Q8 and T4,
+and its project checks C4. The partition's layout and every figure of Q8
+equal those of L5 and Q7. The top was laid out again on the new views.
+
+.. code-block:: text
+
+   SIGNOFF OPEN wfc_quad (not signed off): 27 passed; open: mutants
+   SIGNOFF FAIL wfc_top (not signed off): 28 passed; failed: electrical; open: levels
+   FAIL  electrical   15 of 19 items passed, 228 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst max_cap8585/X
+           340.1 fF (at most 300), rebuffer6145/X 310.7 fF (at most 300)
+   flat_timing        verdict      PASS  FLAT TIMING PASS
+
+Every project check passed, among them the targets with an IR-drop sum of
+0.163% on VDD and 0.148% on VSS. Every check of the top but electrical
+passed, levels aside. Two buffers of
+R7 drive more than their limit of 300 fF at slow: ``max_cap8585``, a
+``sg13g2_buf_1`` that the flow's repair put on a long wire with one load,
+and ``rebuffer6145``. The flow's own extraction read both under the limit,
+so no stage repaired them, while G1's layout had no such net. They are
+listed in ``signoff/pending``. The fix is an ECO stage on the routed
+database that upsizes every driver over its limit with a margin, which has
+not been written yet.
+
+.. table:: Top figures of runs G1 and G2
+
+   ======================================  ===============  ===============
+   Figure                                  T3 (R5, G1)      T4 (R7, G2)
+   ======================================  ===============  ===============
+   Setup slack, slow, func                 +0.397 ns        +0.956 ns
+   Hold slack, fast                        +0.112 ns        +0.107 ns
+   Port skew, clk, slow                    0.137 ns         0.101 ns
+   Static IR drop, VDD / VSS               0.079 / 0.087%   0.095 / 0.086%
+   Capacitance, pins over the limit        0                2 (slow)
+   DRC and LVS                             clean            clean
+   Mutants caught                          29 of 30         29 of 30
+   Power, workload, typical                75.3 mW          75.2 mW
+   Flat timing, worst setup / hold         -1.341 / -0.117  +0.870 / +0.044 ns
+   Flat, partition registers, mean, slow   3.266 ns         2.907 ns
+   Flat, top registers facing them, slow   2.596 ns         2.976 ns
+   ======================================  ===============  ===============
+
+Not run in G2: the stricter antenna deck, which was run on G1's top only.
