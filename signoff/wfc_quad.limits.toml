@@ -40,3 +40,14 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.29]
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 1123.68 x 1553.58 um, sized for 52% utilization of the core less the
+# four SRAMs. The top's partition row is built on this outline.
+[[goal]]
+figure = "die_area_um2"
+min    = 1744000
+max    = 1747500

@@ -94,3 +94,14 @@ max    = 128
 [[goal]]
 figure = "bench_compression_ratio"
 min    = 2.0
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 4788.96 x 1950.48 um (2.46:1), four partitions in a row along the
+# south edge. The chip reserves this rectangle for the block.
+[[goal]]
+figure = "die_area_um2"
+min    = 9331000
+max    = 9350000
