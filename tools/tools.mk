@@ -23,6 +23,9 @@ synth_lint   = $(SYNTH) lint --rules chip --portable --threads $(THREADS) \
 PNR         ?= laypnr
 PNR_RUN      = $(PNR) -exit -no_init -threads $(THREADS)
 
+# Steps of this router that the layout stages call by neutral names
+PNR_HOOKS   ?= tools/pnr_hooks.tcl
+
 # ------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------
