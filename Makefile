@@ -297,8 +297,8 @@ ci:
 # ------------------------------------------------------------------
 
 CHECK_DIR      ?= build/checks
-QUAD_FINAL     := $(QUAD_DIR)/11_final
-TOP_FINAL      := $(TOP_DIR)/11_final
+QUAD_FINAL     := $(QUAD_DIR)/12_eco
+TOP_FINAL      := $(TOP_DIR)/12_eco
 QUAD_SIGNOFF   := build/signoff/wfc_quad
 TOP_SIGNOFF    := build/signoff/wfc_top
 PLATFORM_JSON  := $(FLOW_PLATFORM)/platform.json

@@ -23,18 +23,18 @@ QUAD_SPEF     := $(foreach corner,slow typ fast,$(QUAD_DIR)/wfc_quad_$(corner).s
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_MERGE     := $(KLAYOUT_PYTHON) flow/common/gds_merge.py
 
-FLOW_COMMON   := flow/common/setup.tcl $(FLOW_PLATFORM)/platform.tcl
+FLOW_COMMON   := flow/common/setup.tcl $(FLOW_PLATFORM)/platform.tcl $(PNR_HOOKS)
 
 .PHONY: flow flow-quad flow-top flow-pictures flow-check flow-check-quad flow-check-top \
         flow-check-test flow-clean flow-quad-place flow-check-quad-place flow-check-test-quad
 
 flow: flow-quad flow-top
 
-flow-quad: $(QUAD_DIR)/11_final.odb $(QUAD_GDS) $(QUAD_VIEWS) $(QUAD_SPEF)
+flow-quad: $(QUAD_DIR)/12_eco.odb $(QUAD_GDS) $(QUAD_VIEWS) $(QUAD_SPEF)
 
 flow-top: $(TOP_DIR)/6_detail.odb
 
-flow-top-route: $(TOP_DIR)/11_final.odb $(TOP_DIR)/wfc_top.gds
+flow-top-route: $(TOP_DIR)/12_eco.odb $(TOP_DIR)/wfc_top.gds
 
 flow-pictures: $(QUAD_DIR)/wfc_quad.png $(TOP_DIR)/wfc_top.png
 
@@ -54,7 +54,7 @@ $(FLOW_PLATFORM)/platform.tcl: flow/platform.py
 # $(call flow_stage,level,netlist,sdc,block views,script[,corner])
 define flow_stage
 	@mkdir -p $(dir $@)logs
-	FLOW_LEVEL=$(1) FLOW_OUT=$(dir $@) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_LEVEL=$(1) FLOW_OUT=$(dir $@) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
 	FLOW_NETLIST=$(2) FLOW_SDC=$(3) FLOW_BLOCK_LEF="$(word 1,$(4))" FLOW_BLOCK_LIB="$(word 2,$(4))" \
 	FLOW_CORNER=$(or $(6),slow) \
 	$(PNR) -no_init -threads $(FLOW_THREADS) -log $(dir $@)logs/$(basename $(notdir $@)).log -exit $(5)
@@ -100,10 +100,13 @@ $(2)/10_fill.odb: $(2)/9_droute.odb flow/common/10_fill.tcl $(wildcard flow/$(1)
 $(2)/11_final.odb: $(2)/10_fill.odb flow/common/11_final.tcl $(wildcard flow/$(1)/11_final_*.tcl)
 	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/11_final.tcl)
 
+$(2)/12_eco.odb: $(2)/11_final.odb flow/common/12_eco.tcl $(wildcard flow/$(1)/12_eco_*.tcl)
+	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/12_eco.tcl)
+
 # The GDS is merged from the final DEF, the kit's cell layouts and the
 # SRAM layouts, with the layouts of lower levels where there are some.
-$(2)/wfc_$(1).gds: $(2)/11_final.odb flow/common/gds_merge.py $(FLOW_PLATFORM)/platform.json
-	$$(GDS_MERGE) --platform $(FLOW_PLATFORM)/platform.json --def $(2)/11_final.def \
+$(2)/wfc_$(1).gds: $(2)/12_eco.odb flow/common/gds_merge.py $(FLOW_PLATFORM)/platform.json
+	$$(GDS_MERGE) --platform $(FLOW_PLATFORM)/platform.json --def $(2)/12_eco.def \
 	  --top wfc_$(1) $$(addprefix --block ,$(6)) --out $$@ > $(2)/logs/gds_merge.log 2>&1 \
 	  || (tail -n 20 $(2)/logs/gds_merge.log; exit 1)
 endef
@@ -114,11 +117,11 @@ $(eval $(call level_stages,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_LEF) 
 # The top places the partition from its abstract and timing views,
 # written from the routed partition with extracted wires. Each corner's
 # view is written in a session of its own.
-$(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_slow.spef $(QUAD_DIR)/wfc_quad_slow.latency &: $(QUAD_DIR)/11_final.odb \
+$(QUAD_LEF) $(QUAD_LIB) $(QUAD_DIR)/wfc_quad_slow.spef $(QUAD_DIR)/wfc_quad_slow.latency &: $(QUAD_DIR)/12_eco.odb \
   flow/quad/abstract.tcl
 	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,slow)
 
-$(QUAD_DIR)/wfc_quad_%.lib $(QUAD_DIR)/wfc_quad_%.spef $(QUAD_DIR)/wfc_quad_%.latency: $(QUAD_DIR)/11_final.odb \
+$(QUAD_DIR)/wfc_quad_%.lib $(QUAD_DIR)/wfc_quad_%.spef $(QUAD_DIR)/wfc_quad_%.latency: $(QUAD_DIR)/12_eco.odb \
   flow/quad/abstract.tcl
 	$(call flow_stage,quad,$(QUAD_NETLIST),$(QUAD_SDC),,flow/quad/abstract.tcl,$*)
 
@@ -142,11 +145,11 @@ $(QUAD_DIR)/wfc_quad.png: $(QUAD_DIR)/6_detail.odb flow/common/picture.tcl
 $(TOP_DIR)/wfc_top.png: $(TOP_DIR)/6_detail.odb $(QUAD_LEF) flow/common/picture.tcl
 	$(call flow_picture,$(TOP_DIR)/6_detail.def,$(QUAD_LEF),800)
 
-$(QUAD_DIR)/wfc_quad_routed.png: $(QUAD_DIR)/11_final.odb flow/common/picture.tcl
-	$(call flow_picture,$(QUAD_DIR)/11_final.def,,480)
+$(QUAD_DIR)/wfc_quad_routed.png: $(QUAD_DIR)/12_eco.odb flow/common/picture.tcl
+	$(call flow_picture,$(QUAD_DIR)/12_eco.def,,480)
 
-$(TOP_DIR)/wfc_top_routed.png: $(TOP_DIR)/11_final.odb $(QUAD_LEF) flow/common/picture.tcl
-	$(call flow_picture,$(TOP_DIR)/11_final.def,$(QUAD_LEF),800)
+$(TOP_DIR)/wfc_top_routed.png: $(TOP_DIR)/12_eco.odb $(QUAD_LEF) flow/common/picture.tcl
+	$(call flow_picture,$(TOP_DIR)/12_eco.def,$(QUAD_LEF),800)
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets

@@ -60,6 +60,37 @@ def first_of(*paths):
     fail(f"missing kit file {paths[-1]}")
 
 
+# The open flow's wire values set every via to a tenth of the cut
+# resistance in the technology LEF, which the sign-off extraction uses,
+# so long nets read half their resistance in the flow. The vias take the
+# LEF's values here instead (kilohms, as the timer's units).
+def write_wire_values(source, tech_lef, folder):
+    if not source.is_file():
+        fail(f"missing kit file {source}")
+    cuts = {}
+    layer = None
+    kind = None
+    for line in Path(tech_lef).read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 2 and fields[0] == "LAYER":
+            layer, kind = fields[1], None
+        elif len(fields) >= 2 and fields[0] == "TYPE":
+            kind = fields[1]
+        elif len(fields) >= 2 and fields[0] == "RESISTANCE" and kind == "CUT":
+            cuts[layer] = float(fields[1])
+    if not cuts:
+        fail(f"no cut resistance in {tech_lef}")
+    lines = [line for line in source.read_text().splitlines() if "-via" not in line]
+    lines.append("")
+    lines.append("# Cut resistances of the technology LEF")
+    for cut, ohms in cuts.items():
+        if cut != "Cont":
+            lines.append(f"set_layer_rc -via {cut:<8} -resistance {ohms / 1000.0:.4E}")
+    target = folder / source.name
+    target.write_text("\n".join(lines) + "\n")
+    return str(target.resolve())
+
+
 def tcl_list(items):
     return "[list " + " ".join(items) + "]"
 
@@ -100,7 +131,7 @@ def main():
         libs[corner] += [copy(srams / "lib" / f"{name}_{sram_suffix}.lib", folder / "lib")
                          for name in SRAMS]
     rcx_rules = copy(rcx, folder)
-    wire_rc = copy(wire_values, folder)
+    wire_rc = write_wire_values(wire_values, tech_lef, folder)
 
     # Layouts for the GDS merge, and the map from DEF layers to GDS ones
     (folder / "gds").mkdir(parents=True, exist_ok=True)

@@ -11,7 +11,7 @@ design  = "designs/wfc_quad.json"
 
 [files]
 synth = "build/synth/wfc_quad/wfc_quad.v"
-def   = "build/flow/quad/11_final.def"
+def   = "build/flow/quad/12_eco.def"
 gds   = "build/flow/quad/wfc_quad.gds"
 
 # ------------------------------------------------------------------

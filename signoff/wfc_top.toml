@@ -15,7 +15,7 @@ quad_views = "build/flow/quad"
 
 [files]
 synth = "build/synth/wfc_top/wfc_top.v"
-def   = "build/flow/top/11_final.def"
+def   = "build/flow/top/12_eco.def"
 gds   = "build/flow/top/wfc_top.gds"
 
 # ------------------------------------------------------------------

@@ -6,7 +6,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 set ::clock_tree_built 1
 load_stage 10_fill {slow fast}
-set_extraction_rules_file $platform(rcx_rules)
+use_extraction_rules $platform(rcx_rules)
 source_hook 11_final pre
 
 # ------------------------------------------------------------------

@@ -6,7 +6,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join [file dirname [file normalize [info script]]] scan.tcl]
 
 load_stage 6_detail {slow fast}
-set_extraction_rules_file $platform(rcx_rules)
+use_extraction_rules $platform(rcx_rules)
 source_hook 7_cts pre
 
 # ------------------------------------------------------------------

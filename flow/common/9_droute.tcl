@@ -6,7 +6,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 set ::clock_tree_built 1
 load_stage 8_groute {slow fast}
-set_extraction_rules_file $platform(rcx_rules)
+use_extraction_rules $platform(rcx_rules)
 source_hook 9_droute pre
 
 # ------------------------------------------------------------------
@@ -16,8 +16,7 @@ source_hook 9_droute pre
 detailed_route -output_drc $out_dir/reports/9_droute_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $out_dir/reports/9_antennas.rpt]
 puts "antenna violations after routing: $antennas"
-set open [check_wiring]
-puts "wiring faults: $open"
+report_wiring
 
 # ------------------------------------------------------------------
 # Reports

@@ -8,6 +8,20 @@ set out_dir  $::env(FLOW_OUT)
 
 source $::env(FLOW_PLATFORM)/platform.tcl
 source $flow_dir/$level/settings.tcl
+
+# Steps that only some routers have. The make include names a file of
+# that router's own commands, which replaces these.
+proc use_extraction_rules {rules} {
+  puts "extraction rules: estimates keep their own values"
+}
+
+proc report_wiring {} {
+  puts "wiring check: not available in this router"
+}
+
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $out_dir/reports
 

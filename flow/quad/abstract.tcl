@@ -6,7 +6,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] c
 
 set ::clock_tree_built 1
 read_libraries
-read_db $out_dir/11_final.odb
+read_db $out_dir/12_eco.odb
 
 # The view is written without the SDC's driving cells, which would
 # count into every arc of it, and in a session of its own, because a

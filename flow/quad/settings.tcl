@@ -93,3 +93,14 @@ set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_cell        sg13g2_antennanp
 set antenna_margin_pct  10
 set groute_setup_margin_ns 0.0
+
+# ------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------
+
+# The sign-off extraction reads wire capacitance at slow up to 18% above
+# the flow's (runs/eco-01.rst), so loads are held 20% under their limits
+# and slews 25% under theirs.
+set eco_cap_margin_pct  20
+set eco_slew_margin_pct 25
+set eco_setup_margin_ns 0.0

@@ -1,0 +1,120 @@
+# ------------------------------------------------------------------
+# 12_eco.tcl    Electrical and timing repair on the routed layout
+# ------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 11_final {slow fast}
+use_extraction_rules $platform(rcx_rules)
+source_hook 12_eco pre
+
+# ------------------------------------------------------------------
+# Before
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform(rcx_rules) -for_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $out_dir/reports/12_eco_before_electrical.rpt
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -digits 3 \
+    > $out_dir/reports/12_eco_before_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 3 \
+    > $out_dir/reports/12_eco_before_hold_$corner.rpt
+}
+report_stage 12_eco_before extracted
+
+set masters [dict create]
+foreach inst [[block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Every driver is held under its limits by the margins of the level's
+# settings, which cover the sign-off extraction's higher wire values.
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin_pct -slew_margin $eco_slew_margin_pct
+repair_timing -setup -setup_margin $eco_setup_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
+
+# ------------------------------------------------------------------
+# Legalize new and resized cells only
+# ------------------------------------------------------------------
+
+set changed {}
+set held {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were added, resized or moved are routed again.
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco: wires of $rerouted nets removed"
+
+global_route -end_incremental -congestion_report_file $out_dir/reports/12_eco_congestion.rpt
+detailed_route -output_drc $out_dir/reports/12_eco_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------
+# Fill and checks
+# ------------------------------------------------------------------
+
+filler_placement $platform(fill_cells)
+global_connect
+check_supplies
+check_placement -verbose
+set antennas [check_antennas -report_file $out_dir/reports/12_eco_antennas.rpt]
+puts "antenna violations: $antennas"
+report_wiring
+detailed_route -check_only -output_drc $out_dir/reports/12_eco_final_drc.rpt
+
+save_stage 12_eco
+write_verilog $out_dir/12_eco.v
+
+# ------------------------------------------------------------------
+# After
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform(rcx_rules) -for_timing
+write_spef $out_dir/12_eco.spef
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -digits 3 \
+    > $out_dir/reports/12_eco_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 3 \
+    > $out_dir/reports/12_eco_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $out_dir/reports/12_eco_electrical.rpt
+report_design_area
+
+source_hook 12_eco post
+report_stage 12_eco extracted
