@@ -74,7 +74,8 @@
       "+test=truncation",
       "+test=calibration",
       "+test=timeout",
-      "+test=random"
+      "+test=random",
+      "+test=late_pulse"
     ]
   },
   "spec": "doc/plan.rst",

@@ -42,6 +42,7 @@ LATE_SPACING  = 26
 # Pulse rate and noise level of the workload's figure window
 WORKLOAD_HITS  = 0.6
 WORKLOAD_NOISE = 5
+WORKLOAD_LATE  = 6
 
 PULSE_SHAPES = [
     [4, 30, 85, 100, 70, 42, 24, 13, 7, 4, 2, 1],
@@ -255,6 +256,19 @@ def ragged(rng, start, raws, gap_rate=0.1, long_rate=0.0, stray_rate=0.0, lead=0
     return entries
 
 
+# The latest first data word at 2:1: every sample after sample 0 codes
+# to one bit up to sample LATE_FIRST - 1, so the first word completes
+# with sample 50, and the last 13 samples code to escapes.
+LATE_FIRST = 51
+
+
+def late_event(channels, start, cal, amplitude=900):
+    signal = [amplitude if n >= LATE_FIRST and n % 2 else 0 for n in range(64)]
+    return {c: contiguous(start, [raw_for(value, cal[(c, cell)])
+                                  for value, cell in zip(signal, roi_cells(start, 64))])
+            for c in channels}
+
+
 def camera_event(rng, channels, start, length, cal, hit_rate=0.4, level=2):
     return {c: contiguous(start, camera_raw(rng, c, start, camera_signal(rng, length, hit_rate),
                                             cal, level))
@@ -272,12 +286,17 @@ def run_workload(case):
     cal = camera_cal(rng, channels, range(200, 268))
     start(case, coder, template_taps(), cal)
 
-    # Noise and pulse rate set the window's compression at 2.00 to 2.05
+    # Noise and pulse rate set the window's compression at 2.00 to 2.05.
+    # The window ends with events whose pulses come as late as 2:1 allows.
     case.op("STALL", 0)
     case.op("FIGSTART")
     for _ in range(20):
         roi = 200 + rng.randint(0, 4)
         case.evt(roi, 64, camera_event(rng, channels, roi, 64, cal, WORKLOAD_HITS, WORKLOAD_NOISE))
+    case.op("MARK", "late_pulses")
+    for _ in range(WORKLOAD_LATE):
+        roi = 200 + rng.randint(0, 4)
+        case.evt(roi, 64, late_event(channels, roi, cal))
     case.op("FIGSTOP")
     case.op("DRAIN")
 
@@ -288,7 +307,25 @@ def run_workload(case):
         case.evt(roi, length, camera_event(rng, channels, roi, length, cal) if length else {})
     case.op("WAITADC")
     case.op("DRAIN")
-    read_counters(case, 32, 0, [0, 0, 0, 0])
+    read_counters(case, 32 + WORKLOAD_LATE, 0, [0, 0, 0, 0])
+
+
+# Events at exactly 2:1 with the latest first data word on every channel,
+# back to back, and the coder setting that codes a quiet sample to one bit
+# from the first sample on.
+def run_late_pulse(case):
+    coder = wm.CoderParams(2, 0, 6, 16)
+    channels = range(16)
+    cal = camera_cal(case.rng, channels, range(300, 368))
+    start(case, coder, template_taps(), cal)
+
+    case.op("STALL", 0)
+    case.op("FIGSTART")
+    for _ in range(12):
+        case.evt(300, 64, late_event(channels, 300, cal))
+    case.op("FIGSTOP")
+    case.op("DRAIN")
+    read_counters(case, 12, 0, [0, 0, 0, 0])
 
 
 def run_stall_gaps(case):
@@ -1178,6 +1215,7 @@ RUNS = [
     ("calibration", 8, run_calibration),
     ("timeout", 9, run_timeout),
     ("random", 10, run_random),
+    ("late_pulse", 11, run_late_pulse),
 ]
 
 
@@ -1282,10 +1320,10 @@ def main():
         with open(os.path.join(options.out, name + ".exp"), "w", newline="\n") as target:
             target.write(expected)
         print(summary(case))
-        if name == "workload":
+        if name in ("workload", "late_pulse"):
             ratio, longest = workload_ratio(case)
             print("%-12s window ratio %.3f, longest event %d words" % ("", ratio, longest))
-            assert 2.0 <= ratio <= 2.05
+            assert 2.0 <= ratio <= (2.05 if name == "workload" else 2.01)
     return 0
 
 
