@@ -178,7 +178,44 @@ specification.
      - Load mode is on after ``rst_n``, so no event is taken until software has reloaded the tables and cleared it (plan, section 6).
      - Run ``reset_clk`` (``reset_load_mode``), and the bench's check that ``evt_ready`` stays low while load mode is set.
 
-3. Changes after review
+3. Review of the first full pass
+================================
+
+The repository at the first full sign-off pass (run G2) was reviewed by a
+reader who had no part in it, from the files alone. The findings and what
+followed are below. DR-28 is not fixed, and stays open in ``signoff/pending``.
+
+.. list-table:: Findings of the first full pass
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-28
+     - high
+     - Section 2.1 met one event per 128 cycles only when each channel's first data word reached the bank within about 45 cycles, which narrows the requirement. With a quiet pedestal and a pulse late in the ROI at exactly 2:1 the design sustains one event per 150 cycles.
+     - Open. The late words of an event reach the assembler in one burst, and a start waits until every channel queue holds at most one word, so the bound lies in the queue rule as much as in the banks. Three changes were studied without reaching a safe design (``runs/throughput-01.rst``). Section 2.1 derives the latest first word and gives the bound.
+     - Run ``late_pulse`` (150.0 cycles at 2.00:1), and run ``workload``, whose figure window ends with six such events.
+   * - DR-29
+     - high
+     - Two top buffers drove 340.1 and 310.7 fF against 300 fF at slow in sign-off, while the flow's extraction read them under the limit.
+     - The flow's vias take the technology LEF's cut resistances, which the open flow's wire values had cut to a tenth. Wire capacitance at slow stays up to 18% under sign-off's, so the new ECO stage holds loads 20% and slews 25% under their limits on the routed layout of both levels.
+     - ``runs/eco-01.rst`` (same routed layout before and after), and the electrical check of the next whole sign-off run.
+   * - DR-31
+     - medium
+     - The kit's stricter antenna deck had been run on one top GDS only.
+     - Run on the final GDS of both levels.
+     - ``runs/antenna-01.rst``.
+   * - DR-32
+     - medium
+     - The SDC sources a helper file from the sign-off command's installation, which a chip team does not have.
+     - A stand-alone SDC for each mode is written for hand-off, and read back with the hand-off views.
+     - ``make handoff-check`` and its run record.
+
+4. Changes after review
 =======================
 
 The channel queues of a partition are four queues of 8 words sharing one

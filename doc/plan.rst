@@ -59,16 +59,34 @@ after the start, a bank is busy for at least t1 + W + 19 + W cycles, since the
 header and feature words come from registers. It is free again once its last
 read is issued, while its last words still pass the stream's pipeline and
 buffer. At 2:1 (W = 96) the event two later finds the bank free at cycle 256
-when t1 is at most 45 cycles. The first
-data word of a channel is complete once 64 code bits have been packed, so t1
-grows when an ROI begins with a long quiet pedestal that codes to one or two
-bits per sample. The rate of one event every 128 cycles is therefore met for
-waveforms that reach 64 code bits per channel within about 30 samples, or that
-compress better than 2:1, and the workload of section 10 is such a set. Its
-figure window compresses 2.03:1 and gives 126.2 cycles per event
-(``runs/review-02.rst``). The
-channel queues hold the backlog while data words arrive faster than one word
-per cycle.
+when t1 is at most 45 cycles.
+
+The assembler also takes one word per cycle, feature words included, and a
+start waits until every channel queue holds at most one word (section 4.1).
+When the channels complete their words late, an event's words reach the
+assembler in one burst, and the queues are low again only about t1 + W - 15
+cycles after the start. This gives the same bound of t1 at most about 45
+cycles.
+
+The first data word of a channel is complete once 64 code bits have been
+packed. Sample 0 takes 14 bits and every later sample at least one, so the
+first word is complete with sample 50 at the latest, and t1 is then 65
+cycles. An event with such a start can still be exactly 2:1, because the
+13 samples after sample 50 can carry the other 320 bits of the channel's
+384 (about 25 bits a sample, which escape codes give for Umax of 11 or
+more). Such events, back to back, are sustained at one every 150 cycles
+(run ``late_pulse``).
+
+The rate of one event every 128 cycles is therefore met for waveforms whose
+first data word is complete within about 30 samples, or that compress better
+than 2:1. It is not met for every waveform at 2:1, which the requirement
+asks for, and the item stays open (``signoff/pending``). Meeting it needs the
+queues to hold the backlogs of two events and a bank to take a new start
+before its last reads, and the queues do not fit in the partition's fixed
+outline. The workload of section 10 gives 130.6 cycles per event at 2.02:1,
+with six events of the latest kind at the end of its figure window
+(``runs/throughput-01.rst``). The channel queues hold the backlog while data
+words arrive faster than one word per cycle.
 
 3. Partition units
 ==================
