@@ -273,6 +273,7 @@ TOP_NETLIST  := build/synth/wfc_top/wfc_top.v
 OPENROAD     ?= openroad
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------
 # Every result, and the checks of every landing

@@ -1,0 +1,164 @@
+# ------------------------------------------------------------------
+# handoff.mk    Hand-off views of the partition and the top
+# ------------------------------------------------------------------
+
+# The stage whose database is handed off, at both levels
+HANDOFF_STAGE   ?= 11_final
+HANDOFF_RUN     ?=
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_WORK    ?= $(HANDOFF_DIR)-work
+
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_QUAD    := $(HANDOFF_DIR)/wfc_quad
+HANDOFF_TOP     := $(HANDOFF_DIR)/wfc_top
+HANDOFF_SKY130  := $(HANDOFF_DIR)/sky130
+
+# $(call level_views,folder,design)
+level_views = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_physical.v $(1)/$(2)_srams.txt \
+              $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).latency \
+                $(1)/$(2)_$(corner).spef) \
+              $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc)
+
+HANDOFF_SKY130_FILES := $(addprefix $(HANDOFF_SKY130)/,wfc_top_sky130.v wfc_top_sky130_timing.txt \
+                          wfc_top_sky130_summary.txt wfc_top_sky130_cells.txt README.txt)
+
+HANDOFF_FILES := $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$(HANDOFF_TOP),wfc_top) \
+                 $(HANDOFF_SKY130_FILES)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+# $(call handoff_session,level,sdc,block view,script,log[,settings])
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)/logs $(@D)
+	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/ FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(THREADS) \
+	FLOW_STAGE=$(HANDOFF_STAGE) FLOW_SDC=$(2) FLOW_BLOCK_LIB="$(3)" FLOW_WORK=$(HANDOFF_WORK)/$(1) $(6) \
+	$(PNR_RUN) -log $(HANDOFF_WORK)/logs/$(5).log $(4) > /dev/null \
+	  || (tail -n 20 $(HANDOFF_WORK)/logs/$(5).log; exit 1)
+endef
+
+# ------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------
+
+# The abstract, timing views and parasitics are the flow's own, the
+# ones that the top was laid out and signed off against.
+QUAD_STAGE := $(QUAD_DIR)/$(HANDOFF_STAGE)
+
+# A view of the flow must be newer than the database handed off, so
+# that a later stage never leaves views of an earlier one in the set.
+# $(call handoff_copy[,database])
+define handoff_copy
+	$(if $(1),@test $< -nt $(1) || (echo "$< is older than $(1)"; exit 1))
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(HANDOFF_QUAD)/wfc_quad.gds: $(QUAD_GDS)
+	$(call handoff_copy,$(QUAD_STAGE).odb)
+
+$(HANDOFF_QUAD)/wfc_quad.lef: $(QUAD_LEF)
+	$(call handoff_copy,$(QUAD_STAGE).odb)
+
+$(HANDOFF_QUAD)/wfc_quad_%.lib: $(QUAD_DIR)/wfc_quad_%.lib
+	$(call handoff_copy,$(QUAD_STAGE).odb)
+
+$(HANDOFF_QUAD)/wfc_quad_%.latency: $(QUAD_DIR)/wfc_quad_%.latency
+	$(call handoff_copy,$(QUAD_STAGE).odb)
+
+$(HANDOFF_QUAD)/wfc_quad_%.spef: $(QUAD_DIR)/wfc_quad_%.spef
+	$(call handoff_copy,$(QUAD_STAGE).odb)
+
+$(HANDOFF_QUAD)/wfc_quad_physical.v: $(QUAD_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(QUAD_STAGE).v $@
+
+$(HANDOFF_QUAD)/wfc_quad.v $(HANDOFF_QUAD)/wfc_quad_srams.txt &: $(QUAD_STAGE).odb flow/handoff/netlist.tcl
+	$(call handoff_session,quad,$(QUAD_SDC),,flow/handoff/netlist.tcl,quad_netlist,FLOW_VIEWS=$(HANDOFF_QUAD))
+
+$(HANDOFF_QUAD)/wfc_quad_%.sdc: $(QUAD_STAGE).odb $(QUAD_SDC) flow/handoff/sdc.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUAD)/wfc_quad_$(corner).spef)
+	$(call handoff_session,quad,$(QUAD_SDC),,flow/handoff/sdc.tcl,quad_sdc_$*,FLOW_VIEWS=$(HANDOFF_QUAD) FLOW_MODE=$* FLOW_SDC_OUT=$@)
+
+# ------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------
+
+# The top's views are written from its final database as the
+# partition's are, against the partition's hand-off views.
+TOP_STAGE := $(TOP_DIR)/$(HANDOFF_STAGE)
+TOP_BLOCK := $(HANDOFF_QUAD)/wfc_quad_slow.lib
+
+$(HANDOFF_TOP)/wfc_top.gds: $(TOP_DIR)/wfc_top.gds $(TOP_STAGE).odb
+	$(call handoff_copy,$(TOP_STAGE).odb)
+
+$(HANDOFF_TOP)/wfc_top.lef $(HANDOFF_TOP)/wfc_top_slow.lib $(HANDOFF_TOP)/wfc_top_slow.spef \
+$(HANDOFF_TOP)/wfc_top_slow.latency &: $(TOP_STAGE).odb flow/top/abstract.tcl $(TOP_BLOCK)
+	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/top/abstract.tcl,top_abstract_slow,FLOW_VIEWS=$(HANDOFF_TOP) FLOW_CORNER=slow)
+
+$(HANDOFF_TOP)/wfc_top_%.lib $(HANDOFF_TOP)/wfc_top_%.spef $(HANDOFF_TOP)/wfc_top_%.latency: $(TOP_STAGE).odb \
+  flow/top/abstract.tcl $(TOP_BLOCK) $(HANDOFF_QUAD)/wfc_quad_%.lib
+	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/top/abstract.tcl,top_abstract_$*,FLOW_VIEWS=$(HANDOFF_TOP) FLOW_CORNER=$*)
+
+$(HANDOFF_TOP)/wfc_top_physical.v: $(TOP_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(TOP_STAGE).v $@
+
+$(HANDOFF_TOP)/wfc_top.v $(HANDOFF_TOP)/wfc_top_srams.txt &: $(TOP_STAGE).odb flow/handoff/netlist.tcl \
+  $(TOP_BLOCK) $(HANDOFF_QUAD)/wfc_quad_srams.txt
+	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/handoff/netlist.tcl,top_netlist,FLOW_VIEWS=$(HANDOFF_TOP))
+
+$(HANDOFF_TOP)/wfc_top_%.sdc: $(TOP_STAGE).odb $(TOP_SDC) flow/handoff/sdc.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/wfc_top_$(corner).spef $(HANDOFF_QUAD)/wfc_quad_$(corner).lib)
+	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/handoff/sdc.tcl,top_sdc_$*,FLOW_VIEWS=$(HANDOFF_TOP) FLOW_MODE=$* FLOW_SDC_OUT=$@)
+
+# ------------------------------------------------------------------
+# sky130 reference synthesis
+# ------------------------------------------------------------------
+
+define HANDOFF_SKY130_NOTE
+sky130 reference synthesis of wfc_top, an estimate
+
+The netlist is the whole design built flat on sky130_fd_sc_hd at the ss
+corner (1.60 V, 100 C) against 80 MHz, before layout. The SRAM macros
+have a typical Liberty only (1.80 V, 25 C), so every path to and from
+them, and every slack of the timing report, is an estimate.
+
+  wfc_top_sky130.v             netlist
+  wfc_top_sky130_timing.txt    timing report at ss, 1.60 V, 100 C, 80 MHz
+  wfc_top_sky130_summary.txt   area, instance and register counts, unmapped cells
+  wfc_top_sky130_cells.txt     cell counts
+endef
+
+$(HANDOFF_SKY130)/wfc_top_sky130.v: $(SKY_SYNTH)/sta.txt
+	@mkdir -p $(@D)
+	cp $(SKY_SYNTH)/wfc_top.v $@
+
+$(HANDOFF_SKY130)/wfc_top_sky130_timing.txt: $(SKY_SYNTH)/sta.txt
+	$(handoff_copy)
+
+$(HANDOFF_SKY130)/wfc_top_sky130_summary.txt: $(SKY_SYNTH)/sta.txt
+	@mkdir -p $(@D)
+	grep -q '^unmapped instances *0$$' $(SKY_SYNTH)/summary.txt
+	cp $(SKY_SYNTH)/summary.txt $@
+
+$(HANDOFF_SKY130)/wfc_top_sky130_cells.txt: $(SKY_SYNTH)/sta.txt
+	@mkdir -p $(@D)
+	cp $(SKY_SYNTH)/cells.txt $@
+
+export HANDOFF_SKY130_NOTE
+
+$(HANDOFF_SKY130)/README.txt: flow/handoff.mk
+	@mkdir -p $(@D)
+	printf '%s\n' "$$HANDOFF_SKY130_NOTE" > $@
+
+# ------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
+	$(if $(strip $(HANDOFF_RUN)),,$(error HANDOFF_RUN must name the sign-off run of these views))
+	$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' \
+	  --stage $(HANDOFF_STAGE) --out $@
