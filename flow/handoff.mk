@@ -7,6 +7,7 @@ HANDOFF_STAGE   ?= 11_final
 HANDOFF_RUN     ?=
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    ?= $(HANDOFF_DIR)-work
+HANDOFF_CHECK   ?= build/checks/handoff
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
@@ -26,7 +27,7 @@ HANDOFF_SKY130_FILES := $(addprefix $(HANDOFF_SKY130)/,wfc_top_sky130.v wfc_top_
 HANDOFF_FILES := $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$(HANDOFF_TOP),wfc_top) \
                  $(HANDOFF_SKY130_FILES)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-bad
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
@@ -162,3 +163,26 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	$(if $(strip $(HANDOFF_RUN)),,$(error HANDOFF_RUN must name the sign-off run of these views))
 	$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' \
 	  --stage $(HANDOFF_STAGE) --out $@
+
+# ------------------------------------------------------------------
+# Read-back check
+# ------------------------------------------------------------------
+
+# Each level's delivered views are read in one timing session a mode,
+# the partition's hand-off views standing in for it at the top. The
+# partition's own timing views were written with scan_en held at 0 in
+# mode func, and scan_mode reaches nothing in it, so neither has arcs.
+handoff-check: SHELL := /bin/bash
+handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$(HANDOFF_TOP),wfc_top)
+	@mkdir -p $(HANDOFF_CHECK)
+	@python3 scripts/handoff_check.py --design wfc_quad --views $(HANDOFF_QUAD) --unread scan_mode \
+	  --held scan_en --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_quad | tee $(HANDOFF_CHECK)/wfc_quad.txt; \
+	quad=$${PIPESTATUS[0]}; \
+	python3 scripts/handoff_check.py --design wfc_top --views $(HANDOFF_TOP) --block-views $(HANDOFF_QUAD) \
+	  --unread apb_penable --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_top | tee $(HANDOFF_CHECK)/wfc_top.txt; \
+	top=$${PIPESTATUS[0]}; \
+	exit $$(( quad || top ))
+
+# The check against broken copies of the partition's views
+handoff-check-bad: $(call level_views,$(HANDOFF_QUAD),wfc_quad)
+	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(TIMER_RUN)'

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# handoff_check.py    Read-back check of one level's hand-off views
+# ------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+from results import CheckError, Report, need_file
+
+MODES = ["func", "shift"]
+TIME_LIMIT_S = 1800
+
+# Kit corners of the cells and of the SRAMs
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+SRAMS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] .*(not found|does nothing|matches nothing|no (pins|ports|cells|nets|clocks) match).*$",
+                       re.M)
+
+
+def kit_libs(kit, corner):
+    cells, srams = CORNERS[corner]
+    libs = [kit / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{cells}.lib"]
+    libs += [kit / "sg13g2_sram" / "lib" / f"{sram}_{srams}.lib" for sram in SRAMS]
+    return [need_file(path, "kit view") for path in libs]
+
+
+# ------------------------------------------------------------------
+# Liberty view against the netlist's ports
+# ------------------------------------------------------------------
+
+def liberty_pins(path):
+    """{pin: timing groups} of the one cell of a view."""
+    text = need_file(path, "timing view").read_text()
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)]
+    pins = {}
+    for index, (start, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        pins[name] = len(re.findall(r"\btiming\s*\(\s*\)", text[start:end]))
+    if not pins:
+        raise CheckError(f"no pins in {path}")
+    return pins
+
+
+def judge_liberty(report, args, corner, ports):
+    view = Path(args.views) / f"{args.design}_{corner}.lib"
+    pins = liberty_pins(view)
+    missing = [port for port in ports if port not in pins]
+    figure = f"{len(ports) - len(missing)} of {len(ports)} ports in {view.name}"
+    report.add(f"liberty {corner} ports", not missing, figure + (f", missing {', '.join(missing[:5])}" if missing else ""))
+    bare = [port for port in ports if pins.get(port, 0) == 0]
+    allowed = [port for port in bare if port in args.unread + args.held]
+    other = [port for port in bare if port not in allowed]
+    report.add(f"liberty {corner} arcs", not other,
+               f"{len(ports) - len(bare)} ports with arcs"
+               + (f", without arcs as allowed: {' '.join(allowed)}" if allowed else "")
+               + (f", without arcs: {' '.join(other[:8])}" if other else ""))
+
+
+# ------------------------------------------------------------------
+# One timing session a mode
+# ------------------------------------------------------------------
+
+def run_session(args, mode, work):
+    views = Path(args.views)
+    kit = Path(args.pdk_root) / "ihp-sg13g2" / "libs.ref"
+    results = work / f"{mode}.tsv"
+    log = work / f"{mode}.log"
+    results.unlink(missing_ok=True)
+    env = dict(os.environ,
+               CHECK_DESIGN=args.design,
+               CHECK_CORNERS=" ".join(args.corners),
+               CHECK_RESULTS=str(results),
+               CHECK_NETLIST=str(need_file(views / f"{args.design}_physical.v", "netlist")),
+               CHECK_SDC=str(need_file(views / f"{args.design}_{mode}.sdc", f"{mode} constraints")))
+    for corner in args.corners:
+        libs = kit_libs(kit, corner)
+        if args.block_views:
+            libs += sorted(need_file(path, "block timing view")
+                           for path in Path(args.block_views).glob(f"*_{corner}.lib"))
+            if len(libs) == len(kit_libs(kit, corner)):
+                raise CheckError(f"no {corner} timing view in {args.block_views}")
+        env[f"CHECK_LIBS_{corner}"] = " ".join(map(str, libs))
+        env[f"CHECK_SPEF_{corner}"] = str(need_file(views / f"{args.design}_{corner}.spef", f"{corner} parasitics"))
+    command = shlex.split(args.timer) + [str(Path(__file__).with_name("handoff_check.tcl"))]
+    try:
+        with open(log, "w") as stream:
+            status = subprocess.run(command, env=env, stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=TIME_LIMIT_S).returncode
+    except FileNotFoundError as error:
+        raise CheckError(f"the timer could not start: {error}")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{mode} ran past {TIME_LIMIT_S} s; see {log}")
+    rows = [line.split("\t") for line in results.read_text().splitlines()] if results.exists() else []
+    return status, rows, log.read_text(errors="replace"), log
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"not a number: {text!r}")
+
+
+def judge_session(report, args, mode, status, rows, text, log):
+    if not rows or rows[-1] != ["done"]:
+        report.add(f"{mode} run", False, f"exit {status}, the session did not finish; see {log}")
+        return []
+    report.add(f"{mode} run", status == 0, f"exit {status}, {log}")
+
+    # Parasitics on every driven net
+    unloaded = {row[1] for row in rows if row[0] == "unloaded"}
+    listed = re.search(r"^Found (\d+) unannotated drivers\.\n(.*?)^Found (\d+) partially unannotated drivers\.$",
+                       text, re.M | re.S)
+    if not listed:
+        report.add(f"{mode} parasitics", False, "no readable annotation report")
+    else:
+        names = [line.strip().replace("\\", "") for line in listed.group(2).splitlines() if line.startswith(" ")]
+        bare = [name for name in names if name not in unloaded]
+        partial = int(listed.group(3))
+        report.add(f"{mode} parasitics", len(names) == int(listed.group(1)) and not bare and partial == 0,
+                   f"{len(bare)} drivers without parasitics{f' (first {bare[0]})' if bare else ''}, "
+                   f"{partial} partly, {len(names) - len(bare)} inputs read by nothing")
+
+    # Constraints that match nothing, and endpoints left untimed
+    reading = re.search(r"^reading .*?$(.*?)^read ", text, re.M | re.S)
+    if not reading:
+        report.add(f"{mode} constraints read", False, f"the constraints were not read whole; see {log}")
+    else:
+        unmatched = UNMATCHED.findall(reading.group(1))
+        lines = [line for line in reading.group(1).splitlines() if UNMATCHED.match(line)]
+        errors = re.findall(r"^\[ERROR .*$", reading.group(1), re.M)
+        report.add(f"{mode} constraints read", not lines and not errors,
+                   f"{len(lines)} matching nothing, {len(errors)} errors"
+                   + (f", first: {(lines + errors)[0]}" if lines or errors else ""))
+    # check_setup lists the pins behind each warning. An unread input is
+    # an endpoint with no check, and is allowed where it is named.
+    setup = [row for row in rows if row[0] == "constraints"]
+    found = re.findall(r"^Warning: There (?:is|are) (\d+) (.*?)\.?\n((?:  .*\n)*)", text, re.M)
+    problems, allowed = [], []
+    for count, what, listed in found:
+        names = [line.strip() for line in listed.splitlines()]
+        if what.startswith("unconstrained endpoint"):
+            allowed += [name for name in names if name in args.unread]
+            names = [name for name in names if name not in args.unread]
+            if names:
+                problems.append(f"{len(names)} unconstrained endpoints ({' '.join(names[:6])})")
+        else:
+            problems.append(f"{count} {what}")
+    clean = len(setup) == 1 and (setup[0][1] == "1" or (found and not problems))
+    report.add(f"{mode} endpoints", clean and not problems,
+               ("; ".join(problems) if problems else "check_setup clean" if clean else "check_setup not clean")
+               + (f", unread inputs allowed: {' '.join(allowed)}" if allowed else ""))
+
+    # Worst slacks, reported
+    for corner in args.corners:
+        figures = []
+        for check in ("setup", "hold"):
+            found = [row for row in rows if row[:3] == ["slack", check, corner]]
+            figures.append(f"{check} {number(found[0][3]):+.3f} ns" if len(found) == 1 else f"{check} none")
+        report.add(f"{mode} {corner} slack", all("none" not in figure for figure in figures),
+                   ", ".join(figures) + " (reported)")
+    # Worst slack at each group of ports, reported
+    groups = {}
+    for row in rows:
+        if row[0] == "port_slack":
+            group = groups.setdefault(re.sub(r"\[\d+\]$", "", row[1]), [[], []])
+            for side, text in zip(group, row[2:4]):
+                if text not in ("INF", "-INF", ""):
+                    side.append(number(text))
+    for name, (setup, hold) in groups.items():
+        figures = [f"{check} {min(values):+.3f} ns" if values else f"{check} none"
+                   for check, values in (("setup", setup), ("hold", hold))]
+        report.add(f"{mode} port {name}", True, ", ".join(figures) + " (reported, worst corner)")
+    return [row[1] for row in rows if row[0] == "port"]
+
+
+# ------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--views", required=True, help="the level's hand-off folder")
+    parser.add_argument("--block-views", help="hand-off folder of the block placed in this level")
+    parser.add_argument("--unread", nargs="*", default=[], help="inputs that nothing reads, so they have no arc")
+    parser.add_argument("--held", nargs="*", default=[],
+                        help="inputs held by case analysis when the view was written, so they have no arc")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script named after it")
+    parser.add_argument("--modes", nargs="+", default=MODES)
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    report = Report("HANDOFF CHECK")
+    try:
+        work = Path(args.work)
+        work.mkdir(parents=True, exist_ok=True)
+        ports = []
+        for mode in args.modes:
+            ports = judge_session(report, args, mode, *run_session(args, mode, work)) or ports
+        if not ports:
+            report.add("ports", False, "no port list from the netlist")
+        for corner in args.corners:
+            if ports:
+                judge_liberty(report, args, corner, ports)
+    except (OSError, ValueError, IndexError, CheckError) as error:
+        report.add("check ran", False, f"{type(error).__name__}: {error}")
+
+    return report.finish(f"Hand-off views of {args.design} read back, corners {' '.join(args.corners)}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
