@@ -375,7 +375,7 @@ manifest (``manifest.txt``, with each file's size and SHA-256 and the
 commit) records. ``make handoff-check`` reads each level's views back in
 one timing session for each mode, with all three corners, and
 ``make handoff-check-bad`` runs that check on broken copies of the
-partition's views. The views and the checks that were run on them are
+partition's views and the SDC writer on broken copies of its constraints. The views and the checks that were run on them are
 listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
 
 .. table:: Views of each level

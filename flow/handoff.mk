@@ -183,6 +183,10 @@ handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$
 	top=$${PIPESTATUS[0]}; \
 	exit $$(( quad || top ))
 
-# The check against broken copies of the partition's views
+# The check against broken copies of the partition's views, and the SDC
+# writer against broken copies of its constraints. Both tests run.
 handoff-check-bad: $(call level_views,$(HANDOFF_QUAD),wfc_quad)
-	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(TIMER_RUN)'
+	@status=0; \
+	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(TIMER_RUN)' || status=1; \
+	tests/handoff_sdc_bad.sh $(FLOW_BUILD) $(HANDOFF_STAGE) $(HANDOFF_QUAD) $(QUAD_SDC) '$(TIMER_RUN)' || status=1; \
+	exit $$status

@@ -42,7 +42,9 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival\s+(\w+)\]} $text] {
   dict set references $clock $pin
   foreach corner $corners {
     with_output_to_variable arrival [list report_arrival -scene $corner -digits 4 $pin]
-    regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $arrival -> early late
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $arrival -> early late]} {
+      error "no $corner arrival of $clock at $pin"
+    }
     puts [format "reference %s %s %s %s: arrival %.4f ns, mean %.4f ns" $mode $clock $corner $pin \
             [expr {($early + $late) / 2.0}] \
             [mean_clock_arrival $clock $corner]]
