@@ -404,11 +404,11 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
    NAME_srams.txt            SRAM macros and their views      none
    ========================  ===============================  ====================================
 
-The project's SDC files source a helper of the sign-off command's
-installation, which finds the reference registers of the port budgets. The
-hand-off copies are written by ``flow/handoff/sdc.tcl``, which reads the
-project's SDC on the final layout at all three corners, takes the
-registers that it chose, and writes a copy with the mode fixed, the helper
+The project's SDC files source a file of procedures from the sign-off
+command's installation, which finds the reference registers of the port
+budgets. The hand-off copies are written by ``flow/handoff/sdc.tcl``, which
+reads the project's SDC on the final layout at all three corners, takes the
+registers that it chose, and writes a copy with the mode fixed, that file
 left out, the clocks propagated and each reference register named by its
 clock pin. The script fails when the copy would name other registers than
 the project's SDC took.

@@ -67,7 +67,7 @@ echo "clean: $(grep -- '-reference_pin' "$work/clean.sdc")"
 # Broken constraints
 # ------------------------------------------------------------------
 
-# The budgets name a register of their own beside the helper's choice.
+# The budgets name a register of their own beside the one of the arrival procedures.
 sed -E 's/^set clk_edge \[at_mean_arrival clk\]/set clk_edge [list -clock clk -reference_pin [get_pins {u_qout.entry[817]$_DFFE_PP_\/CLK}]] ; set unused [at_mean_arrival clk]/' \
   "$sdc" >"$work/other_register.in.sdc"
 run_writer other_register "$work/other_register.in.sdc"
@@ -79,9 +79,9 @@ run_writer no_mode "$work/no_mode.in.sdc"
 expect_failure no_mode $? "no mode selection found"
 
 # The budgets do not count from the mean clock arrival.
-grep -v '^source /opt/signoff' "$sdc" | sed 's/\[at_mean_arrival clk\]/[list -clock clk]/' >"$work/no_helper.in.sdc"
-run_writer no_helper "$work/no_helper.in.sdc"
-expect_failure no_helper $? "no port budget counts from the mean clock arrival"
+grep -v '^source /opt/signoff' "$sdc" | sed 's/\[at_mean_arrival clk\]/[list -clock clk]/' >"$work/no_arrival.in.sdc"
+run_writer no_arrival "$work/no_arrival.in.sdc"
+expect_failure no_arrival $? "no port budget counts from the mean clock arrival"
 
 if [ "$failures" -ne 0 ]; then
   echo "TEST FAIL ($failures cases)"

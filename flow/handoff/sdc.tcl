@@ -74,8 +74,8 @@ if {[lsort -stride 2 $taken] ne [lsort -stride 2 $references]} {
 # Stand-alone copy
 # ------------------------------------------------------------------
 
-# The mode is fixed, the helper is no longer sourced, and each
-# reference register is named by its clock pin.
+# The mode is fixed, the arrival procedures are no longer sourced,
+# and each reference register is named by its clock pin.
 set name [file tail $target]
 if {![regsub {^(#\s*-+\n#\s*)\S+(\s+)([^\n]*?), modes func and shift\n} $text \
         "\\1$name\\2\\3, mode $mode\n" text]} {
@@ -91,7 +91,7 @@ set text [join [lreplace $lines $first $last \
   "# Written by flow/handoff/sdc.tcl from $::env(FLOW_SDC) and the $stage layout" "set sdc_mode $mode"] "\n"]
 if {![regsub {\nsource /opt/signoff/sdc\.tcl\n} $text \
         "\n# The clock trees are built.\nset_propagated_clock \[all_clocks\]\n\n# Registers nearest the mean clock arrival at every corner of the layout\n" text]} {
-  error "no source line of the clock arrival helper in $::env(FLOW_SDC)"
+  error "no source line of the clock arrival procedures in $::env(FLOW_SDC)"
 }
 dict for {clock pin} $references {
   set words "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
