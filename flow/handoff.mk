@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # The stage whose database is handed off, at both levels
-HANDOFF_STAGE   ?= 11_final
+HANDOFF_STAGE   ?= 12_eco
 HANDOFF_RUN     ?=
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    ?= $(HANDOFF_DIR)-work
@@ -34,7 +34,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 # $(call handoff_session,level,sdc,block view,script,log[,settings])
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)/logs $(@D)
-	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/ FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(THREADS) \
+	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/ FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(THREADS) FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
 	FLOW_STAGE=$(HANDOFF_STAGE) FLOW_SDC=$(2) FLOW_BLOCK_LIB="$(3)" FLOW_WORK=$(HANDOFF_WORK)/$(1) $(6) \
 	$(PNR_RUN) -log $(HANDOFF_WORK)/logs/$(5).log $(4) > /dev/null \
 	  || (tail -n 20 $(HANDOFF_WORK)/logs/$(5).log; exit 1)
