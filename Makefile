@@ -368,6 +368,44 @@ check-targets: $(QUAD_FINAL).odb $(TOP_FINAL).odb
 	  --platform $(PLATFORM_JSON) --partition-signoff $(QUAD_SIGNOFF) --top-signoff $(TOP_SIGNOFF))
 
 # ------------------------------------------------------------------
+# Stricter antenna deck on the final GDS of both levels
+# ------------------------------------------------------------------
+
+# The partition's abstract has no antenna data, and the kit's deck counts
+# a driver that only a higher metal joins, so antennas on nets across a
+# partition's edge pass both the router and sign-off. A copy of the kit's
+# deck, made at run time, counts a net as protected only by a diode of its
+# own. It runs on one core, about 10 minutes on the partition and over half
+# an hour on the top, so it stays outside make signoff.
+KLAYOUT       ?= klayout
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR   := $(CHECK_DIR)/antenna
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@grep -q '"d" => diode, var' $@ && grep -q "put('has_diode', 0)" $@ \
+	  || (echo "the kit's antenna deck has changed"; rm -f $@; exit 1)
+
+# $(call antenna_run,gds,top cell)
+antenna_run = $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(2) \
+              -rd report=$(abspath $@) > $(basename $@).log 2>&1 || (tail -n 5 $(basename $@).log; exit 1)
+
+$(ANTENNA_DIR)/wfc_quad.lyrdb: $(ANTENNA_DIR)/strict.drc $(QUAD_GDS)
+	$(call antenna_run,$(abspath $(QUAD_GDS)),wfc_quad)
+
+$(ANTENNA_DIR)/wfc_top.lyrdb: $(ANTENNA_DIR)/strict.drc $(TOP_DIR)/wfc_top.gds
+	$(call antenna_run,$(abspath $(TOP_DIR)/wfc_top.gds),wfc_top)
+
+.PHONY: check-antenna
+check-antenna: SHELL := /bin/bash
+check-antenna: $(ANTENNA_DIR)/wfc_quad.lyrdb $(ANTENNA_DIR)/wfc_top.lyrdb
+	$(call record,antenna,python3 scripts/antenna_summary.py wfc_quad=$(ANTENNA_DIR)/wfc_quad.lyrdb \
+	  wfc_top=$(ANTENNA_DIR)/wfc_top.lyrdb)
+
+# ------------------------------------------------------------------
 # Each check against broken inputs
 # ------------------------------------------------------------------
 
@@ -381,6 +419,8 @@ check-bad-inputs: $(QUAD_FINAL).odb $(TOP_FINAL).odb $(GATE_MODELS)
 	  '$(QUAD_SIGNOFF)/parasitics/{corner}.spef' $(TOP_SDC) '$(TIMER_RUN)' || status=1; \
 	tests/check_targets_bad.sh $(QUAD_FINAL).def $(TOP_FINAL).def $(TOP_FINAL).v $(QUAD_LEF) $(PLATFORM_JSON) \
 	  || status=1; \
+	if [ -f $(ANTENNA_DIR)/wfc_quad.lyrdb ]; then tests/antenna_summary_bad.sh $(ANTENNA_DIR)/wfc_quad.lyrdb \
+	  || status=1; else echo "antenna summary test needs make check-antenna"; status=1; fi; \
 	exit $$status
 
 # ------------------------------------------------------------------
