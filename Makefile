@@ -40,7 +40,7 @@ design_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(op
 QUAD_RTL   := $(call design_files,designs/wfc_quad.json)
 TOP_RTL    := $(call design_files,designs/wfc_top.json)
 SKY130_RTL := $(subst rtl/ihp/,rtl/sky130/,$(TOP_RTL))
-BENCH      := tb/wfc_tb.sv
+BENCH      := tb/wfc_tb.sv tb/wfc_gate_monitor.sv tb/wfc_gate_tb.sv
 TESTS       = $(sort $(basename $(notdir $(wildcard tests/cases/*.cmd))))
 
 .PHONY: cases sim sim-sky130 synth-quad synth-top synth equiv equiv-quad equiv-top lint early check
@@ -68,12 +68,13 @@ SKY_MODELS  := $(SKY_LIB)/sky130_fd_sc_hd/verilog/primitives.v \
                $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
                $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-# Registers start from random values, as in the sign-off runs
+# Registers start from random values, as in the sign-off runs. The top
+# wraps the sign-off bench with the clock gating check of the partitions.
 VERILATOR  ?= verilator
 VL_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
               --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
-              --top-module wfc_tb -j $(THREADS)
+              --top-module wfc_gate_tb -o Vwfc_tb -j $(THREADS)
 
 # The kit's model of the clock gate works only in a timing simulator, so
 # the testbench takes this one, a latch that is open while the clock is low.
