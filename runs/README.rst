@@ -51,6 +51,7 @@ until the run reaches the stage that gives them.
    R7   1ae54e1  routed, GDS (G2)          wfc_top   +1.222  0       +0.109   -         0    139,686        ``signoff-02.rst``
    T4   1ae54e1  sign-off of R7, FAIL      wfc_top   +0.956  0       +0.107   -         0    18,881 (4)     ``signoff-02.rst``
    C4   1ae54e1  project checks (G2)       both      +0.870  -       +0.044   -         -    -              ``signoff-02.rst``
+   M2   e33cd05  mutants, clock gating     wfc_quad  -       -       -        -         -    -              ``mutants-02.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
