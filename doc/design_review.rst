@@ -177,11 +177,6 @@ specification.
      - A ``rst_n`` asserted 0.3 ns after the clock edge of a calibration write cleared the memory's enable and address inside its hold time. The write could land in another cell, and later events used the damaged word.
      - Load mode is on after ``rst_n``, so no event is taken until software has reloaded the tables and cleared it (plan, section 6).
      - Run ``reset_clk`` (``reset_load_mode``), and the bench's check that ``evt_ready`` stays low while load mode is set.
-   * - DR-30
-     - medium
-     - The partition's mutant row in ``signoff/pending`` was marked as a fault of the sign-off command, although the command documents that a mutant whose proof is undecided stays a survivor, to be answered by a test.
-     - The row gives the figure and each survivor's cause without that mark. A testbench check of the clock gating rule (plan, section 7.3) runs in ``make sim``, and each other survivor was examined for a test at the ports.
-     - Partition mutant check on the same draw, run M2 on commit ``e33cd05``: 25 of 30, one short of the bar, so the row stays. The gating check fails on the clock gate mutant in all ten runs and passes on the design.
 
 3. Review of the first full pass
 ================================
@@ -209,6 +204,11 @@ followed are below. DR-28 is not fixed, and stays open in ``signoff/pending``.
      - Two top buffers drove 340.1 and 310.7 fF against 300 fF at slow in sign-off, while the flow's extraction read them under the limit.
      - The flow's vias take the technology LEF's cut resistances, which the open flow's wire values had cut to a tenth. Wire capacitance at slow stays up to 18% under sign-off's, so the new ECO stage holds loads 20% and slews 25% under their limits on the routed layout of both levels.
      - ``runs/eco-01.rst`` (same routed layout before and after), and the electrical check of the next whole sign-off run.
+   * - DR-30
+     - high
+     - The partition's mutant row in ``signoff/pending`` was marked as a fault of the sign-off command, although the command documents that a mutant whose proof is undecided stays a survivor, to be answered by a test.
+     - The row gives the figure and each survivor's cause without that mark. A testbench check of the clock gating rule (plan, section 7.3) runs in ``make sim``, and each other survivor was examined for a test at the ports.
+     - Partition mutant check on the same draw, run M2 on commit ``e33cd05``: 25 of 30, one short of the bar, so the row stays. The gating check fails on the clock gate mutant in all ten runs and passes on the design.
    * - DR-31
      - medium
      - The kit's stricter antenna deck had been run on one top GDS only.

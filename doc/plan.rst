@@ -566,7 +566,9 @@ load mode is active, so one event is never coded under two settings.
 Mode ``func`` runs ``clk`` at 9.71 ns and ``pclk`` at 40 ns. Mode ``shift``
 runs both at 40 ns with ``scan_en`` and ``scan_mode`` at 1. Every channel's
 pipeline from calibration to packer is clocked through its own ``wfc_cg``,
-enabled while the channel is open or still has samples or bits in flight.
+enabled while the channel is open or still has samples or bits in flight,
+and for a load-port access to its calibration memory, whose read register
+is behind the same gate.
 Each output bank's SRAM clock goes through its own ``wfc_cg``, enabled in
 cycles with an access to it. The clock gates' test enable is ``scan_en``.
 

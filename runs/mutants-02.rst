@@ -54,7 +54,11 @@ The check watches clocks inside the partitions. A trial reference from the
 sign-off testbench into a partition failed the sign-off design check
 (``fail bench/inside``), so the check sits in a wrapper, ``wfc_gate_tb``,
 which only the ``make`` runs build. The sign-off runs still take ``wfc_tb``
-alone, and so they do not catch mutant 11.
+alone, and so they do not catch mutant 11. The wrapper was also tried as an
+extra bench of the partition's sign-off configuration. Its design and bench
+checks passed, but the mutant runs build the RTL as the command reads it,
+where the partition's internal names differ, and the wrapper did not build
+there (``Can't find definition of 'gclk'``), so it cannot count either.
 
 The wrapper was built from the sign-off run's own sources, mutated partition
 included, and each of the ten runs was repeated with that run's plusargs and

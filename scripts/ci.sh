@@ -78,6 +78,10 @@ run_step model-tests python3 model/test_model.py
 run_step cases-current bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases'
 run_step cases-consistent bash -c 'python3 model/wfc_system.py tests/cases/*.cmd'
 
+# The make runs add the clock gating check, which reaches inside the
+# partitions and so stays out of the sign-off runs.
+run_step sim-gating make sim THREADS=4
+
 
 # ------------------------------------------------------------------
 # Partition through global placement, and equivalence
