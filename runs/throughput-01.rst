@@ -3,12 +3,12 @@
 .. ------------------------------------------------------------------
 
 =========================================
-Run P1: event rate with late pulses at 2:1
+Run B1: event rate with late pulses at 2:1
 =========================================
 
 The requirement asks for one event every 128 cycles at 2:1 or better, for
 any waveform. The plan met it only when each channel's first data word
-reached its bank within about 45 cycles of the start. Run P1 measures the
+reached its bank within about 45 cycles of the start. Run B1 measures the
 worst waveform that 2:1 allows and studies three changes of the event
 control and the stream on a copy of the RTL. None of the three is in the
 design.
