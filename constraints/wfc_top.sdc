@@ -151,14 +151,7 @@ set reset_inputs [get_ports {rst_n presetn}]
 # rst_n and presetn assert asynchronously and are released through the
 # reset synchronizers, so they have no clock. Bound them to one clk period
 # and take them out of hold, which a synchronizer does not need.
-if {$sdc_mode eq "shift"} {
-    # While shifting, the synchronizers are bypassed and the tester drives
-    # both resets with the scan inputs, so they get the scan inputs' budget.
-    set_input_delay {*}$clk_edge  -max $scan_budget [get_ports rst_n]
-    set_input_delay {*}$pclk_edge -max $scan_budget [get_ports presetn]
-} else {
-    set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
-}
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ------------------------------------------------------------------

@@ -146,12 +146,15 @@ def judge_session(report, args, mode, status, rows, text, log):
     # an endpoint with no check, and is allowed where it is named.
     setup = [row for row in rows if row[0] == "constraints"]
     found = re.findall(r"^Warning: There (?:is|are) (\d+) (.*?)\.?\n((?:  .*\n)*)", text, re.M)
-    problems, allowed = [], []
+    problems, allowed, bounded = [], [], []
+    bounded_pins = {row[1] for row in rows if row[0] == "bounded" and len(row) == 3}
     for count, what, listed in found:
         names = [line.strip() for line in listed.splitlines()]
         if what.startswith("unconstrained endpoint"):
             allowed += [name for name in names if name in args.unread]
             names = [name for name in names if name not in args.unread]
+            bounded += [name for name in names if name in bounded_pins]
+            names = [name for name in names if name not in bounded_pins]
             if names:
                 problems.append(f"{len(names)} unconstrained endpoints ({' '.join(names[:6])})")
         else:
@@ -159,7 +162,8 @@ def judge_session(report, args, mode, status, rows, text, log):
     clean = len(setup) == 1 and (setup[0][1] == "1" or (found and not problems))
     report.add(f"{mode} endpoints", clean and not problems,
                ("; ".join(problems) if problems else "check_setup clean" if clean else "check_setup not clean")
-               + (f", unread inputs allowed: {' '.join(allowed)}" if allowed else ""))
+               + (f", unread inputs allowed: {' '.join(allowed)}" if allowed else "")
+               + (f", bounded by a maximum delay only: {' '.join(bounded)}" if bounded else ""))
 
     # Worst slacks, reported
     for corner in args.corners:

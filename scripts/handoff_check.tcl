@@ -50,6 +50,31 @@ puts "read $::env(CHECK_SDC)"
 result constraints [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
                       -generated_clocks]
 
+# check_setup also lists an endpoint that only a set_max_delay bounds,
+# such as a partition's reset pin behind the scan reset bypass. The worst
+# maximum path into each listed endpoint is reported, so that a bounded
+# endpoint can be told from one with no constraint at all.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listed [sta::redirect_string_end]
+foreach line [split $listed "\n"] {
+  set name [string trim $line]
+  if {![string match "  *" $line] || $name eq ""} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_checks -to $pins -path_delay max -format end -digits 3
+  set report [sta::redirect_string_end]
+  if {[regexp {max_delay/setup group path delay} $report]
+      && [regexp -line {^\S+.*\s([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $report -> required actual slack]} {
+    result bounded $name $slack
+  }
+}
+
 # ------------------------------------------------------------------
 # Worst slack of each corner
 # ------------------------------------------------------------------
