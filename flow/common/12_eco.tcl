@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] scan.tcl]
 
 set ::clock_tree_built 1
 load_stage 11_final {slow fast}
@@ -40,6 +41,38 @@ global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin_pct -slew_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
+
+# Timing repair can take the buffer at an input port out to speed a
+# path, which leaves the port's wire on logic. Such a port gets a buffer
+# of its own again.
+proc has_output {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clocks [clock_ports]
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clocks} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![master_matches $inst $platform(buffers)] && [has_output $inst]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    puts "eco: input [$bterm getName] buffered again"
+    insert_buffer -buffer_cell $platform(buffer_cell) -net [$net getName] \
+      -buffer_name [$bterm getName]_eco_input -net_name [$bterm getName]_eco_buffered
+  }
+}
 
 # ------------------------------------------------------------------
 # Legalize new and resized cells only
