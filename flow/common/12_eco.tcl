@@ -69,8 +69,10 @@ foreach bterm [[block] getBTerms] {
   }
   if {$logic} {
     puts "eco: input [$bterm getName] buffered again"
+    # A bus bit's brackets in an instance name break the DEF and SPEF names.
+    set base [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -buffer_cell $platform(buffer_cell) -net [$net getName] \
-      -buffer_name [$bterm getName]_eco_input -net_name [$bterm getName]_eco_buffered
+      -buffer_name ${base}_eco_input -net_name ${base}_eco_buffered
   }
 }
 
