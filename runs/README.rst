@@ -52,6 +52,13 @@ until the run reaches the stage that gives them.
    T4   1ae54e1  sign-off of R7, FAIL      wfc_top   +0.956  0       +0.107   -         0    18,881 (4)     ``signoff-02.rst``
    C4   1ae54e1  project checks (G2)       both      +0.870  -       +0.044   -         -    -              ``signoff-02.rst``
    M2   e33cd05  mutants, clock gating     wfc_quad  -       -       -        -         -    -              ``mutants-02.rst``
+   E1   408bb63  ECO on the R7 layout      wfc_top   +0.999  0       +0.136   -         0    139,931 (3)    ``eco-01.rst``
+   B1   88a506c  testbench, late pulses    wfc_top   -       -       -        -         -    -              ``throughput-01.rst``
+   L7   ce70a1d  routed, ECO, GDS (G3)     wfc_quad  +1.124  0       +0.129   -         0    81,862 (3)     ``signoff-03.rst``
+   Q9   ce70a1d  sign-off of L7, OPEN      wfc_quad  +1.348  0       +0.133   -         0    24,818 (4)     ``signoff-03.rst``
+   R8   ce70a1d  routed, ECO, GDS (G3)     wfc_top   +1.273  0       +0.138   -         0    140,266 (3)    ``signoff-03.rst``
+   T5   ce70a1d  sign-off of R8, stopped   wfc_top   -       -       -        -         -    -              ``signoff-03.rst``
+   A1   ce70a1d  stricter antenna deck     both      -       -       -        -         0    -              ``antenna-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -83,3 +90,9 @@ parasitics of both levels; C3 used the top's parasitics of a sign-off run
 of ``parasitics`` alone on R6. R6 and C3 re-ran the layout stages alone, on a
 top netlist synthesized before the stream change of commit ``1dcb82a``.
 
+E1 gives the sign-off command's slacks of the ECO stage on the R7 layout
+(``--only slack,electrical``). Runs G3 and G4 are whole ``make signoff``
+runs with the ECO stage. The flow's slacks of L7 and R8 are the ECO stage's
+own final report. T5 was stopped during its DRC after its electrical check
+had failed, so it recorded no figures. A1 counts the markers of the
+stricter antenna deck, which found none.
