@@ -65,3 +65,28 @@ The top's figures are written only at the end of its run, so the stopped
 run left none. The flow's own final figures of R8 were +1.273 ns setup
 and +0.138 ns hold after the ECO stage, against +1.273 ns and +0.087 ns at
 ``11_final``.
+
+2. Run G4
+=========
+
+Run G4 was made at commit ``7e18786``, with the port buffers restored by
+the ECO stage. Its layouts are L8 and R9. The partition's run Q10 gave the
+same result as Q9, OPEN on its mutant bar alone with the same figures, since
+nothing of the partition had changed. The ECO stage of the top buffered
+``presetn``, ``scan_mode``, ``apb_pwrite`` and ``apb_paddr[4]`` again, and
+the top's electrical check passed, but its parasitics check failed:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 135 s
+         fail slow_1p08V_125C: 2 of 29848 loaded nets have no or partial parasitics
+         (unrouted or open?): apb_paddr[4], apb_paddr_4__eco_buffered13124
+
+Both nets were routed in the DEF. The new buffer of ``apb_paddr[4]`` had
+kept the bus bit's brackets in its instance name
+(``apb_paddr[4]_eco_input13539``), which the names of the extracted
+parasitics did not match, while the other three buffers, named without
+brackets, were read in full. The ECO stage now names the restored buffers
+from the port's name with every character other than letters, digits and
+underscores replaced (commit ``b7cee6e``). The top's run T6 was stopped
+after its first checks, all of which but this one had passed.
