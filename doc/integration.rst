@@ -19,13 +19,15 @@ repeated here. This document gives what the chip needs to place, supply,
 clock, reset and test the block, and the views that ``make handoff``
 writes.
 
-The design is not signed off (section 12). Figures marked "flow build"
-come from the flow build of commit ``ee61fb1``, whose final reports
-give the figures of layouts L6 and R7, and from the hand-off views
-written from it. Figures of
-the sign-off command come from run G2 (commit ``1ae54e1``), whose runs are
-Q8 (partition), T4 (top) and C4 (project checks), as recorded in
-``runs/signoff-02.rst``.
+The design is not signed off (section 12). The figures are those of run
+G5, a whole ``make signoff`` at commit ``583af01``. Its runs are the
+partition's layout L9 and sign-off Q11, the top's layout R10 and sign-off
+T7, and the project's checks C5. Layout figures come from the flow's final
+stage ``12_eco``, and figures marked "hand-off views of G5" come from the
+views that ``make handoff`` wrote from the final databases of G5 and from
+their read-back. Where a run of G5 had not yet reported a figure, the
+figure of run G2 (commit ``1ae54e1``, runs Q8, T4 and C4) is given and
+marked as such.
 
 2. Outline and pins
 ===================
@@ -36,7 +38,7 @@ Q8 (partition), T4 (top) and C4 (project checks), as recorded in
 The block is a rectangle, long side east-west, with its origin at the
 south-west corner. The partitions stand in a row along the south edge, the
 output banks at the north edge and the east strip beside the row. The
-outlines below are those of the LEF views (flow build).
+outlines below are those of the LEF views (hand-off views of G5).
 
 .. table:: Outlines
 
@@ -49,7 +51,7 @@ outlines below are those of the LEF views (flow build).
    =========  ===================  =========================================
 
 The macros of the top are placed as below (lower-left corners, orientation
-N).
+N, layout R10).
 
 .. table:: Macros of wfc_top
 
@@ -76,8 +78,8 @@ The pin sides follow the plan, section 8. Pins are 0.20 x 0.72 um on the
 south and north edges and 0.72 x 0.20 um on the east edge, and each reaches
 the outline. Spans and pitches are taken between pin centers. Each signal
 pin carries its antenna data in the LEF view (section 9). The table gives
-the pins by group, from the flow's pin scripts and the LEF view (flow
-build).
+the pins by group, from the flow's pin scripts and the LEF view (hand-off
+views of G5).
 
 .. table:: wfc_top pins
 
@@ -87,7 +89,7 @@ build).
    adc_sample, adc_cell, adc_valid  south  Metal2, Metal4  x 262.56 to 4379.52   0.48 um
    trig_in_data, trig_in_valid      south  Metal2, Metal4  x 1144.80 to 3458.88  0.48 um
    trig_out_data, trig_out_valid    north  Metal2, Metal4  x 1140.48 to 3455.04  0.48 um
-   every other port                 east   Metal3, Metal5  y 1576.68 to 1754.76  0.84 um
+   every other port                 east   Metal3, Metal5  y 1577.52 to 1752.24  0.84 um
    ===============================  =====  ==============  ====================  ==========
 
 The ADC pins of channel c lie directly below the pins of its partition, so
@@ -101,8 +103,8 @@ channel (x 1126.08 to 1155.84 um), bits 32 to 63 in the middle one (x
 above its input's channel, 2 um or more inside it.
 
 The east edge holds the clocks, resets, event start, stream, APB and scan
-ports. ``clk`` is on Metal3 at y = 1672.44 um and ``pclk`` on Metal3 at
-y = 1675.80 um. Four east pins lie outside the span of the table, at the
+ports. ``clk`` is on Metal5 at y = 1674.96 um and ``pclk`` on Metal3 at
+y = 1635.48 um. Four east pins lie outside the span of the table, at the
 ends of the edge: ``apb_penable`` and ``scan_in[16]`` at y = 10.08 um, and
 ``scan_in[17]`` and ``scan_in[18]`` at y = 1939.56 um.
 
@@ -123,7 +125,7 @@ listed in the interface specification, section 7, and in its LEF view.
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply
 pins are the east-west straps of its grid on TopMetal2, listed below from
-the LEF view (flow build).
+the LEF view (hand-off views of G5).
 
 .. table:: wfc_top supply pins
 
@@ -164,16 +166,17 @@ divides it as 2% inside a partition and 1% in the top, since the two drops
 add. That leaves no share of the 3% for the chip's grid, so the drop from
 the chip's supply to the block's TopMetal2 pins falls within the chip's own
 budget. The drops measured by the sign-off command at the workload's power
-are given below.
+are given below. The top's run T7 and the project's checks C5 of G5 had
+not reported when these notes were written, so their rows give run G2.
 
-.. table:: Static IR drop, run G2
+.. table:: Static IR drop
 
    =============================  ===========  ===========  =======
    Level                          VDD          VSS          Share
    =============================  ===========  ===========  =======
-   wfc_quad (run Q8)              0.068%       0.063%       2%
-   wfc_top (run T4)               0.095%       0.086%       1%
-   Sum (run C4)                   0.163%       0.148%       3%
+   wfc_quad (run Q11, G5)         0.059%       0.061%       2%
+   wfc_top (run T4, G2)           0.095%       0.086%       1%
+   Sum (run C4, G2)               0.163%       0.148%       3%
    =============================  ===========  ===========  =======
 
 4. Clocks
@@ -189,47 +192,55 @@ The table gives, for each corner, the insertion delay from the clock pin
 to the earliest and the latest sink (the clock tree paths of the Liberty
 views, at zero input slew), and the arrival at the registers behind the pin
 (mean, earliest and latest, from the files ``*.latency``). The partition's
-figures count from its own clock pin (flow build).
+figures count from its own clock pin (hand-off views of G5). The delays are
+longer than in the earlier builds, because the flow's vias now carry the
+cut resistance of the technology LEF, as the sign-off extraction does.
 
 .. table:: Clock insertion delay and register arrival (ns)
 
    ============  ======  ==============  ======================  ==================  =========
    Clock         Corner  Tree paths      Register arrival, mean  Earliest to latest  Registers
    ============  ======  ==============  ======================  ==================  =========
-   top clk       slow    0.910 to 2.645  2.656                   2.565 to 2.777      5,163
-   top clk       typ     0.613 to 1.766  1.778                   1.711 to 1.854      5,163
-   top clk       fast    0.439 to 1.264  1.269                   1.216 to 1.327      5,163
-   top pclk      slow    0.759 to 0.801  0.829                   0.821 to 0.841      115
-   top pclk      typ     0.482 to 0.511  0.529                   0.522 to 0.536      115
-   top pclk      fast    0.328 to 0.349  0.362                   0.358 to 0.367      115
-   wfc_quad clk  slow    0.321 to 1.496  1.445                   1.343 to 1.571      5,440
-   wfc_quad clk  typ     0.223 to 0.961  0.936                   0.866 to 1.010      5,440
-   wfc_quad clk  fast    0.167 to 0.666  0.643                   0.595 to 0.699      5,440
+   top clk       slow    0.951 to 3.359  3.323                   3.138 to 3.527      5,163
+   top clk       typ     0.685 to 2.311  2.265                   2.108 to 2.426      5,163
+   top clk       fast    0.521 to 1.714  1.658                   1.515 to 1.800      5,163
+   top pclk      slow    1.696 to 1.918  1.972                   1.956 to 2.014      115
+   top pclk      typ     1.116 to 1.288  1.315                   1.279 to 1.352      115
+   top pclk      fast    0.783 to 0.922  0.942                   0.898 to 0.969      115
+   wfc_quad clk  slow    0.842 to 2.072  2.039                   1.941 to 2.176      5,440
+   wfc_quad clk  typ     0.550 to 1.382  1.337                   1.269 to 1.451      5,440
+   wfc_quad clk  fast    0.382 to 0.980  0.930                   0.878 to 1.029      5,440
    ============  ======  ==============  ======================  ==================  =========
 
 Every port budget counts from the mean clock arrival at the block's
-registers, as in the interface specification. The hand-off SDC names the
-register whose arrival lies nearest that mean at every corner as the
-reference pin of each budget. Those registers are given below.
+registers, as in the interface specification. The hand-off SDC names one
+register for each clock as the reference pin of every budget at all three
+corners, the register that the project's constraints take. Those registers
+are given below, with their arrival and the mean arrival of the level at
+slow, typ and fast, as found in the session that wrote the SDC (hand-off
+views of G5).
 
-.. table:: Reference registers of the hand-off SDC (flow build)
+.. table:: Reference registers of the hand-off SDC
 
-   ========  =====  =========================================  ========================
-   Level     Clock  Register clock pin                         Arrival slow, typ, fast
-   ========  =====  =========================================  ========================
-   wfc_top   clk    ``u_asm.feature[0][783]$_DFFE_PP_/CLK``    2.559, 1.693, 1.193 ns
-   wfc_top   pclk   ``u_apb.cross_cell[13]$_DFFE_PP_/CLK``     0.919, 0.583, 0.391 ns
-   wfc_quad  clk    ``u_qout.entry[818]$_DFFE_PP_/CLK``        1.549, 0.991, 0.668 ns
-   ========  =====  =========================================  ========================
+   ========  =====  ===========================================  ===================  ===================
+   Level     Clock  Register clock pin                           Arrival (ns)         Level mean (ns)
+   ========  =====  ===========================================  ===================  ===================
+   wfc_top   clk    ``u_slice3.quad_ld_wdata[5]$_DFF_P_/CLK``    3.264, 2.247, 1.664  3.193, 2.169, 1.581
+   wfc_top   pclk   ``u_apb.cross_addr[0]$_DFFE_PP_/CLK``        1.922, 1.277, 0.909  1.921, 1.275, 0.907
+   wfc_quad  clk    ``u_qout.entry[1588]$_DFFE_PP_/CLK``         1.977, 1.290, 0.893  1.976, 1.290, 0.893
+   ========  =====  ===========================================  ===================  ===================
+
+The top's ``clk`` reference is reached 0.07 to 0.08 ns after the mean at
+every corner, which costs hold margin at the outputs (section 6).
 
 The chip's clock tree must therefore reach the block's ``clk`` pin earlier
 than its own registers that face the block's ports, by the block's mean
-register arrival at each corner (2.656 ns at slow), so that both sides of
+register arrival at each corner (3.323 ns at slow), so that both sides of
 every port path are clocked alike. The same holds for ``pclk``. The
 constraints allow 0.29 ns of setup and 0.05 ns of hold uncertainty for the
 skew and jitter left between the two trees. Each clock pin is driven in the
 constraints by an ``sg13g2_buf_4``, and the chip's driver must be at least
-as strong. The top's timing views give a shortest ``clk`` period of 8.19 ns
+as strong. The top's timing views give a shortest ``clk`` period of 8.44 ns
 at slow.
 
 5. Resets and start-up
@@ -269,27 +280,27 @@ domain, its load mode and its tables unchanged.
 The budgets of the hand-off SDC are those of the specification. They
 count from the mean register arrival of the port's clock (section 4) and
 hold in both modes. The worst slack of each group, read back from the
-hand-off views (``make handoff-check``, flow build, the worst of the three
-corners with the flow's extraction), is given beside it, in mode ``func``
-unless the row names ``shift``.
+hand-off views (``make handoff-check``, hand-off views of G5, the worst of
+the three corners with the flow's extraction), is given beside it, in mode
+``func`` unless the row names ``shift``.
 
 .. table:: Port budgets and slack as delivered
 
    ===========================================  =========  ==========  ===========  ===========  ==========
    Ports                                        Clock      Input (ns)  Output (ns)  Worst setup  Worst hold
    ===========================================  =========  ==========  ===========  ===========  ==========
-   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.216 ns    +0.136 ns
-   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.377 ns    +0.293 ns
-   evt_ready                                    clk        -           3.9          +3.328 ns    +0.510 ns
-   m_axis_tready                                clk        3.9         -            +1.651 ns    +0.323 ns
-   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.520 ns    +0.098 ns
-   trig_in_data, trig_in_valid                  clk        5.3         -            +1.131 ns    +0.456 ns
-   trig_out_data, trig_out_valid                clk        -           5.3          +3.099 ns    +0.057 ns
-   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +17.165 ns   +0.166 ns
-   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +22.487 ns   +0.174 ns
-   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.800 ns    +0.108 ns
-   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +24.090 ns   +0.108 ns
-   rst_n, presetn                               none       9.71 bound  -            +9.080 ns    -
+   adc_sample, adc_cell, adc_valid              clk        4.4         -            +2.763 ns    +0.300 ns
+   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +1.358 ns    +0.438 ns
+   evt_ready                                    clk        -           3.9          +2.074 ns    +0.958 ns
+   m_axis_tready                                clk        3.9         -            +1.076 ns    +0.461 ns
+   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.435 ns    +0.141 ns
+   trig_in_data, trig_in_valid                  clk        5.3         -            +1.089 ns    +0.494 ns
+   trig_out_data, trig_out_valid                clk        -           5.3          +2.797 ns    -0.102 ns
+   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +13.215 ns   +0.182 ns
+   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +18.548 ns   +0.938 ns
+   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.588 ns    +0.327 ns
+   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.878 ns   +0.327 ns
+   rst_n, presetn                               none       9.71 bound  -            +9.225 ns    -
    ===========================================  =========  ==========  ===========  ===========  ==========
 
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 10 fF in
@@ -298,11 +309,24 @@ the other scan bits to ``clk``. ``apb_penable`` is read by nothing, since
 the APB block follows the transfer from ``apb_psel`` (APB3 makes the access
 phase the cycle after setup), so it has no timing.
 
+The pass-through outputs miss hold in the read-back. ``trig_out_data[31]``
+has -0.102 ns at fast and ``trig_out_data[0]`` -0.032 ns at typ, in both
+modes, against +0.092 ns at slow. The read-back check only reports port
+slacks, so its PASS does not cover these figures, and they are not a pass.
+The hand-off SDC takes the top's ``clk`` reference register (section 4) at
+every corner, and in the fast path its clock arrives at 1.766 ns, which is
+0.108 ns after the mean register arrival of the fast view (1.658 ns). The
+hand-off SPEF files are also the flow's single extraction (section 12,
+item 7). Taken from the fast mean, the same path would have about
++0.006 ns. The sign-off command times each corner with its own reference
+register and its own extraction, and its figures for the top are given in
+section 12, item 1.
+
 7. Scan and test
 ================
 
 The block has 19 scan chains, each shifting on one clock. The chain
-lengths below are from the layout's chain reports (flow build).
+lengths below are from the layout's chain reports (layouts L9 and R10).
 
 .. table:: Scan chains
 
@@ -320,7 +344,9 @@ tester holds both at 1 and both resets inactive, and runs ``clk`` and
 ``pclk`` in phase at 40 ns. ``scan_en`` selects the scan path of every
 flop and is the test enable of every clock gate. ``scan_mode`` bypasses the
 two reset synchronizers. In functional operation both must be held at 0.
-The scan shift of every chain through the final netlists passed in run C4.
+The scan shift of every chain through the final netlists passed in run C4
+of G2. The project's checks C5 of G5 had not reported when these notes
+were written.
 
 8. SRAMs
 ========
@@ -338,14 +364,19 @@ the block. The SRAMs are not on the scan chains.
 9. Antennas
 ===========
 
-The flow inserted antenna diodes (``sg13g2_antennanp``) where routing
-needed them, 11 in each partition and 1,317 in the top, and its final
-antenna check found no violation at either level (flow build). Every
-signal pin of the LEF views carries its partial metal area, gate area and
-maximum ratios, so that the chip's router can judge the wire that it adds
-at each pin. In run G1 the kit's antenna deck, run on the top's GDS in a
-stricter form that counts no diode reached only through a higher metal,
-gave no marker.
+The flow inserted antenna diodes (``sg13g2_antennanp``), 6 in each
+partition and 1,309 in the top, and the antenna checks of its detailed
+routing and of ``12_eco`` found no violation at either level (layouts L9
+and R10). In the partition, global and detailed routing added 3 diodes
+each. In the top, 1,275 diodes are placed before routing beside every
+partition input pin and every gate that a partition drives, because the
+partition's abstract carries no antenna data for the top's router. Routing
+added 32 more and the ECO stage 2. Every signal pin of the LEF views
+carries its partial metal area, gate area and maximum ratios, so that the
+chip's router can judge the wire that it adds at each pin. The kit's
+antenna deck in the stricter form of run A1, which
+counts no diode reached only through a higher metal, found no marker on
+the GDS of either level of G5, as on those of G3.
 
 10. Power at the workload
 =========================
@@ -353,23 +384,24 @@ gave no marker.
 The sign-off command measured the power below on the final netlists with
 extracted parasitics, at the typical corner, while the testbench's
 workload ran at 9.71 ns. The top's figure counts each partition at its own
-run's figure.
+run's figure. The top's run T7 of G5 had not reported when these notes
+were written, so its row gives run G2.
 
-.. table:: Power, run G2
+.. table:: Power at the workload
 
-   ========  ===========  =======
+   ========  ===========  ===========
    Level     Power        Run
-   ========  ===========  =======
-   wfc_quad  9.97 mW      Q8
-   wfc_top   75.2 mW      T4
-   ========  ===========  =======
+   ========  ===========  ===========
+   wfc_quad  10.29 mW     Q11 (G5)
+   wfc_top   75.2 mW      T4 (G2)
+   ========  ===========  ===========
 
 11. Hand-off views
 ==================
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``
 from the final databases and the committed files. The stage handed off is
-``HANDOFF_STAGE`` (``11_final`` until an ECO stage exists), and
+``HANDOFF_STAGE`` (``12_eco``, the ECO stage), and
 ``HANDOFF_RUN`` must name the sign-off run of the views, which the
 manifest (``manifest.txt``, with each file's size and SHA-256 and the
 commit) records. ``make handoff-check`` reads each level's views back in
@@ -383,8 +415,9 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
    ========================  ===============================  ====================================
    File                      Content                          Checked with
    ========================  ===============================  ====================================
-   NAME.gds                  merged layout, SRAMs and, for    DRC and LVS by the sign-off command
-                             the top, the partitions          in run G2, not on the flow build
+   NAME.gds                  merged layout, SRAMs and, for    DRC and LVS by the sign-off command,
+                             the top, the partitions          the partition's clean in run Q11 of
+                                                              G5, the top's run T7 not reported
    NAME.lef                  abstract: outline, pins as       the partition's by the top's layout
                              placed, obstructions cut to the  and sign-off; the top's read once by
                              outline, supply pins             the layout tool
@@ -399,8 +432,10 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
    NAME_CORNER.spef          extracted parasitics, one per    ``make handoff-check``: every driven
                              corner                           net annotated
    NAME_MODE.sdc             stand-alone constraints of       ``make handoff-check``: nothing
-                             ``func`` and ``shift``           unmatched, every endpoint timed
-                                                              but four (section 12)
+                             ``func`` and ``shift``           unmatched, every endpoint timed,
+                                                              the top's ``rst_n`` paths into the
+                                                              partitions in ``shift`` bounded by
+                                                              a maximum delay only
    NAME_srams.txt            SRAM macros and their views      none
    ========================  ===============================  ====================================
 
@@ -414,8 +449,9 @@ clock pin. The script fails when the copy would name other registers than
 the project's SDC took.
 
 The partition's LEF, Liberty, latency and SPEF files are the flow's own,
-the views that the top was laid out and signed off against, and
-``make handoff`` refuses a view older than the database handed off. The
+written from its ``12_eco`` database, the views that the top was laid out
+and signed off against, and ``make handoff`` refuses a view older than the
+database handed off. The
 top's timing views are written from its final database with its func
 constraints, without the case analysis on ``scan_en`` and ``scan_mode``,
 so that the chip keeps the arcs of its scan and reset-bypass pins. Each
@@ -428,42 +464,69 @@ sky130 SRAMs have typical timing only (``runs/sky130-reference.rst``).
 12. Open items
 ==============
 
-The items below are open at the flow build of commit ``ee61fb1``.
+The items below are open at run G5 (commit ``583af01``).
 
 .. table:: Open items
 
    ==  ===========================================  =========================================
    #   Item                                         State
    ==  ===========================================  =========================================
-   1   Sign-off of both levels                      Run G2 gave OPEN for the partition (its
-                                                    mutant bar) and FAIL for the top (two
-                                                    buffers over 300 fF), and the ECO stage
-                                                    that would mend the top is not written.
-                                                    The flow build has no sign-off run.
-   2   Reset paths into the partitions in mode      The read-back check fails at the top:
-       ``shift``                                    with the partitions read by their timing
-                                                    views, the paths from ``rst_n`` to the
-                                                    four partitions' ``rst_n`` pins are
-                                                    unconstrained. The project's own SDC
-                                                    gives the same. Flat timing times them
-                                                    inside the partitions.
-   3   Static IR drop with the chip's feed points   Not measured (section 3.2).
-   4   Corners of the hand-off parasitics           The flow's extraction has one set of
+   1   Sign-off of both levels                      Run Q11 of G5 gave OPEN for the
+                                                    partition on its mutant bar alone
+                                                    (item 2), with setup +1.348 ns, hold
+                                                    +0.133 ns, DRC and LVS clean. The top's
+                                                    run T7 had not reported when these
+                                                    notes were written. Its last whole
+                                                    run with figures, T4 of G2, gave FAIL
+                                                    on two buffers over 300 fF, with setup
+                                                    +0.956 ns and hold +0.107 ns. The ECO
+                                                    stage mends them (run E1 on the G2
+                                                    layout: setup +0.999 ns, hold
+                                                    +0.136 ns, every electrical item
+                                                    passed).
+   2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
+                                                    85%, run M2). None of the five
+                                                    survivors changes an output of the
+                                                    partition. One, a channel clock gate
+                                                    held open, is caught by the clock
+                                                    gating check of ``make sim``, which the
+                                                    sign-off testbench cannot run.
+   3   Levels check of the top                      Follows the partition's verdict, so it
+                                                    stays open with item 2.
+   4   Event rate at 2:1 with late pulses           The workload gives 130.56 cycles per
+       (DR-28)                                      event against at most 128, and events
+                                                    whose channels complete their first
+                                                    word as late as the code lengths allow
+                                                    are sustained at 150.00 (run Q11 of
+                                                    G5). A start waits until every
+                                                    channel queue holds at most one word,
+                                                    and the single-port output banks bind
+                                                    next.
+   5   Hold at the pass-through outputs in the      The read-back of the hand-off views
+       hand-off views                               gives -0.102 ns at fast on
+                                                    ``trig_out_data[31]`` and -0.032 ns at
+                                                    typ on ``trig_out_data[0]``, not a
+                                                    pass. The hand-off SDC takes one
+                                                    reference register for all corners,
+                                                    whose fast arrival lies 0.108 ns after
+                                                    the fast mean, with the flow's single
+                                                    extraction (item 7). Against the fast
+                                                    mean the slack is about +0.006 ns.
+                                                    Sign-off judges each corner with its
+                                                    own reference and extraction.
+   6   Static IR drop with the chip's feed points   Not measured (section 3.2).
+   7   Corners of the hand-off parasitics           The flow's extraction has one set of
                                                     rules, so the SPEF files of the three
                                                     corners hold the same wires. Sign-off
                                                     extracts with maximum RC at slow and
                                                     minimum RC at fast.
-   5   Crossings in the timing views                The writer of the views leaves out
+   8   Crossings in the timing views                The writer of the views leaves out
                                                     exceptions with ``-through`` or ``-to``,
                                                     so the bounds between ``clk`` and
                                                     ``pclk`` may be timed too tightly there.
-   6   ``scan_en`` in the partition's timing view   The flow writes the partition's views
+   9   ``scan_en`` in the partition's timing view   The flow writes the partition's views
                                                     with ``scan_en`` held at 0, so they have
                                                     no arc on it. At the top the scan enable
                                                     into the partitions is timed only by
                                                     flat timing.
-   7   Partition views after an ECO                 The partition's views are written from
-                                                    ``11_final`` only. An ECO stage of the
-                                                    partition must write them from its own
-                                                    database, or ``make handoff`` stops.
    ==  ===========================================  =========================================
