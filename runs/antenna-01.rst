@@ -25,7 +25,10 @@ on the top's GDS of run G1 only.
    flow build of ``54a0ee8``    wfc_top    31       0         23 min
    run G3 (``ce70a1d``)         wfc_quad   31       0         8 min
    run G3 (``ce70a1d``)         wfc_top    31       0         25 min
+   run G5 (``583af01``)         wfc_quad   31       0         9 min
+   run G5 (``583af01``)         wfc_top    31       0         23 min
    ===========================  =========  =======  ========  =========
 
 Each run used one core. No marker was found at either level, so no ratio
-between 200 and 220 needs to stand.
+between 200 and 220 needs to stand. The GDS of run G5 is the one handed
+off.
