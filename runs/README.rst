@@ -59,6 +59,16 @@ until the run reaches the stage that gives them.
    R8   ce70a1d  routed, ECO, GDS (G3)     wfc_top   +1.273  0       +0.138   -         0    140,266 (3)    ``signoff-03.rst``
    T5   ce70a1d  sign-off of R8, stopped   wfc_top   -       -       -        -         -    -              ``signoff-03.rst``
    A1   ce70a1d  stricter antenna deck     both      -       -       -        -         0    -              ``antenna-01.rst``
+   L8   7e18786  routed, ECO, GDS (G4)     wfc_quad  +1.124  0       +0.129   -         0    81,862 (3)     ``signoff-03.rst``
+   Q10  7e18786  sign-off of L8, OPEN      wfc_quad  +1.348  0       +0.133   -         0    24,818 (4)     ``signoff-03.rst``
+   R9   7e18786  routed, ECO, GDS (G4)     wfc_top   +1.273  0       +0.138   -         0    140,265 (3)    ``signoff-03.rst``
+   T6   7e18786  sign-off of R9, stopped   wfc_top   -       -       -        -         -    -              ``signoff-03.rst``
+   L9   583af01  routed, ECO, GDS (G5)     wfc_quad  +1.124  0       +0.129   -         0    81,862 (3)     ``signoff-03.rst``
+   Q11  583af01  sign-off of L9, OPEN      wfc_quad  +1.348  0       +0.133   -         0    24,818 (4)     ``signoff-03.rst``
+   R10  583af01  routed, ECO, GDS (G5)     wfc_top   +1.273  0       +0.138   -         0    140,265 (3)    ``signoff-03.rst``
+   T7   583af01  sign-off of R10, OPEN     wfc_top   +1.043  0       +0.147   -         0    18,865 (4)     ``signoff-03.rst``
+   C5   583af01  project checks (G5)       both      +0.935  -       +0.024   -         -    -              ``signoff-03.rst``
+   H1   583af01  hand-off views read back  both      -       -       -        -         -    -              ``handoff-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -94,5 +104,7 @@ E1 gives the sign-off command's slacks of the ECO stage on the R7 layout
 (``--only slack,electrical``). Runs G3 and G4 are whole ``make signoff``
 runs with the ECO stage. The flow's slacks of L7 and R8 are the ECO stage's
 own final report. T5 was stopped during its DRC after its electrical check
-had failed, so it recorded no figures. A1 counts the markers of the
-stricter antenna deck, which found none.
+had failed, so it recorded no figures, and so was T6 after its parasitics
+check had failed. A1 counts the markers of the stricter antenna deck on
+the GDS of runs G3 and G5, which found none. H1 reads the hand-off views
+of G5 back.

@@ -90,3 +90,71 @@ brackets, were read in full. The ECO stage now names the restored buffers
 from the port's name with every character other than letters, digits and
 underscores replaced (commit ``b7cee6e``). The top's run T6 was stopped
 after its first checks, all of which but this one had passed.
+
+3. Run G5
+=========
+
+Run G5 was made at commit ``583af01`` and took 93 minutes, 55 of them
+in the top's DRC. Its layouts are L9 (partition) and R10 (top), its
+sign-off runs Q11 and T7, and its project checks C5. The ECO stage of the
+top buffered ``presetn``, ``scan_mode``, ``apb_pwrite`` and
+``apb_paddr[4]`` again, now under names without brackets, resized or added
+525 cells in all, and routed 57 nets again with no violation. The
+summary's lines are below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN wfc_quad (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN wfc_top (not signed off): 28 passed; open: levels, goals
+   scan_shift_quad    verdict      PASS  SCAN SHIFT PASS
+   scan_shift_top     verdict      PASS  SCAN SHIFT PASS
+   control_x_rtl      verdict      PASS  CONTROL X PASS
+   control_x_netlist  verdict      PASS  CONTROL X PASS
+   flat_timing        verdict      PASS  FLAT TIMING PASS
+   targets            verdict      PASS  TARGETS PASS
+   SIGN-OFF SUMMARY OPEN
+
+The partition is OPEN on its mutant bar alone (25 of 30), and the top on
+its levels check, which follows the partition, and on the event spacing of
+the workload (130.56 cycles against 128), both listed in
+``signoff/pending``. Every other check passed at both levels, DRC and LVS
+included, and every project check passed.
+
+.. table:: Sign-off figures of run G5
+
+   ==================================  ================  ================
+   Figure                              Q11 (wfc_quad)    T7 (wfc_top)
+   ==================================  ================  ================
+   Setup slack, slow, func             +1.348 ns         +1.043 ns
+   Hold slack, fast                    +0.133 ns         +0.147 ns
+   Static IR drop, VDD / VSS           0.059 / 0.061%    0.077 / 0.126%
+   DRC, LVS                            clean             clean
+   Cells (size check)                  24,818            18,865
+   Power, workload, typical            10.29 mW          76.9 mW
+   Mutants caught, all / control       25 of 30, 20/20   29 of 30, 17/20
+   Event spacing, compression          130.56, 2.02      130.56, 2.02
+   ==================================  ================  ================
+
+Against G2 the partition's setup slack fell from +1.469 to +1.348 ns and
+its clock insertion grew, because the flow's vias now carry the
+technology LEF's resistance, which sign-off had always used
+(``runs/eco-01.rst``). Its hold slack rose from +0.099 to +0.133 ns with the
+ECO stage's hold pads.
+
+.. table:: Project checks of run G5 (C5)
+
+   ===========================  ==========================================
+   Check                        Result
+   ===========================  ==========================================
+   Scan shift, partition        pass, 4 chains, 5,440 scan flops
+   Scan shift, top              pass, 19 chains with the partitions', 27,038
+   Control outputs, RTL         pass, none unknown after reset
+   Control outputs, netlists    pass, none unknown after reset
+   Flat timing, setup at slow   +0.935 ns
+   Flat timing, hold at fast    +0.024 ns
+   Partition utilization        52.24% (50 to 54)
+   Channels                     29.76 um each (at most 30)
+   Outline                      4788.96 x 1950.48 um, 2.455:1
+   Pass-through                 97 bits, each through exactly 2 stages
+   IR drop, both levels         0.136% VDD, 0.187% VSS (at most 3)
+   ===========================  ==========================================
