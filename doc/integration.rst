@@ -25,9 +25,7 @@ partition's layout L9 and sign-off Q11, the top's layout R10 and sign-off
 T7, and the project's checks C5. Layout figures come from the flow's final
 stage ``12_eco``, and figures marked "hand-off views of G5" come from the
 views that ``make handoff`` wrote from the final databases of G5 and from
-their read-back. Where a run of G5 had not yet reported a figure, the
-figure of run G2 (commit ``1ae54e1``, runs Q8, T4 and C4) is given and
-marked as such.
+their read-back.
 
 2. Outline and pins
 ===================
@@ -166,8 +164,7 @@ divides it as 2% inside a partition and 1% in the top, since the two drops
 add. That leaves no share of the 3% for the chip's grid, so the drop from
 the chip's supply to the block's TopMetal2 pins falls within the chip's own
 budget. The drops measured by the sign-off command at the workload's power
-are given below. The top's run T7 and the project's checks C5 of G5 had
-not reported when these notes were written, so their rows give run G2.
+are given below.
 
 .. table:: Static IR drop
 
@@ -175,8 +172,8 @@ not reported when these notes were written, so their rows give run G2.
    Level                          VDD          VSS          Share
    =============================  ===========  ===========  =======
    wfc_quad (run Q11, G5)         0.059%       0.061%       2%
-   wfc_top (run T4, G2)           0.095%       0.086%       1%
-   Sum (run C4, G2)               0.163%       0.148%       3%
+   wfc_top (run T7, G5)           0.077%       0.126%       1%
+   Sum (run C5, G5)               0.136%       0.187%       3%
    =============================  ===========  ===========  =======
 
 4. Clocks
@@ -344,9 +341,8 @@ tester holds both at 1 and both resets inactive, and runs ``clk`` and
 ``pclk`` in phase at 40 ns. ``scan_en`` selects the scan path of every
 flop and is the test enable of every clock gate. ``scan_mode`` bypasses the
 two reset synchronizers. In functional operation both must be held at 0.
-The scan shift of every chain through the final netlists passed in run C4
-of G2. The project's checks C5 of G5 had not reported when these notes
-were written.
+The scan shift of every chain through the final netlists passed in run C5
+of G5.
 
 8. SRAMs
 ========
@@ -384,8 +380,7 @@ the GDS of either level of G5, as on those of G3.
 The sign-off command measured the power below on the final netlists with
 extracted parasitics, at the typical corner, while the testbench's
 workload ran at 9.71 ns. The top's figure counts each partition at its own
-run's figure. The top's run T7 of G5 had not reported when these notes
-were written, so its row gives run G2.
+run's figure.
 
 .. table:: Power at the workload
 
@@ -393,7 +388,7 @@ were written, so its row gives run G2.
    Level     Power        Run
    ========  ===========  ===========
    wfc_quad  10.29 mW     Q11 (G5)
-   wfc_top   75.2 mW      T4 (G2)
+   wfc_top   76.9 mW      T7 (G5)
    ========  ===========  ===========
 
 11. Hand-off views
@@ -416,8 +411,7 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
    File                      Content                          Checked with
    ========================  ===============================  ====================================
    NAME.gds                  merged layout, SRAMs and, for    DRC and LVS by the sign-off command,
-                             the top, the partitions          the partition's clean in run Q11 of
-                                                              G5, the top's run T7 not reported
+                             the top, the partitions          clean in runs Q11 and T7 of G5
    NAME.lef                  abstract: outline, pins as       the partition's by the top's layout
                              placed, obstructions cut to the  and sign-off; the top's read once by
                              outline, supply pins             the layout tool
@@ -471,19 +465,16 @@ The items below are open at run G5 (commit ``583af01``).
    ==  ===========================================  =========================================
    #   Item                                         State
    ==  ===========================================  =========================================
-   1   Sign-off of both levels                      Run Q11 of G5 gave OPEN for the
-                                                    partition on its mutant bar alone
-                                                    (item 2), with setup +1.348 ns, hold
-                                                    +0.133 ns, DRC and LVS clean. The top's
-                                                    run T7 had not reported when these
-                                                    notes were written. Its last whole
-                                                    run with figures, T4 of G2, gave FAIL
-                                                    on two buffers over 300 fF, with setup
-                                                    +0.956 ns and hold +0.107 ns. The ECO
-                                                    stage mends them (run E1 on the G2
-                                                    layout: setup +0.999 ns, hold
-                                                    +0.136 ns, every electrical item
-                                                    passed).
+   1   Sign-off of both levels                      Run G5 gave OPEN at both levels. The
+                                                    partition (Q11) is open on its mutant
+                                                    bar alone (item 2), with setup
+                                                    +1.348 ns, hold +0.133 ns, DRC and LVS
+                                                    clean. The top (T7) is open on its
+                                                    levels check (item 3) and the
+                                                    workload's event spacing (item 4),
+                                                    with setup +1.043 ns, hold +0.147 ns,
+                                                    DRC and LVS clean, and every
+                                                    electrical item passed.
    2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
                                                     85%, run M2). None of the five
                                                     survivors changes an output of the
