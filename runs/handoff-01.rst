@@ -2,9 +2,9 @@
 .. handoff-01.rst    Hand-off views of run G5 read back
 .. ------------------------------------------------------------------
 
-=========================================
+==========================================
 Run H1: hand-off views of run G5 read back
-=========================================
+==========================================
 
 ``make handoff`` wrote the views of both levels from the ``12_eco``
 databases of run G5 into ``build/handoff/`` (37 files, 476 MB, listed with

@@ -2,9 +2,9 @@
 .. throughput-01.rst    Event rate with late pulses at 2:1
 .. ------------------------------------------------------------------
 
-=========================================
+==========================================
 Run B1: event rate with late pulses at 2:1
-=========================================
+==========================================
 
 The requirement asks for one event every 128 cycles at 2:1 or better, for
 any waveform. The plan met it only when each channel's first data word
