@@ -203,7 +203,7 @@ followed are below. DR-28 is not fixed, and stays open in ``signoff/pending``.
      - high
      - Two top buffers drove 340.1 and 310.7 fF against 300 fF at slow in sign-off, while the flow's extraction read them under the limit.
      - The flow's vias take the technology LEF's cut resistances, which the open flow's wire values had cut to a tenth. Wire capacitance at slow stays up to 18% under sign-off's, so the new ECO stage holds loads 20% and slews 25% under their limits on the routed layout of both levels.
-     - ``runs/eco-01.rst`` (same routed layout before and after), and the electrical check of the next whole sign-off run.
+     - ``runs/eco-01.rst`` (same routed layout before and after), and run G5, whose electrical checks passed at both levels (``runs/signoff-03.rst``).
    * - DR-30
      - high
      - The partition's mutant row in ``signoff/pending`` was marked as a fault of the sign-off command, although the command documents that a mutant whose proof is undecided stays a survivor, to be answered by a test.
@@ -213,12 +213,12 @@ followed are below. DR-28 is not fixed, and stays open in ``signoff/pending``.
      - medium
      - The kit's stricter antenna deck had been run on one top GDS only.
      - Run on the final GDS of both levels.
-     - ``runs/antenna-01.rst``.
+     - Run A1 on the GDS of runs G3 and G5, no marker (``runs/antenna-01.rst``).
    * - DR-32
      - medium
      - The SDC sources a helper file from the sign-off command's installation, which a chip team does not have.
      - A stand-alone SDC for each mode is written for hand-off, and read back with the hand-off views.
-     - ``make handoff-check`` and its run record.
+     - ``make handoff-check`` on the views of run G5 (``runs/handoff-01.rst``).
 
 4. Changes after review
 =======================
