@@ -69,6 +69,7 @@ until the run reaches the stage that gives them.
    T7   583af01  sign-off of R10, OPEN     wfc_top   +1.043  0       +0.147   -         0    18,865 (4)     ``signoff-03.rst``
    C5   583af01  project checks (G5)       both      +0.935  -       +0.024   -         -    -              ``signoff-03.rst``
    H1   583af01  hand-off views read back  both      -       -       -        -         -    -              ``handoff-01.rst``
+   X1   583af01  release bars, FAIL        both      -       -       -        -         0    -              ``release-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -107,4 +108,4 @@ own final report. T5 was stopped during its DRC after its electrical check
 had failed, so it recorded no figures, and so was T6 after its parasitics
 check had failed. A1 counts the markers of the stricter antenna deck on
 the GDS of runs G3 and G5, which found none. H1 reads the hand-off views
-of G5 back.
+of G5 back, and X1 runs the release bars on them.
