@@ -114,6 +114,10 @@ endef
 $(eval $(call level_stages,quad,$(QUAD_DIR),$(QUAD_NETLIST),$(QUAD_SDC),,))
 $(eval $(call level_stages,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_LEF) $(QUAD_LIB),$(QUAD_GDS)))
 
+# The top's stages from the clock tree on also time the partition at the
+# fast corner, from the view that is written in a session of its own.
+$(foreach stage,7_cts 8_groute 9_droute 11_final 12_eco,$(TOP_DIR)/$(stage).odb): $(QUAD_DIR)/wfc_quad_fast.lib
+
 # The top places the partition from its abstract and timing views,
 # written from the routed partition with extracted wires. Each corner's
 # view is written in a session of its own.
