@@ -23,6 +23,8 @@ module wfc_tb;
   localparam int  RESET_SYNC    = 2;
   localparam int  TRIG_BLOCKED  = 4;
   localparam int  STALL_CYCLES  = 300;
+  localparam int  STALL_LOW     = 400;
+  localparam int  STALL_TOGGLE  = 200;
   localparam logic [11:0] CTRL_ADDR = 12'h004;
   localparam real PCLK_HALF     = 20.0;
   localparam real PCLK_PHASE    = 7.3;
@@ -156,6 +158,7 @@ module wfc_tb;
 
   int          stall_mode    = 0;
   int unsigned stall_release = 0;
+  int unsigned stall_origin  = 0;
 
   bit          apb_busy        = 1'b0;
   bit          background_busy = 1'b0;
@@ -339,11 +342,14 @@ module wfc_tb;
 
   always @(negedge clk) begin
     logic [31:0] chance;
+    int unsigned phase;
     chance = draw(stall_random);
+    phase  = (cycle + 1 - stall_origin) % (STALL_LOW + STALL_TOGGLE);
     case (stall_mode)
       1:       m_axis_tready = chance[16];
       2:       m_axis_tready = cycle + 1 > stall_release;
       3:       m_axis_tready = chance % 10 == 0;
+      4:       m_axis_tready = phase >= STALL_LOW && chance[16];
       default: m_axis_tready = 1'b1;
     endcase
   end
@@ -1031,7 +1037,8 @@ module wfc_tb;
         "STALL": begin
           stall_mode    = int'(argument());
           stall_release = cycle + STALL_CYCLES;
-          if (stall_mode > 3)
+          stall_origin  = cycle;
+          if (stall_mode > 4)
             fail($sformatf("STALL %0d unknown", stall_mode));
         end
         "APBBG": begin
