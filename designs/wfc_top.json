@@ -75,7 +75,8 @@
       "+test=calibration",
       "+test=timeout",
       "+test=random",
-      "+test=late_pulse"
+      "+test=late_pulse",
+      "+test=late_early"
     ]
   },
   "spec": "doc/plan.rst",

@@ -269,6 +269,59 @@ def late_event(channels, start, cal, amplitude=900):
             for c in channels}
 
 
+# Late and early events under one coder setting, both at 96 data words.
+# The count of 256 keeps k at 0 through a dozen escapes, and Umax = 11
+# makes an escape 25 bits, so an early channel completes its first word
+# with sample 2 and its fifth with sample 13, as fast as the credit of
+# five words allows. Residuals of +6 and -6 are the smallest that escape,
+# and the pattern returns the slope to 0 every four samples, so the samples
+# after a burst code to one bit. Samples 13 and 14 of an early event add
+# the bits that complete its fifth word.
+SHAPED_CODER = wm.CoderParams(8, 0, 9, 11)
+ESCAPES      = [6, 6, 0, 0]
+LATE_VALUES  = [0] * LATE_FIRST + [ESCAPES[n % 4] for n in range(12)] + [0]
+EARLY_VALUES = [0] + [ESCAPES[n % 4] for n in range(12)] + [3] * 51
+CREDIT_FIRST = 15
+
+
+def exact_raw(value, word):
+    raw = raw_for(value, word)
+    for candidate in (raw, raw - 1, raw + 1, raw - 2, raw + 2):
+        if 0 <= candidate < 4096 and wm.calibrate(candidate, word)[0] == value:
+            return candidate
+    raise ValueError("no raw sample calibrates to %d" % value)
+
+
+def shaped_event(channels, start, cal, values):
+    return {c: contiguous(start, [exact_raw(value, cal[(c, cell)])
+                                  for value, cell in zip(values, roi_cells(start, 64))])
+            for c in channels}
+
+
+def word_samples(channel):
+    """Sample whose code completes each data word of a channel."""
+    done = []
+    bits = 0
+    for n, (_, length) in enumerate(channel.codes):
+        bits += length
+        while bits >= wm.WORD_BITS * (len(done) + 1):
+            done.append(n)
+    return done
+
+
+def check_shaped(events, late):
+    """Six words on every channel, the first with sample 50 for a late
+    event, and five within the first credit for an early one."""
+    for event, is_late in zip(events, late):
+        for channel in event["channels"]:
+            done = word_samples(channel)
+            assert len(channel.words) == 6 and not channel.truncated
+            if is_late:
+                assert done[0] == LATE_FIRST - 1
+            else:
+                assert done[0] == 2 and done[4] < CREDIT_FIRST
+
+
 def camera_event(rng, channels, start, length, cal, hit_rate=0.4, level=2):
     return {c: contiguous(start, camera_raw(rng, c, start, camera_signal(rng, length, hit_rate),
                                             cal, level))
@@ -326,6 +379,26 @@ def run_late_pulse(case):
     case.op("FIGSTOP")
     case.op("DRAIN")
     read_counters(case, 12, 0, [0, 0, 0, 0])
+    check_shaped(case.system.events, [True] * 12)
+
+
+# Late and early events alternating back to back at exactly 2:1, so that
+# every late burst is followed by a channel that fills five words at once.
+def run_late_early(case):
+    channels = range(16)
+    roi = 400
+    cal = camera_cal(case.rng, channels, roi_cells(roi, 64))
+    start(case, SHAPED_CODER, template_taps(), cal)
+
+    late = [index % 2 == 0 for index in range(16)]
+    case.op("STALL", 0)
+    case.op("FIGSTART")
+    for is_late in late:
+        case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES if is_late else EARLY_VALUES))
+    case.op("FIGSTOP")
+    case.op("DRAIN")
+    read_counters(case, len(late), 0, [0, 0, 0, 0])
+    check_shaped(case.system.events, late)
 
 
 def run_stall_gaps(case):
@@ -1216,7 +1289,16 @@ RUNS = [
     ("timeout", 9, run_timeout),
     ("random", 10, run_random),
     ("late_pulse", 11, run_late_pulse),
+    ("late_early", 12, run_late_early),
 ]
+
+# Compression of each figure window. The directed runs hold exactly 96 data
+# words in every event of their windows.
+WINDOW_RATIOS = {
+    "workload":   (2.0, 2.05),
+    "late_pulse": (2.0, 2.0),
+    "late_early": (2.0, 2.0),
+}
 
 
 # ------------------------------------------------------------------
@@ -1286,13 +1368,22 @@ def summary(case):
             % (case.name, len(events), samples, data, ratio, cut, estimate_cycles(case.commands)))
 
 
-def workload_ratio(case):
-    start_index = next(i for i, c in enumerate(case.commands) if c.name == "FIGSTART")
-    stop_index = next(i for i, c in enumerate(case.commands) if c.name == "FIGSTOP")
-    window = sum(1 for c in case.commands[start_index:stop_index] if c.name == "EVT")
-    events = case.system.events[:window]
+def window_events(case):
+    names = [command.name for command in case.commands]
+    start_index = names.index("FIGSTART")
+    stop_index = names.index("FIGSTOP")
+    before = names[:start_index].count("EVT")
+    inside = names[start_index:stop_index].count("EVT")
+    return case.system.events[before:before + inside]
+
+
+def data_words(event):
+    return sum(len(ch.words) for ch in event["channels"])
+
+
+def window_ratio(events):
     samples = sum(ch.feature.count for e in events for ch in e["channels"])
-    data = sum(len(ch.words) for e in events for ch in e["channels"])
+    data = sum(data_words(e) for e in events)
     return 12 * samples / (64 * data), max(len(e["words"]) for e in events)
 
 
@@ -1320,10 +1411,15 @@ def main():
         with open(os.path.join(options.out, name + ".exp"), "w", newline="\n") as target:
             target.write(expected)
         print(summary(case))
-        if name in ("workload", "late_pulse"):
-            ratio, longest = workload_ratio(case)
-            print("%-12s window ratio %.3f, longest event %d words" % ("", ratio, longest))
-            assert 2.0 <= ratio <= (2.05 if name == "workload" else 2.01)
+        if name in WINDOW_RATIOS:
+            events = window_events(case)
+            ratio, longest = window_ratio(events)
+            print("%-12s window ratio %.3f, %d events, longest %d words"
+                  % ("", ratio, len(events), longest))
+            low, high = WINDOW_RATIOS[name]
+            assert low <= ratio <= high
+            if low == high:
+                assert all(data_words(event) == 96 for event in events)
     return 0
 
 
