@@ -440,6 +440,27 @@ def run_stall_gaps(case):
     case.op("DRAIN")
     case.rd(EVENTS, 12)
 
+    # Late and alternating events at 2:1 under back-pressure. The stream
+    # stops for 400 cycles at a time and then toggles, and later for 300
+    # cycles after every start, so that both banks fill while the channels
+    # still send their bursts.
+    case.op("MARK", "late_pulses_stalled")
+    enter_load_mode(case)
+    load(case, SHAPED_CODER)
+    case.wr(CTRL, 0, 0)
+    late = [True, True, True] + [False, True] * 4 + [False]
+    case.op("STALL", 4)
+    case.op("FIGSTART")
+    for index, is_late in enumerate(late):
+        case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES if is_late else EARLY_VALUES))
+        if index >= 5:
+            case.op("STALL", 2)
+    case.op("FIGSTOP")
+    case.op("DRAIN")
+    case.op("STALL", 0)
+    read_counters(case, 12 + len(late), 0)
+    check_shaped(case.system.events[12:], late)
+
 
 def run_roi_lengths(case):
     rng = case.rng
@@ -1296,6 +1317,7 @@ RUNS = [
 # words in every event of their windows.
 WINDOW_RATIOS = {
     "workload":   (2.0, 2.05),
+    "stall_gaps": (2.0, 2.0),
     "late_pulse": (2.0, 2.0),
     "late_early": (2.0, 2.0),
 }
@@ -1312,7 +1334,7 @@ def clk_access(addr):
 
 def estimate_cycles(commands):
     """Rough clk cycles of a run, for keeping runs short."""
-    rates = {0: 1.0, 1: 0.5, 2: 1.0, 3: 0.1}
+    rates = {0: 1.0, 1: 0.5, 2: 1.0, 3: 0.1, 4: 0.17}
     now = 0.0
     rate = 1.0
     roi_end = stream_end = 0.0
