@@ -175,8 +175,11 @@ if {[llength $sram_clock_pins] > 0} {
 # ------------------------------------------------------------------
 
 # The SDC is read again with the tree built, so that port delays count
-# from the registers' mean clock arrival.
+# from the registers' mean clock arrival. The wire values that it brings
+# along would replace the extraction rules, which the later stages
+# estimate with, so the rules are set again for the repair below.
 read_constraints
+use_extraction_rules $platform(rcx_rules)
 estimate_parasitics -placement
 report_cts -out_file $out_dir/reports/7_cts.rpt
 
