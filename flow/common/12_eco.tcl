@@ -40,7 +40,10 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin_pct -slew_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+
+# Hold is repaired only where detailed routing took an endpoint under
+# the margin that the clock tree and global route stages met.
+repair_hold $hold_margin_ns
 
 # Timing repair can take the buffer at an input port out to speed a
 # path, which leaves the port's wire on logic. Such a port gets a buffer

@@ -189,7 +189,7 @@ report_cts -out_file $out_dir/reports/7_cts.rpt
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_hold $hold_margin_ns
 detailed_placement
 check_placement -verbose
 

@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_hold $hold_margin_ns
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/8_congestion_final.rpt
 check_placement -verbose

@@ -19,6 +19,10 @@ proc report_wiring {} {
   puts "wiring check: not available in this router"
 }
 
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   source $::env(FLOW_TOOL_HOOKS)
 }

@@ -153,7 +153,7 @@ puts [join $lines "\n"]
 # their channels before the last legalization.
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_hold $hold_margin_ns
 puts "pass-through: [admit_pass_through] cells joined their channels"
 detailed_placement
 check_placement -verbose
