@@ -11,3 +11,10 @@ proc report_wiring {} {
   set faults [check_wiring]
   puts "wiring faults: $faults"
 }
+
+# On extracted wires the router's hold repair also pads endpoints that
+# meet the margin narrowly. The flag keeps it to those under the margin,
+# as on estimated wires.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
