@@ -324,10 +324,24 @@ proc check_constraints {} {
 # Reports
 # ------------------------------------------------------------------
 
+# Endpoints whose hold slack at one corner is under the margin
+proc hold_ends_under {margin scene} {
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay min -slack_max $margin \
+    -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4]
+  set count 0
+  foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)\s*$} $text] {
+    if {$slack < $margin} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Area, utilization and, once cells have places, setup slack at the
 # slow corner with placement parasitics. A routed stage names its own
 # parasitics (global_routing, or extracted once they are read), and
-# behind the tree hold is reported too, worst over the corners.
+# behind the tree hold is reported too, worst over the corners, with the
+# endpoints under the hold margin at each corner.
 proc report_stage {name {timed 1}} {
   set core      [[block] getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -341,23 +355,26 @@ proc report_stage {name {timed 1}} {
   set cells [std_cell_area]
 
   set lines {}
-  lappend lines [format "%-20s %s"   stage             $name]
-  lappend lines [format "%-20s %d"   instances         [llength [[block] getInsts]]]
-  lappend lines [format "%-20s %.1f" std_cell_area_um2 $cells]
-  lappend lines [format "%-20s %.1f" macro_area_um2    $macros]
-  lappend lines [format "%-20s %.1f" core_area_um2     $core_area]
-  lappend lines [format "%-20s %.2f" utilization_pct   [expr {100.0 * $cells / ($core_area - $macros)}]]
+  lappend lines [format "%-24s %s"   stage             $name]
+  lappend lines [format "%-24s %d"   instances         [llength [[block] getInsts]]]
+  lappend lines [format "%-24s %.1f" std_cell_area_um2 $cells]
+  lappend lines [format "%-24s %.1f" macro_area_um2    $macros]
+  lappend lines [format "%-24s %.1f" core_area_um2     $core_area]
+  lappend lines [format "%-24s %.2f" utilization_pct   [expr {100.0 * $cells / ($core_area - $macros)}]]
   if {$timed ne "0"} {
     if {$timed eq "1"} {
       estimate_parasitics -placement
     } elseif {$timed eq "global_routing"} {
       estimate_parasitics -global_routing
     }
-    lappend lines [format "%-20s %s" wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]]
-    lappend lines [format "%-20s %s" tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+    lappend lines [format "%-24s %s" wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]]
+    lappend lines [format "%-24s %s" tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      lappend lines [format "%-20s %s" hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]]
-      lappend lines [format "%-20s %s" hold_tns_ns [sta::format_time [sta::total_negative_slack_cmd min] 3]]
+      lappend lines [format "%-24s %s" hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]]
+      lappend lines [format "%-24s %s" hold_tns_ns [sta::format_time [sta::total_negative_slack_cmd min] 3]]
+      foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        lappend lines [format "%-24s %d" hold_under_margin_$scene [hold_ends_under $::hold_margin_ns $scene]]
+      }
     }
   }
 
