@@ -25,25 +25,58 @@ foreach corner {slow fast} {
 }
 report_stage 12_eco_before extracted
 
-set masters [dict create]
-foreach inst [[block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that a step added, resized and removed, kept for the report
+proc count_changes {step} {
+  set after   [cell_masters]
+  set added   0
+  set resized 0
+  set removed 0
+  dict for {name master} $after {
+    if {![dict exists $::step_masters $name]} {
+      incr added
+    } elseif {[dict get $::step_masters $name] ne $master} {
+      incr resized
+    }
+  }
+  dict for {name master} $::step_masters {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  lappend ::changes $step [list $added $resized $removed]
+  set ::step_masters $after
+}
+
+remove_fillers
+set masters [cell_masters]
+set step_masters $masters
+set changes {}
+
 # Every driver is held under its limits by the margins of the level's
 # settings, which cover the sign-off extraction's higher wire values.
-remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin_pct -slew_margin $eco_slew_margin_pct
+count_changes "design repair"
+
 repair_timing -setup -setup_margin $eco_setup_margin_ns
+count_changes "setup repair"
 
 # Hold is repaired only where detailed routing took an endpoint under
 # the margin that the clock tree and global route stages met.
 repair_hold $hold_margin_ns
+count_changes "hold repair"
 
 # Timing repair can take the buffer at an input port out to speed a
 # path, which leaves the port's wire on logic. Such a port gets a buffer
@@ -78,6 +111,7 @@ foreach bterm [[block] getBTerms] {
       -buffer_name ${base}_eco_input -net_name ${base}_eco_buffered
   }
 }
+count_changes "port buffers"
 
 # ------------------------------------------------------------------
 # Legalize new and resized cells only
@@ -118,6 +152,30 @@ foreach inst $changed {
   }
 }
 puts "eco: wires of $rerouted nets removed"
+
+# Nets that the repairs took the wires off, and new nets, are routed
+# again with the rest.
+set unrouted 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+
+# Change counts
+set lines [list [format "%-16s %8s %8s %8s" step added resized removed]]
+foreach {step counts} $changes {
+  lappend lines [format "%-16s %8d %8d %8d" $step {*}$counts]
+}
+lappend lines [format "%-16s %8d" "cells legalized" [llength $changed]]
+lappend lines [format "%-16s %8d" "nets rerouted" $unrouted]
+set report [open $out_dir/reports/12_eco_changes.rpt w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
 
 global_route -end_incremental -congestion_report_file $out_dir/reports/12_eco_congestion.rpt
 detailed_route -output_drc $out_dir/reports/12_eco_drc.rpt -verbose 1
