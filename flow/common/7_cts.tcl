@@ -175,8 +175,11 @@ if {[llength $sram_clock_pins] > 0} {
 # ------------------------------------------------------------------
 
 # The SDC is read again with the tree built, so that port delays count
-# from the registers' mean clock arrival.
+# from the registers' mean clock arrival. The wire values that it brings
+# along would replace the extraction rules, which the later stages
+# estimate with, so the rules are set again for the repair below.
 read_constraints
+use_extraction_rules $platform(rcx_rules)
 estimate_parasitics -placement
 report_cts -out_file $out_dir/reports/7_cts.rpt
 
@@ -186,7 +189,7 @@ report_cts -out_file $out_dir/reports/7_cts.rpt
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_hold $hold_margin_ns
 detailed_placement
 check_placement -verbose
 
