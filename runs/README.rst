@@ -70,6 +70,8 @@ until the run reaches the stage that gives them.
    C5   583af01  project checks (G5)       both      +0.935  -       +0.024   -         -    -              ``signoff-03.rst``
    H1   583af01  hand-off views read back  both      -       -       -        -         -    -              ``handoff-01.rst``
    X1   583af01  release bars, FAIL        both      -       -       -        -         0    -              ``release-01.rst``
+   E2   943d669  ECO, hold at earlier      wfc_quad  +1.391  0       +0.111   -         -    31,267 (5)     ``hold-01.rst``
+   E2   943d669  ECO, hold at earlier      wfc_top   +0.846  0       +0.090   -         -    29,122 (5)     ``hold-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -109,3 +111,8 @@ had failed, so it recorded no figures, and so was T6 after its parasitics
 check had failed. A1 counts the markers of the stricter antenna deck on
 the GDS of runs G3 and G5, which found none. H1 reads the hand-off views
 of G5 back, and X1 runs the release bars on them.
+
+E2 gives the sign-off command's slacks (``--only slack,electrical,clocks,
+parasitics``) of both levels rebuilt with the hold repair kept to endpoints
+under the margin at every stage. (5) counts placed instances without
+fillers.
