@@ -201,12 +201,19 @@ resource. Each gives the outcome.
                                                the partitions. The others wait. The order is free,
                                                because each word has its own address or register.
    Words of two banks at the assembler         A partition sends each channel's words in event order,
-                                               so both banks can be open. Each word goes to the bank
-                                               of its tag.
+                                               so up to four banks can be open. The assembler finds
+                                               each word's bank from the count of its channel's
+                                               feature words (plan, section 4.2).
    Event start in the cycle a bank frees       The bank counts as free from the cycle after its last
                                                read was issued. ``evt_ready`` can rise in that cycle
                                                at the earliest, and the new event writes the bank
                                                after the last read has taken its word.
+   Stream read and posted write on one SRAM    The read is carried out and the write waits in the
+                                               SRAM's posted-write buffer. When the buffer holds 16
+                                               words, the stream issues no read to that SRAM and the
+                                               write is carried out. The two never meet on one
+                                               address, because a bank is reused only after its last
+                                               read.
    APB access while the clk domain is in       Ends at once with ``apb_pslverr``, no effect. The
    reset, and in its first cycle after         same holds until the pclk side sees the clk domain
                                                out of reset (section 5.1).
@@ -262,13 +269,13 @@ south edge in channel order, every other port on its north edge.
                               cycle T + 3, plan section 4.1)
    ev_roi_start  in    10     ROI start cell, with ev_start
    ev_roi_len    in    11     ROI length as taken (0 to 1024), with ev_start
-   ev_bank       in    1      bank of the event, with ev_start
+   ev_bank       in    1      lowest bit of the event's bank, with ev_start
    q_busy        out   1      event in progress, high at most 8 cycles
                               after ev_start until every channel has closed,
                               flushed its packer and queued its feature word,
                               and after a timeout until q_quiet is high
    q_idle        out   1      q_busy low and every queue and slice word gone
-   q_low         out   1      every channel queue holds at most one word
+   q_low         out   1      every channel queue holds at most three words
    q_quiet       out   1      adc_valid low on all four channels for the
                               last 256 cycles
    ld_valid      in    1      one-cycle load request
@@ -282,7 +289,7 @@ south edge in channel order, every other port on its north edge.
    q_credit      in    1      one-cycle pulse, the top freed one word entry
    q_data        out   64     data or feature word
    q_chan        out   2      channel within the partition
-   q_bank        out   1      bank of the word's event
+   q_bank        out   1      lowest bit of the bank of the word's event
    q_last        out   1      feature word, the channel's last of the event
    q_trunc       out   1      the channel was cut (valid with q_last)
    ============  ====  =====  ==============================================

@@ -20,7 +20,7 @@ calibration tables, the template coefficients and the coder parameters.
 The design has two levels. The partition ``wfc_quad`` serves four channels. It
 is hardened once and placed four times as ``u_quad0`` to ``u_quad3``, where
 ``u_quadq`` serves channels 4q to 4q+3. The top ``wfc_top`` holds the four
-partitions, the event control, the event assembler with its two output banks,
+partitions, the event control, the event assembler with its two output SRAMs,
 the stream output, the APB block, the load path and the pass-through stages of
 the trigger bus.
 
@@ -39,8 +39,8 @@ codes each sample, and packs the codes into 64-bit data words. After the ROI
 the template fit gives each channel's feature word. The words go through the
 channel queues, the partition output and the slices to the assembler. It
 writes each data word into its channel's fixed region of the event's bank and
-keeps the feature words in registers beside the bank. When all 16 feature words
-of an event have arrived, the bank closes. The stream output reads closed
+each feature word into the bank's feature area. When all 16 feature words of
+an event have been written, the bank closes. The stream output reads closed
 banks in event order and sends the header, the feature words and the used
 data words.
 
@@ -48,45 +48,82 @@ data words.
 --------------
 
 A 64-sample ROI on all 16 channels enters in 64 cycles. One event every 128
-cycles is sustained at a compression ratio of 2:1 or better. The compression
-ratio is 12 raw bits per sample over the bits of the data words sent, padding
-included. At 2:1 a 64-sample ROI therefore gives at most 96 data words, and an
-event at most 96 + 16 + 3 = 115 words.
-
-Each bank takes one data word per cycle, and the stream sends one word per
-cycle. With W data words, and the first of them reaching the bank t1 cycles
-after the start, a bank is busy for at least t1 + W + 19 + W cycles, since the
-header and feature words come from registers. It is free again once its last
-read is issued, while its last words still pass the stream's pipeline and
-buffer. At 2:1 (W = 96) the event two later finds the bank free at cycle 256
-when t1 is at most 45 cycles.
-
-The assembler also takes one word per cycle, feature words included, and a
-start waits until every channel queue holds at most one word (section 4.1).
-When the channels complete their words late, an event's words reach the
-assembler in one burst, and the queues are low again only about t1 + W - 15
-cycles after the start. This gives the same bound of t1 at most about 45
-cycles.
+cycles is sustained at a compression ratio of 2:1 or better, for any
+waveform. The compression ratio is 12 raw bits per sample over the bits of
+the data words sent, padding included. At 2:1 a 64-sample ROI therefore gives
+at most 96 data words, and an event at most 96 + 16 + 3 = 115 words. The
+stream sends one word per cycle, so events at exactly 2:1 can never follow
+each other faster than every 115 cycles.
 
 The first data word of a channel is complete once 64 code bits have been
 packed. Sample 0 takes 14 bits and every later sample at least one, so the
-first word is complete with sample 50 at the latest, and t1 is then 65
-cycles. An event with such a start can still be exactly 2:1, because the
-13 samples after sample 50 can carry the other 320 bits of the channel's
-384 (about 25 bits a sample, which escape codes give for Umax of 11 or
-more). Such events, back to back, are sustained at one every 150 cycles
-(run ``late_pulse``).
+first word is complete with sample 50 at the latest. Such a channel can
+still give exactly 2:1, because samples 51 to 63 can carry the other 320 of
+its 384 bits (escape codes, with Umax of 11 or more). At the other extreme
+the first word is complete with sample 2, and the credit of section 3.7
+lets five words out by sample 7. Run ``late_pulse`` sends events of the
+first kind back to back.
 
-The rate of one event every 128 cycles is therefore met for waveforms whose
-first data word is complete within about 30 samples, or that compress better
-than 2:1. It is not met for every waveform at 2:1, which the requirement
-asks for, and the item stays open (``signoff/pending``). Meeting it needs the
-queues to hold the backlogs of two events and a bank to take a new start
-before its last reads, and the queues do not fit in the partition's fixed
-outline. The workload of section 10 gives 130.6 cycles per event at 2.02:1,
-with six events of the latest kind at the end of its figure window
-(``runs/throughput-01.rst``). The channel queues hold the backlog while data
-words arrive faster than one word per cycle.
+The table below gives the timing of one such late event on all 16 channels,
+in cycles after the cycle T in which its start is taken on the pins
+(section 4.1). It comes from a trace of the RTL at commit ``828a3d4``.
+
+.. table:: One late event at exactly 2:1
+
+   ==========================================  ===================
+   Step                                        Cycle
+   ==========================================  ===================
+   samples on the pins                         T + 2 to T + 65
+   data words queued, every channel            T + 61, 64, 66, 68,
+                                               71 and 75
+   feature words queued                        T + 85 to T + 97
+   first data word written to its bank         T + 67
+   deepest channel queue, 5 words              T + 75
+   every channel queue at most 3 words         T + 114
+   every channel queue at most 1 word          T + 146
+   bank closed                                 T + 178
+   last read of the bank issued                T + 292
+   ==========================================  ===================
+
+All 96 data words and 16 feature words of the event reach the assembler
+within about 36 cycles, and it takes one word a cycle. The words of the next
+event may therefore enter the queues while the late event still fills them,
+and its bank may be needed while the late event is still being read. Two
+rules of the first design bound the rate here: a start waited until every
+queue held at most one word (T + 150), and a bank was taken only once its
+last read was issued, 292 cycles after its start. Each gives more than 128
+cycles per event.
+
+The design therefore starts an event once every queue holds at most three
+words (section 3.8), which section 9.2 shows never lets a queue of 8 words
+overflow, and divides the two SRAMs into four banks (section 4.2), so that a
+bank is needed again four events later. The late event's bank is then free
+at T + 292, long before the event four later starts. The event two later
+shares the SRAM of the late event, and its writes can meet the stream's
+reads of the late event, which posted writes absorb (section 4.2).
+
+The expected cycles per event are given below. They are estimates of the
+cycle model ``model/wfc_rate.py``, which follows the RTL's latencies and
+gives exactly the figures that the testbench measured on the first design
+(150.00 and 130.56) and on study B of run B1 (144.09 and 129.56). The
+alternating and three-event sequences use the late event of ``late_pulse``
+and an event at exactly 2:1 whose first five words come as early as the
+credit allows.
+
+.. table:: Cycles per event at 2:1 (estimate, model/wfc_rate.py)
+
+   =====================================  ============  ==========
+   Sequence                               First design  Four banks
+   =====================================  ============  ==========
+   late_pulse (12 late events)            150.00        118.00
+   workload (26 events, 2.02:1)           130.56        119.52
+   late and early, alternating            147.08        115.08
+   late, early, early, repeated           136.89        123.00
+   =====================================  ============  ==========
+
+The RTL change of sections 3.7, 3.8 and 4.1 to 4.3 follows. Runs
+``late_pulse`` and ``workload``, a run of alternating late and early events
+and a run under stream back-pressure will measure it.
 
 3. Partition units
 ==================
@@ -262,7 +299,7 @@ boundary gets no padded word.
 
 A channel may send at most::
 
-   allowed(i) = min(30, 5 + floor((i + 1) / 16))
+   allowed(i) = min(15, 5 + floor((i + 1) / 16))
 
 data words once the code of its sample i (from 0) has been packed. This credit
 keeps every channel queue from overflowing at any input timing, and makes the
@@ -273,28 +310,31 @@ channel in this event are dropped, and the truncation flag is set.
 
 A 64-sample ROI in which every sample after the first codes to at most 8 bits
 is kept whole, since its code then takes at most 14 + 63 x 8 = 518 bits, or 9
-words with padding, and never runs ahead of the credit. Over long ROIs the
-credit allows 4 bits per sample, and the region of 30 words ends every
-channel at 1920 bits.
+words with padding, and never runs ahead of the credit. Over longer ROIs the
+credit allows 4 bits per sample up to sample 159, and the region of 15 words
+of section 4.2 ends every channel at 960 bits. A channel of a ROI longer than
+946 samples is therefore always cut, since even one bit per sample exceeds
+960 bits.
 
 3.8 Channel queues and partition output
 ---------------------------------------
 
-Each channel has a queue of 8 words. Each entry holds a 64-bit word, the bank,
-a last flag (set on the feature word, which is always the channel's last word
-of the event) and the truncation flag. The partition output takes the head
-words of the four queues in round-robin order and sends one word per cycle
-on its word port, tagged with the channel. The port is credit based, because
-every partition input is registered at its pin (interface specification,
-section 7). The feature word of a channel is
-queued after its last data word.
+Each channel has a queue of 8 words. Each entry holds a 64-bit word, the bank
+bit, a last flag (set on the feature word, which is always the channel's last
+word of the event) and the truncation flag. The bank bit is the lowest bit of
+the event's bank (section 4.2). The partition output takes the head words of
+the four queues in round-robin order and sends one word per cycle on its word
+port, tagged with the channel. The port is credit based, because every
+partition input is registered at its pin (interface specification, section
+7). The feature word of a channel is queued after its last data word.
 
 A partition reports ``q_busy`` from the arrival of an event until every
 channel has closed its ROI, flushed its packer and queued its feature word.
-The event control starts an event only when no partition is busy and every
-queue holds at most one word (``q_low``). Section 9.2 shows that a queue then
-never holds more than 8 words. Overflow is an assertion in the RTL and never a
-silent loss.
+It reports ``q_low`` while every channel queue holds at most three words. The
+event control starts an event only when no partition is busy and every
+partition reports ``q_low``. Section 9.2 shows that a queue then never holds
+more than 8 words, whatever the waveform and the stream's back-pressure.
+Overflow is an assertion in the RTL and never a silent loss.
 
 3.9 Load port
 -------------
@@ -317,7 +357,7 @@ pipeline is empty, so a load never shares a cycle with a sample read.
                                        banks, drives ``evt_ready``
    Partition slices (x4)  wfc_slice    register slice on each partition bus
    Event assembler        wfc_asm      bank writes, counts, header, close
-   Output buffer          wfc_obuf     two 512x64 banks (ping-pong)
+   Output buffer          wfc_obuf     two 512x64 SRAMs, four banks
    Stream output          wfc_axis     reads closed banks, AXI4-Stream
    APB block              wfc_apb      APB3 decode, pclk side of crossings
    Load path              wfc_ldpath   clk side, load mode, status counters
@@ -333,8 +373,10 @@ pipeline is empty, so a load never shares a cycle with a sample read.
 - the clk domain is out of reset and load mode is off,
 - at least 10 cycles have passed since the last start was taken, and no
   partition is busy (``q_busy``) with it,
-- a bank is free (closed and completely read, or never used),
-- every channel queue holds at most one word,
+- the next bank in turn is free (never used since reset, or its last read
+  was issued, section 4.3),
+- every channel queue holds at most three words (``q_low`` of every
+  partition),
 - after a reset of the clk domain, ``adc_valid`` has been low on every
   channel for 256 consecutive cycles at least once.
 
@@ -353,32 +395,74 @@ the pins of all four partitions in cycle T + 3, where T is the cycle in which
 the top without a register, so a partition must take a sample that is on its
 own pins in cycle T + 2 or later into the new event.
 
-Events take banks 0, 1, 0, 1 and so on from reset. The event number counts
-events taken since the clk domain's reset, from 0, and wraps at 16 bits.
+Events take banks 0, 1, 2, 3, 0 and so on from reset. The partitions get
+the lowest bit of the bank with the start (``ev_bank``). The event number
+counts events taken since the clk domain's reset, from 0, and wraps at 16
+bits.
 
 4.2 Event assembler and output buffer
 -------------------------------------
 
+The two 512x64 SRAMs of the output buffer hold four banks of 256 words. Bank
+b lies in SRAM b mod 2, in its lower half for b < 2 and its upper half for
+b >= 2, so consecutive events alternate SRAMs and the event two later shares
+an SRAM with the one before it. The words of a bank are placed as below,
+from the bank's first address. The credit of section 3.7 keeps j below 15.
+
+.. table:: Bank layout
+
+   =========  =============  ==============================================
+   Address    Words          Content
+   =========  =============  ==============================================
+   15 c + j   240            data word j of channel c (j < 15)
+   240 + c    16             feature word of channel c
+   =========  =============  ==============================================
+
+Each bank has registers for the event number, ROI start and length and the
+coder parameters of its event, written at its start, and for the 16 word
+counts, the word total and the truncation mask, from which the stream forms
+the three header words. They are cleared only by the next start on the bank,
+so the stream reads them for as long as it reads the bank.
+
 The assembler takes one word per cycle from the four slices in round-robin
-order. A data word is written at once into its bank at address 30 c + j, where
-c is the channel and j the word's number within the channel (from 0, j < 30).
-A feature word is kept in the bank's own register for channel c. Each bank
-also has registers for the word counts, the truncation mask, the event
-number, ROI start and length and the coder parameters of its event, from which
-the stream forms the header. A bank closes in the cycle after the 16th feature
-word of its event has arrived.
+order, data and feature words alike, and never waits. The bank of a word is
+known from its channel: the assembler counts each channel's feature words
+modulo 4 from reset, and the count is the bank of the channel's next word,
+because every channel sends exactly one feature word per event and all of
+its words in event order. The partition's bank bit must equal the lowest bit
+of that count, which the RTL asserts. A word then goes to the posted-write
+buffer of its bank's SRAM with its address.
+
+Each SRAM has one port and a posted-write buffer of 16 words, each entry a
+64-bit word and a 9-bit address, written and emptied in order. In every
+cycle the port takes the stream's read if one was issued to this SRAM, and
+otherwise writes the oldest posted word, in the cycle that word enters the
+buffer if the buffer was empty. The stream issues no read to an SRAM whose
+buffer holds 16 words (section 4.3), so a full buffer writes one word every
+cycle and always has room for the assembler's next word. A bank closes in the
+cycle after its 16th feature word was written into the SRAM. By then every
+word of its event has been written, because the event's words all passed the
+same buffer ahead of that feature word.
+
+A start takes a bank only once its last read was issued, so no word is ever
+written to an address that still holds an unread word of an earlier event.
+The RTL asserts this for every SRAM write, against the stream's read
+position.
 
 4.3 Stream output
 -----------------
 
 The stream output reads closed banks in event order. It sends the three
-header words and the 16 feature words from the bank's registers, and then for
-each channel in order its data words from the SRAM, so an event has 19 plus
-the sum of the word counts words.
-``m_axis_tlast`` marks its last word. A bank is free once its last word has
-been read from it (section 2.1). AXI4-Stream rules apply, so
-``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high
-and ``m_axis_tready`` is low.
+header words from the bank's registers, and then the 16 feature words and
+each channel's data words from the SRAM, so an event has 19 plus the sum of
+the word counts words. ``m_axis_tlast`` marks its last word. AXI4-Stream
+rules apply, so ``m_axis_tdata`` and ``m_axis_tlast`` hold while
+``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
+
+The stream issues one read per cycle while its word buffer has room. It
+issues no read to an SRAM whose posted-write buffer is full, and then loses
+that cycle. It uses the word counts of the bank it reads from the bank's own
+registers. A bank is free from the cycle after its last read was issued.
 
 4.4 Pass-through
 ----------------
@@ -461,12 +545,12 @@ a wrapper. Its body is chosen per kit at build time from ``rtl/ihp/`` or
    Wrapper       Use                         Count  IHP macro
    ============  ==========================  =====  ================================
    wfc_ram_cal   calibration, one a channel  16     RM_IHPSG13_1P_1024x32_c2_bm_bist
-   wfc_ram_obuf  output banks                2      RM_IHPSG13_1P_512x64_c2_bm_bist
+   wfc_ram_obuf  output buffer               2      RM_IHPSG13_1P_512x64_c2_bm_bist
    ============  ==========================  =====  ================================
 
 Both wrappers have one read or write port with a read latency of one cycle
 (data in the cycle after the address). On sky130 each calibration memory maps
-to four ``sky130_sram_1kbyte_1rw1r_8x1024_8`` and each bank to two
+to four ``sky130_sram_1kbyte_1rw1r_8x1024_8`` and each output SRAM to two
 ``sky130_sram_2kbyte_1rw1r_32x512_8``. Those macros give read data after the
 falling edge, so the sky130 wrappers keep the one-cycle latency with
 half-cycle reads.
@@ -482,7 +566,7 @@ can damage the word that it addresses or another one. The calibration
 memories are therefore taken as invalid after every reset of the clk domain.
 Load mode is on after ``rst_n`` (section 7.2), and software reloads the
 calibration words, the coefficients and the coder parameters before it
-clears it. The output banks need no such rule, because no word written
+clears it. The output SRAMs need no such rule, because no word written
 before a reset is read after it.
 
 The other
@@ -569,7 +653,7 @@ pipeline from calibration to packer is clocked through its own ``wfc_cg``,
 enabled while the channel is open or still has samples or bits in flight,
 and for a load-port access to its calibration memory, whose read register
 is behind the same gate.
-Each output bank's SRAM clock goes through its own ``wfc_cg``, enabled in
+Each output SRAM's clock goes through its own ``wfc_cg``, enabled in
 cycles with an access to it. The clock gates' test enable is ``scan_en``.
 
 The top's clock tree is balanced against the partitions' own. Each
@@ -594,7 +678,7 @@ estimated at 4.5 mm by 1.78 mm and is sized from synthesis, as below.
   channels of at most 30 um. A strip of at least 20 um along the south edge
   holds the ADC port buffers. Each partition sits above its own four channels.
 - North band. It spans the width above the partitions and holds the partition
-  slices, the assembler and the two output banks. One bank sits at the north
+  slices, the assembler and the two output SRAMs. One sits at the north
   edge above ``u_quad2``, flush with its west side, and one above ``u_quad3``,
   flush with its east side, each with its pins facing south to the assembler.
   The column above each channel stays clear for the pass-through.
@@ -613,7 +697,7 @@ grows by 30% for scan, the clock tree and repair, and must fill 52% of the
 core less the four SRAMs. The aspect ratio is 1.38, and the calibration
 channel is 150 um wide. The die holds the four partitions, the three
 channels, a 24 um south strip, a 200 um east strip and a north band of
-170 um under the banks. That band was first 110 um, and global routing
+170 um under the SRAMs. That band was first 110 um, and global routing
 overflowed there by 29,000 tracks (``runs/route-top-01.rst``).
 
 The outlines below are fixed at the RTL freeze of commit ``36d8239``. After
@@ -672,19 +756,141 @@ clock-to-output and up to 1.5 mm of buffered wire.
 9.2 Queue sizing
 ----------------
 
-An event starts only when the previous event has left every channel
-pipeline and every queue holds at most one word. The credit of section 3.7
-then lets a channel queue at most 5 data words above a rate of one word every
-16 samples. The round-robin of the partition output and of the assembler
-serves every non-empty channel at least once in 16 assembler cycles, and the
-assembler writes data words only, so nothing else takes its cycles. With the
-one old word, the 5 words of credit, the feature word and one word of
-rounding, a queue holds at most 8 words.
+The channel queues are sized from the slowest service they can see and the
+fastest arrival the credit allows. Cycles are counted from the cycle T in
+which a start is taken on the pins (section 4.1), and Q = 3 is the queue
+threshold of the start rule.
 
-The backlogs of two events therefore never add up. Even when two events are
-started as closely as ``evt_ready`` allows, the second one opens only after
-every channel has queued the first one's feature word and every queue has
-drained to one word, so the queues are sized for one ROI.
+Service. The assembler takes one word in every cycle in which a slice holds
+one, serving the four slices in turn, and it never waits, since a word
+always finds room in its SRAM's posted-write buffer (section 4.2). A slice
+that holds a word is therefore served at least once in 4 cycles. Each
+served word returns a credit to its partition, which then sends the head of
+its next non-empty queue in turn. A queue that holds a word sends at least
+one word in every 16 cycles, whatever the stream does.
+
+Arrival. The start in cycle T was taken only because every queue held at
+most Q words in cycle T - 5 and every channel had queued the feature word
+of the event before. From T - 5 on, a queue only loses the old words. The
+code of sample i is packed in cycle T + 11 + i, since the sample is on the
+pins in cycle T + 2 + i at the earliest. The first data word needs sample 2,
+and by cycle T + 11 + i the channel has queued at most allowed(i) words
+(section 3.7).
+
+Bound. In cycle T + 11 + i the queue has sent at least
+floor((16 + i) / 16) words since T - 5, so it holds at most::
+
+   Q + allowed(i) - floor((16 + i) / 16)  <=  Q + 5
+
+words, with the bound reached where i + 1 is a multiple of 16. The feature
+word is queued at least 10 cycles after the close, when the queue has sent
+one more word than the credit has grown, so it stays within the same bound.
+A queue that empties in between counts again from that cycle and holds at
+most 6 words. The table below follows a channel at its credit after a start
+at the threshold, with its three old words served as slowly as possible.
+
+.. table:: One queue at its credit after a start at the threshold
+
+   ==========  =======  ==========  =============  ===========
+   Cycle       Sample   Words sent  Words queued   Queue holds
+                        since T-5   (old and new)  at most
+   ==========  =======  ==========  =============  ===========
+   T - 5       -        0           3 + 0          3
+   T + 13      2        1           3 + 1          3
+   T + 18      7        1           3 + 5          7
+   T + 26      15       1           3 + 6          8
+   T + 42      31       2           3 + 7          8
+   T + 74      63       4           3 + 9          8
+   T + 85      feature  5           3 + 10         8
+   ==========  =======  ==========  =============  ===========
+
+A queue of 8 words therefore never overflows, at any waveform and any
+back-pressure of the stream. A threshold of 4 would need 9 words. Without
+the threshold the backlogs of two events add up, and the cycle model gives 9
+words for a late event followed by one at its credit.
+
+Threshold. The threshold sets how soon a late event lets the next start in.
+The late event of section 2.1 holds at most 3 words in every queue from
+T + 114, so the next start is taken at T + 118. At a threshold of 2 that
+start comes at T + 134, and run ``late_pulse`` would give 134 cycles per
+event.
+
+Late event, then early event. This is the case that fills the queues most at
+2:1. The early event starts at T + 118, and its channels queue five words
+each between T + 131 and T + 136, while the late event's last words still
+leave. The cycle model gives a deepest queue of 7 words in that burst and
+115.08 cycles per event for the pair. The late event's bank closes at
+T + 178 and is read until T + 292, and the early event's bank, the next SRAM,
+is read from then on. The event two later shares the late event's SRAM and
+may write into it from about T + 249 if it is early, which is where the
+posted writes are needed.
+
+Banks. A bank is busy from its start to its last read, 292 cycles for the
+late event. With four banks it is needed again by the event four later, at
+least 4 x 115 = 460 cycles after its start at 2:1, so a start never waits
+for a bank at 2:1 while the stream keeps up.
+
+Port. The stream reads an event from one SRAM while the assembler may write
+the event two later into the other half of the same SRAM. Reads win, and
+the words wait in the posted-write buffer, up to 16 words. Only when it is
+full does the stream lose a cycle to a write. In the cycle model the stream
+lost 470 cycles over the 39 events of the sequence late, early, early, about
+12 an event, within the 13 cycles that 128 leaves beside the 115 words.
+
+Back-pressure. When the stream stops, the assembler still takes one word a
+cycle, since a full buffer writes in place of the stream's reads, so the
+bound above holds and no word waits for the stream. A start needs a bank
+whose last read was issued, so at most four events are held and no word
+reaches an unread address. The assembler never waits for the stream, and the
+stream waits only for closes, so there is no deadlock. The cycle model ran
+every sequence below with the stream ready in 4 of 7 cycles and with stalls
+of 400 cycles in every 1,200, and no queue held more than 8 words and no
+buffer more than 16.
+
+Comparison. The organizations below were compared in the cycle model. Flops
+are counted against the first design. Study C of run B1 (two banks, a bank
+reused while words are unread) is made safe only by holding each write to an
+unread word, and under back-pressure a held channel then keeps its whole
+event in its queue, at least 3 + 9 + 1 = 13 words for a 64-sample ROI and 19
+for a longer one. Taking a feature word beside a data word shortens a late
+event's assembly by 16 cycles but needs the feature registers, of which four
+banks would need four sets.
+
+.. table:: Organizations compared (cycles per event from model/wfc_rate.py)
+
+   ===================================  =====  =========  ======  ===========  ========  ================
+   Organization                         Queue  Flops      Flops   Late, early  Workload  Back-pressure
+                                        words  each quad  top     and early
+   ===================================  =====  =========  ======  ===========  ========  ================
+   First design                         8      0          0       136.89       130.56    safe
+   Study C with a write hold            13     +1,340     +80     -            -         ROI <= 64 only
+   Four sets of feature registers       8      0          +2,430  124.08       116.04    safe
+   Feature word held in its queue       8      0          +380    124.08       118.04    queue of 10
+   Features in the bank                 8      0          -1,660  134.18       125.52    safe
+   Features in the bank, posted writes  8      0          +680    123.00       119.52    safe
+   ===================================  =====  =========  ======  ===========  ========  ================
+
+The last row is the chosen organization. Four register sets of feature
+words would add about 6,000 cells and take the top over its ceiling of
+24,000 cells. Holding a feature word until its register set is read lets
+later events queue behind it, and under stalls a queue reached 10 words.
+Features in the bank without posted writes lose about 23 stream cycles per
+event to writes and miss 128 cycles. The chosen organization adds no
+partition storage and about 680 flops to the top, and the posted-write
+buffers are placed with the assembler between the two SRAMs.
+
+.. table:: Storage of the chosen organization against the first design
+
+   =================================================  ===========
+   Item                                               Flops
+   =================================================  ===========
+   feature registers, 2 x 16 x 64                     -2,048
+   posted-write buffers, 2 x 16 x (64 + 9)            +2,336
+   header registers of banks 2 and 3, 2 x 176         +352
+   feature counts of the channels, 16 x 2             +32
+   pointers and counts of the buffers                 +8
+   channel queues, each partition                     0
+   =================================================  ===========
 
 9.3 Size and utilization
 ------------------------
@@ -716,9 +922,10 @@ to each of the four windows.
 ``FIT_TAPS`` is therefore 4, and the partition is about 26,000 cells, not
 18,000. The channel queues (2,144 bits of register) and the four coders and
 packers hold most of it, and no value of ``FIT_TAPS`` removes them. The top's
-own logic is about 21,000 cells, not 12,000, since each bank keeps its 16
-feature words in registers (DR-15). Both stay under the size check's
-ceilings.
+own logic is about 21,000 cells, not 12,000, since each bank kept its 16
+feature words in registers (DR-15). Section 4.2 moves them into the banks and
+adds the posted-write buffers, about 680 flops more in all (section 9.2).
+Both stay under the size check's ceilings.
 
 10. Verification
 ================
