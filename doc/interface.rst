@@ -209,11 +209,11 @@ resource. Each gives the outcome.
                                                at the earliest, and the new event writes the bank
                                                after the last read has taken its word.
    Stream read and posted write on one SRAM    The read is carried out and the write waits in the
-                                               SRAM's posted-write buffer. When the buffer holds 16
-                                               words, the stream issues no read to that SRAM and the
-                                               write is carried out. The two never meet on one
-                                               address, because a bank is reused only after its last
-                                               read.
+                                               SRAM's posted-write buffer of 16 words. While the
+                                               buffer holds 15 or more, the stream issues no read to
+                                               that SRAM and the write is carried out. The two never
+                                               meet on one address, because a bank is reused only
+                                               after its last read.
    APB access while the clk domain is in       Ends at once with ``apb_pslverr``, no effect. The
    reset, and in its first cycle after         same holds until the pclk side sees the clk domain
                                                out of reset (section 5.1).

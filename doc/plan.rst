@@ -116,9 +116,9 @@ credit allows.
    Sequence                               First design  Four banks
    =====================================  ============  ==========
    late_pulse (12 late events)            150.00        118.00
-   workload (26 events, 2.02:1)           130.56        119.52
+   workload (26 events, 2.02:1)           130.56        119.92
    late and early, alternating            147.08        115.08
-   late, early, early, repeated           136.89        123.00
+   late, early, early, repeated           136.89        124.45
    =====================================  ============  ==========
 
 The RTL change of sections 3.7, 3.8 and 4.1 to 4.3 follows. Runs
@@ -438,8 +438,10 @@ Each SRAM has one port and a posted-write buffer of 16 words, each entry a
 cycle the port takes the stream's read if one was issued to this SRAM, and
 otherwise writes the oldest posted word, in the cycle that word enters the
 buffer if the buffer was empty. The stream issues no read to an SRAM whose
-buffer holds 16 words (section 4.3), so a full buffer writes one word every
-cycle and always has room for the assembler's next word. A bank closes in the
+buffer holds 15 or more words (section 4.3). The read reaches the SRAM one
+cycle after it is issued, and the one word that can arrive meanwhile takes
+the sixteenth entry, so the buffer never refuses a word from the assembler
+and, once it holds 15, writes one word every cycle. A bank closes in the
 cycle after its 16th feature word was written into the SRAM. By then every
 word of its event has been written, because the event's words all passed the
 same buffer ahead of that feature word.
@@ -460,8 +462,8 @@ rules apply, so ``m_axis_tdata`` and ``m_axis_tlast`` hold while
 ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 
 The stream issues one read per cycle while its word buffer has room. It
-issues no read to an SRAM whose posted-write buffer is full, and then loses
-that cycle. It uses the word counts of the bank it reads from the bank's own
+issues no read to an SRAM whose posted-write buffer holds 15 or more words,
+and then loses that cycle. It uses the word counts of the bank it reads from the bank's own
 registers. A bank is free from the cycle after its last read was issued.
 
 4.4 Pass-through
@@ -832,10 +834,12 @@ for a bank at 2:1 while the stream keeps up.
 
 Port. The stream reads an event from one SRAM while the assembler may write
 the event two later into the other half of the same SRAM. Reads win, and
-the words wait in the posted-write buffer, up to 16 words. Only when it is
-full does the stream lose a cycle to a write. In the cycle model the stream
-lost 470 cycles over the 39 events of the sequence late, early, early, about
-12 an event, within the 13 cycles that 128 leaves beside the 115 words.
+the words wait in the posted-write buffer. Only when it holds 15 words does
+the stream lose a cycle to a write. In the cycle model the stream lost 525
+cycles over the 39 events of the sequence late, early, early, about 13 an
+event, and the sequence gives 124.45 cycles per event. In 150 sequences of
+30 events at 2:1 with random first-word samples (``--random 150``) the worst
+was 125.79.
 
 Back-pressure. When the stream stops, the assembler still takes one word a
 cycle, since a full buffer writes in place of the stream's reads, so the
@@ -867,7 +871,7 @@ banks would need four sets.
    Four sets of feature registers       8      0          +2,430  124.08       116.04    safe
    Feature word held in its queue       8      0          +380    124.08       118.04    queue of 10
    Features in the bank                 8      0          -1,660  134.18       125.52    safe
-   Features in the bank, posted writes  8      0          +680    123.00       119.52    safe
+   Features in the bank, posted writes  8      0          +680    124.45       119.92    safe
    ===================================  =====  =========  ======  ===========  ========  ================
 
 The last row is the chosen organization. Four register sets of feature

@@ -68,6 +68,20 @@ def credit_codes(samples=64):
     return [(0, n) for n in lengths]
 
 
+def late_codes(first, samples=64):
+    """Codes at exactly 2:1 whose first word completes with sample first."""
+    lengths = [14] + [1] * (first - 1)
+    if 64 - sum(lengths) > 46:
+        lengths = [14] + [46] * first
+        lengths[-1] -= sum(lengths) - 64
+    else:
+        lengths.append(64 - sum(lengths))
+    rest = samples - len(lengths)
+    total = 383 - sum(lengths)
+    spread = [total // rest + (1 if i < total % rest else 0) for i in range(rest)]
+    return [(0, max(1, min(46, n))) for n in lengths + spread]
+
+
 def case_events(name):
     """Word times of the events in the figure window of a committed run."""
     import gen_cases
@@ -103,8 +117,8 @@ class Organization:
         # two feature register sets, one for each SRAM, and a partition
         # holds a feature word until its set has been read
         self.feature_hold = False
-        # posted writes for each SRAM; a read wins until the buffer is
-        # full (0: a write always wins and the stream waits)
+        # posted writes for each SRAM; a read wins until the buffer holds
+        # this many words (0: a write always wins and the stream waits)
         self.write_buffer = 0
         for key, value in options.items():
             assert hasattr(self, key), key
@@ -352,8 +366,10 @@ ORGANIZATIONS = [
     ("four banks, features in registers", dict(queue_low=3, banks=4)),
     ("four banks, features held in queue", dict(queue_low=3, banks=4, feature_hold=True)),
     ("four banks, features in bank", dict(queue_low=3, banks=4, features_in_bank=True)),
+    # a 16-word buffer, and a read waits at 15 so that the word arriving in
+    # the read's own cycle still has room
     ("as above, 16 posted writes", dict(queue_low=3, banks=4, features_in_bank=True,
-                                        write_buffer=16)),
+                                        write_buffer=15)),
 ]
 
 READY = [
@@ -377,11 +393,39 @@ def sequences():
     ]
 
 
+def random_runs(org, count, seed=11):
+    """Worst spacing over sequences of 30 events at 2:1 whose channels
+    complete their first words with random samples."""
+    import random
+    rng = random.Random(seed)
+    kinds = [channel_times(late_codes(first)) for first in range(2, 51, 4)]
+    kinds.append(channel_times(early_codes()))
+    worst = (0.0, 0)
+    for _ in range(count):
+        events = []
+        for _ in range(30):
+            if rng.random() < 0.5:
+                events.append([rng.choice(kinds)] * 16)
+            else:
+                events.append([rng.choice(kinds) for _ in range(16)])
+        taken, stats = Estimate(org, events, limit=3000000).run()
+        worst = max(worst, (spacing(taken), stats["queue"]))
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description="Estimate event spacing and queue fill.")
     parser.add_argument("--stream", action="store_true",
                         help="also run every sequence under stream back-pressure")
+    parser.add_argument("--random", type=int, default=0, metavar="N",
+                        help="worst of N random sequences for the last organization")
     options = parser.parse_args()
+    if options.random:
+        org = Organization(**ORGANIZATIONS[-1][1])
+        cycles, queue = random_runs(org, options.random)
+        print("worst of %d random sequences: %.2f cycles per event, queue %d words"
+              % (options.random, cycles, queue))
+        return 0
     runs = sequences()
     ready = READY if options.stream else READY[:1]
     row = "%-36s %-13s %-19s %8s %6s %7s %6s %10s"
