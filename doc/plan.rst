@@ -434,7 +434,8 @@ of that count, which the RTL asserts. A word then goes to the posted-write
 buffer of its bank's SRAM with its address.
 
 Each SRAM has one port and a posted-write buffer of 16 words, each entry a
-64-bit word and a 9-bit address, written and emptied in order. In every
+64-bit word, a 9-bit address and a flag on the 16th feature word of an
+event, written and emptied in order. In every
 cycle the port takes the stream's read if one was issued to this SRAM, and
 otherwise writes the oldest posted word, in the cycle that word enters the
 buffer if the buffer was empty. The stream issues no read to an SRAM whose
@@ -871,7 +872,7 @@ banks would need four sets.
    Four sets of feature registers       8      0          +2,430  124.08       116.04    safe
    Feature word held in its queue       8      0          +380    124.08       118.04    queue of 10
    Features in the bank                 8      0          -1,660  134.18       125.52    safe
-   Features in the bank, posted writes  8      0          +680    124.45       119.92    safe
+   Features in the bank, posted writes  8      0          +730    124.45       119.92    safe
    ===================================  =====  =========  ======  ===========  ========  ================
 
 The last row is the chosen organization. Four register sets of feature
@@ -880,7 +881,7 @@ words would add about 6,000 cells and take the top over its ceiling of
 later events queue behind it, and under stalls a queue reached 10 words.
 Features in the bank without posted writes lose about 23 stream cycles per
 event to writes and miss 128 cycles. The chosen organization adds no
-partition storage and about 680 flops to the top, and the posted-write
+partition storage and about 730 flops to the top, and the posted-write
 buffers are placed with the assembler between the two SRAMs.
 
 .. table:: Storage of the chosen organization against the first design
@@ -889,10 +890,10 @@ buffers are placed with the assembler between the two SRAMs.
    Item                                               Flops
    =================================================  ===========
    feature registers, 2 x 16 x 64                     -2,048
-   posted-write buffers, 2 x 16 x (64 + 9)            +2,336
+   posted-write buffers, 2 x 16 x (64 + 9 + 1)        +2,368
    header registers of banks 2 and 3, 2 x 176         +352
    feature counts of the channels, 16 x 2             +32
-   pointers and counts of the buffers                 +8
+   pointers and fills of the buffers, 2 x 13          +26
    channel queues, each partition                     0
    =================================================  ===========
 
@@ -928,7 +929,7 @@ to each of the four windows.
 packers hold most of it, and no value of ``FIT_TAPS`` removes them. The top's
 own logic is about 21,000 cells, not 12,000, since each bank kept its 16
 feature words in registers (DR-15). Section 4.2 moves them into the banks and
-adds the posted-write buffers, about 680 flops more in all (section 9.2).
+adds the posted-write buffers, about 730 flops more in all (section 9.2).
 Both stay under the size check's ceilings.
 
 10. Verification
