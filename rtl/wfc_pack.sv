@@ -57,7 +57,8 @@ module wfc_pack
   assign fill_sum    = (FILL_BITS + 1)'(fill_start) + (FILL_BITS + 1)'(code_len);
   assign full        = fill_sum[FILL_BITS];
 
-  // allowed(i) exceeds allowed(i-1) by one where i mod 16 = 15, up to 30
+  // allowed(i) exceeds allowed(i-1) by one where i mod 16 = 15, up to
+  // the region
   assign step    = (&index) && (credit != CREDIT_MAX);
   assign allowed = code_first ? CREDIT_START : credit + 5'(step);
   assign room    = !cut_start && (words_start < allowed);

@@ -36,7 +36,7 @@ package wfc_pkg;
 
   localparam int WORD_BITS     = 64;
   localparam int CODE_BITS     = 46;
-  localparam int REGION_WORDS  = 30;
+  localparam int REGION_WORDS  = 15;
   localparam int CREDIT_BURST  = 5;
   localparam int CREDIT_SHIFT  = 4;
 
@@ -54,6 +54,7 @@ package wfc_pkg;
   // ---------------------------------------------------------------
 
   localparam int QUEUE_DEPTH   = 8;
+  localparam int QUEUE_LOW     = 3;
   localparam int SLICE_DEPTH   = 4;
   localparam int BANK_WORDS    = 512;
   localparam int HEADER_WORDS  = 3;

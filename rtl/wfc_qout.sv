@@ -88,13 +88,14 @@ module wfc_qout
   end
 
   // ---------------------------------------------------------------
-  // Round-robin choice and credits
+  // Deepest queue first and credits
   // ---------------------------------------------------------------
 
   logic                     credit_pin;
   logic [2:0]               credit;
   logic [1:0]               last_channel;
   logic [1:0]               pick;
+  logic [FILL_BITS-1:0]     depth;
   logic                     ready;
   logic                     send;
 
@@ -106,18 +107,22 @@ module wfc_qout
     end
   end
 
+  // The deepest queue goes first, so that one busy channel cannot keep
+  // q_low down while its neighbours take the port. Equal queues are
+  // taken in turn from the channel after the last one served.
   always_comb begin
     pick  = last_channel;
-    ready = 1'b0;
-    for (int offset = QUAD_CHANNELS; offset >= 1; offset--) begin
-      if (fill[2'(32'(last_channel) + offset)] != '0) begin
+    depth = '0;
+    for (int offset = 1; offset <= QUAD_CHANNELS; offset++) begin
+      if (fill[2'(32'(last_channel) + offset)] > depth) begin
         pick  = 2'(32'(last_channel) + offset);
-        ready = 1'b1;
+        depth = fill[2'(32'(last_channel) + offset)];
       end
     end
   end
 
-  assign send = ready && ((credit != '0) || credit_pin);
+  assign ready = depth != '0;
+  assign send  = ready && ((credit != '0) || credit_pin);
 
   always_comb begin
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
@@ -174,7 +179,7 @@ module wfc_qout
     deep         = 1'b0;
     queues_empty = 1'b1;
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
-      if (fill[c] > FILL_BITS'(1)) begin
+      if (fill[c] > FILL_BITS'(QUEUE_LOW)) begin
         deep = 1'b1;
       end
       if (fill[c] != '0) begin
