@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// wfc_asm.sv    Event assembler: bank writes, counts and features
+// wfc_asm.sv    Event assembler: bank writes, counts and header
 // ----------------------------------------------------------------
 
 module wfc_asm
@@ -16,32 +16,32 @@ module wfc_asm
   input  logic [QUADS-1:0]             word_bank,
   input  logic [QUADS-1:0]             word_last,
   input  logic [QUADS-1:0]             word_trunc,
+  input  logic [QUADS-1:0]             queue_low,
 
   // Event control
   input  logic                         ev_start,
   input  logic [CELL_BITS-1:0]         ev_roi_start,
   input  logic [ROI_BITS-1:0]          ev_roi_len,
-  input  logic                         ev_bank,
+  input  logic [BANK_BITS-1:0]         ev_bank,
   input  logic [15:0]                  event_count,
-  output logic                         bank_close,
-  output logic                         bank_close_id,
-  output logic [1:0]                   bank_open,
+  output logic [BANKS-1:0]             bank_open,
 
   // Load path
   input  logic [17:0]                  coder,
   output logic                         trunc_seen,
 
-  // Bank write port
+  // Posted writes
   output logic                         wr_en,
-  output logic                         wr_bank,
-  output logic [8:0]                   wr_addr,
+  output logic                         wr_sram,
+  output logic [SRAM_BITS-1:0]         wr_addr,
   output logic [WORD_BITS-1:0]         wr_data,
+  output logic                         wr_close,
 
-  // Header and feature words toward the stream
-  input  logic                         head_bank,
-  input  logic [4:0]                   head_index,
+  // Header words toward the stream
+  input  logic [BANK_BITS-1:0]         head_bank,
+  input  logic [1:0]                   head_index,
   output logic [WORD_BITS-1:0]         head_word,
-  input  logic                         count_bank,
+  input  logic [BANK_BITS-1:0]         count_bank,
   output logic [CHANNELS*5-1:0]        counts
 );
 
@@ -49,14 +49,19 @@ module wfc_asm
   localparam logic [8:0] TOTAL_BASE = 9'(HEADER_WORDS + CHANNELS);
 
   // ---------------------------------------------------------------
-  // Round-robin grant
+  // Grant
   // ---------------------------------------------------------------
 
   // The assembler counts the words that each slice holds, from the
   // slice's push pulses and its own grants. A grant pops the slice's
   // head word in the next cycle, so both directions are flop to flop.
+  // Slices of partitions with a queue above the start threshold go
+  // first, because their q_low holds back the next start. Slices of
+  // equal rank are served in turn.
   logic [2:0]       held [QUADS];
   logic [QUADS-1:0] candidate;
+  logic [QUADS-1:0] urgent;
+  logic [QUADS-1:0] choice;
   logic [QUADS-1:0] grant;
   logic [1:0]       last_grant;
   logic [1:0]       grant_index;
@@ -66,6 +71,8 @@ module wfc_asm
     for (int s = 0; s < QUADS; s++) begin
       candidate[s] = held[s] != 3'd0 || word_push[s];
     end
+    urgent = candidate & ~queue_low;
+    choice = (urgent != '0) ? urgent : candidate;
   end
 
   always_comb begin
@@ -73,7 +80,7 @@ module wfc_asm
     grant_index = last_grant;
     grant_any   = 1'b0;
     for (int offset = 1; offset <= QUADS; offset++) begin
-      if (!grant_any && candidate[2'(32'(last_grant) + offset)]) begin
+      if (!grant_any && choice[2'(32'(last_grant) + offset)]) begin
         grant_any   = 1'b1;
         grant_index = 2'(32'(last_grant) + offset);
       end
@@ -109,7 +116,7 @@ module wfc_asm
   logic                 word_valid;
   logic [WORD_BITS-1:0] word;
   logic [3:0]           word_channel;
-  logic                 word_bank_sel;
+  logic                 word_bank_low;
   logic                 word_feature;
   logic                 word_cut;
 
@@ -126,7 +133,7 @@ module wfc_asm
       if (word_pop[s]) begin
         word          <= word_data[s*WORD_BITS +: WORD_BITS];
         word_channel  <= {2'(s), word_chan[s*2 +: 2]};
-        word_bank_sel <= word_bank[s];
+        word_bank_low <= word_bank[s];
         word_feature  <= word_last[s];
         word_cut      <= word_trunc[s];
       end
@@ -140,17 +147,38 @@ module wfc_asm
   assign feature_word = word_valid && word_feature;
 
   // ---------------------------------------------------------------
+  // Bank of each word
+  // ---------------------------------------------------------------
+
+  // Every channel sends exactly one feature word per event, as its last
+  // word, and events take the banks in turn from reset. The count of a
+  // channel's feature words is therefore the bank of its next word.
+  logic [BANK_BITS-1:0] channel_bank [CHANNELS];
+  logic [BANK_BITS-1:0] bank;
+
+  assign bank = channel_bank[word_channel];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_bank[c] <= '0;
+      end
+    end else if (feature_word) begin
+      channel_bank[word_channel] <= bank + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Event registers per bank
   // ---------------------------------------------------------------
 
-  // Everything but the data words is kept here and read by the stream
-  // while the bank is closed. The next event of a bank starts only once
-  // the stream has sent it, so ev_start clears the bank's state.
-  logic [15:0]           event_number [2];
-  logic [CELL_BITS-1:0]  roi_start    [2];
-  logic [ROI_BITS-1:0]   roi_len      [2];
-  logic [17:0]           event_coder  [2];
-  logic [WORD_BITS-1:0]  feature      [2][CHANNELS];
+  // The header fields are kept here and read by the stream while the
+  // bank is closed. The next event of a bank starts only once the
+  // stream has read it, so ev_start clears the bank's state.
+  logic [15:0]           event_number [BANKS];
+  logic [CELL_BITS-1:0]  roi_start    [BANKS];
+  logic [ROI_BITS-1:0]   roi_len      [BANKS];
+  logic [17:0]           event_coder  [BANKS];
 
   always_ff @(posedge clk) begin
     if (ev_start) begin
@@ -159,20 +187,17 @@ module wfc_asm
       roi_len[ev_bank]      <= ev_roi_len;
       event_coder[ev_bank]  <= coder;
     end
-    if (feature_word) begin
-      feature[word_bank_sel][word_channel] <= word;
-    end
   end
 
-  logic [COUNT_BITS-1:0] word_count   [2][CHANNELS];
-  logic [CHANNELS-1:0]   feature_seen [2];
-  logic [CHANNELS-1:0]   trunc_mask   [2];
-  logic [8:0]            total        [2];
+  logic [COUNT_BITS-1:0] word_count   [BANKS][CHANNELS];
+  logic [CHANNELS-1:0]   feature_seen [BANKS];
+  logic [CHANNELS-1:0]   trunc_mask   [BANKS];
+  logic [8:0]            total        [BANKS];
   logic [CHANNELS-1:0]   seen_after;
   logic                  closing;
 
   always_comb begin
-    seen_after               = feature_seen[word_bank_sel];
+    seen_after               = feature_seen[bank];
     seen_after[word_channel] = 1'b1;
   end
 
@@ -180,7 +205,7 @@ module wfc_asm
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         for (int c = 0; c < CHANNELS; c++) begin
           word_count[b][c] <= '0;
         end
@@ -188,18 +213,18 @@ module wfc_asm
         trunc_mask[b]   <= '0;
         total[b]        <= TOTAL_BASE;
       end
-      bank_open <= 2'b00;
+      bank_open <= '0;
     end else begin
       if (data_word) begin
-        word_count[word_bank_sel][word_channel] <= word_count[word_bank_sel][word_channel] + 5'd1;
-        total[word_bank_sel]                    <= total[word_bank_sel] + 9'd1;
+        word_count[bank][word_channel] <= word_count[bank][word_channel] + 5'd1;
+        total[bank]                    <= total[bank] + 9'd1;
       end
       if (feature_word) begin
-        feature_seen[word_bank_sel]             <= seen_after;
-        trunc_mask[word_bank_sel][word_channel] <= word_cut;
+        feature_seen[bank]             <= seen_after;
+        trunc_mask[bank][word_channel] <= word_cut;
       end
       if (closing) begin
-        bank_open[word_bank_sel] <= 1'b0;
+        bank_open[bank] <= 1'b0;
       end
       if (ev_start) begin
         for (int c = 0; c < CHANNELS; c++) begin
@@ -217,36 +242,44 @@ module wfc_asm
   // Write stage
   // ---------------------------------------------------------------
 
-  // Data words only. Channel c owns addresses 30c to 30c + 29.
-  logic [8:0] region_base;
+  // Data word j of channel c lies at 15c + j of its bank and the feature
+  // word at 240 + c. The lowest address bit picks the SRAM, so that the
+  // stream's reads of one bank alternate between the two.
+  logic [ADDR_BITS-1:0] region_base;
+  logic [ADDR_BITS-1:0] word_addr;
 
-  assign region_base = 9'(REGION_WORDS) * 9'(word_channel);
+  assign region_base = ADDR_BITS'(REGION_WORDS) * ADDR_BITS'(word_channel);
+
+  always_comb begin
+    if (word_feature) begin
+      word_addr = ADDR_BITS'(FEATURE_AREA) + ADDR_BITS'(word_channel);
+    end else begin
+      word_addr = region_base + ADDR_BITS'(word_count[bank][word_channel]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en      <= 1'b0;
-      bank_close <= 1'b0;
+      wr_close   <= 1'b0;
       trunc_seen <= 1'b0;
     end else begin
-      wr_en      <= data_word;
-      bank_close <= closing;
+      wr_en      <= word_valid;
+      wr_close   <= closing;
       trunc_seen <= feature_word && word_cut;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_word) begin
-      wr_bank <= word_bank_sel;
+    if (word_valid) begin
+      wr_sram <= word_addr[0];
+      wr_addr <= {bank, word_addr[ADDR_BITS-1:1]};
       wr_data <= word;
-      wr_addr <= region_base + 9'(word_count[word_bank_sel][word_channel]);
-    end
-    if (closing) begin
-      bank_close_id <= word_bank_sel;
     end
   end
 
   // ---------------------------------------------------------------
-  // Header and feature words
+  // Header words and counts
   // ---------------------------------------------------------------
 
   logic [8*COUNT_BITS-1:0] counts_low;
@@ -261,7 +294,7 @@ module wfc_asm
 
   always_comb begin
     case (head_index)
-      5'd0: head_word = {HEADER_MARKER,
+      2'd0: head_word = {HEADER_MARKER,
                          event_number[head_bank],
                          roi_start[head_bank],
                          roi_len[head_bank],
@@ -270,9 +303,8 @@ module wfc_asm
                          event_coder[head_bank][11:8],
                          event_coder[head_bank][17:12],
                          1'b0};
-      5'd1: head_word = {trunc_mask[head_bank], counts_low, 8'd0};
-      5'd2: head_word = {counts_high, total[head_bank], 15'd0};
-      default: head_word = feature[head_bank][4'(head_index - 5'(HEADER_WORDS))];
+      2'd1: head_word = {trunc_mask[head_bank], counts_low, 8'd0};
+      default: head_word = {counts_high, total[head_bank], 15'd0};
     endcase
   end
 
@@ -297,11 +329,12 @@ module wfc_asm
         assert (!bank_open[ev_bank]);
       end
       if (word_valid) begin
-        assert (bank_open[word_bank_sel]);
-        assert (!feature_seen[word_bank_sel][word_channel]);
+        assert (word_bank_low == bank[0]);
+        assert (bank_open[bank]);
+        assert (!feature_seen[bank][word_channel]);
       end
       if (data_word) begin
-        assert (word_count[word_bank_sel][word_channel] < 5'(REGION_WORDS));
+        assert (word_count[bank][word_channel] < 5'(REGION_WORDS));
       end
     end
   end

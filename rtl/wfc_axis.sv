@@ -9,22 +9,22 @@ module wfc_axis
   input  logic                  rst_n,
 
   // Bank state
-  input  logic                  bank_close,
-  input  logic                  bank_close_id,
+  input  logic [BANKS-1:0]      bank_close,
   output logic                  bank_free,
-  output logic                  bank_free_id,
+  output logic [BANK_BITS-1:0]  bank_free_id,
 
-  // Header and feature words from the assembler
-  output logic                  head_bank,
-  output logic [4:0]            head_index,
+  // Header words from the assembler
+  output logic [BANK_BITS-1:0]  head_bank,
+  output logic [1:0]            head_index,
   input  logic [WORD_BITS-1:0]  head_word,
-  output logic                  count_bank,
+  output logic [BANK_BITS-1:0]  count_bank,
   input  logic [CHANNELS*5-1:0] counts,
 
-  // Bank reads
+  // SRAM reads
+  input  logic [SRAMS-1:0]      post_hold,
   output logic                  rd_en,
-  output logic                  rd_bank,
-  output logic [8:0]            rd_addr,
+  output logic                  rd_sram,
+  output logic [SRAM_BITS-1:0]  rd_addr,
   input  logic [WORD_BITS-1:0]  rd_data0,
   input  logic [WORD_BITS-1:0]  rd_data1,
 
@@ -49,25 +49,25 @@ module wfc_axis
   // Closed banks
   // ---------------------------------------------------------------
 
-  logic [1:0]  bank_ready;
-  logic        read_bank;
-  read_state_t state;
-  logic        closed;
-  logic        begin_event;
-  logic        end_event;
+  logic [BANKS-1:0]     bank_ready;
+  logic [BANK_BITS-1:0] read_bank;
+  read_state_t          state;
+  logic                 closed;
+  logic                 begin_event;
+  logic                 end_event;
 
-  // The close pulse starts the reads at once, since the bank's last
-  // feature word is already in its register.
-  assign closed = bank_ready[read_bank] || (bank_close && bank_close_id == read_bank);
+  // The close pulse starts the reads at once, since every word of the
+  // bank is already in its SRAM.
+  assign closed = bank_ready[read_bank] || bank_close[read_bank];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_ready <= 2'b00;
+      bank_ready <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (begin_event && read_bank == 1'(b)) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (begin_event && read_bank == BANK_BITS'(b)) begin
           bank_ready[b] <= 1'b0;
-        end else if (bank_close && bank_close_id == 1'(b)) begin
+        end else if (bank_close[b]) begin
           bank_ready[b] <= 1'b1;
         end
       end
@@ -115,21 +115,23 @@ module wfc_axis
   // Read sequencer
   // ---------------------------------------------------------------
 
-  // The three header words and the 16 feature words come from the
-  // assembler's registers, the data words from the bank.
-  logic       issue;
-  logic       issue_head;
-  logic       can_issue;
-  logic [4:0] issue_index;
-  logic [8:0] issue_addr;
-  logic       issue_last;
-  logic       channel_done;
-  logic [4:0] next_index;
-  logic [2:0] in_flight;
-  logic [2:0] fifo_count;
-  logic       a_valid;
-  logic       b_valid;
-  logic       c_valid;
+  // The three header words come from the assembler's registers, the
+  // feature and data words from the bank. Bank address a lies in SRAM
+  // a[0], and no read is issued to an SRAM that holds back posted
+  // writes.
+  logic                 issue;
+  logic                 issue_register;
+  logic [1:0]           issue_index;
+  logic                 can_issue;
+  logic [ADDR_BITS-1:0] issue_addr;
+  logic                 issue_last;
+  logic                 channel_done;
+  logic [4:0]           next_index;
+  logic [2:0]           in_flight;
+  logic [2:0]           fifo_count;
+  logic                 a_valid;
+  logic                 b_valid;
+  logic                 c_valid;
 
   assign in_flight = 3'(a_valid) + 3'(b_valid) + 3'(c_valid);
   assign can_issue = 4'(in_flight) + 4'(fifo_count) < 4'(DEPTH);
@@ -137,29 +139,30 @@ module wfc_axis
   assign channel_done = offset == count[channel] - 5'd1;
 
   always_comb begin
-    issue       = 1'b0;
-    issue_head  = 1'b0;
-    issue_index = '0;
-    issue_addr  = '0;
-    issue_last  = 1'b0;
-    begin_event = 1'b0;
-    end_event   = 1'b0;
+    issue          = 1'b0;
+    issue_register = 1'b0;
+    issue_index    = '0;
+    issue_addr     = '0;
+    issue_last     = 1'b0;
+    begin_event    = 1'b0;
+    end_event      = 1'b0;
     case (state)
       READ_IDLE: begin
-        issue       = closed && can_issue;
-        issue_head  = 1'b1;
-        begin_event = issue;
+        issue          = closed && can_issue;
+        issue_register = 1'b1;
+        begin_event    = issue;
       end
       READ_HEAD: begin
-        issue       = can_issue;
-        issue_head  = 1'b1;
-        issue_index = next_index;
-        issue_last  = next_index == LAST_HEAD && nonzero == '0;
-        end_event   = issue && issue_last;
+        issue_register = next_index < 5'(HEADER_WORDS);
+        issue_index    = 2'(next_index);
+        issue_addr     = ADDR_BITS'(FEATURE_AREA) + ADDR_BITS'(next_index - 5'(HEADER_WORDS));
+        issue          = can_issue && (issue_register || !post_hold[issue_addr[0]]);
+        issue_last     = next_index == LAST_HEAD && nonzero == '0;
+        end_event      = issue && issue_last;
       end
       default: begin
-        issue      = can_issue;
-        issue_addr = 9'(REGION_WORDS) * 9'(channel) + 9'(offset);
+        issue_addr = ADDR_BITS'(REGION_WORDS) * ADDR_BITS'(channel) + ADDR_BITS'(offset);
+        issue      = can_issue && !post_hold[issue_addr[0]];
         issue_last = channel_done && above == '0;
         end_event  = issue && issue_last;
       end
@@ -169,7 +172,7 @@ module wfc_axis
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= READ_IDLE;
-      read_bank  <= 1'b0;
+      read_bank  <= '0;
       next_index <= '0;
       channel    <= '0;
       offset     <= '0;
@@ -205,7 +208,7 @@ module wfc_axis
         end
       endcase
       if (end_event) begin
-        read_bank <= ~read_bank;
+        read_bank <= read_bank + 1'b1;
       end
     end
   end
@@ -214,20 +217,22 @@ module wfc_axis
   // Read pipeline
   // ---------------------------------------------------------------
 
-  // Stage a drives the bank or holds the register index. In stage b
-  // the bank's output is valid for this one cycle only (the sky130
+  // Stage a drives the SRAM or holds the register index. In stage b
+  // the SRAM's output is valid for this one cycle only (the sky130
   // macros do not hold it), and both its output register and the
   // register word take their word at the end of stage b.
-  logic                 a_head;
-  logic                 a_bank;
-  logic [4:0]           a_index;
+  logic                 a_register;
+  logic                 a_sram;
+  logic [BANK_BITS-1:0] a_bank;
+  logic [1:0]           a_index;
   logic                 a_last;
-  logic                 b_head;
-  logic                 b_bank;
-  logic [4:0]           b_index;
+  logic                 b_register;
+  logic                 b_sram;
+  logic [BANK_BITS-1:0] b_bank;
+  logic [1:0]           b_index;
   logic                 b_last;
-  logic                 c_head;
-  logic                 c_bank;
+  logic                 c_register;
+  logic                 c_sram;
   logic                 c_last;
   logic [WORD_BITS-1:0] c_word;
 
@@ -239,7 +244,7 @@ module wfc_axis
       c_valid <= 1'b0;
     end else begin
       a_valid <= issue;
-      rd_en   <= issue && !issue_head;
+      rd_en   <= issue && !issue_register;
       b_valid <= a_valid;
       c_valid <= b_valid;
     end
@@ -247,21 +252,23 @@ module wfc_axis
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      a_head  <= issue_head;
-      a_bank  <= read_bank;
-      a_index <= issue_index;
-      a_last  <= issue_last;
-      rd_bank <= read_bank;
-      rd_addr <= issue_addr;
+      a_register <= issue_register;
+      a_sram     <= issue_addr[0];
+      a_bank     <= read_bank;
+      a_index    <= issue_index;
+      a_last     <= issue_last;
+      rd_sram    <= issue_addr[0];
+      rd_addr    <= {read_bank, issue_addr[ADDR_BITS-1:1]};
     end
-    b_head  <= a_head;
-    b_bank  <= a_bank;
-    b_index <= a_index;
-    b_last  <= a_last;
-    c_head  <= b_head;
-    c_bank  <= b_bank;
-    c_last  <= b_last;
-    c_word  <= head_word;
+    b_register <= a_register;
+    b_sram     <= a_sram;
+    b_bank     <= a_bank;
+    b_index    <= a_index;
+    b_last     <= a_last;
+    c_register <= b_register;
+    c_sram     <= b_sram;
+    c_last     <= b_last;
+    c_word     <= head_word;
   end
 
   assign head_bank  = b_bank;
@@ -270,9 +277,9 @@ module wfc_axis
   logic [WORD_BITS-1:0] c_data;
 
   always_comb begin
-    if (c_head) begin
+    if (c_register) begin
       c_data = c_word;
-    end else if (c_bank) begin
+    end else if (c_sram) begin
       c_data = rd_data1;
     end else begin
       c_data = rd_data0;
@@ -345,15 +352,15 @@ module wfc_axis
     end
   end
 
-  // A bank is free once its last read is issued. Its last memory word
-  // and register word are taken in stage b, two cycles later, and the
-  // next event of the bank writes its registers four cycles later at
-  // the earliest, so the words still in the pipeline and the buffer
+  // A bank is free once its last read is issued. That read takes the
+  // SRAM port in the next cycle, and the next event of the bank writes
+  // its registers four cycles later at the earliest and its words many
+  // cycles later, so the words still in the pipeline and the buffer
   // need not hold the bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_free    <= 1'b0;
-      bank_free_id <= 1'b0;
+      bank_free_id <= '0;
     end else begin
       bank_free    <= end_event;
       bank_free_id <= read_bank;

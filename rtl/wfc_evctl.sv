@@ -26,21 +26,23 @@ module wfc_evctl
 
   // Bank state
   input  logic                 bank_free,
-  input  logic                 bank_free_id,
-  input  logic [1:0]           bank_open,
+  input  logic [BANK_BITS-1:0] bank_free_id,
+  input  logic [BANKS-1:0]     bank_open,
+  input  logic                 posted_idle,
 
   // Event broadcast
   output logic                 ev_start,
   output logic [CELL_BITS-1:0] ev_roi_start,
   output logic [ROI_BITS-1:0]  ev_roi_len,
-  output logic                 ev_bank
+  output logic [BANK_BITS-1:0] ev_bank
 );
 
   // Cycles after a taken start during which the partitions' q_busy is
-  // not trusted. It covers two cycles here, the slice each way and up
-  // to 8 cycles from ev_start to q_busy at the partition pins.
-  localparam int                  GUARD_CYCLES = 10;
-  localparam logic [ROI_BITS-1:0] ROI_MAX      = ROI_BITS'(CELLS);
+  // not trusted. The round trip is two cycles here, the slice each way
+  // and up to 8 cycles from ev_start to q_busy at the partition pins,
+  // and START_GUARD keeps a margin over it.
+  localparam int                  GUARD_BITS = $clog2(START_GUARD + 1);
+  localparam logic [ROI_BITS-1:0] ROI_MAX    = ROI_BITS'(CELLS);
 
   // ---------------------------------------------------------------
   // Input registers
@@ -74,17 +76,17 @@ module wfc_evctl
   // ---------------------------------------------------------------
 
   // The start leaves here in cycle T + 2 and one slice flop later
-  // reaches every partition in cycle T + 3.
-  logic next_bank;
+  // reaches every partition in cycle T + 3. Banks are taken in turn.
+  logic [BANK_BITS-1:0] next_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_start  <= 1'b0;
-      next_bank <= 1'b0;
+      next_bank <= '0;
     end else begin
       ev_start <= taken;
       if (taken) begin
-        next_bank <= ~next_bank;
+        next_bank <= next_bank + 1'b1;
       end
     end
   end
@@ -113,16 +115,16 @@ module wfc_evctl
 
   // A bank is busy from its start until the stream has issued its last
   // read.
-  logic [1:0] bank_busy;
+  logic [BANKS-1:0] bank_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_busy <= 2'b00;
+      bank_busy <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (taken && next_bank == 1'(b)) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (taken && next_bank == BANK_BITS'(b)) begin
           bank_busy[b] <= 1'b1;
-        end else if (bank_free && bank_free_id == 1'(b)) begin
+        end else if (bank_free && bank_free_id == BANK_BITS'(b)) begin
           bank_busy[b] <= 1'b0;
         end
       end
@@ -133,18 +135,18 @@ module wfc_evctl
   // Ready
   // ---------------------------------------------------------------
 
-  logic [3:0] guard;
-  logic       quiet_seen;
-  logic       bank_ready;
-  logic       ready_next;
+  logic [GUARD_BITS-1:0] guard;
+  logic                  quiet_seen;
+  logic                  bank_ready;
+  logic                  ready_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       guard <= '0;
     end else if (taken) begin
-      guard <= 4'(GUARD_CYCLES);
-    end else if (guard != 4'd0) begin
-      guard <= guard - 4'd1;
+      guard <= GUARD_BITS'(START_GUARD);
+    end else if (guard != '0) begin
+      guard <= guard - 1'b1;
     end
   end
 
@@ -167,7 +169,7 @@ module wfc_evctl
   assign ready_next = quiet_seen
                     && !load_mode
                     && !taken
-                    && guard == 4'd0
+                    && guard == '0
                     && busy == '0
                     && queue_low == '1
                     && bank_ready;
@@ -185,8 +187,9 @@ module wfc_evctl
 
   // No start can be taken and no bank is being written. The assembler
   // opens the bank in the cycle after ev_start, so taken and ev_start
-  // cover the two cycles before.
-  assign stopped = !evt_ready && !taken && !ev_start && bank_open == 2'b00;
+  // cover the two cycles before, and a closed bank may still have words
+  // in the posted-write buffers.
+  assign stopped = !evt_ready && !taken && !ev_start && bank_open == '0 && posted_idle;
 
   // ---------------------------------------------------------------
   // Assertions

@@ -56,7 +56,19 @@ package wfc_pkg;
   localparam int QUEUE_DEPTH   = 8;
   localparam int QUEUE_LOW     = 3;
   localparam int SLICE_DEPTH   = 4;
-  localparam int BANK_WORDS    = 512;
+  localparam int START_GUARD   = 16;
+
+  localparam int BANKS         = 4;
+  localparam int BANK_BITS     = $clog2(BANKS);
+  localparam int BANK_WORDS    = 256;
+  localparam int ADDR_BITS     = $clog2(BANK_WORDS);
+  localparam int FEATURE_AREA  = 240;
+  localparam int SRAMS         = 2;
+  localparam int SRAM_WORDS    = 512;
+  localparam int SRAM_BITS     = $clog2(SRAM_WORDS);
+  localparam int POST_DEPTH    = 4;
+  localparam int POST_HOLD     = 3;
+
   localparam int HEADER_WORDS  = 3;
   localparam int FEATURE_BASE  = 3;
   localparam int REGION_BASE   = 19;

@@ -79,7 +79,7 @@ module wfc_top
   logic                       ev_start;
   logic [CELL_BITS-1:0]       ev_roi_start;
   logic [ROI_BITS-1:0]        ev_roi_len;
-  logic                       ev_bank;
+  logic [BANK_BITS-1:0]       ev_bank;
   logic [15:0]                event_count;
 
   // Partition status, registered in the slices
@@ -131,23 +131,25 @@ module wfc_top
   logic [QUADS-1:0]           quad_q_trunc;
 
   // Banks
-  logic                       bank_close;
-  logic                       bank_close_id;
+  logic [BANKS-1:0]           bank_close;
   logic                       bank_free;
-  logic                       bank_free_id;
-  logic [1:0]                 bank_open;
-  logic                       head_bank;
-  logic [4:0]                 head_index;
+  logic [BANK_BITS-1:0]       bank_free_id;
+  logic [BANKS-1:0]           bank_open;
+  logic [BANK_BITS-1:0]       head_bank;
+  logic [1:0]                 head_index;
   logic [WORD_BITS-1:0]       head_word;
-  logic                       count_bank;
+  logic [BANK_BITS-1:0]       count_bank;
   logic [CHANNELS*5-1:0]      counts;
   logic                       wr_en;
-  logic                       wr_bank;
-  logic [8:0]                 wr_addr;
+  logic                       wr_sram;
+  logic [SRAM_BITS-1:0]       wr_addr;
   logic [WORD_BITS-1:0]       wr_data;
+  logic                       wr_close;
+  logic [SRAMS-1:0]           post_hold;
+  logic                       posted_idle;
   logic                       rd_en;
-  logic                       rd_bank;
-  logic [8:0]                 rd_addr;
+  logic                       rd_sram;
+  logic [SRAM_BITS-1:0]       rd_addr;
   logic [WORD_BITS-1:0]       rd_data0;
   logic [WORD_BITS-1:0]       rd_data1;
 
@@ -323,7 +325,7 @@ module wfc_top
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
-    .ev_bank           (ev_bank),
+    .ev_bank           (ev_bank[0]),
     .quad_ev_start     (quad_ev_start[0]),
     .quad_ev_roi_start (quad_ev_roi_start[9:0]),
     .quad_ev_roi_len   (quad_ev_roi_len[10:0]),
@@ -372,7 +374,7 @@ module wfc_top
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
-    .ev_bank           (ev_bank),
+    .ev_bank           (ev_bank[0]),
     .quad_ev_start     (quad_ev_start[1]),
     .quad_ev_roi_start (quad_ev_roi_start[19:10]),
     .quad_ev_roi_len   (quad_ev_roi_len[21:11]),
@@ -421,7 +423,7 @@ module wfc_top
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
-    .ev_bank           (ev_bank),
+    .ev_bank           (ev_bank[0]),
     .quad_ev_start     (quad_ev_start[2]),
     .quad_ev_roi_start (quad_ev_roi_start[29:20]),
     .quad_ev_roi_len   (quad_ev_roi_len[32:22]),
@@ -470,7 +472,7 @@ module wfc_top
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
-    .ev_bank           (ev_bank),
+    .ev_bank           (ev_bank[0]),
     .quad_ev_start     (quad_ev_start[3]),
     .quad_ev_roi_start (quad_ev_roi_start[39:30]),
     .quad_ev_roi_len   (quad_ev_roi_len[43:33]),
@@ -533,6 +535,7 @@ module wfc_top
     .bank_free     (bank_free),
     .bank_free_id  (bank_free_id),
     .bank_open     (bank_open),
+    .posted_idle   (posted_idle),
     .ev_start      (ev_start),
     .ev_roi_start  (ev_roi_start),
     .ev_roi_len    (ev_roi_len),
@@ -549,20 +552,20 @@ module wfc_top
     .word_bank     (word_bank),
     .word_last     (word_last),
     .word_trunc    (word_trunc),
+    .queue_low     (queue_low),
     .ev_start      (ev_start),
     .ev_roi_start  (ev_roi_start),
     .ev_roi_len    (ev_roi_len),
     .ev_bank       (ev_bank),
     .event_count   (event_count),
-    .bank_close    (bank_close),
-    .bank_close_id (bank_close_id),
     .bank_open     (bank_open),
     .coder         (coder),
     .trunc_seen    (trunc_seen),
     .wr_en         (wr_en),
-    .wr_bank       (wr_bank),
+    .wr_sram       (wr_sram),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
+    .wr_close      (wr_close),
     .head_bank     (head_bank),
     .head_index    (head_index),
     .head_word     (head_word),
@@ -571,17 +574,22 @@ module wfc_top
   );
 
   wfc_obuf u_obuf (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .wr_en    (wr_en),
-    .wr_bank  (wr_bank),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data),
-    .rd_en    (rd_en),
-    .rd_bank  (rd_bank),
-    .rd_addr  (rd_addr),
-    .rd_data0 (rd_data0),
-    .rd_data1 (rd_data1)
+    .clk         (clk),
+    .rst_n       (rst_clk_n),
+    .scan_en     (scan_en),
+    .wr_en       (wr_en),
+    .wr_sram     (wr_sram),
+    .wr_addr     (wr_addr),
+    .wr_data     (wr_data),
+    .wr_close    (wr_close),
+    .post_hold   (post_hold),
+    .posted_idle (posted_idle),
+    .bank_close  (bank_close),
+    .rd_en       (rd_en),
+    .rd_sram     (rd_sram),
+    .rd_addr     (rd_addr),
+    .rd_data0    (rd_data0),
+    .rd_data1    (rd_data1)
   );
 
   // ---------------------------------------------------------------
@@ -592,7 +600,6 @@ module wfc_top
     .clk           (clk),
     .rst_n         (rst_clk_n),
     .bank_close    (bank_close),
-    .bank_close_id (bank_close_id),
     .bank_free     (bank_free),
     .bank_free_id  (bank_free_id),
     .head_bank     (head_bank),
@@ -600,8 +607,9 @@ module wfc_top
     .head_word     (head_word),
     .count_bank    (count_bank),
     .counts        (counts),
+    .post_hold     (post_hold),
     .rd_en         (rd_en),
-    .rd_bank       (rd_bank),
+    .rd_sram       (rd_sram),
     .rd_addr       (rd_addr),
     .rd_data0      (rd_data0),
     .rd_data1      (rd_data1),
@@ -686,16 +694,42 @@ module wfc_top
   // Assertions
   // ---------------------------------------------------------------
 
-  // A bank is written only while its event is open and read only after
-  // it has closed, so the assembler and the stream never share a bank.
-  // The output buffer has no reset, so the check stands here.
+  // Banks whose words the stream has still to read, from their close
+  // to their free pulse. Only the checks below use them.
+  logic [BANKS-1:0]     bank_unread;
+  logic [BANK_BITS-1:0] wr_bank;
+  logic [BANK_BITS-1:0] rd_bank;
+
+  assign wr_bank = wr_addr[SRAM_BITS-1 -: BANK_BITS];
+  assign rd_bank = rd_addr[SRAM_BITS-1 -: BANK_BITS];
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      bank_unread <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_close[b]) begin
+          bank_unread[b] <= 1'b1;
+        end else if (bank_free && bank_free_id == BANK_BITS'(b)) begin
+          bank_unread[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A word goes only to a bank whose event is open, the closing feature
+  // word one cycle after the close, and never to a bank that still holds
+  // words the stream has not read. A bank closes only once all its words
+  // are in the SRAMs, so the check at the posted-write buffers' input
+  // covers every SRAM write. The stream reads only closed banks.
   always @(posedge clk) begin
     if (rst_clk_n) begin
       if (wr_en) begin
-        assert (bank_open[wr_bank]);
+        assert (bank_open[wr_bank] || wr_close);
+        assert (!bank_unread[wr_bank]);
       end
       if (rd_en) begin
-        assert (!bank_open[rd_bank]);
+        assert (bank_unread[rd_bank]);
       end
     end
   end
