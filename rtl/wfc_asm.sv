@@ -45,7 +45,8 @@ module wfc_asm
   output logic [CHANNELS*5-1:0]        counts
 );
 
-  localparam int         COUNT_BITS = 5;
+  localparam int         FIELD_BITS = 5;
+  localparam int         COUNT_BITS = $clog2(REGION_WORDS + 1);
   localparam logic [8:0] TOTAL_BASE = 9'(HEADER_WORDS + CHANNELS);
 
   // ---------------------------------------------------------------
@@ -174,7 +175,9 @@ module wfc_asm
 
   // The header fields are kept here and read by the stream while the
   // bank is closed. The next event of a bank starts only once the
-  // stream has read it, so ev_start clears the bank's state.
+  // stream has read it, so ev_start clears the bank's feature marks
+  // and total. Every channel writes its word count and truncation bit
+  // with its feature word, before the bank can close.
   logic [15:0]           event_number [BANKS];
   logic [CELL_BITS-1:0]  roi_start    [BANKS];
   logic [ROI_BITS-1:0]   roi_len      [BANKS];
@@ -189,10 +192,14 @@ module wfc_asm
     end
   end
 
-  logic [COUNT_BITS-1:0] word_count   [BANKS][CHANNELS];
-  logic [CHANNELS-1:0]   feature_seen [BANKS];
-  logic [CHANNELS-1:0]   trunc_mask   [BANKS];
-  logic [8:0]            total        [BANKS];
+  // A channel's words come in event order, so one count per channel
+  // places its data words, and the bank keeps the count from the
+  // channel's feature word on.
+  logic [COUNT_BITS-1:0] channel_words [CHANNELS];
+  logic [COUNT_BITS-1:0] word_count    [BANKS][CHANNELS];
+  logic [CHANNELS-1:0]   feature_seen  [BANKS];
+  logic [CHANNELS-1:0]   trunc_mask    [BANKS];
+  logic [8:0]            total         [BANKS];
   logic [CHANNELS-1:0]   seen_after;
   logic                  closing;
 
@@ -205,6 +212,9 @@ module wfc_asm
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_words[c] <= '0;
+      end
       for (int b = 0; b < BANKS; b++) begin
         for (int c = 0; c < CHANNELS; c++) begin
           word_count[b][c] <= '0;
@@ -216,10 +226,12 @@ module wfc_asm
       bank_open <= '0;
     end else begin
       if (data_word) begin
-        word_count[bank][word_channel] <= word_count[bank][word_channel] + 5'd1;
-        total[bank]                    <= total[bank] + 9'd1;
+        channel_words[word_channel] <= channel_words[word_channel] + 1'b1;
+        total[bank]                 <= total[bank] + 9'd1;
       end
       if (feature_word) begin
+        channel_words[word_channel]    <= '0;
+        word_count[bank][word_channel] <= channel_words[word_channel];
         feature_seen[bank]             <= seen_after;
         trunc_mask[bank][word_channel] <= word_cut;
       end
@@ -227,11 +239,7 @@ module wfc_asm
         bank_open[bank] <= 1'b0;
       end
       if (ev_start) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          word_count[ev_bank][c] <= '0;
-        end
         feature_seen[ev_bank] <= '0;
-        trunc_mask[ev_bank]   <= '0;
         total[ev_bank]        <= TOTAL_BASE;
         bank_open[ev_bank]    <= 1'b1;
       end
@@ -254,7 +262,7 @@ module wfc_asm
     if (word_feature) begin
       word_addr = ADDR_BITS'(FEATURE_AREA) + ADDR_BITS'(word_channel);
     end else begin
-      word_addr = region_base + ADDR_BITS'(word_count[bank][word_channel]);
+      word_addr = region_base + ADDR_BITS'(channel_words[word_channel]);
     end
   end
 
@@ -282,13 +290,13 @@ module wfc_asm
   // Header words and counts
   // ---------------------------------------------------------------
 
-  logic [8*COUNT_BITS-1:0] counts_low;
-  logic [8*COUNT_BITS-1:0] counts_high;
+  logic [8*FIELD_BITS-1:0] counts_low;
+  logic [8*FIELD_BITS-1:0] counts_high;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      counts_low[(7-c)*COUNT_BITS +: COUNT_BITS]  = word_count[head_bank][c];
-      counts_high[(7-c)*COUNT_BITS +: COUNT_BITS] = word_count[head_bank][c+8];
+      counts_low[(7-c)*FIELD_BITS +: FIELD_BITS]  = FIELD_BITS'(word_count[head_bank][c]);
+      counts_high[(7-c)*FIELD_BITS +: FIELD_BITS] = FIELD_BITS'(word_count[head_bank][c+8]);
     end
   end
 
@@ -310,7 +318,7 @@ module wfc_asm
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      counts[c*COUNT_BITS +: COUNT_BITS] = word_count[count_bank][c];
+      counts[c*FIELD_BITS +: FIELD_BITS] = FIELD_BITS'(word_count[count_bank][c]);
     end
   end
 
@@ -334,7 +342,7 @@ module wfc_asm
         assert (!feature_seen[bank][word_channel]);
       end
       if (data_word) begin
-        assert (word_count[bank][word_channel] < 5'(REGION_WORDS));
+        assert (channel_words[word_channel] < COUNT_BITS'(REGION_WORDS));
       end
     end
   end
