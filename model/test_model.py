@@ -152,8 +152,8 @@ def test_code_lengths():
 # ------------------------------------------------------------------
 
 def test_credit():
-    assert [wm.allowed_words(i) for i in (0, 14, 15, 30, 31, 63, 399, 1023)] == \
-        [5, 5, 6, 6, 7, 9, 30, 30]
+    assert [wm.allowed_words(i) for i in (0, 14, 15, 30, 31, 63, 158, 159, 399, 1023)] == \
+        [5, 5, 6, 6, 7, 9, 14, 15, 15, 15]
 
 
 def test_pack_eight_bits_kept():
@@ -192,11 +192,27 @@ def test_region_limit():
     rng = random.Random(10)
     ys = wm.shape_samples(rng, 1024, 4, wm.CODER_RESET, -2000, 2000)
     channel, decoded = round_trip(ys)
-    assert channel.truncated and len(channel.words) == 30
-    assert 470 < len(decoded.samples[0]) < 480
+    assert channel.truncated and len(channel.words) == 15
+    assert 230 < len(decoded.samples[0]) < 240
     ys = [0] * 1024
     channel, decoded = round_trip(ys)
-    assert not channel.truncated and len(channel.words) == 17
+    assert channel.truncated and len(channel.words) == 15
+
+
+def test_region_boundary():
+    # One-bit codes: 947 samples fill the 15 words exactly, with no padded word
+    params = wm.CoderParams(2, 0, 6, 16)
+    for count, cut in ((946, False), (947, False), (948, True), (1024, True)):
+        ys = [0] * count
+        channel, decoded = round_trip(ys, params)
+        assert all(length == 1 for _, length in channel.codes[1:])
+        assert channel.truncated == cut, count
+        assert len(channel.words) == 15
+        assert decoded.samples[0] == ys[:len(decoded.samples[0])]
+        assert len(decoded.samples[0]) == min(count, 947)
+    # Its last bit is the code of sample 946, not padding
+    channel, _ = round_trip([0] * 947, params)
+    assert sum(length for _, length in channel.codes) == 960 and channel.words[-1] & 1
 
 
 def test_word_boundary_padding():
@@ -317,7 +333,9 @@ def test_header_layout():
     assert (word1 >> 43) & 0x1F == 0 and (word1 >> 8) & 0x1F == 7 and word1 & 0xFF == 0
     assert word2 >> 59 == 8 and (word2 >> 24) & 0x1F == 15
     assert (word2 >> 15) & 0x1FF == 19 + sum(counts)
-    assert wm.bank_address("data", 15, 29) == 498 < 512
+    assert wm.bank_address("data", 15, 14) == 239
+    assert wm.bank_address("feature", 0) == 240
+    assert wm.bank_address("feature", 15) == 255 < wm.BANK_WORDS
 
 
 def test_round_trip_random():

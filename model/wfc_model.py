@@ -37,13 +37,16 @@ SAMPLE_MIN    = -(1 << (DYN_BITS - 1))
 SAMPLE_MAX    = (1 << (DYN_BITS - 1)) - 1
 K_MAX         = DYN_BITS - 2
 WORD_BITS     = 64
-REGION_WORDS  = 30
+REGION_WORDS  = 15
 CREDIT_BURST  = 5
 CREDIT_SHIFT  = 4
 HEADER_WORDS  = 3
 FEATURE_BASE  = 3
-REGION_BASE   = 19
 MARKER        = 0xA5
+
+# Bank layout in the output buffer
+BANK_WORDS    = 256
+BANK_FEATURES = CHANNELS * REGION_WORDS
 
 Feature = namedtuple("Feature", "amplitude time peak count nofit")
 Channel = namedtuple("Channel", "words truncated feature codes")
@@ -310,12 +313,12 @@ def code_event(number, roi_start, roi_length, samples, widths, params, taps_a, t
 
 
 def bank_address(kind, channel=0, index=0):
-    if kind == "header":
-        return index
+    """Word address inside a bank. The header lives in the bank's registers."""
+    assert 0 <= channel < CHANNELS
     if kind == "feature":
-        return FEATURE_BASE + channel
-    assert index < REGION_WORDS
-    return REGION_BASE + REGION_WORDS * channel + index
+        return BANK_FEATURES + channel
+    assert kind == "data" and 0 <= index < REGION_WORDS
+    return REGION_WORDS * channel + index
 
 
 def shape_samples(rng, count, code_length, params, low, high):

@@ -16,6 +16,7 @@ import wfc_system as ws
 
 T = wm.FIT_TAPS
 CELLS = wm.CELLS
+BANKS = 4
 
 CTRL     = ws.ADDR_CTRL
 STATUS   = ws.ADDR_STATUS
@@ -522,7 +523,22 @@ def run_roi_lengths(case):
     case.evt(990, 0x401, {c: flat(c, 990, 64) for c in narrow})
     case.op("WAITADC")
     case.op("DRAIN")
-    read_counters(case, 15, 1, [0, 5, 0, 0])
+
+    # Codes of one bit fill the 15-word region exactly at 947 samples, with
+    # no padded word, and a 948th sample is cut
+    case.op("MARK", "region_boundary")
+    enter_load_mode(case)
+    load(case, wm.CoderParams(2, 0, 6, 16))
+    case.wr(CTRL, 0, 0)
+    for length in (947, 948):
+        zeros = [exact_raw(0, cal[(wide, cell)]) for cell in roi_cells(990, length)]
+        case.evt(990, length, {wide: contiguous(990, zeros)})
+    case.op("DRAIN")
+    for event, cut in zip(case.system.events[-2:], (False, True)):
+        channel = event["channels"][wide]
+        assert all(length == 1 for _, length in channel.codes[1:])
+        assert channel.truncated == cut and len(channel.words) == wm.REGION_WORDS
+    read_counters(case, 17, 3, [0, 5, 0, 0])
 
 
 def run_reset_clk(case):
@@ -982,7 +998,7 @@ def run_truncation(case):
         case.op("DRAIN")
 
     # Two such events at 8 bits or a little less, started as early as
-    # evt_ready allows. The second start needs every queue down to one word.
+    # evt_ready allows. The second start needs every queue down to three words.
     case.op("MARK", "eight_bits_back_to_back")
     case.op("STALL", 0)
     for _ in range(2):
@@ -1019,11 +1035,17 @@ def run_truncation(case):
             schedules[c] = contiguous(roi, raws([noise(rng, 2) for _ in range(64)]))
     case.evt(roi, 64, schedules)
 
-    # A long ROI reaches the 30-word region
+    # A long ROI reaches the 15-word region. Channel 4 sends 64 samples and
+    # closes by timeout, so its words sit in the region right after channel
+    # 3's before channel 3 is cut.
     case.op("MARK", "region")
     values = wm.shape_samples(rng, 448, [5, 4], coder, -2000, 2000)
-    case.evt(roi, 448, {3: contiguous(roi, raws(values))})
+    neighbour = wm.shape_samples(rng, 64, 8, coder, -2000, 2000)
+    case.evt(roi, 448, {3: contiguous(roi, raws(values)), 4: contiguous(roi, raws(neighbour))})
     case.op("DRAIN")
+    region = case.system.events[-1]["channels"]
+    assert region[3].truncated and len(region[3].words) == wm.REGION_WORDS
+    assert not region[4].truncated and region[4].feature.count == 64
 
     # Short events back to back, quiet codes first and then escapes of 46 bits,
     # so most of a channel's words complete at the end of its ROI
@@ -1338,7 +1360,7 @@ def estimate_cycles(commands):
     now = 0.0
     rate = 1.0
     roi_end = stream_end = 0.0
-    bank_free = [0.0, 0.0]
+    bank_free = [0.0] * BANKS
     bank = 0
     for command in commands:
         name = command.name
@@ -1354,7 +1376,7 @@ def estimate_cycles(commands):
             now += command.args[0] if name == "RSTC" else 4
             roi_end = max(roi_end, now) + ws.QUIET_CYCLES
             stream_end = now
-            bank_free = [now, now]
+            bank_free = [now] * BANKS
             bank = 0
         elif name == "STALL":
             rate = rates[command.args[0]]
@@ -1372,7 +1394,7 @@ def estimate_cycles(commands):
             words = 19 + 16 * 6
             stream_end = max(stream_end, roi_end + 10) + words / rate
             bank_free[bank] = stream_end
-            bank ^= 1
+            bank = (bank + 1) % BANKS
         elif name == "WAITADC":
             now = max(now, roi_end)
         elif name == "DRAIN":
