@@ -347,7 +347,7 @@ module wfc_tb;
     phase  = (cycle + 1 - stall_origin) % (STALL_LOW + STALL_TOGGLE);
     case (stall_mode)
       1:       m_axis_tready = chance[16];
-      2:       m_axis_tready = cycle + 1 > stall_release;
+      2, 5:    m_axis_tready = cycle + 1 > stall_release;
       3:       m_axis_tready = chance % 10 == 0;
       4:       m_axis_tready = phase >= STALL_LOW && chance[16];
       default: m_axis_tready = 1'b1;
@@ -1036,9 +1036,9 @@ module wfc_tb;
         end
         "STALL": begin
           stall_mode    = int'(argument());
-          stall_release = cycle + STALL_CYCLES;
+          stall_release = cycle + (stall_mode == 5 ? argument() : STALL_CYCLES);
           stall_origin  = cycle;
-          if (stall_mode > 4)
+          if (stall_mode > 5)
             fail($sformatf("STALL %0d unknown", stall_mode));
         end
         "APBBG": begin

@@ -383,20 +383,45 @@ def run_late_pulse(case):
     check_shaped(case.system.events, [True] * 12)
 
 
-# Late and early events alternating back to back at exactly 2:1, so that
-# every late burst is followed by a channel that fills five words at once.
+# Late and early events back to back at exactly 2:1, long enough for the
+# spacing to settle. Each stretch is a sequence that once let the stream
+# fall behind for good: late and early in turn, one late and two early
+# events, a long run of early events followed by late ones, and a seeded mix.
+LATE_EARLY_STRETCHES = [
+    ("alternating", [True, False] * 8),
+    ("late_early_early", [True, False, False] * 10),
+    ("early_then_late", [False] * 30 + [True] * 12),
+    ("mixed", None),
+]
+LATE_EARLY_MIXED = 120
+
+# One stall of the stream between late events
+SHORT_STALL_CYCLES = 28
+SHORT_STALL_BEFORE = 4
+SHORT_STALL_AFTER  = 12
+
+
 def run_late_early(case):
+    rng = case.rng
     channels = range(16)
     roi = 400
-    cal = camera_cal(case.rng, channels, roi_cells(roi, 64))
+    cal = camera_cal(rng, channels, roi_cells(roi, 64))
     start(case, SHAPED_CODER, template_taps(), cal)
+    schedules = {True: shaped_event(channels, roi, cal, LATE_VALUES),
+                 False: shaped_event(channels, roi, cal, EARLY_VALUES)}
 
-    late = [index % 2 == 0 for index in range(16)]
+    late = []
     case.op("STALL", 0)
     case.op("FIGSTART")
-    for is_late in late:
-        case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES if is_late else EARLY_VALUES))
+    for name, pattern in LATE_EARLY_STRETCHES:
+        if pattern is None:
+            pattern = [rng.random() < 0.5 for _ in range(LATE_EARLY_MIXED)]
+        case.op("MARK", name)
+        for is_late in pattern:
+            case.evt(roi, 64, schedules[is_late])
+        late += pattern
     case.op("FIGSTOP")
+    case.op("MARK", "window_end")
     case.op("DRAIN")
     read_counters(case, len(late), 0, [0, 0, 0, 0])
     check_shaped(case.system.events, late)
@@ -451,16 +476,29 @@ def run_stall_gaps(case):
     case.wr(CTRL, 0, 0)
     late = [True, True, True] + [False, True] * 4 + [False]
     case.op("STALL", 4)
-    case.op("FIGSTART")
     for index, is_late in enumerate(late):
         case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES if is_late else EARLY_VALUES))
         if index >= 5:
             case.op("STALL", 2)
-    case.op("FIGSTOP")
     case.op("DRAIN")
     case.op("STALL", 0)
     read_counters(case, 12 + len(late), 0)
-    check_shaped(case.system.events[12:], late)
+
+    # Late events back to back with one short stall of the stream after the
+    # fourth start, while it still sends an earlier event. The window gives
+    # the spacing after the stall.
+    case.op("MARK", "late_pulses_short_stall")
+    pulses = [True] * (SHORT_STALL_BEFORE + SHORT_STALL_AFTER)
+    for index in range(len(pulses)):
+        if index == SHORT_STALL_BEFORE:
+            case.op("STALL", 5, SHORT_STALL_CYCLES)
+            case.op("FIGSTART")
+        case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES))
+    case.op("FIGSTOP")
+    case.op("DRAIN")
+    case.op("STALL", 0)
+    read_counters(case, 12 + len(late) + len(pulses), 0)
+    check_shaped(case.system.events[12:], late + pulses)
 
 
 def run_roi_lengths(case):
@@ -1356,7 +1394,7 @@ def clk_access(addr):
 
 def estimate_cycles(commands):
     """Rough clk cycles of a run, for keeping runs short."""
-    rates = {0: 1.0, 1: 0.5, 2: 1.0, 3: 0.1, 4: 0.17}
+    rates = {0: 1.0, 1: 0.5, 2: 1.0, 3: 0.1, 4: 0.17, 5: 1.0}
     now = 0.0
     rate = 1.0
     roi_end = stream_end = 0.0
@@ -1382,6 +1420,8 @@ def estimate_cycles(commands):
             rate = rates[command.args[0]]
             if command.args[0] == 2:
                 stream_end = max(stream_end, now) + 300
+            if command.args[0] == 5:
+                stream_end = max(stream_end, now) + command.args[1]
         elif name == "EVT":
             now = max(now, roi_end, bank_free[bank]) + 1
             length = wm.roi_taken(command.args[1])
