@@ -1061,7 +1061,7 @@ module wfc_tb;
           end
         "MARK": begin
           void'($fscanf(file, "%s", name));
-          $display("MARK %s %0d", name, cycle);
+          $display("MARK %s %0d %0d", name, cycle, words_received);
         end
         "FIGSTART": begin
           figure_seen   = 1'b1;

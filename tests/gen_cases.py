@@ -36,6 +36,10 @@ ALL      = 0xFFFFFFFF
 STREAM_MIDDLE = 170
 CLOSE_WAITS   = range(32, 48)
 
+# Stream held off while four events are started and closed, longer than
+# any run of them takes
+HELD_STALL = 1000
+
 # Spacing of a lost event's late samples, so that sample 40 arrives about
 # 120 cycles after the next start is first offered
 LATE_SPACING  = 26
@@ -739,6 +743,27 @@ def run_reset_clk(case):
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
     case.op("STALL", 0)
+
+    # Four closed events wait for the stream, which then sends part of the
+    # first one slowly. The reset drops all four, the first without its
+    # m_axis_tlast, and the stream starts again with event number 0.
+    case.op("MARK", "reset_held_events")
+    case.op("STALL", 5, HELD_STALL)
+    for _ in range(4):
+        case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 1.0))
+    case.op("WAITADC")
+    case.op("IDLE", 100)
+    case.op("STALL", 3)
+    case.op("IDLE", 150)
+    case.op("MARK", "reset_while_sending")
+    case.op("RSTC", 5)
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 0)
+    reload(case, cal_subset(cal, channels, roi, 32))
+    case.op("STALL", 0)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.rd(EVENTS, 1)
 
     # With scan_mode high the clk domain leaves reset with rst_n itself. A
     # pulse of 2 ns between two clk edges then resets the stream output in
