@@ -16,6 +16,7 @@ import wfc_system as ws
 
 T = wm.FIT_TAPS
 CELLS = wm.CELLS
+BANKS = 4
 
 CTRL     = ws.ADDR_CTRL
 STATUS   = ws.ADDR_STATUS
@@ -34,6 +35,10 @@ ALL      = 0xFFFFFFFF
 # where the reset lands.
 STREAM_MIDDLE = 170
 CLOSE_WAITS   = range(32, 48)
+
+# Stream held off while four events are started and closed, longer than
+# any run of them takes
+HELD_STALL = 1000
 
 # Spacing of a lost event's late samples, so that sample 40 arrives about
 # 120 cycles after the next start is first offered
@@ -382,20 +387,45 @@ def run_late_pulse(case):
     check_shaped(case.system.events, [True] * 12)
 
 
-# Late and early events alternating back to back at exactly 2:1, so that
-# every late burst is followed by a channel that fills five words at once.
+# Late and early events back to back at exactly 2:1, long enough for the
+# spacing to settle. Each stretch is a sequence that once let the stream
+# fall behind for good: late and early in turn, one late and two early
+# events, a long run of early events followed by late ones, and a seeded mix.
+LATE_EARLY_STRETCHES = [
+    ("alternating", [True, False] * 8),
+    ("late_early_early", [True, False, False] * 10),
+    ("early_then_late", [False] * 30 + [True] * 12),
+    ("mixed", None),
+]
+LATE_EARLY_MIXED = 120
+
+# One stall of the stream between late events
+SHORT_STALL_CYCLES = 28
+SHORT_STALL_BEFORE = 4
+SHORT_STALL_AFTER  = 12
+
+
 def run_late_early(case):
+    rng = case.rng
     channels = range(16)
     roi = 400
-    cal = camera_cal(case.rng, channels, roi_cells(roi, 64))
+    cal = camera_cal(rng, channels, roi_cells(roi, 64))
     start(case, SHAPED_CODER, template_taps(), cal)
+    schedules = {True: shaped_event(channels, roi, cal, LATE_VALUES),
+                 False: shaped_event(channels, roi, cal, EARLY_VALUES)}
 
-    late = [index % 2 == 0 for index in range(16)]
+    late = []
     case.op("STALL", 0)
     case.op("FIGSTART")
-    for is_late in late:
-        case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES if is_late else EARLY_VALUES))
+    for name, pattern in LATE_EARLY_STRETCHES:
+        if pattern is None:
+            pattern = [rng.random() < 0.5 for _ in range(LATE_EARLY_MIXED)]
+        case.op("MARK", name)
+        for is_late in pattern:
+            case.evt(roi, 64, schedules[is_late])
+        late += pattern
     case.op("FIGSTOP")
+    case.op("MARK", "window_end")
     case.op("DRAIN")
     read_counters(case, len(late), 0, [0, 0, 0, 0])
     check_shaped(case.system.events, late)
@@ -450,16 +480,29 @@ def run_stall_gaps(case):
     case.wr(CTRL, 0, 0)
     late = [True, True, True] + [False, True] * 4 + [False]
     case.op("STALL", 4)
-    case.op("FIGSTART")
     for index, is_late in enumerate(late):
         case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES if is_late else EARLY_VALUES))
         if index >= 5:
             case.op("STALL", 2)
-    case.op("FIGSTOP")
     case.op("DRAIN")
     case.op("STALL", 0)
     read_counters(case, 12 + len(late), 0)
-    check_shaped(case.system.events[12:], late)
+
+    # Late events back to back with one short stall of the stream after the
+    # fourth start, while it still sends an earlier event. The window gives
+    # the spacing after the stall.
+    case.op("MARK", "late_pulses_short_stall")
+    pulses = [True] * (SHORT_STALL_BEFORE + SHORT_STALL_AFTER)
+    for index in range(len(pulses)):
+        if index == SHORT_STALL_BEFORE:
+            case.op("STALL", 5, SHORT_STALL_CYCLES)
+            case.op("FIGSTART")
+        case.evt(roi, 64, shaped_event(channels, roi, cal, LATE_VALUES))
+    case.op("FIGSTOP")
+    case.op("DRAIN")
+    case.op("STALL", 0)
+    read_counters(case, 12 + len(late) + len(pulses), 0)
+    check_shaped(case.system.events[12:], late + pulses)
 
 
 def run_roi_lengths(case):
@@ -522,7 +565,22 @@ def run_roi_lengths(case):
     case.evt(990, 0x401, {c: flat(c, 990, 64) for c in narrow})
     case.op("WAITADC")
     case.op("DRAIN")
-    read_counters(case, 15, 1, [0, 5, 0, 0])
+
+    # Codes of one bit fill the 15-word region exactly at 947 samples, with
+    # no padded word, and a 948th sample is cut
+    case.op("MARK", "region_boundary")
+    enter_load_mode(case)
+    load(case, wm.CoderParams(2, 0, 6, 16))
+    case.wr(CTRL, 0, 0)
+    for length in (947, 948):
+        zeros = [exact_raw(0, cal[(wide, cell)]) for cell in roi_cells(990, length)]
+        case.evt(990, length, {wide: contiguous(990, zeros)})
+    case.op("DRAIN")
+    for event, cut in zip(case.system.events[-2:], (False, True)):
+        channel = event["channels"][wide]
+        assert all(length == 1 for _, length in channel.codes[1:])
+        assert channel.truncated == cut and len(channel.words) == wm.REGION_WORDS
+    read_counters(case, 17, 3, [0, 5, 0, 0])
 
 
 def run_reset_clk(case):
@@ -685,6 +743,27 @@ def run_reset_clk(case):
     case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
     case.op("DRAIN")
     case.op("STALL", 0)
+
+    # Four closed events wait for the stream, which then sends part of the
+    # first one slowly. The reset drops all four, the first without its
+    # m_axis_tlast, and the stream starts again with event number 0.
+    case.op("MARK", "reset_held_events")
+    case.op("STALL", 5, HELD_STALL)
+    for _ in range(4):
+        case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal, 1.0))
+    case.op("WAITADC")
+    case.op("IDLE", 100)
+    case.op("STALL", 3)
+    case.op("IDLE", 150)
+    case.op("MARK", "reset_while_sending")
+    case.op("RSTC", 5)
+    case.op("PIDLE", 12)
+    case.rd(EVENTS, 0)
+    reload(case, cal_subset(cal, channels, roi, 32))
+    case.op("STALL", 0)
+    case.evt(roi, 32, camera_event(rng, channels, roi, 32, cal))
+    case.op("DRAIN")
+    case.rd(EVENTS, 1)
 
     # With scan_mode high the clk domain leaves reset with rst_n itself. A
     # pulse of 2 ns between two clk edges then resets the stream output in
@@ -982,7 +1061,7 @@ def run_truncation(case):
         case.op("DRAIN")
 
     # Two such events at 8 bits or a little less, started as early as
-    # evt_ready allows. The second start needs every queue down to one word.
+    # evt_ready allows. The second start needs every queue down to three words.
     case.op("MARK", "eight_bits_back_to_back")
     case.op("STALL", 0)
     for _ in range(2):
@@ -1019,11 +1098,17 @@ def run_truncation(case):
             schedules[c] = contiguous(roi, raws([noise(rng, 2) for _ in range(64)]))
     case.evt(roi, 64, schedules)
 
-    # A long ROI reaches the 30-word region
+    # A long ROI reaches the 15-word region. Channel 4 sends 64 samples and
+    # closes by timeout, so its words sit in the region right after channel
+    # 3's before channel 3 is cut.
     case.op("MARK", "region")
     values = wm.shape_samples(rng, 448, [5, 4], coder, -2000, 2000)
-    case.evt(roi, 448, {3: contiguous(roi, raws(values))})
+    neighbour = wm.shape_samples(rng, 64, 8, coder, -2000, 2000)
+    case.evt(roi, 448, {3: contiguous(roi, raws(values)), 4: contiguous(roi, raws(neighbour))})
     case.op("DRAIN")
+    region = case.system.events[-1]["channels"]
+    assert region[3].truncated and len(region[3].words) == wm.REGION_WORDS
+    assert not region[4].truncated and region[4].feature.count == 64
 
     # Short events back to back, quiet codes first and then escapes of 46 bits,
     # so most of a channel's words complete at the end of its ROI
@@ -1334,11 +1419,11 @@ def clk_access(addr):
 
 def estimate_cycles(commands):
     """Rough clk cycles of a run, for keeping runs short."""
-    rates = {0: 1.0, 1: 0.5, 2: 1.0, 3: 0.1, 4: 0.17}
+    rates = {0: 1.0, 1: 0.5, 2: 1.0, 3: 0.1, 4: 0.17, 5: 1.0}
     now = 0.0
     rate = 1.0
     roi_end = stream_end = 0.0
-    bank_free = [0.0, 0.0]
+    bank_free = [0.0] * BANKS
     bank = 0
     for command in commands:
         name = command.name
@@ -1354,12 +1439,14 @@ def estimate_cycles(commands):
             now += command.args[0] if name == "RSTC" else 4
             roi_end = max(roi_end, now) + ws.QUIET_CYCLES
             stream_end = now
-            bank_free = [now, now]
+            bank_free = [now] * BANKS
             bank = 0
         elif name == "STALL":
             rate = rates[command.args[0]]
             if command.args[0] == 2:
                 stream_end = max(stream_end, now) + 300
+            if command.args[0] == 5:
+                stream_end = max(stream_end, now) + command.args[1]
         elif name == "EVT":
             now = max(now, roi_end, bank_free[bank]) + 1
             length = wm.roi_taken(command.args[1])
@@ -1372,7 +1459,7 @@ def estimate_cycles(commands):
             words = 19 + 16 * 6
             stream_end = max(stream_end, roi_end + 10) + words / rate
             bank_free[bank] = stream_end
-            bank ^= 1
+            bank = (bank + 1) % BANKS
         elif name == "WAITADC":
             now = max(now, roi_end)
         elif name == "DRAIN":
