@@ -66,8 +66,8 @@ package wfc_pkg;
   localparam int SRAMS         = 2;
   localparam int SRAM_WORDS    = 512;
   localparam int SRAM_BITS     = $clog2(SRAM_WORDS);
-  localparam int POST_DEPTH    = 4;
-  localparam int POST_HOLD     = 3;
+  localparam int POST_DEPTH    = 8;
+  localparam int POST_HOLD     = 7;
 
   localparam int HEADER_WORDS  = 3;
   localparam int FEATURE_BASE  = 3;
