@@ -109,14 +109,36 @@ module wfc_qout
 
   // The deepest queue goes first, so that one busy channel cannot keep
   // q_low down while its neighbours take the port. Equal queues are
-  // taken in turn from the channel after the last one served.
+  // taken in turn from the channel after the last one served, so a
+  // channel wins against each one after it in that turn when it is at
+  // least as deep, and against each one before it only when deeper.
+  logic [QUAD_CHANNELS-1:0][QUAD_CHANNELS-1:0] deeper;
+  logic [QUAD_CHANNELS-1:0]                    wins;
+
   always_comb begin
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      for (int j = 0; j < QUAD_CHANNELS; j++) begin
+        deeper[c][j] = fill[c] > fill[j];
+      end
+    end
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      wins[c] = fill[c] != '0;
+      for (int j = 0; j < QUAD_CHANNELS; j++) begin
+        if (j != c) begin
+          if (2'(c - 32'(last_channel) - 1) < 2'(j - 32'(last_channel) - 1)) begin
+            wins[c] = wins[c] && !deeper[j][c];
+          end else begin
+            wins[c] = wins[c] && deeper[c][j];
+          end
+        end
+      end
+    end
     pick  = last_channel;
     depth = '0;
-    for (int offset = 1; offset <= QUAD_CHANNELS; offset++) begin
-      if (fill[2'(32'(last_channel) + offset)] > depth) begin
-        pick  = 2'(32'(last_channel) + offset);
-        depth = fill[2'(32'(last_channel) + offset)];
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      if (wins[c]) begin
+        pick  = 2'(c);
+        depth = fill[c];
       end
     end
   end
