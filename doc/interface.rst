@@ -230,6 +230,14 @@ resource. Each gives the outcome.
                                                event is taken until ``adc_valid`` has been low for 256
                                                cycles (plan, section 4.1). The first start after
                                                reset gets event number 0 and bank 0.
+   ``rst_n`` while the stream sends or holds   ``m_axis_tvalid`` falls with the reset, also in the
+   events                                      middle of an event and without ``m_axis_tlast``. Every
+                                               event started and not yet sent whole is lost, up to
+                                               four (one for each bank), the one being sent
+                                               included. After the reset the stream starts with a
+                                               header whose marker is 0xA5 and whose event number is
+                                               0. A receiver that was not reset finds that header by
+                                               those fields, and discards the words before it.
    ``rst_n`` during a calibration load         The access ends with ``apb_pslverr``. The addressed
                                                word, or another, may be damaged, so load mode is on
                                                after the reset and every table is loaded again.
@@ -270,7 +278,7 @@ south edge in channel order, every other port on its north edge.
    ev_roi_start  in    10     ROI start cell, with ev_start
    ev_roi_len    in    11     ROI length as taken (0 to 1024), with ev_start
    ev_bank       in    1      lowest bit of the event's bank, with ev_start
-   q_busy        out   1      event in progress, high at most 8 cycles
+   q_busy        out   1      event in progress, high from the second cycle
                               after ev_start until every channel has closed,
                               flushed its packer and queued its feature word,
                               and after a timeout until q_quiet is high

@@ -312,9 +312,9 @@ A 64-sample ROI in which every sample after the first codes to at most 8 bits
 is kept whole, since its code then takes at most 14 + 63 x 8 = 518 bits, or 9
 words with padding, and never runs ahead of the credit. Over longer ROIs the
 credit allows 4 bits per sample up to sample 159, and the region of 15 words
-of section 4.2 ends every channel at 960 bits. A channel of a ROI longer than
-946 samples is therefore always cut, since even one bit per sample exceeds
-960 bits.
+of section 4.2 ends every channel at 960 bits. A ROI of 947 samples with
+one-bit codes takes 14 + 946 = 960 bits, exactly 15 words, and is kept
+whole. A channel of a ROI longer than 947 samples is always cut.
 
 3.8 Channel queues and partition output
 ---------------------------------------
@@ -371,7 +371,7 @@ pipeline is empty, so a load never shares a cycle with a sample read.
 ``evt_ready`` is high only when every condition below holds:
 
 - the clk domain is out of reset and load mode is off,
-- at least 10 cycles have passed since the last start was taken, and no
+- at least 16 cycles have passed since the last start was taken, and no
   partition is busy (``q_busy``) with it,
 - the next bank in turn is free (never used since reset, or its last read
   was issued, section 4.3),
@@ -380,9 +380,19 @@ pipeline is empty, so a load never shares a cycle with a sample read.
 - after a reset of the clk domain, ``adc_valid`` has been low on every
   channel for 256 consecutive cycles at least once.
 
-``evt_ready`` falls in the cycle after a start is taken. The 10-cycle guard
-covers the round trip from the event control to the farthest partition and
-back. The quiet guard after reset lets an ADC that was not reset finish the
+``evt_ready`` falls in the cycle after a start is taken. The guard
+(``START_GUARD``) covers the round trip from the event control to the
+partitions and back, during which ``q_busy`` does not yet show the new
+event. In the RTL ``ev_start`` is on the partition pins in cycle T + 3, the
+partition's pin flop opens the event in T + 4, and ``q_busy`` leaves its flop
+in T + 5. The slice registers it, so the event control sees it in T + 6. A
+start taken in T + 1 loads a guard of G cycles, which holds ``evt_ready``
+low while the busy flags are read in T + 2 to T + 1 + G, so G must be at
+least 4. The guard is 16 cycles, which still covers a ``q_busy`` that rises
+14 cycles after ``ev_start``. It costs no rate at 64-sample ROIs, which keep
+``q_busy`` high for more than 70 cycles. Its counter needs 5 bits.
+
+The quiet guard after reset lets an ADC that was not reset finish the
 samples of a lost event before a new event could take them, since the ADC
 runs on without ``rst_n``. It is longer than the ADC's longest gap of 250
 cycles (interface specification, section 3), so a pause of the ADC cannot
@@ -628,8 +638,13 @@ access to clk-domain registers at once with ``apb_pslverr``. The reset turns
 load mode on, so no event is taken until software has reloaded the
 calibration memories and cleared ``CTRL.LOAD_MODE`` (section 6). An event
 cut by ``rst_n`` is lost. Its late samples end before the next start can be
-taken, because of the quiet guard of section 4.1. The stream's consumer must
-be reset with ``rst_n``. After
+taken, because of the quiet guard of section 4.1. A reset also drops every
+event held in the four banks, and the one being sent ends without
+``m_axis_tlast`` (interface specification, section 6). The stream's
+consumer is therefore reset with ``rst_n``. A consumer that is not reset
+can find the first header after the reset by its marker and event number 0,
+but a data word can carry the same 24 bits, so that search is only a
+fallback. After
 ``rst_n`` the clk side takes a request only once it has seen the request
 low, so a request that was pending across the reset is never carried out.
 
