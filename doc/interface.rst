@@ -197,9 +197,11 @@ resource. Each gives the outcome.
                                                active, when every channel is closed. A sample on the
                                                pins then belongs to no open event, is dropped and
                                                never reads the SRAM.
-   Words of two partitions at the assembler    One word is taken a cycle, in round-robin order over
-                                               the partitions. The others wait. The order is free,
-                                               because each word has its own address or register.
+   Words of two partitions at the assembler    One word is taken a cycle. Partitions whose
+                                               ``q_low`` is low go first, in round-robin order among
+                                               them, then the others in the same order. The others
+                                               wait. The order is free, because each word has its
+                                               own address.
    Words of two banks at the assembler         A partition sends each channel's words in event order,
                                                so up to four banks can be open. The assembler finds
                                                each word's bank from the count of its channel's
@@ -209,11 +211,12 @@ resource. Each gives the outcome.
                                                at the earliest, and the new event writes the bank
                                                after the last read has taken its word.
    Stream read and posted write on one SRAM    The read is carried out and the write waits in the
-                                               SRAM's posted-write buffer of 16 words. While the
-                                               buffer holds 15 or more, the stream issues no read to
-                                               that SRAM and the write is carried out. The two never
-                                               meet on one address, because a bank is reused only
-                                               after its last read.
+                                               SRAM's posted-write buffer of 8 words. While the
+                                               buffer holds 7 or more, the stream issues no read to
+                                               that SRAM and the write is carried out. Each bank is
+                                               spread over both SRAMs by address bit 0. A read and a
+                                               write never meet on one address, because a bank is
+                                               reused only after its last read.
    APB access while the clk domain is in       Ends at once with ``apb_pslverr``, no effect. The
    reset, and in its first cycle after         same holds until the pclk side sees the clk domain
                                                out of reset (section 5.1).

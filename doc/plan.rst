@@ -95,35 +95,51 @@ last read was issued, 292 cycles after its start. Each gives more than 128
 cycles per event.
 
 The design therefore starts an event once every queue holds at most three
-words (section 3.8), which section 9.2 shows never lets a queue of 8 words
-overflow, and divides the two SRAMs into four banks (section 4.2), so that a
-bank is needed again four events later. The late event's bank is then free
-at T + 292, long before the event four later starts. The event two later
-shares the SRAM of the late event, and its writes can meet the stream's
-reads of the late event, which posted writes absorb (section 4.2).
+words (section 3.8) and divides the two SRAMs into four banks (section 4.2),
+so that a bank is needed again four events later. Each bank is spread over
+both SRAMs by its address bit 0, so the stream's reads alternate between the
+SRAMs and the assembler's writes use the cycles that the reads leave free.
+A partition sends its deepest queue first, and the assembler serves first
+the partitions that hold a queue above three words, so one busy channel
+does not hold back the next start (section 9.2).
 
 The expected cycles per event are given below. They are estimates of the
 cycle model ``model/wfc_rate.py``, which follows the RTL's latencies and
 gives exactly the figures that the testbench measured on the first design
-(150.00 and 130.56) and on study B of run B1 (144.09 and 129.56). The
-alternating and three-event sequences use the late event of ``late_pulse``
-and an event at exactly 2:1 whose first five words come as early as the
-credit allows.
+(150.00 and 130.56) and on study B of run B1 (144.09 and 129.56). The mixed
+sequences use the late event of ``late_pulse`` and an event at exactly 2:1
+whose first five words come as early as the credit allows. A busy event is
+the late event with 8 or 9 data words in channel 0 and fewer in channels 5
+and 9, still at exactly 2:1. Runs of 200 events or more are given over
+events 100 to 199, so that the start-up does not hide a rate that settles
+higher.
 
 .. table:: Cycles per event at 2:1 (estimate, model/wfc_rate.py)
 
-   =====================================  ============  ==========
-   Sequence                               First design  Four banks
-   =====================================  ============  ==========
-   late_pulse (12 late events)            150.00        118.00
-   workload (26 events, 2.02:1)           130.56        119.92
-   late and early, alternating            147.08        115.08
-   late, early, early, repeated           136.89        124.45
-   =====================================  ============  ==========
+   =========================================  ============  ==========
+   Sequence                                   First design  Four banks
+   =========================================  ============  ==========
+   late_pulse (12 late events)                150.00        118.00
+   workload (26 events, 2.02:1)               130.56        110.04
+   late x 200                                 150.00        118.00
+   late, early x 100                          147.03        115.03
+   late, early, early x 70                    136.33        114.34
+   early x 30, then late x 200                150.00        118.00
+   busy (8 words) and late x 100              160.10        119.26
+   busy (9 words) and late x 100              162.12        119.52
+   late x 200, one stall of 24 to 60 cycles   -             118.00
+   150 random sequences of 200 events, worst  -             115.08
+   =========================================  ============  ==========
+
+The stall row is the worst over stall lengths of 24 to 60 cycles of
+``m_axis_tready``, each placed at 32 points within one event. The random
+sequences mix late events with first words at samples 2 to 50 and early
+events, per event or per channel.
 
 The RTL change of sections 3.7, 3.8 and 4.1 to 4.3 follows. Runs
-``late_pulse`` and ``workload``, a run of alternating late and early events
-and a run under stream back-pressure will measure it.
+``late_pulse`` and ``workload``, runs of at least 200 events of the
+sequences above, ``late_pulse`` after one short stall, and a run under
+stream back-pressure will measure it.
 
 3. Partition units
 ==================
@@ -322,9 +338,10 @@ whole. A channel of a ROI longer than 947 samples is always cut.
 Each channel has a queue of 8 words. Each entry holds a 64-bit word, the bank
 bit, a last flag (set on the feature word, which is always the channel's last
 word of the event) and the truncation flag. The bank bit is the lowest bit of
-the event's bank (section 4.2). The partition output takes the head words of
-the four queues in round-robin order and sends one word per cycle on its word
-port, tagged with the channel. The port is credit based, because every
+the event's bank (section 4.2). The partition output sends one word per
+cycle on its word port, tagged with the channel, from the queue that holds
+the most words. Queues of equal fill are taken in round-robin order from the
+channel served last. The port is credit based, because every
 partition input is registered at its pin (interface specification, section
 7). The feature word of a channel is queued after its last data word.
 
@@ -332,9 +349,9 @@ A partition reports ``q_busy`` from the arrival of an event until every
 channel has closed its ROI, flushed its packer and queued its feature word.
 It reports ``q_low`` while every channel queue holds at most three words. The
 event control starts an event only when no partition is busy and every
-partition reports ``q_low``. Section 9.2 shows that a queue then never holds
-more than 8 words, whatever the waveform and the stream's back-pressure.
-Overflow is an assertion in the RTL and never a silent loss.
+partition reports ``q_low``, and the assembler also uses ``q_low`` to serve
+the fuller partitions first. Section 9.2 gives the queue bound. Overflow is
+an assertion in the RTL.
 
 3.9 Load port
 -------------
@@ -413,11 +430,12 @@ bits.
 4.2 Event assembler and output buffer
 -------------------------------------
 
-The two 512x64 SRAMs of the output buffer hold four banks of 256 words. Bank
-b lies in SRAM b mod 2, in its lower half for b < 2 and its upper half for
-b >= 2, so consecutive events alternate SRAMs and the event two later shares
-an SRAM with the one before it. The words of a bank are placed as below,
-from the bank's first address. The credit of section 3.7 keeps j below 15.
+The two 512x64 SRAMs of the output buffer hold four banks of 256 words. Each
+bank is spread over both SRAMs by its address bit 0. Word a of bank b (a
+from 0 to 255) lies in SRAM a[0] at address {b[1:0], a[7:1]}, so each SRAM
+holds 128 words of every bank, and consecutive words of a bank lie in
+different SRAMs. The words of a bank are placed as below. The credit of
+section 3.7 keeps j below 15.
 
 .. table:: Bank layout
 
@@ -434,8 +452,11 @@ counts, the word total and the truncation mask, from which the stream forms
 the three header words. They are cleared only by the next start on the bank,
 so the stream reads them for as long as it reads the bank.
 
-The assembler takes one word per cycle from the four slices in round-robin
-order, data and feature words alike, and never waits. The bank of a word is
+The assembler takes one word per cycle from the four slices, data and
+feature words alike, and never waits. Slices whose partition reports
+``q_low`` low (a queue above three words, as registered by the slice) are
+served first, and the slices of each group are taken in round-robin order
+from the slice served last. The bank of a word is
 known from its channel: the assembler counts each channel's feature words
 modulo 4 from reset, and the count is the bank of the channel's next word,
 because every channel sends exactly one feature word per event and all of
@@ -443,19 +464,21 @@ its words in event order. The partition's bank bit must equal the lowest bit
 of that count, which the RTL asserts. A word then goes to the posted-write
 buffer of its bank's SRAM with its address.
 
-Each SRAM has one port and a posted-write buffer of 16 words, each entry a
-64-bit word, a 9-bit address and a flag on the 16th feature word of an
-event, written and emptied in order. In every
-cycle the port takes the stream's read if one was issued to this SRAM, and
-otherwise writes the oldest posted word, in the cycle that word enters the
-buffer if the buffer was empty. The stream issues no read to an SRAM whose
-buffer holds 15 or more words (section 4.3). The read reaches the SRAM one
-cycle after it is issued, and the one word that can arrive meanwhile takes
-the sixteenth entry, so the buffer never refuses a word from the assembler
-and, once it holds 15, writes one word every cycle. A bank closes in the
-cycle after its 16th feature word was written into the SRAM. By then every
-word of its event has been written, because the event's words all passed the
-same buffer ahead of that feature word.
+Each SRAM has one port and a posted-write buffer of 8 words
+(``POST_DEPTH``), each entry a 64-bit word, a 9-bit address and a flag on
+the 16th feature word of an event, written and emptied in order. In every
+cycle the port takes the stream's read if one was issued to this SRAM in
+the cycle before, and otherwise writes the oldest posted word, in the cycle
+that word enters the buffer if the buffer was empty. The stream issues no
+read to an SRAM whose buffer holds 7 or more words (``POST_HOLD``, section
+4.3). Section 9.2 derives both values.
+
+The words of an event pass through both buffers, so the flagged word alone
+does not close the bank. When the flagged word enters its buffer, the other
+buffer's fill is copied into a count, which falls with each word that the
+other buffer writes. The bank closes in the cycle after both the flagged
+word has been written and the count is zero. By then every word of its
+event has been written.
 
 A start takes a bank only once its last read was issued, so no word is ever
 written to an address that still holds an unread word of an earlier event.
@@ -472,9 +495,10 @@ the word counts words. ``m_axis_tlast`` marks its last word. AXI4-Stream
 rules apply, so ``m_axis_tdata`` and ``m_axis_tlast`` hold while
 ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 
-The stream issues one read per cycle while its word buffer has room. It
-issues no read to an SRAM whose posted-write buffer holds 15 or more words,
-and then loses that cycle. It uses the word counts of the bank it reads from the bank's own
+The stream issues one read per cycle while its word buffer has room. Each
+read goes to the SRAM given by bit 0 of the word's bank address. It issues
+no read to an SRAM whose posted-write buffer holds 7 or more words, and
+then loses that cycle. It uses the word counts of the bank it reads from the bank's own
 registers. A bank is free from the cycle after its last read was issued.
 
 4.4 Pass-through
@@ -780,12 +804,17 @@ which a start is taken on the pins (section 4.1), and Q = 3 is the queue
 threshold of the start rule.
 
 Service. The assembler takes one word in every cycle in which a slice holds
-one, serving the four slices in turn, and it never waits, since a word
-always finds room in its SRAM's posted-write buffer (section 4.2). A slice
-that holds a word is therefore served at least once in 4 cycles. Each
-served word returns a credit to its partition, which then sends the head of
-its next non-empty queue in turn. A queue that holds a word sends at least
-one word in every 16 cycles, whatever the stream does.
+one, and it never waits, since a word always finds room in its SRAM's
+posted-write buffer (section 4.2). It serves first the slices of partitions
+whose ``q_low`` is low, in turn among them, so a partition with a queue
+above Q gets at least one word in every 4 cycles, from the second cycle
+after its ``q_low`` fell. Each served word returns a credit, and the
+partition then sends from its deepest queue, ties in turn. A queue at its
+partition's deepest level therefore gets at least one of every 4 sends, and
+at least one word in every 16 cycles, which is the service of the first
+design's round-robin. A queue below that level is bounded by the deepest
+one. A partition whose queues all hold at most Q words may wait behind the
+others for as long as they stay above Q.
 
 Arrival. The start in cycle T was taken only because every queue held at
 most Q words in cycle T - 5 and every channel had queued the feature word
@@ -795,17 +824,15 @@ pins in cycle T + 2 + i at the earliest. The first data word needs sample 2,
 and by cycle T + 11 + i the channel has queued at most allowed(i) words
 (section 3.7).
 
-Bound. In cycle T + 11 + i the queue has sent at least
-floor((16 + i) / 16) words since T - 5, so it holds at most::
+Bound of the credit phase. While a channel sends at its credit from the
+start, the queue has sent at least floor((16 + i) / 16) words since T - 5
+in cycle T + 11 + i, so it holds at most::
 
    Q + allowed(i) - floor((16 + i) / 16)  <=  Q + 5
 
-words, with the bound reached where i + 1 is a multiple of 16. The feature
-word is queued at least 10 cycles after the close, when the queue has sent
-one more word than the credit has grown, so it stays within the same bound.
-A queue that empties in between counts again from that cycle and holds at
-most 6 words. The table below follows a channel at its credit after a start
-at the threshold, with its three old words served as slowly as possible.
+words, with the bound reached where i + 1 is a multiple of 16. The table
+below follows a channel at its credit after a start at the threshold, with
+its three old words served as slowly as possible.
 
 .. table:: One queue at its credit after a start at the threshold
 
@@ -822,10 +849,25 @@ at the threshold, with its three old words served as slowly as possible.
    T + 85      feature  5           3 + 10         8
    ==========  =======  ==========  =============  ===========
 
-A queue of 8 words therefore never overflows, at any waveform and any
-back-pressure of the stream. A threshold of 4 would need 9 words. Without
-the threshold the backlogs of two events add up, and the cycle model gives 9
-words for a late event followed by one at its credit.
+Late bursts. The credit bounds the words a channel has queued since the
+start, not the words it queues at once. A channel that sends nothing until
+sample 50 has a credit of 8 words there, and may queue 8 or 9 words in the
+last 13 samples while its queue gets one word in 4 to 16 cycles. No bound
+of the queue follows from the credit then, and it rests on the data rate
+of the event and on the cycle model. At 2:1 an event has at most 96 data
+words, so only a few channels can burst at once. The cycle model found at
+most 7 words in any queue over the sequences of section 2.1, the busy
+events, four busy channels in one partition with 9 words each
+(``--busy``), 200 random runs at 2:1 or better under random back-pressure
+(``--bound 200 --at-rate``) and the stream patterns below. Round-robin in
+the partition and at the assembler reached 8 in the busy cases. Below 2:1,
+events in which many channels send 9 words each in the last samples filled
+a queue to 9 words (``--bound 200``). The credit argument does not depend on
+the arbitration, so the first design's rules have the same gap. A queue of
+8 words therefore overflows for some waveforms worse than 2:1. This is open,
+and section 10 lists it. Its fixes are a deeper queue or a credit that also
+limits the burst after an idle start, and the second would cut channels of
+events at 2:1.
 
 Threshold. The threshold sets how soon a late event lets the next start in.
 The late event of section 2.1 holds at most 3 words in every queue from
@@ -833,71 +875,96 @@ T + 114, so the next start is taken at T + 118. At a threshold of 2 that
 start comes at T + 134, and run ``late_pulse`` would give 134 cycles per
 event.
 
-Late event, then early event. This is the case that fills the queues most at
-2:1. The early event starts at T + 118, and its channels queue five words
-each between T + 131 and T + 136, while the late event's last words still
-leave. The cycle model gives a deepest queue of 7 words in that burst and
-115.08 cycles per event for the pair. The late event's bank closes at
-T + 178 and is read until T + 292, and the early event's bank, the next SRAM,
-is read from then on. The event two later shares the late event's SRAM and
-may write into it from about T + 249 if it is early, which is where the
-posted writes are needed.
+Busy channel. A late event at 2:1 whose channel 0 sends 8 data words (and
+channels 5 and 9 five) holds partition 0 at 30 words. With round-robin in
+the partition and at the assembler, channel 0 got every sixteenth word, and
+the next start came at T + 135 (9 words: T + 151). Sending the deepest
+queue first and serving the full partition first bring it to T + 120 and
+T + 121 in the cycle model.
+
+Late event, then early event. The early event starts at T + 118, and its
+channels queue five words each between T + 131 and T + 136, while the late
+event's last words still leave. The cycle model gives a deepest queue of 7
+words in that burst and 115.03 cycles per event over events 100 to 199 of
+the pair repeated.
 
 Banks. A bank is busy from its start to its last read, 292 cycles for the
-late event. With four banks it is needed again by the event four later, at
-least 4 x 115 = 460 cycles after its start at 2:1, so a start never waits
-for a bank at 2:1 while the stream keeps up.
+late event, and is needed again four events later. Once the stream falls
+behind, starts are paced by the release of banks, so the rate holds only if
+the stream then reads at one word a cycle. With a bank in one SRAM this
+failed: the stream read event j - 2 from the SRAM that the late event j
+wrote, lost about 47 cycles to its writes, and the spacing settled at 130.67
+cycles (late, early, early) and 138.29 (30 early events, then late ones).
+Spreading every bank over both SRAMs gives the stream and the assembler
+one port each on average, and the rate of section 2.1 holds over long runs
+and after a stall.
 
-Port. The stream reads an event from one SRAM while the assembler may write
-the event two later into the other half of the same SRAM. Reads win, and
-the words wait in the posted-write buffer. Only when it holds 15 words does
-the stream lose a cycle to a write. In the cycle model the stream lost 525
-cycles over the 39 events of the sequence late, early, early, about 13 an
-event, and the sequence gives 124.45 cycles per event. In 150 sequences of
-30 events at 2:1 with random first-word samples (``--random 150``) the worst
-was 125.79.
+Posted writes. A read issued in cycle t takes the port in t + 1, and the
+hold is taken from the buffer's fill register. A buffer that holds
+``POST_HOLD`` - 1 words in t can take one word in t and one in t + 1 while
+both cycles read, so it holds ``POST_HOLD`` + 1 words at most, and from then
+on it writes in every cycle because no read was issued. ``POST_DEPTH`` is
+therefore ``POST_HOLD`` + 1. The hold itself sets how often the stream gives
+way. The assembler's writes come in runs to one SRAM, because the slices are
+served in turn and the same word of channels 4 apart lies in the same SRAM,
+and while the stream reads at one word a cycle the buffer grows by one word
+every second cycle of such a run. With a hold of 15 words the buffer held
+at most 7 words over the sequences of section 2.1 (``--hold``). The hold is
+set at 7 words with 8 entries, the smallest at which the stream lost almost
+no cycles there. Lower holds give way too often, as the table below shows
+over those sequences with the stream always ready.
+
+.. table:: Hold of the posted writes against the rate (cycle model)
+
+   ======  =====  ============  ===========  ============
+   Hold    Depth  Late x 200    Worst        Cycles lost
+   ======  =====  ============  ===========  ============
+   3       4      137.00        137.33       27,061
+   4       5      124.00        124.33       10,478
+   6       7      118.00        119.52       259
+   7       8      118.00        119.52       3
+   15      16     118.00        119.52       0
+   ======  =====  ============  ===========  ============
 
 Back-pressure. When the stream stops, the assembler still takes one word a
-cycle, since a full buffer writes in place of the stream's reads, so the
-bound above holds and no word waits for the stream. A start needs a bank
+cycle, since the SRAM ports are then free for writes. A start needs a bank
 whose last read was issued, so at most four events are held and no word
 reaches an unread address. The assembler never waits for the stream, and the
 stream waits only for closes, so there is no deadlock. The cycle model ran
-every sequence below with the stream ready in 4 of 7 cycles and with stalls
-of 400 cycles in every 1,200, and no queue held more than 8 words and no
-buffer more than 16.
+every sequence with the stream ready in 4 of 7 cycles and with stalls of 400
+cycles in every 1,200, and no queue held more than 8 words, no buffer more
+than 8 and no word was overwritten.
 
-Comparison. The organizations below were compared in the cycle model. Flops
-are counted against the first design. Study C of run B1 (two banks, a bank
-reused while words are unread) is made safe only by holding each write to an
-unread word, and under back-pressure a held channel then keeps its whole
-event in its queue, at least 3 + 9 + 1 = 13 words for a 64-sample ROI and 19
-for a longer one. Taking a feature word beside a data word shortens a late
-event's assembly by 16 cycles but needs the feature registers, of which four
-banks would need four sets.
+Comparison. The organizations below were compared in the cycle model over
+events 100 to 199. Flops are counted against the first design. Study C of
+run B1 (two banks, a bank reused while words are unread) is made safe only
+by holding each write to an unread word, and under back-pressure a held
+channel then keeps its whole event in its queue, at least 3 + 9 + 1 = 13
+words for a 64-sample ROI and 19 for a longer one.
 
 .. table:: Organizations compared (cycles per event from model/wfc_rate.py)
 
-   ===================================  =====  =========  ======  ===========  ========  ================
-   Organization                         Queue  Flops      Flops   Late, early  Workload  Back-pressure
-                                        words  each quad  top     and early
-   ===================================  =====  =========  ======  ===========  ========  ================
-   First design                         8      0          0       136.89       130.56    safe
-   Study C with a write hold            13     +1,340     +80     -            -         ROI <= 64 only
-   Four sets of feature registers       8      0          +2,430  124.08       116.04    safe
-   Feature word held in its queue       8      0          +380    124.08       118.04    queue of 10
-   Features in the bank                 8      0          -1,660  134.18       125.52    safe
-   Features in the bank, posted writes  8      0          +730    124.45       119.92    safe
-   ===================================  =====  =========  ======  ===========  ========  ================
+   ======================================  =====  ======  ===========  ===========  ========
+   Organization                            Queue  Flops   Late, early  Early x 30,  Workload
+                                           words  top     and early    then late
+   ======================================  =====  ======  ===========  ===========  ========
+   First design                            8      0       136.33       150.00       130.56
+   Study C with a write hold               13     +80     -            -            -
+   Four sets of feature registers          8      +2,430  124.67       129.38       116.04
+   Feature word held in its queue          8      +380    124.67       129.40       118.04
+   Features in the bank                    8      -1,660  135.33       145.32       125.52
+   As above, 16 posted writes a bank SRAM  8      +730    130.67       138.29       119.88
+   Interleaved banks, hold 3 of 4          8      -1,050  137.33       137.00       116.64
+   Interleaved banks, hold 7 of 8          8      -450    114.34       118.00       110.04
+   ======================================  =====  ======  ===========  ===========  ========
 
-The last row is the chosen organization. Four register sets of feature
+The last row is the chosen organization, with the partition sending its
+deepest queue first and the assembler serving full partitions first. The
+two rows above it use the same arbitration. Four register sets of feature
 words would add about 6,000 cells and take the top over its ceiling of
-24,000 cells. Holding a feature word until its register set is read lets
-later events queue behind it, and under stalls a queue reached 10 words.
-Features in the bank without posted writes lose about 23 stream cycles per
-event to writes and miss 128 cycles. The chosen organization adds no
-partition storage and about 730 flops to the top, and the posted-write
-buffers are placed with the assembler between the two SRAMs.
+24,000 cells. The chosen organization adds no partition storage and removes
+about 450 flops from the top, and the posted-write buffers are placed with
+the assembler between the two SRAMs.
 
 .. table:: Storage of the chosen organization against the first design
 
@@ -905,12 +972,20 @@ buffers are placed with the assembler between the two SRAMs.
    Item                                               Flops
    =================================================  ===========
    feature registers, 2 x 16 x 64                     -2,048
-   posted-write buffers, 2 x 16 x (64 + 9 + 1)        +2,368
-   header registers of banks 2 and 3, 2 x 176         +352
+   posted-write buffers, 2 x 8 x (64 + 9 + 1)         +1,184
+   buffer pointers and fills, 2 x (3 + 3 + 4)         +20
+   close counts of the buffers, 2 x 4                 +8
+   header fields of banks 2 and 3, 2 x 160            +320
+   feature-seen masks of banks 2 and 3, 2 x 16        +32
    feature counts of the channels, 16 x 2             +32
-   pointers and fills of the buffers, 2 x 13          +26
    channel queues, each partition                     0
    =================================================  ===========
+
+The 160 header bits of a bank are the event number (16), ROI start (10) and
+length (11), the coder parameters (18), 16 word counts of 5 bits, the
+truncation mask (16) and the word total (9). The feature-seen mask marks the
+channels whose feature word has arrived, from which the 16th is found.
+
 
 9.3 Size and utilization
 ------------------------
@@ -944,7 +1019,7 @@ to each of the four windows.
 packers hold most of it, and no value of ``FIT_TAPS`` removes them. The top's
 own logic is about 21,000 cells, not 12,000, since each bank kept its 16
 feature words in registers (DR-15). Section 4.2 moves them into the banks and
-adds the posted-write buffers, about 730 flops more in all (section 9.2).
+adds the posted-write buffers, about 450 flops fewer in all (section 9.2).
 Both stay under the size check's ceilings.
 
 10. Verification
@@ -959,6 +1034,13 @@ least 16 back-to-back 64-sample events, and ``FIGURE compression_ratio R`` as
 defined in section 2.1. The goals are at most 128 and at least 2.0. The
 partition is tested where it stands, from the top's testbench, and the same
 testbench runs with the sky130 maps.
+
+The rate of section 2.1 is measured by runs of at least 200 events of the
+late, mixed and busy sequences, with the figure taken over events 100 to
+199, and by ``late_pulse`` after one stall of the stream. A run with many
+channels sending 9 words each in the last samples of a 64-sample ROI is
+kept as a listed miss until the queue bound of section 9.2 holds below 2:1,
+because the cycle model fills a queue to 9 words there.
 
 11. Sign-off
 ============
