@@ -338,6 +338,14 @@ def test_header_layout():
     assert wm.bank_address("feature", 15) == 255 < wm.BANK_WORDS
 
 
+def test_bank_placement():
+    places = {wm.sram_location(b, a) for b in range(wm.BANKS) for a in range(wm.BANK_WORDS)}
+    assert places == {(s, a) for s in range(2) for a in range(512)}
+    assert wm.sram_location(0, 0) == (0, 0) and wm.sram_location(0, 1) == (1, 0)
+    assert wm.sram_location(3, wm.bank_address("feature", 15)) == (1, 511)
+    assert wm.sram_location(2, wm.bank_address("data", 1, 0)) == (1, 263)
+
+
 def test_round_trip_random():
     rng = random.Random(14)
     for trial in range(60):

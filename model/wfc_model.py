@@ -45,6 +45,7 @@ FEATURE_BASE  = 3
 MARKER        = 0xA5
 
 # Bank layout in the output buffer
+BANKS         = 4
 BANK_WORDS    = 256
 BANK_FEATURES = CHANNELS * REGION_WORDS
 
@@ -319,6 +320,13 @@ def bank_address(kind, channel=0, index=0):
         return BANK_FEATURES + channel
     assert kind == "data" and 0 <= index < REGION_WORDS
     return REGION_WORDS * channel + index
+
+
+def sram_location(bank, address):
+    """(SRAM, SRAM address) of a bank word. Bit 0 of the address picks the
+    SRAM, so consecutive words of a bank alternate between the two."""
+    assert 0 <= bank < BANKS and 0 <= address < BANK_WORDS
+    return address & 1, (bank << 7) | (address >> 1)
 
 
 def shape_samples(rng, count, code_length, params, low, high):
