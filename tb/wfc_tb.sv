@@ -18,7 +18,7 @@ module wfc_tb;
   localparam int  QUIET_CYCLES  = 200;
   localparam int  COMMAND_LIMIT = 300000;
   localparam int  ERROR_LIMIT   = 50;
-  localparam int  START_GUARD   = 10;
+  localparam int  START_GUARD   = 16;
   localparam int  QUIET_GUARD   = 256;
   localparam int  RESET_SYNC    = 2;
   localparam int  TRIG_BLOCKED  = 4;
