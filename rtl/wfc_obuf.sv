@@ -86,6 +86,17 @@ module wfc_obuf
   // Posted-write buffers
   // ---------------------------------------------------------------
 
+  // Slots wrap at POST_DEPTH, which need not be a power of two
+  logic [SRAMS-1:0][SLOT_BITS-1:0] next_read;
+  logic [SRAMS-1:0][SLOT_BITS-1:0] next_write;
+
+  always_comb begin
+    for (int s = 0; s < SRAMS; s++) begin
+      next_read[s]  = (read_slot[s] == SLOT_BITS'(LAST_SLOT)) ? '0 : read_slot[s] + 1'b1;
+      next_write[s] = (write_slot[s] == SLOT_BITS'(LAST_SLOT)) ? '0 : write_slot[s] + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SRAMS; s++) begin
       if (push[s]) begin
@@ -104,11 +115,11 @@ module wfc_obuf
       for (int s = 0; s < SRAMS; s++) begin
         if (pop[s]) begin
           occupied[s][read_slot[s]] <= 1'b0;
-          read_slot[s]              <= (read_slot[s] == SLOT_BITS'(LAST_SLOT)) ? '0 : read_slot[s] + 1'b1;
+          read_slot[s]              <= next_read[s];
         end
         if (push[s]) begin
           occupied[s][write_slot[s]] <= 1'b1;
-          write_slot[s]              <= (write_slot[s] == SLOT_BITS'(LAST_SLOT)) ? '0 : write_slot[s] + 1'b1;
+          write_slot[s]              <= next_write[s];
         end
         fill[s] <= fill[s] + FILL_BITS'(push[s]) - FILL_BITS'(pop[s]);
       end
@@ -234,6 +245,7 @@ module wfc_obuf
     if (rst_n) begin
       for (int s = 0; s < SRAMS; s++) begin
         assert (!(push[s] && !pop[s] && (fill[s] == FILL_BITS'(POST_DEPTH))));
+        assert ($countones(occupied[s]) == int'(fill[s]));
       end
       if (wr_en && wr_close) begin
         assert (!close_wait[wr_addr[SRAM_BITS-1 -: BANK_BITS]]);
