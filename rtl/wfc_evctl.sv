@@ -38,9 +38,8 @@ module wfc_evctl
 );
 
   // Cycles after a taken start during which the partitions' q_busy is
-  // not trusted. The round trip is two cycles here, the slice each way
-  // and up to 8 cycles from ev_start to q_busy at the partition pins,
-  // and START_GUARD keeps a margin over it.
+  // not trusted. q_busy shows the event here in T + 6, five cycles after
+  // the start is taken, and START_GUARD keeps a wide margin over that.
   localparam int                  GUARD_BITS = $clog2(START_GUARD + 1);
   localparam logic [ROI_BITS-1:0] ROI_MAX    = ROI_BITS'(CELLS);
 
