@@ -317,12 +317,23 @@ A channel may send at most::
 
    allowed(i) = min(15, 5 + floor((i + 1) / 16))
 
-data words once the code of its sample i (from 0) has been packed. This credit
-keeps every channel queue from overflowing at any input timing, and makes the
-cut a function of the data alone. When a completed word would make the
+data words once the code of its sample i (from 0) has been packed. The
+credit bounds a channel's words since the start of its event, which keeps
+every queue within 8 words while the channel sends at its credit, and makes
+the cut a function of the data alone. When a completed word would make the
 channel's count of data words exceed allowed(i), where i is the sample whose
-code completed it or the last sample for the padded word, the channel is cut. That word and every later data word of the
-channel in this event are dropped, and the truncation flag is set.
+code completed it or the last sample for the padded word, the channel is
+cut. That word and every later data word of the channel in this event are
+dropped, and the truncation flag is set.
+
+A data word that completes while its channel queue holds 8 words also cuts
+the channel in the same way. The credit does not bound a burst that follows
+a late first word (section 9.2), and this rule turns what would be an
+overflow of the queue into a flagged cut at a word boundary. It never acts
+on the runs of section 10 at 2:1 or better, where no queue holds more than 7
+words. Where it acts, the cut depends on the timing of the other channels
+as well, so the reference model does not predict it, and the decoded
+channel is a prefix of the model's with the truncation flag set.
 
 A 64-sample ROI in which every sample after the first codes to at most 8 bits
 is kept whole, since its code then takes at most 14 + 63 x 8 = 518 bits, or 9
@@ -350,8 +361,10 @@ channel has closed its ROI, flushed its packer and queued its feature word.
 It reports ``q_low`` while every channel queue holds at most three words. The
 event control starts an event only when no partition is busy and every
 partition reports ``q_low``, and the assembler also uses ``q_low`` to serve
-the fuller partitions first. Section 9.2 gives the queue bound. Overflow is
-an assertion in the RTL.
+the fuller partitions first. Section 9.2 gives the queue bound. A data word
+never enters a full queue, since it cuts its channel instead (section 3.7).
+The feature word is always taken, and an RTL assertion checks that it never
+finds its queue full.
 
 3.9 Load port
 -------------
@@ -863,11 +876,16 @@ events, four busy channels in one partition with 9 words each
 the partition and at the assembler reached 8 in the busy cases. Below 2:1,
 events in which many channels send 9 words each in the last samples filled
 a queue to 9 words (``--bound 200``). The credit argument does not depend on
-the arbitration, so the first design's rules have the same gap. A queue of
-8 words therefore overflows for some waveforms worse than 2:1. This is open,
-and section 10 lists it. Its fixes are a deeper queue or a credit that also
-limits the burst after an idle start, and the second would cut channels of
-events at 2:1.
+the arbitration, so the first design's rules have the same gap, and a
+queue of 8 words would overflow for some waveforms worse than 2:1. A deeper
+queue does not close it, since over a longer ROI the credit reaches 15
+words, and a credit that also limited the burst after an idle start would
+cut channels of events at 2:1. A data word that finds its queue full
+therefore cuts its channel (section 3.7), so no word is lost without the
+truncation flag. The feature word comes about 10 cycles after the
+channel's last data word (table above), and a full queue is its partition's
+deepest and above the threshold, so it gets a word in every 4 cycles and has
+room again before the feature word arrives. An RTL assertion checks that.
 
 Threshold. The threshold sets how soon a late event lets the next start in.
 The late event of section 2.1 holds at most 3 words in every queue from
@@ -1037,10 +1055,11 @@ testbench runs with the sky130 maps.
 
 The rate of section 2.1 is measured by runs of at least 200 events of the
 late, mixed and busy sequences, with the figure taken over events 100 to
-199, and by ``late_pulse`` after one stall of the stream. A run with many
-channels sending 9 words each in the last samples of a 64-sample ROI is
-kept as a listed miss until the queue bound of section 9.2 holds below 2:1,
-because the cycle model fills a queue to 9 words there.
+199, and by ``late_pulse`` after one stall of the stream. A queue that is
+full cuts its channel (section 3.7). The partition's own testbench reaches
+that rule by holding back the credits of its word port, and checks that
+each channel so cut is a prefix of the model's channel with the truncation
+flag set.
 
 11. Sign-off
 ============
