@@ -388,9 +388,9 @@ def run_late_pulse(case):
 
 
 # Late and early events back to back at exactly 2:1, long enough for the
-# spacing to settle. Each stretch is a sequence that once let the stream
-# fall behind for good: late and early in turn, one late and two early
-# events, a long run of early events followed by late ones, and a seeded mix.
+# spacing to settle. In each stretch a stream that falls behind the starts
+# can stay behind: late and early in turn, one late and two early events, a
+# long run of early events followed by late ones, and a seeded mix.
 LATE_EARLY_STRETCHES = [
     ("alternating", [True, False] * 8),
     ("late_early_early", [True, False, False] * 10),
