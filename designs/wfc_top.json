@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 11,
     "plusargs": [
       "+test=workload",
       "+test=stall_gaps",
