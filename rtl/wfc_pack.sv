@@ -13,6 +13,7 @@ module wfc_pack
   input  logic [DYN_BITS-1:0]   code_bits,
   input  logic [5:0]            code_len,
   input  logic                  code_close,
+  input  logic                  queue_full,
 
   output logic                  word_valid,
   output logic [WORD_BITS-1:0]  word_data,
@@ -61,12 +62,14 @@ module wfc_pack
   // the region
   assign step    = (&index) && (credit != CREDIT_MAX);
   assign allowed = code_first ? CREDIT_START : credit + 5'(step);
-  assign room    = !cut_start && (words_start < allowed);
+  assign room    = !cut_start && (words_start < allowed) && !queue_full;
   assign keep    = code_valid && full && room;
 
-  // The padded word at the close is checked against the last sample
+  // The padded word at the close is checked against the last sample. A
+  // word that finds the channel queue full cuts the channel like one
+  // beyond the credit, since the credit does not bound a late burst.
   assign pad      = fill != '0;
-  assign pad_keep = pad && !cut && (words < credit);
+  assign pad_keep = pad && !cut && (words < credit) && !queue_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -26,6 +26,7 @@ module wfc_qout
   output logic                                       q_trunc,
 
   output logic                                       q_low,
+  output logic [QUAD_CHANNELS-1:0]                   queue_full,
   output logic                                       queues_empty,
   output logic                                       credits_full
 );
@@ -201,6 +202,7 @@ module wfc_qout
     deep         = 1'b0;
     queues_empty = 1'b1;
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      queue_full[c] = fill[c] == FILL_BITS'(QUEUE_DEPTH);
       if (fill[c] > FILL_BITS'(QUEUE_LOW)) begin
         deep = 1'b1;
       end
@@ -224,13 +226,16 @@ module wfc_qout
   // Assertions
   // ---------------------------------------------------------------
 
-  // The packer's credit and the event guard bound every queue to
-  // QUEUE_DEPTH words, the top returns no more credits than it was
-  // given, and a feature word never meets a data word of its channel.
+  // A data word that finds its queue full cuts its channel in the
+  // packer, and the feature word comes so long after the last data word
+  // that its queue has room again. The top returns no more credits than
+  // it was given, and a feature word never meets a data word of its
+  // channel.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
         assert (!(push[c] && !pop[c] && (fill[c] == FILL_BITS'(QUEUE_DEPTH))));
+        assert (!(feature_valid && (feature_channel == 2'(c)) && queue_full[c]));
         assert (!(word_valid[c] && feature_valid && (feature_channel == 2'(c))));
       end
       assert (credit <= 3'(CREDITS));

@@ -163,6 +163,7 @@ module wfc_quad
   logic [QUAD_CHANNELS-1:0][WORD_BITS-1:0]                  word_data;
   logic [QUAD_CHANNELS-1:0]                                 done;
   logic [QUAD_CHANNELS-1:0]                                 done_trunc;
+  logic [QUAD_CHANNELS-1:0]                                 queue_full;
 
   for (genvar c = 0; c < QUAD_CHANNELS; c++) begin : g_channel
 
@@ -262,6 +263,7 @@ module wfc_quad
       .code_bits  (code_bits),
       .code_len   (code_len),
       .code_close (code_close),
+      .queue_full (queue_full[c]),
       .word_valid (word_valid[c]),
       .word_data  (word_data[c]),
       .done       (done[c]),
@@ -312,6 +314,7 @@ module wfc_quad
     .q_last          (q_last),
     .q_trunc         (q_trunc),
     .q_low           (q_low),
+    .queue_full      (queue_full),
     .queues_empty    (queues_empty),
     .credits_full    (credits_full)
   );
