@@ -327,6 +327,67 @@ def check_shaped(events, late):
                 assert done[0] == 2 and done[4] < CREDIT_FIRST
 
 
+# Busy events: late events at exactly 2:1 in which channel 0 sends 8 or 9
+# data words in the last 13 samples, and channels 5 and 9 send fewer. Umax
+# of 26 makes an escape 40 bits, enough for 9 words after sample 50. The
+# calibration of the busy ROI is flat, so every sample value is reachable.
+BUSY_CODER = wm.CoderParams(8, 0, 9, 26)
+BUSY_ROI   = 600
+BUSY_PAIRS = 16
+BUSY_WORDS = {
+    "late":  {},
+    "busy8": {0: 8, 5: 5, 9: 5},
+    "busy9": {0: 9, 5: 5, 9: 4},
+}
+BUSY_ESCAPES = {4: 3, 5: 5, 6: 7, 8: 10, 9: 12}
+
+
+def flat_cal(channels, start, length=64):
+    return {(c, cell): wm.cal_word(2048, 2048, 100 + c)
+            for c in channels for cell in roi_cells(start, length)}
+
+
+def steered_values(params, kinds):
+    """Samples after a first 0 whose codes are escapes or the shortest code,
+    one kind a sample. Each residual is chosen to bring the sample nearest
+    to 0, so that the samples stay close to the pedestal."""
+    values = [0]
+    accumulator, counter = wm.coder_start(params)
+    for n, kind in enumerate(kinds, start=1):
+        k = wm.code_parameter(accumulator, counter)
+        if kind == "escape":
+            deltas = [params.umax << k, (params.umax << k) + 1]
+        else:
+            deltas = range(1 << k)
+        predicted = wm.prediction(values, n)
+        value, delta = min(((wm.unmap_residual(d, predicted), d) for d in deltas),
+                           key=lambda choice: abs(choice[0]))
+        values.append(value)
+        if n < len(kinds):
+            accumulator, counter = wm.coder_update(accumulator, counter, delta, params)
+    return values
+
+
+def busy_event(channels, kind):
+    schedules = {}
+    for c in channels:
+        escapes = BUSY_ESCAPES[BUSY_WORDS[kind].get(c, 6)]
+        values = steered_values(BUSY_CODER, ["short"] * (63 - escapes) + ["escape"] * escapes)
+        schedules[c] = contiguous(BUSY_ROI, [2048 + value for value in values])
+    return schedules
+
+
+def check_busy(events, kinds):
+    """96 data words in every event, each channel's first word with sample
+    50 and its count as BUSY_WORDS gives."""
+    for event, kind in zip(events, kinds):
+        assert data_words(event) == 96
+        for c, channel in enumerate(event["channels"]):
+            assert not channel.truncated
+            assert len(channel.words) == BUSY_WORDS[kind].get(c, 6)
+            assert word_samples(channel)[0] == LATE_FIRST - 1
+
+
 def camera_event(rng, channels, start, length, cal, hit_rate=0.4, level=2):
     return {c: contiguous(start, camera_raw(rng, c, start, camera_signal(rng, length, hit_rate),
                                             cal, level))
@@ -370,11 +431,12 @@ def run_workload(case):
 
 # Events at exactly 2:1 with the latest first data word on every channel,
 # back to back, and the coder setting that codes a quiet sample to one bit
-# from the first sample on.
+# from the first sample on. Busy events follow outside the figure window.
 def run_late_pulse(case):
     coder = wm.CoderParams(2, 0, 6, 16)
     channels = range(16)
     cal = camera_cal(case.rng, channels, range(300, 368))
+    cal.update(flat_cal(channels, BUSY_ROI))
     start(case, coder, template_taps(), cal)
 
     case.op("STALL", 0)
@@ -386,23 +448,34 @@ def run_late_pulse(case):
     read_counters(case, 12, 0, [0, 0, 0, 0])
     check_shaped(case.system.events, [True] * 12)
 
+    # Busy events in turn with late ones, back to back. The spacing of each
+    # stretch is read from its MARK lines.
+    enter_load_mode(case)
+    load(case, BUSY_CODER)
+    case.wr(CTRL, 0, 0)
+    kinds = []
+    for name, busy in (("busy8_late", "busy8"), ("busy9_late", "busy9")):
+        case.op("MARK", name)
+        for kind in [busy, "late"] * BUSY_PAIRS:
+            case.evt(BUSY_ROI, 64, busy_event(channels, kind))
+            kinds.append(kind)
+    case.op("MARK", "busy_end")
+    case.op("DRAIN")
+    read_counters(case, 12 + len(kinds), 0, [0, 0, 0, 0])
+    check_busy(case.system.events[12:], kinds)
 
-# Late and early events back to back at exactly 2:1, long enough for the
-# spacing to settle. In each stretch a stream that falls behind the starts
-# can stay behind: late and early in turn, one late and two early events, a
-# long run of early events followed by late ones, and a seeded mix.
-LATE_EARLY_STRETCHES = [
-    ("alternating", [True, False] * 8),
-    ("late_early_early", [True, False, False] * 10),
-    ("early_then_late", [False] * 30 + [True] * 12),
-    ("mixed", None),
+
+# Late and early events back to back at exactly 2:1. The first 100 are
+# drawn late or early with equal chance, and the figure window holds the
+# next 100, in stretches in which a stream that falls behind the starts can
+# stay behind: late and early in turn, one late and two early events, and a
+# long run of early events followed by late ones.
+LATE_EARLY_WARMUP = 100
+LATE_EARLY_WINDOW = [
+    ("alternating", [True, False] * 10),
+    ("late_early_early", [True, False, False] * 12),
+    ("early_then_late", [False] * 30 + [True] * 14),
 ]
-LATE_EARLY_MIXED = 120
-
-# One stall of the stream between late events
-SHORT_STALL_CYCLES = 28
-SHORT_STALL_BEFORE = 4
-SHORT_STALL_AFTER  = 12
 
 
 def run_late_early(case):
@@ -414,12 +487,13 @@ def run_late_early(case):
     schedules = {True: shaped_event(channels, roi, cal, LATE_VALUES),
                  False: shaped_event(channels, roi, cal, EARLY_VALUES)}
 
-    late = []
+    late = [rng.random() < 0.5 for _ in range(LATE_EARLY_WARMUP)]
     case.op("STALL", 0)
+    case.op("MARK", "mixed")
+    for is_late in late:
+        case.evt(roi, 64, schedules[is_late])
     case.op("FIGSTART")
-    for name, pattern in LATE_EARLY_STRETCHES:
-        if pattern is None:
-            pattern = [rng.random() < 0.5 for _ in range(LATE_EARLY_MIXED)]
+    for name, pattern in LATE_EARLY_WINDOW:
         case.op("MARK", name)
         for is_late in pattern:
             case.evt(roi, 64, schedules[is_late])
@@ -429,6 +503,13 @@ def run_late_early(case):
     case.op("DRAIN")
     read_counters(case, len(late), 0, [0, 0, 0, 0])
     check_shaped(case.system.events, late)
+    assert len(window_events(case)) == 100
+
+
+# One stall of the stream between late events
+SHORT_STALL_CYCLES = 28
+SHORT_STALL_BEFORE = 4
+SHORT_STALL_AFTER  = 12
 
 
 def run_stall_gaps(case):
