@@ -197,16 +197,26 @@ resource. Each gives the outcome.
                                                active, when every channel is closed. A sample on the
                                                pins then belongs to no open event, is dropped and
                                                never reads the SRAM.
-   Words of two partitions at the assembler    One word is taken a cycle, in round-robin order over
-                                               the partitions. The others wait. The order is free,
-                                               because each word has its own address or register.
+   Words of two partitions at the assembler    One word is taken a cycle. Partitions whose
+                                               ``q_low`` is low go first, in round-robin order among
+                                               them, then the others in the same order. The others
+                                               wait. The order is free, because each word has its
+                                               own address.
    Words of two banks at the assembler         A partition sends each channel's words in event order,
-                                               so both banks can be open. Each word goes to the bank
-                                               of its tag.
+                                               so up to four banks can be open. The assembler finds
+                                               each word's bank from the count of its channel's
+                                               feature words (plan, section 4.2).
    Event start in the cycle a bank frees       The bank counts as free from the cycle after its last
                                                read was issued. ``evt_ready`` can rise in that cycle
                                                at the earliest, and the new event writes the bank
                                                after the last read has taken its word.
+   Stream read and posted write on one SRAM    The read is carried out and the write waits in the
+                                               SRAM's posted-write buffer of 8 words. While the
+                                               buffer holds 7 or more, the stream issues no read to
+                                               that SRAM and the write is carried out. Each bank is
+                                               spread over both SRAMs by address bit 0. A read and a
+                                               write never meet on one address, because a bank is
+                                               reused only after its last read.
    APB access while the clk domain is in       Ends at once with ``apb_pslverr``, no effect. The
    reset, and in its first cycle after         same holds until the pclk side sees the clk domain
                                                out of reset (section 5.1).
@@ -223,6 +233,14 @@ resource. Each gives the outcome.
                                                event is taken until ``adc_valid`` has been low for 256
                                                cycles (plan, section 4.1). The first start after
                                                reset gets event number 0 and bank 0.
+   ``rst_n`` while the stream sends or holds   ``m_axis_tvalid`` falls with the reset, also in the
+   events                                      middle of an event and without ``m_axis_tlast``. Every
+                                               event started and not yet sent whole is lost, up to
+                                               four (one for each bank), the one being sent
+                                               included. After the reset the stream starts with a
+                                               header whose marker is 0xA5 and whose event number is
+                                               0. A receiver that was not reset finds that header by
+                                               those fields, and discards the words before it.
    ``rst_n`` during a calibration load         The access ends with ``apb_pslverr``. The addressed
                                                word, or another, may be damaged, so load mode is on
                                                after the reset and every table is loaded again.
@@ -262,13 +280,13 @@ south edge in channel order, every other port on its north edge.
                               cycle T + 3, plan section 4.1)
    ev_roi_start  in    10     ROI start cell, with ev_start
    ev_roi_len    in    11     ROI length as taken (0 to 1024), with ev_start
-   ev_bank       in    1      bank of the event, with ev_start
-   q_busy        out   1      event in progress, high at most 8 cycles
+   ev_bank       in    1      lowest bit of the event's bank, with ev_start
+   q_busy        out   1      event in progress, high from the second cycle
                               after ev_start until every channel has closed,
                               flushed its packer and queued its feature word,
                               and after a timeout until q_quiet is high
    q_idle        out   1      q_busy low and every queue and slice word gone
-   q_low         out   1      every channel queue holds at most one word
+   q_low         out   1      every channel queue holds at most three words
    q_quiet       out   1      adc_valid low on all four channels for the
                               last 256 cycles
    ld_valid      in    1      one-cycle load request
@@ -282,7 +300,7 @@ south edge in channel order, every other port on its north edge.
    q_credit      in    1      one-cycle pulse, the top freed one word entry
    q_data        out   64     data or feature word
    q_chan        out   2      channel within the partition
-   q_bank        out   1      bank of the word's event
+   q_bank        out   1      lowest bit of the bank of the word's event
    q_last        out   1      feature word, the channel's last of the event
    q_trunc       out   1      the channel was cut (valid with q_last)
    ============  ====  =====  ==============================================

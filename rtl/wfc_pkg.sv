@@ -36,7 +36,7 @@ package wfc_pkg;
 
   localparam int WORD_BITS     = 64;
   localparam int CODE_BITS     = 46;
-  localparam int REGION_WORDS  = 30;
+  localparam int REGION_WORDS  = 15;
   localparam int CREDIT_BURST  = 5;
   localparam int CREDIT_SHIFT  = 4;
 
@@ -54,8 +54,21 @@ package wfc_pkg;
   // ---------------------------------------------------------------
 
   localparam int QUEUE_DEPTH   = 8;
+  localparam int QUEUE_LOW     = 3;
   localparam int SLICE_DEPTH   = 4;
-  localparam int BANK_WORDS    = 512;
+  localparam int START_GUARD   = 16;
+
+  localparam int BANKS         = 4;
+  localparam int BANK_BITS     = $clog2(BANKS);
+  localparam int BANK_WORDS    = 256;
+  localparam int ADDR_BITS     = $clog2(BANK_WORDS);
+  localparam int FEATURE_AREA  = 240;
+  localparam int SRAMS         = 2;
+  localparam int SRAM_WORDS    = 512;
+  localparam int SRAM_BITS     = $clog2(SRAM_WORDS);
+  localparam int POST_DEPTH    = 8;
+  localparam int POST_HOLD     = 7;
+
   localparam int HEADER_WORDS  = 3;
   localparam int FEATURE_BASE  = 3;
   localparam int REGION_BASE   = 19;

@@ -26,6 +26,7 @@ module wfc_qout
   output logic                                       q_trunc,
 
   output logic                                       q_low,
+  output logic [QUAD_CHANNELS-1:0]                   queue_full,
   output logic                                       queues_empty,
   output logic                                       credits_full
 );
@@ -88,13 +89,14 @@ module wfc_qout
   end
 
   // ---------------------------------------------------------------
-  // Round-robin choice and credits
+  // Deepest queue first and credits
   // ---------------------------------------------------------------
 
   logic                     credit_pin;
   logic [2:0]               credit;
   logic [1:0]               last_channel;
   logic [1:0]               pick;
+  logic [FILL_BITS-1:0]     depth;
   logic                     ready;
   logic                     send;
 
@@ -106,18 +108,44 @@ module wfc_qout
     end
   end
 
+  // The deepest queue goes first, so that one busy channel cannot keep
+  // q_low down while its neighbours take the port. Equal queues are
+  // taken in turn from the channel after the last one served, so a
+  // channel wins against each one after it in that turn when it is at
+  // least as deep, and against each one before it only when deeper.
+  logic [QUAD_CHANNELS-1:0][QUAD_CHANNELS-1:0] deeper;
+  logic [QUAD_CHANNELS-1:0]                    wins;
+
   always_comb begin
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      for (int j = 0; j < QUAD_CHANNELS; j++) begin
+        deeper[c][j] = fill[c] > fill[j];
+      end
+    end
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      wins[c] = fill[c] != '0;
+      for (int j = 0; j < QUAD_CHANNELS; j++) begin
+        if (j != c) begin
+          if (2'(c - 32'(last_channel) - 1) < 2'(j - 32'(last_channel) - 1)) begin
+            wins[c] = wins[c] && !deeper[j][c];
+          end else begin
+            wins[c] = wins[c] && deeper[c][j];
+          end
+        end
+      end
+    end
     pick  = last_channel;
-    ready = 1'b0;
-    for (int offset = QUAD_CHANNELS; offset >= 1; offset--) begin
-      if (fill[2'(32'(last_channel) + offset)] != '0) begin
-        pick  = 2'(32'(last_channel) + offset);
-        ready = 1'b1;
+    depth = '0;
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      if (wins[c]) begin
+        pick  = 2'(c);
+        depth = fill[c];
       end
     end
   end
 
-  assign send = ready && ((credit != '0) || credit_pin);
+  assign ready = depth != '0;
+  assign send  = ready && ((credit != '0) || credit_pin);
 
   always_comb begin
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
@@ -174,7 +202,8 @@ module wfc_qout
     deep         = 1'b0;
     queues_empty = 1'b1;
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
-      if (fill[c] > FILL_BITS'(1)) begin
+      queue_full[c] = fill[c] == FILL_BITS'(QUEUE_DEPTH);
+      if (fill[c] > FILL_BITS'(QUEUE_LOW)) begin
         deep = 1'b1;
       end
       if (fill[c] != '0) begin
@@ -197,13 +226,16 @@ module wfc_qout
   // Assertions
   // ---------------------------------------------------------------
 
-  // The packer's credit and the event guard bound every queue to
-  // QUEUE_DEPTH words, the top returns no more credits than it was
-  // given, and a feature word never meets a data word of its channel.
+  // A data word that finds its queue full cuts its channel in the
+  // packer, and the feature word comes so long after the last data word
+  // that its queue has room again. The top returns no more credits than
+  // it was given, and a feature word never meets a data word of its
+  // channel.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
         assert (!(push[c] && !pop[c] && (fill[c] == FILL_BITS'(QUEUE_DEPTH))));
+        assert (!(feature_valid && (feature_channel == 2'(c)) && queue_full[c]));
         assert (!(word_valid[c] && feature_valid && (feature_channel == 2'(c))));
       end
       assert (credit <= 3'(CREDITS));
