@@ -123,8 +123,8 @@ sim-sky130: build/sim/sky130/Vwfc_tb
 # The top takes the partition's abstract where the flow has written one
 # from the current partition netlist, and a black box otherwise.
 QUAD_FRESH        := $(shell test build/flow/quad/wfc_quad_slow.lib -nt build/synth/wfc_quad/wfc_quad.v && echo yes)
-QUAD_ABSTRACT_LIB := $(if $(QUAD_FRESH),build/flow/quad/wfc_quad_slow.lib)
-QUAD_ABSTRACT_LEF := $(if $(QUAD_FRESH),build/flow/quad/wfc_quad.lef)
+QUAD_ABSTRACT_LIB := $(if $(QUAD_FRESH),$(abspath build/flow/quad/wfc_quad_slow.lib))
+QUAD_ABSTRACT_LEF := $(if $(QUAD_FRESH),$(abspath build/flow/quad/wfc_quad.lef))
 QUAD_BOX          := $(if $(QUAD_FRESH),,wfc_quad)
 
 synth-quad: build/synth/wfc_quad/wfc_quad.v

@@ -747,9 +747,11 @@ estimated at 4.5 mm by 1.78 mm and is sized from synthesis, as below.
   placement region of the bus alone, with three rows of repeaters about
   440 um apart.
 
-The partition's outline follows from its synthesized cell area. That area
-grows by 30% for scan, the clock tree and repair, and must fill 52% of the
-core less the four SRAMs. The aspect ratio is 1.38, and the calibration
+The partition's outline was sized at the RTL freeze from its synthesized
+cell area. That area grows by 30% for scan, the clock tree and repair, and
+must fill 52% of the core less the four SRAMs. The flow now takes the fixed
+outline of the table below and reports the utilization that the netlist is
+expected to reach in it. The aspect ratio is 1.38, and the calibration
 channel is 150 um wide. The die holds the four partitions, the three
 channels, a 24 um south strip, a 200 um east strip and a north band of
 170 um under the SRAMs. That band was first 110 um, and global routing

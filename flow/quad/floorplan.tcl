@@ -26,29 +26,30 @@ set sram_width  [microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
 set sram_area   [expr {$sram_count * $sram_width * $sram_height}]
 
-# The netlist's cells, grown by scan, clock tree and repair, fill the
-# core less the SRAMs at the routed target.
-set cell_area   [std_cell_area]
-set core_area   [expr {$cell_area * (1.0 + $utilization_growth) / $utilization_target + $sram_area}]
-set core_width  [expr {max(sqrt($core_area / $aspect_ratio), 2.0 * $sram_width + $middle_gap_min_um)}]
-set core_height [expr {max($core_area / $core_width,
-                           $input_strip_um + 2.0 * $sram_height + $cal_channel_um + $north_region_min_um)}]
-
+# The outline is the one fixed at the RTL freeze. The netlist's cells,
+# grown by scan, clock tree and repair, are reported against the core
+# less the SRAMs, which they should fill to about the routed target.
 set site        [find_site $platform(site)]
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
-set core_width  [snap_up $core_width $site_width]
-set core_height [snap_up $core_height $row_height]
-
-# The core sits a little inside the die, so that rails and straps end
-# within the outline that the top sees.
 set margin_x    [snap_up $core_margin_um $site_width]
 set margin_y    [snap_up $core_margin_um $row_height]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
+set die_width   $die_width_um
+set die_height  $die_height_um
+set core_width  [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "the fixed outline leaves a core off the site grid"
+}
 
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-        $cell_area $sram_area $core_width $core_height $die_width $die_height]
+set cell_area   [std_cell_area]
+set free_area   [expr {$core_width * $core_height - $sram_area}]
+set expected    [expr {100.0 * $cell_area * (1.0 + $utilization_growth) / $free_area}]
+puts [format "outline: cells %.0f um2, expected routed utilization %.1f%%" $cell_area $expected]
+
+puts [format "outline: SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+        $sram_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $platform(site) \
   -die_area  [list 0 0 $die_width $die_height] \

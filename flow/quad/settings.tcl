@@ -8,16 +8,16 @@ set design_top          wfc_quad
 # Floorplan
 # ------------------------------------------------------------------
 
-# The outline is sized from the netlist: the cell area, grown by scan,
-# clock tree and repair, fills the core less the SRAMs at the target.
+# The outline was sized at the RTL freeze from the synthesized cell
+# area, grown by scan, clock tree and repair, at 52% of the core less
+# the SRAMs, and is fixed since.
+set die_width_um        1123.68
+set die_height_um       1553.58
 set utilization_target  0.52
 set utilization_growth  0.30
-set aspect_ratio        1.381
 set core_margin_um      2.0
 set input_strip_um      60.0
 set cal_channel_um      150.0
-set middle_gap_min_um   120.0
-set north_region_min_um 300.0
 
 set sram_master         RM_IHPSG13_1P_1024x32_c2_bm_bist
 set sram_count          4
