@@ -72,6 +72,9 @@ until the run reaches the stage that gives them.
    X1   583af01  release bars, FAIL        both      -       -       -        -         0    -              ``release-01.rst``
    E2   943d669  ECO, hold at earlier      wfc_quad  +1.391  0       +0.111   -         -    31,267 (5)     ``hold-01.rst``
    E2   943d669  ECO, hold at earlier      wfc_top   +0.846  0       +0.090   -         -    29,122 (5)     ``hold-01.rst``
+   B2   c27261e  testbench, four banks     wfc_top   -       -       -        -         -    -              ``throughput-02.rst``
+   B2   c27261e  detailed placement        wfc_quad  +1.416  0       -        -         -    29,773         ``throughput-02.rst``
+   B2   c27261e  detailed placement        wfc_top   +0.984  0       -        -         -    24,355         ``throughput-02.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
