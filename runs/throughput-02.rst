@@ -55,14 +55,14 @@ gave the same figures with the sky130 maps.
 
 .. table:: Cycles per event, first design against the new one
 
-   ============================================  ============  ==========
-   Run                                           First design  New design
-   ============================================  ============  ==========
-   ``late_pulse``, exactly 2.00:1                150.00        118.00
-   ``late_early``, events 100 to 199, 2.00:1     136.24        114.12
-   ``stall_gaps``, late events after a stall     150.00        118.00
-   ``workload``, 2.02:1 (``bench_event_cycles``) 130.56        110.08
-   ============================================  ============  ==========
+   ==============================================  ============  ==========
+   Run                                             First design  New design
+   ==============================================  ============  ==========
+   ``late_pulse``, exactly 2.00:1                  150.00        118.00
+   ``late_early``, events 100 to 199, 2.00:1       136.24        114.12
+   ``stall_gaps``, late events after a stall       150.00        118.00
+   ``workload``, 2.02:1 (``bench_event_cycles``)   130.56        110.08
+   ==============================================  ============  ==========
 
 The busy events of ``late_pulse`` (channel 0 with 8 or 9 data words after
 sample 50) stay under 120 cycles, where the first design took up to 162.
