@@ -30,41 +30,25 @@
     "sync": false
   },
   "bench": {
-    "top": "wfc_tb",
+    "top": "wfc_quad_tb",
     "files": [
-      "rtl/ihp/wfc_ram_obuf.sv",
-      "rtl/ihp/wfc_sync.sv",
-      "rtl/wfc_rstsync.sv",
-      "rtl/wfc_evctl.sv",
-      "rtl/wfc_slice.sv",
-      "rtl/wfc_asm.sv",
-      "rtl/wfc_obuf.sv",
-      "rtl/wfc_axis.sv",
-      "rtl/wfc_apb.sv",
-      "rtl/wfc_ldpath.sv",
-      "rtl/wfc_trig_stage.sv",
-      "rtl/wfc_trig.sv",
-      "rtl/wfc_top.sv",
-      "tb/wfc_tb.sv"
+      "tb/wfc_quad_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/quad"
     ],
     "seconds": 10,
-    "instance": "dut.u_quad0",
     "plusargs": [
       "+test=workload",
-      "+test=stall_gaps",
-      "+test=roi_lengths",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=load_mode",
+      "+test=lengths",
       "+test=truncation",
-      "+test=calibration",
       "+test=timeout",
-      "+test=random",
-      "+test=late_pulse"
+      "+test=loads",
+      "+test=reset",
+      "+test=calibration",
+      "+test=coder",
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",
