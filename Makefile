@@ -40,10 +40,14 @@ design_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(op
 QUAD_RTL   := $(call design_files,designs/wfc_quad.json)
 TOP_RTL    := $(call design_files,designs/wfc_top.json)
 SKY130_RTL := $(subst rtl/ihp/,rtl/sky130/,$(TOP_RTL))
+SKY130_QUAD := $(subst rtl/ihp/,rtl/sky130/,$(QUAD_RTL))
 BENCH      := tb/wfc_tb.sv tb/wfc_gate_monitor.sv tb/wfc_gate_tb.sv
+QUAD_BENCH := tb/wfc_quad_tb.sv
 TESTS       = $(sort $(basename $(notdir $(wildcard tests/cases/*.cmd))))
+QUAD_TESTS  = $(sort $(basename $(notdir $(wildcard tests/cases/quad/*.cmd))))
 
-.PHONY: cases sim sim-sky130 synth-quad synth-top synth equiv equiv-quad equiv-top lint early check
+.PHONY: cases sim sim-sky130 sim-quad sim-quad-sky130 synth-quad synth-top synth equiv equiv-quad equiv-top \
+        lint early check
 
 # ------------------------------------------------------------------
 # Test cases from the reference model
@@ -51,6 +55,7 @@ TESTS       = $(sort $(basename $(notdir $(wildcard tests/cases/*.cmd))))
 
 cases:
 	python3 tests/gen_cases.py
+	python3 tests/gen_quad_cases.py
 
 # ------------------------------------------------------------------
 # Testbench in Verilator, one run for each case file
@@ -71,10 +76,11 @@ SKY_MODELS  := $(SKY_LIB)/sky130_fd_sc_hd/verilog/primitives.v \
 # Registers start from random values, as in the sign-off runs. The top
 # wraps the sign-off bench with the clock gating check of the partitions.
 VERILATOR  ?= verilator
-VL_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VL_COMMON  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-              --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
-              --top-module wfc_gate_tb -o Vwfc_tb -j $(THREADS)
+              --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS)
+VL_FLAGS   := $(VL_COMMON) --top-module wfc_gate_tb -o Vwfc_tb
+VL_QUAD    := $(VL_COMMON) --top-module wfc_quad_tb -o Vwfc_quad_tb
 
 # The kit's model of the clock gate works only in a timing simulator, so
 # the testbench takes this one, a latch that is open while the clock is low.
@@ -99,8 +105,21 @@ build/sim/sky130/Vwfc_tb: $(call stamp,sim-sky130,$(SKY130_RTL) $(BENCH) Makefil
 	$(VERILATOR) $(VL_FLAGS) -Mdir $(@D) $(SKY_MODELS) $(SKY130_RTL) $(BENCH) > $(@D)/build.log 2>&1 \
 	  || (tail -n 20 $(@D)/build.log; exit 1)
 
+# The partition's own testbench, which is its sign-off bench
+build/sim/quad-ihp/Vwfc_quad_tb: $(call stamp,sim-quad-ihp,$(QUAD_RTL) $(QUAD_BENCH) Makefile) \
+                                 build/sim/models/ihp_clock_gate.v
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VL_QUAD) -Mdir $(@D) $(IHP_MODELS) $(QUAD_RTL) $(QUAD_BENCH) > $(@D)/build.log 2>&1 \
+	  || (tail -n 20 $(@D)/build.log; exit 1)
+
+build/sim/quad-sky130/Vwfc_quad_tb: $(call stamp,sim-quad-sky130,$(SKY130_QUAD) $(QUAD_BENCH) Makefile)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VL_QUAD) -Mdir $(@D) $(SKY_MODELS) $(SKY130_QUAD) $(QUAD_BENCH) > $(@D)/build.log 2>&1 \
+	  || (tail -n 20 $(@D)/build.log; exit 1)
+
 # A run passes when it prints BENCH PASS and no failure, as in sign-off.
-run_bench = @fail=0; for test in $(TESTS); do \
+# $(call run_bench,binary,tests)
+run_bench = @fail=0; for test in $(2); do \
 	  ./$(1) +verilator+seed+1 +test=$$test +period_ns=$(PERIOD_NS) > $(dir $(1))$$test.log 2>&1; \
 	  if grep -qx 'BENCH PASS' $(dir $(1))$$test.log && \
 	     ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(dir $(1))$$test.log; then \
@@ -110,11 +129,17 @@ run_bench = @fail=0; for test in $(TESTS); do \
 	  fi; \
 	done; exit $$fail
 
-sim: build/sim/ihp/Vwfc_tb
-	$(call run_bench,$<)
+sim: sim-quad build/sim/ihp/Vwfc_tb
+	$(call run_bench,build/sim/ihp/Vwfc_tb,$(TESTS))
 
-sim-sky130: build/sim/sky130/Vwfc_tb
-	$(call run_bench,$<)
+sim-sky130: sim-quad-sky130 build/sim/sky130/Vwfc_tb
+	$(call run_bench,build/sim/sky130/Vwfc_tb,$(TESTS))
+
+sim-quad: build/sim/quad-ihp/Vwfc_quad_tb
+	$(call run_bench,$<,$(QUAD_TESTS))
+
+sim-quad-sky130: build/sim/quad-sky130/Vwfc_quad_tb
+	$(call run_bench,$<,$(QUAD_TESTS))
 
 # ------------------------------------------------------------------
 # Synthesis at the IHP slow corner

@@ -75,11 +75,13 @@ background_signoff signoff-top-function signoff/wfc_top.toml build/signoff-top-c
 # ------------------------------------------------------------------
 
 run_step model-tests python3 model/test_model.py
-run_step cases-current bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases'
+run_step cases-current bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r -x README.rst -x quad tests/cases build/ci/cases'
+run_step quad-cases-current bash -c 'rm -rf build/ci/quad-cases && python3 tests/gen_quad_cases.py --out build/ci/quad-cases && diff -r -x README.rst tests/cases/quad build/ci/quad-cases'
 run_step cases-consistent bash -c 'python3 model/wfc_system.py tests/cases/*.cmd'
 
 # The make runs add the clock gating check, which reaches inside the
-# partitions and so stays out of the sign-off runs.
+# partitions and so stays out of the sign-off runs. They also run the
+# partition's own bench.
 run_step sim-gating make sim THREADS=4
 
 
