@@ -254,7 +254,7 @@ south edge in channel order, every other port on its north edge.
    scan_en       in    1      scan shift enable
    scan_mode     in    1      scan mode
    scan_in       in    4      scan chain inputs
-   scan_out      out   4      scan chain outputs
+   scan_out      out   4      scan chain outputs, defined in mode shift
    adc_sample    in    48     channel i in bits 12i+11:12i
    adc_cell      in    40     channel i in bits 10i+9:10i
    adc_valid     in    4      bit i for channel i
@@ -263,21 +263,20 @@ south edge in channel order, every other port on its north edge.
    ev_roi_start  in    10     ROI start cell, with ev_start
    ev_roi_len    in    11     ROI length as taken (0 to 1024), with ev_start
    ev_bank       in    1      bank of the event, with ev_start
-   q_busy        out   1      event in progress, high at most 8 cycles
-                              after ev_start until every channel has closed,
-                              flushed its packer and queued its feature word,
-                              and after a timeout until q_quiet is high
-   q_idle        out   1      q_busy low and every queue and slice word gone
+   q_busy        out   1      event in progress (section 7.1)
+   q_idle        out   1      every word sent and every credit back
+                              (section 7.1)
    q_low         out   1      every channel queue holds at most one word
+                              (section 7.1)
    q_quiet       out   1      adc_valid low on all four channels for the
-                              last 256 cycles
+                              last 256 cycles (section 7.1)
    ld_valid      in    1      one-cycle load request
    ld_write      in    1      1 write, 0 read
    ld_kind       in    2      0 calibration, 1 coefficient, 2 coder, 3 status
    ld_addr       in    12     see below
    ld_wdata      in    32     write data
    ld_done       out   1      one-cycle pulse, request done
-   ld_rdata      out   32     read data, valid with ld_done
+   ld_rdata      out   32     read data, with ld_done (section 7.2)
    q_valid       out   1      word sent, always taken by the top
    q_credit      in    1      one-cycle pulse, the top freed one word entry
    q_data        out   64     data or feature word
@@ -299,3 +298,105 @@ instead of a ready signal. The top's slice holds a buffer of 4 words for each
 partition. The partition starts with 4 credits when ``rst_n`` is released,
 sends a word only while it holds a credit, and gets one back with each
 ``q_credit`` pulse.
+
+7.1 Events and status
+---------------------
+
+The top sends ``ev_start`` only while ``q_busy`` is low and ``q_low`` is high,
+at least 10 cycles after the previous ``ev_start``, and after ``rst_n`` only
+once ``q_quiet`` has been high (plan, section 4.1). The partition itself takes
+an ``ev_start`` in any cycle out of reset, the first cycle after ``rst_n``
+rises included, since a reset leaves every channel closed and every queue
+empty. The first sample of an event may be on the ADC pins one cycle before
+``ev_start``.
+
+The status outputs are defined cycle by cycle as below. A word counts as sent
+in the cycle in which it is on the word port with ``q_valid`` high, and cycle
+t − n is the n-th cycle before cycle t.
+
+.. table:: Status outputs of wfc_quad
+
+   =======  ==================================================================
+   Output   Definition
+   =======  ==================================================================
+   q_busy   High from at most 8 cycles after ``ev_start`` until every channel
+            has closed, flushed its packer and queued its feature word, and
+            after a timeout also until ``q_quiet`` is high. It is low two
+            cycles after the event's last feature word was sent, after a
+            timeout two cycles after ``q_quiet`` was high from then on, and
+            whenever no event is in progress.
+   q_idle   High in cycle t exactly when every word of the events started up
+            to cycle t − 2 was sent by cycle t − 1 and the top had returned a
+            credit for every word sent by cycle t − 1 by cycle t − 3. It does
+            not wait for quiet ADC inputs after a timeout, which only
+            ``q_busy`` reports.
+   q_low    High when no channel queue holds more than one word. Seen from the
+            ports, it is high once no channel has more than one word of its
+            events left to send, and low while ``q_busy`` is low, no start is
+            pending and a channel has more than one word left to send. Both
+            hold within three cycles.
+   q_quiet  High in cycle t when ``adc_valid`` was low on all four channels in
+            each of the 256 cycles up to t − 2. The count restarts after every
+            cycle with a sample and when ``rst_n`` is released, so ``q_quiet``
+            rises in the 256th cycle after the release at the earliest and
+            falls two cycles after a sample.
+   =======  ==================================================================
+
+7.2 Load port
+-------------
+
+Calibration accesses and coefficient and coder writes come only while
+``q_idle`` is high and no event is in progress, as load mode gives them (plan,
+section 7.2). Coefficient, coder and drop counter reads may come in any cycle
+out of reset, the first after ``rst_n`` included. The drop counter is read
+only. Coefficient writes take bits 11:0 of ``ld_wdata`` and coder writes bits
+17:0. The top sends no coefficient write to a tap at or above ``FIT_TAPS`` and
+no coder field outside its range.
+
+``ld_rdata`` changes only in the cycle of ``ld_done`` and holds its value up
+to the next one. It is 0 after ``rst_n``. The read data of each kind is given
+below, with every other bit 0. After a write the value of ``ld_rdata`` is not
+defined. A request cut by ``rst_n`` gets no ``ld_done``.
+
+.. table:: Read data of the load port
+
+   ===========  ==================================================================
+   Kind         ``ld_rdata``
+   ===========  ==================================================================
+   calibration  the 32-bit word at the channel and cell of ``ld_addr``
+   coefficient  a[k] or b[k] in bits 11:0, and 0 for k at or above ``FIT_TAPS``
+   coder        the coder parameters in bits 17:0, laid out as the CODER register
+   status       the drop counter in bits 15:0
+   ===========  ==================================================================
+
+7.3 Word port
+-------------
+
+The top frees an entry of its buffer in at least one of every four cycles in
+which the buffer holds a word, because the assembler serves the four slices in
+turn, and returns that entry's credit with ``q_credit``. The queue sizing of
+the plan, section 9.2, rests on this rate. A credit returned in cycle t can
+carry a word in cycle t + 2 at the earliest.
+
+The words of a channel are sent in event order, the data words in code order
+and the feature word last. Across channels the partition output takes the head
+words of the four queues in round-robin order, so once every word of an event
+is queued a channel is never sent twice in a row while another channel has a
+word queued. The interleaving of channels is otherwise free.
+
+While ``q_valid`` is low, ``q_chan``, ``q_bank``, ``q_last`` and ``q_trunc``
+hold the tags of the last word sent, and after ``rst_n`` they are 0 up to the
+first word. ``q_trunc`` is 0 on data words. ``q_data`` is defined only with
+``q_valid``.
+
+7.4 Reset
+---------
+
+``rst_n`` asserts asynchronously and is released by the top's synchronizer,
+whose ``scan_mode`` bypass can also pass a pulse between two clock edges. At
+the clock edge that ends a cycle in which ``rst_n`` was low, every output but
+``q_data`` and ``scan_out`` is 0. An event in progress is lost. Its words
+already sent stay sent, and none of the rest follow. The credits return to 4,
+and the coefficients and coder parameters to their reset values. The
+calibration memories keep their contents, but an access cut by the reset can
+damage a word, so the top loads them again (plan, section 6).
