@@ -476,12 +476,14 @@ The items below are open at run G5 (commit ``583af01``).
                                                     DRC and LVS clean, and every
                                                     electrical item passed.
    2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
-                                                    85%, run M2). None of the five
+                                                    85%), also by the partition's own
+                                                    testbench (run M3). None of the five
                                                     survivors changes an output of the
-                                                    partition. One, a channel clock gate
-                                                    held open, is caught by the clock
-                                                    gating check of ``make sim``, which the
-                                                    sign-off testbench cannot run.
+                                                    partition under its port rules. One, a
+                                                    channel clock gate held open, is
+                                                    caught only by the clock gating check
+                                                    of ``make sim``, which the sign-off
+                                                    testbench cannot run.
    3   Levels check of the top                      Follows the partition's verdict, so it
                                                     stays open with item 2.
    4   Event rate at 2:1 with late pulses           The workload gives 130.56 cycles per

@@ -730,8 +730,14 @@ every event word against the model's stream. Its workload run prints
 ``FIGURE event_cycles N``, the mean cycles between taken event starts over at
 least 16 back-to-back 64-sample events, and ``FIGURE compression_ratio R`` as
 defined in section 2.1. The goals are at most 128 and at least 2.0. The
-partition is tested where it stands, from the top's testbench, and the same
-testbench runs with the sky130 maps.
+same testbench runs with the sky130 maps.
+
+The partition has a testbench of its own at its ports, which is its sign-off
+bench. It drives the event start, the ADC inputs, the load port and the word
+port with its credits as the top does, and checks every word with its tags
+against the model, channel by channel, and every output in every cycle as the
+interface specification, section 7, defines it. Its cases come from the same
+model. The top's testbench also runs the partitions where they stand.
 
 11. Sign-off
 ============

@@ -70,6 +70,7 @@ until the run reaches the stage that gives them.
    C5   583af01  project checks (G5)       both      +0.935  -       +0.024   -         -    -              ``signoff-03.rst``
    H1   583af01  hand-off views read back  both      -       -       -        -         -    -              ``handoff-01.rst``
    X1   583af01  release bars, FAIL        both      -       -       -        -         0    -              ``release-01.rst``
+   M3   1e696ea  own bench, mutants, OPEN  wfc_quad  -       -       -        -         -    -              ``mutants-03.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -108,4 +109,5 @@ own final report. T5 was stopped during its DRC after its electrical check
 had failed, so it recorded no figures, and so was T6 after its parasitics
 check had failed. A1 counts the markers of the stricter antenna deck on
 the GDS of runs G3 and G5, which found none. H1 reads the hand-off views
-of G5 back, and X1 runs the release bars on them.
+of G5 back, and X1 runs the release bars on them. M3 runs the partition's
+design, bench, coverage and mutant checks with its own testbench.

@@ -310,8 +310,7 @@ def settle(case):
 
 def run_workload(case):
     rng = case.rng
-    roi_cells = range(200, 272)
-    cal = quad_cal(rng, roi_cells)
+    cal = quad_cal(rng, range(200, 272))
     case.ldr(LOAD_CODER, 0)
     case.ldr(LOAD_STATUS, 0)
     case.load_coder(wm.CoderParams(2, 1, 6, 16))
