@@ -321,10 +321,10 @@ t − n is the n-th cycle before cycle t.
    =======  ==================================================================
    q_busy   High from at most 8 cycles after ``ev_start`` until every channel
             has closed, flushed its packer and queued its feature word, and
-            after a timeout also until ``q_quiet`` is high. It is low two
-            cycles after the event's last feature word was sent, after a
-            timeout two cycles after ``q_quiet`` was high from then on, and
-            whenever no event is in progress.
+            after a timeout also until ``q_quiet`` is high. It is low at the
+            latest from the second cycle after the event's last feature word
+            was sent, after a timeout from the second cycle after ``q_quiet``
+            was high from then on, and whenever no event is in progress.
    q_idle   High in cycle t exactly when every word of the events started up
             to cycle t − 2 was sent by cycle t − 1 and the top had returned a
             credit for every word sent by cycle t − 1 by cycle t − 3. It does
