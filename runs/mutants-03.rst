@@ -163,5 +163,7 @@ pulse cleared.
 
 The draw stays at 25 of 30 against the bar of 26, so
 ``wfc_quad:mutants:all`` stays in ``signoff/pending`` with these figures.
-The gate-level runs of the new bench (``gatesim``) were not run, since this
-build has no netlist of the partition, and neither was a whole sign-off run.
+The gate-level check was run alone (``--only gatesim``) on a netlist that
+``make synth-quad`` wrote in this build. All nine runs pass on it from three
+random starts and from all ones. Its half on the final netlist could not
+run, since this build has no layout, and no whole sign-off was run.
