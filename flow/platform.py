@@ -39,6 +39,12 @@ BUFFERS = ["sg13g2_buf_*", "sg13g2_dlygate*"]
 INVERTERS = ["sg13g2_inv_*"]
 CLOCK_GATES = {"sg13g2_slgcp_1": ("CLK", "GCLK", "SCE"), "sg13g2_lgcp_1": ("CLK", "GCLK", "")}
 
+# The kit's OpenRCX rules are nominal only. Sign-off raises their
+# capacitance by 12% at the slow corner and lowers it by 12% at the fast
+# one, the spread of the kit's maximum and minimum rule sets, and the
+# parasitics of each corner are scaled alike.
+RC_SCALE = {"slow": 1.12, "typ": 1.00, "fast": 0.88}
+
 
 def fail(message):
     print(f"platform: {message}", file=sys.stderr)
@@ -60,13 +66,8 @@ def first_of(*paths):
     fail(f"missing kit file {paths[-1]}")
 
 
-# The open flow's wire values set every via to a tenth of the cut
-# resistance in the technology LEF, which the sign-off extraction uses,
-# so long nets read half their resistance in the flow. The vias take the
-# LEF's values here instead (kilohms, as the timer's units).
-def write_wire_values(source, tech_lef, folder):
-    if not source.is_file():
-        fail(f"missing kit file {source}")
+# Cut resistances of the technology LEF, in ohms
+def cut_resistances(tech_lef):
     cuts = {}
     layer = None
     kind = None
@@ -80,6 +81,17 @@ def write_wire_values(source, tech_lef, folder):
             cuts[layer] = float(fields[1])
     if not cuts:
         fail(f"no cut resistance in {tech_lef}")
+    return cuts
+
+
+# The open flow's wire values set every via to a tenth of the cut
+# resistance in the technology LEF, which the sign-off extraction uses,
+# so long nets read half their resistance in the flow. The vias take the
+# LEF's values here instead (kilohms, as the timer's units).
+def write_wire_values(source, tech_lef, folder):
+    if not source.is_file():
+        fail(f"missing kit file {source}")
+    cuts = cut_resistances(tech_lef)
     lines = [line for line in source.read_text().splitlines() if "-via" not in line]
     lines.append("")
     lines.append("# Cut resistances of the technology LEF")
@@ -160,6 +172,8 @@ def main():
         f"set platform(tracks)     {(folder / 'tracks.tcl').resolve()}",
         f"set platform(wire_rc)    {wire_rc}",
         f"set platform(rcx_rules)  {rcx_rules}",
+        f"set platform(cut_ohms)   {tcl_list(f'{cut} {ohms}' for cut, ohms in cut_resistances(tech_lef).items())}",
+        f"set platform(rc_scale)   {tcl_list(f'{corner} {scale:.2f}' for corner, scale in RC_SCALE.items())}",
         f"set platform(dont_use)   {tcl_list(DONT_USE)}",
         f"set platform(fill_cells) {tcl_list(FILL_CELLS)}",
         "set platform(tie_high)   {sg13g2_tiehi L_HI}",

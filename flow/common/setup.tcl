@@ -117,6 +117,31 @@ proc load_stage {name {corners {}}} {
   set_routing_layers -signal $::min_route_layer-$::max_route_layer
 }
 
+# Parasitics of one corner, extracted as sign-off extracts them: vias
+# at the cut resistances of the technology LEF, the kit's nominal rules,
+# and the capacitance scaled to the corner through the file's unit. The
+# timer takes them only once the file is read back.
+proc write_corner_spef {corner spef} {
+  set tech [[ord::get_db] getTech]
+  foreach {cut ohms} $::platform(cut_ohms) {
+    [$tech findLayer $cut] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::platform(rcx_rules)
+  write_spef $spef
+
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set scale [format %g [dict get $::platform(rc_scale) $corner]]
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+    error "no capacitance unit of 1 pF in $spef"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # Level hooks: flow/<level>/<stage>_pre.tcl and _post.tcl, where present
 proc source_hook {stage when} {
   set hook [file join $::flow_dir $::level ${stage}_$when.tcl]

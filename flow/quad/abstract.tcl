@@ -8,11 +8,24 @@ set ::clock_tree_built 1
 read_libraries
 read_db $out_dir/12_eco.odb
 
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# The view is timed with the wires of its own corner, as sign-off
+# times the partition.
+set corner $::env(FLOW_CORNER)
+write_corner_spef $corner $out_dir/${design_top}_$corner.spef
+read_spef $out_dir/${design_top}_$corner.spef
+
+# ------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------
+
 # The view is written without the SDC's driving cells, which would
 # count into every arc of it, and in a session of its own, because a
 # second corner loaded beside it would give it the slow corner's
 # clock-to-output times.
-set corner  $::env(FLOW_CORNER)
 set source  [open $::env(FLOW_SDC)]
 set written [open $out_dir/abstract_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
@@ -24,16 +37,6 @@ close $source
 close $written
 read_sdc $out_dir/abstract_$corner.sdc
 set_propagated_clock [all_clocks]
-source $platform(wire_rc)
-
-# The extraction rules hold one model, so every corner's SPEF has the
-# same wires and differs only in the cells' timing.
-extract_parasitics -ext_model_file $platform(rcx_rules)
-write_spef $out_dir/${design_top}_$corner.spef
-
-# The timer uses the extracted wires only once they are read back, so
-# the view and the arrivals below are timed with them.
-read_spef $out_dir/${design_top}_$corner.spef
 
 write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
 

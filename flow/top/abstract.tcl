@@ -15,6 +15,13 @@ read_libraries
 read_db $out_dir/$stage.odb
 
 # ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+write_corner_spef $corner $views_dir/${design_top}_$corner.spef
+read_spef $views_dir/${design_top}_$corner.spef
+
+# ------------------------------------------------------------------
 # Constraints of the view
 # ------------------------------------------------------------------
 
@@ -33,18 +40,6 @@ close $source
 close $written
 read_sdc $work_dir/abstract_$corner.sdc
 set_propagated_clock [all_clocks]
-source $platform(wire_rc)
-
-# ------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------
-
-# One set of extraction rules serves every corner, so the corners'
-# SPEF files hold the same wires. The timer takes them only once read
-# back.
-extract_parasitics -ext_model_file $platform(rcx_rules)
-write_spef $views_dir/${design_top}_$corner.spef
-read_spef $views_dir/${design_top}_$corner.spef
 
 write_timing_model -library_name ${design_top}_$corner $views_dir/${design_top}_$corner.lib
 
