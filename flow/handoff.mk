@@ -18,8 +18,7 @@ HANDOFF_SKY130  := $(HANDOFF_DIR)/sky130
 # $(call level_views,folder,design)
 level_views = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_physical.v $(1)/$(2)_srams.txt \
               $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).latency \
-                $(1)/$(2)_$(corner).spef) \
-              $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc)
+                $(1)/$(2)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode)_$(corner).sdc))
 
 HANDOFF_SKY130_FILES := $(addprefix $(HANDOFF_SKY130)/,wfc_top_sky130.v wfc_top_sky130_timing.txt \
                           wfc_top_sky130_summary.txt wfc_top_sky130_cells.txt README.txt)
@@ -79,9 +78,16 @@ $(HANDOFF_QUAD)/wfc_quad_physical.v: $(QUAD_STAGE).odb
 $(HANDOFF_QUAD)/wfc_quad.v $(HANDOFF_QUAD)/wfc_quad_srams.txt &: $(QUAD_STAGE).odb flow/handoff/netlist.tcl
 	$(call handoff_session,quad,$(QUAD_SDC),,flow/handoff/netlist.tcl,quad_netlist,FLOW_VIEWS=$(HANDOFF_QUAD))
 
-$(HANDOFF_QUAD)/wfc_quad_%.sdc: $(QUAD_STAGE).odb $(QUAD_SDC) flow/handoff/sdc.tcl \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUAD)/wfc_quad_$(corner).spef)
-	$(call handoff_session,quad,$(QUAD_SDC),,flow/handoff/sdc.tcl,quad_sdc_$*,FLOW_VIEWS=$(HANDOFF_QUAD) FLOW_MODE=$* FLOW_SDC_OUT=$@)
+# Each mode and corner has constraints of its own, whose port budgets
+# count from the register nearest that corner's mean clock arrival.
+# $(call handoff_sdc,level,folder,design,database,sdc,mode,corner[,block folder])
+define handoff_sdc
+$(2)/$(3)_$(6)_$(7).sdc: $(4) $(5) flow/handoff/sdc.tcl $(2)/$(3)_$(7).spef $(if $(8),$(8)/wfc_quad_$(7).lib)
+	$$(call handoff_session,$(1),$(5),$(if $(8),$(8)/wfc_quad_slow.lib),flow/handoff/sdc.tcl,$(1)_sdc_$(6)_$(7),FLOW_VIEWS=$(2) FLOW_MODE=$(6) FLOW_CORNER=$(7) FLOW_SDC_OUT=$$@)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(call handoff_sdc,quad,$(HANDOFF_QUAD),wfc_quad,$(QUAD_STAGE).odb,$(QUAD_SDC),$(mode),$(corner)))))
 
 # ------------------------------------------------------------------
 # Top
@@ -111,9 +117,8 @@ $(HANDOFF_TOP)/wfc_top.v $(HANDOFF_TOP)/wfc_top_srams.txt &: $(TOP_STAGE).odb fl
   $(TOP_BLOCK) $(HANDOFF_QUAD)/wfc_quad_srams.txt
 	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/handoff/netlist.tcl,top_netlist,FLOW_VIEWS=$(HANDOFF_TOP))
 
-$(HANDOFF_TOP)/wfc_top_%.sdc: $(TOP_STAGE).odb $(TOP_SDC) flow/handoff/sdc.tcl \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/wfc_top_$(corner).spef $(HANDOFF_QUAD)/wfc_quad_$(corner).lib)
-	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/handoff/sdc.tcl,top_sdc_$*,FLOW_VIEWS=$(HANDOFF_TOP) FLOW_MODE=$* FLOW_SDC_OUT=$@)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(call handoff_sdc,top,$(HANDOFF_TOP),wfc_top,$(TOP_STAGE).odb,$(TOP_SDC),$(mode),$(corner),$(HANDOFF_QUAD)))))
 
 # ------------------------------------------------------------------
 # sky130 reference synthesis
@@ -168,18 +173,28 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 # Read-back check
 # ------------------------------------------------------------------
 
-# Each level's delivered views are read in one timing session a mode,
-# the partition's hand-off views standing in for it at the top. The
-# partition's own timing views were written with scan_en held at 0 in
-# mode func, and scan_mode reaches nothing in it, so neither has arcs.
+# Each level's delivered views are read in one timing session a mode
+# and corner, the partition's hand-off views standing in for it at the
+# top. The partition's own timing views were written with scan_en held
+# at 0 in mode func, and scan_mode reaches nothing in it, so neither has
+# arcs.
+#
+# Sign-off times the cells with the open flow's copy of the kit's
+# Liberty. The kit's own later revision gives the pin capacitances as
+# ranges, whose upper ends make long paths about 5% slower, so the
+# read-back takes sign-off's copy, to be comparable with it.
+HANDOFF_CELL_LIBS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+
 handoff-check: SHELL := /bin/bash
 handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$(HANDOFF_TOP),wfc_top)
 	@mkdir -p $(HANDOFF_CHECK)
 	@python3 scripts/handoff_check.py --design wfc_quad --views $(HANDOFF_QUAD) --unread scan_mode \
-	  --held scan_en --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_quad | tee $(HANDOFF_CHECK)/wfc_quad.txt; \
+	  --held scan_en --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_quad \
+	  | tee $(HANDOFF_CHECK)/wfc_quad.txt; \
 	quad=$${PIPESTATUS[0]}; \
 	python3 scripts/handoff_check.py --design wfc_top --views $(HANDOFF_TOP) --block-views $(HANDOFF_QUAD) \
-	  --unread apb_penable --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_top | tee $(HANDOFF_CHECK)/wfc_top.txt; \
+	  --unread apb_penable --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_top \
+	  | tee $(HANDOFF_CHECK)/wfc_top.txt; \
 	top=$${PIPESTATUS[0]}; \
 	exit $$(( quad || top ))
 
@@ -187,6 +202,6 @@ handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$
 # writer against broken copies of its constraints. Both tests run.
 handoff-check-bad: $(call level_views,$(HANDOFF_QUAD),wfc_quad)
 	@status=0; \
-	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(TIMER_RUN)' || status=1; \
+	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(TIMER_RUN)' $(HANDOFF_CELL_LIBS) || status=1; \
 	tests/handoff_sdc_bad.sh $(FLOW_BUILD) $(HANDOFF_STAGE) $(HANDOFF_QUAD) $(QUAD_SDC) '$(TIMER_RUN)' || status=1; \
 	exit $$status

@@ -27,9 +27,9 @@ UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] .*(not found|does nothing|matches 
                        re.M)
 
 
-def kit_libs(kit, corner):
+def kit_libs(kit, corner, cell_folder=None):
     cells, srams = CORNERS[corner]
-    libs = [kit / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{cells}.lib"]
+    libs = [(cell_folder or kit / "sg13g2_stdcell" / "lib") / f"sg13g2_stdcell_{cells}.lib"]
     libs += [kit / "sg13g2_sram" / "lib" / f"{sram}_{srams}.lib" for sram in SRAMS]
     return [need_file(path, "kit view") for path in libs]
 
@@ -67,30 +67,44 @@ def judge_liberty(report, args, corner, ports):
 
 
 # ------------------------------------------------------------------
-# One timing session a mode
+# One timing session a mode and corner
 # ------------------------------------------------------------------
 
-def run_session(args, mode, work):
+# Clocks and the register pins that the constraints' port budgets
+# count from
+REFERENCE = re.compile(r"-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]")
+
+
+def references(sdc):
+    found = {}
+    for clock, pin in REFERENCE.findall(sdc.read_text()):
+        if found.setdefault(clock, pin) != pin:
+            raise CheckError(f"{sdc.name} names two reference registers of {clock}: {found[clock]} and {pin}")
+    return found
+
+
+def run_session(args, mode, corner, work):
     views = Path(args.views)
     kit = Path(args.pdk_root) / "ihp-sg13g2" / "libs.ref"
-    results = work / f"{mode}.tsv"
-    log = work / f"{mode}.log"
+    results = work / f"{mode}_{corner}.tsv"
+    log = work / f"{mode}_{corner}.log"
     results.unlink(missing_ok=True)
+    sdc = need_file(views / f"{args.design}_{mode}_{corner}.sdc", f"{mode} {corner} constraints")
+    clocks = references(sdc)
+    libs = kit_libs(kit, corner, args.cell_libs and Path(args.cell_libs))
+    if args.block_views:
+        blocks = sorted(Path(args.block_views).glob(f"*_{corner}.lib"))
+        if not blocks:
+            raise CheckError(f"no {corner} timing view in {args.block_views}")
+        libs += blocks
     env = dict(os.environ,
                CHECK_DESIGN=args.design,
-               CHECK_CORNERS=" ".join(args.corners),
                CHECK_RESULTS=str(results),
                CHECK_NETLIST=str(need_file(views / f"{args.design}_physical.v", "netlist")),
-               CHECK_SDC=str(need_file(views / f"{args.design}_{mode}.sdc", f"{mode} constraints")))
-    for corner in args.corners:
-        libs = kit_libs(kit, corner)
-        if args.block_views:
-            libs += sorted(need_file(path, "block timing view")
-                           for path in Path(args.block_views).glob(f"*_{corner}.lib"))
-            if len(libs) == len(kit_libs(kit, corner)):
-                raise CheckError(f"no {corner} timing view in {args.block_views}")
-        env[f"CHECK_LIBS_{corner}"] = " ".join(map(str, libs))
-        env[f"CHECK_SPEF_{corner}"] = str(need_file(views / f"{args.design}_{corner}.spef", f"{corner} parasitics"))
+               CHECK_LIBS=" ".join(map(str, libs)),
+               CHECK_SPEF=str(need_file(views / f"{args.design}_{corner}.spef", f"{corner} parasitics")),
+               CHECK_SDC=str(sdc),
+               CHECK_REFERENCES=" ".join(f"{clock} {{{pin}}}" for clock, pin in clocks.items()))
     command = shlex.split(args.timer) + [str(Path(__file__).with_name("handoff_check.tcl"))]
     try:
         with open(log, "w") as stream:
@@ -99,9 +113,9 @@ def run_session(args, mode, work):
     except FileNotFoundError as error:
         raise CheckError(f"the timer could not start: {error}")
     except subprocess.TimeoutExpired:
-        raise CheckError(f"{mode} ran past {TIME_LIMIT_S} s; see {log}")
+        raise CheckError(f"{mode} {corner} ran past {TIME_LIMIT_S} s; see {log}")
     rows = [line.split("\t") for line in results.read_text().splitlines()] if results.exists() else []
-    return status, rows, log.read_text(errors="replace"), log
+    return status, rows, log.read_text(errors="replace"), log, clocks
 
 
 def number(text):
@@ -111,35 +125,36 @@ def number(text):
         raise CheckError(f"not a number: {text!r}")
 
 
-def judge_session(report, args, mode, status, rows, text, log):
+def judge_session(report, args, mode, corner, status, rows, text, log, clocks):
+    session = f"{mode} {corner}"
     if not rows or rows[-1] != ["done"]:
-        report.add(f"{mode} run", False, f"exit {status}, the session did not finish; see {log}")
+        report.add(f"{session} run", False, f"exit {status}, the session did not finish; see {log}")
         return []
-    report.add(f"{mode} run", status == 0, f"exit {status}, {log}")
+    report.add(f"{session} run", status == 0, f"exit {status}, {log}")
 
     # Parasitics on every driven net
     unloaded = {row[1] for row in rows if row[0] == "unloaded"}
     listed = re.search(r"^Found (\d+) unannotated drivers\.\n(.*?)^Found (\d+) partially unannotated drivers\.$",
                        text, re.M | re.S)
     if not listed:
-        report.add(f"{mode} parasitics", False, "no readable annotation report")
+        report.add(f"{session} parasitics", False, "no readable annotation report")
     else:
         names = [line.strip().replace("\\", "") for line in listed.group(2).splitlines() if line.startswith(" ")]
         bare = [name for name in names if name not in unloaded]
         partial = int(listed.group(3))
-        report.add(f"{mode} parasitics", len(names) == int(listed.group(1)) and not bare and partial == 0,
+        report.add(f"{session} parasitics", len(names) == int(listed.group(1)) and not bare and partial == 0,
                    f"{len(bare)} drivers without parasitics{f' (first {bare[0]})' if bare else ''}, "
                    f"{partial} partly, {len(names) - len(bare)} inputs read by nothing")
 
     # Constraints that match nothing, and endpoints left untimed
     reading = re.search(r"^reading .*?$(.*?)^read ", text, re.M | re.S)
     if not reading:
-        report.add(f"{mode} constraints read", False, f"the constraints were not read whole; see {log}")
+        report.add(f"{session} constraints read", False, f"the constraints were not read whole; see {log}")
     else:
         unmatched = UNMATCHED.findall(reading.group(1))
         lines = [line for line in reading.group(1).splitlines() if UNMATCHED.match(line)]
         errors = re.findall(r"^\[ERROR .*$", reading.group(1), re.M)
-        report.add(f"{mode} constraints read", not lines and not errors,
+        report.add(f"{session} constraints read", not lines and not errors,
                    f"{len(lines)} matching nothing, {len(errors)} errors"
                    + (f", first: {(lines + errors)[0]}" if lines or errors else ""))
     # check_setup lists the pins behind each warning. An unread input is
@@ -160,19 +175,19 @@ def judge_session(report, args, mode, status, rows, text, log):
         else:
             problems.append(f"{count} {what}")
     clean = len(setup) == 1 and (setup[0][1] == "1" or (found and not problems))
-    report.add(f"{mode} endpoints", clean and not problems,
+    report.add(f"{session} endpoints", clean and not problems,
                ("; ".join(problems) if problems else "check_setup clean" if clean else "check_setup not clean")
                + (f", unread inputs allowed: {' '.join(allowed)}" if allowed else "")
                + (f", bounded by a maximum delay only: {' '.join(bounded)}" if bounded else ""))
 
+    judge_references(report, session, rows, clocks)
+
     # Worst slacks, reported
-    for corner in args.corners:
-        figures = []
-        for check in ("setup", "hold"):
-            found = [row for row in rows if row[:3] == ["slack", check, corner]]
-            figures.append(f"{check} {number(found[0][3]):+.3f} ns" if len(found) == 1 else f"{check} none")
-        report.add(f"{mode} {corner} slack", all("none" not in figure for figure in figures),
-                   ", ".join(figures) + " (reported)")
+    figures = []
+    for check in ("setup", "hold"):
+        found = [row for row in rows if row[:2] == ["slack", check]]
+        figures.append(f"{check} {number(found[0][2]):+.3f} ns" if len(found) == 1 else f"{check} none")
+    report.add(f"{session} slack", all("none" not in figure for figure in figures), ", ".join(figures) + " (reported)")
     # Worst slack at each group of ports, reported
     groups = {}
     for row in rows:
@@ -184,8 +199,34 @@ def judge_session(report, args, mode, status, rows, text, log):
     for name, (setup, hold) in groups.items():
         figures = [f"{check} {min(values):+.3f} ns" if values else f"{check} none"
                    for check, values in (("setup", setup), ("hold", hold))]
-        report.add(f"{mode} port {name}", True, ", ".join(figures) + " (reported, worst corner)")
+        report.add(f"{session} port {name}", True, ", ".join(figures) + " (reported)")
     return [row[1] for row in rows if row[0] == "port"]
+
+
+# Each clock's port budgets must count from the register nearest the
+# mean clock arrival at this corner, as they do in sign-off, to within
+# a picosecond.
+NEAREST_NS = 0.001
+
+
+def judge_references(report, session, rows, clocks):
+    if not clocks:
+        report.add(f"{session} references", False, "the constraints name no reference register")
+    for clock, pin in clocks.items():
+        arrivals = {row[2]: (number(row[3]) + number(row[4])) / 2 for row in rows
+                    if row[0] == "arrival" and row[1] == clock}
+        if not arrivals:
+            report.add(f"{session} reference {clock}", False, f"no register clock arrival of {clock}")
+            continue
+        mean = sum(arrivals.values()) / len(arrivals)
+        nearest = min(abs(time - mean) for time in arrivals.values())
+        if pin not in arrivals:
+            report.add(f"{session} reference {clock}", False, f"{pin} is none of the {len(arrivals)} registers of {clock}")
+            continue
+        off = abs(arrivals[pin] - mean)
+        report.add(f"{session} reference {clock}", off <= nearest + NEAREST_NS,
+                   f"{pin} at {arrivals[pin]:.4f} ns, mean of {len(arrivals)} registers {mean:.4f} ns, "
+                   f"{off * 1e3:.1f} ps off (nearest {nearest * 1e3:.1f} ps)")
 
 
 # ------------------------------------------------------------------
@@ -201,6 +242,7 @@ def main():
     parser.add_argument("--held", nargs="*", default=[],
                         help="inputs held by case analysis when the view was written, so they have no arc")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--cell-libs", help="folder of the standard cells' Liberty files, the kit's by default")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script named after it")
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
@@ -213,7 +255,8 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         ports = []
         for mode in args.modes:
-            ports = judge_session(report, args, mode, *run_session(args, mode, work)) or ports
+            for corner in args.corners:
+                ports = judge_session(report, args, mode, corner, *run_session(args, mode, corner, work)) or ports
         if not ports:
             report.add("ports", False, "no port list from the netlist")
         for corner in args.corners:

@@ -2,7 +2,6 @@
 # handoff_check.tcl    One level's hand-off views read back
 # ------------------------------------------------------------------
 
-set corners $::env(CHECK_CORNERS)
 set results [open $::env(CHECK_RESULTS) w]
 
 proc result {args} {
@@ -11,14 +10,11 @@ proc result {args} {
 }
 
 # ------------------------------------------------------------------
-# Views
+# Views of one corner
 # ------------------------------------------------------------------
 
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(CHECK_LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_DESIGN)
@@ -27,9 +23,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
   result port [get_full_name $port] [get_property $port direction]
 }
 
-foreach corner $corners {
-  read_spef -corner $corner $::env(CHECK_SPEF_$corner)
-}
+read_spef $::env(CHECK_SPEF)
 report_parasitic_annotation -report_unannotated
 
 # An input that nothing reads has no net to extract, so it is listed.
@@ -76,17 +70,40 @@ foreach line [split $listed "\n"] {
 }
 
 # ------------------------------------------------------------------
-# Worst slack of each corner
+# Clock arrival at the registers
 # ------------------------------------------------------------------
 
-foreach corner $corners {
-  result slack setup $corner [worst_slack -max -scene $corner]
-  result slack hold  $corner [worst_slack -min -scene $corner]
-  report_checks -scenes $corner -path_delay max -group_path_count 1 -digits 3
-  report_checks -scenes $corner -path_delay min -group_path_count 1 -digits 3
+# Each register's clock arrival, midway between early and late, for
+# every clock that a port budget counts from. Macros, memories and clock
+# gates are no registers of the tree. The kit's SRAM views mark their
+# cells as memories, and only some of them as macros.
+foreach {clock reference} $::env(CHECK_REFERENCES) {
+  set head "($clock ^) r "
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      result arrival $clock [get_full_name $pin] $early $late
+    }
+  }
 }
 
-# Worst slack at each port over the corners
+# ------------------------------------------------------------------
+# Worst slacks
+# ------------------------------------------------------------------
+
+result slack setup [worst_slack -max]
+result slack hold  [worst_slack -min]
+report_checks -path_delay max -group_path_count 1 -digits 3
+report_checks -path_delay min -group_path_count 1 -digits 3
+
 foreach port [concat [all_inputs] [all_outputs]] {
   result port_slack [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]
 }

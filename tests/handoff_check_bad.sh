@@ -5,16 +5,20 @@
 
 set -u
 
-if [ $# -ne 2 ]; then
-  echo "usage: handoff_check_bad.sh PARTITION_HANDOFF_FOLDER TIMER"
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: handoff_check_bad.sh PARTITION_HANDOFF_FOLDER TIMER [CELL_LIBERTY_FOLDER]"
   echo "TEST FAIL"
   exit 1
 fi
 views=$1
 timer=$2
+cell_libs=()
+if [ $# -eq 3 ]; then
+  cell_libs=(--cell-libs "$3")
+fi
 design=wfc_quad
 
-for file in "$views/${design}_func.sdc" "$views/${design}_physical.v" "$views/${design}_slow.lib"; do
+for file in "$views/${design}_func_slow.sdc" "$views/${design}_physical.v" "$views/${design}_slow.lib"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     echo "TEST FAIL"
@@ -34,10 +38,12 @@ copy_views() {
   done
 }
 
-# run_check case [timer]
+# run_check case timer [options]: a broken case runs only the sessions it needs
 run_check() {
-  python3 scripts/handoff_check.py --design $design --views "$work/$1" --unread scan_mode --held scan_en \
-    --timer "${2:-$timer}" --work "$work/$1.work" >"$work/$1.log" 2>&1
+  local case=$1 use=$2
+  shift 2
+  python3 scripts/handoff_check.py --design $design --views "$work/$case" --unread scan_mode --held scan_en \
+    "${cell_libs[@]}" --timer "$use" --work "$work/$case.work" "$@" >"$work/$case.log" 2>&1
 }
 
 # expect_failure case row words: the row must fail and name the words
@@ -71,7 +77,7 @@ replace() {
 # ------------------------------------------------------------------
 
 copy_views clean
-run_check clean
+run_check clean "$timer"
 if ! grep -qx "HANDOFF CHECK PASS" "$work/clean.log"; then
   echo "clean: the check fails on the clean views"
   cat "$work/clean.log"
@@ -84,33 +90,51 @@ echo "clean: $(tail -n 1 "$work/clean.log")"
 # Broken views
 # ------------------------------------------------------------------
 
-# A misspelt port in the func constraints
+# A misspelt port in the func constraints at slow
 copy_views misspelt_port
-sed 's/adc_sample\[\*\]/adc_sampel[*]/' "$views/${design}_func.sdc" | replace misspelt_port ${design}_func.sdc
-run_check misspelt_port
-expect_failure misspelt_port "func constraints read" "1 matching nothing"
+sed 's/adc_sample\[\*\]/adc_sampel[*]/' "$views/${design}_func_slow.sdc" | replace misspelt_port ${design}_func_slow.sdc
+run_check misspelt_port "$timer" --modes func --corners slow
+expect_failure misspelt_port "func slow constraints read" "1 matching nothing"
 
-# The output delays of the shift constraints are gone.
+# The output delays of the shift constraints at typ are gone.
 copy_views no_output_delay
-grep -v '^set_output_delay' "$views/${design}_shift.sdc" | replace no_output_delay ${design}_shift.sdc
-run_check no_output_delay
-expect_failure no_output_delay "shift endpoints" "unconstrained endpoints"
+grep -v '^set_output_delay' "$views/${design}_shift_typ.sdc" | replace no_output_delay ${design}_shift_typ.sdc
+run_check no_output_delay "$timer" --modes shift --corners typ
+expect_failure no_output_delay "shift typ endpoints" "unconstrained endpoints"
 
 # One port is missing from the typical timing view.
 copy_views missing_pin
 sed 's/pin("q_busy")/pin("q_busz")/' "$views/${design}_typ.lib" | replace missing_pin ${design}_typ.lib
-run_check missing_pin
+run_check missing_pin "$timer" --modes func --corners typ
 expect_failure missing_pin "liberty typ ports" "missing q_busy"
+
+# The fast func budgets count from the register farthest from the fast
+# mean clock arrival, as read in the clean run.
+copy_views far_reference
+clean_pin=$(grep -o -- '-reference_pin \[get_pins {[^}]*}\]' "$views/${design}_func_fast.sdc" | head -n 1 \
+  | sed -E 's/.*\{(.*)\}.*/\1/')
+far_pin=$(awk -F'\t' '$1 == "arrival" && $2 == "clk" { pin[$3] = ($4 + $5) / 2; sum += pin[$3]; count++ }
+  END { mean = sum / count; for (p in pin) { off = pin[p] > mean ? pin[p] - mean : mean - pin[p];
+        if (off > worst) { worst = off; far = p } } print far }' "$work/clean.work/func_fast.tsv")
+if [ -z "$clean_pin" ] || [ -z "$far_pin" ]; then
+  echo "far_reference: no reference register or no arrivals in the clean run"
+  failures=$((failures + 1))
+else
+  python3 -c 'import sys; print(open(sys.argv[1]).read().replace(sys.argv[2], sys.argv[3]), end="")' \
+    "$views/${design}_func_fast.sdc" "$clean_pin" "$far_pin" | replace far_reference ${design}_func_fast.sdc
+  run_check far_reference "$timer" --modes func --corners fast
+  expect_failure far_reference "func fast reference clk" "ps off"
+fi
 
 # The fast parasitics are missing.
 copy_views no_spef
 rm "$work/no_spef/${design}_fast.spef"
-run_check no_spef
+run_check no_spef "$timer" --corners fast
 expect_failure no_spef "check ran" "no fast parasitics"
 
 # The timer cannot start.
 copy_views no_timer
-run_check no_timer "$work/no-such-timer"
+run_check no_timer "$work/no-such-timer" --modes func --corners slow
 expect_failure no_timer "check ran" "could not start"
 
 if [ "$failures" -ne 0 ]; then

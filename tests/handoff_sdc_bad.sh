@@ -31,7 +31,8 @@ failures=0
 # run_writer case sdc: the writer's log in case.log, its copy in case.sdc
 run_writer() {
   FLOW_LEVEL=quad FLOW_OUT=$flow_build/quad/ FLOW_PLATFORM=$flow_build/platform FLOW_THREADS=1 FLOW_STAGE=$stage \
-  FLOW_SDC=$2 FLOW_BLOCK_LIB= FLOW_WORK=$work/$1.work FLOW_VIEWS=$views FLOW_MODE=func FLOW_SDC_OUT=$work/$1.sdc \
+  FLOW_SDC=$2 FLOW_BLOCK_LIB= FLOW_WORK=$work/$1.work FLOW_VIEWS=$views FLOW_MODE=func FLOW_CORNER=slow \
+  FLOW_SDC_OUT=$work/$1.sdc \
     $timer flow/handoff/sdc.tcl >"$work/$1.log" 2>&1
 }
 
