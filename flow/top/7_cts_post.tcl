@@ -145,6 +145,127 @@ close $report
 puts [join $lines "\n"]
 
 # ------------------------------------------------------------------
+# Pass-through clock
+# ------------------------------------------------------------------
+
+# Stage two sits at the north ends of the channels and hangs off the
+# tree's north-band branches, whose leaf buffers the tree reaches about
+# 0.1 ns before the average leaf at slow. The long trunks to the
+# channel mouths in the south strip, where stage one sits, make the
+# latest registers, so stage two lies in the early tail of a tree that
+# is still within its skew limit. Its outputs are timed against the
+# register mean with a minimum output delay of 0, and an early stage
+# two leaves the north pins less hold than their own clock-to-output
+# delay. Each leaf net of the stage therefore gets buffers in front of
+# the stage's clock pins, until its earliest flop follows the mean by
+# the lag of the settings at slow and fast. The arrivals are midway
+# between early and late, as the port budgets count them.
+#
+# The arrivals are judged on a trial global route, whose wires put
+# single leaves far nearer their sign-off arrival than placement
+# estimates do. The repair below goes on with placement estimates.
+proc clock_midpoint {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
+  if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+    return {}
+  }
+  return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+proc clock_register_mean {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    lassign [clock_midpoint [$inst getName]/[dict get $::platform(scan_pins) clock] $corner] name arrival
+    if {$name eq $clock} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register clocked by $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+
+set stage_two  [stage_two_flops]
+set clock_pin  [dict get $platform(scan_pins) clock]
+set pass_clock [lindex [clock_midpoint [[lindex $stage_two 0] getName]/$clock_pin slow] 0]
+set lines      [list [format "%-6s %-24s %6s %10s %10s" round net flops slow_ps fast_ps]]
+set buffers    0
+for {set round 1} {$round <= $pass_clock_rounds + 1} {incr round} {
+  estimate_parasitics -global_routing
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [clock_register_mean $pass_clock $corner]
+  }
+  set leaves [dict create]
+  foreach flop $stage_two {
+    dict lappend leaves [[[$flop findITerm $clock_pin] getNet] getName] $flop
+  }
+
+  set early {}
+  dict for {net flops} $leaves {
+    set lags {}
+    foreach corner {slow fast} {
+      set lag 1e9
+      foreach flop $flops {
+        lassign [clock_midpoint [$flop getName]/$clock_pin $corner] name arrival
+        set lag [expr {min($lag, $arrival - [dict get $means $corner])}]
+      }
+      lappend lags [expr {1000.0 * $lag}]
+    }
+    lappend lines [format "%-6d %-24s %6d %10.1f %10.1f" $round $net [llength $flops] {*}$lags]
+    if {[tcl::mathfunc::min {*}$lags] < 1000.0 * $pass_clock_lag_ns} {
+      lappend early $flops
+    }
+  }
+  if {[llength $early] == 0 || $round > $pass_clock_rounds} {
+    break
+  }
+
+  # Each buffer starts at the middle of its flops and is legalized
+  # beside the channel, whose region holds the bus alone.
+  global_route -start_incremental
+  foreach flops $early {
+    set pins {}
+    set x 0
+    set y 0
+    foreach flop $flops {
+      lappend pins [get_pins "[$flop getName]/$clock_pin"]
+      lassign [$flop getLocation] fx fy
+      incr x $fx
+      incr y $fy
+    }
+    set buffer [[block] findInst [get_full_name [insert_buffer -load_pins $pins -buffer_cell $pass_clock_buffer \
+      -buffer_name pass_clock -net_name pass_clock]]]
+    $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    $buffer setPlacementStatus PLACED
+    incr buffers
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+if {[llength $early] > 0} {
+  error "stage two stays ahead of the register mean after $pass_clock_rounds rounds of buffers"
+}
+estimate_parasitics -placement
+
+set report [open $out_dir/reports/7_pass_clock.rpt w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+puts "pass-through: $buffers clock buffers in front of stage two"
+
+# ------------------------------------------------------------------
 # Repair behind the taps
 # ------------------------------------------------------------------
 

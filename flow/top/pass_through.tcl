@@ -189,6 +189,20 @@ proc pass_through_cells {port} {
   error "$port has no input port behind it"
 }
 
+# The stage-two flop of each output port
+proc stage_two_flops {} {
+  set flops {}
+  foreach port [bus_bits $::pass_out_buses] {
+    foreach inst [pass_through_cells $port] {
+      if {[is_flop $inst]} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  return $flops
+}
+
 proc output_net_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -49,6 +49,13 @@ set pass_repeater_cell  sg13g2_buf_4
 set pass_repeater_rows  3
 set stage_reset_pin     RESET_B
 
+# Stage two drives the north pins against a minimum output delay of 0
+# from the register mean, so its clock is held at least this lag behind
+# that mean at slow and fast, by buffers in front of its clock pins.
+set pass_clock_lag_ns   0.0
+set pass_clock_buffer   sg13g2_buf_2
+set pass_clock_rounds   3
+
 # ------------------------------------------------------------------
 # Routing and grid
 # ------------------------------------------------------------------
