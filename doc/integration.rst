@@ -25,7 +25,13 @@ partition's layout L9 and sign-off Q11, the top's layout R10 and sign-off
 T7, and the project's checks C5. Layout figures come from the flow's final
 stage ``12_eco``, and figures marked "hand-off views of G5" come from the
 views that ``make handoff`` wrote from the final databases of G5 and from
-their read-back.
+their read-back. Figures marked "hand-off views of dcdf63c" come from the
+views of both levels rebuilt at commit ``dcdf63c``, whose parasitics and
+constraints are those of each corner (section 11), and from their
+read-back. That build was judged only by the sign-off check ``slack`` at
+both levels and by ``clocks`` and ``electrical`` at the top, all of which
+passed. Its partition is G5's, and its top differs from G5's by the
+pass-through clock buffers of section 6 and the placement that followed.
 
 2. Outline and pins
 ===================
@@ -189,56 +195,71 @@ The table gives, for each corner, the insertion delay from the clock pin
 to the earliest and the latest sink (the clock tree paths of the Liberty
 views, at zero input slew), and the arrival at the registers behind the pin
 (mean, earliest and latest, from the files ``*.latency``). The partition's
-figures count from its own clock pin (hand-off views of G5). The delays are
-longer than in the earlier builds, because the flow's vias now carry the
-cut resistance of the technology LEF, as the sign-off extraction does.
+figures count from its own clock pin (hand-off views of dcdf63c). Each
+corner's view is timed with that corner's own parasitics, as sign-off
+times it. The top's figures are those of its layout at dcdf63c, which is
+not G5's (section 1).
 
 .. table:: Clock insertion delay and register arrival (ns)
 
    ============  ======  ==============  ======================  ==================  =========
    Clock         Corner  Tree paths      Register arrival, mean  Earliest to latest  Registers
    ============  ======  ==============  ======================  ==================  =========
-   top clk       slow    0.951 to 3.359  3.323                   3.138 to 3.527      5,163
-   top clk       typ     0.685 to 2.311  2.265                   2.108 to 2.426      5,163
-   top clk       fast    0.521 to 1.714  1.658                   1.515 to 1.800      5,163
-   top pclk      slow    1.696 to 1.918  1.972                   1.956 to 2.014      115
-   top pclk      typ     1.116 to 1.288  1.315                   1.279 to 1.352      115
-   top pclk      fast    0.783 to 0.922  0.942                   0.898 to 0.969      115
-   wfc_quad clk  slow    0.842 to 2.072  2.039                   1.941 to 2.176      5,440
+   top clk       slow    1.213 to 3.261  3.022                   2.934 to 3.231      5,163
+   top clk       typ     0.804 to 2.132  1.946                   1.900 to 2.062      5,163
+   top clk       fast    0.560 to 1.476  1.344                   1.320 to 1.410      5,163
+   top pclk      slow    0.689 to 0.818  0.820                   0.807 to 0.859      115
+   top pclk      typ     0.437 to 0.518  0.524                   0.513 to 0.544      115
+   top pclk      fast    0.292 to 0.352  0.360                   0.355 to 0.370      115
+   wfc_quad clk  slow    0.887 to 2.175  2.121                   2.021 to 2.284      5,440
    wfc_quad clk  typ     0.550 to 1.382  1.337                   1.269 to 1.451      5,440
-   wfc_quad clk  fast    0.382 to 0.980  0.930                   0.878 to 1.029      5,440
+   wfc_quad clk  fast    0.360 to 0.927  0.891                   0.838 to 0.974      5,440
    ============  ======  ==============  ======================  ==================  =========
 
 Every port budget counts from the mean clock arrival at the block's
-registers, as in the interface specification. The hand-off SDC names one
-register for each clock as the reference pin of every budget at all three
-corners, the register that the project's constraints take. Those registers
-are given below, with their arrival and the mean arrival of the level at
-slow, typ and fast, as found in the session that wrote the SDC (hand-off
-views of G5).
+registers, as in the interface specification. Each mode and corner has a
+hand-off SDC of its own, which names for each clock the register nearest
+that corner's mean arrival as the reference pin of every budget. The
+register is found with only that corner and its parasitics loaded, as
+sign-off reads the constraints, so it differs between corners. The
+registers of mode ``func`` are given below, with their arrival and the
+mean arrival of the level, as found in the session that wrote each SDC
+(hand-off views of dcdf63c). Mode ``shift`` takes the same registers.
 
 .. table:: Reference registers of the hand-off SDC
 
-   ========  =====  ===========================================  ===================  ===================
-   Level     Clock  Register clock pin                           Arrival (ns)         Level mean (ns)
-   ========  =====  ===========================================  ===================  ===================
-   wfc_top   clk    ``u_slice3.quad_ld_wdata[5]$_DFF_P_/CLK``    3.264, 2.247, 1.664  3.193, 2.169, 1.581
-   wfc_top   pclk   ``u_apb.cross_addr[0]$_DFFE_PP_/CLK``        1.922, 1.277, 0.909  1.921, 1.275, 0.907
-   wfc_quad  clk    ``u_qout.entry[1588]$_DFFE_PP_/CLK``         1.977, 1.290, 0.893  1.976, 1.290, 0.893
-   ========  =====  ===========================================  ===================  ===================
+   ========  =====  ======  =================================================  ============  ===============
+   Level     Clock  Corner  Register clock pin                                 Arrival (ns)  Level mean (ns)
+   ========  =====  ======  =================================================  ============  ===============
+   wfc_top   clk    slow    ``u_slice0.quad_ld_wdata[15]$_DFF_P_/CLK``         2.9065        2.9066
+   wfc_top   clk    typ     ``u_slice3.quad_ld_addr[8]$_DFF_P_/CLK``           1.8651        1.8651
+   wfc_top   clk    fast    ``u_asm.feature[1][226]$_DFFE_PP_/CLK``            1.2820        1.2820
+   wfc_top   pclk   slow    ``u_apb.cross_wdata[27]$_DFFE_PP_/CLK``            0.9352        0.9349
+   wfc_top   pclk   typ     ``u_apb.apb_prdata[9]$_DFFE_PP0P_/CLK``            0.5826        0.5840
+   wfc_top   pclk   fast    ``u_apb.apb_prdata[9]$_DFFE_PP0P_/CLK``            0.3862        0.3862
+   wfc_quad  clk    slow    ``u_qout.entry[1095]$_DFFE_PP_/CLK``               2.0564        2.0564
+   wfc_quad  clk    typ     ``g_channel[3].u_pack.acc[47]$_DFFE_PP_/CLK``      1.2897        1.2897
+   wfc_quad  clk    fast    ``g_channel[1].u_coder.code_bits[8]$_DFF_P_/CLK``  0.8542        0.8542
+   ========  =====  ======  =================================================  ============  ===============
 
-The top's ``clk`` reference is reached 0.07 to 0.08 ns after the mean at
-every corner, which costs hold margin at the outputs (section 6).
+These arrivals lie midway between the early and the late arrival, as the
+budgets count them, while the files ``*.latency`` give the late arrival.
+Sign-off picks its own registers from its own extraction, and they need
+not be the same. Under sign-off's extraction the top's slow ``clk``
+register above lies 24.8 ps before the mean, which moves the slack of the
+budgets that count from it by up to that much (section 11.1).
 
 The chip's clock tree must therefore reach the block's ``clk`` pin earlier
 than its own registers that face the block's ports, by the block's mean
-register arrival at each corner (3.323 ns at slow), so that both sides of
+register arrival at each corner (3.022 ns at slow), so that both sides of
 every port path are clocked alike. The same holds for ``pclk``. The
 constraints allow 0.29 ns of setup and 0.05 ns of hold uncertainty for the
 skew and jitter left between the two trees. Each clock pin is driven in the
 constraints by an ``sg13g2_buf_4``, and the chip's driver must be at least
-as strong. The top's timing views give a shortest ``clk`` period of 8.44 ns
-at slow.
+as strong. The top's timing views give a shortest ``clk`` period of 9.44 ns
+at slow (hand-off views of dcdf63c), set by a path of the stream block
+(``u_axis.b_index`` to ``u_axis.c_word``) that sign-off reads with 0.437 ns
+of setup slack in that build.
 
 5. Resets and start-up
 ======================
@@ -276,28 +297,28 @@ domain, its load mode and its tables unchanged.
 
 The budgets of the hand-off SDC are those of the specification. They
 count from the mean register arrival of the port's clock (section 4) and
-hold in both modes. The worst slack of each group, read back from the
-hand-off views (``make handoff-check``, hand-off views of G5, the worst of
-the three corners with the flow's extraction), is given beside it, in mode
-``func`` unless the row names ``shift``.
+hold in both modes. The worst slack of each group over the three corners,
+read back from the hand-off views with each corner's own constraints and
+parasitics (``make handoff-check``, hand-off views of dcdf63c), is given
+beside it, in mode ``func`` unless the row names ``shift``.
 
 .. table:: Port budgets and slack as delivered
 
    ===========================================  =========  ==========  ===========  ===========  ==========
    Ports                                        Clock      Input (ns)  Output (ns)  Worst setup  Worst hold
    ===========================================  =========  ==========  ===========  ===========  ==========
-   adc_sample, adc_cell, adc_valid              clk        4.4         -            +2.763 ns    +0.300 ns
-   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +1.358 ns    +0.438 ns
-   evt_ready                                    clk        -           3.9          +2.074 ns    +0.958 ns
-   m_axis_tready                                clk        3.9         -            +1.076 ns    +0.461 ns
-   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.435 ns    +0.141 ns
-   trig_in_data, trig_in_valid                  clk        5.3         -            +1.089 ns    +0.494 ns
-   trig_out_data, trig_out_valid                clk        -           5.3          +2.797 ns    -0.102 ns
-   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +13.215 ns   +0.182 ns
-   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +18.548 ns   +0.938 ns
-   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.588 ns    +0.327 ns
-   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.878 ns   +0.327 ns
-   rst_n, presetn                               none       9.71 bound  -            +9.225 ns    -
+   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.061 ns    +0.169 ns
+   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.343 ns    +0.266 ns
+   evt_ready                                    clk        -           3.9          +3.008 ns    +0.496 ns
+   m_axis_tready                                clk        3.9         -            +1.685 ns    +0.298 ns
+   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +3.896 ns    +0.243 ns
+   trig_in_data, trig_in_valid                  clk        5.3         -            +0.963 ns    +0.501 ns
+   trig_out_data, trig_out_valid                clk        -           5.3          +2.196 ns    +0.159 ns
+   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +18.134 ns   +0.165 ns
+   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +22.526 ns   +0.193 ns
+   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.489 ns    +0.187 ns
+   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.779 ns   +0.187 ns
+   rst_n, presetn                               none       9.71 bound  -            +8.914 ns    -
    ===========================================  =========  ==========  ===========  ===========  ==========
 
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 10 fF in
@@ -306,18 +327,38 @@ the other scan bits to ``clk``. ``apb_penable`` is read by nothing, since
 the APB block follows the transfer from ``apb_psel`` (APB3 makes the access
 phase the cycle after setup), so it has no timing.
 
-The pass-through outputs miss hold in the read-back. ``trig_out_data[31]``
-has -0.102 ns at fast and ``trig_out_data[0]`` -0.032 ns at typ, in both
-modes, against +0.092 ns at slow. The read-back check only reports port
-slacks, so its PASS does not cover these figures, and they are not a pass.
-The hand-off SDC takes the top's ``clk`` reference register (section 4) at
-every corner, and in the fast path its clock arrives at 1.766 ns, which is
-0.108 ns after the mean register arrival of the fast view (1.658 ns). The
-hand-off SPEF files are also the flow's single extraction (section 12,
-item 7). Taken from the fast mean, the same path would have about
-+0.006 ns. The sign-off command times each corner with its own reference
-register and its own extraction, and its figures for the top are given in
-section 12, item 1.
+The pass-through's second stage drives ``trig_out_data`` and
+``trig_out_valid`` straight from its registers, against a minimum output
+delay of 0 from the mean register arrival. Those registers sit at the
+north ends of the channels, on branches of the top's tree that reached
+them 21 to 69 ps before the mean at slow and 21 to 40 ps before it at fast
+(in sign-off's timing of a build of ``828a3d4``), so their outputs had less
+hold than their own clock-to-output delay. The top's clock tree stage now
+puts a buffer in front of the clock pins of each leaf of the stage until
+the stage no longer leads the mean. In sign-off of the build of dcdf63c
+the stage's registers lie 10 ps before to 195 ps after the mean at slow
+and 6 to 63 ps after it at fast, within the port skew limit of 0.5 ns.
+The outputs' hold is given below, from sign-off's output hold items, and
+in the last row for a budget counted from the latest register of ``clk``,
+timed in a copy of sign-off's fast session with that register as the
+reference.
+
+.. table:: Hold of trig_out_data and trig_out_valid (ns)
+
+   ==========================  ====================  ====================
+   Reference of the budget     Build of ``828a3d4``  Build of ``dcdf63c``
+   ==========================  ====================  ====================
+   Mean register, slow         +0.487                +0.541
+   Mean register, typ          +0.290                +0.323
+   Mean register, fast         +0.171                +0.200
+   Latest register, fast       +0.074                +0.140
+   ==========================  ====================  ====================
+
+The read-back takes the reference register's late clock arrival for a
+minimum output delay and credits the clock path shared with the launching
+register, where the sign-off timer takes the reference's early arrival, so
+it reads these outputs lower, at +0.467 ns, +0.181 ns and +0.159 ns on
+``trig_out_data`` at slow, typ and fast (section 11.1).
 
 7. Scan and test
 ================
@@ -400,10 +441,12 @@ from the final databases and the committed files. The stage handed off is
 ``HANDOFF_RUN`` must name the sign-off run of the views, which the
 manifest (``manifest.txt``, with each file's size and SHA-256 and the
 commit) records. ``make handoff-check`` reads each level's views back in
-one timing session for each mode, with all three corners, and
-``make handoff-check-bad`` runs that check on broken copies of the
-partition's views and the SDC writer on broken copies of its constraints. The views and the checks that were run on them are
-listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
+one timing session for each mode and corner, with only that corner's
+views loaded, and ``make handoff-check-bad`` runs that check on broken
+copies of the partition's views and the SDC writer on broken copies of
+its constraints. The views and the checks that were run on them are
+listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``,
+``typ`` or ``fast`` and ``MODE`` ``func`` or ``shift``.
 
 .. table:: Views of each level
 
@@ -415,18 +458,20 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
    NAME.lef                  abstract: outline, pins as       the partition's by the top's layout
                              placed, obstructions cut to the  and sign-off; the top's read once by
                              outline, supply pins             the layout tool
-   NAME_CORNER.lib           timing view at slow, typ and     ``make handoff-check``: every port
-                             fast, with extracted wires       present at each corner, with arcs
+   NAME_CORNER.lib           timing view of the corner, with  ``make handoff-check``: every port
+                             the corner's extracted wires     present at each corner, with arcs
    NAME_CORNER.latency       register clock arrival beside    none beyond its writing
                              each view
    NAME_physical.v           final netlist with fillers and   ``make handoff-check`` timing session
                              antenna diodes
    NAME.v                    final netlist without            none beyond its writing
                              physical-only cells
-   NAME_CORNER.spef          extracted parasitics, one per    ``make handoff-check``: every driven
+   NAME_CORNER.spef          extracted parasitics of the      ``make handoff-check``: every driven
                              corner                           net annotated
-   NAME_MODE.sdc             stand-alone constraints of       ``make handoff-check``: nothing
-                             ``func`` and ``shift``           unmatched, every endpoint timed,
+   NAME_MODE_CORNER.sdc      stand-alone constraints of the   ``make handoff-check``: nothing
+                             mode, with the corner's          unmatched, every endpoint timed,
+                             reference registers              each reference register the one
+                                                              nearest the corner's mean arrival,
                                                               the top's ``rst_n`` paths into the
                                                               partitions in ``shift`` bounded by
                                                               a maximum delay only
@@ -436,11 +481,20 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``.
 The project's SDC files source a file of procedures from the sign-off
 command's installation, which finds the reference registers of the port
 budgets. The hand-off copies are written by ``flow/handoff/sdc.tcl``, which
-reads the project's SDC on the final layout at all three corners, takes the
-registers that it chose, and writes a copy with the mode fixed, that file
-left out, the clocks propagated and each reference register named by its
-clock pin. The script fails when the copy would name other registers than
-the project's SDC took.
+reads the project's SDC on the final layout with one corner and that
+corner's hand-off parasitics loaded, takes the registers that it chose,
+and writes a copy with the mode fixed, that file left out, the clocks
+propagated and each reference register named by its clock pin. The script
+fails when the copy would name other registers than the project's SDC
+took. The read-back check fails when a copy's register is not the one
+nearest that corner's mean arrival, to within 1 ps, with macros and
+memories left out of the mean.
+
+Each corner's SPEF is extracted as sign-off extracts it: the kit's nominal
+rules, the cut resistances of the technology LEF, and the capacitance
+scaled through the file's capacitance unit (``*C_UNIT``) to 1.12 pF at
+slow, 1 pF at typ and 0.88 pF at fast. A reader that ignores that unit
+reads nominal capacitance at every corner.
 
 The partition's LEF, Liberty, latency and SPEF files are the flow's own,
 written from its ``12_eco`` database, the views that the top was laid out
@@ -449,16 +503,60 @@ database handed off. The
 top's timing views are written from its final database with its func
 constraints, without the case analysis on ``scan_en`` and ``scan_mode``,
 so that the chip keeps the arcs of its scan and reset-bypass pins. Each
-corner's view is written in a session of its own, with the extracted
-wires read back. ``build/handoff/sky130/`` holds the sky130 reference
+corner's view is written in a session of its own, with that corner's
+extracted wires read back. ``build/handoff/sky130/`` holds the sky130 reference
 synthesis (netlist, timing report at ss, 1.60 V, 100 C and 80 MHz, area and
 cell counts, and the unmapped-cell count). It is an estimate, because the
 sky130 SRAMs have typical timing only (``runs/sky130-reference.rst``).
 
+11.1 Read-back against sign-off
+-------------------------------
+
+The read-back times the standard cells with the open flow's copy of the
+kit's Liberty (revision 0.1.3), which sign-off reads, taken at run time
+from where that flow is installed. The kit's own revision 0.1.4 gives the
+pin capacitances as ranges, whose upper ends the timer takes for late
+paths, and with it the partition's worst setup slack at slow reads
+0.358 ns lower. The worst slacks of mode ``func`` from the read-back and
+from sign-off (checks ``slack``, ``clocks`` and ``electrical`` only) of the
+build of dcdf63c are given below.
+
+.. table:: Worst slacks of mode func, read-back against sign-off (ns)
+
+   ========  ======  ================  ===============  ===============  ==============
+   Level     Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
+   ========  ======  ================  ===============  ===============  ==============
+   wfc_quad  slow    +1.281            +1.348           +0.400           +0.399
+   wfc_quad  typ     +2.804            +2.806           +0.242           +0.241
+   wfc_quad  fast    +3.192            +3.193           +0.134           +0.133
+   wfc_top   slow    +0.420            +0.437           +0.402           +0.412
+   wfc_top   typ     +2.197            +2.187           +0.181           +0.241
+   wfc_top   fast    +2.867            +2.858           +0.136           +0.135
+   ========  ======  ================  ===============  ===============  ==============
+
+Mode ``shift`` reads the same holds. Its setup slacks at the top lie 82,
+44 and 26 ps below sign-off's at slow, typ and fast, and at the partition
+as in mode ``func``. The differences have three causes.
+
+* The router's extraction reads somewhat more capacitance than
+  sign-off's on the same rules. With sign-off's SPEF files read in place
+  of the hand-off ones, every slack of both levels and modes comes within
+  3.4 ps of sign-off's, but for the top's hold at slow.
+* That hold, of the input path from ``adc_sample[131]`` into ``u_quad2``,
+  counts from the slow reference register of section 4, which lies
+  24.8 ps before the mean under sign-off's extraction. Sign-off reads the
+  path at +0.425 ns.
+* The router's timer takes a reference register's late clock arrival for
+  a minimum output delay and credits the clock path shared with the
+  launching register, where sign-off's timer takes the early arrival.
+  That gives the top's hold at typ, on ``trig_out_data[9]``, 0.060 ns
+  below sign-off's. OpenSTA reads +0.242 ns there from the same views.
+
 12. Open items
 ==============
 
-The items below are open at run G5 (commit ``583af01``).
+The items below are open at run G5 (commit ``583af01``), but for items 5
+and 7, whose state is that of the hand-off views of dcdf63c.
 
 .. table:: Open items
 
@@ -493,24 +591,21 @@ The items below are open at run G5 (commit ``583af01``).
                                                     channel queue holds at most one word,
                                                     and the single-port output banks bind
                                                     next.
-   5   Hold at the pass-through outputs in the      The read-back of the hand-off views
-       hand-off views                               gives -0.102 ns at fast on
-                                                    ``trig_out_data[31]`` and -0.032 ns at
-                                                    typ on ``trig_out_data[0]``, not a
-                                                    pass. The hand-off SDC takes one
-                                                    reference register for all corners,
-                                                    whose fast arrival lies 0.108 ns after
-                                                    the fast mean, with the flow's single
-                                                    extraction (item 7). Against the fast
-                                                    mean the slack is about +0.006 ns.
-                                                    Sign-off judges each corner with its
-                                                    own reference and extraction.
+   5   Hold at the pass-through outputs in the      Closed. The views of G5 gave -0.102 ns
+       hand-off views                               at fast, from one reference register
+                                                    for all corners. Each corner's SDC now
+                                                    has its own, and the second stage no
+                                                    longer leads the mean. The read-back
+                                                    gives +0.159 ns at fast and sign-off
+                                                    +0.200 ns (section 6).
    6   Static IR drop with the chip's feed points   Not measured (section 3.2).
-   7   Corners of the hand-off parasitics           The flow's extraction has one set of
-                                                    rules, so the SPEF files of the three
-                                                    corners hold the same wires. Sign-off
-                                                    extracts with maximum RC at slow and
-                                                    minimum RC at fast.
+   7   Corners of the hand-off parasitics           Closed. Each corner's SPEF is
+                                                    extracted as sign-off extracts it.
+                                                    The read-back lies within a few ps of
+                                                    sign-off, or differs by the figures of
+                                                    section 11.1 (up to 82 ps of setup at
+                                                    slow), which the router's extraction
+                                                    and timer account for.
    8   Crossings in the timing views                The writer of the views leaves out
                                                     exceptions with ``-through`` or ``-to``,
                                                     so the bounds between ``clk`` and
