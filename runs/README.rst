@@ -75,6 +75,7 @@ until the run reaches the stage that gives them.
    B2   c27261e  testbench, four banks     wfc_top   -       -       -        -         -    -              ``throughput-02.rst``
    B2   c27261e  detailed placement        wfc_quad  +1.416  0       -        -         -    29,773         ``throughput-02.rst``
    B2   c27261e  detailed placement        wfc_top   +0.984  0       -        -         -    24,355         ``throughput-02.rst``
+   H2   dcdf63c  hand-off views, corners   both      -       -       -        -         -    -              ``handoff-02.rst``
    M3   1e696ea  own bench, mutants, OPEN  wfc_quad  -       -       -        -         -    -              ``mutants-03.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
