@@ -284,10 +284,10 @@ south edge in channel order, every other port on its north edge.
    q_busy        out   1      event in progress (section 7.1)
    q_idle        out   1      every word sent and every credit back
                               (section 7.1)
-   q_low         out   1      every channel queue holds at most three words
-                              (section 7.1)
+   q_low         out   1      every channel queue holds at most
+                              ``QUEUE_LOW`` words (section 7.1)
    q_quiet       out   1      adc_valid low on all four channels for the
-                              last 256 cycles (section 7.1)
+                              last ``QUIET_CYCLES`` cycles (section 7.1)
    ld_valid      in    1      one-cycle load request
    ld_write      in    1      1 write, 0 read
    ld_kind       in    2      0 calibration, 1 coefficient, 2 coder, 3 status
@@ -297,12 +297,29 @@ south edge in channel order, every other port on its north edge.
    ld_rdata      out   32     read data, with ld_done (section 7.2)
    q_valid       out   1      word sent, always taken by the top
    q_credit      in    1      one-cycle pulse, the top freed one word entry
+                              (section 7.3)
    q_data        out   64     data or feature word
    q_chan        out   2      channel within the partition
    q_bank        out   1      lowest bit of the bank of the word's event
    q_last        out   1      feature word, the channel's last of the event
    q_trunc       out   1      the channel was cut (valid with q_last)
    ============  ====  =====  ==============================================
+
+The sizes that the rules below name are parameters of ``wfc_pkg``, with the
+values given here.
+
+.. table:: Sizes of the partition's port rules
+
+   ================  =====  ===============================================
+   Parameter         Value  Use
+   ================  =====  ===============================================
+   ``QUEUE_DEPTH``   8      words in each channel queue
+   ``QUEUE_LOW``     3      queue fill up to which ``q_low`` is high
+   ``SLICE_DEPTH``   4      words of the top's slice, credits after reset
+   ``START_GUARD``   16     least spacing of ``ev_start`` pulses
+   ``QUADS``         4      slices that the assembler serves in turn
+   ``QUIET_CYCLES``  256    quiet cycles that ``q_quiet`` waits for
+   ================  =====  ===============================================
 
 ``ld_addr`` holds the channel in bits 11:10 and the cell in bits 9:0 for
 calibration, bit 3 (0 for a, 1 for b) and k in bits 2:0 for a coefficient, and
@@ -312,20 +329,20 @@ partition output comes from a flop, and every input is registered near its
 pin. The ADC pins are registered in the partition's south strip.
 
 Because ``q_credit`` is registered at the pin, the word port uses credits
-instead of a ready signal. The top's slice holds a buffer of 4 words for each
-partition. The partition starts with 4 credits when ``rst_n`` is released,
-sends a word only while it holds a credit, and gets one back with each
-``q_credit`` pulse.
+instead of a ready signal. The top's slice holds a buffer of ``SLICE_DEPTH``
+words for each partition. The partition starts with ``SLICE_DEPTH`` credits
+when ``rst_n`` is released, sends a word only while it holds a credit, and
+gets one back with each ``q_credit`` pulse.
 
 7.1 Events and status
 ---------------------
 
 The top sends ``ev_start`` only while ``q_busy`` is low and ``q_low`` is high,
-at least 10 cycles after the previous ``ev_start``, and after ``rst_n`` only
-once ``q_quiet`` has been high (plan, section 4.1). The partition itself takes
-an ``ev_start`` in any cycle out of reset, the first cycle after ``rst_n``
-rises included, since a reset leaves every channel closed and every queue
-empty. The first sample of an event may be on the ADC pins one cycle before
+at least ``START_GUARD`` cycles after the previous ``ev_start``, and after
+``rst_n`` only once ``q_quiet`` has been high (plan, section 4.1). The
+partition itself takes an ``ev_start`` in any cycle out of reset, the first
+cycle after ``rst_n`` rises included, since a reset leaves every channel
+closed and every queue empty. The first sample of an event may be on the ADC pins one cycle before
 ``ev_start``.
 
 The status outputs are defined cycle by cycle as below. A word counts as sent
@@ -348,16 +365,17 @@ t − n is the n-th cycle before cycle t.
             credit for every word sent by cycle t − 1 by cycle t − 3. It does
             not wait for quiet ADC inputs after a timeout, which only
             ``q_busy`` reports.
-   q_low    High when no channel queue holds more than one word. Seen from the
-            ports, it is high once no channel has more than one word of its
-            events left to send, and low while ``q_busy`` is low, no start is
-            pending and a channel has more than one word left to send. Both
-            hold within three cycles.
+   q_low    High when no channel queue holds more than ``QUEUE_LOW`` words.
+            Seen from the ports, it is high once no channel has more than
+            ``QUEUE_LOW`` words of its events left to send, and low while
+            ``q_busy`` is low, no start is pending and a channel has more
+            than ``QUEUE_LOW`` words left to send. Both hold within three
+            cycles.
    q_quiet  High in cycle t when ``adc_valid`` was low on all four channels in
-            each of the 256 cycles up to t − 2. The count restarts after every
-            cycle with a sample and when ``rst_n`` is released, so ``q_quiet``
-            rises in the 256th cycle after the release at the earliest and
-            falls two cycles after a sample.
+            each of the ``QUIET_CYCLES`` cycles up to t − 2. The count
+            restarts after every cycle with a sample and when ``rst_n`` is
+            released, so ``q_quiet`` rises in cycle ``QUIET_CYCLES`` after the
+            release at the earliest and falls two cycles after a sample.
    =======  ==================================================================
 
 7.2 Load port
@@ -390,17 +408,39 @@ defined. A request cut by ``rst_n`` gets no ``ld_done``.
 7.3 Word port
 -------------
 
-The top frees an entry of its buffer in at least one of every four cycles in
-which the buffer holds a word, because the assembler serves the four slices in
-turn, and returns that entry's credit with ``q_credit``. The queue sizing of
-the plan, section 9.2, rests on this rate. A credit returned in cycle t can
-carry a word in cycle t + 2 at the earliest.
+The assembler frees one entry of a slice in each cycle in which it serves
+that slice, and the slice returns the entry's credit with ``q_credit`` two
+cycles later. A credit returned in cycle t can carry a word in cycle t + 2 at
+the earliest. The assembler sees ``q_low`` through the slice's register, one
+cycle late. It serves first the slices whose partition has ``q_low`` low, and
+takes the slices of each group in turn.
+
+While ``q_low`` is low, the top therefore serves the partition in at least
+one of every ``QUADS`` consecutive cycles in which its slice holds a word and
+``q_low`` was low in the cycle before. The queue sizing of the plan, section
+9.2, rests on this rate. While ``q_low`` is high, the partition may wait
+behind the others for as long as their ``q_low`` stays low, and no bound is
+given for that wait.
 
 The words of a channel are sent in event order, the data words in code order
-and the feature word last. Across channels the partition output takes the head
-words of the four queues in round-robin order, so once every word of an event
-is queued a channel is never sent twice in a row while another channel has a
-word queued. The interleaving of channels is otherwise free.
+and the feature word last. The partition output sends from the channel queue
+that holds the most words. Of queues that hold equally many, it takes the
+first in the order 0, 1, 2, 3, 0 after the channel of the last word sent,
+which ``q_chan`` still shows (0 after ``rst_n``). Seen from the ports, every
+word of the events started so far is queued once ``q_busy`` is low and no
+start is pending, and from then on each word comes from a channel with the
+most words left to send, ties taken in that order. While words are still
+being made, the interleaving of channels depends on the pipeline's timing
+and is free.
+
+A data word that completes while its channel queue holds ``QUEUE_DEPTH``
+words cuts the channel (plan, section 3.7). The channel then sends a prefix
+of its data words and its feature word with ``q_trunc`` set. Because a start
+waits for ``q_low``, at most ``QUEUE_LOW`` of those queued words belong to
+earlier events, so a channel cut this way sends at least ``QUEUE_DEPTH`` -
+``QUEUE_LOW`` data words of the event. The feature word is never cut. The
+reference model does not predict this cut, since it depends on the timing of
+the other channels and of the credits.
 
 While ``q_valid`` is low, ``q_chan``, ``q_bank``, ``q_last`` and ``q_trunc``
 hold the tags of the last word sent, and after ``rst_n`` they are 0 up to the
@@ -414,7 +454,7 @@ first word. ``q_trunc`` is 0 on data words. ``q_data`` is defined only with
 whose ``scan_mode`` bypass can also pass a pulse between two clock edges. At
 the clock edge that ends a cycle in which ``rst_n`` was low, every output but
 ``q_data`` and ``scan_out`` is 0. An event in progress is lost. Its words
-already sent stay sent, and none of the rest follow. The credits return to 4,
-and the coefficients and coder parameters to their reset values. The
-calibration memories keep their contents, but an access cut by the reset can
-damage a word, so the top loads them again (plan, section 6).
+already sent stay sent, and none of the rest follow. The credits return to
+``SLICE_DEPTH``, and the coefficients and coder parameters to their reset
+values. The calibration memories keep their contents, but an access cut by
+the reset can damage a word, so the top loads them again (plan, section 6).
