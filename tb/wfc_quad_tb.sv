@@ -16,11 +16,15 @@ module wfc_quad_tb;
   // Port rules of the partition, as the interface specification gives them
   localparam int LOAD_LIMIT    = 8;
   localparam int BUSY_DELAY    = 8;
-  localparam int LOW_WORDS     = 1;
-  localparam int DRAIN_PERIOD  = QUADS;
 
-  // The top decides on a start from status two cycles old
-  localparam int START_GUARD   = BUSY_DELAY + 2;
+  // The top's slice returns a credit two cycles after the assembler
+  // serves it, and the assembler serves a partition whose q_low is low
+  // in at least one of every QUADS cycles. A partition with q_low high
+  // may wait behind the others without a bound. The bench makes it wait
+  // up to WAIT_LIMIT cycles, as long as three other partitions take to
+  // send four full queues each.
+  localparam int CREDIT_DELAY  = 2;
+  localparam int WAIT_LIMIT    = (QUADS - 1) * QUAD_CHANNELS * QUEUE_DEPTH;
 
   // Status outputs are judged once their inputs have held for this long
   localparam int SETTLE        = 3;
@@ -142,6 +146,7 @@ module wfc_quad_tb;
   int unsigned          table_count [$];
   logic                 event_bank [$];
   bit                   event_cut [$];
+  bit                   event_full [$];
   bit                   event_timeout [$];
   int unsigned          event_busy_until [$];
   int unsigned          event_started_at [$];
@@ -162,6 +167,8 @@ module wfc_quad_tb;
   int unsigned low_low_checks   = 0;
   int unsigned events_whole   = 0;
   int unsigned events_cut     = 0;
+  int unsigned queue_cuts     = 0;
+  int unsigned order_checks   = 0;
   int unsigned loads_done     = 0;
 
   // ----------------------------------------------------------------
@@ -200,8 +207,9 @@ module wfc_quad_tb;
   task automatic finish_run();
     $display("wfc_quad_tb: %0d starts, %0d events whole, %0d cut by rst_n, %0d words, %0d loads, %0d cycles",
              events_started, events_whole, events_cut, words_received, loads_done, cycle);
-    $display("wfc_quad_tb: cycles judged q_busy high %0d, low %0d, q_low high %0d, low %0d",
-             busy_high_checks, busy_low_checks, low_high_checks, low_low_checks);
+    $display("wfc_quad_tb: cycles judged q_busy high %0d, low %0d, q_low high %0d, low %0d, words judged for order %0d",
+             busy_high_checks, busy_low_checks, low_high_checks, low_low_checks, order_checks);
+    $display("wfc_quad_tb: %0d channels cut by a full queue", queue_cuts);
     $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
     $finish;
     forever
@@ -277,34 +285,45 @@ module wfc_quad_tb;
   // Top side of the word port
   // ----------------------------------------------------------------
 
-  // The bench stands for the top's word buffer. It frees an entry in
-  // at least one of every DRAIN_PERIOD cycles in which it holds a word,
-  // and returns the credit in the same cycle.
-  int          credit_mode  = 0;
-  int          held         = 0;
-  int          since_pop    = 0;
+  // The bench stands for the top's slice and assembler. The slice holds
+  // the words sent and the assembler serves it one word at a time. The
+  // assembler sees q_low one cycle late, as the slice registers it.
+  // Mode 0 serves at once, modes 1 and 3 at random and mode 2 only when
+  // it must: in the fourth cycle of waiting while q_low is low, and
+  // after WAIT_LIMIT cycles while it is high.
+  int                      credit_mode  = 0;
+  int                      held         = 0;
+  int                      urgent_wait  = 0;
+  int                      low_wait     = 0;
+  bit                      low_seen     = 1'b0;
+  logic [CREDIT_DELAY-1:0] credit_line  = '0;
 
   always @(negedge clk) begin
     logic [31:0] chance;
-    bit          pop;
+    bit          urgent;
+    bit          must;
+    bit          serve;
 
     chance = draw(credit_random);
-    pop    = 1'b0;
+    urgent = !low_seen;
+    must   = urgent ? urgent_wait >= QUADS - 1 : low_wait >= WAIT_LIMIT;
+    serve  = 1'b0;
     if (rst_n === 1'b1 && held > 0) begin
       case (credit_mode)
-        1:       pop = chance[7] || since_pop >= DRAIN_PERIOD - 1;
-        2:       pop = since_pop >= DRAIN_PERIOD - 1;
-        3:       pop = chance[3:0] == 4'd0 || since_pop >= DRAIN_PERIOD - 1;
-        default: pop = 1'b1;
+        1:       serve = must || (urgent ? chance[7] : chance[9:7] == '0);
+        2:       serve = must;
+        3:       serve = must || (urgent ? chance[3:0] == '0 : chance[5:0] == '0);
+        default: serve = 1'b1;
       endcase
     end
-    if (pop) begin
+    low_wait    = (held > 0 && !urgent) ? low_wait + 1 : 0;
+    urgent_wait = (held > 0 && urgent && !serve) ? urgent_wait + 1 : 0;
+    if (serve)
       held--;
-      since_pop = 0;
-    end
-    else
-      since_pop = held > 0 ? since_pop + 1 : 0;
-    q_credit = pop;
+
+    // Grant, slice pop, then the slice's credit flop
+    q_credit    = credit_line[CREDIT_DELAY-1];
+    credit_line = {credit_line[CREDIT_DELAY-2:0], serve};
   end
 
   // ----------------------------------------------------------------
@@ -366,7 +385,6 @@ module wfc_quad_tb;
   logic        bank_last     = 1'b0;
   logic        last_last     = 1'b0;
   logic        trunc_last    = 1'b0;
-  bit          word_before   = 1'b0;
 
   // status histories, one bit per cycle, newest in bit 0
   logic [7:0]  low_cond      = '0;
@@ -484,7 +502,6 @@ module wfc_quad_tb;
       bank_last     = 1'b0;
       last_last     = 1'b0;
       trunc_last    = 1'b0;
-      word_before   = 1'b0;
     end
     else if (judged) begin
       // A credit returned in cycle t carries a word in t + 2 at the earliest
@@ -509,6 +526,8 @@ module wfc_quad_tb;
                        q_chan, q_bank, q_last, q_trunc));
     end
 
+    low_seen = q_low === 1'b1;
+
     // -- q_busy --------------------------------------------------------
     if (!reset_cycle && judged)
       check_busy();
@@ -516,9 +535,11 @@ module wfc_quad_tb;
     // -- q_low ---------------------------------------------------------
     // The queues are seen from the ports: a channel holds at most the
     // words still to come, and exactly those once q_busy says that every
-    // word is made. q_low is judged once this has held for SETTLE cycles.
-    low_cond  = {low_cond[6:0], expect_most() <= LOW_WORDS};
-    full_cond = {full_cond[6:0], q_busy === 1'b0 && !(start_any && cycle <= start_last + START_GUARD)};
+    // word is made and no full queue can have cut a channel. q_low is
+    // judged once this has held for SETTLE cycles.
+    low_cond  = {low_cond[6:0], expect_most() <= QUEUE_LOW};
+    full_cond = {full_cond[6:0], q_busy === 1'b0 && !(start_any && cycle <= start_last + BUSY_DELAY)
+                                 && counts_exact()};
     if (reset_cycle) begin
       low_cond  = '0;
       full_cond = '0;
@@ -527,12 +548,40 @@ module wfc_quad_tb;
       low_high_checks += int'(&low_cond[SETTLE-1:0]);
       low_low_checks  += int'(low_cond[SETTLE-1:0] == '0 && &full_cond[SETTLE-1:0]);
       if (&low_cond[SETTLE-1:0] && q_low !== 1'b1)
-        fail($sformatf("q_low is %b with at most %0d words left on every channel", q_low, LOW_WORDS));
+        fail($sformatf("q_low is %b with at most %0d words left on every channel", q_low, QUEUE_LOW));
       if (low_cond[SETTLE-1:0] == '0 && &full_cond[SETTLE-1:0] && q_low !== 1'b0)
         fail($sformatf("q_low is %b with every word made and %0d words queued on one channel",
                        q_low, expect_most()));
     end
   end
+
+  // No word still to come belongs to an event that a full queue may cut
+  function automatic bit counts_exact();
+    for (int c = 0; c < QUAD_CHANNELS; c++)
+      foreach (expect_queue[c][i])
+        if (event_full[expect_queue[c][i].event_index])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Channel with the most words still to come, ties taken in turn after
+  // the given channel
+  function automatic int deepest_after(logic [1:0] previous);
+    int most;
+    int pick;
+    int c;
+
+    most = 0;
+    pick = -1;
+    for (int offset = 1; offset <= QUAD_CHANNELS; offset++) begin
+      c = (int'(previous) + offset) % QUAD_CHANNELS;
+      if (expect_queue[c].size() > most) begin
+        most = expect_queue[c].size();
+        pick = c;
+      end
+    end
+    return pick;
+  endfunction
 
   // Words still to come of the events started up to the given cycle
   function automatic bit words_due(int unsigned started_by);
@@ -550,6 +599,7 @@ module wfc_quad_tb;
   function automatic void take_word();
     word_entry_t expected;
     int unsigned index;
+    int          pick;
 
     words_received++;
     if (expect_queue[q_chan].size() == 0) begin
@@ -557,15 +607,22 @@ module wfc_quad_tb;
                      q_data, q_chan, q_bank, q_last, q_trunc));
       return;
     end
-    // Once every word is made, the head words leave in round-robin order,
-    // so a channel never follows itself while another one waits
-    if (word_before && &full_cond[SETTLE-1:0] && q_chan == chan_last)
-      for (int c = 0; c < QUAD_CHANNELS; c++)
-        if (c != q_chan && expect_queue[c].size() != 0)
-          fail($sformatf("channel %0d sent twice in a row while channel %0d had %0d words queued",
-                         q_chan, c, expect_queue[c].size()));
-    word_before = 1'b1;
 
+    // Once every word is queued, the word comes from a channel with the
+    // most words left, ties in turn after the channel of the last word.
+    // The words of a start in this cycle are already expected.
+    if (&full_cond[SETTLE-1:0] && !(start_any && cycle <= start_last + BUSY_DELAY)) begin
+      order_checks++;
+      pick = deepest_after(chan_last);
+      if (int'(q_chan) != pick)
+        fail($sformatf("word from channel %0d after channel %0d, expected channel %0d (%0d %0d %0d %0d words left)",
+                       q_chan, chan_last, pick, expect_queue[0].size(), expect_queue[1].size(),
+                       expect_queue[2].size(), expect_queue[3].size()));
+    end
+
+    expected = expect_queue[q_chan][0];
+    if (q_last === 1'b1 && !expected.last && event_full[expected.event_index])
+      cut_by_queue(expected);
     expected = expect_queue[q_chan].pop_front();
     if ({q_data, q_bank, q_last, q_trunc} !== {expected.data, expected.bank, expected.last, expected.trunc})
       fail($sformatf("event %0d channel %0d: word %016h bank %b last %b trunc %b, expected %016h bank %b last %b trunc %b",
@@ -581,6 +638,35 @@ module wfc_quad_tb;
       if (channels_finished(index))
         events_whole++;
     end
+  endfunction
+
+  // A feature word that comes before the last data word of the model is
+  // a cut by a full queue. The words sent are then a prefix of the
+  // model's, and since the queue was full with at most QUEUE_LOW words
+  // of earlier events, at least QUEUE_DEPTH - QUEUE_LOW of them are data
+  // words of this event. The feature word must carry the truncation flag.
+  function automatic void cut_by_queue(word_entry_t head);
+    int unsigned index;
+    int unsigned total;
+    int unsigned left;
+
+    index = head.event_index;
+    total = table_count[QUAD_CHANNELS * index + q_chan] - 1;
+    left  = 0;
+    while (expect_queue[q_chan].size() > 1 && !expect_queue[q_chan][0].last) begin
+      void'(expect_queue[q_chan].pop_front());
+      left++;
+    end
+    queue_cuts++;
+    $display("CUT event %0d channel %0d after %0d of %0d data words, cycle %0d", index, q_chan, total - left,
+             total, cycle);
+    if (total - left < QUEUE_DEPTH - QUEUE_LOW)
+      fail($sformatf("event %0d channel %0d cut after %0d data words, a full queue needs %0d",
+                     index, q_chan, total - left, QUEUE_DEPTH - QUEUE_LOW));
+    if (q_trunc !== 1'b1)
+      fail($sformatf("event %0d channel %0d sent %0d of its %0d data words without the truncation flag",
+                     index, q_chan, total - left, total));
+    expect_queue[q_chan][0].trunc = 1'b1;
   endfunction
 
   function automatic bit channels_finished(int unsigned index);
@@ -663,6 +749,7 @@ module wfc_quad_tb;
     logic [31:0] cut;
     logic [31:0] timeout;
     logic [31:0] busy_until;
+    logic [31:0] full;
     logic [31:0] channel;
     logic [31:0] count;
     logic [63:0] value;
@@ -682,13 +769,14 @@ module wfc_quad_tb;
       end
       if (word == "END")
         break;
-      code = $fscanf(handle, "%h %h %h %h", bank, cut, timeout, busy_until);
-      if (word != "E" || code != 4) begin
+      code = $fscanf(handle, "%h %h %h %h %h", bank, cut, timeout, busy_until, full);
+      if (word != "E" || code != 5) begin
         fail($sformatf("%s: bad event line at event %0d", path, event_bank.size()));
         finish_run();
       end
       event_bank.push_back(bank[0]);
       event_cut.push_back(cut[0]);
+      event_full.push_back(full[0]);
       event_timeout.push_back(timeout[0]);
       event_busy_until.push_back(busy_until);
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
@@ -747,7 +835,9 @@ module wfc_quad_tb;
     events_cut += flushed.num();
     event_live  = 1'b0;
     held        = 0;
-    since_pop   = 0;
+    urgent_wait = 0;
+    low_wait    = 0;
+    credit_line = '0;
     q_credit    = 1'b0;
     quiet_since = 1'b0;
   endfunction
@@ -1042,6 +1132,11 @@ module wfc_quad_tb;
           credit_mode = int'(argument());
           if (credit_mode > 3)
             fail($sformatf("CREDIT %0d unknown", credit_mode));
+        end
+        "CUTS": begin
+          length = argument();
+          if (queue_cuts < length)
+            fail($sformatf("%0d channels cut by a full queue, the case needs %0d", queue_cuts, length));
         end
         "MARK": begin
           void'($fscanf(file, "%s", name));

@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -16,10 +17,22 @@ import wfc_model as wm
 import wfc_system as ws
 import gen_cases as gc
 
-T        = wm.FIT_TAPS
-CELLS    = wm.CELLS
-CHANNELS = 4
-ALL      = 0xFFFFFFFF
+
+# Queue sizes of the partition, from the RTL package
+def package_value(name, path=wm.PACKAGE_PATH):
+    with open(path) as source:
+        found = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, source.read())
+    if not found:
+        raise ValueError("%s not found in %s" % (name, path))
+    return int(found.group(1))
+
+
+T           = wm.FIT_TAPS
+CELLS       = wm.CELLS
+CHANNELS    = 4
+ALL         = 0xFFFFFFFF
+QUEUE_DEPTH = package_value("QUEUE_DEPTH")
+QUEUE_LOW   = package_value("QUEUE_LOW")
 
 LOAD_CAL    = 0
 LOAD_COEF   = 1
@@ -121,7 +134,7 @@ class QuadCase:
     # Events and the ADC
     # --------------------------------------------------------------
 
-    def evt(self, roi, length, schedules=None, first=False, bank=None):
+    def evt(self, roi, length, schedules=None, first=False, bank=None, full=False):
         schedules = schedules or {}
         if length > CELLS:
             raise Undetermined("the top sends ROI lengths as taken")
@@ -159,7 +172,11 @@ class QuadCase:
             words.append([(w, 0, 0) for w in channel.words]
                          + [(wm.feature_word(channel.feature), 1, int(channel.truncated))])
 
-        event = {"bank": bank, "cut": 0, "timeout": int(timed_out), "busy": busy, "words": words}
+        # A full queue can cut only a channel that queues at least
+        # QUEUE_DEPTH - QUEUE_LOW data words of the event
+        full = full and any(len(w) > QUEUE_DEPTH - QUEUE_LOW for w in words)
+        event = {"bank": bank, "cut": 0, "timeout": int(timed_out), "busy": busy, "full": int(full),
+                 "words": words}
         self.events.append(event)
         self.in_flight.append(event)
         self.playing = schedules
@@ -247,8 +264,8 @@ class QuadCase:
         commands = HEADER + "\n".join(self.lines) + "\nEND\n"
         expected = [HEADER.rstrip("\n")]
         for event in self.events:
-            expected.append("E %x %x %x %x" % (event["bank"], event["cut"], event["timeout"],
-                                               max(0, event["busy"])))
+            expected.append("E %x %x %x %x %x" % (event["bank"], event["cut"], event["timeout"],
+                                                  max(0, event["busy"]), event["full"]))
             for c, words in enumerate(event["words"]):
                 expected.append("C %x %x" % (c, len(words)))
                 expected += ["%016x %x %x" % entry for entry in words]
@@ -419,7 +436,7 @@ def run_truncation(case):
     case.evt(roi, 16, {c: incompressible(rng, roi, 16) for c in range(CHANNELS)})
     case.evt(roi, 16, {0: incompressible(rng, roi, 16), 3: incompressible(rng, roi, 16)})
 
-    # A long ROI cut at its 30-word region
+    # A long ROI cut at its 15-word region
     case.mark("region")
     case.op("CREDIT", 1)
     case.evt(roi, 448, {2: shaped(rng, 2, roi, 448, cal, 6, params),
