@@ -48,7 +48,9 @@
       "+test=reset",
       "+test=calibration",
       "+test=coder",
-      "+test=random"
+      "+test=random",
+      "+test=queue_cut",
+      "+test=feature_full"
     ]
   },
   "spec": "doc/plan.rst",

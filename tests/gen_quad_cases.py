@@ -764,6 +764,79 @@ def run_coder(case):
     case.ldr(LOAD_STATUS, 0)
 
 
+# Late bursts: a channel of BURST_ESCAPES[n] escapes after sample 50 sends
+# n data words, the first with sample 50, all within the credit. Escape
+# and short codes are steered as in the top's busy events, and four
+# channels at 6 words are exactly 2:1.
+BURST_ESCAPES = {2: 0, 3: 2, 4: 3, 5: 5, 6: 7, 7: 8, 8: 10, 9: 12}
+
+
+def burst_event(roi, counts):
+    schedules = {}
+    for c, count in enumerate(counts):
+        escapes = BURST_ESCAPES[count]
+        values = gc.steered_values(gc.BUSY_CODER, ["short"] * (63 - escapes) + ["escape"] * escapes)
+        schedules[c] = gc.contiguous(roi, [2048 + value for value in values])
+    return schedules
+
+
+def load_bursts(case, roi):
+    case.load_coder(gc.BUSY_CODER)
+    case.load_taps(gc.template_taps())
+    case.load_cal(gc.flat_cal(range(CHANNELS), roi))
+
+
+def run_queue_cut(case):
+    roi = gc.BUSY_ROI
+    load_bursts(case, roi)
+
+    # Nine data words on some channels in the last 14 samples, worse than
+    # 2:1, the top at its slowest legal drain. Each start comes as soon as
+    # q_low allows, so the queues still hold words of the event before.
+    case.mark("bursts")
+    case.op("CREDIT", 2)
+    for counts in ([9, 9, 2, 2], [9, 9, 2, 2], [9, 9, 6, 6], [9, 8, 9, 8], [9, 8, 9, 8],
+                   [9, 2, 2, 2], [9, 2, 2, 2]):
+        case.evt(roi, 64, burst_event(roi, counts), full=True)
+    case.op("DRAIN")
+    case.op("CUTS", 1)
+
+    # Late events at exactly 2:1 under the same drain
+    case.mark("exact_rate")
+    for _ in range(4):
+        case.evt(roi, 64, burst_event(roi, [6, 6, 6, 6]), full=True)
+
+    # The bursts under random drains and at full rate
+    case.mark("bursts_drained")
+    for mode in (3, 1, 0):
+        case.op("CREDIT", mode)
+        for counts in ([9, 9, 6, 6], [9, 8, 9, 8]):
+            case.evt(roi, 64, burst_event(roi, counts), full=True)
+    settle(case)
+    case.ldr(LOAD_STATUS, 0)
+
+
+def run_feature_full(case):
+    roi = gc.BUSY_ROI
+    load_bursts(case, roi)
+
+    # Late bursts back to back at 2:1 or better, then worse than 2:1 from
+    # empty queues, under the slowest legal drain. Queues that stand full
+    # together are served in turn, each once in as many words of the
+    # partition as there are such queues, so a feature word can come
+    # while its queue is still full.
+    case.op("CREDIT", 2)
+    case.mark("rate")
+    for counts in ([7, 5, 3, 7], [6, 7, 5, 5], [8, 2, 3, 9], [6, 8, 5, 4], [6, 6, 6, 6]):
+        case.evt(roi, 64, burst_event(roi, counts), full=True)
+    settle(case)
+    case.mark("worse_than_rate")
+    for counts in ([9, 9, 9, 9], [9, 9, 9, 2]):
+        case.evt(roi, 64, burst_event(roi, counts), full=True)
+        settle(case)
+    case.ldr(LOAD_STATUS, 0)
+
+
 def run_random(case):
     rng = case.rng
     cal = quad_cal(rng, range(CELLS))
@@ -820,6 +893,8 @@ RUNS = [
     ("calibration", 27, run_calibration),
     ("coder",       28, run_coder),
     ("random",      29, run_random),
+    ("queue_cut",   30, run_queue_cut),
+    ("feature_full", 31, run_feature_full),
 ]
 
 
