@@ -884,16 +884,16 @@ def run_random(case):
 
 
 RUNS = [
-    ("workload",    21, run_workload),
-    ("lengths",     22, run_lengths),
-    ("truncation",  23, run_truncation),
-    ("timeout",     24, run_timeout),
-    ("loads",       25, run_loads),
-    ("reset",       26, run_reset),
-    ("calibration", 27, run_calibration),
-    ("coder",       28, run_coder),
-    ("random",      29, run_random),
-    ("queue_cut",   30, run_queue_cut),
+    ("workload",     21, run_workload),
+    ("lengths",      22, run_lengths),
+    ("truncation",   23, run_truncation),
+    ("timeout",      24, run_timeout),
+    ("loads",        25, run_loads),
+    ("reset",        26, run_reset),
+    ("calibration",  27, run_calibration),
+    ("coder",        28, run_coder),
+    ("random",       29, run_random),
+    ("queue_cut",    30, run_queue_cut),
     ("feature_full", 31, run_feature_full),
 ]
 
