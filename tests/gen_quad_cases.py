@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -16,10 +17,22 @@ import wfc_model as wm
 import wfc_system as ws
 import gen_cases as gc
 
-T        = wm.FIT_TAPS
-CELLS    = wm.CELLS
-CHANNELS = 4
-ALL      = 0xFFFFFFFF
+
+# Queue sizes of the partition, from the RTL package
+def package_value(name, path=wm.PACKAGE_PATH):
+    with open(path) as source:
+        found = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, source.read())
+    if not found:
+        raise ValueError("%s not found in %s" % (name, path))
+    return int(found.group(1))
+
+
+T           = wm.FIT_TAPS
+CELLS       = wm.CELLS
+CHANNELS    = 4
+ALL         = 0xFFFFFFFF
+QUEUE_DEPTH = package_value("QUEUE_DEPTH")
+QUEUE_LOW   = package_value("QUEUE_LOW")
 
 LOAD_CAL    = 0
 LOAD_COEF   = 1
@@ -121,7 +134,7 @@ class QuadCase:
     # Events and the ADC
     # --------------------------------------------------------------
 
-    def evt(self, roi, length, schedules=None, first=False, bank=None):
+    def evt(self, roi, length, schedules=None, first=False, bank=None, full=False):
         schedules = schedules or {}
         if length > CELLS:
             raise Undetermined("the top sends ROI lengths as taken")
@@ -159,7 +172,11 @@ class QuadCase:
             words.append([(w, 0, 0) for w in channel.words]
                          + [(wm.feature_word(channel.feature), 1, int(channel.truncated))])
 
-        event = {"bank": bank, "cut": 0, "timeout": int(timed_out), "busy": busy, "words": words}
+        # A full queue can cut only a channel that queues at least
+        # QUEUE_DEPTH - QUEUE_LOW data words of the event
+        full = full and any(len(w) > QUEUE_DEPTH - QUEUE_LOW for w in words)
+        event = {"bank": bank, "cut": 0, "timeout": int(timed_out), "busy": busy, "full": int(full),
+                 "words": words}
         self.events.append(event)
         self.in_flight.append(event)
         self.playing = schedules
@@ -247,8 +264,8 @@ class QuadCase:
         commands = HEADER + "\n".join(self.lines) + "\nEND\n"
         expected = [HEADER.rstrip("\n")]
         for event in self.events:
-            expected.append("E %x %x %x %x" % (event["bank"], event["cut"], event["timeout"],
-                                               max(0, event["busy"])))
+            expected.append("E %x %x %x %x %x" % (event["bank"], event["cut"], event["timeout"],
+                                                  max(0, event["busy"]), event["full"]))
             for c, words in enumerate(event["words"]):
                 expected.append("C %x %x" % (c, len(words)))
                 expected += ["%016x %x %x" % entry for entry in words]
@@ -419,7 +436,7 @@ def run_truncation(case):
     case.evt(roi, 16, {c: incompressible(rng, roi, 16) for c in range(CHANNELS)})
     case.evt(roi, 16, {0: incompressible(rng, roi, 16), 3: incompressible(rng, roi, 16)})
 
-    # A long ROI cut at its 30-word region
+    # A long ROI cut at its 15-word region
     case.mark("region")
     case.op("CREDIT", 1)
     case.evt(roi, 448, {2: shaped(rng, 2, roi, 448, cal, 6, params),
@@ -747,6 +764,79 @@ def run_coder(case):
     case.ldr(LOAD_STATUS, 0)
 
 
+# Late bursts: a channel of BURST_ESCAPES[n] escapes after sample 50 sends
+# n data words, the first with sample 50, all within the credit. Escape
+# and short codes are steered as in the top's busy events, and four
+# channels at 6 words are exactly 2:1.
+BURST_ESCAPES = {2: 0, 3: 2, 4: 3, 5: 5, 6: 7, 7: 8, 8: 10, 9: 12}
+
+
+def burst_event(roi, counts):
+    schedules = {}
+    for c, count in enumerate(counts):
+        escapes = BURST_ESCAPES[count]
+        values = gc.steered_values(gc.BUSY_CODER, ["short"] * (63 - escapes) + ["escape"] * escapes)
+        schedules[c] = gc.contiguous(roi, [2048 + value for value in values])
+    return schedules
+
+
+def load_bursts(case, roi):
+    case.load_coder(gc.BUSY_CODER)
+    case.load_taps(gc.template_taps())
+    case.load_cal(gc.flat_cal(range(CHANNELS), roi))
+
+
+def run_queue_cut(case):
+    roi = gc.BUSY_ROI
+    load_bursts(case, roi)
+
+    # Nine data words on some channels in the last 14 samples, worse than
+    # 2:1, the top at its slowest legal drain. Each start comes as soon as
+    # q_low allows, so the queues still hold words of the event before.
+    case.mark("bursts")
+    case.op("CREDIT", 2)
+    for counts in ([9, 9, 2, 2], [9, 9, 2, 2], [9, 9, 6, 6], [9, 8, 9, 8], [9, 8, 9, 8],
+                   [9, 2, 2, 2], [9, 2, 2, 2]):
+        case.evt(roi, 64, burst_event(roi, counts), full=True)
+    case.op("DRAIN")
+    case.op("CUTS", 1)
+
+    # Late events at exactly 2:1 under the same drain
+    case.mark("exact_rate")
+    for _ in range(4):
+        case.evt(roi, 64, burst_event(roi, [6, 6, 6, 6]), full=True)
+
+    # The bursts under random drains and at full rate
+    case.mark("bursts_drained")
+    for mode in (3, 1, 0):
+        case.op("CREDIT", mode)
+        for counts in ([9, 9, 6, 6], [9, 8, 9, 8]):
+            case.evt(roi, 64, burst_event(roi, counts), full=True)
+    settle(case)
+    case.ldr(LOAD_STATUS, 0)
+
+
+def run_feature_full(case):
+    roi = gc.BUSY_ROI
+    load_bursts(case, roi)
+
+    # Late bursts back to back at 2:1 or better, then worse than 2:1 from
+    # empty queues, under the slowest legal drain. Queues that stand full
+    # together are served in turn, each once in as many words of the
+    # partition as there are such queues, so a feature word can come
+    # while its queue is still full.
+    case.op("CREDIT", 2)
+    case.mark("rate")
+    for counts in ([7, 5, 3, 7], [6, 7, 5, 5], [8, 2, 3, 9], [6, 8, 5, 4], [6, 6, 6, 6]):
+        case.evt(roi, 64, burst_event(roi, counts), full=True)
+    settle(case)
+    case.mark("worse_than_rate")
+    for counts in ([9, 9, 9, 9], [9, 9, 9, 2]):
+        case.evt(roi, 64, burst_event(roi, counts), full=True)
+        settle(case)
+    case.ldr(LOAD_STATUS, 0)
+
+
 def run_random(case):
     rng = case.rng
     cal = quad_cal(rng, range(CELLS))
@@ -794,15 +884,17 @@ def run_random(case):
 
 
 RUNS = [
-    ("workload",    21, run_workload),
-    ("lengths",     22, run_lengths),
-    ("truncation",  23, run_truncation),
-    ("timeout",     24, run_timeout),
-    ("loads",       25, run_loads),
-    ("reset",       26, run_reset),
-    ("calibration", 27, run_calibration),
-    ("coder",       28, run_coder),
-    ("random",      29, run_random),
+    ("workload",     21, run_workload),
+    ("lengths",      22, run_lengths),
+    ("truncation",   23, run_truncation),
+    ("timeout",      24, run_timeout),
+    ("loads",        25, run_loads),
+    ("reset",        26, run_reset),
+    ("calibration",  27, run_calibration),
+    ("coder",        28, run_coder),
+    ("random",       29, run_random),
+    ("queue_cut",    30, run_queue_cut),
+    ("feature_full", 31, run_feature_full),
 ]
 
 
