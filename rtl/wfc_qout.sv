@@ -31,8 +31,9 @@ module wfc_qout
   output logic                                       credits_full
 );
 
-  localparam int SLOT_BITS  = $clog2(QUEUE_DEPTH);
-  localparam int FILL_BITS  = SLOT_BITS + 1;
+  localparam int SLOTS      = QUEUE_DEPTH + 1;
+  localparam int SLOT_BITS  = $clog2(SLOTS);
+  localparam int FILL_BITS  = $clog2(SLOTS + 1);
   localparam int ENTRY_BITS = WORD_BITS + 3;
   localparam int CREDITS    = SLICE_DEPTH;
 
@@ -42,10 +43,14 @@ module wfc_qout
 
   // An entry is {word, bank, last, trunc}. The feature word is pushed
   // only after the packer is done, so a queue takes one push a cycle.
+  // Data words fill at most QUEUE_DEPTH entries, and the one entry
+  // beyond them is kept for the feature word. Several full queues of one
+  // partition are served in turn, so the feature word can come while
+  // its queue still holds every data word.
   // Words of one event leave the pipeline before the next event opens,
   // so every word takes the bank of the open event. The packer holds
   // the truncation flag from done until its next close.
-  logic [QUAD_CHANNELS-1:0][QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entry;
+  logic [QUAD_CHANNELS-1:0][SLOTS-1:0][ENTRY_BITS-1:0]       entry;
   logic [QUAD_CHANNELS-1:0][SLOT_BITS-1:0]                   write_slot;
   logic [QUAD_CHANNELS-1:0][SLOT_BITS-1:0]                   read_slot;
   logic [QUAD_CHANNELS-1:0][FILL_BITS-1:0]                   fill;
@@ -62,7 +67,15 @@ module wfc_qout
       end else begin
         push_entry[c] = {feature_word, event_bank, 1'b1, done_trunc[c]};
       end
-      head[c] = entry[c][read_slot[c]];
+
+      // Nine entries leave slot numbers past the end, so the head is
+      // chosen by comparison and reads nothing outside the queue.
+      head[c] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (read_slot[c] == SLOT_BITS'(slot)) begin
+          head[c] = entry[c][slot];
+        end
+      end
     end
   end
 
@@ -81,8 +94,12 @@ module wfc_qout
       fill       <= '0;
     end else begin
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
-        write_slot[c] <= write_slot[c] + SLOT_BITS'(push[c]);
-        read_slot[c]  <= read_slot[c] + SLOT_BITS'(pop[c]);
+        if (push[c]) begin
+          write_slot[c] <= (write_slot[c] == SLOT_BITS'(SLOTS - 1)) ? '0 : write_slot[c] + 1'b1;
+        end
+        if (pop[c]) begin
+          read_slot[c] <= (read_slot[c] == SLOT_BITS'(SLOTS - 1)) ? '0 : read_slot[c] + 1'b1;
+        end
         fill[c]       <= fill[c] + FILL_BITS'(push[c]) - FILL_BITS'(pop[c]);
       end
     end
@@ -202,7 +219,7 @@ module wfc_qout
     deep         = 1'b0;
     queues_empty = 1'b1;
     for (int c = 0; c < QUAD_CHANNELS; c++) begin
-      queue_full[c] = fill[c] == FILL_BITS'(QUEUE_DEPTH);
+      queue_full[c] = fill[c] >= FILL_BITS'(QUEUE_DEPTH);
       if (fill[c] > FILL_BITS'(QUEUE_LOW)) begin
         deep = 1'b1;
       end
@@ -226,16 +243,15 @@ module wfc_qout
   // Assertions
   // ---------------------------------------------------------------
 
-  // A data word that finds its queue full cuts its channel in the
-  // packer, and the feature word comes so long after the last data word
-  // that its queue has room again. The top returns no more credits than
-  // it was given, and a feature word never meets a data word of its
-  // channel.
+  // A data word that finds QUEUE_DEPTH words in its queue cuts its
+  // channel in the packer, so the feature word always finds its entry.
+  // The top returns no more credits than it was given, and a feature
+  // word never meets a data word of its channel.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < QUAD_CHANNELS; c++) begin
-        assert (!(push[c] && !pop[c] && (fill[c] == FILL_BITS'(QUEUE_DEPTH))));
-        assert (!(feature_valid && (feature_channel == 2'(c)) && queue_full[c]));
+        assert (!(push[c] && !pop[c] && (fill[c] == FILL_BITS'(SLOTS))));
+        assert (!(word_valid[c] && queue_full[c]));
         assert (!(word_valid[c] && feature_valid && (feature_channel == 2'(c))));
       end
       assert (credit <= 3'(CREDITS));
