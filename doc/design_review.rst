@@ -52,7 +52,7 @@ after their ``+test`` plusarg, and model tests are in ``model/test_model.py``.
    * - DR-06
      - high
      - At 1.6:1 every channel of a 64-sample event was cut by an unsized FIFO.
-     - Per-channel credit of 5 words plus one per 16 samples, 30-word region, 8-word channel queues (plan, 3.7).
+     - Per-channel credit of 5 words plus one per 16 samples, region of 30 words (15 since DR-33), 8-word channel queues (plan, 3.7).
      - Run ``truncation`` (8 bits per sample kept whole, an incompressible event cut exactly as the model predicts).
    * - DR-07
      - high
@@ -136,7 +136,7 @@ specification.
      - medium
      - Word numbering from 0 let a channel's 31st word overwrite the next channel's region.
      - Cut when the count of data words would exceed allowed(i).
-     - Runs ``truncation`` and ``roi_lengths`` (long ROI at the 30-word region).
+     - Runs ``truncation`` and ``roi_lengths`` (long ROIs at the region of 15 words since DR-33).
    * - DR-20
      - medium
      - Late samples of an event lost to ``rst_n`` matched the cell sequence of the next event.
@@ -230,3 +230,91 @@ predicts it at any input timing. The partition's word port uses credits
 instead of a ready signal, because every partition input is registered at
 its pin. The feature words and the header are held in registers beside each
 bank (DR-15).
+
+5. Review of closure, second round
+==================================
+
+The repository at run G5 was reviewed again by a reader who had no part in
+it, from the files alone. The findings and what followed are below.
+
+.. list-table:: Findings of the second closure review
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-33
+     - high
+     - Run ``late_pulse`` (exactly 2:1, first data words with sample 50) gave 150.00 cycles per event and the workload 130.56, against one event every 128 cycles for any waveform. The studies of DR-28 varied the rules of one buffer organization only.
+     - The output buffer holds four banks of 256 words, each spread over both SRAMs, with posted writes, the feature words in the banks, a start threshold of 3 words, the deepest queue sent first and full partitions served first (plan, sections 2.1, 4.2 and 9.2). The plan change was reviewed again before the RTL (DR-37 to DR-42), and each channel queue later gained an entry for the feature word (DR-43).
+     - Runs ``late_pulse`` (118.00), ``late_early`` (114.12 over events 100 to 199), ``stall_gaps`` (118.00 after a short stall) and ``workload`` (110.08), and the partition's placed utilization and slack (``runs/throughput-02.rst``).
+   * - DR-34
+     - high
+     - The partition's mutant check caught 25 of 30 against 26, and the record did not say which output mutant 11 (a channel clock gate held open) changes, or under which inputs.
+     - The counterexample was read: the proof's difference is the clock gate's enable pin itself, and the first difference at a port (``ld_rdata``) needs a load request before the previous one is done and read data that change without a read, which the ports never give. The partition got its own sign-off testbench at its ports, with every output checked in every cycle as interface section 7 now defines it. That bench found a feature word pushed into a full queue (DR-43).
+     - Runs M3 to M5 (``runs/mutants-03.rst``, ``runs/mutants-04.rst``): 25 of 30 and 20 of 20 with 100% coverage. The five survivors change no output under the port rules and stay listed in ``signoff/pending``.
+   * - DR-35
+     - medium
+     - Read back with the hand-off SDC and SPEF, the top showed hold -0.102 ns at fast on ``trig_out_data``, and the partition's setup read 0.22 ns below sign-off.
+     - Each corner's parasitics are extracted as sign-off extracts them, for the partition's timing views too, and the hand-off constraints are one SDC for each mode and corner with that corner's reference register. The pass-through's second stage is clocked no earlier than the register mean.
+     - Run H2 (``runs/handoff-02.rst``): read-back within 1 ps of sign-off at fast, the remaining differences measured. The read-back of the views of run G6.
+   * - DR-36
+     - low
+     - The ECO stage added 948 partition and 232 top hold buffers, where 4 and 2 endpoints were under the margin.
+     - Hold repair keeps to endpoints under the margin at every stage, and the clock tree stage repairs on the same wire values as the later stages. The ECO stage writes its changes into a report.
+     - Run E2 (``runs/hold-01.rst``): 24 partition and 16 top hold buffers in the ECO stage.
+
+6. Review of the changed event organization
+===========================================
+
+The plan change of DR-33 was given, with the requirements alone, to a
+reader who had no part in it. The reader worked the late, early, busy and
+stalled cases through it cycle by cycle with a model of their own.
+
+.. list-table:: Findings on the changed event organization
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-37
+     - high
+     - With each bank in one SRAM, once the stream fell behind (one 24 to 28 cycle stall, or a run of early events), late event j wrote the SRAM from which the stream read event j - 2, took 47 of its cycles, and the spacing settled at 130.7 to 138.5 cycles.
+     - Each bank is spread over both SRAMs by address bit 0, so the stream and the assembler share both ports. Posted-write buffers of 8 words with the stream holding its reads at 7 (plan, section 9.2).
+     - Runs ``late_early`` (208 events, figure over events 100 to 199) and ``stall_gaps`` (16 late events after a 28-cycle stall).
+   * - DR-38
+     - high
+     - A late event whose channel 0 sends 8 data words (9 in the worst case) held partition 0 above the start threshold until T + 134 to T + 162 with round-robin service.
+     - Each partition sends its deepest queue first, and the assembler serves first the partitions that report a queue above the threshold.
+     - Run ``late_pulse``, whose 64 busy and late events outside the figure window stay under 120 cycles.
+   * - DR-39
+     - high
+     - As written, the 10-cycle start guard was shorter than a ``q_busy`` that may rise 8 cycles after the start reaches a partition, so a second start could be taken during the first event's ROI.
+     - The RTL's latency is stated (``q_busy`` seen by the event control in T + 6), and the guard is 16 cycles.
+     - The testbench checks that ``evt_ready`` stays low for 15 cycles after every start.
+   * - DR-40
+     - medium
+     - The interface specification did not say what a reset of the clk domain does to the stream while four closed events wait.
+     - A row in the interface specification, section 6: ``m_axis_tvalid`` falls without ``m_axis_tlast``, the held events are lost, and the next event is number 0.
+     - Run ``reset_clk`` (``reset_held_events``).
+   * - DR-41
+     - low
+     - Section 3.7 called every ROI longer than 946 samples cut, where 947 one-bit samples fill exactly 15 words and are kept.
+     - Corrected to 947.
+     - Model tests of the 947 and 948 sample boundary, and run ``roi_lengths``.
+   * - DR-42
+     - high
+     - Found while answering DR-38: the credit bounds a channel's words since the start, not a burst after a late first word, so in events worse than 2:1 with many channels sending 9 words in the last samples a queue of 8 overflowed in the cycle model. The first design had the same gap.
+     - A data word that finds its queue full cuts its channel at a word boundary with the truncation flag set, and an assertion checks that the feature word never finds its queue full (plan, sections 3.7 and 9.2).
+     - Run ``queue_cut`` of the partition's testbench: 25 channels cut, each a prefix of the model's channel with its flag.
+   * - DR-43
+     - high
+     - Found by the partition's testbench (run ``feature_full``): when all four queues of a partition are full they are served in turn, each once in 16 cycles, and a feature word came while its queue still held 8 data words. Without assertions it overwrote a queued data word.
+     - Each queue has a ninth entry that only the feature word takes. Data words still cut their channel at 8 words.
+     - Run ``feature_full`` (runs M4 and M5).

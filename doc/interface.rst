@@ -313,7 +313,8 @@ values given here.
    ================  =====  ===============================================
    Parameter         Value  Use
    ================  =====  ===============================================
-   ``QUEUE_DEPTH``   8      words in each channel queue
+   ``QUEUE_DEPTH``   8      data words in each channel queue, which has one
+                            more entry for the feature word
    ``QUEUE_LOW``     3      queue fill up to which ``q_low`` is high
    ``SLICE_DEPTH``   4      words of the top's slice, credits after reset
    ``START_GUARD``   16     least spacing of ``ev_start`` pulses
@@ -438,7 +439,8 @@ words cuts the channel (plan, section 3.7). The channel then sends a prefix
 of its data words and its feature word with ``q_trunc`` set. Because a start
 waits for ``q_low``, at most ``QUEUE_LOW`` of those queued words belong to
 earlier events, so a channel cut this way sends at least ``QUEUE_DEPTH`` -
-``QUEUE_LOW`` data words of the event. The feature word is never cut. The
+``QUEUE_LOW`` data words of the event. The feature word is never cut, since
+each queue keeps one entry beyond ``QUEUE_DEPTH`` for it. The
 reference model does not predict this cut, since it depends on the timing of
 the other channels and of the credits.
 

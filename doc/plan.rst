@@ -330,10 +330,13 @@ A data word that completes while its channel queue holds 8 words also cuts
 the channel in the same way. The credit does not bound a burst that follows
 a late first word (section 9.2), and this rule turns what would be an
 overflow of the queue into a flagged cut at a word boundary. It never acts
-on the runs of section 10 at 2:1 or better, where no queue holds more than 7
-words. Where it acts, the cut depends on the timing of the other channels
-as well, so the reference model does not predict it, and the decoded
-channel is a prefix of the model's with the truncation flag set.
+on the top-level runs of section 10, where no queue holds more than 7
+words. It can act at 2:1 when the top drains a partition at the slowest
+rate that the interface specification allows, as the partition's own
+testbench does. Where it acts, the cut depends on the timing of the other
+channels and of the credits, so the reference model does not predict it,
+and the decoded channel is a prefix of the model's with the truncation flag
+set.
 
 A 64-sample ROI in which every sample after the first codes to at most 8 bits
 is kept whole, since its code then takes at most 14 + 63 x 8 = 518 bits, or 9
@@ -346,7 +349,8 @@ whole. A channel of a ROI longer than 947 samples is always cut.
 3.8 Channel queues and partition output
 ---------------------------------------
 
-Each channel has a queue of 8 words. Each entry holds a 64-bit word, the bank
+Each channel has a queue of 9 entries, 8 for data words and one kept for
+the feature word. Each entry holds a 64-bit word, the bank
 bit, a last flag (set on the feature word, which is always the channel's last
 word of the event) and the truncation flag. The bank bit is the lowest bit of
 the event's bank (section 4.2). The partition output sends one word per
@@ -882,12 +886,15 @@ the arbitration, so the first design's rules have the same gap, and a
 queue of 8 words would overflow for some waveforms worse than 2:1. A deeper
 queue does not close it, since over a longer ROI the credit reaches 15
 words, and a credit that also limited the burst after an idle start would
-cut channels of events at 2:1. A data word that finds its queue full
+cut channels of events at 2:1. A data word that finds 8 words in its queue
 therefore cuts its channel (section 3.7), so no word is lost without the
 truncation flag. The feature word comes about 10 cycles after the
-channel's last data word (table above), and a full queue is its partition's
-deepest and above the threshold, so it gets a word in every 4 cycles and has
-room again before the feature word arrives. An RTL assertion checks that.
+channel's last data word (table above). When all four queues of a
+partition are full they are served in turn, each once in 16 cycles, so the
+feature word can find its queue still holding 8 data words (run
+``feature_full`` of the partition's testbench). Each queue therefore has a
+ninth entry that only the feature word takes, and an RTL assertion checks
+that no word is pushed into a queue of 9.
 
 Threshold. The threshold sets how soon a late event lets the next start in.
 The late event of section 2.1 holds at most 3 words in every queue from
@@ -982,9 +989,12 @@ The last row is the chosen organization, with the partition sending its
 deepest queue first and the assembler serving full partitions first. The
 two rows above it use the same arbitration. Four register sets of feature
 words would add about 6,000 cells and take the top over its ceiling of
-24,000 cells. The chosen organization adds no partition storage and removes
-about 450 flops from the top, and the posted-write buffers are placed with
-the assembler between the two SRAMs.
+24,000 cells. The chosen organization removes about 450 flops from the top,
+and the posted-write buffers are placed with the assembler between the two
+SRAMs. Each partition later gained 268 flops, the feature entry of each
+queue, after its own testbench found a feature word meeting a full queue
+(section 9.2). The table counts the top's flops and that entry of each
+partition.
 
 .. table:: Storage of the chosen organization against the first design
 
@@ -998,7 +1008,7 @@ the assembler between the two SRAMs.
    header fields of banks 2 and 3, 2 x 160            +320
    feature-seen masks of banks 2 and 3, 2 x 16        +32
    feature counts of the channels, 16 x 2             +32
-   channel queues, each partition                     0
+   feature entry of each channel queue, 4 x 67        +268 a partition
    =================================================  ===========
 
 The 160 header bits of a bank are the event number (16), ROI start (10) and
@@ -1035,7 +1045,7 @@ to each of the four windows.
    ========  ======
 
 ``FIT_TAPS`` is therefore 4, and the partition is about 26,000 cells, not
-18,000. The channel queues (2,144 bits of register) and the four coders and
+18,000. The channel queues (2,412 bits of register) and the four coders and
 packers hold most of it, and no value of ``FIT_TAPS`` removes them. The top's
 own logic is about 21,000 cells, not 12,000, since each bank kept its 16
 feature words in registers (DR-15). Section 4.2 moves them into the banks and

@@ -76,6 +76,8 @@ until the run reaches the stage that gives them.
    B2   c27261e  detailed placement        wfc_quad  +1.416  0       -        -         -    29,773         ``throughput-02.rst``
    B2   c27261e  detailed placement        wfc_top   +0.984  0       -        -         -    24,355         ``throughput-02.rst``
    H2   dcdf63c  hand-off views, corners   both      -       -       -        -         -    -              ``handoff-02.rst``
+   M4   6fca8c5  own bench, mutants, FAIL  wfc_quad  -       -       -        -         -    -              ``mutants-04.rst``
+   M5   e400fda  own bench, mutants, OPEN  wfc_quad  -       -       -        -         -    -              ``mutants-04.rst``
    M3   1e696ea  own bench, mutants, OPEN  wfc_quad  -       -       -        -         -    -              ``mutants-03.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
@@ -116,7 +118,9 @@ had failed, so it recorded no figures, and so was T6 after its parasitics
 check had failed. A1 counts the markers of the stricter antenna deck on
 the GDS of runs G3 and G5, which found none. H1 reads the hand-off views
 of G5 back, and X1 runs the release bars on them. M3 runs the partition's
-design, bench, coverage and mutant checks with its own testbench.
+design, bench, coverage and mutant checks with its own testbench, M4 and
+M5 on the four-bank design before and after the feature entry of each
+queue.
 
 E2 gives the sign-off command's slacks (``--only slack,electrical,clocks,
 parasitics``) of both levels rebuilt with the hold repair kept to endpoints

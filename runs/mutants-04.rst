@@ -214,3 +214,31 @@ compression ratio of 2.02 on the workload.
 The run ``queue_cut`` marks all its events as ones that a full queue may
 cut, so it makes no order or ``q_low`` check. The gate-level check was not
 run, and no layout or whole sign-off was run.
+
+7. Fix and repeat (run M5)
+==========================
+
+Commit ``e400fda`` gives each channel queue a ninth entry that only the
+feature word takes. Data words still cut their channel at 8 words, so every
+top-level case gives the same stream, and no word is pushed into a queue
+of 9, which an assertion checks. All eleven runs of the partition's bench
+and all twelve of the top's then pass in ``make sim``. The command was run
+again with ``--only design,bench,coverage,mutants`` and eight jobs on that
+commit, with the pending rows of the miss still in place, so the bench,
+coverage and mutant checks each failed on a row under which nothing failed
+any more. Those rows were then removed.
+
+.. table:: Partition function checks after the fix
+
+   ====================  =========================
+   Figure                M5
+   ====================  =========================
+   Runs passing          11 of 11
+   Lines covered         100%
+   Branches covered      100%
+   Mutants, all          25 of 30 (bar 26)
+   Mutants, control      20 of 20
+   ====================  =========================
+
+The five survivors are those of section 5. The history of cell widths
+without reset is mutant 28 in this draw, on channel 2 as before.

@@ -24,7 +24,9 @@ at most one word, the next start also waited until T + 150. A cycle model
 of the queues, the assembler and the stream (``model/wfc_rate.py``), which
 gives exactly the first design's 150.00 and 130.56 cycles, compared the
 organizations of plan section 9.2. The least storage that meets the rate
-is the organization below, which adds no partition storage.
+is the organization below, which as measured here adds no partition
+storage. Each channel queue later gained a ninth entry for the feature word
+(268 flops a partition, ``runs/mutants-04.rst``), after these figures.
 
 - The two output SRAMs hold four banks of 256 words. Each bank is spread
   over both SRAMs by address bit 0, so the stream and the assembler share
