@@ -155,6 +155,20 @@ if {[llength $sram_clock_pins] > 0} {
     lappend taps [tap_sram_clock $sram [input_port_of $net] $sram_clock_lead_ns]
   }
 
+  # A tap adds its buffer and a wire of up to 600 um to a net of the
+  # tree. Four taps once loaded the net of a leaf buffer of size 2 that
+  # also fed a channel's clock gate, which slowed that buffer by 0.3 ns
+  # and put the port registers behind the gate over their skew limit.
+  # The driver of every tapped net is therefore given the tap driver's
+  # size, if it is smaller.
+  set strong [[ord::get_db] findMaster $sram_tap_driver]
+  foreach entry $taps {
+    set inst [[net_driver [lindex $entry 1]] getInst]
+    if {[[$inst getMaster] getWidth] < [$strong getWidth]} {
+      $inst swapMaster $strong
+    }
+  }
+
   # The buffers are legalized with the repairs below; the arrivals
   # here are those of their first places.
   estimate_parasitics -placement

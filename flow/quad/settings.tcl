@@ -76,6 +76,7 @@ set sram_clock_pin      A_CLK
 set sram_read_pins      A_DOUT
 set sram_clock_lead_ns  0.50
 set sram_tap_buffer     sg13g2_buf_4
+set sram_tap_driver     sg13g2_buf_16
 set sram_tap_delay_ns   0.15
 set sram_tap_wire_ns_per_um 0.0002
 
