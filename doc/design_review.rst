@@ -250,7 +250,7 @@ it, from the files alone. The findings and what followed are below.
      - high
      - Run ``late_pulse`` (exactly 2:1, first data words with sample 50) gave 150.00 cycles per event and the workload 130.56, against one event every 128 cycles for any waveform. The studies of DR-28 varied the rules of one buffer organization only.
      - The output buffer holds four banks of 256 words, each spread over both SRAMs, with posted writes, the feature words in the banks, a start threshold of 3 words, the deepest queue sent first and full partitions served first (plan, sections 2.1, 4.2 and 9.2). The plan change was reviewed again before the RTL (DR-37 to DR-42), and each channel queue later gained an entry for the feature word (DR-43).
-     - Runs ``late_pulse`` (118.00), ``late_early`` (114.12 over events 100 to 199), ``stall_gaps`` (118.00 after a short stall) and ``workload`` (110.08), and the partition's placed utilization and slack (``runs/throughput-02.rst``).
+     - Runs ``late_pulse`` (118.00), ``late_early`` (114.12 over events 100 to 199), ``stall_gaps`` (118.00 after a short stall) and ``workload`` (110.08), and the partition's placed utilization and slack (``runs/throughput-02.rst``). Run G7: the top's goals check passed at 110.08 cycles per event (``runs/signoff-04.rst``).
    * - DR-34
      - high
      - The partition's mutant check caught 25 of 30 against 26, and the record did not say which output mutant 11 (a channel clock gate held open) changes, or under which inputs.
@@ -260,7 +260,7 @@ it, from the files alone. The findings and what followed are below.
      - medium
      - Read back with the hand-off SDC and SPEF, the top showed hold -0.102 ns at fast on ``trig_out_data``, and the partition's setup read 0.22 ns below sign-off.
      - Each corner's parasitics are extracted as sign-off extracts them, for the partition's timing views too, and the hand-off constraints are one SDC for each mode and corner with that corner's reference register. The pass-through's second stage is clocked no earlier than the register mean.
-     - Run H2 (``runs/handoff-02.rst``): read-back within 1 ps of sign-off at fast, the remaining differences measured. The read-back of the views of run G6.
+     - Run H2 (``runs/handoff-02.rst``): read-back within 1 ps of sign-off at fast, the remaining differences measured. The read-back of the views of run G7 (``runs/handoff-03.rst``).
    * - DR-36
      - low
      - The ECO stage added 948 partition and 232 top hold buffers, where 4 and 2 endpoints were under the margin.

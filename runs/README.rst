@@ -76,9 +76,17 @@ until the run reaches the stage that gives them.
    B2   c27261e  detailed placement        wfc_quad  +1.416  0       -        -         -    29,773         ``throughput-02.rst``
    B2   c27261e  detailed placement        wfc_top   +0.984  0       -        -         -    24,355         ``throughput-02.rst``
    H2   dcdf63c  hand-off views, corners   both      -       -       -        -         -    -              ``handoff-02.rst``
+   M3   1e696ea  own bench, mutants, OPEN  wfc_quad  -       -       -        -         -    -              ``mutants-03.rst``
    M4   6fca8c5  own bench, mutants, FAIL  wfc_quad  -       -       -        -         -    -              ``mutants-04.rst``
    M5   e400fda  own bench, mutants, OPEN  wfc_quad  -       -       -        -         -    -              ``mutants-04.rst``
-   M3   1e696ea  own bench, mutants, OPEN  wfc_quad  -       -       -        -         -    -              ``mutants-03.rst``
+   Q12  8654393  sign-off (G6), FAIL       wfc_quad  +0.937  0       +0.116   -         0    25,493 (4)     ``signoff-04.rst``
+   T8   8654393  sign-off (G6), stopped    wfc_top   -       -       -        -         -    -              ``signoff-04.rst``
+   L11  c872665  routed, ECO, GDS (G7)     wfc_quad  +0.856  0       +0.101   -         0    81,144 (3)     ``signoff-04.rst``
+   Q13  c872665  sign-off of L11, OPEN     wfc_quad  +0.956  0       +0.112   -         0    25,493 (4)     ``signoff-04.rst``
+   R12  c872665  routed, ECO, GDS (G7)     wfc_top   +0.983  0       +0.102   -         0    139,738 (3)    ``signoff-04.rst``
+   T9   c872665  sign-off of R12, OPEN     wfc_top   +0.593  0       +0.108   -         0    17,154 (4)     ``signoff-04.rst``
+   C6   c872665  project checks (G7)       both      +0.538  -       +0.057   -         -    -              ``signoff-04.rst``
+   A2   c872665  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-04.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -126,3 +134,7 @@ E2 gives the sign-off command's slacks (``--only slack,electrical,clocks,
 parasitics``) of both levels rebuilt with the hold repair kept to endpoints
 under the margin at every stage. (5) counts placed instances without
 fillers.
+
+G6 and G7 are whole ``make signoff`` runs in fresh clones. G6 was stopped
+during the top's sign-off once the partition's clock check had failed. The
+flow's slacks of L11 and R12 are the ECO stage's own final report.

@@ -86,5 +86,5 @@ same library. The views are therefore slightly pessimistic.
 The top's sign-off setup fell from +0.610 ns on the baseline build to
 +0.437 ns after the change, on the same stream path in both, and the cause
 was not traced. DRC, LVS, IR drop, the scan and control checks and the
-stricter antenna deck were not run on these builds. Run G6 covers them on
+stricter antenna deck were not run on these builds. Run G7 covers them on
 the design of DR-33.

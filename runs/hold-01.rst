@@ -118,5 +118,5 @@ without wires in the later ones. Detailed routing moved top hold by up to
 endpoints there.
 
 Not run on these layouts: DRC, LVS, antennas, routing, IR drop, power, the
-scan shift and control checks and the hand-off views. The whole run G6
+scan shift and control checks and the hand-off views. The whole run G7
 covers them.

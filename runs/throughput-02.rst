@@ -105,7 +105,7 @@ The partition gained the deepest-queue choice and the cut on a full queue,
 120 cells, and stays inside 50 to 54%. The top lost the feature registers
 and gained the posted buffers and two more header sets. Equivalence of
 both synthesized netlists to the RTL passed. Sign-off figures of the new
-design are those of run G6.
+design are those of run G7 (``runs/signoff-04.rst``).
 
 4. Not covered
 ==============
