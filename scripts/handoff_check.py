@@ -144,7 +144,7 @@ def judge_session(report, args, mode, corner, status, rows, text, log, clocks):
         partial = int(listed.group(3))
         report.add(f"{session} parasitics", len(names) == int(listed.group(1)) and not bare and partial == 0,
                    f"{len(bare)} drivers without parasitics{f' (first {bare[0]})' if bare else ''}, "
-                   f"{partial} partly, {len(names) - len(bare)} inputs read by nothing")
+                   f"{partial} partly, {len(names) - len(bare)} read by nothing (inputs or block outputs)")
 
     # Constraints that match nothing, and endpoints left untimed
     reading = re.search(r"^reading .*?$(.*?)^read ", text, re.M | re.S)

@@ -27,9 +27,19 @@ read_spef $::env(CHECK_SPEF)
 report_parasitic_annotation -report_unannotated
 
 # An input that nothing reads has no net to extract, so it is listed.
+# So is an output of a hardened block that the level above leaves
+# unconnected, such as a partition's bank tag, which the top reads only
+# in an RTL assertion.
 foreach port [all_inputs] {
   if {[llength [get_fanout -from $port -pin_levels 1]] == 1} {
     result unloaded [get_full_name $port]
+  }
+}
+foreach block [get_cells -quiet -filter {ref_name =~ wfc_*}] {
+  foreach pin [get_pins -quiet -of_objects $block -filter {direction == output}] {
+    if {[llength [get_fanout -from $pin -pin_levels 1]] == 1} {
+      result unloaded [get_full_name $pin]
+    }
   }
 }
 

@@ -126,6 +126,14 @@ else
   expect_failure far_reference "func fast reference clk" "ps off"
 fi
 
+# One driven net is gone from the slow parasitics.
+copy_views dropped_net
+python3 -c 'import re, sys; text = open(sys.argv[1]).read()
+print(re.sub(r"\*D_NET .*?\*END\n", "", text, count=1, flags=re.S), end="")' \
+  "$views/${design}_slow.spef" | replace dropped_net ${design}_slow.spef
+run_check dropped_net "$timer" --modes func --corners slow
+expect_failure dropped_net "func slow parasitics" "1 drivers without parasitics"
+
 # The fast parasitics are missing.
 copy_views no_spef
 rm "$work/no_spef/${design}_fast.spef"
