@@ -87,6 +87,7 @@ until the run reaches the stage that gives them.
    T9   c872665  sign-off of R12, OPEN     wfc_top   +0.593  0       +0.108   -         0    17,154 (4)     ``signoff-04.rst``
    C6   c872665  project checks (G7)       both      +0.538  -       +0.057   -         -    -              ``signoff-04.rst``
    A2   c872665  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-04.rst``
+   H3   c872665  hand-off views read back  both      -       -       -        -         -    -              ``handoff-03.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
