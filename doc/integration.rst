@@ -11,7 +11,7 @@ Hooghly-WFC integration notes
 
 Hooghly-WFC is delivered to the chip as one hard block, ``wfc_top``, on
 IHP SG13G2. It contains four hardened partitions ``wfc_quad`` (``u_quad0``
-to ``u_quad3``), two output-bank SRAMs and the top's own logic, and it runs
+to ``u_quad3``), two output SRAMs and the top's own logic, and it runs
 ``clk`` at 9.71 ns and ``pclk`` at 40 ns. The ports, the registers and the
 event format are specified in the interface specification
 (``doc/interface.rst``) and the plan (``doc/plan.rst``), and are not
@@ -19,19 +19,26 @@ repeated here. This document gives what the chip needs to place, supply,
 clock, reset and test the block, and the views that ``make handoff``
 writes.
 
+The two output SRAMs hold four banks of 256 words, each bank spread over
+both SRAMs by its address bit 0 (plan, section 4.2). Each SRAM has a single
+port, and a posted-write buffer of 8 words holds the assembler's writes
+while the stream reads. The data words of each channel go into a region of
+15 words of its event's bank. In the partitions each channel has a queue of
+8 data words, with one more entry kept for its feature word. A new event
+starts only once every channel queue holds at most 3 words, at least 16
+cycles after the previous start, and in a bank whose last read has been
+issued (plan, sections 3.8 and 4.1). In run G7 the testbench sustained one
+event every 110.08 cycles on its workload (2.02:1), and every 118.00 and
+114.12 cycles on its runs ``late_pulse`` and ``late_early`` (2:1), where the
+specification allows at most 128.
+
 The design is not signed off (section 12). The figures are those of run
-G5, a whole ``make signoff`` at commit ``583af01``. Its runs are the
-partition's layout L9 and sign-off Q11, the top's layout R10 and sign-off
-T7, and the project's checks C5. Layout figures come from the flow's final
-stage ``12_eco``, and figures marked "hand-off views of G5" come from the
-views that ``make handoff`` wrote from the final databases of G5 and from
-their read-back. Figures marked "hand-off views of dcdf63c" come from the
-views of both levels rebuilt at commit ``dcdf63c``, whose parasitics and
-constraints are those of each corner (section 11), and from their
-read-back. That build was judged only by the sign-off check ``slack`` at
-both levels and by ``clocks`` and ``electrical`` at the top, all of which
-passed. Its partition is G5's, and its top differs from G5's by the
-pass-through clock buffers of section 6 and the placement that followed.
+G7, a whole ``make signoff`` at commit ``c872665`` in a fresh clone, which
+built both levels to GDS, ran the sign-off command on each and ran the
+project's own checks. Layout figures come from the flow's final stage
+``12_eco``. Figures marked "hand-off views of G7" come from the views that
+``make handoff`` wrote from the final databases of G7 and from their
+read-back by ``make handoff-check`` (section 11).
 
 2. Outline and pins
 ===================
@@ -41,8 +48,8 @@ pass-through clock buffers of section 6 and the placement that followed.
 
 The block is a rectangle, long side east-west, with its origin at the
 south-west corner. The partitions stand in a row along the south edge, the
-output banks at the north edge and the east strip beside the row. The
-outlines below are those of the LEF views (hand-off views of G5).
+output SRAMs at the north edge and the east strip beside the row. The
+outlines below are those of the LEF views (hand-off views of G7).
 
 .. table:: Outlines
 
@@ -55,7 +62,7 @@ outlines below are those of the LEF views (hand-off views of G5).
    =========  ===================  =========================================
 
 The macros of the top are placed as below (lower-left corners, orientation
-N, layout R10).
+N, run G7).
 
 .. table:: Macros of wfc_top
 
@@ -83,22 +90,22 @@ south and north edges and 0.72 x 0.20 um on the east edge, and each reaches
 the outline. Spans and pitches are taken between pin centers. Each signal
 pin carries its antenna data in the LEF view (section 9). The table gives
 the pins by group, from the flow's pin scripts and the LEF view (hand-off
-views of G5).
+views of G7).
 
 .. table:: wfc_top pins
 
    ===============================  =====  ==============  ====================  ==========
    Ports                            Edge   Layers          Span (um)             Min. pitch
    ===============================  =====  ==============  ====================  ==========
-   adc_sample, adc_cell, adc_valid  south  Metal2, Metal4  x 262.56 to 4379.52   0.48 um
+   adc_sample, adc_cell, adc_valid  south  Metal2, Metal4  x 140.64 to 4380.48   0.96 um
    trig_in_data, trig_in_valid      south  Metal2, Metal4  x 1144.80 to 3458.88  0.48 um
    trig_out_data, trig_out_valid    north  Metal2, Metal4  x 1140.48 to 3455.04  0.48 um
-   every other port                 east   Metal3, Metal5  y 1577.52 to 1752.24  0.84 um
+   every other port                 east   Metal3, Metal5  y 1569.12 to 1753.08  0.84 um
    ===============================  =====  ==============  ====================  ==========
 
 The ADC pins of channel c lie directly below the pins of its partition, so
 the 16 channels follow each other west to east. Channel 0 starts at x =
-262.56 um and channel 15 ends at x = 4379.52 um, and each partition's four
+140.64 um and channel 15 ends at x = 4380.48 um, and each partition's four
 channels keep their order within it. The pass-through bus enters and leaves
 through the three channels between the partitions, bits 0 to 31 in the west
 channel (x 1126.08 to 1155.84 um), bits 32 to 63 in the middle one (x
@@ -107,8 +114,8 @@ channel (x 1126.08 to 1155.84 um), bits 32 to 63 in the middle one (x
 above its input's channel, 2 um or more inside it.
 
 The east edge holds the clocks, resets, event start, stream, APB and scan
-ports. ``clk`` is on Metal5 at y = 1674.96 um and ``pclk`` on Metal3 at
-y = 1635.48 um. Four east pins lie outside the span of the table, at the
+ports. ``clk`` is on Metal5 at y = 1664.04 um and ``pclk`` on Metal3 at
+y = 1672.44 um. Four east pins lie outside the span of the table, at the
 ends of the edge: ``apb_penable`` and ``scan_in[16]`` at y = 10.08 um, and
 ``scan_in[17]`` and ``scan_in[18]`` at y = 1939.56 um.
 
@@ -118,7 +125,7 @@ ends of the edge: ``apb_penable`` and ``scan_in[16]`` at y = 10.08 um, and
 The partition's ADC pins are on its south edge in channel order, and every
 other pin on its north edge, on Metal2 and Metal4 at a pitch of 0.96 um
 or more. Its clock pin is on Metal4 at the middle of the north edge
-(x = 561.60 um). The partition is placed only by the top, so its pins are
+(x = 562.08 um). The partition is placed only by the top, so its pins are
 listed in the interface specification, section 7, and in its LEF view.
 
 3. Power
@@ -129,7 +136,7 @@ listed in the interface specification, section 7, and in its LEF view.
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply
 pins are the east-west straps of its grid on TopMetal2, listed below from
-the LEF view (hand-off views of G5).
+the LEF view (hand-off views of G7).
 
 .. table:: wfc_top supply pins
 
@@ -145,7 +152,7 @@ VDD and VSS straps alternate every 37.8 um. Below them, TopMetal1 straps
 (2.2 um wide, 75.6 um pitch) bring the supply down to the Metal1 rails of
 the top's cells and to the partitions. Each partition's supply pins are
 its own TopMetal1 straps (15 a net, 2.2 um wide, the full height), joined
-to the top's TopMetal2 by vias. The output banks are joined through
+to the top's TopMetal2 by vias. The output SRAMs are joined through
 Metal5 straps over their Metal4 supply pins.
 
 3.2 Joining the chip's grid
@@ -177,9 +184,9 @@ are given below.
    =============================  ===========  ===========  =======
    Level                          VDD          VSS          Share
    =============================  ===========  ===========  =======
-   wfc_quad (run Q11, G5)         0.059%       0.061%       2%
-   wfc_top (run T7, G5)           0.077%       0.126%       1%
-   Sum (run C5, G5)               0.136%       0.187%       3%
+   wfc_quad (run G7)              0.057%       0.078%       2%
+   wfc_top (run G7)               0.077%       0.075%       1%
+   Sum (run G7)                   0.134%       0.153%       3%
    =============================  ===========  ===========  =======
 
 4. Clocks
@@ -195,25 +202,24 @@ The table gives, for each corner, the insertion delay from the clock pin
 to the earliest and the latest sink (the clock tree paths of the Liberty
 views, at zero input slew), and the arrival at the registers behind the pin
 (mean, earliest and latest, from the files ``*.latency``). The partition's
-figures count from its own clock pin (hand-off views of dcdf63c). Each
-corner's view is timed with that corner's own parasitics, as sign-off
-times it. The top's figures are those of its layout at dcdf63c, which is
-not G5's (section 1).
+figures count from its own clock pin. Each corner's view is timed with that
+corner's own parasitics, as sign-off times it. All figures are from the
+hand-off views of G7.
 
 .. table:: Clock insertion delay and register arrival (ns)
 
    ============  ======  ==============  ======================  ==================  =========
    Clock         Corner  Tree paths      Register arrival, mean  Earliest to latest  Registers
    ============  ======  ==============  ======================  ==================  =========
-   top clk       slow    1.213 to 3.261  3.022                   2.934 to 3.231      5,163
-   top clk       typ     0.804 to 2.132  1.946                   1.900 to 2.062      5,163
-   top clk       fast    0.560 to 1.476  1.344                   1.320 to 1.410      5,163
-   top pclk      slow    0.689 to 0.818  0.820                   0.807 to 0.859      115
-   top pclk      typ     0.437 to 0.518  0.524                   0.513 to 0.544      115
-   top pclk      fast    0.292 to 0.352  0.360                   0.355 to 0.370      115
-   wfc_quad clk  slow    0.887 to 2.175  2.121                   2.021 to 2.284      5,440
-   wfc_quad clk  typ     0.550 to 1.382  1.337                   1.269 to 1.451      5,440
-   wfc_quad clk  fast    0.360 to 0.927  0.891                   0.838 to 0.974      5,440
+   top clk       slow    0.960 to 3.088  3.116                   2.990 to 3.242      4,702
+   top clk       typ     0.648 to 2.007  2.020                   1.939 to 2.107      4,702
+   top clk       fast    0.460 to 1.395  1.399                   1.346 to 1.461      4,702
+   top pclk      slow    0.961 to 1.122  1.123                   1.110 to 1.175      115
+   top pclk      typ     0.611 to 0.723  0.714                   0.708 to 0.752      115
+   top pclk      fast    0.412 to 0.494  0.482                   0.473 to 0.511      115
+   wfc_quad clk  slow    0.548 to 1.658  1.594                   1.479 to 1.741      5,716
+   wfc_quad clk  typ     0.358 to 1.042  1.014                   0.933 to 1.094      5,716
+   wfc_quad clk  fast    0.246 to 0.691  0.682                   0.620 to 0.726      5,716
    ============  ======  ==============  ======================  ==================  =========
 
 Every port budget counts from the mean clock arrival at the block's
@@ -224,42 +230,48 @@ register is found with only that corner and its parasitics loaded, as
 sign-off reads the constraints, so it differs between corners. The
 registers of mode ``func`` are given below, with their arrival and the
 mean arrival of the level, as found in the session that wrote each SDC
-(hand-off views of dcdf63c). Mode ``shift`` takes the same registers.
+(hand-off views of G7). Mode ``shift`` takes the same registers.
 
 .. table:: Reference registers of the hand-off SDC
 
-   ========  =====  ======  =================================================  ============  ===============
-   Level     Clock  Corner  Register clock pin                                 Arrival (ns)  Level mean (ns)
-   ========  =====  ======  =================================================  ============  ===============
-   wfc_top   clk    slow    ``u_slice0.quad_ld_wdata[15]$_DFF_P_/CLK``         2.9065        2.9066
-   wfc_top   clk    typ     ``u_slice3.quad_ld_addr[8]$_DFF_P_/CLK``           1.8651        1.8651
-   wfc_top   clk    fast    ``u_asm.feature[1][226]$_DFFE_PP_/CLK``            1.2820        1.2820
-   wfc_top   pclk   slow    ``u_apb.cross_wdata[27]$_DFFE_PP_/CLK``            0.9352        0.9349
-   wfc_top   pclk   typ     ``u_apb.apb_prdata[9]$_DFFE_PP0P_/CLK``            0.5826        0.5840
-   wfc_top   pclk   fast    ``u_apb.apb_prdata[9]$_DFFE_PP0P_/CLK``            0.3862        0.3862
-   wfc_quad  clk    slow    ``u_qout.entry[1095]$_DFFE_PP_/CLK``               2.0564        2.0564
-   wfc_quad  clk    typ     ``g_channel[3].u_pack.acc[47]$_DFFE_PP_/CLK``      1.2897        1.2897
-   wfc_quad  clk    fast    ``g_channel[1].u_coder.code_bits[8]$_DFF_P_/CLK``  0.8542        0.8542
-   ========  =====  ======  =================================================  ============  ===============
+   ========  =====  ======  ===============================================  ============  ===============
+   Level     Clock  Corner  Register clock pin                               Arrival (ns)  Level mean (ns)
+   ========  =====  ======  ===============================================  ============  ===============
+   wfc_top   clk    slow    ``u_slice0.entry[0][8]$_DFFE_PP_/CLK``           2.9918        2.9977
+   wfc_top   clk    typ     ``u_slice0.ld_rdata[8]$_DFF_P_/CLK``             1.9368        1.9368
+   wfc_top   clk    fast    ``u_slice1.entry[0][6]$_DFFE_PP_/CLK``           1.3351        1.3351
+   wfc_top   pclk   slow    ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``            1.0993        1.1002
+   wfc_top   pclk   typ     ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``            0.6946        0.6959
+   wfc_top   pclk   fast    ``u_apb.response_error$_DFFE_PP_/CLK``           0.4668        0.4668
+   wfc_quad  clk    slow    ``u_qout.entry[436]$_DFFE_PP_/CLK``              1.6515        1.6516
+   wfc_quad  clk    typ     ``u_qout.entry[1879]$_DFFE_PP_/CLK``             1.0343        1.0343
+   wfc_quad  clk    fast    ``u_qout.entry[1913]$_DFFE_PP_/CLK``             0.6803        0.6803
+   ========  =====  ======  ===============================================  ============  ===============
 
 These arrivals lie midway between the early and the late arrival, as the
-budgets count them, while the files ``*.latency`` give the late arrival.
+budgets count them, while the files ``*.latency`` give the late arrival,
+written without the constraints' driving cell on the clock pin. At the top
+the files read 64 to 118 ps later than the means above for ``clk`` and 16
+to 23 ps later for ``pclk``. At the partition they read 57 ps earlier at
+slow (1.594 ns against 1.652 ns), 20 ps earlier at typ and 2 ps later at
+fast, and the cause was not traced at G7.
 Sign-off picks its own registers from its own extraction, and they need
-not be the same. Under sign-off's extraction the top's slow ``clk``
-register above lies 24.8 ps before the mean, which moves the slack of the
-budgets that count from it by up to that much (section 11.1).
+not be the same. How far the registers above lie from the mean under
+sign-off's extraction was not measured at G7.
 
 The chip's clock tree must therefore reach the block's ``clk`` pin earlier
 than its own registers that face the block's ports, by the block's mean
-register arrival at each corner (3.022 ns at slow), so that both sides of
+register arrival at each corner (3.116 ns at slow), so that both sides of
 every port path are clocked alike. The same holds for ``pclk``. The
 constraints allow 0.29 ns of setup and 0.05 ns of hold uncertainty for the
 skew and jitter left between the two trees. Each clock pin is driven in the
 constraints by an ``sg13g2_buf_4``, and the chip's driver must be at least
-as strong. The top's timing views give a shortest ``clk`` period of 9.44 ns
-at slow (hand-off views of dcdf63c), set by a path of the stream block
-(``u_axis.b_index`` to ``u_axis.c_word``) that sign-off reads with 0.437 ns
-of setup slack in that build.
+as strong. The top's timing views give a shortest period of 9.19 ns for
+``clk`` and 6.67 ns for ``pclk`` at slow (hand-off views of G7).
+The read-back and sign-off both find their worst setup path at slow from
+``u_evctl.ready_last`` to ``u_evctl.evt_ready``, with +0.577 ns and
++0.593 ns of slack. The path that sets the views' shortest period was not
+traced at G7.
 
 5. Resets and start-up
 ======================
@@ -269,7 +281,10 @@ Both are active low, assert asynchronously and are released inside the
 block through two-flop synchronizers. The chip needs no synchronizer of its
 own, and the constraints bound each reset to one ``clk`` period from its pin
 with no hold check. The consumer of the stream must be reset with
-``rst_n``.
+``rst_n``. A reset of the ``clk`` domain loses every event that was started
+and not yet sent whole, up to four (one for each bank), and
+``m_axis_tvalid`` falls with it, also within an event and without
+``m_axis_tlast`` (interface specification, section 6).
 
 After power-up, or after any ``rst_n``, the chip's software must follow
 the sequence below.
@@ -299,7 +314,7 @@ The budgets of the hand-off SDC are those of the specification. They
 count from the mean register arrival of the port's clock (section 4) and
 hold in both modes. The worst slack of each group over the three corners,
 read back from the hand-off views with each corner's own constraints and
-parasitics (``make handoff-check``, hand-off views of dcdf63c), is given
+parasitics (``make handoff-check``, hand-off views of G7), is given
 beside it, in mode ``func`` unless the row names ``shift``.
 
 .. table:: Port budgets and slack as delivered
@@ -307,18 +322,18 @@ beside it, in mode ``func`` unless the row names ``shift``.
    ===========================================  =========  ==========  ===========  ===========  ==========
    Ports                                        Clock      Input (ns)  Output (ns)  Worst setup  Worst hold
    ===========================================  =========  ==========  ===========  ===========  ==========
-   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.061 ns    +0.169 ns
-   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.343 ns    +0.266 ns
-   evt_ready                                    clk        -           3.9          +3.008 ns    +0.496 ns
-   m_axis_tready                                clk        3.9         -            +1.685 ns    +0.298 ns
-   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +3.896 ns    +0.243 ns
-   trig_in_data, trig_in_valid                  clk        5.3         -            +0.963 ns    +0.501 ns
-   trig_out_data, trig_out_valid                clk        -           5.3          +2.196 ns    +0.159 ns
-   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +18.134 ns   +0.165 ns
-   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +22.526 ns   +0.193 ns
-   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.489 ns    +0.187 ns
-   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.779 ns   +0.187 ns
-   rst_n, presetn                               none       9.71 bound  -            +8.914 ns    -
+   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.428 ns    +0.136 ns
+   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.619 ns    +0.179 ns
+   evt_ready                                    clk        -           3.9          +3.287 ns    +0.429 ns
+   m_axis_tready                                clk        3.9         -            +1.287 ns    +0.185 ns
+   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.040 ns    +0.162 ns
+   trig_in_data, trig_in_valid                  clk        5.3         -            +2.396 ns    +0.194 ns
+   trig_out_data, trig_out_valid                clk        -           5.3          +3.077 ns    +0.146 ns
+   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +17.729 ns   +0.289 ns
+   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +20.776 ns   +0.529 ns
+   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.312 ns    +0.162 ns
+   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.602 ns   +0.162 ns
+   rst_n, presetn                               none       9.71 bound  -            +9.006 ns    -
    ===========================================  =========  ==========  ===========  ===========  ==========
 
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 10 fF in
@@ -330,50 +345,51 @@ phase the cycle after setup), so it has no timing.
 The pass-through's second stage drives ``trig_out_data`` and
 ``trig_out_valid`` straight from its registers, against a minimum output
 delay of 0 from the mean register arrival. Those registers sit at the
-north ends of the channels, on branches of the top's tree that reached
-them 21 to 69 ps before the mean at slow and 21 to 40 ps before it at fast
-(in sign-off's timing of a build of ``828a3d4``), so their outputs had less
-hold than their own clock-to-output delay. The top's clock tree stage now
-puts a buffer in front of the clock pins of each leaf of the stage until
-the stage no longer leads the mean. In sign-off of the build of dcdf63c
-the stage's registers lie 10 ps before to 195 ps after the mean at slow
-and 6 to 63 ps after it at fast, within the port skew limit of 0.5 ns.
-The outputs' hold is given below, from sign-off's output hold items, and
-in the last row for a budget counted from the latest register of ``clk``,
-timed in a copy of sign-off's fast session with that register as the
-reference.
+north ends of the channels, on branches of the top's tree that reach them
+before the mean, which would leave their outputs less hold than their own
+clock-to-output delay. The top's clock tree stage therefore puts a buffer
+in front of the clock pins of each leaf of the stage until the stage no
+longer leads the mean. In run G7 that stage, on its estimate over a trial
+global route, found 17 leaves of 1 to 8 registers up to 69 ps ahead of the
+mean at slow and up to 33 ps ahead at fast. With one buffer each, they lie
+47 to 101 ps after the mean at slow and 14 to 62 ps after it at fast.
+Sign-off's port skew of ``clk`` at the top is 0.144 ns at slow, within its
+limit of 0.5 ns. Where the stage's registers lie under sign-off's own
+timing was not measured at G7. The outputs' hold is given below, from
+sign-off's output hold items, whose worst path ends at ``trig_out_data[32]``
+at every corner, and from the read-back (section 11.1).
 
-.. table:: Hold of trig_out_data and trig_out_valid (ns)
+.. table:: Hold of trig_out_data and trig_out_valid, run G7 (ns)
 
-   ==========================  ====================  ====================
-   Reference of the budget     Build of ``828a3d4``  Build of ``dcdf63c``
-   ==========================  ====================  ====================
-   Mean register, slow         +0.487                +0.541
-   Mean register, typ          +0.290                +0.323
-   Mean register, fast         +0.171                +0.200
-   Latest register, fast       +0.074                +0.140
-   ==========================  ====================  ====================
+   ==========================  ============  ============
+   Reference of the budget     Sign-off      Read-back
+   ==========================  ============  ============
+   Mean register, slow         +0.546        +0.436
+   Mean register, typ          +0.322        +0.247
+   Mean register, fast         +0.198        +0.146
+   Latest register, fast       not measured  not measured
+   ==========================  ============  ============
 
-The read-back takes the reference register's late clock arrival for a
-minimum output delay and credits the clock path shared with the launching
-register, where the sign-off timer takes the reference's early arrival, so
-it reads these outputs lower, at +0.467 ns, +0.181 ns and +0.159 ns on
-``trig_out_data`` at slow, typ and fast (section 11.1).
+The read-back reads these outputs 52 to 110 ps lower than sign-off. In run
+H2 a difference of this kind came from the read-back's timer, which takes
+the reference register's late clock arrival for a minimum output delay and
+credits the clock path shared with the launching register, where sign-off's
+timer takes the early arrival. The cause was not traced again at G7.
 
 7. Scan and test
 ================
 
 The block has 19 scan chains, each shifting on one clock. The chain
-lengths below are from the layout's chain reports (layouts L9 and R10).
+lengths below are from the layout's chain reports (run G7).
 
 .. table:: Scan chains
 
    =============  ===========================  =====  ======
    scan_in bits   Chain                        Clock  Length
    =============  ===========================  =====  ======
-   4q + i         chain i of ``u_quadq``       clk    1,360
-   16             top                          clk    2,582
-   17             top                          clk    2,581
+   4q + i         chain i of ``u_quadq``       clk    1,429
+   16             top                          clk    2,351
+   17             top                          clk    2,351
    18             top, APB block               pclk   115
    =============  ===========================  =====  ======
 
@@ -382,17 +398,19 @@ tester holds both at 1 and both resets inactive, and runs ``clk`` and
 ``pclk`` in phase at 40 ns. ``scan_en`` selects the scan path of every
 flop and is the test enable of every clock gate. ``scan_mode`` bypasses the
 two reset synchronizers. In functional operation both must be held at 0.
-The scan shift of every chain through the final netlists passed in run C5
-of G5.
+The scan shift of every chain through the final netlists of both levels
+passed in run G7.
 
 8. SRAMs
 ========
 
 The block contains 18 SRAM macros from library ``sg13g2_sram`` of the IHP
 SG13G2 kit: 16 ``RM_IHPSG13_1P_1024x32_c2_bm_bist``, four in each partition,
-and two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the top. Their layouts are
-merged into the block's GDS. The chip needs the kit's views of both macros
-(CDL, LEF, Liberty and Verilog), as the files ``*_srams.txt`` list.
+and two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the top, which hold the four
+output banks. Their layouts are merged into the block's GDS. The DRC and
+LVS of run G7 took them as the kit's black boxes and did not check inside
+them. The chip needs the kit's views of both macros (CDL, LEF, Liberty and
+Verilog), as the files ``*_srams.txt`` list.
 
 Every macro has ``A_DLY`` tied to 1 and its byte mask ``A_BM`` tied to all
 ones. All BIST pins are tied inactive, and no BIST or SRAM test port leaves
@@ -401,35 +419,36 @@ the block. The SRAMs are not on the scan chains.
 9. Antennas
 ===========
 
-The flow inserted antenna diodes (``sg13g2_antennanp``), 6 in each
-partition and 1,309 in the top, and the antenna checks of its detailed
-routing and of ``12_eco`` found no violation at either level (layouts L9
-and R10). In the partition, global and detailed routing added 3 diodes
-each. In the top, 1,275 diodes are placed before routing beside every
-partition input pin and every gate that a partition drives, because the
-partition's abstract carries no antenna data for the top's router. Routing
-added 32 more and the ECO stage 2. Every signal pin of the LEF views
-carries its partial metal area, gate area and maximum ratios, so that the
-chip's router can judge the wire that it adds at each pin. The kit's
-antenna deck in the stricter form of run A1, which
-counts no diode reached only through a higher metal, found no marker on
-the GDS of either level of G5, as on those of G3.
+The flow inserted antenna diodes (``sg13g2_antennanp``), 3 in each
+partition and 1,261 in the top, and the antenna checks of its detailed
+routing and of ``12_eco`` found no violation at either level (run G7). In
+the partition, global routing added 1 diode and detailed routing 2. In the
+top, 1,242 diodes are placed before routing beside every partition input
+pin and every gate that a partition drives. Detailed routing added 18 more
+and the ECO stage 1. Every signal pin of the LEF views carries its partial
+metal area, gate area and maximum ratios, so that the chip's router can
+judge the wire that it adds at each pin. The kit's antenna deck in the
+stricter form of run A1, which counts no diode reached only through a
+higher metal, found no marker on the GDS of either level of G7.
 
 10. Power at the workload
 =========================
 
 The sign-off command measured the power below on the final netlists with
-extracted parasitics, at the typical corner, while the testbench's
-workload ran at 9.71 ns. The top's figure counts each partition at its own
-run's figure.
+extracted parasitics, at the typical corner, with ``clk`` at 9.71 ns. The
+partition's figure comes from the workload run of its own testbench at its
+ports, and the top's from the workload run of the top's testbench. The
+top's figure counts each partition at the partition's own figure, not at
+its activity in the top's workload. The activity comes from simulation
+without cell delays, so glitch power is left out.
 
 .. table:: Power at the workload
 
    ========  ===========  ===========
    Level     Power        Run
    ========  ===========  ===========
-   wfc_quad  10.29 mW     Q11 (G5)
-   wfc_top   76.9 mW      T7 (G5)
+   wfc_quad  23.26 mW     G7
+   wfc_top   125.2 mW     G7
    ========  ===========  ===========
 
 11. Hand-off views
@@ -444,9 +463,11 @@ commit) records. ``make handoff-check`` reads each level's views back in
 one timing session for each mode and corner, with only that corner's
 views loaded, and ``make handoff-check-bad`` runs that check on broken
 copies of the partition's views and the SDC writer on broken copies of
-its constraints. The views and the checks that were run on them are
-listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``,
-``typ`` or ``fast`` and ``MODE`` ``func`` or ``shift``.
+its constraints. At G7 the manifest names run G7 and commit ``c872665``,
+with uncommitted changes in the clone (section 11.1), and both checks
+passed. The views and the checks that were run on them are listed below,
+for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
+``fast`` and ``MODE`` ``func`` or ``shift``.
 
 .. table:: Views of each level
 
@@ -454,10 +475,10 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``,
    File                      Content                          Checked with
    ========================  ===============================  ====================================
    NAME.gds                  merged layout, SRAMs and, for    DRC and LVS by the sign-off command,
-                             the top, the partitions          clean in runs Q11 and T7 of G5
+                             the top, the partitions          clean in run G7
    NAME.lef                  abstract: outline, pins as       the partition's by the top's layout
-                             placed, obstructions cut to the  and sign-off; the top's read once by
-                             outline, supply pins             the layout tool
+                             placed, obstructions cut to the  and sign-off, the top's by none
+                             outline, supply pins             beyond its writing
    NAME_CORNER.lib           timing view of the corner, with  ``make handoff-check``: every port
                              the corner's extracted wires     present at each corner, with arcs
    NAME_CORNER.latency       register clock arrival beside    none beyond its writing
@@ -467,7 +488,9 @@ listed below, for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``,
    NAME.v                    final netlist without            none beyond its writing
                              physical-only cells
    NAME_CORNER.spef          extracted parasitics of the      ``make handoff-check``: every driven
-                             corner                           net annotated
+                             corner                           net annotated, but for the
+                                                              partitions' unconnected ``q_bank``
+                                                              at the top (section 11.1)
    NAME_MODE_CORNER.sdc      stand-alone constraints of the   ``make handoff-check``: nothing
                              mode, with the corner's          unmatched, every endpoint timed,
                              reference registers              each reference register the one
@@ -499,13 +522,12 @@ reads nominal capacitance at every corner.
 The partition's LEF, Liberty, latency and SPEF files are the flow's own,
 written from its ``12_eco`` database, the views that the top was laid out
 and signed off against, and ``make handoff`` refuses a view older than the
-database handed off. The
-top's timing views are written from its final database with its func
-constraints, without the case analysis on ``scan_en`` and ``scan_mode``,
-so that the chip keeps the arcs of its scan and reset-bypass pins. Each
-corner's view is written in a session of its own, with that corner's
-extracted wires read back. ``build/handoff/sky130/`` holds the sky130 reference
-synthesis (netlist, timing report at ss, 1.60 V, 100 C and 80 MHz, area and
+database handed off. The top's timing views are written from its final
+database with its func constraints, without the case analysis on
+``scan_en`` and ``scan_mode``, so that the chip keeps the arcs of its scan
+and reset-bypass pins. Each corner's view is written in a session of its
+own, with that corner's extracted wires read back.
+``build/handoff/sky130/`` holds the sky130 reference synthesis (netlist, timing report at ss, 1.60 V, 100 C and 80 MHz, area and
 cell counts, and the unmapped-cell count). It is an estimate, because the
 sky130 SRAMs have typical timing only (``runs/sky130-reference.rst``).
 
@@ -516,105 +538,140 @@ The read-back times the standard cells with the open flow's copy of the
 kit's Liberty (revision 0.1.3), which sign-off reads, taken at run time
 from where that flow is installed. The kit's own revision 0.1.4 gives the
 pin capacitances as ranges, whose upper ends the timer takes for late
-paths, and with it the partition's worst setup slack at slow reads
-0.358 ns lower. The worst slacks of mode ``func`` from the read-back and
-from sign-off (checks ``slack``, ``clocks`` and ``electrical`` only) of the
-build of dcdf63c are given below.
+paths, so it reads setup slacks lower. That difference was not measured
+at G7.
 
-.. table:: Worst slacks of mode func, read-back against sign-off (ns)
+The read-back of G7 ran with a change to its script that commit
+``c872665`` does not hold. The change counts a partition output that the
+top leaves unconnected among the nets that nothing reads. Those are the
+bank tags ``q_bank`` of the four partitions, which the top reads only in an
+RTL assertion. With the committed script each session of the top would
+have failed on them as four drivers without parasitics.
 
-   ========  ======  ================  ===============  ===============  ==============
-   Level     Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
-   ========  ======  ================  ===============  ===============  ==============
-   wfc_quad  slow    +1.281            +1.348           +0.400           +0.399
-   wfc_quad  typ     +2.804            +2.806           +0.242           +0.241
-   wfc_quad  fast    +3.192            +3.193           +0.134           +0.133
-   wfc_top   slow    +0.420            +0.437           +0.402           +0.412
-   wfc_top   typ     +2.197            +2.187           +0.181           +0.241
-   wfc_top   fast    +2.867            +2.858           +0.136           +0.135
-   ========  ======  ================  ===============  ===============  ==============
+The worst slacks from the read-back and from sign-off are given below for
+each level, mode and corner (hand-off views of G7). Sign-off's figures are
+its setup and hold items, which leave out the paths to output ports (the
+pass-through's outputs are in section 6). The read-back's worst paths all
+end at registers.
 
-Mode ``shift`` reads the same holds. Its setup slacks at the top lie 82,
-44 and 26 ps below sign-off's at slow, typ and fast, and at the partition
-as in mode ``func``. The differences have three causes.
+.. table:: Worst slacks, read-back against sign-off, run G7 (ns)
 
-* The router's extraction reads somewhat more capacitance than
-  sign-off's on the same rules. With sign-off's SPEF files read in place
-  of the hand-off ones, every slack of both levels and modes comes within
-  3.4 ps of sign-off's, but for the top's hold at slow.
-* That hold, of the input path from ``adc_sample[131]`` into ``u_quad2``,
-  counts from the slow reference register of section 4, which lies
-  24.8 ps before the mean under sign-off's extraction. Sign-off reads the
-  path at +0.425 ns.
-* The router's timer takes a reference register's late clock arrival for
-  a minimum output delay and credits the clock path shared with the
-  launching register, where sign-off's timer takes the early arrival.
-  That gives the top's hold at typ, on ``trig_out_data[9]``, 0.060 ns
-  below sign-off's. OpenSTA reads +0.242 ns there from the same views.
+   ========  =====  ======  ================  ===============  ===============  ==============
+   Level     Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
+   ========  =====  ======  ================  ===============  ===============  ==============
+   wfc_quad  func   slow    +0.879            +0.956           +0.352           +0.358
+   wfc_quad  func   typ     +3.117            +3.119           +0.207           +0.209
+   wfc_quad  func   fast    +3.368            +3.370           +0.110           +0.112
+   wfc_quad  shift  slow    +31.170           +31.246          +0.352           +0.358
+   wfc_quad  shift  typ     +33.407           +33.409          +0.207           +0.209
+   wfc_quad  shift  fast    +33.658           +33.660          +0.110           +0.112
+   wfc_top   func   slow    +0.577            +0.593           +0.365           +0.393
+   wfc_top   func   typ     +2.924            +2.982           +0.220           +0.216
+   wfc_top   func   fast    +3.430            +3.421           +0.126           +0.108
+   wfc_top   shift  slow    +17.729           +17.778          +0.365           +0.393
+   wfc_top   shift  typ     +20.167           +20.193          +0.220           +0.216
+   wfc_top   shift  fast    +21.532           +21.547          +0.126           +0.108
+   ========  =====  ======  ================  ===============  ===============  ==============
+
+The partition's read-back lies within 6 ps of sign-off, but for its setup
+at slow, which reads 77 ps lower in mode ``func`` and 76 ps lower in mode
+``shift``, on the same path as sign-off's (``u_qout.fill[5]`` to
+``u_qout.q_data[10]``). The top's setup in mode
+``func`` reads 16 ps lower at slow and 58 ps lower at typ, and in mode
+``shift`` 15 to 49 ps lower, each on the same path as sign-off's. At fast
+in mode ``func`` it reads 9 ps higher, on the path from ``trig_in_data[15]``
+in both. The top's hold reads 28 ps lower at slow and 4 and 18 ps higher at
+typ and fast, each on another path than sign-off's worst. Note that at fast
+the read-back therefore gives 18 ps more hold margin than sign-off, whose
+worst hold path there runs from ``u_ldpath.cross_rdata[10]`` to the scan
+data pin of ``u_evctl.event_count[9]``.
+
+The differences were not traced at G7. In run H2, differences of the same
+kind came mostly from the router's extraction, which reads somewhat more
+capacitance than sign-off's on the same rules, and otherwise from the top's
+slow reference register and from the read-back timer's treatment of
+minimum output delays (section 6).
 
 12. Open items
 ==============
 
-The items below are open at run G5 (commit ``583af01``), but for items 5
-and 7, whose state is that of the hand-off views of dcdf63c.
+The items below are open at run G7 (commit ``c872665``). The event rate at
+2:1 with late pulses (DR-28 and DR-33) is closed. With the four banks of
+section 1 the top's sign-off bench of G7 sustains one event every 110.08
+cycles on the workload, 118.00 on ``late_pulse`` and 114.12 on
+``late_early``, against at most 128. The pass-through's hold in the
+hand-off views and the corners of the hand-off parasitics stay closed
+(sections 6 and 11.1).
 
 .. table:: Open items
 
    ==  ===========================================  =========================================
    #   Item                                         State
    ==  ===========================================  =========================================
-   1   Sign-off of both levels                      Run G5 gave OPEN at both levels. The
-                                                    partition (Q11) is open on its mutant
-                                                    bar alone (item 2), with setup
-                                                    +1.348 ns, hold +0.133 ns, DRC and LVS
-                                                    clean. The top (T7) is open on its
-                                                    levels check (item 3) and the
-                                                    workload's event spacing (item 4),
-                                                    with setup +1.043 ns, hold +0.147 ns,
-                                                    DRC and LVS clean, and every
-                                                    electrical item passed.
+   1   Sign-off of both levels                      Run G7 gave OPEN at both levels. The
+                                                    partition is open on its mutant bar
+                                                    alone (item 2), with setup +0.956 ns,
+                                                    hold +0.112 ns, DRC and LVS clean. The
+                                                    top is open on its levels check alone
+                                                    (item 3), with setup +0.593 ns, hold
+                                                    +0.108 ns, DRC and LVS clean, and every
+                                                    electrical item passed. Every project
+                                                    check passed. The release bars
+                                                    (``signoff run --release``) were not
+                                                    run on the views of G7, and release 1.0
+                                                    is not marked.
    2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
-                                                    85%), also by the partition's own
-                                                    testbench (run M3). None of the five
-                                                    survivors changes an output of the
-                                                    partition under its port rules. One, a
-                                                    channel clock gate held open, is
-                                                    caught only by the clock gating check
-                                                    of ``make sim``, which the sign-off
-                                                    testbench cannot run.
+                                                    85%) by the partition's own testbench,
+                                                    with the control draw at 20 of 20 and
+                                                    lines and branches covered 100%. None
+                                                    of the five survivors changes an output
+                                                    of the partition under its port rules:
+                                                    the clock gate of channel 1 held open
+                                                    (11), the peak window's complete flag
+                                                    one sample early (6), bit 0 of the
+                                                    divider's dividend (19), and the lost
+                                                    resets of a first-sample flag (17) and
+                                                    of the peak finder's cell widths (28).
+                                                    Survivor 11 is caught only by the clock
+                                                    gating check of ``make sim``, which the
+                                                    sign-off testbench cannot run. The
+                                                    top's draw passes (29 of 30).
    3   Levels check of the top                      Follows the partition's verdict, so it
                                                     stays open with item 2.
-   4   Event rate at 2:1 with late pulses           The workload gives 130.56 cycles per
-       (DR-28)                                      event against at most 128, and events
-                                                    whose channels complete their first
-                                                    word as late as the code lengths allow
-                                                    are sustained at 150.00 (run Q11 of
-                                                    G5). A start waits until every
-                                                    channel queue holds at most one word,
-                                                    and the single-port output banks bind
-                                                    next.
-   5   Hold at the pass-through outputs in the      Closed. The views of G5 gave -0.102 ns
-       hand-off views                               at fast, from one reference register
-                                                    for all corners. Each corner's SDC now
-                                                    has its own, and the second stage no
-                                                    longer leads the mean. The read-back
-                                                    gives +0.159 ns at fast and sign-off
-                                                    +0.200 ns (section 6).
-   6   Static IR drop with the chip's feed points   Not measured (section 3.2).
-   7   Corners of the hand-off parasitics           Closed. Each corner's SPEF is
-                                                    extracted as sign-off extracts it.
-                                                    The read-back lies within a few ps of
-                                                    sign-off, or differs by the figures of
-                                                    section 11.1 (up to 82 ps of setup at
-                                                    slow), which the router's extraction
-                                                    and timer account for.
-   8   Crossings in the timing views                The writer of the views leaves out
+   4   Static IR drop with the chip's feed points   Not measured (section 3.2).
+   5   Metal density                                The DRC of the sign-off command did not
+                                                    check density at either level of G7, so
+                                                    the block's density is left to the
+                                                    chip's own check.
+   6   Partition netlist against its RTL            The sign-off check passed, but the next
+                                                    states of 131 of the partition's 5,716
+                                                    registers (among them
+                                                    ``g_channel[0].u_calib.smp_y``) rest on
+                                                    64 random runs of 20,000 cycles, not on
+                                                    a proof. The final netlist is proved
+                                                    equal to the synthesized one for every
+                                                    register.
+   7   Crossings in the timing views                The writer of the top's views leaves out
                                                     exceptions with ``-through`` or ``-to``,
+                                                    and warned so for every corner of G7,
                                                     so the bounds between ``clk`` and
                                                     ``pclk`` may be timed too tightly there.
-   9   ``scan_en`` in the partition's timing view   The flow writes the partition's views
+   8   ``scan_en`` in the partition's timing view   The flow writes the partition's views
                                                     with ``scan_en`` held at 0, so they have
                                                     no arc on it. At the top the scan enable
                                                     into the partitions is timed only by
                                                     flat timing.
+   9   Read-back script                             The read-back of G7 passed only with a
+                                                    change to its script that commit
+                                                    ``c872665`` does not hold (section
+                                                    11.1).
+   10  Hold of the hand-off views at fast           The top's read-back gives 18 ps more
+                                                    hold margin at fast than sign-off
+                                                    (section 11.1). The cause was not
+                                                    traced.
+   11  Register arrival files of the partition      They give the late arrival, yet read
+                                                    57 ps before the midway mean at slow
+                                                    (section 4). The top's clock tree stage
+                                                    balanced its tree against them. The
+                                                    cause was not traced.
    ==  ===========================================  =========================================
