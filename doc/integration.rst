@@ -465,7 +465,7 @@ views loaded, and ``make handoff-check-bad`` runs that check on broken
 copies of the partition's views and the SDC writer on broken copies of
 its constraints. At G7 the manifest names run G7 and commit ``c872665``,
 with uncommitted changes in the clone (section 11.1), and both checks
-passed. The views and the checks that were run on them are listed below,
+passed with the read-back script of commit ``f22a169``. The views and the checks that were run on them are listed below,
 for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
 ``fast`` and ``MODE`` ``func`` or ``shift``.
 
@@ -661,10 +661,13 @@ hand-off views and the corners of the hand-off parasitics stay closed
                                                     no arc on it. At the top the scan enable
                                                     into the partitions is timed only by
                                                     flat timing.
-   9   Read-back script                             The read-back of G7 passed only with a
-                                                    change to its script that commit
-                                                    ``c872665`` does not hold (section
-                                                    11.1).
+   9   Read-back script                             The read-back of G7 passed with the
+                                                    script of commit ``f22a169``, which
+                                                    lists an unconnected output of a
+                                                    partition as read by nothing. Commit
+                                                    ``c872665`` of the views failed it on
+                                                    the four ``q_bank`` pins (section 11.1,
+                                                    ``runs/handoff-03.rst``).
    10  Hold of the hand-off views at fast           The top's read-back gives 18 ps more
                                                     hold margin at fast than sign-off
                                                     (section 11.1). The cause was not

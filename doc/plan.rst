@@ -61,7 +61,8 @@ first word is complete with sample 50 at the latest. Such a channel can
 still give exactly 2:1, because samples 51 to 63 can carry the other 320 of
 its 384 bits (escape codes, with Umax of 11 or more). At the other extreme
 the first word is complete with sample 2, and the credit of section 3.7
-lets five words out by sample 7. Run ``late_pulse`` sends events of the
+lets five words out as soon as the codes fill them (by sample 13 with Umax
+of 11). Run ``late_pulse`` sends events of the
 first kind back to back.
 
 The table below gives the timing of one such late event on all 16 channels,
@@ -136,10 +137,11 @@ The stall row is the worst over stall lengths of 24 to 60 cycles of
 sequences mix late events with first words at samples 2 to 50 and early
 events, per event or per channel.
 
-The RTL change of sections 3.7, 3.8 and 4.1 to 4.3 follows. Runs
-``late_pulse`` and ``workload``, runs of at least 200 events of the
-sequences above, ``late_pulse`` after one short stall, and a run under
-stream back-pressure will measure it.
+The testbench measures the built design with the runs of section 10. In run
+G7 (``runs/signoff-04.rst``) they gave 118.00 cycles per event on
+``late_pulse``, 114.12 on ``late_early`` (late and early events, the
+figure over events 100 to 199 of 208), 118.00 on ``stall_gaps`` after a
+28-cycle stall of the stream, and 110.08 on the workload.
 
 3. Partition units
 ==================
