@@ -617,9 +617,10 @@ hand-off views and the corners of the hand-off parasitics stay closed
                                                     +0.108 ns, DRC and LVS clean, and every
                                                     electrical item passed. Every project
                                                     check passed. The release bars
-                                                    (``signoff run --release``) were not
-                                                    run on the views of G7, and release 1.0
-                                                    is not marked.
+                                                    (``signoff run --release``, run X2)
+                                                    fail on those two items alone, and
+                                                    release 1.0 is made from these views
+                                                    without sign-off.
    2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
                                                     85%) by the partition's own testbench,
                                                     with the control draw at 20 of 20 and
