@@ -89,6 +89,7 @@ until the run reaches the stage that gives them.
    A2   c872665  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-04.rst``
    H3   c872665  hand-off views read back  both      -       -       -        -         -    -              ``handoff-03.rst``
    X2   c872665  release bars, FAIL        both      -       -       -        -         0    -              ``release-02.rst``
+   K1   1e6dd9d  clean rebuild, release    both      +0.593  0       +0.108   -         0    -              ``rebuild-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -140,4 +141,5 @@ fillers.
 G6 and G7 are whole ``make signoff`` runs in fresh clones. G6 was stopped
 during the top's sign-off once the partition's clock check had failed. The
 flow's slacks of L11 and R12 are the ECO stage's own final report. H3 reads
-the hand-off views of G7 back, and X2 runs the release bars on them.
+the hand-off views of G7 back, and X2 runs the release bars on them. K1
+rebuilds release 1.0 from a clean checkout, bit for bit as G7.
