@@ -15,10 +15,14 @@ HANDOFF_QUAD    := $(HANDOFF_DIR)/wfc_quad
 HANDOFF_TOP     := $(HANDOFF_DIR)/wfc_top
 HANDOFF_SKY130  := $(HANDOFF_DIR)/sky130
 
+# The open flow's copy of the kit's cell Liberty, which sign-off reads.
+# The views are written and read back with it (flow/handoff/cell_libs.tcl).
+HANDOFF_CELL_LIBS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+
 # $(call level_views,folder,design)
 level_views = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_physical.v $(1)/$(2)_srams.txt \
-              $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).latency \
-                $(1)/$(2)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode)_$(corner).sdc))
+              $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).latency $(1)/$(2)_$(corner).spef \
+                $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode)_$(corner).lib $(1)/$(2)_$(mode)_$(corner).sdc))
 
 HANDOFF_SKY130_FILES := $(addprefix $(HANDOFF_SKY130)/,wfc_top_sky130.v wfc_top_sky130_timing.txt \
                           wfc_top_sky130_summary.txt wfc_top_sky130_cells.txt README.txt)
@@ -34,7 +38,8 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)/logs $(@D)
 	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/ FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(THREADS) FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
-	FLOW_STAGE=$(HANDOFF_STAGE) FLOW_SDC=$(2) FLOW_BLOCK_LIB="$(3)" FLOW_WORK=$(HANDOFF_WORK)/$(1) $(6) \
+	FLOW_STAGE=$(HANDOFF_STAGE) FLOW_SDC=$(2) FLOW_BLOCK_LIB="$(3)" FLOW_WORK=$(HANDOFF_WORK)/$(1) \
+	FLOW_CELL_LIBS=$(HANDOFF_CELL_LIBS) $(6) \
 	$(PNR_RUN) -log $(HANDOFF_WORK)/logs/$(5).log $(4) > /dev/null \
 	  || (tail -n 20 $(HANDOFF_WORK)/logs/$(5).log; exit 1)
 endef
@@ -43,8 +48,8 @@ endef
 # Partition
 # ------------------------------------------------------------------
 
-# The abstract, timing views and parasitics are the flow's own, the
-# ones that the top was laid out and signed off against.
+# The abstract and the layout are the flow's own, the ones that the top
+# was laid out and signed off against.
 QUAD_STAGE := $(QUAD_DIR)/$(HANDOFF_STAGE)
 
 # A view of the flow must be newer than the database handed off, so
@@ -62,15 +67,6 @@ $(HANDOFF_QUAD)/wfc_quad.gds: $(QUAD_GDS)
 $(HANDOFF_QUAD)/wfc_quad.lef: $(QUAD_LEF)
 	$(call handoff_copy,$(QUAD_STAGE).odb)
 
-$(HANDOFF_QUAD)/wfc_quad_%.lib: $(QUAD_DIR)/wfc_quad_%.lib
-	$(call handoff_copy,$(QUAD_STAGE).odb)
-
-$(HANDOFF_QUAD)/wfc_quad_%.latency: $(QUAD_DIR)/wfc_quad_%.latency
-	$(call handoff_copy,$(QUAD_STAGE).odb)
-
-$(HANDOFF_QUAD)/wfc_quad_%.spef: $(QUAD_DIR)/wfc_quad_%.spef
-	$(call handoff_copy,$(QUAD_STAGE).odb)
-
 $(HANDOFF_QUAD)/wfc_quad_physical.v: $(QUAD_STAGE).odb
 	@mkdir -p $(@D)
 	cp $(QUAD_STAGE).v $@
@@ -78,12 +74,42 @@ $(HANDOFF_QUAD)/wfc_quad_physical.v: $(QUAD_STAGE).odb
 $(HANDOFF_QUAD)/wfc_quad.v $(HANDOFF_QUAD)/wfc_quad_srams.txt &: $(QUAD_STAGE).odb flow/handoff/netlist.tcl
 	$(call handoff_session,quad,$(QUAD_SDC),,flow/handoff/netlist.tcl,quad_netlist,FLOW_VIEWS=$(HANDOFF_QUAD))
 
+# The hand-off parasitics are extracted from the final DEF by OpenROAD's
+# extractor, which sign-off runs with the same rules. The
+# router's own extraction, which the layout stages and the flow's views
+# use, reads up to half again as much capacitance on some clock nets.
+# $(call handoff_extract,level,design,folder,block abstract)
+define handoff_extract
+	@mkdir -p $(HANDOFF_WORK)/logs $(3)
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(FLOW_BUILD)/$(1)/$(HANDOFF_STAGE).def FLOW_BLOCK_LEF="$(4)" \
+	FLOW_VIEWS=$(3) FLOW_DESIGN=$(2) \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/handoff/extract.tcl > $(HANDOFF_WORK)/logs/$(1)_extract.log 2>&1 \
+	  || (tail -n 20 $(HANDOFF_WORK)/logs/$(1)_extract.log; exit 1)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUAD)/wfc_quad_$(corner).spef) &: $(QUAD_STAGE).odb \
+  flow/handoff/extract.tcl
+	$(call handoff_extract,quad,wfc_quad,$(HANDOFF_QUAD))
+
+# Each mode and corner has a timing view of its own, written in a
+# session of its own. The func session also writes the corner's register
+# clock arrival.
+# $(call handoff_view,level,folder,design,database,sdc,mode,corner[,block folder])
+define handoff_view
+$(2)/$(3)_$(6)_$(7).lib $(if $(filter func,$(6)),$(2)/$(3)_$(7).latency) &: $(4) $(5) flow/handoff/views.tcl \
+  flow/handoff/cell_libs.tcl $(2)/$(3)_$(7).spef $(if $(8),$(8)/wfc_quad_$(6)_slow.lib $(8)/wfc_quad_$(6)_$(7).lib)
+	$$(call handoff_session,$(1),$(5),$(if $(8),$(8)/wfc_quad_$(6)_slow.lib),flow/handoff/views.tcl,$(1)_view_$(6)_$(7),FLOW_VIEWS=$(2) FLOW_MODE=$(6) FLOW_CORNER=$(7))
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(call handoff_view,quad,$(HANDOFF_QUAD),wfc_quad,$(QUAD_STAGE).odb,$(QUAD_SDC),$(mode),$(corner)))))
+
 # Each mode and corner has constraints of its own, whose port budgets
 # count from the register nearest that corner's mean clock arrival.
 # $(call handoff_sdc,level,folder,design,database,sdc,mode,corner[,block folder])
 define handoff_sdc
-$(2)/$(3)_$(6)_$(7).sdc: $(4) $(5) flow/handoff/sdc.tcl $(2)/$(3)_$(7).spef $(if $(8),$(8)/wfc_quad_$(7).lib)
-	$$(call handoff_session,$(1),$(5),$(if $(8),$(8)/wfc_quad_slow.lib),flow/handoff/sdc.tcl,$(1)_sdc_$(6)_$(7),FLOW_VIEWS=$(2) FLOW_MODE=$(6) FLOW_CORNER=$(7) FLOW_SDC_OUT=$$@)
+$(2)/$(3)_$(6)_$(7).sdc: $(4) $(5) flow/handoff/sdc.tcl flow/handoff/cell_libs.tcl $(2)/$(3)_$(7).spef $(if $(8),$(8)/wfc_quad_$(6)_$(7).lib)
+	$$(call handoff_session,$(1),$(5),$(if $(8),$(8)/wfc_quad_$(6)_slow.lib),flow/handoff/sdc.tcl,$(1)_sdc_$(6)_$(7),FLOW_VIEWS=$(2) FLOW_MODE=$(6) FLOW_CORNER=$(7) FLOW_SDC_OUT=$$@)
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
@@ -94,28 +120,30 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
 # ------------------------------------------------------------------
 
 # The top's views are written from its final database as the
-# partition's are, against the partition's hand-off views.
+# partition's are, against the partition's hand-off views of the same
+# mode and corner.
 TOP_STAGE := $(TOP_DIR)/$(HANDOFF_STAGE)
-TOP_BLOCK := $(HANDOFF_QUAD)/wfc_quad_slow.lib
 
 $(HANDOFF_TOP)/wfc_top.gds: $(TOP_DIR)/wfc_top.gds $(TOP_STAGE).odb
 	$(call handoff_copy,$(TOP_STAGE).odb)
 
-$(HANDOFF_TOP)/wfc_top.lef $(HANDOFF_TOP)/wfc_top_slow.lib $(HANDOFF_TOP)/wfc_top_slow.spef \
-$(HANDOFF_TOP)/wfc_top_slow.latency &: $(TOP_STAGE).odb flow/top/abstract.tcl $(TOP_BLOCK)
-	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/top/abstract.tcl,top_abstract_slow,FLOW_VIEWS=$(HANDOFF_TOP) FLOW_CORNER=slow)
+$(HANDOFF_TOP)/wfc_top.lef: $(TOP_STAGE).odb flow/top/abstract.tcl
+	$(call handoff_session,top,$(TOP_SDC),,flow/top/abstract.tcl,top_abstract,FLOW_VIEWS=$(HANDOFF_TOP))
 
-$(HANDOFF_TOP)/wfc_top_%.lib $(HANDOFF_TOP)/wfc_top_%.spef $(HANDOFF_TOP)/wfc_top_%.latency: $(TOP_STAGE).odb \
-  flow/top/abstract.tcl $(TOP_BLOCK) $(HANDOFF_QUAD)/wfc_quad_%.lib
-	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/top/abstract.tcl,top_abstract_$*,FLOW_VIEWS=$(HANDOFF_TOP) FLOW_CORNER=$*)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/wfc_top_$(corner).spef) &: $(TOP_STAGE).odb \
+  flow/handoff/extract.tcl $(QUAD_LEF)
+	$(call handoff_extract,top,wfc_top,$(HANDOFF_TOP),$(QUAD_LEF))
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(call handoff_view,top,$(HANDOFF_TOP),wfc_top,$(TOP_STAGE).odb,$(TOP_SDC),$(mode),$(corner),$(HANDOFF_QUAD)))))
 
 $(HANDOFF_TOP)/wfc_top_physical.v: $(TOP_STAGE).odb
 	@mkdir -p $(@D)
 	cp $(TOP_STAGE).v $@
 
 $(HANDOFF_TOP)/wfc_top.v $(HANDOFF_TOP)/wfc_top_srams.txt &: $(TOP_STAGE).odb flow/handoff/netlist.tcl \
-  $(TOP_BLOCK) $(HANDOFF_QUAD)/wfc_quad_srams.txt
-	$(call handoff_session,top,$(TOP_SDC),$(TOP_BLOCK),flow/handoff/netlist.tcl,top_netlist,FLOW_VIEWS=$(HANDOFF_TOP))
+  $(HANDOFF_QUAD)/wfc_quad_func_slow.lib $(HANDOFF_QUAD)/wfc_quad_srams.txt
+	$(call handoff_session,top,$(TOP_SDC),$(HANDOFF_QUAD)/wfc_quad_func_slow.lib,flow/handoff/netlist.tcl,top_netlist,FLOW_VIEWS=$(HANDOFF_TOP))
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
   $(call handoff_sdc,top,$(HANDOFF_TOP),wfc_top,$(TOP_STAGE).odb,$(TOP_SDC),$(mode),$(corner),$(HANDOFF_QUAD)))))
@@ -174,26 +202,21 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 # ------------------------------------------------------------------
 
 # Each level's delivered views are read in one timing session a mode
-# and corner, the partition's hand-off views standing in for it at the
-# top. The partition's own timing views were written with scan_en held
-# at 0 in mode func, and scan_mode reaches nothing in it, so neither has
-# arcs.
+# and corner, the partition's hand-off views of that mode and corner
+# standing in for it at the top. The views of mode shift are written with
+# scan_en and scan_mode held at 1, so those have no arcs there, and
+# scan_mode reaches nothing in the partition.
 #
-# Sign-off times the cells with the open flow's copy of the kit's
-# Liberty. The kit's own later revision gives the pin capacitances as
-# ranges, whose upper ends make long paths about 5% slower, so the
-# read-back takes sign-off's copy, to be comparable with it.
-HANDOFF_CELL_LIBS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 
 handoff-check: SHELL := /bin/bash
 handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$(HANDOFF_TOP),wfc_top)
 	@mkdir -p $(HANDOFF_CHECK)
 	@python3 scripts/handoff_check.py --design wfc_quad --views $(HANDOFF_QUAD) --unread scan_mode \
-	  --held scan_en --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_quad \
+	  --held shift:scan_en --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_quad \
 	  | tee $(HANDOFF_CHECK)/wfc_quad.txt; \
 	quad=$${PIPESTATUS[0]}; \
 	python3 scripts/handoff_check.py --design wfc_top --views $(HANDOFF_TOP) --block-views $(HANDOFF_QUAD) \
-	  --unread apb_penable --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_top \
+	  --unread apb_penable --held shift:scan_en shift:scan_mode --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_top \
 	  | tee $(HANDOFF_CHECK)/wfc_top.txt; \
 	top=$${PIPESTATUS[0]}; \
 	exit $$(( quad || top ))
@@ -203,5 +226,6 @@ handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$
 handoff-check-bad: $(call level_views,$(HANDOFF_QUAD),wfc_quad)
 	@status=0; \
 	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(TIMER_RUN)' $(HANDOFF_CELL_LIBS) || status=1; \
-	tests/handoff_sdc_bad.sh $(FLOW_BUILD) $(HANDOFF_STAGE) $(HANDOFF_QUAD) $(QUAD_SDC) '$(TIMER_RUN)' || status=1; \
+	tests/handoff_sdc_bad.sh $(FLOW_BUILD) $(HANDOFF_STAGE) $(HANDOFF_QUAD) $(QUAD_SDC) '$(TIMER_RUN)' \
+	  $(HANDOFF_CELL_LIBS) || status=1; \
 	exit $$status

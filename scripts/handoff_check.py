@@ -51,16 +51,18 @@ def liberty_pins(path):
     return pins
 
 
-def judge_liberty(report, args, corner, ports):
-    view = Path(args.views) / f"{args.design}_{corner}.lib"
+def judge_liberty(report, args, mode, corner, ports):
+    view = Path(args.views) / f"{args.design}_{mode}_{corner}.lib"
     pins = liberty_pins(view)
     missing = [port for port in ports if port not in pins]
     figure = f"{len(ports) - len(missing)} of {len(ports)} ports in {view.name}"
-    report.add(f"liberty {corner} ports", not missing, figure + (f", missing {', '.join(missing[:5])}" if missing else ""))
+    report.add(f"liberty {mode} {corner} ports", not missing,
+               figure + (f", missing {', '.join(missing[:5])}" if missing else ""))
+    held = [entry.split(":", 1)[1] for entry in args.held if entry.split(":", 1)[0] == mode]
     bare = [port for port in ports if pins.get(port, 0) == 0]
-    allowed = [port for port in bare if port in args.unread + args.held]
+    allowed = [port for port in bare if port in args.unread + held]
     other = [port for port in bare if port not in allowed]
-    report.add(f"liberty {corner} arcs", not other,
+    report.add(f"liberty {mode} {corner} arcs", not other,
                f"{len(ports) - len(bare)} ports with arcs"
                + (f", without arcs as allowed: {' '.join(allowed)}" if allowed else "")
                + (f", without arcs: {' '.join(other[:8])}" if other else ""))
@@ -93,9 +95,9 @@ def run_session(args, mode, corner, work):
     clocks = references(sdc)
     libs = kit_libs(kit, corner, args.cell_libs and Path(args.cell_libs))
     if args.block_views:
-        blocks = sorted(Path(args.block_views).glob(f"*_{corner}.lib"))
+        blocks = sorted(Path(args.block_views).glob(f"*_{mode}_{corner}.lib"))
         if not blocks:
-            raise CheckError(f"no {corner} timing view in {args.block_views}")
+            raise CheckError(f"no {mode} {corner} timing view in {args.block_views}")
         libs += blocks
     env = dict(os.environ,
                CHECK_DESIGN=args.design,
@@ -181,6 +183,8 @@ def judge_session(report, args, mode, corner, status, rows, text, log, clocks):
                + (f", bounded by a maximum delay only: {' '.join(bounded)}" if bounded else ""))
 
     judge_references(report, session, rows, clocks)
+    if mode == "func":
+        judge_latency(report, args, corner, rows, clocks)
 
     # Worst slacks, reported
     figures = []
@@ -188,6 +192,12 @@ def judge_session(report, args, mode, corner, status, rows, text, log, clocks):
         found = [row for row in rows if row[:2] == ["slack", check]]
         figures.append(f"{check} {number(found[0][2]):+.3f} ns" if len(found) == 1 else f"{check} none")
     report.add(f"{session} slack", all("none" not in figure for figure in figures), ", ".join(figures) + " (reported)")
+    figures = []
+    for check in ("setup", "hold"):
+        found = [row for row in rows if row[:2] == ["inner_slack", check]]
+        figures.append(f"{check} {number(found[0][2]):+.3f} ns at {found[0][3]}" if len(found) == 1 else f"{check} none")
+    report.add(f"{session} slack without outputs", all("none" not in figure for figure in figures),
+               ", ".join(figures) + " (reported)")
     # Worst slack at each group of ports, reported
     groups = {}
     for row in rows:
@@ -229,6 +239,35 @@ def judge_references(report, session, rows, clocks):
                    f"{off * 1e3:.1f} ps off (nearest {nearest * 1e3:.1f} ps)")
 
 
+# The register clock arrival beside the views must be the mean that
+# the budgets count from, to within a picosecond.
+def judge_latency(report, args, corner, rows, clocks):
+    path = need_file(Path(args.views) / f"{args.design}_{corner}.latency", f"{corner} clock arrival")
+    written = {}
+    clock = None
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise CheckError(f"unreadable line in {path.name}: {line!r}")
+        if fields[0] == "clock":
+            clock = fields[1]
+        elif fields[0] == "mean_ns":
+            if clock is None:
+                raise CheckError(f"{path.name} gives a mean before naming its clock")
+            written[clock] = number(fields[1])
+    for clock in clocks:
+        arrivals = [(number(row[3]) + number(row[4])) / 2 for row in rows
+                    if row[0] == "arrival" and row[1] == clock]
+        if clock not in written or not arrivals:
+            report.add(f"func {corner} latency {clock}", False,
+                       f"{path.name} gives no mean of {clock}" if clock not in written else f"no arrival of {clock}")
+            continue
+        mean = sum(arrivals) / len(arrivals)
+        off = written[clock] - mean
+        report.add(f"func {corner} latency {clock}", abs(off) <= NEAREST_NS,
+                   f"{path.name} {written[clock]:.4f} ns, read-back mean {mean:.4f} ns, {off * 1e3:+.1f} ps")
+
+
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
@@ -240,7 +279,8 @@ def main():
     parser.add_argument("--block-views", help="hand-off folder of the block placed in this level")
     parser.add_argument("--unread", nargs="*", default=[], help="inputs that nothing reads, so they have no arc")
     parser.add_argument("--held", nargs="*", default=[],
-                        help="inputs held by case analysis when the view was written, so they have no arc")
+                        help="MODE:INPUT, an input held by case analysis when that mode's view was written, "
+                             "so it has no arc there")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--cell-libs", help="folder of the standard cells' Liberty files, the kit's by default")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script named after it")
@@ -259,9 +299,10 @@ def main():
                 ports = judge_session(report, args, mode, corner, *run_session(args, mode, corner, work)) or ports
         if not ports:
             report.add("ports", False, "no port list from the netlist")
-        for corner in args.corners:
-            if ports:
-                judge_liberty(report, args, corner, ports)
+        for mode in args.modes:
+            for corner in args.corners:
+                if ports:
+                    judge_liberty(report, args, mode, corner, ports)
     except (OSError, ValueError, IndexError, CheckError) as error:
         report.add("check ran", False, f"{type(error).__name__}: {error}")
 

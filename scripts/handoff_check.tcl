@@ -111,6 +111,19 @@ foreach {clock reference} $::env(CHECK_REFERENCES) {
 
 result slack setup [worst_slack -max]
 result slack hold  [worst_slack -min]
+
+# Sign-off's setup and hold items leave out the paths to output ports,
+# which its port budgets judge, so the worst path to any other endpoint
+# is reported beside the worst of all.
+foreach {check side} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+      result inner_slack $check [get_property $path slack] [get_full_name $end]
+      break
+    }
+  }
+}
 report_checks -path_delay max -group_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3
 

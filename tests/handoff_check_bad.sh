@@ -18,7 +18,7 @@ if [ $# -eq 3 ]; then
 fi
 design=wfc_quad
 
-for file in "$views/${design}_func_slow.sdc" "$views/${design}_physical.v" "$views/${design}_slow.lib"; do
+for file in "$views/${design}_func_slow.sdc" "$views/${design}_physical.v" "$views/${design}_func_slow.lib" "$views/${design}_slow.latency"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     echo "TEST FAIL"
@@ -42,7 +42,7 @@ copy_views() {
 run_check() {
   local case=$1 use=$2
   shift 2
-  python3 scripts/handoff_check.py --design $design --views "$work/$case" --unread scan_mode --held scan_en \
+  python3 scripts/handoff_check.py --design $design --views "$work/$case" --unread scan_mode --held shift:scan_en \
     "${cell_libs[@]}" --timer "$use" --work "$work/$case.work" "$@" >"$work/$case.log" 2>&1
 }
 
@@ -102,11 +102,30 @@ grep -v '^set_output_delay' "$views/${design}_shift_typ.sdc" | replace no_output
 run_check no_output_delay "$timer" --modes shift --corners typ
 expect_failure no_output_delay "shift typ endpoints" "unconstrained endpoints"
 
-# One port is missing from the typical timing view.
+# One port is missing from the typical timing view of mode func.
 copy_views missing_pin
-sed 's/pin("q_busy")/pin("q_busz")/' "$views/${design}_typ.lib" | replace missing_pin ${design}_typ.lib
+sed 's/pin("q_busy")/pin("q_busz")/' "$views/${design}_func_typ.lib" | replace missing_pin ${design}_func_typ.lib
 run_check missing_pin "$timer" --modes func --corners typ
-expect_failure missing_pin "liberty typ ports" "missing q_busy"
+expect_failure missing_pin "liberty func typ ports" "missing q_busy"
+
+# The func view at typ has no arcs on scan_en, as if scan_en had been
+# held at 0 when it was written.
+copy_views held_scan_en
+python3 -c 'import re, sys; text = open(sys.argv[1]).read()
+start = text.index("pin(\"scan_en\")"); end = text.index("pin(", start + 4)
+body = re.sub(r"\n(\s*)timing\s*\(\s*\)\s*\{.*?\n\1\}", "", text[start:end], flags=re.S)
+print(text[:start] + body + text[end:], end="")' \
+  "$views/${design}_func_typ.lib" | replace held_scan_en ${design}_func_typ.lib
+run_check held_scan_en "$timer" --modes func --corners typ
+expect_failure held_scan_en "liberty func typ arcs" "without arcs: scan_en"
+
+# The register clock arrival beside the slow views is the late arrival
+# without the constraints' driving cell, 57 ps before the mean.
+copy_views late_latency
+awk '$1 == "mean_ns" { printf "mean_ns %.4f\n", $2 - 0.057; next } { print }' "$views/${design}_slow.latency" \
+  | replace late_latency ${design}_slow.latency
+run_check late_latency "$timer" --modes func --corners slow
+expect_failure late_latency "func slow latency clk" "-57.0 ps"
 
 # The fast func budgets count from the register farthest from the fast
 # mean clock arrival, as read in the clean run.

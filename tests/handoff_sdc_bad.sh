@@ -5,8 +5,8 @@
 
 set -u
 
-if [ $# -ne 5 ]; then
-  echo "usage: handoff_sdc_bad.sh FLOW_BUILD STAGE PARTITION_HANDOFF_FOLDER SDC TIMER"
+if [ $# -ne 6 ]; then
+  echo "usage: handoff_sdc_bad.sh FLOW_BUILD STAGE PARTITION_HANDOFF_FOLDER SDC TIMER CELL_LIBERTY_FOLDER"
   echo "TEST FAIL"
   exit 1
 fi
@@ -15,6 +15,7 @@ stage=$2
 views=$3
 sdc=$4
 timer=$5
+cell_libs=$6
 
 for file in "$flow_build/quad/$stage.odb" "$views/wfc_quad_slow.spef" "$sdc"; do
   if [ ! -f "$file" ]; then
@@ -32,7 +33,7 @@ failures=0
 run_writer() {
   FLOW_LEVEL=quad FLOW_OUT=$flow_build/quad/ FLOW_PLATFORM=$flow_build/platform FLOW_THREADS=1 FLOW_STAGE=$stage \
   FLOW_SDC=$2 FLOW_BLOCK_LIB= FLOW_WORK=$work/$1.work FLOW_VIEWS=$views FLOW_MODE=func FLOW_CORNER=slow \
-  FLOW_SDC_OUT=$work/$1.sdc \
+  FLOW_SDC_OUT=$work/$1.sdc FLOW_CELL_LIBS=$cell_libs \
     $timer flow/handoff/sdc.tcl >"$work/$1.log" 2>&1
 }
 

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common setup.tcl]
+source [file join [file dirname [file normalize [info script]]] cell_libs.tcl]
 
 set stage     $::env(FLOW_STAGE)
 set mode      $::env(FLOW_MODE)
