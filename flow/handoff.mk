@@ -19,6 +19,11 @@ HANDOFF_SKY130  := $(HANDOFF_DIR)/sky130
 # The views are written and read back with it (flow/handoff/cell_libs.tcl).
 HANDOFF_CELL_LIBS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 
+# The read-back runs in OpenSTA, the timer that sign-off runs. The
+# router's timer reads the hold of outputs whose budget counts from a
+# reference register up to 140 ps lower (run H4).
+HANDOFF_TIMER ?= sta -no_init -no_splash -exit
+
 # $(call level_views,folder,design)
 level_views = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_physical.v $(1)/$(2)_srams.txt \
               $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).latency $(1)/$(2)_$(corner).spef \
@@ -212,11 +217,11 @@ handoff-check: SHELL := /bin/bash
 handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$(HANDOFF_TOP),wfc_top)
 	@mkdir -p $(HANDOFF_CHECK)
 	@python3 scripts/handoff_check.py --design wfc_quad --views $(HANDOFF_QUAD) --unread scan_mode \
-	  --held shift:scan_en --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_quad \
+	  --held shift:scan_en --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK)/wfc_quad \
 	  | tee $(HANDOFF_CHECK)/wfc_quad.txt; \
 	quad=$${PIPESTATUS[0]}; \
 	python3 scripts/handoff_check.py --design wfc_top --views $(HANDOFF_TOP) --block-views $(HANDOFF_QUAD) \
-	  --unread apb_penable --held shift:scan_en shift:scan_mode --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(TIMER_RUN)' --work $(HANDOFF_CHECK)/wfc_top \
+	  --unread apb_penable --held shift:scan_en shift:scan_mode --cell-libs $(HANDOFF_CELL_LIBS) --timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK)/wfc_top \
 	  | tee $(HANDOFF_CHECK)/wfc_top.txt; \
 	top=$${PIPESTATUS[0]}; \
 	exit $$(( quad || top ))
@@ -225,7 +230,7 @@ handoff-check: $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views,$
 # writer against broken copies of its constraints. Both tests run.
 handoff-check-bad: $(call level_views,$(HANDOFF_QUAD),wfc_quad)
 	@status=0; \
-	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(TIMER_RUN)' $(HANDOFF_CELL_LIBS) || status=1; \
+	tests/handoff_check_bad.sh $(HANDOFF_QUAD) '$(HANDOFF_TIMER)' $(HANDOFF_CELL_LIBS) || status=1; \
 	tests/handoff_sdc_bad.sh $(FLOW_BUILD) $(HANDOFF_STAGE) $(HANDOFF_QUAD) $(QUAD_SDC) '$(TIMER_RUN)' \
 	  $(HANDOFF_CELL_LIBS) || status=1; \
 	exit $$status

@@ -23,7 +23,7 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 SRAMS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
-UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] .*(not found|does nothing|matches nothing|no (pins|ports|cells|nets|clocks) match).*$",
+UNMATCHED = re.compile(r"^(\[WARNING STA-\d+\]|Warning \d+:) .*(not found|does nothing|matches nothing|no (pins|ports|cells|nets|clocks) match).*$",
                        re.M)
 
 

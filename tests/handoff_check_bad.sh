@@ -92,9 +92,15 @@ echo "clean: $(tail -n 1 "$work/clean.log")"
 
 # A misspelt port in the func constraints at slow
 copy_views misspelt_port
-sed 's/adc_sample\[\*\]/adc_sampel[*]/' "$views/${design}_func_slow.sdc" | replace misspelt_port ${design}_func_slow.sdc
+sed 's/scan_en scan_mode/scan_en scan_mdoe/' "$views/${design}_func_slow.sdc" | replace misspelt_port ${design}_func_slow.sdc
 run_check misspelt_port "$timer" --modes func --corners slow
 expect_failure misspelt_port "func slow constraints read" "1 matching nothing"
+
+# A misspelt bus stops the timer while it reads the constraints.
+copy_views misspelt_bus
+sed 's/adc_sample\[\*\]/adc_sampel[*]/' "$views/${design}_func_slow.sdc" | replace misspelt_bus ${design}_func_slow.sdc
+run_check misspelt_bus "$timer" --modes func --corners slow
+expect_failure misspelt_bus "func slow run" "did not finish"
 
 # The output delays of the shift constraints at typ are gone.
 copy_views no_output_delay
@@ -125,7 +131,7 @@ copy_views late_latency
 awk '$1 == "mean_ns" { printf "mean_ns %.4f\n", $2 - 0.057; next } { print }' "$views/${design}_slow.latency" \
   | replace late_latency ${design}_slow.latency
 run_check late_latency "$timer" --modes func --corners slow
-expect_failure late_latency "func slow latency clk" "-57.0 ps"
+expect_failure late_latency "func slow latency clk" ", -57\.[0-9] ps"
 
 # The fast func budgets count from the register farthest from the fast
 # mean clock arrival, as read in the clean run.
