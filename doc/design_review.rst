@@ -183,7 +183,8 @@ specification.
 
 The repository at the first full sign-off pass (run G2) was reviewed by a
 reader who had no part in it, from the files alone. The findings and what
-followed are below. DR-28 is not fixed, and stays open in ``signoff/pending``.
+followed are below. DR-28 was left open at the time and was answered by DR-33
+(section 5), which closed it in run G7.
 
 .. list-table:: Findings of the first full pass
    :header-rows: 1
@@ -197,8 +198,8 @@ followed are below. DR-28 is not fixed, and stays open in ``signoff/pending``.
    * - DR-28
      - high
      - Section 2.1 met one event per 128 cycles only when each channel's first data word reached the bank within about 45 cycles, which narrows the requirement. With a quiet pedestal and a pulse late in the ROI at exactly 2:1 the design sustains one event per 150 cycles.
-     - Open. The late words of an event reach the assembler in one burst, and a start waits until every channel queue holds at most one word, so the bound lies in the queue rule as much as in the banks. Three changes were studied without reaching a safe design (``runs/throughput-01.rst``). Section 2.1 derives the latest first word and gives the bound.
-     - Run ``late_pulse`` (150.0 cycles at 2.00:1), and run ``workload``, whose figure window ends with six such events.
+     - Answered by DR-33. The late words of an event reached the assembler in one burst, and a start waited until every channel queue held at most one word, so the bound lay in the queue rule as much as in the banks. Three changes to that organization were studied without reaching a safe design (``runs/throughput-01.rst``). The four-bank organization of DR-33 replaced it.
+     - Run ``late_pulse``: 150.0 cycles at 2.00:1 before, 118.00 after DR-33. Run G7: the top's goals check passed at 110.08 cycles per event on the workload (``runs/signoff-04.rst``).
    * - DR-29
      - high
      - Two top buffers drove 340.1 and 310.7 fF against 300 fF at slow in sign-off, while the flow's extraction read them under the limit.
@@ -318,3 +319,41 @@ stalled cases through it cycle by cycle with a model of their own.
      - Found by the partition's testbench (run ``feature_full``): when all four queues of a partition are full they are served in turn, each once in 16 cycles, and a feature word came while its queue still held 8 data words. Without assertions it overwrote a queued data word.
      - Each queue has a ninth entry that only the feature word takes. Data words still cut their channel at 8 words.
      - Run ``feature_full`` (runs M4 and M5).
+
+7. Review of release 1.0
+========================
+
+Release 1.0 (commit ``fc57923``, figures of run G7) was reviewed by a reader
+who had no part in it, from the files alone, with one ``make signoff`` from
+a clean checkout of that commit on another machine (run K2). The layouts of
+both levels did not change for these findings.
+
+.. list-table:: Findings on release 1.0
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-44
+     - medium
+     - A chip timing run on the views of release 1.0: the writer of the top's timing views left out the exceptions written with ``-to``, the partition's views held ``scan_en`` at 0 and had no mode ``shift``, the top's read-back gave 18 ps more hold margin at fast than sign-off, and the partition's arrival files read 57 ps before the mean that the budgets count from.
+     - Traced: the 18 ps and the partition's 77 ps of setup at slow came from the router's extraction, and the 57 ps from the arrival file's late arrival without the driving cell. The views are now extracted as sign-off extracts them, written for each mode and corner with ``scan_en`` timed in ``func``, the clk/pclk bounds left out of the views' constraints (the views are byte for byte the same without them), and the arrival files give the mean as the budgets count it. The read-back runs in OpenSTA.
+     - Run H4 (``runs/handoff-04.rst``): read-back within 1 ps of sign-off at every level, mode and corner, arrival files within 0.5 ps of the read-back's means, ``make handoff-check-bad`` with new cases.
+   * - DR-45
+     - medium
+     - The top's workload power rose from 76.9 mW (G5) to 125.2 mW (G7) with one sentence of cause, and the chip's power budget had no figure by part.
+     - Power by hierarchy and by group at typical, leakage at slow, with the partitions' share and the rise between G5 and G7 accounted for, in the integration notes. Candidates for a later power job are listed with their figures.
+     - Run P1 (``runs/power-01.rst``): the breakdown's totals against the sign-off figures of G7.
+   * - DR-46
+     - low
+     - The README called release 1.0 the commit tagged ``v1.0``, which a clone does not show, section 3 of this table still called DR-28 open, and the pending row and the integration notes numbered the survivor of the peak finder's cell widths 28 where the mutant record gave 29.
+     - The README names the release commits. DR-28 is marked answered by DR-33. Survivors are named by number, place and change, and the 29 of run M4 is explained by the draw of commit ``e400fda``.
+     - This table, the README, ``signoff/pending`` and run M6 (``runs/mutants-05.rst``).
+   * - DR-47
+     - medium
+     - Run K2 counted 24 of 30 partition mutants, where G7 and K1 counted 25, because the command's time-limited proof settled mutant 9 (``g_channel[0].u_pred.map_first`` never reset) on this machine and not on the other.
+     - Mutant 9 was examined for a test at the partition's ports: it differs only while ``map_valid`` is low, and every reader takes it only beside that flag, so no sequence reaches an output. The figure is given as 24 or 25 of 30 with both runs named.
+     - Run M6 (``runs/mutants-05.rst``): 25 of 30, mutant 9 proved equivalent in 7.4 to 8.4 s against a limit of 14 s; side-by-side runs of the design and the mutant with no output differing.

@@ -199,28 +199,33 @@ sit behind the top's tree, which meets each partition's clock pin early by
 the partition's own insertion delay.
 
 The table gives, for each corner, the insertion delay from the clock pin
-to the earliest and the latest sink (the clock tree paths of the Liberty
+to the earliest and the latest sink (the clock tree paths of the timing
 views, at zero input slew), and the arrival at the registers behind the pin
-(mean, earliest and latest, from the files ``*.latency``). The partition's
-figures count from its own clock pin. Each corner's view is timed with that
-corner's own parasitics, as sign-off times it. All figures are from the
-hand-off views of G7.
+(mean, earliest and latest), each midway between its early and late
+arrival, with the pin driven by an ``sg13g2_buf_4`` as in the constraints.
+The partition's figures count from its own clock pin. All figures are
+from the hand-off views of release 1.0.1 (run H4, layouts of G7).
 
 .. table:: Clock insertion delay and register arrival (ns)
 
    ============  ======  ==============  ======================  ==================  =========
    Clock         Corner  Tree paths      Register arrival, mean  Earliest to latest  Registers
    ============  ======  ==============  ======================  ==================  =========
-   top clk       slow    0.960 to 3.088  3.116                   2.990 to 3.242      4,702
-   top clk       typ     0.648 to 2.007  2.020                   1.939 to 2.107      4,702
-   top clk       fast    0.460 to 1.395  1.399                   1.346 to 1.461      4,702
-   top pclk      slow    0.961 to 1.122  1.123                   1.110 to 1.175      115
-   top pclk      typ     0.611 to 0.723  0.714                   0.708 to 0.752      115
-   top pclk      fast    0.412 to 0.494  0.482                   0.473 to 0.511      115
-   wfc_quad clk  slow    0.548 to 1.658  1.594                   1.479 to 1.741      5,716
-   wfc_quad clk  typ     0.358 to 1.042  1.014                   0.933 to 1.094      5,716
-   wfc_quad clk  fast    0.246 to 0.691  0.682                   0.620 to 0.726      5,716
+   top clk       slow    0.954 to 2.984  2.888                   2.765 to 3.039      4,702
+   top clk       typ     0.640 to 1.922  1.867                   1.788 to 1.954      4,702
+   top clk       fast    0.458 to 1.323  1.287                   1.232 to 1.342      4,702
+   top pclk      slow    1.028 to 1.086  1.082                   1.068 to 1.126      115
+   top pclk      typ     0.654 to 0.694  0.685                   0.677 to 0.718      115
+   top pclk      fast    0.437 to 0.471  0.460                   0.451 to 0.484      115
+   wfc_quad clk  slow    0.580 to 1.632  1.649                   1.543 to 1.790      5,716
+   wfc_quad clk  typ     0.377 to 1.023  1.033                   0.959 to 1.110      5,716
+   wfc_quad clk  fast    0.258 to 0.675  0.680                   0.623 to 0.720      5,716
    ============  ======  ==============  ======================  ==================  =========
+
+The files ``NAME_CORNER.latency`` beside the views give the same mean,
+earliest and latest arrival for each clock, and the means of the early and
+the late arrivals. ``make handoff-check`` holds each file's mean to the mean
+that it reads back from the views to within 1 ps.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, as in the interface specification. Each mode and corner has a
@@ -228,50 +233,68 @@ hand-off SDC of its own, which names for each clock the register nearest
 that corner's mean arrival as the reference pin of every budget. The
 register is found with only that corner and its parasitics loaded, as
 sign-off reads the constraints, so it differs between corners. The
-registers of mode ``func`` are given below, with their arrival and the
-mean arrival of the level, as found in the session that wrote each SDC
-(hand-off views of G7). Mode ``shift`` takes the same registers.
+registers of mode ``func`` are given below, with their distance from the
+level's mean as read back (run H4). Mode ``shift`` takes the same registers.
 
 .. table:: Reference registers of the hand-off SDC
 
-   ========  =====  ======  ===============================================  ============  ===============
-   Level     Clock  Corner  Register clock pin                               Arrival (ns)  Level mean (ns)
-   ========  =====  ======  ===============================================  ============  ===============
-   wfc_top   clk    slow    ``u_slice0.entry[0][8]$_DFFE_PP_/CLK``           2.9918        2.9977
-   wfc_top   clk    typ     ``u_slice0.ld_rdata[8]$_DFF_P_/CLK``             1.9368        1.9368
-   wfc_top   clk    fast    ``u_slice1.entry[0][6]$_DFFE_PP_/CLK``           1.3351        1.3351
-   wfc_top   pclk   slow    ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``            1.0993        1.1002
-   wfc_top   pclk   typ     ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``            0.6946        0.6959
-   wfc_top   pclk   fast    ``u_apb.response_error$_DFFE_PP_/CLK``           0.4668        0.4668
-   wfc_quad  clk    slow    ``u_qout.entry[436]$_DFFE_PP_/CLK``              1.6515        1.6516
-   wfc_quad  clk    typ     ``u_qout.entry[1879]$_DFFE_PP_/CLK``             1.0343        1.0343
-   wfc_quad  clk    fast    ``u_qout.entry[1913]$_DFFE_PP_/CLK``             0.6803        0.6803
-   ========  =====  ======  ===============================================  ============  ===============
+   ========  =====  ======  ========================================================  ========
+   Level     Clock  Corner  Register clock pin                                        Off mean
+   ========  =====  ======  ========================================================  ========
+   wfc_top   clk    slow    ``u_obuf.entry[628]$_DFFE_PP_/CLK``                       0.5 ps
+   wfc_top   clk    typ     ``u_trig.u_stage1_ch0.out_data[24]$_DFF_P_/CLK``          1.3 ps
+   wfc_top   clk    fast    ``u_trig.u_stage1_ch1.out_data[24]$_DFF_P_/CLK``          0.3 ps
+   wfc_top   pclk   slow    ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``                     0.9 ps
+   wfc_top   pclk   typ     ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``                     1.0 ps
+   wfc_top   pclk   fast    ``u_apb.apb_pslverr$_DFF_PP0_/CLK``                       0.0 ps
+   wfc_quad  clk    slow    ``u_qout.entry[818]$_DFFE_PP_/CLK``                       0.4 ps
+   wfc_quad  clk    typ     ``g_channel[0].u_calib.ram_word[21]$_DFF_P_/CLK``         0.3 ps
+   wfc_quad  clk    fast    ``g_channel[3].u_peak.history_width[1]$_DFFE_PN0P_/CLK``  0.3 ps
+   ========  =====  ======  ========================================================  ========
 
-These arrivals lie midway between the early and the late arrival, as the
-budgets count them, while the files ``*.latency`` give the late arrival,
-written without the constraints' driving cell on the clock pin. At the top
-the files read 64 to 118 ps later than the means above for ``clk`` and 16
-to 23 ps later for ``pclk``. At the partition they read 57 ps earlier at
-slow (1.594 ns against 1.652 ns), 20 ps earlier at typ and 2 ps later at
-fast, and the cause was not traced at G7.
-Sign-off picks its own registers from its own extraction, and they need
-not be the same. How far the registers above lie from the mean under
-sign-off's extraction was not measured at G7.
+Sign-off took the same registers at the top but for ``clk`` at slow
+(``u_obuf.entry[774]``), and other registers at the partition, each as
+near the mean. The arrival at each of sign-off's reference registers in
+run G7 lies within 1.3 ps of the mean read back here, at both levels and
+every corner.
 
 The chip's clock tree must therefore reach the block's ``clk`` pin earlier
 than its own registers that face the block's ports, by the block's mean
-register arrival at each corner (3.116 ns at slow), so that both sides of
+register arrival at each corner (2.888 ns at slow), so that both sides of
 every port path are clocked alike. The same holds for ``pclk``. The
 constraints allow 0.29 ns of setup and 0.05 ns of hold uncertainty for the
 skew and jitter left between the two trees. Each clock pin is driven in the
 constraints by an ``sg13g2_buf_4``, and the chip's driver must be at least
-as strong. The top's timing views give a shortest period of 9.19 ns for
-``clk`` and 6.67 ns for ``pclk`` at slow (hand-off views of G7).
-The read-back and sign-off both find their worst setup path at slow from
-``u_evctl.ready_last`` to ``u_evctl.evt_ready``, with +0.577 ns and
-+0.593 ns of slack. The path that sets the views' shortest period was not
-traced at G7.
+as strong. The top's timing views give a shortest period of 9.116 ns for
+``clk`` and 6.469 ns for ``pclk`` at slow, and the first is the path of the
+worst setup slack (+0.593 ns), from ``u_evctl.ready_last`` to
+``u_evctl.evt_ready``.
+
+4.1 Arrival files of release 1.0
+--------------------------------
+
+The files of release 1.0 gave the late arrival at the registers with no
+driving cell on the clock pin, timed with the router's extraction. At the
+partition's slow corner that read 1.594 ns, 57 ps before the mean of
+1.652 ns that the budgets counted from. Run H4 traced the difference on
+the layout of G7: the late arrival lies 95 ps after the midway arrival
+there, and the ``sg13g2_buf_4`` of the constraints on the clock pin delays
+the midway arrival by 153 ps. Sign-off's extraction moves the mean a
+further 3 ps earlier, to 1.649 ns.
+
+The top's clock tree stage did not balance against those files. The tree
+builder met each partition's clock pin by the clock tree paths of the
+partition's timing view, which are tables over the input slew, and the
+file only entered the stage's report of partition clock arrival
+(``reports/7_partition_clock.rpt``). That report put the partitions'
+registers 34 to 83 ps ahead of the top's register mean at slow, on the
+stage's wire estimates. Flat timing, which reads the netlists and the
+sign-off parasitics of both levels, times every path across the partition
+boundary with the real trees and does not use the files. In run G7 it found
+the partition registers at the partition pins 83 ps ahead of the top's
+registers facing them at slow (2.929 against 3.012 ns) and 33 ps ahead at
+fast, and every path across the boundary met its setup and hold, with the
+least hold 0.149 ns on a partition output at fast.
 
 5. Resets and start-up
 ======================
@@ -314,26 +337,26 @@ The budgets of the hand-off SDC are those of the specification. They
 count from the mean register arrival of the port's clock (section 4) and
 hold in both modes. The worst slack of each group over the three corners,
 read back from the hand-off views with each corner's own constraints and
-parasitics (``make handoff-check``, hand-off views of G7), is given
-beside it, in mode ``func`` unless the row names ``shift``.
+parasitics (``make handoff-check``, run H4), is given beside it, in mode
+``func`` unless the row names ``shift``.
 
 .. table:: Port budgets and slack as delivered
 
    ===========================================  =========  ==========  ===========  ===========  ==========
    Ports                                        Clock      Input (ns)  Output (ns)  Worst setup  Worst hold
    ===========================================  =========  ==========  ===========  ===========  ==========
-   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.428 ns    +0.136 ns
-   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.619 ns    +0.179 ns
-   evt_ready                                    clk        -           3.9          +3.287 ns    +0.429 ns
-   m_axis_tready                                clk        3.9         -            +1.287 ns    +0.185 ns
-   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.040 ns    +0.162 ns
-   trig_in_data, trig_in_valid                  clk        5.3         -            +2.396 ns    +0.194 ns
-   trig_out_data, trig_out_valid                clk        -           5.3          +3.077 ns    +0.146 ns
-   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +17.729 ns   +0.289 ns
-   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +20.776 ns   +0.529 ns
-   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.312 ns    +0.162 ns
-   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.602 ns   +0.162 ns
-   rst_n, presetn                               none       9.71 bound  -            +9.006 ns    -
+   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.489 ns    +0.132 ns
+   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.656 ns    +0.170 ns
+   evt_ready                                    clk        -           3.9          +3.484 ns    +0.544 ns
+   m_axis_tready                                clk        3.9         -            +1.379 ns    +0.175 ns
+   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.235 ns    +0.274 ns
+   trig_in_data, trig_in_valid                  clk        5.3         -            +2.373 ns    +0.226 ns
+   trig_out_data, trig_out_valid                clk        -           5.3          +3.208 ns    +0.198 ns
+   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +17.778 ns   +0.284 ns
+   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +20.834 ns   +0.530 ns
+   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.501 ns    +0.172 ns
+   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.791 ns   +0.172 ns
+   rst_n, presetn                               none       9.71 bound  -            +9.016 ns    -
    ===========================================  =========  ==========  ===========  ===========  ==========
 
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 10 fF in
@@ -341,6 +364,18 @@ the constraints. ``scan_in[18]`` and ``scan_out[18]`` belong to ``pclk``,
 the other scan bits to ``clk``. ``apb_penable`` is read by nothing, since
 the APB block follows the transfer from ``apb_psel`` (APB3 makes the access
 phase the cycle after setup), so it has no timing.
+
+The resets are bounded to one ``clk`` period from their pins, with no
+clock latency and no hold check (section 5). A timing view cannot carry
+such a bound. The views give ``rst_n`` and ``presetn`` recovery arcs to
+``clk`` and ``pclk`` instead, from every register that they reach with
+``scan_mode`` free (the synchronizers and, through the bypass, every
+register of the domain), and no hold arcs. The chip must bound its own
+paths to these pins as the hand-off SDC does. The bounds between ``clk``
+and ``pclk`` apply only between registers inside the block, so no arc of
+a view holds them, and no port of the block has a path from one clock to
+the other. The six timing views of the top were written with and without
+those bounds and came out byte for byte the same (run H4).
 
 The pass-through's second stage drives ``trig_out_data`` and
 ``trig_out_valid`` straight from its registers, against a minimum output
@@ -354,27 +389,25 @@ global route, found 17 leaves of 1 to 8 registers up to 69 ps ahead of the
 mean at slow and up to 33 ps ahead at fast. With one buffer each, they lie
 47 to 101 ps after the mean at slow and 14 to 62 ps after it at fast.
 Sign-off's port skew of ``clk`` at the top is 0.144 ns at slow, within its
-limit of 0.5 ns. Where the stage's registers lie under sign-off's own
-timing was not measured at G7. The outputs' hold is given below, from
-sign-off's output hold items, whose worst path ends at ``trig_out_data[32]``
-at every corner, and from the read-back (section 11.1).
+limit of 0.5 ns. The outputs' hold is given below, from sign-off's output
+hold items, whose worst path ends at ``trig_out_data[32]`` at every corner,
+and from the read-back.
 
-.. table:: Hold of trig_out_data and trig_out_valid, run G7 (ns)
+.. table:: Hold of trig_out_data and trig_out_valid, runs G7 and H4 (ns)
 
    ==========================  ============  ============
    Reference of the budget     Sign-off      Read-back
    ==========================  ============  ============
-   Mean register, slow         +0.546        +0.436
-   Mean register, typ          +0.322        +0.247
-   Mean register, fast         +0.198        +0.146
+   Mean register, slow         +0.546        +0.547
+   Mean register, typ          +0.322        +0.322
+   Mean register, fast         +0.198        +0.198
    Latest register, fast       not measured  not measured
    ==========================  ============  ============
 
-The read-back reads these outputs 52 to 110 ps lower than sign-off. In run
-H2 a difference of this kind came from the read-back's timer, which takes
-the reference register's late clock arrival for a minimum output delay and
-credits the clock path shared with the launching register, where sign-off's
-timer takes the early arrival. The cause was not traced again at G7.
+The read-back of release 1.0 read these outputs 52 to 110 ps lower than
+sign-off, because it ran in the router's timer, which treats a minimum
+output delay from a reference register otherwise. The read-back now runs in
+OpenSTA, as sign-off does (section 11.1).
 
 7. Scan and test
 ================
@@ -456,16 +489,15 @@ without cell delays, so glitch power is left out.
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``
 from the final databases and the committed files. The stage handed off is
-``HANDOFF_STAGE`` (``12_eco``, the ECO stage), and
-``HANDOFF_RUN`` must name the sign-off run of the views, which the
-manifest (``manifest.txt``, with each file's size and SHA-256 and the
-commit) records. ``make handoff-check`` reads each level's views back in
-one timing session for each mode and corner, with only that corner's
-views loaded, and ``make handoff-check-bad`` runs that check on broken
-copies of the partition's views and the SDC writer on broken copies of
-its constraints. At G7 the manifest names run G7 and commit ``c872665``,
-with uncommitted changes in the clone (section 11.1), and both checks
-passed with the read-back script of commit ``f22a169``. The views and the checks that were run on them are listed below,
+``HANDOFF_STAGE`` (``12_eco``, the ECO stage), and ``HANDOFF_RUN`` must name
+the sign-off run of the views, which the manifest (``manifest.txt``, with
+each file's size and SHA-256 and the commit) records. ``make handoff-check``
+reads each level's views back in one timing session for each mode and
+corner, with only that corner's views loaded, and ``make handoff-check-bad``
+runs that check on broken copies of the partition's views and the SDC
+writer on broken copies of its constraints. The views of release 1.0.1
+are those of run H4, built from the layouts of G7, and both checks passed
+on them. The views and the checks that were run on them are listed below,
 for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
 ``fast`` and ``MODE`` ``func`` or ``shift``.
 
@@ -479,10 +511,12 @@ for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
    NAME.lef                  abstract: outline, pins as       the partition's by the top's layout
                              placed, obstructions cut to the  and sign-off, the top's by none
                              outline, supply pins             beyond its writing
-   NAME_CORNER.lib           timing view of the corner, with  ``make handoff-check``: every port
-                             the corner's extracted wires     present at each corner, with arcs
-   NAME_CORNER.latency       register clock arrival beside    none beyond its writing
-                             each view
+   NAME_MODE_CORNER.lib      timing view of the mode and      ``make handoff-check``: every port
+                             corner, with the corner's        present, with arcs in both modes
+                             extracted wires                  but for the test pins held in
+                                                              ``shift`` and unread inputs
+   NAME_CORNER.latency       register clock arrival of each   ``make handoff-check``: mean within
+                             clock (section 4)                1 ps of the read-back's
    NAME_physical.v           final netlist with fillers and   ``make handoff-check`` timing session
                              antenna diodes
    NAME.v                    final netlist without            none beyond its writing
@@ -490,7 +524,7 @@ for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
    NAME_CORNER.spef          extracted parasitics of the      ``make handoff-check``: every driven
                              corner                           net annotated, but for the
                                                               partitions' unconnected ``q_bank``
-                                                              at the top (section 11.1)
+                                                              at the top
    NAME_MODE_CORNER.sdc      stand-alone constraints of the   ``make handoff-check``: nothing
                              mode, with the corner's          unmatched, every endpoint timed,
                              reference registers              each reference register the one
@@ -500,6 +534,16 @@ for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
                                                               a maximum delay only
    NAME_srams.txt            SRAM macros and their views      none
    ========================  ===============================  ====================================
+
+The timing views of mode ``func`` are written without the case analysis on
+``scan_en`` and ``scan_mode``, so that the chip keeps the arcs of the scan
+enable, the scan data and the reset bypass. The partition's ``func`` views
+therefore have setup and hold arcs from ``scan_en`` to its clock, and the
+chip times ``scan_en`` into the four partitions from them. The views of
+mode ``shift`` hold both test pins at 1 as the tester does, so those pins
+have no arcs there. Each view is written in a session of its own, with
+that corner's parasitics and the cell Liberty that sign-off reads, and
+without the constraints' driving cells, which would count into every arc.
 
 The project's SDC files source a file of procedures from the sign-off
 command's installation, which finds the reference registers of the port
@@ -513,84 +557,67 @@ took. The read-back check fails when a copy's register is not the one
 nearest that corner's mean arrival, to within 1 ps, with macros and
 memories left out of the mean.
 
-Each corner's SPEF is extracted as sign-off extracts it: the kit's nominal
-rules, the cut resistances of the technology LEF, and the capacitance
-scaled through the file's capacitance unit (``*C_UNIT``) to 1.12 pF at
-slow, 1 pF at typ and 0.88 pF at fast. A reader that ignores that unit
-reads nominal capacitance at every corner.
+Each corner's SPEF is extracted from the final DEF by OpenROAD's extractor
+with the kit's nominal rules and the cut resistances of the technology LEF,
+as sign-off extracts it, and the capacitance is scaled through the file's
+capacitance unit (``*C_UNIT``) to 1.12 pF at slow, 1 pF at typ and 0.88 pF
+at fast. Those files equal sign-off's own but for their header. A reader
+that ignores the capacitance unit reads nominal capacitance at every
+corner. The layout stages themselves use the router's extraction, which
+reads up to 1.5 times sign-off's capacitance on some of the top's clock
+nets (run H4).
 
-The partition's LEF, Liberty, latency and SPEF files are the flow's own,
-written from its ``12_eco`` database, the views that the top was laid out
-and signed off against, and ``make handoff`` refuses a view older than the
-database handed off. The top's timing views are written from its final
-database with its func constraints, without the case analysis on
-``scan_en`` and ``scan_mode``, so that the chip keeps the arcs of its scan
-and reset-bypass pins. Each corner's view is written in a session of its
-own, with that corner's extracted wires read back.
-``build/handoff/sky130/`` holds the sky130 reference synthesis (netlist, timing report at ss, 1.60 V, 100 C and 80 MHz, area and
-cell counts, and the unmapped-cell count). It is an estimate, because the
-sky130 SRAMs have typical timing only (``runs/sky130-reference.rst``).
+The partition's LEF is the flow's own, the abstract that the top was laid
+out and signed off against. Its timing views are written for hand-off from
+its final database. The flow's own views, which the top's layout and
+sign-off read, hold ``scan_en`` at 0 and were timed with the router's
+extraction. ``build/handoff/sky130/`` holds the sky130 reference synthesis
+(netlist, timing report at ss, 1.60 V, 100 C and 80 MHz, area and cell
+counts, and the unmapped-cell count). It is an estimate, because the sky130
+SRAMs have typical timing only (``runs/sky130-reference.rst``).
 
 11.1 Read-back against sign-off
 -------------------------------
 
-The read-back times the standard cells with the open flow's copy of the
-kit's Liberty (revision 0.1.3), which sign-off reads, taken at run time
-from where that flow is installed. The kit's own revision 0.1.4 gives the
-pin capacitances as ranges, whose upper ends the timer takes for late
-paths, so it reads setup slacks lower. That difference was not measured
-at G7.
-
-The read-back of G7 ran with a change to its script that commit
-``c872665`` does not hold. The change counts a partition output that the
-top leaves unconnected among the nets that nothing reads. Those are the
-bank tags ``q_bank`` of the four partitions, which the top reads only in an
-RTL assertion. With the committed script each session of the top would
-have failed on them as four drivers without parasitics.
+The read-back runs in OpenSTA, the timer that sign-off runs, and times the
+standard cells with the open flow's copy of the kit's Liberty
+(revision 0.1.3), which sign-off reads. The kit's own revision 0.1.4 gives
+the pin capacitances as ranges, whose upper ends the timer takes for late
+paths, so it reads setup slacks lower. That difference was not measured.
 
 The worst slacks from the read-back and from sign-off are given below for
-each level, mode and corner (hand-off views of G7). Sign-off's figures are
-its setup and hold items, which leave out the paths to output ports (the
-pass-through's outputs are in section 6). The read-back's worst paths all
-end at registers.
+each level, mode and corner. Sign-off's figures are its setup and hold
+items of run G7, which leave out the paths to output ports (those are in
+section 6), and the read-back's are its worst slacks without those paths
+(run H4).
 
-.. table:: Worst slacks, read-back against sign-off, run G7 (ns)
+.. table:: Worst slacks, read-back against sign-off (ns)
 
    ========  =====  ======  ================  ===============  ===============  ==============
    Level     Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
    ========  =====  ======  ================  ===============  ===============  ==============
-   wfc_quad  func   slow    +0.879            +0.956           +0.352           +0.358
-   wfc_quad  func   typ     +3.117            +3.119           +0.207           +0.209
-   wfc_quad  func   fast    +3.368            +3.370           +0.110           +0.112
-   wfc_quad  shift  slow    +31.170           +31.246          +0.352           +0.358
-   wfc_quad  shift  typ     +33.407           +33.409          +0.207           +0.209
-   wfc_quad  shift  fast    +33.658           +33.660          +0.110           +0.112
-   wfc_top   func   slow    +0.577            +0.593           +0.365           +0.393
-   wfc_top   func   typ     +2.924            +2.982           +0.220           +0.216
-   wfc_top   func   fast    +3.430            +3.421           +0.126           +0.108
-   wfc_top   shift  slow    +17.729           +17.778          +0.365           +0.393
-   wfc_top   shift  typ     +20.167           +20.193          +0.220           +0.216
-   wfc_top   shift  fast    +21.532           +21.547          +0.126           +0.108
+   wfc_quad  func   slow    +0.956            +0.956           +0.358           +0.358
+   wfc_quad  func   typ     +3.120            +3.119           +0.209           +0.209
+   wfc_quad  func   fast    +3.370            +3.370           +0.111           +0.112
+   wfc_quad  shift  slow    +31.246           +31.246          +0.358           +0.358
+   wfc_quad  shift  typ     +33.410           +33.409          +0.209           +0.209
+   wfc_quad  shift  fast    +33.660           +33.660          +0.111           +0.112
+   wfc_top   func   slow    +0.593            +0.593           +0.393           +0.393
+   wfc_top   func   typ     +2.982            +2.982           +0.216           +0.216
+   wfc_top   func   fast    +3.421            +3.421           +0.108           +0.108
+   wfc_top   shift  slow    +17.778           +17.778          +0.393           +0.393
+   wfc_top   shift  typ     +20.193           +20.193          +0.216           +0.216
+   wfc_top   shift  fast    +21.547           +21.547          +0.108           +0.108
    ========  =====  ======  ================  ===============  ===============  ==============
 
-The partition's read-back lies within 6 ps of sign-off, but for its setup
-at slow, which reads 77 ps lower in mode ``func`` and 76 ps lower in mode
-``shift``, on the same path as sign-off's (``u_qout.fill[5]`` to
-``u_qout.q_data[10]``). The top's setup in mode
-``func`` reads 16 ps lower at slow and 58 ps lower at typ, and in mode
-``shift`` 15 to 49 ps lower, each on the same path as sign-off's. At fast
-in mode ``func`` it reads 9 ps higher, on the path from ``trig_in_data[15]``
-in both. The top's hold reads 28 ps lower at slow and 4 and 18 ps higher at
-typ and fast, each on another path than sign-off's worst. Note that at fast
-the read-back therefore gives 18 ps more hold margin than sign-off, whose
-worst hold path there runs from ``u_ldpath.cross_rdata[10]`` to the scan
-data pin of ``u_evctl.event_count[9]``.
-
-The differences were not traced at G7. In run H2, differences of the same
-kind came mostly from the router's extraction, which reads somewhat more
-capacitance than sign-off's on the same rules, and otherwise from the top's
-slow reference register and from the read-back timer's treatment of
-minimum output delays (section 6).
+Every figure lies within 1 ps of sign-off's. The views of release 1.0 read the
+partition's setup at slow 77 ps lower and the top's hold at fast 18 ps
+higher than sign-off. Run H4 traced both to the router's extraction, which
+the views of release 1.0 were timed with: on the top's path of sign-off's
+worst hold at fast (``u_ldpath.cross_rdata[10]`` to the scan data pin of
+``u_evctl.event_count[9]``), two clock nets read 55 and 52 fF more than in
+sign-off's extraction, which delays the launching clock by 54 ps and the
+capturing clock by 37 ps (``runs/handoff-04.rst``).
 
 12. Open items
 ==============
@@ -621,22 +648,39 @@ hand-off views and the corners of the hand-off parasitics stay closed
                                                     fail on those two items alone, and
                                                     release 1.0 is made from these views
                                                     without sign-off.
-   2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
-                                                    85%) by the partition's own testbench,
-                                                    with the control draw at 20 of 20 and
-                                                    lines and branches covered 100%. None
-                                                    of the five survivors changes an output
-                                                    of the partition under its port rules:
-                                                    the clock gate of channel 1 held open
-                                                    (11), the peak window's complete flag
-                                                    one sample early (6), bit 0 of the
-                                                    divider's dividend (19), and the lost
-                                                    resets of a first-sample flag (17) and
-                                                    of the peak finder's cell widths (28).
+   2   Mutant bar of the partition                  24 or 25 of 30 mutants caught (80.0% or
+                                                    83.3%, bar 85%) by the partition's own
+                                                    testbench on one draw. The count is 25
+                                                    where the command proves that mutant 9
+                                                    changes no output and replaces it (runs
+                                                    G7, K1 and M6), and 24 where that proof
+                                                    reaches its time limit and mutant 9 stays
+                                                    a survivor (run K2, a clean clone on
+                                                    another machine). In G7, K1 and M6 the
+                                                    control draw is 20 of 20, and lines and
+                                                    branches are covered 100%. None of the
+                                                    survivors changes an output of the
+                                                    partition under its port rules (run M6):
+                                                    the peak window's complete flag of
+                                                    channel 0 one sample early (6,
+                                                    ``g_channel[0].u_peak.complete``), the
+                                                    lost reset of channel 0's predictor first
+                                                    flag (9,
+                                                    ``g_channel[0].u_pred.map_first``), the
+                                                    clock gate of channel 1 held open (11,
+                                                    ``u_qctl.gate_enable[1]``), the lost
+                                                    reset of channel 3's calibration first
+                                                    flag (17,
+                                                    ``g_channel[3].u_calib.access_first``),
+                                                    bit 0 of the divider's dividend (19,
+                                                    ``u_fit.dividend_low``), and the lost
+                                                    reset of channel 2's peak finder cell
+                                                    widths (28,
+                                                    ``g_channel[2].u_peak.history_width``).
                                                     Survivor 11 is caught only by the clock
                                                     gating check of ``make sim``, which the
-                                                    sign-off testbench cannot run. The
-                                                    top's draw passes (29 of 30).
+                                                    sign-off testbench cannot run. The top's
+                                                    draw passes (29 of 30).
    3   Levels check of the top                      Follows the partition's verdict, so it
                                                     stays open with item 2.
    4   Static IR drop with the chip's feed points   Not measured (section 3.2).

@@ -90,6 +90,8 @@ until the run reaches the stage that gives them.
    H3   c872665  hand-off views read back  both      -       -       -        -         -    -              ``handoff-03.rst``
    X2   c872665  release bars, FAIL        both      -       -       -        -         0    -              ``release-02.rst``
    K1   1e6dd9d  clean rebuild, release    both      +0.593  0       +0.108   -         0    -              ``rebuild-01.rst``
+   M6   fc57923  mutant 9, two counts      wfc_quad  -       -       -        -         -    -              ``mutants-05.rst``
+   H4   f9bc6aa  hand-off views, 1.0.1     both      +0.593  -       +0.108   -         -    -              ``handoff-04.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -142,4 +144,8 @@ G6 and G7 are whole ``make signoff`` runs in fresh clones. G6 was stopped
 during the top's sign-off once the partition's clock check had failed. The
 flow's slacks of L11 and R12 are the ECO stage's own final report. H3 reads
 the hand-off views of G7 back, and X2 runs the release bars on them. K1
-rebuilds release 1.0 from a clean checkout, bit for bit as G7.
+rebuilds release 1.0 from a clean checkout, bit for bit as G7. M6 runs the
+partition's function checks again on the release RTL and explains why a
+clean clone on another machine counted 24 mutants of 30 where G7 and K1
+counted 25. H4 rebuilds the hand-off views of G7's layouts for release
+1.0.1 and reads them back, with the slacks of that read-back in the table.
