@@ -481,3 +481,69 @@ signoff-runs:
 	-$(call record,signoff_wfc_top,signoff run signoff/wfc_top.toml --record -j $(SIGNOFF_CORES))
 
 signoff-checks: check-scan check-control-x check-flat check-targets
+
+# ------------------------------------------------------------------
+# Power of both levels by part, from the sign-off workloads
+# ------------------------------------------------------------------
+
+# The open timer's power engine is the one that sign-off's power check
+# runs, so each level's total can be held to sign-off's own figure.
+POWER_DIR    ?= build/power
+POWER_RUN     = $(OPENROAD) -no_splash -no_init -threads 1 -exit
+POWER_LEFS   := $(addprefix $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+                RM_IHPSG13_1P_1024x32_c2_bm_bist.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+POWER_TYP     = parasitics/typ_1p20V_25C.spef
+POWER_QUADS  := u_quad0 u_quad1 u_quad2 u_quad3
+POWER_COMMON  = --period-ns $(PERIOD_NS) --cell-libs $(HANDOFF_CELL_LIBS) --sram-libs $(IHP_LIB)/sg13g2_sram/lib \
+                --timer '$(POWER_RUN)'
+POWER_OPTIONS = --level wfc_quad $(POWER_COMMON) --def $(QUAD_FINAL).def --lef $(POWER_LEFS) \
+                --spef $(QUAD_SIGNOFF)/$(POWER_TYP) --sdc $(QUAD_SDC)
+POWER_QUAD    = python3 scripts/power_breakdown.py $(POWER_OPTIONS)
+
+# $(call power_record,name,command): the command's tables in POWER_DIR/name.txt
+power_record = @mkdir -p $(POWER_DIR); $(2) 2>&1 | tee $(POWER_DIR)/$(1).txt; exit $${PIPESTATUS[0]}
+
+.PHONY: power-breakdown power-quad power-quad-in-top power-top power-breakdown-bad
+
+power-breakdown: power-top
+
+power-quad: SHELL := /bin/bash
+power-quad:
+	$(call power_record,wfc_quad,$(POWER_QUAD) --workload "own workload" \
+	  --activity $(QUAD_SIGNOFF)/activity/activity.tcl --signoff $(QUAD_SIGNOFF)/report.json \
+	  --work $(POWER_DIR)/wfc_quad)
+
+# The top's figure counts each partition at its own workload's power.
+# Each partition's power in the top's workload is sign-off's power check
+# on a copy of the partition's configuration whose bench is the top's,
+# one copy for each instance, as the partition was measured before it
+# had a bench of its own.
+power-quad-in-top: SHELL := /bin/bash
+power-quad-in-top:
+	@for quad in $(POWER_QUADS); do \
+	  python3 scripts/power_variant.py --partition-design designs/wfc_quad.json --top-design designs/wfc_top.json \
+	    --config signoff/wfc_quad.toml --instance $$quad --out $(POWER_DIR)/in_top/$$quad || exit 1; \
+	  signoff run $(POWER_DIR)/in_top/$$quad/wfc_quad.toml --only power -j $(THREADS) \
+	    --out $(POWER_DIR)/in_top/$$quad/signoff > $(POWER_DIR)/in_top/$$quad/signoff.log 2>&1 \
+	    || { tail -n 20 $(POWER_DIR)/in_top/$$quad/signoff.log; exit 1; }; \
+	  tail -n 1 $(POWER_DIR)/in_top/$$quad/signoff.log; \
+	  $(POWER_QUAD) --workload "top's workload, $$quad" \
+	    --activity $(POWER_DIR)/in_top/$$quad/signoff/activity/activity.tcl \
+	    --signoff $(POWER_DIR)/in_top/$$quad/signoff/report.json --work $(POWER_DIR)/wfc_quad_$$quad \
+	    > $(POWER_DIR)/wfc_quad_$$quad.txt 2>&1; status=$$?; tail -n 1 $(POWER_DIR)/wfc_quad_$$quad.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+power-top: SHELL := /bin/bash
+power-top: power-quad power-quad-in-top
+	$(call power_record,wfc_top,python3 scripts/power_breakdown.py --level wfc_top $(POWER_COMMON) \
+	  --workload "top's workload" --def $(TOP_FINAL).def --lef $(POWER_LEFS) $(QUAD_LEF) \
+	  --block 'wfc_quad=$(QUAD_DIR)/wfc_quad_{role}.lib' --spef $(TOP_SIGNOFF)/$(POWER_TYP) --sdc $(TOP_SDC) \
+	  --activity $(TOP_SIGNOFF)/activity/activity.tcl --signoff $(TOP_SIGNOFF)/report.json \
+	  --partition $(POWER_DIR)/wfc_quad/breakdown.json \
+	  --partition-in-top $(foreach quad,$(POWER_QUADS),$(quad)=$(POWER_DIR)/wfc_quad_$(quad)/breakdown.json) \
+	  --work $(POWER_DIR)/wfc_top)
+
+# The breakdown against broken copies of the partition's inputs
+power-breakdown-bad:
+	tests/power_breakdown_bad.sh $(QUAD_SIGNOFF) $(POWER_OPTIONS)
