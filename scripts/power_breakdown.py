@@ -20,7 +20,7 @@ AGREEMENT = 0.001
 SRAMS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 CELL_LIBRARY = "sg13g2_stdcell"
 
-# Kit corners of the cells and SRAMs, and the role in the partition's views
+# Kit corners of the cells and of the SRAMs, by role
 CORNERS = {
     "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
@@ -224,7 +224,8 @@ def breakdown(args, work, activity, spef, report, label):
     powers = {row["instance"]: row for row in table(work / f"instances_{typ}.tsv")}
     leakage = {row["instance"]: float(row["leakage_w"]) for row in table(work / f"instances_{slow}.tsv")}
     shares = {row["instance"]: float(row["clock_internal_w"]) for row in table(work / f"clock_pins_{typ}.tsv")}
-    clock_pins = {pin.rpartition("/")[0]: pin for pin in need_file(work / "clock_pins.txt", "clock pins").read_text().split()}
+    clock_pins = {pin.rpartition("/")[0]: pin
+                  for pin in need_file(work / "clock_pins.txt", "clock pins").read_text().split()}
     if powers.keys() != kinds.keys() or leakage.keys() != kinds.keys():
         raise CheckError("the sessions list different instances")
 
@@ -249,9 +250,9 @@ def breakdown(args, work, activity, spef, report, label):
             power["combinational"] = power["total"]
         instance_power[name] = power
 
-    # Parts by name, then by connectivity
-    # Clock gates pass their enable logic on to the registers that they
-    # clock, while they themselves stay in the clock network's part.
+    # Parts by name, then by connectivity. Clock gates pass their enable
+    # logic on to the registers that they clock, while they themselves
+    # stay in the clock network's part.
     labels = {}
     for name in instance_power:
         part = named_part(args.level, name)
@@ -301,7 +302,11 @@ def first_pin(pins, pattern):
 
 
 def sram_clock_energy(liberty):
-    """Energy per rising edge of A_CLK (pJ) in the idle, read and write states."""
+    """Energy per rising edge of A_CLK (pJ) in the idle, read and write states.
+
+    The wrappers drive A_WEN and A_REN from the one enable, so at an edge
+    the macro is idle, reading or writing, and no other state occurs.
+    """
     text = need_file(liberty, "SRAM Liberty").read_text()
     start = re.search(r"pin\s*\(\s*A_CLK\s*\)\s*\{", text)
     end = re.search(r"\n\s*bus\s*\(\s*A_DIN\s*\)", text[start.end():]) if start else None
@@ -364,10 +369,10 @@ def cone_power(data, pattern):
     for name in data["unlabelled"]:
         if data["kinds"][name]["kind"] != "clock":
             add(cone, found.get(name, {}).get("cone", 0.0), data["instances"][name])
-    registers = zero()
+    sinks = zero()
     for name in labels:
-        add(registers, 1.0, data["instances"][name])
-    return cone, registers
+        add(sinks, 1.0, data["instances"][name])
+    return cone, sinks
 
 
 def registers(data, pins, pattern):
