@@ -467,22 +467,312 @@ higher metal, found no marker on the GDS of either level of G7.
 10. Power at the workload
 =========================
 
-The sign-off command measured the power below on the final netlists with
-extracted parasitics, at the typical corner, with ``clk`` at 9.71 ns. The
-partition's figure comes from the workload run of its own testbench at its
-ports, and the top's from the workload run of the top's testbench. The
-top's figure counts each partition at the partition's own figure, not at
-its activity in the top's workload. The activity comes from simulation
-without cell delays, so glitch power is left out.
+The sign-off command measures the power of each level on its final netlist,
+with extracted parasitics, at the typical corner and with ``clk`` at
+9.71 ns. The activity of every pin comes from one run of a testbench, named
+``workload``, simulated without cell delays, so glitch power is left out.
+``make power-breakdown`` takes the layouts, parasitics and activity of run
+G7 into a timing session of its own, with the power engine that sign-off's
+power check runs, gives the power of every instance, and groups it by part
+and by kind of cell. Each
+level's total agrees with its sign-off figure to 0.0001 mW. Leakage is also
+given at the slow corner (1.08 V, 125 C), on the same activity. The figures
+of this section are those of run G7, broken down in run W1
+(``runs/power-01.rst``).
 
-.. table:: Power at the workload
+10.1 Workloads and the top's figure
+-----------------------------------
 
-   ========  ===========  ===========
-   Level     Power        Run
-   ========  ===========  ===========
-   wfc_quad  23.26 mW     G7
-   wfc_top   125.2 mW     G7
-   ========  ===========  ===========
+The two levels are measured on different workloads, given below from the
+sign-off runs of G7.
+
+.. table:: Workloads of the power figures (run G7)
+
+   =================================  ========  ======  ======  =========  ==================================
+   Run                                Length    Cycles  Events  adc_valid  Content
+                                                                (each)
+   =================================  ========  ======  ======  =========  ==================================
+   top's testbench, workload          438.8 us  45,194  38      4.2%       1,114 register writes through
+                                                                           APB, most of them calibration
+                                                                           words, for the first 40,853
+                                                                           cycles, then the events
+   partition's testbench, workload    53.9 us   5,549   41      39.1%      events back to back on all four
+                                                                           channels, with 300 loads
+   =================================  ========  ======  ======  =========  ==================================
+
+The top's figure is the power of its own cells on the top's workload plus,
+for each partition, the figure of the partition's own sign-off run. The
+top's power session reads the partition's typical timing view for the four
+partition instances, and that view holds no power data, so the instances
+add nothing there. The sign-off command then adds the partition's own
+figure once for each copy, as its help on hardened blocks states, and its
+report notes that each ``wfc_quad`` counts with the 23.26 mW of its own
+run. The partition's power in the top's workload was measured by the
+sign-off command's power check on a copy of the partition's configuration
+whose bench is the top's, once for each instance. The terms are given
+below.
+
+.. table:: Terms of the top's figure (run G7), mW
+
+   ==========================================  ======================  ======
+   Term                                        Workload                Power
+   ==========================================  ======================  ======
+   top's own cells, output SRAMs included      top's testbench         32.21
+   four partitions at 23.26 each               partition's testbench   93.03
+   wfc_top as sign-off counts it               both                    125.24
+   four partitions, u_quad0 to u_quad3         top's testbench         39.92
+   wfc_top on the top's workload alone         top's testbench         72.12
+   ==========================================  ======================  ======
+
+The top's figure of 125.24 mW therefore mixes two workloads. It is neither
+the block's power on the top's workload, 72.12 mW, nor its power at a
+sustained event rate, since 90% of the top's workload loads calibration
+words while the partitions are idle. The partition's own figure stands for
+a partition whose four channels are busy. The top's own cells at a
+sustained event rate were not measured.
+
+10.2 Parts and groups
+---------------------
+
+The power of every instance is counted in the parts of its level. A
+register, macro or named cell belongs to the module in its name, and every
+clock tree buffer and clock gate to the part ``clock tree and gates``. The flat logic cells
+and repair buffers that synthesis and the layout left without a module in
+their names go to the part whose registers or SRAMs they feed, shared
+equally among the first such cells that they reach, and by what drives them
+where they feed only ports or partitions. The enable logic of a clock gate
+goes to the registers behind the gate.
+
+The power of each instance falls into one of four groups.
+
+* Clock network: the clock tree's buffers and the clock gates, whose
+  switching power takes in the clock pins of registers and SRAMs, and the
+  internal power that each register draws through its clock pin alone,
+  found with its other pins held still.
+* Registers: the rest of the registers' power.
+* SRAMs: the SRAM macros.
+* Combinational: every other cell, port and repair buffers included.
+
+10.3 Power of the top by part
+-----------------------------
+
+The top's figure is broken down below by part and group, with the
+partitions as sign-off counts them.
+
+.. table:: wfc_top by part and group, typical (run G7), mW
+
+   ===================================  =============  =========  ======  =============  =======
+   Part                                 Clock network  Registers  SRAMs   Combinational  Total
+   ===================================  =============  =========  ======  =============  =======
+   u_quad0 to u_quad3, 23.258 each      50.112         19.164     13.365  10.391         93.032
+   partition slices                     6.492          0.042      0.000   0.069          6.603
+   output SRAMs and posted writes       5.757          0.048      0.064   0.184          6.053
+   event control and assembler          4.217          0.048      0.000   0.046          4.311
+   stream                               1.985          0.033      0.000   0.064          2.082
+   APB and load path                    0.831          0.019      0.000   0.027          0.877
+   pass-through                         0.646          0.998      0.000   1.663          3.307
+   ADC inputs and partition pins        0.000          0.000      0.000   0.432          0.432
+   clock tree and gates                 8.542          0.000      0.000   0.000          8.542
+   top's own cells                      28.470         1.188      0.064   2.485          32.207
+   wfc_top as sign-off counts it        78.582         20.352     13.429  12.876         125.239
+   ===================================  =============  =========  ======  =============  =======
+
+The same parts are given below by kind of power, with the leakage at the
+slow corner beside the typical one.
+
+.. table:: wfc_top by part and kind of power (run G7)
+
+   ===================================  =========  ========  ============  ============  =======
+   Part                                 Switching  Internal  Leakage typ   Leakage slow  Total
+                                        (mW)       (mW)      (uW)          (uW)          (mW)
+   ===================================  =========  ========  ============  ============  =======
+   u_quad0 to u_quad3, 23.258 each      22.007     70.987    37.00         177.32        93.032
+   partition slices                     0.070      6.531     1.45          6.34          6.603
+   output SRAMs and posted writes       0.173      5.878     2.33          11.72         6.053
+   event control and assembler          0.050      4.260     1.12          4.71          4.311
+   stream                               0.065      2.016     0.63          2.62          2.082
+   APB and load path                    0.027      0.850     0.38          1.70          0.877
+   pass-through                         1.396      1.911     0.38          1.79          3.307
+   ADC inputs and partition pins        0.110      0.321     0.14          0.67          0.432
+   clock tree and gates                 4.742      3.800     0.36          1.76          8.542
+   top's own cells                      6.633      25.567    6.81          31.36         32.207
+   wfc_top as sign-off counts it        28.640     96.555    43.81         208.68        125.239
+   ===================================  =========  ========  ============  ============  =======
+
+The top's own cells draw 88% of their power in the clock network. Every
+register of the top's ``clk`` domain is clocked in every cycle. Synthesis
+inferred clock gates for 55 register bits of the top, all of them in the
+``pclk`` domain, and for none of the 2,972 bits whose enables it took as
+late or untimed (synthesis log of G7). On the top's workload alone the four partitions draw 9.979, 9.984,
+9.984 and 9.968 mW, so wfc_top draws 72.12 mW, 59.43 mW of it in the clock
+network. Leakage at the slow corner is 0.21 mW for the whole block, below
+0.3% of either total.
+
+10.4 Power of the partition by part
+-----------------------------------
+
+The partition's figure is broken down below on its own workload.
+
+.. table:: wfc_quad by part and group, own workload, typical (run G7), mW
+
+   ======================  =============  =========  =====  =============  ======
+   Part                    Clock network  Registers  SRAMs  Combinational  Total
+   ======================  =============  =========  =====  =============  ======
+   calibration             0.756          0.769      3.341  0.782          5.648
+   peak finder             0.718          1.010      0.000  0.100          1.827
+   predictor               0.313          0.312      0.000  0.343          0.969
+   coder                   0.696          0.254      0.000  0.216          1.165
+   packer                  0.533          0.128      0.000  0.145          0.806
+   template fit            0.715          0.199      0.000  0.415          1.329
+   input stage (qin)       1.716          0.930      0.000  0.139          2.785
+   output queues (qout)    0.379          1.121      0.000  0.415          1.915
+   load port               0.336          0.062      0.000  0.041          0.440
+   activity control        0.082          0.006      0.000  0.002          0.090
+   clock tree and gates    6.284          0.000      0.000  0.000          6.284
+   wfc_quad                12.528         4.791      3.341  2.598          23.258
+   ======================  =============  =========  =====  =============  ======
+
+The same parts are given below by kind of power.
+
+.. table:: wfc_quad by part and kind of power, own workload (run G7)
+
+   ======================  =========  ========  ============  ============  ======
+   Part                    Switching  Internal  Leakage typ   Leakage slow  Total
+                           (mW)       (mW)      (uW)          (uW)          (mW)
+   ======================  =========  ========  ============  ============  ======
+   calibration             0.818      4.828     2.28          13.42         5.648
+   peak finder             0.164      1.663     0.83          3.75          1.827
+   predictor               0.305      0.664     0.31          1.39          0.969
+   coder                   0.190      0.974     0.65          2.77          1.165
+   packer                  0.119      0.686     0.42          1.88          0.806
+   template fit            0.358      0.970     0.84          3.66          1.329
+   input stage (qin)       0.221      2.564     0.48          2.17          2.785
+   output queues (qout)    0.340      1.573     2.41          10.49         1.915
+   load port               0.038      0.402     0.25          1.12          0.440
+   activity control        0.002      0.088     0.02          0.10          0.090
+   clock tree and gates    2.948      3.335     0.75          3.58          6.284
+   wfc_quad                5.502      17.747    9.25          44.33         23.258
+   ======================  =========  ========  ============  ============  ======
+
+The partition's parts are compared below between its own workload and the
+top's, in which each instance was measured apart.
+
+.. table:: wfc_quad by part on both workloads, typical (run G7), mW
+
+   ======================  ============  =======  =======  =======  =======
+   Part                    Own workload  u_quad0  u_quad1  u_quad2  u_quad3
+   ======================  ============  =======  =======  =======  =======
+   calibration             5.648         0.585    0.590    0.588    0.585
+   peak finder             1.827         0.215    0.220    0.218    0.217
+   predictor               0.969         0.113    0.113    0.114    0.114
+   coder                   1.165         0.140    0.140    0.140    0.139
+   packer                  0.806         0.096    0.095    0.095    0.095
+   template fit            1.329         0.865    0.864    0.865    0.858
+   input stage (qin)       2.785         2.954    2.956    2.955    2.953
+   output queues (qout)    1.915         0.579    0.574    0.576    0.574
+   load port               0.440         0.334    0.335    0.335    0.334
+   activity control        0.090         0.094    0.094    0.094    0.094
+   clock tree and gates    6.284         4.004    4.004    4.005    4.004
+   wfc_quad                23.258        9.979    9.984    9.984    9.968
+   ======================  ============  =======  =======  =======  =======
+
+On the top's workload the channels' parts fall to about a tenth of their
+own-workload figures. The input stage and the template fit, whose registers
+see a clock edge in nearly every cycle, and the load port keep most of
+their power.
+
+10.5 SRAM access power
+----------------------
+
+The power engine weighs each state-dependent energy of an SRAM's clock pin
+by the chance of its state, taken as the product of the duties of
+``A_MEN``, ``A_WEN`` and ``A_REN`` as if they were independent. The
+wrappers drive ``A_WEN`` and ``A_REN`` from the one enable, so at a clock
+edge a macro is idle, reading or writing, and nothing else. The energy of
+the read and write states weighted by their own duties gives the estimates
+below, against the engine's weighting. The figures of the sections above
+are the engine's, as sign-off computes them.
+
+.. table:: SRAM clock pin power, engine against the wrapper's states (run G7), mW each
+
+   ======================  ===================  =====  =====  ======  ========
+   SRAM                    Workload             Read   Write  Engine  States
+   ======================  ===================  =====  =====  ======  ========
+   calibration, 16         partition's          0.391  0.013  0.817   2.022
+   calibration, 16         top's                0.042  0.002  0.011   0.221
+   output bank, 2          top's                0.038  0.038  0.004   0.583
+   ======================  ===================  =====  =====  ======  ========
+
+By these estimates the partition's figure would be 4.82 mW higher (28.08 mW),
+the top's own cells 1.16 mW higher, the top's figure as sign-off counts it
+about 145.7 mW, and wfc_top on the top's workload about 76.6 mW. The read
+and write duties are fractions of cycles, and the energies are the kit's
+typical Liberty values, so these are estimates.
+
+10.6 Power that serves no word
+------------------------------
+
+The breakdown shows the power below spent in cycles that carry no word, or
+in registers clocked while they hold their value. The design is left as it
+is, and each row is a candidate for a later power job, with its figure on
+each workload. The rows do not overlap.
+
+.. table:: Power spent without a word (run G7), mW
+
+   =========  ================================================  ===========  ========
+   Level      Candidate                                         Partition's  Top's
+                                                                workload     workload
+   =========  ================================================  ===========  ========
+   partition  calibration SRAM enabled without a sample or      0.000        0.000
+              load
+   partition  calibration multipliers in gated cycles without   0.237        0.027
+              a sample
+   partition  registers on each channel's gate in cycles        0.496        0.066
+              without a sample
+   partition  channel registers on the free clock               0.000        0.000
+   partition  template fit registers between fits, at most      0.715        0.782
+   partition  input stage taking the ADC bus in cycles          1.123        1.928
+              without a valid sample
+   top        output SRAM accesses without a word               no run       0.000
+   top        clock pins of the posted-write entries            no run       5.015
+   top        clock pins of the partition slices                no run       6.492
+   top        clock pins of the assembler                       no run       3.885
+   top        clock pins of the stream                          no run       1.980
+   top        clock pins of the SRAM read registers             no run       0.551
+   top        pass-through taking the bus while                 no run       1.657
+              ``trig_in_valid`` is low
+   =========  ================================================  ===========  ========
+
+The partition rows are for one partition. Their basis is given below.
+
+* Every enabled cycle of a calibration SRAM carries a taken sample or a load
+  write. The enable is high on 40.4% of cycles, with samples on 39.1% and
+  writes on 1.3%, on the partition's workload.
+* Each channel's gated clock runs on 56.9% to 65.3% of cycles of the
+  partition's workload, and on 6.3% to 7.3% of the top's, while samples
+  arrive on 39.1% and 4.2%. The channel stays clocked from its event's
+  start until its feature word is queued. The offset subtract and gain
+  multiply (0.657 mW) take new ADC data in every gated cycle, and 612
+  registers sit directly behind the channel's gate. The other registers of
+  the channels sit behind clock gates that synthesis inferred.
+* No register of the channel pipelines runs on the free clock, where the
+  plan gates them (plan, section 7.3), and the output SRAMs' clocks run only
+  in their 7.6% of access cycles.
+* The template fit's 210 registers have no enable and see 0.87 clock edges a
+  cycle, while a feature word leaves the fit on 3.0% of cycles (0.3% on the
+  top's workload). The row gives their whole clock pin power, an upper
+  bound.
+* The input stage's 264 sample and cell registers and the logic in front of
+  them take the ADC bus in every cycle. The testbenches drive new data on
+  the bus in cycles without ``adc_valid``, so this figure depends on what
+  the ADCs drive between samples.
+
+The top rows are on the top's workload. The output SRAMs took 7.83 million
+writes and 7.83 million reads a second in all, so every word written was
+read once. The other top rows are the clock pin power of registers on the free
+clock whose enables did not become clock gates. The pass-through takes the
+trigger bus in every cycle, and ``trig_in_valid`` is high on 49.9% of them,
+with new data driven in the others by the testbench.
 
 11. Hand-off views
 ==================
@@ -722,4 +1012,13 @@ hand-off views and the corners of the hand-off parasitics stay closed
                                                     (section 4). The top's clock tree stage
                                                     balanced its tree against them. The
                                                     cause was not traced.
+   12  Power figures                                The top's figure adds the partitions
+                                                    at their own workload to the top's
+                                                    cells at the top's (section 10.1). The
+                                                    SRAM clock pin power rests on the power
+                                                    engine's weighting of the enables,
+                                                    about 20 mW below the wrapper's states
+                                                    at the top's figure (section 10.5). The
+                                                    top's own cells at a sustained event
+                                                    rate were not measured.
    ==  ===========================================  =========================================

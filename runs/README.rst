@@ -92,6 +92,7 @@ until the run reaches the stage that gives them.
    K1   1e6dd9d  clean rebuild, release    both      +0.593  0       +0.108   -         0    -              ``rebuild-01.rst``
    M6   fc57923  mutant 9, two counts      wfc_quad  -       -       -        -         -    -              ``mutants-05.rst``
    H4   f9bc6aa  hand-off views, 1.0.1     both      +0.593  -       +0.108   -         -    -              ``handoff-04.rst``
+   W1   0c342e6  power by part of G7       both      -       -       -        -         -    -              ``power-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -149,3 +150,5 @@ partition's function checks again on the release RTL and explains why a
 clean clone on another machine counted 24 mutants of 30 where G7 and K1
 counted 25. H4 rebuilds the hand-off views of G7's layouts for release
 1.0.1 and reads them back, with the slacks of that read-back in the table.
+W1 breaks the power figures of G7 down by part, and measures each partition
+on the top's workload.
