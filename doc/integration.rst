@@ -36,9 +36,11 @@ The design is not signed off (section 12). The figures are those of run
 G7, a whole ``make signoff`` at commit ``c872665`` in a fresh clone, which
 built both levels to GDS, ran the sign-off command on each and ran the
 project's own checks. Layout figures come from the flow's final stage
-``12_eco``. Figures marked "hand-off views of G7" come from the views that
-``make handoff`` wrote from the final databases of G7 and from their
-read-back by ``make handoff-check`` (section 11).
+``12_eco``. Figures marked "hand-off views of G7" come from the views of
+release 1.0 (run H3), and those marked H4 from the views of release 1.0.1,
+which ``make handoff`` wrote from the same final databases, and from their
+read-back by ``make handoff-check`` (section 11). The outlines, pins and
+abstracts of both sets are the same files.
 
 2. Outline and pins
 ===================
@@ -912,13 +914,17 @@ capturing clock by 37 ps (``runs/handoff-04.rst``).
 12. Open items
 ==============
 
-The items below are open at run G7 (commit ``c872665``). The event rate at
-2:1 with late pulses (DR-28 and DR-33) is closed. With the four banks of
-section 1 the top's sign-off bench of G7 sustains one event every 110.08
-cycles on the workload, 118.00 on ``late_pulse`` and 114.12 on
-``late_early``, against at most 128. The pass-through's hold in the
-hand-off views and the corners of the hand-off parasitics stay closed
-(sections 6 and 11.1).
+The items below are open at release 1.0.1, whose layouts and sign-off
+figures are those of run G7 (commit ``c872665``) and whose views are those
+of run H4. The event rate at 2:1 with late pulses (DR-28 and DR-33) is
+closed. With the four banks of section 1 the top's sign-off bench of G7
+sustains one event every 110.08 cycles on the workload, 118.00 on
+``late_pulse`` and 114.12 on ``late_early``, against at most 128. Release
+1.0.1 closed the faults of the views of release 1.0 (DR-44): the bounds
+between ``clk`` and ``pclk`` in the timing views (section 6), ``scan_en``
+and mode ``shift`` in the partition's views (section 11), the read-back's
+hold at fast and setup at slow (section 11.1), the arrival files
+(section 4.1), and the read-back script, which is now the committed one.
 
 .. table:: Open items
 
@@ -936,8 +942,8 @@ hand-off views and the corners of the hand-off parasitics stay closed
                                                     check passed. The release bars
                                                     (``signoff run --release``, run X2)
                                                     fail on those two items alone, and
-                                                    release 1.0 is made from these views
-                                                    without sign-off.
+                                                    releases 1.0 and 1.0.1 are made from
+                                                    these layouts without sign-off.
    2   Mutant bar of the partition                  24 or 25 of 30 mutants caught (80.0% or
                                                     83.3%, bar 85%) by the partition's own
                                                     testbench on one draw. The count is 25
@@ -986,33 +992,7 @@ hand-off views and the corners of the hand-off parasitics stay closed
                                                     a proof. The final netlist is proved
                                                     equal to the synthesized one for every
                                                     register.
-   7   Crossings in the timing views                The writer of the top's views leaves out
-                                                    exceptions with ``-through`` or ``-to``,
-                                                    and warned so for every corner of G7,
-                                                    so the bounds between ``clk`` and
-                                                    ``pclk`` may be timed too tightly there.
-   8   ``scan_en`` in the partition's timing view   The flow writes the partition's views
-                                                    with ``scan_en`` held at 0, so they have
-                                                    no arc on it. At the top the scan enable
-                                                    into the partitions is timed only by
-                                                    flat timing.
-   9   Read-back script                             The read-back of G7 passed with the
-                                                    script of commit ``f22a169``, which
-                                                    lists an unconnected output of a
-                                                    partition as read by nothing. Commit
-                                                    ``c872665`` of the views failed it on
-                                                    the four ``q_bank`` pins (section 11.1,
-                                                    ``runs/handoff-03.rst``).
-   10  Hold of the hand-off views at fast           The top's read-back gives 18 ps more
-                                                    hold margin at fast than sign-off
-                                                    (section 11.1). The cause was not
-                                                    traced.
-   11  Register arrival files of the partition      They give the late arrival, yet read
-                                                    57 ps before the midway mean at slow
-                                                    (section 4). The top's clock tree stage
-                                                    balanced its tree against them. The
-                                                    cause was not traced.
-   12  Power figures                                The top's figure adds the partitions
+   7   Power figures                                The top's figure adds the partitions
                                                     at their own workload to the top's
                                                     cells at the top's (section 10.1). The
                                                     SRAM clock pin power rests on the power
