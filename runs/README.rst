@@ -91,7 +91,7 @@ until the run reaches the stage that gives them.
    X2   c872665  release bars, FAIL        both      -       -       -        -         0    -              ``release-02.rst``
    K1   1e6dd9d  clean rebuild, release    both      +0.593  0       +0.108   -         0    -              ``rebuild-01.rst``
    M6   fc57923  mutant 9, two counts      wfc_quad  -       -       -        -         -    -              ``mutants-05.rst``
-   H4   f9bc6aa  hand-off views, 1.0.1     both      +0.593  -       +0.108   -         -    -              ``handoff-04.rst``
+   H4   8c11cf7  hand-off views, 1.0.1     both      +0.593  -       +0.108   -         -    -              ``handoff-04.rst``
    W1   0c342e6  power by part of G7       both      -       -       -        -         -    -              ``power-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 

@@ -93,10 +93,11 @@ sign-off, on the same views and constraints, read +0.547, +0.322 and
 3. Results
 ==========
 
-``make handoff HANDOFF_RUN=H4`` wrote 51 files (six timing views more than
-H3). The GDS, LEF and netlist files are byte for byte those of release 1.0.
+``make handoff HANDOFF_RUN=H4`` at the release commit ``8c11cf7``, with an
+empty hand-off folder, wrote 51 files (six timing views more than H3), and
+the manifest names that commit with no uncommitted change. The GDS, LEF and netlist files are byte for byte those of release 1.0.
 ``make handoff-check`` passed at both levels in 3 min 13 s, and
-``make handoff-check-bad`` passed its eleven and three broken cases.
+``make handoff-check-bad`` passed its ten and three broken cases.
 
 .. table:: Read-back against sign-off, before and after (ns)
 
