@@ -125,7 +125,7 @@ the clk domain are reached through the handshake and answer after a few
    =======  ===========  ====  ======  ========================================
    Address  Name         Type  Domain  Content
    =======  ===========  ====  ======  ========================================
-   0x000    ID           RO    pclk    0x5746_4301
+   0x000    ID           RO    pclk    0x5746_4302
    0x004    CTRL         RW    clk     bit 0 LOAD_MODE
    0x008    STATUS       RO    clk     bit 0 LOAD_ACTIVE, bit 1 EVT_READY
    0x00C    CODER        RW    clk     bits 3:0 gamma0, 7:4 K, 11:8 gamma*,
@@ -142,7 +142,9 @@ the clk domain are reached through the handshake and answer after a few
    0x140    TAP_B[k]     RW    clk     at 0x140 + 4k, bits 11:0 signed b[k]
    =======  ===========  ====  ======  ========================================
 
-Unused bits read as 0, and unused bits of a write are ignored. TAP_A and
+The low byte of ID is the block revision: 1 in release 1.0, 2 from the
+functional ECO E1 on (plan, section 5.1). Unused bits read as 0, and unused
+bits of a write are ignored. TAP_A and
 TAP_B read back as 12 bits with bits 31:12 at 0. ``apb_prdata`` is 0 in a
 transfer that ends with ``apb_pslverr``. The reset
 values are 0, except ID, CTRL, whose LOAD_MODE is 1 after ``rst_n``

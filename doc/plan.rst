@@ -562,7 +562,7 @@ sense of the code bit order.
    1       63:48   16     truncation mask, bit c for channel c
    1       47:8    40     word counts of channels 0 to 7, 5 bits each,
                           channel 0 in bits 47:43
-   1       7:0     8      0
+   1       7:0     8      event format revision, 1
    2       63:24   40     word counts of channels 8 to 15, channel 8 in
                           bits 63:59
    2       23:15   9      words in the event, header included
@@ -581,12 +581,24 @@ sense of the code bit order.
    0       1      no-fit flag
    ======  =====  ================================================
 
-A decoder recovers every channel from the event alone. The header gives the
+The format revision was added by the functional ECO E1 (section 5.1). A
+decoder recovers every channel from the event alone. The header gives the
 coder parameters, each channel's word count and truncation flag, and the
 feature word gives the number of samples. A truncated channel decodes into
 the samples whose codes lie wholly inside the words sent. A channel closed by
 timeout decodes into its N samples, and its N below the ROI length shows
 where it ended.
+
+5.1 Revision E1
+---------------
+
+Release 1.1 is release 1.0 with the functional ECO E1, which changes two
+constants and nothing else. Header word 1 bits 7:0, which were 0, carry the
+event format revision, 1 for the format above. The ID register reads
+0x5746_4302, where release 1.0 reads 0x5746_4301, and its low byte is the
+block revision. A decoder that finds 0 in the format revision takes the
+format of release 1.0, which differs from this one in that field alone, and
+rejects any value above 1. The partitions do not change.
 
 6. Memories and wrappers
 ========================
