@@ -118,9 +118,9 @@ build/sim/quad-sky130/Vwfc_quad_tb: $(call stamp,sim-quad-sky130,$(SKY130_QUAD) 
 	  || (tail -n 20 $(@D)/build.log; exit 1)
 
 # A run passes when it prints BENCH PASS and no failure, as in sign-off.
-# $(call run_bench,binary,tests)
+# $(call run_bench,binary,tests[,plusargs])
 run_bench = @fail=0; for test in $(2); do \
-	  ./$(1) +verilator+seed+1 +test=$$test +period_ns=$(PERIOD_NS) > $(dir $(1))$$test.log 2>&1; \
+	  ./$(1) +verilator+seed+1 +test=$$test $(3) +period_ns=$(PERIOD_NS) > $(dir $(1))$$test.log 2>&1; \
 	  if grep -qx 'BENCH PASS' $(dir $(1))$$test.log && \
 	     ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(dir $(1))$$test.log; then \
 	    echo "PASS  $$test"; \
@@ -300,6 +300,7 @@ OPENROAD     ?= openroad
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------
 # Every result, and the checks of every landing
@@ -462,15 +463,16 @@ signoff:
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-runs
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k signoff-checks
 	$(call record,summary,python3 scripts/signoff_summary.py --pending signoff/pending \
-	  --signoff $(CHECK_DIR)/signoff_wfc_quad.txt $(CHECK_DIR)/signoff_wfc_top.txt \
-	  --own $(addprefix $(CHECK_DIR)/,$(addsuffix .txt,$(OWN_CHECKS))))
+	  --signoff $(CHECK_DIR)/signoff_wfc_quad.txt $(CHECK_DIR)/signoff_wfc_top.txt $(CHECK_DIR)/signoff_wfc_top_e1.txt \
+	  --own $(addprefix $(CHECK_DIR)/,$(addsuffix .txt,$(OWN_CHECKS) $(OWN_CHECKS_E1))))
 
 signoff-clean:
-	rm -rf build/synth build/flow $(QUAD_SIGNOFF) $(TOP_SIGNOFF) $(CHECK_DIR)
+	rm -rf build/synth build/flow build/eco $(QUAD_SIGNOFF) $(TOP_SIGNOFF) $(E1_SIGNOFF) $(CHECK_DIR)
 
 signoff-build:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-quad flow-quad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top flow-top-route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-e1
 
 # One level at a time, the partition first, since the top's run needs its
 # pass. Each run writes its figures into runs/signoff.csv.
@@ -479,8 +481,9 @@ signoff-runs: SHELL := /bin/bash
 signoff-runs:
 	-$(call record,signoff_wfc_quad,signoff run signoff/wfc_quad.toml --record -j $(SIGNOFF_CORES))
 	-$(call record,signoff_wfc_top,signoff run signoff/wfc_top.toml --record -j $(SIGNOFF_CORES))
+	-$(call record,signoff_wfc_top_e1,$(E1_SIGNOFF_RUN) --record -j $(SIGNOFF_CORES))
 
-signoff-checks: check-scan check-control-x check-flat check-targets
+signoff-checks: check-scan check-control-x check-flat check-targets check-e1
 
 # ------------------------------------------------------------------
 # Power of both levels by part, from the sign-off workloads
