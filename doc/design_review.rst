@@ -346,7 +346,7 @@ both levels did not change for these findings.
      - medium
      - The top's workload power rose from 76.9 mW (G5) to 125.2 mW (G7) with one sentence of cause, and the chip's power budget had no figure by part.
      - Power by hierarchy and by group at typical, leakage at slow, with the partitions' share and the rise between G5 and G7 accounted for, in the integration notes. Candidates for a later power job are listed with their figures.
-     - Run P1 (``runs/power-01.rst``): the breakdown's totals against the sign-off figures of G7.
+     - Run W1 (``runs/power-01.rst``): the breakdown's totals against the sign-off figures of G7.
    * - DR-46
      - low
      - The README called release 1.0 the commit tagged ``v1.0``, which a clone does not show, section 3 of this table still called DR-28 open, and the pending row and the integration notes numbered the survivor of the peak finder's cell widths 28 where the mutant record gave 29.

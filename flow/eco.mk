@@ -136,3 +136,20 @@ check-targets-e1: $(E1_FINAL).odb $(QUAD_FINAL).odb
 	$(call record,targets_e1,python3 scripts/check_targets.py --partition-def $(QUAD_FINAL).def \
 	  --top-def $(E1_FINAL).def --top-netlist $(E1_FINAL).v --partition-lef $(QUAD_LEF) \
 	  --platform $(PLATFORM_JSON) --partition-signoff $(QUAD_SIGNOFF) --top-signoff $(E1_SIGNOFF))
+
+# ------------------------------------------------------------------
+# Hand-off views of the ECO'd top
+# ------------------------------------------------------------------
+
+# The partition's views are written as for the release, and the top's
+# from the ECO's database, in a folder of their own.
+HANDOFF_E1 := HANDOFF_DIR=build/handoff-e1 HANDOFF_TOP_DIR=$(ECO_E1_FLOW) HANDOFF_TOP_STAGE=$(ECO_E1_STAGE) \
+              HANDOFF_CHECK=build/checks/handoff-e1
+
+.PHONY: handoff-e1 handoff-check-e1
+
+handoff-e1: $(ECO_E1_FLOW)/$(ECO_E1_STAGE).odb $(ECO_E1_FLOW)/wfc_top.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff $(HANDOFF_E1)
+
+handoff-check-e1:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-check $(HANDOFF_E1)

@@ -2,8 +2,11 @@
 # handoff.mk    Hand-off views of the partition and the top
 # ------------------------------------------------------------------
 
-# The stage whose database is handed off, at both levels
-HANDOFF_STAGE   ?= 12_eco
+# The stage whose database is handed off, at both levels. A top of an
+# ECO names its own folder and stage.
+HANDOFF_STAGE     ?= 12_eco
+HANDOFF_TOP_DIR   ?= $(TOP_DIR)
+HANDOFF_TOP_STAGE ?= $(HANDOFF_STAGE)
 HANDOFF_RUN     ?=
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    ?= $(HANDOFF_DIR)-work
@@ -39,11 +42,16 @@ HANDOFF_FILES := $(call level_views,$(HANDOFF_QUAD),wfc_quad) $(call level_views
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
+# $(call handoff_level_dir,level) and $(call handoff_level_stage,level)
+handoff_level_dir   = $(if $(filter top,$(1)),$(HANDOFF_TOP_DIR),$(QUAD_DIR))
+handoff_level_stage = $(if $(filter top,$(1)),$(HANDOFF_TOP_STAGE),$(HANDOFF_STAGE))
+
 # $(call handoff_session,level,sdc,block view,script,log[,settings])
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)/logs $(@D)
-	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/ FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(THREADS) FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
-	FLOW_STAGE=$(HANDOFF_STAGE) FLOW_SDC=$(2) FLOW_BLOCK_LIB="$(3)" FLOW_WORK=$(HANDOFF_WORK)/$(1) \
+	FLOW_LEVEL=$(1) FLOW_OUT=$(call handoff_level_dir,$(1))/ FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(THREADS) \
+	FLOW_TOOL_HOOKS=$(PNR_HOOKS) FLOW_STAGE=$(call handoff_level_stage,$(1)) FLOW_SDC=$(2) FLOW_BLOCK_LIB="$(3)" \
+	FLOW_WORK=$(HANDOFF_WORK)/$(1) \
 	FLOW_CELL_LIBS=$(HANDOFF_CELL_LIBS) $(6) \
 	$(PNR_RUN) -log $(HANDOFF_WORK)/logs/$(5).log $(4) > /dev/null \
 	  || (tail -n 20 $(HANDOFF_WORK)/logs/$(5).log; exit 1)
@@ -86,7 +94,8 @@ $(HANDOFF_QUAD)/wfc_quad.v $(HANDOFF_QUAD)/wfc_quad_srams.txt &: $(QUAD_STAGE).o
 # $(call handoff_extract,level,design,folder,block abstract)
 define handoff_extract
 	@mkdir -p $(HANDOFF_WORK)/logs $(3)
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(FLOW_BUILD)/$(1)/$(HANDOFF_STAGE).def FLOW_BLOCK_LEF="$(4)" \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(call handoff_level_dir,$(1))/$(call handoff_level_stage,$(1)).def \
+	FLOW_BLOCK_LEF="$(4)" \
 	FLOW_VIEWS=$(3) FLOW_DESIGN=$(2) \
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/handoff/extract.tcl > $(HANDOFF_WORK)/logs/$(1)_extract.log 2>&1 \
 	  || (tail -n 20 $(HANDOFF_WORK)/logs/$(1)_extract.log; exit 1)
@@ -127,9 +136,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
 # The top's views are written from its final database as the
 # partition's are, against the partition's hand-off views of the same
 # mode and corner.
-TOP_STAGE := $(TOP_DIR)/$(HANDOFF_STAGE)
+TOP_STAGE := $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)
 
-$(HANDOFF_TOP)/wfc_top.gds: $(TOP_DIR)/wfc_top.gds $(TOP_STAGE).odb
+$(HANDOFF_TOP)/wfc_top.gds: $(HANDOFF_TOP_DIR)/wfc_top.gds $(TOP_STAGE).odb
 	$(call handoff_copy,$(TOP_STAGE).odb)
 
 $(HANDOFF_TOP)/wfc_top.lef: $(TOP_STAGE).odb flow/top/abstract.tcl
@@ -200,7 +209,7 @@ $(HANDOFF_SKY130)/README.txt: flow/handoff.mk
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	$(if $(strip $(HANDOFF_RUN)),,$(error HANDOFF_RUN must name the sign-off run of these views))
 	$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' \
-	  --stage $(HANDOFF_STAGE) --out $@
+	  --stage '$(HANDOFF_STAGE)$(if $(filter-out $(HANDOFF_STAGE),$(HANDOFF_TOP_STAGE)), (wfc_top $(HANDOFF_TOP_STAGE)))' --out $@
 
 # ------------------------------------------------------------------
 # Read-back check
