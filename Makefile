@@ -300,7 +300,6 @@ OPENROAD     ?= openroad
 
 include flow/flow.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # ------------------------------------------------------------------
 # Every result, and the checks of every landing
@@ -550,3 +549,9 @@ power-top: power-quad power-quad-in-top
 # The breakdown against broken copies of the partition's inputs
 power-breakdown-bad:
 	tests/power_breakdown_bad.sh $(QUAD_SIGNOFF) $(POWER_OPTIONS)
+
+# ------------------------------------------------------------------
+# Functional ECO E1, which takes the names of every section above
+# ------------------------------------------------------------------
+
+include flow/eco.mk

@@ -153,3 +153,13 @@ handoff-e1: $(ECO_E1_FLOW)/$(ECO_E1_STAGE).odb $(ECO_E1_FLOW)/wfc_top.gds
 
 handoff-check-e1:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-check $(HANDOFF_E1)
+
+# The stricter antenna deck on the ECO'd top's GDS, as for the release
+.PHONY: check-antenna-e1
+
+$(ANTENNA_DIR)/wfc_top_e1.lyrdb: $(ANTENNA_DIR)/strict.drc $(ECO_E1_FLOW)/wfc_top.gds
+	$(call antenna_run,$(abspath $(ECO_E1_FLOW)/wfc_top.gds),wfc_top)
+
+check-antenna-e1: SHELL := /bin/bash
+check-antenna-e1: $(ANTENNA_DIR)/wfc_top_e1.lyrdb
+	$(call record,antenna_e1,python3 scripts/antenna_summary.py wfc_top=$(ANTENNA_DIR)/wfc_top_e1.lyrdb)
