@@ -93,6 +93,10 @@ until the run reaches the stage that gives them.
    M6   fc57923  mutant 9, two counts      wfc_quad  -       -       -        -         -    -              ``mutants-05.rst``
    H4   8c11cf7  hand-off views, 1.0.1     both      +0.593  -       +0.108   -         -    -              ``handoff-04.rst``
    W1   0c342e6  power by part of G7       both      -       -       -        -         -    -              ``power-01.rst``
+   F1   8cc90df  ECO E1 on G7's top        wfc_top   +0.977  0       +0.102   -         0    139,748 (3)    ``eco-e1.rst``
+   T10  8cc90df  sign-off of E1, OPEN      wfc_top   +0.593  0       +0.108   -         0    17,176 (4)     ``eco-e1.rst``
+   C7   8cc90df  project checks of E1      both      +0.538  -       +0.057   -         -    -              ``eco-e1.rst``
+   A3   8cc90df  stricter antenna deck     wfc_top   -       -       -        -         0    -              ``eco-e1.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -151,4 +155,6 @@ clean clone on another machine counted 24 mutants of 30 where G7 and K1
 counted 25. H4 rebuilds the hand-off views of G7's layouts for release
 1.0.1 and reads them back, with the slacks of that read-back in the table.
 W1 breaks the power figures of G7 down by part, and measures each partition
-on the top's workload.
+on the top's workload. F1 makes the functional ECO E1 on the top of G7, T10 signs it off,
+C7 runs the project's checks on it and A3 the stricter antenna deck, all on
+the databases of G7 (``eco-e1.rst``).

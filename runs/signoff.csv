@@ -26,3 +26,18 @@ wfc_top,setup_slack_ns,0.593303
 wfc_top,synth_cells,19122
 wfc_top,timed_endpoints,23082
 wfc_top,wire_length_um,2.99796e+06
+wfc_top-e1,bench_compression_ratio,2.02
+wfc_top-e1,bench_event_cycles,110.08
+wfc_top-e1,cell_area_um2,500656
+wfc_top-e1,core_area_um2,9.29524e+06
+wfc_top-e1,die_area_um2,9.34077e+06
+wfc_top-e1,excepted_endpoints,2110
+wfc_top-e1,exceptions,8
+wfc_top-e1,hold_slack_ns,0.108188
+wfc_top-e1,max_delays_ns,49.71
+wfc_top-e1,period_ns,9.71
+wfc_top-e1,power_mw,125.239
+wfc_top-e1,setup_slack_ns,0.593342
+wfc_top-e1,synth_cells,19147
+wfc_top-e1,timed_endpoints,23084
+wfc_top-e1,wire_length_um,2.99799e+06
