@@ -1002,3 +1002,54 @@ hold at fast and setup at slow (section 11.1), the arrival files
                                                     top's own cells at a sustained event
                                                     rate were not measured.
    ==  ===========================================  =========================================
+
+13. Release 1.1 and the ECO E1
+==============================
+
+Release 1.1 is release 1.0.1 with the functional ECO E1 on the top (plan,
+section 5.1). Two constants change and nothing else. Header word 1 bits 7:0
+carry the event format revision 1, where release 1.0 sends 0, and the ID
+register reads 0x5746_4302, where release 1.0 reads 0x5746_4301. Software
+tells the block revision from the low byte of ID, and a decoder that finds 0
+in the format revision takes the format of release 1.0, which differs in
+that field alone.
+
+E1 was made on the routed top of release 1.0 and changes no port, pin,
+outline, placed cell or clock tree cell (run F1, ``runs/eco-e1.rst``). It
+adds 15 cells, removes 8 and reroutes 56 nets, all in the APB block and the
+stream output. The partition does not change, and its views in release 1.1
+are those of release 1.0.1, byte for byte. ``make handoff-e1`` writes the
+views of release 1.1 into ``build/handoff-e1/``, the top's from the ECO's
+database, and ``make handoff-check-e1`` reads them back.
+
+The files below change for the chip. The top's abstract (``wfc_top.lef``)
+and SRAM list are the same files as in release 1.0.1.
+
+.. table:: The top's views of release 1.1 against release 1.0.1
+
+   ==========================  ================================================
+   File                        Change
+   ==========================  ================================================
+   wfc_top.gds                 15 cells added and 8 removed, their wires and
+                               the fill around them
+   wfc_top.v, _physical.v      the same cells
+   wfc_top_CORNER.spef         the rerouted nets
+   wfc_top_MODE_CORNER.lib     written again from the ECO's layout, the
+                               setup arcs of the APB inputs up to 0.45 ns
+                               longer at slow (``apb_paddr[9]``)
+   wfc_top_MODE_CORNER.sdc     the reference register of ``pclk`` at fast
+                               (``u_apb.apb_prdata[8]``, at the same mean)
+   wfc_top_CORNER.latency      the ``pclk`` arrivals, within 0.2 ps
+   ==========================  ================================================
+
+Sign-off of E1 (run T10) gave the same worst slacks as release 1.0 in mode
+``func`` at every corner, +0.593 ns setup at slow and +0.108 ns hold at fast.
+The APB input paths, whose read-back logic the patch's cells load, are up to
+0.43 ns slower at slow, so the worst setup slack of the APB inputs in
+section 6 reads +17.346 ns in release 1.1, and in mode ``shift``, where
+``clk`` runs at 40 ns, it is the level's worst. The APB outputs read
++20.797 ns setup and +0.521 ns hold, against +20.834 and +0.530 ns. The
+read-back of the views of release 1.1 agrees with sign-off within 1 ps at
+every mode and corner (run H5). Power, IR drop, flat timing, the other port
+budgets and the clock arrivals of sections 3 to 6 hold for release 1.1
+within 1 ps of the figures given there.

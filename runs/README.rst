@@ -152,9 +152,9 @@ the hand-off views of G7 back, and X2 runs the release bars on them. K1
 rebuilds release 1.0 from a clean checkout, bit for bit as G7. M6 runs the
 partition's function checks again on the release RTL and explains why a
 clean clone on another machine counted 24 mutants of 30 where G7 and K1
-counted 25. H4 rebuilds the hand-off views of G7's layouts for release
-1.0.1 and reads them back, with the slacks of that read-back in the table.
-W1 breaks the power figures of G7 down by part, and measures each partition
-on the top's workload. F1 makes the functional ECO E1 on the top of G7, T10 signs it off,
-C7 runs the project's checks on it and A3 the stricter antenna deck, all on
-the databases of G7 (``eco-e1.rst``).
+counted 25. H4 rebuilds the hand-off views of G7's layouts for release 1.0.1
+and reads them back, with the slacks of that read-back in the table. W1
+breaks the power figures of G7 down by part, and measures each partition on
+the top's workload. F1 makes the functional ECO E1 on the top of G7, T10
+signs it off, C7 runs the project's checks on it and A3 the stricter antenna
+deck, all on the databases of G7 (``eco-e1.rst``).

@@ -107,12 +107,13 @@ reads 125.24 mW, as for the release.
    shift  fast    +21.547          +21.395          +0.108           +0.108
    =====  ======  ===============  ===============  ===============  ===============
 
-Only the ``pclk`` paths of mode ``shift``, where ``clk`` runs at 40 ns too
-and so no longer hides them, lost slack. The patch's cells take two more
-loads on the APB address decode net ``_02074_``, which the paths of every
-``apb_prdata`` bit pass, and with its new wires those paths are up to
-0.43 ns slower at slow. The worst, from ``apb_paddr[9]`` to
-``apb_prdata[20]``, keeps 17.3 ns of its 40 ns period.
+The APB input paths lost slack in both modes, but only in mode ``shift``,
+where ``clk`` runs at 40 ns too, are they the worst paths. The patch's cells
+take two more loads on the APB address decode net ``_02074_``, which the
+paths of every ``apb_prdata`` bit pass, and with its new wires those paths
+are up to 0.43 ns slower at slow. The worst, from ``apb_paddr[9]`` to
+``apb_prdata[20]``, keeps 17.3 ns of its 40 ns period against the 16 ns
+budget outside.
 
 The project's checks on the ECO'd top (run C7) passed: the scan shift of
 every chain, the control outputs after reset on the patched RTL and the
