@@ -97,6 +97,7 @@ until the run reaches the stage that gives them.
    T10  8cc90df  sign-off of E1, OPEN      wfc_top   +0.593  0       +0.108   -         0    17,176 (4)     ``eco-e1.rst``
    C7   8cc90df  project checks of E1      both      +0.538  -       +0.057   -         -    -              ``eco-e1.rst``
    A3   8cc90df  stricter antenna deck     wfc_top   -       -       -        -         0    -              ``eco-e1.rst``
+   H5   096ed8b  hand-off views, 1.1       both      +0.593  -       +0.108   -         -    -              ``handoff-05.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -157,4 +158,5 @@ and reads them back, with the slacks of that read-back in the table. W1
 breaks the power figures of G7 down by part, and measures each partition on
 the top's workload. F1 makes the functional ECO E1 on the top of G7, T10
 signs it off, C7 runs the project's checks on it and A3 the stricter antenna
-deck, all on the databases of G7 (``eco-e1.rst``).
+deck, all on the databases of G7 (``eco-e1.rst``). H5 builds the hand-off
+views of release 1.1 and reads them back.
