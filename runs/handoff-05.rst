@@ -13,7 +13,7 @@ ECO's ``13_e1`` database of run F1. The manifest names that commit with no
 uncommitted change, 51 files. ``make handoff-check-e1`` then read both
 levels back, one session for each mode and corner, and passed.
 
-The partition's 26 files and the sky130 reference files are byte for byte
+The partition's 23 files and the 5 sky130 reference files are byte for byte
 those of release 1.0.1 (run H4). Of the top's, the abstract and the SRAM
 list are the same files as in release 1.0.1, and the others are written
 again from the ECO's layout (integration notes, section 13).
