@@ -54,8 +54,10 @@ every other cell locked. Design repair added one buffer on
 limit of 8. Hold repair found no endpoint under its margin. The nets whose
 pins changed were routed again, and the router moved the wires of 5
 neighbouring nets to make way. Routing ended with no violation and no
-antenna fault, and the fill was put back. The stage took 7 s, and the GDS
-merge 6 min 24 s.
+antenna fault, and the fill was put back. The stage took 7 s, and the whole
+of ``make eco-e1`` (patched copy, synthesis, patch, stage and GDS merge)
+6 min 56 s, most of it the GDS merge. The sign-off run T10 took 49 min 54 s
+with 12 jobs, 50 min of it the DRC deck, and the project's checks 42 s.
 
 .. table:: Changes of the ECO stage, as sign-off counts them (run T10)
 
