@@ -57,7 +57,8 @@ neighbouring nets to make way. Routing ended with no violation and no
 antenna fault, and the fill was put back. The stage took 7 s, and the whole
 of ``make eco-e1`` (patched copy, synthesis, patch, stage and GDS merge)
 6 min 56 s, most of it the GDS merge. The sign-off run T10 took 49 min 54 s
-with 12 jobs, 50 min of it the DRC deck, and the project's checks 42 s.
+with 12 jobs, the DRC deck alone 49 min 48 s with the other checks beside
+it, and the project's checks 42 s.
 
 .. table:: Changes of the ECO stage, as sign-off counts them (run T10)
 
