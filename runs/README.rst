@@ -98,6 +98,7 @@ until the run reaches the stage that gives them.
    C7   8cc90df  project checks of E1      both      +0.538  -       +0.057   -         -    -              ``eco-e1.rst``
    A3   8cc90df  stricter antenna deck     wfc_top   -       -       -        -         0    -              ``eco-e1.rst``
    H5   096ed8b  hand-off views, 1.1       both      +0.593  -       +0.108   -         -    -              ``handoff-05.rst``
+   G8   a071523  make signoff, clean, 1.1  all       +0.593  0       +0.108   -         0    -              ``signoff-05.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -159,4 +160,6 @@ breaks the power figures of G7 down by part, and measures each partition on
 the top's workload. F1 makes the functional ECO E1 on the top of G7, T10
 signs it off, C7 runs the project's checks on it and A3 the stricter antenna
 deck, all on the databases of G7 (``eco-e1.rst``). H5 builds the hand-off
-views of release 1.1 and reads them back.
+views of release 1.1 and reads them back. G8 is a whole ``make signoff`` of
+release 1.1 from a clean clone, the ECO E1 included, bit for bit as G7 and
+F1.
