@@ -195,7 +195,7 @@ check-density-top: $(ECO_E1_FLOW)/wfc_top.gds
 # $(call feed_run,ends): the top's drop with its straps fed at those ends
 feed_run = python3 scripts/feed_config.py --def $(E1_FINAL).def --config signoff/wfc_top.toml --ends $(1) \
              --out $(CHIP_DIR)/feed_$(1)/wfc_top.toml && \
-           signoff run $(CHIP_DIR)/feed_$(1)/wfc_top.toml -D variant=e1 -D suffix=-e1-feed-$(1) --only ir \
+           signoff run $(CHIP_DIR)/feed_$(1)/wfc_top.toml -D variant=e1 -D suffix=-e1-feed-$(1) --only ir -v \
              -j $(SIGNOFF_CORES) --out $(CHIP_DIR)/feed_$(1)/signoff
 
 check-feed: SHELL := /bin/bash
