@@ -169,7 +169,27 @@ chip's tools must connect to the pins on their own shapes.
 
 Note that the sign-off command fed each net over the whole length of its
 TopMetal2 pins. A chip grid that joins the straps at their ends only adds
-the drop along each 4.78 mm strap, which no run has measured (section 12).
+the drop along each 4.78 mm strap. Run I1 measured it on the ECO'd top of
+release 1.1 by the sign-off command's IR check, with the workload's power
+and feed points 1 um inside the ends of every strap (``make check-feed`` and
+``make check-feed-west``). Fed at both ends, the top's drop stays within
+its share of 1%. Fed at the west end alone, it exceeds that share, so the
+chip must join both ends of every strap, or add openings on the straps.
+
+.. table:: The top's static IR drop by feed (release 1.1, run I1)
+
+   ==============================  ======================  ======================
+   Feed                            VDD                     VSS
+   ==============================  ======================  ======================
+   whole length of each strap      0.077% (0.92 mV)        0.075% (0.91 mV)
+   both ends of each strap         0.837% (10.0 mV)        0.642% (7.71 mV)
+   west end of each strap alone    2.165% (26.0 mV)        1.993% (23.9 mV)
+   ==============================  ======================  ======================
+
+The first row is the sign-off run T10. With both ends fed, the worst drop
+lies near the middle of the die (x 2284 um, y 1754 um on VDD), and the
+drops of both levels add to 0.894% on VDD and 0.720% on VSS, within the 3%
+of the specification.
 
 3.3 Static IR drop
 ------------------
@@ -189,7 +209,11 @@ are given below.
    wfc_quad (run G7)              0.057%       0.078%       2%
    wfc_top (run G7)               0.077%       0.075%       1%
    Sum (run G7)                   0.134%       0.153%       3%
+   wfc_top, ends fed (run I1)     0.837%       0.642%       1%
+   Sum, ends fed (runs G7, I1)    0.894%       0.720%       3%
    =============================  ===========  ===========  =======
+
+The rows with ends fed are those of section 3.2, on the top of release 1.1.
 
 4. Clocks
 =========
@@ -465,6 +489,38 @@ metal area, gate area and maximum ratios, so that the chip's router can
 judge the wire that it adds at each pin. The kit's antenna deck in the
 stricter form of run A1, which counts no diode reached only through a
 higher metal, found no marker on the GDS of either level of G7.
+
+9.1 Metal density
+-----------------
+
+Neither level carries metal fill, and the sign-off runs leave out the
+kit's density rules. Run D1 (``make check-density``, ``runs/chip-01.rst``)
+ran them on the GDS of release 1.1, in which the top holds the four
+partitions and both SRAMs. Every minimum density fails, as expected of a
+block without fill, and no maximum is reached. The chip's fill must bring
+each layer up to the kit's minimum over the block, the figures below being
+the global densities that it starts from.
+
+.. table:: Global density without fill (run D1)
+
+   ==========  ===========  ===========  =================
+   Layer       wfc_quad     wfc_top      Kit's limits
+   ==========  ===========  ===========  =================
+   Activ       34.09%       33.28%       35% to 55%
+   GatPoly     21.85%       23.23%       at least 15%
+   Metal1      30.51%       28.13%       35% to 60%
+   Metal2      17.94%       15.63%       35% to 60%
+   Metal3      20.25%       18.36%       35% to 60%
+   Metal4      21.47%       18.69%       35% to 60%
+   Metal5      11.31%       11.86%       35% to 60%
+   TopMetal1   5.85%        6.69%        25% to 70%
+   TopMetal2   0.00%        13.31%       25% to 70%
+   ==========  ===========  ===========  =================
+
+Fill adds coupling capacitance, which no timing figure of these notes
+includes. The slack at slow (+0.593 ns at the top, +0.956 ns in the
+partition) and at fast (+0.108 and +0.112 ns) is the margin that it can
+take.
 
 10. Power at the workload
 =========================
@@ -914,10 +970,12 @@ capturing clock by 37 ps (``runs/handoff-04.rst``).
 12. Open items
 ==============
 
-The items below are open at release 1.0.1, whose layouts and sign-off
-figures are those of run G7 (commit ``c872665``) and whose views are those
-of run H4. The event rate at 2:1 with late pulses (DR-28 and DR-33) is
-closed. With the four banks of section 1 the top's sign-off bench of G7
+The items below are open at release 1.1, whose partition and whose top
+before E1 are the layouts of run G7 (commit ``c872665``), with the views
+of runs H4 and H5 (section 13). Runs I1 and D1 measured items 4 and 5 on
+the layouts of release 1.1 after its release. The release bars on those
+layouts (run X3, ``runs/release-03.rst``) fail on items 2 and 3 alone.
+The event rate at 2:1 with late pulses (DR-28 and DR-33) is closed. With the four banks of section 1 the top's sign-off bench of G7
 sustains one event every 110.08 cycles on the workload, 118.00 on
 ``late_pulse`` and 114.12 on ``late_early``, against at most 128. Release
 1.0.1 closed the faults of the views of release 1.0 (DR-44): the bounds
@@ -979,11 +1037,19 @@ hold at fast and setup at slow (section 11.1), the arrival files
                                                     draw passes (29 of 30).
    3   Levels check of the top                      Follows the partition's verdict, so it
                                                     stays open with item 2.
-   4   Static IR drop with the chip's feed points   Not measured (section 3.2).
-   5   Metal density                                The DRC of the sign-off command did not
-                                                    check density at either level of G7, so
-                                                    the block's density is left to the
-                                                    chip's own check.
+   4   Static IR drop with the chip's feed points   Fed at both ends of every TopMetal2
+                                                    strap, the top drops 0.837% on VDD and
+                                                    0.642% on VSS, within its 1% (run I1).
+                                                    Fed at the west ends alone, it drops
+                                                    2.165% and 1.993%, so the chip must
+                                                    join both ends (section 3.2). The
+                                                    chip's own grid is not included.
+   5   Metal density                                Neither level has fill. The kit's
+                                                    density rules fail every minimum
+                                                    density at both levels (run D1,
+                                                    section 9.1), which the chip's fill
+                                                    must make up. The effect of fill on
+                                                    timing was not measured.
    6   Partition netlist against its RTL            The sign-off check passed, but the next
                                                     states of 131 of the partition's 5,716
                                                     registers (among them

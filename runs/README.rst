@@ -99,6 +99,9 @@ until the run reaches the stage that gives them.
    A3   8cc90df  stricter antenna deck     wfc_top   -       -       -        -         0    -              ``eco-e1.rst``
    H5   096ed8b  hand-off views, 1.1       both      +0.593  -       +0.108   -         -    -              ``handoff-05.rst``
    G8   a071523  make signoff, clean, 1.1  all       +0.593  0       +0.108   -         0    -              ``signoff-05.rst``
+   D1   3ef2993  density rules, 1.1        both      -       -       -        -         (6)  -              ``chip-01.rst``
+   I1   3ef2993  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``chip-01.rst``
+   X3   3ef2993  release bars, 1.1, FAIL   both      -       -       -        -         0    -              ``release-03.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -163,3 +166,11 @@ deck, all on the databases of G7 (``eco-e1.rst``). H5 builds the hand-off
 views of release 1.1 and reads them back. G8 is a whole ``make signoff`` of
 release 1.1 from a clean clone, the ECO E1 included, bit for bit as G7 and
 F1.
+
+D1 runs the sign-off command's DRC with the kit's density rules on the
+final GDS of both levels of release 1.1, which have no fill. Its DRC
+entry (6) marks that every rule but the density rules passed, while the
+minimum densities failed on every metal and on Activ at both levels. I1
+runs its IR check on the ECO'd top with the supply fed at the straps' ends,
+and X3 runs the release bars on the layouts of release 1.1 as G8 rebuilt
+them.
