@@ -1050,13 +1050,17 @@ hold at fast and setup at slow (section 11.1), the arrival files
                                                     section 9.1), which the chip's fill
                                                     must make up. The effect of fill on
                                                     timing was not measured.
-   6   Partition netlist against its RTL            The sign-off check passed, but the next
-                                                    states of 131 of the partition's 5,716
-                                                    registers (among them
-                                                    ``g_channel[0].u_calib.smp_y``) rest on
-                                                    64 random runs of 20,000 cycles, not on
-                                                    a proof. The final netlist is proved
-                                                    equal to the synthesized one for every
+   6   Partition netlist against its RTL            Answered. The sign-off check passed,
+                                                    with the next states of 131 of the
+                                                    partition's 5,716 registers (among them
+                                                    ``g_channel[0].u_calib.smp_y``) left to
+                                                    64 random runs of 20,000 cycles. The
+                                                    project's equivalence job proves the
+                                                    synthesized netlists of both levels
+                                                    equal to the RTL at every output and
+                                                    macro pin after reset (run Y1), and
+                                                    sign-off proves the final netlist equal
+                                                    to the synthesized one for every
                                                     register.
    7   Power figures                                The top's figure adds the partitions
                                                     at their own workload to the top's

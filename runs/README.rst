@@ -102,6 +102,7 @@ until the run reaches the stage that gives them.
    D1   3ef2993  density rules, 1.1        both      -       -       -        -         (6)  -              ``chip-01.rst``
    I1   3ef2993  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``chip-01.rst``
    X3   3ef2993  release bars, 1.1, FAIL   both      -       -       -        -         0    -              ``release-03.rst``
+   Y1   fa794ff  equivalence to the RTL    both      -       -       -        -         -    -              ``equiv-01.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -174,3 +175,6 @@ minimum densities failed on every metal and on Activ at both levels. I1
 runs its IR check on the ECO'd top with the supply fed at the straps' ends,
 and X3 runs the release bars on the layouts of release 1.1 as G8 rebuilt
 them.
+
+Y1 proves the synthesized netlists of both levels of release 1.0, as G8
+rebuilt them, equal to the RTL with the project's own equivalence job.
