@@ -90,7 +90,7 @@ nothing across the block.
 The pin sides follow the plan, section 8. Pins are 0.20 x 0.72 um on the
 south and north edges and 0.72 x 0.20 um on the east edge, and each reaches
 the outline. Spans and pitches are taken between pin centers. Each signal
-pin carries its antenna data in the LEF view (section 9). The table gives
+pin carries its antenna data in the LEF view (section 9.1). The table gives
 the pins by group, from the flow's pin scripts and the LEF view (hand-off
 views of G7).
 
@@ -475,8 +475,11 @@ Every macro has ``A_DLY`` tied to 1 and its byte mask ``A_BM`` tied to all
 ones. All BIST pins are tied inactive, and no BIST or SRAM test port leaves
 the block. The SRAMs are not on the scan chains.
 
-9. Antennas
-===========
+9. Antennas and metal density
+=============================
+
+9.1 Antennas
+------------
 
 The flow inserted antenna diodes (``sg13g2_antennanp``), 3 in each
 partition and 1,261 in the top, and the antenna checks of its detailed
@@ -490,7 +493,7 @@ judge the wire that it adds at each pin. The kit's antenna deck in the
 stricter form of run A1, which counts no diode reached only through a
 higher metal, found no marker on the GDS of either level of G7.
 
-9.1 Metal density
+9.2 Metal density
 -----------------
 
 Neither level carries metal fill, and the sign-off runs leave out the
@@ -1047,7 +1050,7 @@ hold at fast and setup at slow (section 11.1), the arrival files
    5   Metal density                                Neither level has fill. The kit's
                                                     density rules fail every minimum
                                                     density at both levels (run D1,
-                                                    section 9.1), which the chip's fill
+                                                    section 9.2), which the chip's fill
                                                     must make up. The effect of fill on
                                                     timing was not measured.
    6   Partition netlist against its RTL            Answered. The sign-off check passed,
