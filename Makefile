@@ -462,16 +462,15 @@ signoff:
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-runs
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k signoff-checks
 	$(call record,summary,python3 scripts/signoff_summary.py --pending signoff/pending \
-	  --signoff $(CHECK_DIR)/signoff_wfc_quad.txt $(CHECK_DIR)/signoff_wfc_top.txt $(CHECK_DIR)/signoff_wfc_top_e1.txt \
-	  --own $(addprefix $(CHECK_DIR)/,$(addsuffix .txt,$(OWN_CHECKS) $(OWN_CHECKS_E1))))
+	  --signoff $(CHECK_DIR)/signoff_wfc_quad.txt $(CHECK_DIR)/signoff_wfc_top.txt \
+	  --own $(addprefix $(CHECK_DIR)/,$(addsuffix .txt,$(OWN_CHECKS))))
 
 signoff-clean:
-	rm -rf build/synth build/flow build/eco $(QUAD_SIGNOFF) $(TOP_SIGNOFF) $(E1_SIGNOFF) $(CHECK_DIR)
+	rm -rf build/synth build/flow $(QUAD_SIGNOFF) $(TOP_SIGNOFF) $(CHECK_DIR)
 
 signoff-build:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-quad flow-quad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top flow-top-route
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-e1
 
 # One level at a time, the partition first, since the top's run needs its
 # pass. Each run writes its figures into runs/signoff.csv.
@@ -480,9 +479,8 @@ signoff-runs: SHELL := /bin/bash
 signoff-runs:
 	-$(call record,signoff_wfc_quad,signoff run signoff/wfc_quad.toml --record -j $(SIGNOFF_CORES))
 	-$(call record,signoff_wfc_top,signoff run signoff/wfc_top.toml --record -j $(SIGNOFF_CORES))
-	-$(call record,signoff_wfc_top_e1,$(E1_SIGNOFF_RUN) --record -j $(SIGNOFF_CORES))
 
-signoff-checks: check-scan check-control-x check-flat check-targets check-e1
+signoff-checks: check-scan check-control-x check-flat check-targets
 
 # ------------------------------------------------------------------
 # Power of both levels by part, from the sign-off workloads
@@ -551,7 +549,7 @@ power-breakdown-bad:
 	tests/power_breakdown_bad.sh $(QUAD_SIGNOFF) $(POWER_OPTIONS)
 
 # ------------------------------------------------------------------
-# Functional ECO E1, which takes the names of every section above
+# Metal density and the chip's supply joins
 # ------------------------------------------------------------------
 
-include flow/eco.mk
+include flow/chip.mk

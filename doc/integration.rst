@@ -1093,7 +1093,10 @@ adds 15 cells, removes 8 and reroutes 56 nets, all in the APB block and the
 stream output. The partition does not change, and its views in release 1.1
 are those of release 1.0.1, byte for byte. ``make handoff-e1`` writes the
 views of release 1.1 into ``build/handoff-e1/``, the top's from the ECO's
-database, and ``make handoff-check-e1`` reads them back.
+database, and ``make handoff-check-e1`` reads them back. Those targets and the
+ECO's patches are in the repository at the commit of release 1.1
+(``096ed8b``), which rebuilds it as run G8 did. From release 2.0 on, E1 is
+part of the RTL, the model and the testbench, and make has no ECO stage.
 
 The files below change for the chip. The top's abstract (``wfc_top.lef``)
 and SRAM list are the same files as in release 1.0.1.

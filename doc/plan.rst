@@ -598,7 +598,8 @@ event format revision, 1 for the format above. The ID register reads
 0x5746_4302, where release 1.0 reads 0x5746_4301, and its low byte is the
 block revision. A decoder that finds 0 in the format revision takes the
 format of release 1.0, which differs from this one in that field alone, and
-rejects any value above 1. The partitions do not change.
+rejects any value above 1. The partitions do not change. From release 2.0
+on, E1 is part of the RTL itself, with the same ID and format revision.
 
 6. Memories and wrappers
 ========================

@@ -330,7 +330,7 @@ def test_header_layout():
     assert word0 == (0xA5 << 56) | (0x1234 << 40) | (0x3FF << 30) | (1024 << 19) | \
         (8 << 15) | (12 << 11) | (11 << 7) | (32 << 1)
     assert word1 >> 48 == 0b1001001001001001
-    assert (word1 >> 43) & 0x1F == 0 and (word1 >> 8) & 0x1F == 7 and word1 & 0xFF == 0
+    assert (word1 >> 43) & 0x1F == 0 and (word1 >> 8) & 0x1F == 7 and word1 & 0xFF == 1
     assert word2 >> 59 == 8 and (word2 >> 24) & 0x1F == 15
     assert (word2 >> 15) & 0x1FF == 19 + sum(counts)
     assert wm.bank_address("data", 15, 14) == 239
@@ -388,6 +388,28 @@ def test_decoder_rejects():
         except wm.DecodeError:
             continue
         raise AssertionError("decoder took a damaged event")
+
+
+def test_format_revision():
+    samples = [[3 * n - 40 for n in range(24)]] * 16
+    words, _ = wm.code_event(5, 700, 24, samples, [[128] * 24] * 16,
+                             wm.CODER_RESET, CENTROID_A, CENTROID_B)
+    assert wm.FORMAT_REVISION == 1 and words[1] & 0xFF == 1
+    decoded = wm.decode_event(words)
+    assert decoded.revision == 1 and decoded.samples == samples
+
+    # A release 1.0 event differs only in the field, which is 0
+    old = [words[0], words[1] & ~0xFF] + words[2:]
+    decoded = wm.decode_event(old)
+    assert decoded.revision == 0 and decoded.samples == samples and decoded.number == 5
+
+    for revision in (2, 0x80, 0xFF):
+        try:
+            wm.decode_event([words[0], (words[1] & ~0xFF) | revision] + words[2:])
+        except wm.DecodeError as error:
+            assert "revision %d" % revision in str(error)
+            continue
+        raise AssertionError("decoder took format revision %d" % revision)
 
 
 def test_decoder_stops_at_count():

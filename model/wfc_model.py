@@ -44,6 +44,10 @@ HEADER_WORDS  = 3
 FEATURE_BASE  = 3
 MARKER        = 0xA5
 
+# Format revision in header word 1, 0 in the events of release 1.0
+FORMAT_REVISION  = 1
+FORMAT_REVISIONS = (0, 1)
+
 # Bank layout in the output buffer
 BANKS         = 4
 BANK_WORDS    = 256
@@ -282,7 +286,7 @@ def header_words(number, roi_start, roi_length, params, counts, truncated):
     word0 = ((MARKER << 56) | ((number & 0xFFFF) << 40) | (roi_start << 30)
              | (roi_length << 19) | (params.gamma0 << 15) | (params.k << 11)
              | (params.gamma_star << 7) | (params.umax << 1))
-    word1 = mask << 48
+    word1 = (mask << 48) | FORMAT_REVISION
     for c in range(8):
         word1 |= counts[c] << (43 - 5 * c)
     word2 = (HEADER_WORDS + CHANNELS + sum(counts)) << 15
@@ -365,7 +369,7 @@ class DecodeError(Exception):
 
 
 Decoded = namedtuple("Decoded", "number roi_start roi_length params truncated counts "
-                                "features samples")
+                                "features samples revision")
 
 
 class BitReader:
@@ -427,8 +431,13 @@ def decode_event(words):
     if len(words) < HEADER_WORDS + CHANNELS:
         raise DecodeError("event of %d words" % len(words))
     word0, word1, word2 = words[:3]
-    if word0 >> 56 != MARKER or word0 & 1 or word1 & 0xFF or word2 & 0x7FFF:
+    if word0 >> 56 != MARKER or word0 & 1 or word2 & 0x7FFF:
         raise DecodeError("bad header marker or reserved bits")
+
+    # Revisions 0 and 1 share one layout
+    revision = word1 & 0xFF
+    if revision not in FORMAT_REVISIONS:
+        raise DecodeError("unknown event format revision %d" % revision)
 
     number = (word0 >> 40) & 0xFFFF
     roi_start = (word0 >> 30) & 0x3FF
@@ -468,4 +477,5 @@ def decode_event(words):
         if feature.nofit and (feature.amplitude or feature.time):
             raise DecodeError("channel %d has no fit but nonzero fields" % c)
         samples.append(ys)
-    return Decoded(number, roi_start, roi_length, params, truncated, counts, features, samples)
+    return Decoded(number, roi_start, roi_length, params, truncated, counts, features, samples,
+                   revision)

@@ -14,7 +14,7 @@ import wfc_model as wm
 # Register map
 # ------------------------------------------------------------------
 
-ID_VALUE     = 0x5746_4301
+ID_VALUE     = 0x5746_4302
 ADDR_ID      = 0x000
 ADDR_CTRL    = 0x004
 ADDR_STATUS  = 0x008

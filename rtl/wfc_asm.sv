@@ -311,7 +311,7 @@ module wfc_asm
                          event_coder[head_bank][11:8],
                          event_coder[head_bank][17:12],
                          1'b0};
-      2'd1: head_word = {trunc_mask[head_bank], counts_low, 8'd0};
+      2'd1: head_word = {trunc_mask[head_bank], counts_low, FORMAT_REV};
       default: head_word = {counts_high, total[head_bank], 15'd0};
     endcase
   end

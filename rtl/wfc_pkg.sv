@@ -74,7 +74,8 @@ package wfc_pkg;
   localparam int REGION_BASE   = 19;
 
   localparam logic [7:0]  HEADER_MARKER = 8'hA5;
-  localparam logic [31:0] ID_VALUE      = 32'h5746_4301;
+  localparam logic [7:0]  FORMAT_REV    = 8'd1;
+  localparam logic [31:0] ID_VALUE      = 32'h5746_4302;
 
   // ---------------------------------------------------------------
   // Partition load port

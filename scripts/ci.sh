@@ -102,14 +102,6 @@ signoff_step early-quad signoff/wfc_quad.toml build/signoff-quad-early --early b
 run_step synth-top make synth-top
 signoff_step early-top signoff/wfc_top.toml build/signoff-top-early --early build/synth/wfc_top/wfc_top.v -D quad_views=build/synth/no_abstract
 
-# ------------------------------------------------------------------
-# Functional ECO E1: its patches on a copy, and its function checks
-# ------------------------------------------------------------------
-
-run_step e1-source make eco-e1-src
-signoff_step e1-function signoff/wfc_top.toml build/signoff-e1-ci -D variant=e1 -D suffix=-e1 -j 4 \
-  --only lock,design,bench
-
 collect_signoff signoff-quad-function
 collect_signoff signoff-top-function
 

@@ -2,17 +2,21 @@
 # wfc_top.toml    Top-level sign-off configuration
 # ------------------------------------------------------------------
 
-# The design and views of the release layout, or with -D variant=e1
-# -D suffix=-e1 those of the ECO E1 on it, come from the included
-# wfc_top.VARIANT.toml.
-include = ["signoff/wfc_top.limits.toml", "signoff/wfc_top.$variant.toml"]
-name    = "wfc_top$suffix"
+include = "signoff/wfc_top.limits.toml"
+design  = "designs/wfc_top.json"
 
 # The partition's views; an early run can name another folder with -D.
 [vars]
 quad_views = "build/flow/quad"
-variant    = "release"
-suffix     = ""
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+[files]
+synth = "build/synth/wfc_top/wfc_top.v"
+def   = "build/flow/top/12_eco.def"
+gds   = "build/flow/top/wfc_top.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include = "signoff/wfc_top.toml"
+name    = "wfc_top-density"
 
 [decks]
 density = true

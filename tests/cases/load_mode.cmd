@@ -1,4 +1,4 @@
-POLL 000 57464301 ffffffff
+POLL 000 57464302 ffffffff
 POLL 008 00000001 00000003
 RD 00c 00012531 ffffffff 0
 RD 004 00000001 ffffffff 0
@@ -668,7 +668,7 @@ RD 108 000003ff ffffffff 0
 RD 148 000007fe ffffffff 0
 RD 10c 000001dd ffffffff 0
 RD 14c 00000597 ffffffff 0
-RD 000 57464301 ffffffff 0
+RD 000 57464302 ffffffff 0
 RD 004 00000000 ffffffff 0
 RD 008 00000002 00000003 0
 MARK set_in_traffic
