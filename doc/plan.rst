@@ -722,13 +722,152 @@ load mode is active, so one event is never coded under two settings.
 --------------------------
 
 Mode ``func`` runs ``clk`` at 9.71 ns and ``pclk`` at 40 ns. Mode ``shift``
-runs both at 40 ns with ``scan_en`` and ``scan_mode`` at 1. Every channel's
-pipeline from calibration to packer is clocked through its own ``wfc_cg``,
-enabled while the channel is open or still has samples or bits in flight,
-and for a load-port access to its calibration memory, whose read register
-is behind the same gate.
-Each output SRAM's clock goes through its own ``wfc_cg``, enabled in
-cycles with an access to it. The clock gates' test enable is ``scan_en``.
+runs both at 40 ns with ``scan_en`` and ``scan_mode`` at 1. Every clock gate
+is a ``wfc_cg``, whose test enable is ``scan_en``, so every register behind a
+gate sees every edge while shifting, and a gate follows its functional
+enable in the capture cycle.
+
+Every channel's pipeline from calibration to packer is clocked through its
+own ``wfc_cg`` (``gclk[c]``), enabled while the channel is open or still has
+samples or bits in flight, and for a load-port access to its calibration
+memory, whose read register is behind the same gate. Each output SRAM's
+clock goes through its own ``wfc_cg``, enabled in cycles with an access to
+it. From release 2.0 on, the register groups of section 7.4 have gates of
+their own.
+
+7.4 Clock gates by register group
+---------------------------------
+
+Release 1.1 clocked most registers in every cycle. Synthesis gated only
+registers whose enable it found early enough, which at the top were 55 bits
+of the ``pclk`` domain and none of the 2,972 bits of ``clk``, and the clock
+network drew 88% of the top's own power and 54% of the partition's
+(integration notes, section 10). Release 2.0 puts each group below behind a
+gate of its own.
+
+A group's gate enable is high in every cycle at whose closing edge a
+register of the group takes a new value. Where a register keeps its own
+enable, the gate enable contains it, so the register's function does not
+change and the gate only removes edges in which it would hold. Where a group
+had no enable, the gate enable is the condition under which its value is
+read one or more cycles later, and in other cycles the group holds its old
+value instead of taking a value that nothing reads. Every enable below is a
+register output or a shallow function of registers, except the ADC valid,
+which is the partition's own pin register's input and is known only in its
+cycle. At the slow corner each gate's enable must meet the gate's setup,
+taken at the gate's clock pin, which lies ahead of its registers in the
+tree.
+
+The gates are placed by the registers that they drive, and the clock tree
+takes each gate's clock pin as a sink of the free tree and balances its
+gated branch against the free registers beside it. Port registers keep the
+clock arrival that the port budgets count from. At the top no port register
+is gated. In the partition the ADC pin registers are, and their branch is
+balanced to the partition's other pin registers, which the sign-off port
+skew check judges.
+
+The partition's groups are given below. Bits are for one partition, and the
+power is the clock pin power that W1 gives for the group's registers at
+typical (integration notes, section 10.6), on the partition's own workload
+and on the top's.
+
+.. table:: Clock gates of the partition
+
+   =========================  ==============================  ====  ==============================  =========  ============
+   Gate                       Registers                       Bits  Enable, known in cycle t        Clock      W1 (mW)
+   =========================  ==============================  ====  ==============================  =========  ============
+   u_qin, pin gate c          pin_sample[c], pin_cell[c]      88    ``adc_valid[c]``, the pin, t    clk        1.12 / 1.93
+   u_qin, check gate c        check_sample[c], check_cell[c]  88    pin_valid[c], register          clk        (with the
+   u_qin, take gate c         take_sample[c], take_cell[c]    88    check_valid[c], register        clk        row above)
+   u_qin, event gate          pin_roi_start, pin_roi_len,     22    ``ev_start``, the pin           clk        (same)
+                              pin_bank
+   u_qload, load gate         pin_write, pin_wdata            33    ``ld_valid``, the pin           clk        0.34 (part)
+   u_fit, sum gate            sum_a                           28    sum_valid, register             clk        0.72 / 0.78
+   u_fit, divider gate        remainder, dividend_low,        80    sum_second or rounds_left not   clk        (with the
+                              quotient, divisor, divide_*           0, registers                               row above)
+   u_fit, result gate         result_channel, result_amp,     19    rounds_left equal to 1          clk        (same)
+                              result_fit
+   u_fit, feature gate        feature_channel, feature_word   66    result_valid, register          clk        (same)
+   u_calib c, access gate     access_sample                   48    take_valid[c], register         gclk[c]    0.24 + 0.50
+   u_calib c, read gate       read_sample, ram_word           176   access_valid, register          gclk[c]    / 0.03 + 0.07
+   u_calib c, sample gate     smp_y, smp_w                    88    read_valid, register            gclk[c]    (part)
+   =========================  ==============================  ====  ==============================  =========  ============
+
+The check and take gates open on a valid sample whether or not the
+channel takes it, which contains every cycle in which ``take_sample`` is
+read. The divider holds between fits, where it stepped on in release 1.1;
+its quotient is read only in the cycle after its last round, which the gate
+contains. The calibration gates sit behind the channel's gate, so each
+opens only while both are open.
+
+The top's groups are given below, on the top's workload.
+
+.. table:: Clock gates of the top
+
+   ===========================  ==============================  =====  ===============================  ============
+   Gate                         Registers                       Bits   Enable, known in cycle t         W1 (mW)
+   ===========================  ==============================  =====  ===============================  ============
+   u_slice q, event gate        quad_ev_roi_start, _len, _bank  4x22   ev_start, register               6.49 for
+   u_slice q, load gate         quad_ld_write, _kind, _addr,    4x47   ld_valid, register               the four
+                                _wdata                                                                  slices
+   u_slice q, read-data gate    ld_rdata                        4x32   quad_ld_done, partition pin
+   u_slice q, entry gate i      entry[i], i = 0 to 3            16x69  quad_q_valid and write_ptr = i,
+                                                                       pin and register
+   u_asm, word gate             word, word_channel,             73     word_pop not 0, register         3.89
+                                word_bank_low, word_feature,
+                                word_cut
+   u_asm, write gate            wr_sram, wr_addr, wr_data       74     word_valid, register             (with the
+   u_asm, channel gate          channel_words, channel_bank     112    word_valid, register             row above)
+   u_asm, header gate b         event_number, roi_start,        4x55   ev_start and ev_bank = b,
+                                roi_len, event_coder of bank b         registers
+   u_asm, count gate b          word_count, feature_seen,       4x121  word_valid and bank = b, or
+                                trunc_mask, total of bank b            ev_start and ev_bank = b
+   u_obuf, entry gate s, i      entry[s][i], 8 slots a buffer   16x74  arrive[s] and write_slot[s] =    5.02
+                                                                       i, registers
+   u_obuf, read-data gate s     rd_data s                       2x64   read[s] one cycle earlier, a     0.55
+                                                                       new register
+   u_axis, stage gates a, b, c  the read pipeline's a_, b_      about  issue, a_valid, b_valid          1.98
+                                and c_ registers                180
+   u_axis, entry gate i         entry[i] of the output FIFO     4x65   push and write_ptr = i
+   ===========================  ==============================  =====  ===============================  ============
+
+The entry gates of the slices and of the posted writes open for every word
+that arrives at their slot, which contains the cycles in which the slot is
+written. The bank ``bank`` of the count gates is ``channel_bank`` indexed
+by the word register's channel. The read-data gate of an output SRAM opens
+in the cycle after a read of that SRAM, in which the word is on its pins.
+
+Each gated clock is a net named after its gate in the module that holds
+it, with one bit for each channel, slot or bank where the gate repeats:
+``pin_gclk[c]``, ``check_gclk[c]``, ``take_gclk[c]`` and ``event_gclk`` in
+``wfc_qin``, ``load_gclk`` in ``wfc_qload``, ``sum_gclk``, ``divide_gclk``,
+``result_gclk`` and ``feature_gclk`` in ``wfc_fit``, ``access_gclk``,
+``read_gclk`` and ``sample_gclk`` in ``wfc_calib``, ``event_gclk``,
+``load_gclk``, ``rdata_gclk`` and ``entry_gclk[i]`` in ``wfc_slice``,
+``word_gclk``, ``write_gclk``, ``channel_gclk``, ``header_gclk[b]`` and
+``count_gclk[b]`` in ``wfc_asm``, ``entry_gclk[s][i]`` and ``rdata_gclk[s]``
+in ``wfc_obuf``, whose new register ``read_done[s]`` holds the read of the
+cycle before, and ``a_gclk``, ``b_gclk``, ``c_gclk`` and ``entry_gclk[i]``
+in ``wfc_axis``. Every module with a gate has the input ``scan_en`` for its
+test enable.
+
+The registers below stay on the free clock. The pass-through's stages take
+the trigger bus in every cycle, since ``trig_out_data`` shows the bus of two
+cycles earlier whether or not its valid is high (interface specification,
+section 2), and its 1.66 mW stays. The stream's port registers
+(``m_axis_*``), ``evt_ready``, the event control and the load path are
+port registers or small. The ``pclk`` domain keeps the gates that
+synthesis infers.
+
+The new enables are checked in RTL simulation by a gate monitor of each
+level, which recomputes each gate's enable from the named signals of the
+tables above and fails when the gated clock runs in a cycle without its
+condition or stays still in a cycle with it. Power is measured on the
+locked workloads, and also on the run ``late_early`` of the top's
+testbench, which sustains one event every 114 cycles.
+
+7.5 Clock tree and scan
+-----------------------
 
 The top's clock tree is balanced against the partitions' own. Each
 partition's timing view is written with its extracted wires, and beside it
@@ -803,6 +942,30 @@ TopMetal1 and their supply pins on TopMetal1. Metal5 straps cross every SRAM's
 Metal4 supply pins. The top routes signals up to TopMetal1 and puts its grid on
 TopMetal2, joined to the partitions' TopMetal1 pins. The static IR-drop limit
 of 3% per rail is shared as 2% inside a partition and 1% in the top.
+
+Spare cells. From release 2.0 on, both levels carry spare cells for later
+metal-only changes. They are placed in groups after global placement by a
+script that finds each region by query, with every input tied, every output
+open and the flops' clock pins tied low, so that they draw no clock power.
+They count in the utilization and in the cell counts. Each group holds the
+cells below, the kinds that a fix of control logic needs.
+
+.. table:: Spare cell group
+
+   ===================  =====
+   Cell                 Count
+   ===================  =====
+   sg13g2_dfrbpq_1      2
+   sg13g2_nand2_1       2
+   sg13g2_nor2_1        2
+   sg13g2_inv_1         2
+   sg13g2_mux2_1        1
+   ===================  =====
+
+The partition has eight groups, one in each channel's coding region, two in
+the calibration channel and two by the north pins. The top has ten, one
+above each partition, two in the assembler strip and four in the east strip.
+The integration notes list every spare with its place.
 
 9. Budgets
 ==========
