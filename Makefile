@@ -332,9 +332,10 @@ PLATFORM_JSON  := $(FLOW_PLATFORM)/platform.json
 CELL_MODELS    := $(CHECK_DIR)/models/sg13g2_cells.v
 GATE_MODELS    := $(CELL_MODELS) $(IHP_MODELS)
 SCAN_REPORT    = $(1)/reports/scan_chains.rpt
-OWN_CHECKS     := scan_shift_quad scan_shift_top control_x_rtl control_x_netlist flat_timing targets
+OWN_CHECKS     := scan_shift_quad scan_shift_top control_x_rtl control_x_netlist flat_timing targets \
+                  power_targets
 
-.PHONY: check-scan check-control-x check-flat check-targets check-bad-inputs \
+.PHONY: check-scan check-control-x check-flat check-targets check-power check-bad-inputs \
         signoff signoff-clean signoff-build signoff-runs signoff-checks
 
 $(CELL_MODELS): $(CELL_LIB)
@@ -394,6 +395,14 @@ check-targets: $(QUAD_FINAL).odb $(TOP_FINAL).odb
 	  --platform $(PLATFORM_JSON) --partition-signoff $(QUAD_SIGNOFF) --top-signoff $(TOP_SIGNOFF))
 
 # ------------------------------------------------------------------
+# Power targets on the top's workload, from the breakdown
+# ------------------------------------------------------------------
+
+check-power: SHELL := /bin/bash
+check-power: power-breakdown
+	$(call record,power_targets,python3 scripts/power_targets.py --breakdown $(POWER_DIR)/wfc_top/breakdown.json)
+
+# ------------------------------------------------------------------
 # Stricter antenna deck on the final GDS of both levels
 # ------------------------------------------------------------------
 
@@ -445,6 +454,7 @@ check-bad-inputs: $(QUAD_FINAL).odb $(TOP_FINAL).odb $(GATE_MODELS)
 	  '$(QUAD_SIGNOFF)/parasitics/{corner}.spef' $(TOP_SDC) '$(TIMER_RUN)' || status=1; \
 	tests/check_targets_bad.sh $(QUAD_FINAL).def $(TOP_FINAL).def $(TOP_FINAL).v $(QUAD_LEF) $(PLATFORM_JSON) \
 	  || status=1; \
+	tests/power_targets_bad.sh || status=1; \
 	if [ -f $(ANTENNA_DIR)/wfc_quad.lyrdb ]; then tests/antenna_summary_bad.sh $(ANTENNA_DIR)/wfc_quad.lyrdb \
 	  || status=1; else echo "antenna summary test needs make check-antenna"; status=1; fi; \
 	exit $$status
@@ -480,7 +490,7 @@ signoff-runs:
 	-$(call record,signoff_wfc_quad,signoff run signoff/wfc_quad.toml --record -j $(SIGNOFF_CORES))
 	-$(call record,signoff_wfc_top,signoff run signoff/wfc_top.toml --record -j $(SIGNOFF_CORES))
 
-signoff-checks: check-scan check-control-x check-flat check-targets
+signoff-checks: check-scan check-control-x check-flat check-targets check-power
 
 # ------------------------------------------------------------------
 # Power of both levels by part, from the sign-off workloads

@@ -77,3 +77,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the scan reset bypass is in the top's reset synchronizers; the partition keeps the port with the other scan ports"
+
+# ------------------------------------------------------------------
+# Goals of release 2.0
+# ------------------------------------------------------------------
+
+# Power of the partition's sign-off run, on its own workload. Release
+# 1.1 drew 23.26 mW there.
+[[goal]]
+figure = "power_mw"
+max    = 21.5

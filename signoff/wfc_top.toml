@@ -185,3 +185,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the APB block tracks the setup and access phases from apb_psel; APB3 makes the access phase the cycle after setup"
+
+# ------------------------------------------------------------------
+# Goals of release 2.0
+# ------------------------------------------------------------------
+
+# Power of the top's sign-off run as the command counts it, with each
+# partition at its own run's figure. Release 1.1 drew 125.24 mW there.
+[[goal]]
+figure = "power_mw"
+max    = 102
