@@ -554,6 +554,44 @@ power-top: power-quad power-quad-in-top
 	  --partition-in-top $(foreach quad,$(POWER_QUADS),$(quad)=$(POWER_DIR)/wfc_quad_$(quad)/breakdown.json) \
 	  --work $(POWER_DIR)/wfc_top)
 
+# ------------------------------------------------------------------
+# Power estimate before routing
+# ------------------------------------------------------------------
+
+# A change is judged at the clock tree stage, before routing. Sign-off's
+# power check runs the level's workload on that stage's netlist and
+# then stops, since it extracts only routed wires; its activity is
+# taken, and the breakdown estimates the wires from the placement.
+ESTIMATE_STAGE    ?= 7_cts
+ESTIMATE_DIR      ?= build/estimate
+ESTIMATE_QUAD_DEF ?= $(QUAD_DIR)/$(ESTIMATE_STAGE).def
+ESTIMATE_TOP_DEF  ?= $(TOP_DIR)/$(ESTIMATE_STAGE).def
+ESTIMATE_LAYER    := Metal3
+
+# $(call estimate_run,level,def,options): activity of the stage, then the estimate
+estimate_run = mkdir -p $(ESTIMATE_DIR) && \
+  sed -e 's|^def .*|def   = "$(abspath $(2))"|' signoff/$(1).toml > $(ESTIMATE_DIR)/$(1).toml && \
+  { signoff run $(ESTIMATE_DIR)/$(1).toml --only power -j $(THREADS) --out $(ESTIMATE_DIR)/signoff_$(1) \
+      > $(ESTIMATE_DIR)/signoff_$(1).log 2>&1; \
+    test -s $(ESTIMATE_DIR)/signoff_$(1)/activity/activity.tcl \
+      || { tail -n 20 $(ESTIMATE_DIR)/signoff_$(1).log; exit 1; }; } && \
+  python3 scripts/power_breakdown.py --level $(1) $(POWER_COMMON) --workload "$(if $(filter wfc_quad,$(1)),own,top's) workload" \
+    --def $(2) --lef $(POWER_LEFS) $(3) --estimate-layer $(ESTIMATE_LAYER) \
+    --activity $(ESTIMATE_DIR)/signoff_$(1)/activity/activity.tcl --work $(ESTIMATE_DIR)/$(1)
+
+.PHONY: power-estimate power-estimate-quad power-estimate-top
+
+power-estimate: power-estimate-quad power-estimate-top
+
+power-estimate-quad: SHELL := /bin/bash
+power-estimate-quad: $(ESTIMATE_QUAD_DEF)
+	set -o pipefail; $(call estimate_run,wfc_quad,$(ESTIMATE_QUAD_DEF),--sdc $(QUAD_SDC)) | tee $(ESTIMATE_DIR)/wfc_quad.txt
+
+power-estimate-top: SHELL := /bin/bash
+power-estimate-top: $(ESTIMATE_TOP_DEF)
+	set -o pipefail; $(call estimate_run,wfc_top,$(ESTIMATE_TOP_DEF),$(QUAD_LEF) --block 'wfc_quad=$(QUAD_DIR)/wfc_quad_{role}.lib' \
+	  --sdc $(TOP_SDC)) | tee $(ESTIMATE_DIR)/wfc_top.txt
+
 # The breakdown against broken copies of the partition's inputs
 power-breakdown-bad:
 	tests/power_breakdown_bad.sh $(QUAD_SIGNOFF) $(POWER_OPTIONS)

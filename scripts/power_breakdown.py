@@ -105,6 +105,7 @@ def session(args, work, step, role, activity="", spef="", detail=False):
                POWER_LEFS=" ".join(str(need_file(lef, "LEF")) for lef in args.lef),
                POWER_DEF=str(need_file(args.def_file, "final DEF")),
                POWER_SPEF=str(need_file(spef, "parasitics")) if spef else "",
+               POWER_ESTIMATE=args.estimate_layer if spef == "" and args.estimate_layer else "",
                POWER_SDC=str(need_file(args.sdc, "constraints")),
                POWER_MODE=args.mode,
                POWER_ACTIVITY=str(need_file(activity, "activity")) if activity else "",
@@ -584,13 +585,30 @@ def signoff_figures(path):
                                            "leakage_power_mw", "macro_power_mw")}
 
 
+# Before routing there is no sign-off figure to hold the total to, so
+# only the tables by part are written, marked as an estimate.
+def estimate(args, work, data, report):
+    order = [part for part, _ in PARTS[args.level]] + [CLOCK_PART, OTHER_PART]
+    parts = dict(data["parts"])
+    by_group, by_type, totals = part_tables(parts, order, "total")
+    result = {"level": args.level, "workload": args.workload, "estimate": True,
+              "wire_layer": args.estimate_layer, "def": args.def_file, "own_mw": data["total"],
+              "parts": parts, "order": order, "level_totals": totals}
+    (work / "estimate.json").write_text(json.dumps(result, indent=1, default=float))
+    print(f"Power estimate of {args.level} by part before routing, {args.workload}, typical corner, mW\n")
+    print(by_group + "\n")
+    print(by_type + "\n")
+    report.add("estimate written", True, f"{data['total']:.4f} mW, {work / 'estimate.json'}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(PARTS))
     parser.add_argument("--workload", required=True, help="name of the workload, for the tables")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--spef", required=True, help="typical parasitics")
+    parser.add_argument("--spef", help="typical parasitics")
+    parser.add_argument("--estimate-layer", help="before routing: no sign-off run, wires estimated on this layer")
     parser.add_argument("--activity", required=True, help="the sign-off workload's activity of this level")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--mode", default="func")
@@ -598,7 +616,7 @@ def main():
     parser.add_argument("--cell-libs", required=True, help="folder of sign-off's copy of the cell Liberty")
     parser.add_argument("--sram-libs", required=True, help="folder of the kit's SRAM Liberty")
     parser.add_argument("--block", nargs="*", default=[], help="CELL=LIBERTY with {role} for typ or slow")
-    parser.add_argument("--signoff", required=True, help="report.json of the sign-off run of this workload")
+    parser.add_argument("--signoff", help="report.json of the sign-off run of this workload")
     parser.add_argument("--partition", help="breakdown.json of the partition's own workload (top only)")
     parser.add_argument("--partition-in-top", nargs="*", default=[],
                         help="INSTANCE=breakdown.json of the partition in the top's workload (top only)")
@@ -607,12 +625,17 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     args.block = dict(entry.split("=", 1) for entry in args.block)
+    if bool(args.estimate_layer) == bool(args.spef and args.signoff):
+        parser.error("give --spef and --signoff for a routed level, or --estimate-layer alone before routing")
 
     report = Report("POWER BREAKDOWN")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
-        data = breakdown(args, work, args.activity, args.spef, report, args.level)
+        data = breakdown(args, work, args.activity, args.spef or "", report, args.level)
+        if args.estimate_layer:
+            estimate(args, work, data, report)
+            return report.finish(f"Power estimate of {args.level} before routing, {args.workload}")
         figures = signoff_figures(args.signoff)
         own = figures["internal_power_mw"] + figures["switching_power_mw"] + figures["leakage_power_mw"]
         report.add("own cells against sign-off", abs(data["total"] - own) <= AGREEMENT * own,

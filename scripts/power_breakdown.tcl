@@ -122,6 +122,11 @@ if {$::env(POWER_SPEF) ne ""} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
   sta::set_path_divider /
+} elseif {$::env(POWER_ESTIMATE) ne ""} {
+  # Before routing, wires are estimated from the placement on the
+  # middle routing layer.
+  set_wire_rc -layer $::env(POWER_ESTIMATE)
+  estimate_parasitics -placement
 }
 
 # No clock is defined, so that the clock network too takes the toggles
