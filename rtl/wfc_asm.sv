@@ -7,6 +7,7 @@ module wfc_asm
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Slices
   input  logic [QUADS-1:0]             word_push,
@@ -129,7 +130,16 @@ module wfc_asm
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_gclk;
+
+  wfc_cg u_cg_word (
+    .clk         (clk),
+    .enable      (word_pop != '0),
+    .test_enable (scan_en),
+    .gclk        (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk) begin
     for (int s = 0; s < QUADS; s++) begin
       if (word_pop[s]) begin
         word          <= word_data[s*WORD_BITS +: WORD_BITS];
@@ -157,9 +167,18 @@ module wfc_asm
   logic [BANK_BITS-1:0] channel_bank [CHANNELS];
   logic [BANK_BITS-1:0] bank;
 
+  logic channel_gclk;
+
   assign bank = channel_bank[word_channel];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wfc_cg u_cg_channel (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gclk        (channel_gclk)
+  );
+
+  always_ff @(posedge channel_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         channel_bank[c] <= '0;
@@ -182,13 +201,23 @@ module wfc_asm
   logic [CELL_BITS-1:0]  roi_start    [BANKS];
   logic [ROI_BITS-1:0]   roi_len      [BANKS];
   logic [17:0]           event_coder  [BANKS];
+  logic [BANKS-1:0]      header_gclk;
 
-  always_ff @(posedge clk) begin
-    if (ev_start) begin
-      event_number[ev_bank] <= event_count;
-      roi_start[ev_bank]    <= ev_roi_start;
-      roi_len[ev_bank]      <= ev_roi_len;
-      event_coder[ev_bank]  <= coder;
+  for (genvar b = 0; b < BANKS; b++) begin : g_header
+    wfc_cg u_cg_header (
+      .clk         (clk),
+      .enable      (ev_start && ev_bank == BANK_BITS'(b)),
+      .test_enable (scan_en),
+      .gclk        (header_gclk[b])
+    );
+
+    always_ff @(posedge header_gclk[b]) begin
+      if (ev_start && ev_bank == BANK_BITS'(b)) begin
+        event_number[b] <= event_count;
+        roi_start[b]    <= ev_roi_start;
+        roi_len[b]      <= ev_roi_len;
+        event_coder[b]  <= coder;
+      end
     end
   end
 
@@ -210,38 +239,69 @@ module wfc_asm
 
   assign closing = feature_word && seen_after == '1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge channel_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         channel_words[c] <= '0;
       end
-      for (int b = 0; b < BANKS; b++) begin
+    end else begin
+      if (data_word) begin
+        channel_words[word_channel] <= channel_words[word_channel] + 1'b1;
+      end
+      if (feature_word) begin
+        channel_words[word_channel] <= '0;
+      end
+    end
+  end
+
+  // Counts of each bank, opened by the bank's words and its start
+  logic [BANKS-1:0] count_enable;
+  logic [BANKS-1:0] count_gclk;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_count
+    assign count_enable[b] = (word_valid && bank == BANK_BITS'(b)) || (ev_start && ev_bank == BANK_BITS'(b));
+
+    wfc_cg u_cg_count (
+      .clk         (clk),
+      .enable      (count_enable[b]),
+      .test_enable (scan_en),
+      .gclk        (count_gclk[b])
+    );
+
+    always_ff @(posedge count_gclk[b] or negedge rst_n) begin
+      if (!rst_n) begin
         for (int c = 0; c < CHANNELS; c++) begin
           word_count[b][c] <= '0;
         end
         feature_seen[b] <= '0;
         trunc_mask[b]   <= '0;
         total[b]        <= TOTAL_BASE;
+      end else begin
+        if (data_word && bank == BANK_BITS'(b)) begin
+          total[b] <= total[b] + 9'd1;
+        end
+        if (feature_word && bank == BANK_BITS'(b)) begin
+          word_count[b][word_channel] <= channel_words[word_channel];
+          feature_seen[b]             <= seen_after;
+          trunc_mask[b][word_channel] <= word_cut;
+        end
+        if (ev_start && ev_bank == BANK_BITS'(b)) begin
+          feature_seen[b] <= '0;
+          total[b]        <= TOTAL_BASE;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       bank_open <= '0;
     end else begin
-      if (data_word) begin
-        channel_words[word_channel] <= channel_words[word_channel] + 1'b1;
-        total[bank]                 <= total[bank] + 9'd1;
-      end
-      if (feature_word) begin
-        channel_words[word_channel]    <= '0;
-        word_count[bank][word_channel] <= channel_words[word_channel];
-        feature_seen[bank]             <= seen_after;
-        trunc_mask[bank][word_channel] <= word_cut;
-      end
       if (closing) begin
         bank_open[bank] <= 1'b0;
       end
       if (ev_start) begin
-        feature_seen[ev_bank] <= '0;
-        total[ev_bank]        <= TOTAL_BASE;
-        bank_open[ev_bank]    <= 1'b1;
+        bank_open[ev_bank] <= 1'b1;
       end
     end
   end
@@ -278,7 +338,16 @@ module wfc_asm
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_gclk;
+
+  wfc_cg u_cg_write (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gclk        (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
     if (word_valid) begin
       wr_sram <= word_addr[0];
       wr_addr <= {bank, word_addr[ADDR_BITS-1:1]};

@@ -7,6 +7,7 @@ module wfc_axis
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Bank state
   input  logic [BANKS-1:0]      bank_close,
@@ -250,7 +251,34 @@ module wfc_axis
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage b and c registers are read only behind a valid, so they hold
+  // between words.
+  logic a_gclk;
+  logic b_gclk;
+  logic c_gclk;
+
+  wfc_cg u_cg_a (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (a_gclk)
+  );
+
+  wfc_cg u_cg_b (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gclk        (b_gclk)
+  );
+
+  wfc_cg u_cg_c (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gclk        (c_gclk)
+  );
+
+  always_ff @(posedge a_gclk) begin
     if (issue) begin
       a_register <= issue_register;
       a_sram     <= issue_addr[0];
@@ -260,11 +288,17 @@ module wfc_axis
       rd_sram    <= issue_addr[0];
       rd_addr    <= {read_bank, issue_addr[ADDR_BITS-1:1]};
     end
+  end
+
+  always_ff @(posedge b_gclk) begin
     b_register <= a_register;
     b_sram     <= a_sram;
     b_bank     <= a_bank;
     b_index    <= a_index;
     b_last     <= a_last;
+  end
+
+  always_ff @(posedge c_gclk) begin
     c_register <= b_register;
     c_sram     <= b_sram;
     c_last     <= b_last;
@@ -303,16 +337,28 @@ module wfc_axis
   logic                  bypass;
   logic                  push;
 
-  // m_axis_tready is used directly here and nowhere else, because the
-  // stream must hold or advance its word in the cycle after a transfer.
+  // m_axis_tready is used directly here and in the entry gates, because
+  // the stream must hold or advance its word in the cycle after a
+  // transfer.
   assign load   = !m_axis_tvalid || m_axis_tready;
   assign pop    = load && fifo_count != 3'd0;
   assign bypass = load && fifo_count == 3'd0 && c_valid;
   assign push   = c_valid && !bypass;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= {c_last, c_data};
+  logic [DEPTH-1:0] entry_gclk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    wfc_cg u_cg_entry (
+      .clk         (clk),
+      .enable      (push && write_ptr == 2'(i)),
+      .test_enable (scan_en),
+      .gclk        (entry_gclk[i])
+    );
+
+    always_ff @(posedge entry_gclk[i]) begin
+      if (push && write_ptr == 2'(i)) begin
+        entry[i] <= {c_last, c_data};
+      end
     end
   end
 

@@ -97,10 +97,22 @@ module wfc_obuf
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SRAMS; s++) begin
-      if (push[s]) begin
-        entry[s][write_slot[s]] <= {wr_addr, wr_data};
+  // Each slot opens for every word that arrives at it, bypassed or not
+  logic [SRAMS-1:0][POST_DEPTH-1:0] entry_gclk;
+
+  for (genvar s = 0; s < SRAMS; s++) begin : g_post
+    for (genvar i = 0; i < POST_DEPTH; i++) begin : g_slot
+      wfc_cg u_cg_entry (
+        .clk         (clk),
+        .enable      (arrive[s] && write_slot[s] == SLOT_BITS'(i)),
+        .test_enable (scan_en),
+        .gclk        (entry_gclk[s][i])
+      );
+
+      always_ff @(posedge entry_gclk[s][i]) begin
+        if (push[s] && write_slot[s] == SLOT_BITS'(i)) begin
+          entry[s][i] <= {wr_addr, wr_data};
+        end
       end
     end
   end
@@ -230,8 +242,32 @@ module wfc_obuf
   // with no enable in front. The sky130 macros keep their output only
   // until their next clock, so these flops take the word in the cycle
   // after the read and the stream uses it in the cycle after that.
-  always_ff @(posedge clk) begin
+  // Their gate opens only in that cycle, from read_done.
+  logic [SRAMS-1:0] read_done;
+  logic [SRAMS-1:0] rdata_gclk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= '0;
+    end else begin
+      read_done <= read;
+    end
+  end
+
+  for (genvar s = 0; s < SRAMS; s++) begin : g_rdata
+    wfc_cg u_cg_rdata (
+      .clk         (clk),
+      .enable      (read_done[s]),
+      .test_enable (scan_en),
+      .gclk        (rdata_gclk[s])
+    );
+  end
+
+  always_ff @(posedge rdata_gclk[0]) begin
     rd_data0 <= mem_data0;
+  end
+
+  always_ff @(posedge rdata_gclk[1]) begin
     rd_data1 <= mem_data1;
   end
 

@@ -7,6 +7,7 @@ module wfc_slice
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Event broadcast
   input  logic                  ev_start,
@@ -77,14 +78,36 @@ module wfc_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The partition reads the event fields only with ev_start and the
+  // load fields only with ld_valid, so both groups hold between them.
+  logic event_gclk;
+  logic load_gclk;
+
+  wfc_cg u_cg_event (
+    .clk         (clk),
+    .enable      (ev_start),
+    .test_enable (scan_en),
+    .gclk        (event_gclk)
+  );
+
+  wfc_cg u_cg_load (
+    .clk         (clk),
+    .enable      (ld_valid),
+    .test_enable (scan_en),
+    .gclk        (load_gclk)
+  );
+
+  always_ff @(posedge event_gclk) begin
     quad_ev_roi_start <= ev_roi_start;
     quad_ev_roi_len   <= ev_roi_len;
     quad_ev_bank      <= ev_bank;
-    quad_ld_write     <= ld_write;
-    quad_ld_kind      <= ld_kind;
-    quad_ld_addr      <= ld_addr;
-    quad_ld_wdata     <= ld_wdata;
+  end
+
+  always_ff @(posedge load_gclk) begin
+    quad_ld_write <= ld_write;
+    quad_ld_kind  <= ld_kind;
+    quad_ld_addr  <= ld_addr;
+    quad_ld_wdata <= ld_wdata;
   end
 
   // ---------------------------------------------------------------
@@ -109,7 +132,18 @@ module wfc_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data is taken with the partition's done and read only with
+  // the registered done
+  logic rdata_gclk;
+
+  wfc_cg u_cg_rdata (
+    .clk         (clk),
+    .enable      (quad_ld_done),
+    .test_enable (scan_en),
+    .gclk        (rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
     ld_rdata <= quad_ld_rdata;
   end
 
@@ -125,9 +159,20 @@ module wfc_slice
   logic [1:0]            write_ptr;
   logic [1:0]            read_ptr;
 
-  always_ff @(posedge clk) begin
-    if (quad_q_valid) begin
-      entry[write_ptr] <= {quad_q_trunc, quad_q_last, quad_q_bank, quad_q_chan, quad_q_data};
+  logic [SLICE_DEPTH-1:0] entry_gclk;
+
+  for (genvar i = 0; i < SLICE_DEPTH; i++) begin : g_entry
+    wfc_cg u_cg_entry (
+      .clk         (clk),
+      .enable      (quad_q_valid && write_ptr == 2'(i)),
+      .test_enable (scan_en),
+      .gclk        (entry_gclk[i])
+    );
+
+    always_ff @(posedge entry_gclk[i]) begin
+      if (quad_q_valid && write_ptr == 2'(i)) begin
+        entry[i] <= {quad_q_trunc, quad_q_last, quad_q_bank, quad_q_chan, quad_q_data};
+      end
     end
   end
 

@@ -322,6 +322,7 @@ module wfc_top
   wfc_slice u_slice0 (
     .clk               (clk),
     .rst_n             (rst_clk_n),
+    .scan_en           (scan_en),
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
@@ -371,6 +372,7 @@ module wfc_top
   wfc_slice u_slice1 (
     .clk               (clk),
     .rst_n             (rst_clk_n),
+    .scan_en           (scan_en),
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
@@ -420,6 +422,7 @@ module wfc_top
   wfc_slice u_slice2 (
     .clk               (clk),
     .rst_n             (rst_clk_n),
+    .scan_en           (scan_en),
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
@@ -469,6 +472,7 @@ module wfc_top
   wfc_slice u_slice3 (
     .clk               (clk),
     .rst_n             (rst_clk_n),
+    .scan_en           (scan_en),
     .ev_start          (ev_start),
     .ev_roi_start      (ev_roi_start),
     .ev_roi_len        (ev_roi_len),
@@ -545,6 +549,7 @@ module wfc_top
   wfc_asm u_asm (
     .clk           (clk),
     .rst_n         (rst_clk_n),
+    .scan_en       (scan_en),
     .word_push     (word_push),
     .word_pop      (word_pop),
     .word_data     (word_data),
@@ -599,6 +604,7 @@ module wfc_top
   wfc_axis u_axis (
     .clk           (clk),
     .rst_n         (rst_clk_n),
+    .scan_en       (scan_en),
     .bank_close    (bank_close),
     .bank_free     (bank_free),
     .bank_free_id  (bank_free_id),
