@@ -8,6 +8,7 @@ module wfc_calib
   input  logic                          clk,
   input  logic                          gclk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          take_valid,
   input  logic                          take_first,
@@ -19,6 +20,7 @@ module wfc_calib
   input  logic                          load_write,
   input  logic [CELL_BITS-1:0]          load_cell,
   input  logic [31:0]                   load_data,
+  input  logic                          load_capture,
   output logic [31:0]                   ram_word,
 
   output logic                          smp_valid,
@@ -80,11 +82,28 @@ module wfc_calib
     end
   end
 
-  // Read data goes straight into a register, since it arrives late
-  always_ff @(posedge gclk) begin
+  // These gates hang off the channel clock, so each runs only while
+  // the channel gate is open too.
+  logic access_gclk;
+  logic read_gclk;
+  logic read_enable;
+
+  wfc_cg u_cg_access (.clk(gclk), .enable(take_valid), .test_enable(scan_en), .gclk(access_gclk));
+
+  always_ff @(posedge access_gclk) begin
     access_sample <= take_sample;
-    read_sample   <= access_sample;
-    ram_word      <= ram_rdata;
+  end
+
+  // The read register also takes the word of a load access, which the
+  // load port reads back. Read data go straight into a register, since
+  // they arrive late, so the load is made by the gate alone.
+  assign read_enable = access_valid || load_capture;
+
+  wfc_cg u_cg_read (.clk(gclk), .enable(read_enable), .test_enable(scan_en), .gclk(read_gclk));
+
+  always_ff @(posedge read_gclk) begin
+    read_sample <= access_sample;
+    ram_word    <= ram_rdata;
   end
 
   // ---------------------------------------------------------------
@@ -109,7 +128,11 @@ module wfc_calib
     end
   end
 
-  always_ff @(posedge gclk) begin
+  logic sample_gclk;
+
+  wfc_cg u_cg_sample (.clk(gclk), .enable(read_valid), .test_enable(scan_en), .gclk(sample_gclk));
+
+  always_ff @(posedge sample_gclk) begin
     smp_y <= DYN_BITS'(product >>> 11);
     smp_w <= ram_word[7:0];
   end
@@ -123,6 +146,14 @@ module wfc_calib
   always @(posedge gclk) begin
     if (rst_n) begin
       assert (!(smp_valid && close));
+    end
+  end
+
+  // A load access never meets a sample read, so the read register
+  // takes one word at a time.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load_capture && access_valid));
     end
   end
 

@@ -7,6 +7,7 @@ module wfc_fit
 (
   input  logic                                                     clk,
   input  logic                                                     rst_n,
+  input  logic                                                     scan_en,
 
   input  logic [QUAD_CHANNELS-1:0]                                 start,
   input  logic [FIT_TAPS-1:0][COEF_BITS-1:0]                       coef_a,
@@ -124,7 +125,11 @@ module wfc_fit
   end
 
   // A stays here for the cycle of B
-  always_ff @(posedge clk) begin
+  logic sum_gclk;
+
+  wfc_cg u_cg_sum (.clk(clk), .enable(sum_valid), .test_enable(scan_en), .gclk(sum_gclk));
+
+  always_ff @(posedge sum_gclk) begin
     sum_a <= product_sum;
   end
 
@@ -180,9 +185,16 @@ module wfc_fit
     end
   end
 
-  // Remainder and quotient step on while the divider is idle, since
-  // the quotient is read only in the cycle after the last round.
-  always_ff @(posedge clk) begin
+  // The divider's clock runs from the load to the last round. The
+  // quotient is read only in the cycle after that round, while it holds.
+  logic divide_enable;
+  logic divide_gclk;
+
+  assign divide_enable = sum_second || (rounds_left != '0);
+
+  wfc_cg u_cg_divide (.clk(clk), .enable(divide_enable), .test_enable(scan_en), .gclk(divide_gclk));
+
+  always_ff @(posedge divide_gclk) begin
     if (sum_second) begin
       remainder    <= DENOM_BITS'(product_sum >>> 3);
       dividend_low <= {product_sum[2:0], (QUOT_BITS - 3)'(0)};
@@ -193,7 +205,7 @@ module wfc_fit
     quotient <= quotient_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_gclk) begin
     if (sum_second) begin
       divisor        <= sum_a[DENOM_BITS-1:0];
       divide_channel <= sum_channel;
@@ -218,7 +230,14 @@ module wfc_fit
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_enable;
+  logic result_gclk;
+
+  assign result_enable = rounds_left == ROUND_BITS'(1);
+
+  wfc_cg u_cg_result (.clk(clk), .enable(result_enable), .test_enable(scan_en), .gclk(result_gclk));
+
+  always_ff @(posedge result_gclk) begin
     result_channel <= divide_channel;
     result_amp     <= divisor[DENOM_BITS-1:AMP_LOW];
     result_fit     <= divide_fit;
@@ -279,7 +298,11 @@ module wfc_fit
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic feature_gclk;
+
+  wfc_cg u_cg_feature (.clk(clk), .enable(result_valid), .test_enable(scan_en), .gclk(feature_gclk));
+
+  always_ff @(posedge feature_gclk) begin
     feature_channel <= result_channel;
     feature_word    <= {fit ? AMP_BITS'(result_amp) : AMP_BITS'(0),
                         fit ? feature_time : FEATURE_TIME'(0),

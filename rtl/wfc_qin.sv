@@ -7,6 +7,7 @@ module wfc_qin
 (
   input  logic                                            clk,
   input  logic                                            rst_n,
+  input  logic                                            scan_en,
 
   input  logic [QUAD_CHANNELS*SAMPLE_BITS-1:0]            adc_sample,
   input  logic [QUAD_CHANNELS*CELL_BITS-1:0]              adc_cell,
@@ -57,9 +58,25 @@ module wfc_qin
     end
   end
 
-  always_ff @(posedge clk) begin
-    pin_sample    <= adc_sample;
-    pin_cell      <= adc_cell;
+  // The pin gate's enable is the adc_valid pin itself. Its input path
+  // ends at the gate's clock pin, which lies ahead of the registers in
+  // the tree.
+  logic [QUAD_CHANNELS-1:0] pin_gclk;
+  logic                     event_gclk;
+
+  for (genvar c = 0; c < QUAD_CHANNELS; c++) begin : g_pin
+    wfc_cg u_cg_pin (.clk(clk), .enable(adc_valid[c]), .test_enable(scan_en), .gclk(pin_gclk[c]));
+
+    always_ff @(posedge pin_gclk[c]) begin
+      pin_sample[c] <= adc_sample[c*SAMPLE_BITS +: SAMPLE_BITS];
+      pin_cell[c]   <= adc_cell[c*CELL_BITS +: CELL_BITS];
+    end
+  end
+
+  // Event fields are read only beside pin_start
+  wfc_cg u_cg_event (.clk(clk), .enable(ev_start), .test_enable(scan_en), .gclk(event_gclk));
+
+  always_ff @(posedge event_gclk) begin
     pin_roi_start <= ev_roi_start;
     pin_roi_len   <= ev_roi_len;
     pin_bank      <= ev_bank;
@@ -95,9 +112,15 @@ module wfc_qin
     end
   end
 
-  always_ff @(posedge clk) begin
-    check_sample <= pin_sample;
-    check_cell   <= pin_cell;
+  logic [QUAD_CHANNELS-1:0] check_gclk;
+
+  for (genvar c = 0; c < QUAD_CHANNELS; c++) begin : g_check
+    wfc_cg u_cg_check (.clk(clk), .enable(pin_valid[c]), .test_enable(scan_en), .gclk(check_gclk[c]));
+
+    always_ff @(posedge check_gclk[c]) begin
+      check_sample[c] <= pin_sample[c];
+      check_cell[c]   <= pin_cell[c];
+    end
   end
 
   // ---------------------------------------------------------------
@@ -190,9 +213,17 @@ module wfc_qin
   // which waits for every feature word, so the fit reads it here.
   assign sample_count = taken;
 
-  always_ff @(posedge clk) begin
-    take_sample <= check_sample;
-    take_cell   <= check_cell;
+  // The take gate opens for every checked sample, taken or dropped,
+  // which covers each cycle in which take_sample is read.
+  logic [QUAD_CHANNELS-1:0] take_gclk;
+
+  for (genvar c = 0; c < QUAD_CHANNELS; c++) begin : g_take
+    wfc_cg u_cg_take (.clk(clk), .enable(check_valid[c]), .test_enable(scan_en), .gclk(take_gclk[c]));
+
+    always_ff @(posedge take_gclk[c]) begin
+      take_sample[c] <= check_sample[c];
+      take_cell[c]   <= check_cell[c];
+    end
   end
 
   // ---------------------------------------------------------------

@@ -7,6 +7,7 @@ module wfc_qload
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
 
   input  logic                                     ld_valid,
   input  logic                                     ld_write,
@@ -17,6 +18,7 @@ module wfc_qload
   output logic [31:0]                              ld_rdata,
 
   output logic [QUAD_CHANNELS-1:0]                 cal_select,
+  output logic [QUAD_CHANNELS-1:0]                 cal_capture,
   output logic                                     cal_write,
   output logic [CELL_BITS-1:0]                     cal_cell,
   output logic [31:0]                              cal_data,
@@ -57,7 +59,11 @@ module wfc_qload
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic load_gclk;
+
+  wfc_cg u_cg_load (.clk(clk), .enable(ld_valid), .test_enable(scan_en), .gclk(load_gclk));
+
+  always_ff @(posedge load_gclk) begin
     pin_write <= ld_write;
     pin_wdata <= ld_wdata;
   end
@@ -211,11 +217,32 @@ module wfc_qload
     end
   end
 
+  // A calibration word reaches the memory pins one cycle after its
+  // access, while kind and address still hold. The channel's read
+  // register takes it then, through its read gate.
+  always_comb begin
+    for (int c = 0; c < QUAD_CHANNELS; c++) begin
+      cal_capture[c] = stage[0] && (pin_kind == LOAD_CAL) && (pin_addr[11:10] == 2'(c));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ld_rdata <= '0;
     end else if (stage[1]) begin
       ld_rdata <= register_word;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  // Kind and address are read until the read-back, and they also steer
+  // the read gates, so no request may arrive while one is in flight.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(ld_valid && (pin_valid || (stage != '0))));
     end
   end
 

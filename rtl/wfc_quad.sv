@@ -64,6 +64,7 @@ module wfc_quad
   wfc_qin u_qin (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .adc_sample   (adc_sample),
     .adc_cell     (adc_cell),
     .adc_valid    (adc_valid),
@@ -89,6 +90,7 @@ module wfc_quad
   // ---------------------------------------------------------------
 
   logic [QUAD_CHANNELS-1:0]                     cal_select;
+  logic [QUAD_CHANNELS-1:0]                     cal_capture;
   logic                                         cal_write;
   logic [CELL_BITS-1:0]                         cal_cell;
   logic [31:0]                                  cal_data;
@@ -103,6 +105,7 @@ module wfc_quad
   wfc_qload u_qload (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .ld_valid     (ld_valid),
     .ld_write     (ld_write),
     .ld_kind      (ld_kind),
@@ -111,6 +114,7 @@ module wfc_quad
     .ld_done      (ld_done),
     .ld_rdata     (ld_rdata),
     .cal_select   (cal_select),
+    .cal_capture  (cal_capture),
     .cal_write    (cal_write),
     .cal_cell     (cal_cell),
     .cal_data     (cal_data),
@@ -190,24 +194,26 @@ module wfc_quad
     );
 
     wfc_calib u_calib (
-      .clk         (clk),
-      .gclk        (gclk[c]),
-      .rst_n       (rst_n),
-      .take_valid  (take_valid[c]),
-      .take_first  (take_first[c]),
-      .take_sample (take_sample[c]),
-      .take_cell   (take_cell[c]),
-      .take_close  (take_close[c]),
-      .load_select (cal_select[c]),
-      .load_write  (cal_write),
-      .load_cell   (cal_cell),
-      .load_data   (cal_data),
-      .ram_word    (cal_word[c]),
-      .smp_valid   (smp_valid),
-      .smp_first   (smp_first),
-      .smp_y       (smp_y),
-      .smp_w       (smp_w),
-      .close       (close)
+      .clk          (clk),
+      .gclk         (gclk[c]),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .take_valid   (take_valid[c]),
+      .take_first   (take_first[c]),
+      .take_sample  (take_sample[c]),
+      .take_cell    (take_cell[c]),
+      .take_close   (take_close[c]),
+      .load_select  (cal_select[c]),
+      .load_write   (cal_write),
+      .load_cell    (cal_cell),
+      .load_data    (cal_data),
+      .load_capture (cal_capture[c]),
+      .ram_word     (cal_word[c]),
+      .smp_valid    (smp_valid),
+      .smp_first    (smp_first),
+      .smp_y        (smp_y),
+      .smp_w        (smp_w),
+      .close        (close)
     );
 
     wfc_peak u_peak (
@@ -279,6 +285,7 @@ module wfc_quad
   wfc_fit u_fit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (done),
     .coef_a          (coef_a),
     .coef_b          (coef_b),
