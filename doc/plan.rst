@@ -752,9 +752,11 @@ change and the gate only removes edges in which it would hold. Where a group
 had no enable, the gate enable is the condition under which its value is
 read one or more cycles later, and in other cycles the group holds its old
 value instead of taking a value that nothing reads. Every enable below is a
-register output or a shallow function of registers, except the ADC valid,
-which is the partition's own pin register's input and is known only in its
-cycle. At the slow corner each gate's enable must meet the gate's setup,
+register output or a shallow function of registers, except those taken from
+a pin in the cycle of the pin register's capture: ``adc_valid``, ``ev_start``
+and ``ld_valid`` in the partition, and the partition pins ``q_valid`` and
+``ld_done`` at the top's slices. Each of those comes from a flop of the
+neighbouring level or meets the ADC budget, and nothing earlier is known. At the slow corner each gate's enable must meet the gate's setup,
 taken at the gate's clock pin, which lies ahead of its registers in the
 tree.
 
@@ -762,9 +764,11 @@ The gates are placed by the registers that they drive, and the clock tree
 takes each gate's clock pin as a sink of the free tree and balances its
 gated branch against the free registers beside it. Port registers keep the
 clock arrival that the port budgets count from. At the top no port register
-is gated. In the partition the ADC pin registers are, and their branch is
-balanced to the partition's other pin registers, which the sign-off port
-skew check judges.
+is gated. In the partition the data registers behind the ADC, event and load
+pins are, and their branches are balanced to the partition's other pin
+registers, which the sign-off port skew check judges. The ADC inputs had
+0.13 ns of hold margin at fast in release 1.1, so the flat timing check
+judges the gated branch there too.
 
 The partition's groups are given below. Bits are for one partition, and the
 power is the clock pin power that W1 gives for the group's registers at
@@ -783,19 +787,22 @@ and on the top's.
                               pin_bank
    u_qload, load gate         pin_write, pin_wdata            33    ``ld_valid``, the pin           clk        0.34 (part)
    u_fit, sum gate            sum_a                           28    sum_valid, register             clk        0.72 / 0.78
-   u_fit, divider gate        remainder, dividend_low,        80    sum_second or rounds_left not   clk        (with the
+   u_fit, divider gate        remainder, dividend_low,        81    sum_second or rounds_left not   clk        (with the
                               quotient, divisor, divide_*           0, registers                               row above)
    u_fit, result gate         result_channel, result_amp,     19    rounds_left equal to 1          clk        (same)
                               result_fit
    u_fit, feature gate        feature_channel, feature_word   66    result_valid, register          clk        (same)
    u_calib c, access gate     access_sample                   48    take_valid[c], register         gclk[c]    0.24 + 0.50
-   u_calib c, read gate       read_sample, ram_word           176   access_valid, register          gclk[c]    / 0.03 + 0.07
+   u_calib c, read gate       read_sample, ram_word           176   access_valid or cal_capture[c]  gclk[c]    / 0.03 + 0.07
    u_calib c, sample gate     smp_y, smp_w                    88    read_valid, register            gclk[c]    (part)
    =========================  ==============================  ====  ==============================  =========  ============
 
 The check and take gates open on a valid sample whether or not the
 channel takes it, which contains every cycle in which ``take_sample`` is
-read. The divider holds between fits, where it stepped on in release 1.1;
+read. The read gate also opens in the cycle in which a load-port read of the
+channel's calibration memory has its word on the macro's pins
+(``cal_capture[c]`` from the load port, the cycle after the access), since
+``ram_word`` is also the load port's read register. The divider holds between fits, where it stepped on in release 1.1;
 its quotient is read only in the cycle after its last round, which the gate
 contains. The calibration gates sit behind the channel's gate, so each
 opens only while both are open.
@@ -813,21 +820,21 @@ The top's groups are given below, on the top's workload.
    u_slice q, read-data gate    ld_rdata                        4x32   quad_ld_done, partition pin
    u_slice q, entry gate i      entry[i], i = 0 to 3            16x69  quad_q_valid and write_ptr = i,
                                                                        pin and register
-   u_asm, word gate             word, word_channel,             73     word_pop not 0, register         3.89
+   u_asm, word gate             word, word_channel,             71     word_pop not 0, register         3.89
                                 word_bank_low, word_feature,
                                 word_cut
    u_asm, write gate            wr_sram, wr_addr, wr_data       74     word_valid, register             (with the
-   u_asm, channel gate          channel_words, channel_bank     112    word_valid, register             row above)
+   u_asm, channel gate          channel_words, channel_bank     96     word_valid, register             row above)
    u_asm, header gate b         event_number, roi_start,        4x55   ev_start and ev_bank = b,
                                 roi_len, event_coder of bank b         registers
-   u_asm, count gate b          word_count, feature_seen,       4x121  word_valid and bank = b, or
+   u_asm, count gate b          word_count, feature_seen,       4x105  word_valid and bank = b, or
                                 trunc_mask, total of bank b            ev_start and ev_bank = b
-   u_obuf, entry gate s, i      entry[s][i], 8 slots a buffer   16x74  arrive[s] and write_slot[s] =    5.02
+   u_obuf, entry gate s, i      entry[s][i], 8 slots a buffer   16x73  arrive[s] and write_slot[s] =    5.02
                                                                        i, registers
    u_obuf, read-data gate s     rd_data s                       2x64   read[s] one cycle earlier, a     0.55
                                                                        new register
-   u_axis, stage gates a, b, c  the read pipeline's a_, b_      about  issue, a_valid, b_valid          1.98
-                                and c_ registers                180
+   u_axis, stage gates a, b, c  data registers of the read      17, 7, issue, a_valid, b_valid          1.98
+                                pipeline's stages a, b, c       67
    u_axis, entry gate i         entry[i] of the output FIFO     4x65   push and write_ptr = i
    ===========================  ==============================  =====  ===============================  ============
 
@@ -851,7 +858,10 @@ cycle before, and ``a_gclk``, ``b_gclk``, ``c_gclk`` and ``entry_gclk[i]``
 in ``wfc_axis``. Every module with a gate has the input ``scan_en`` for its
 test enable.
 
-The registers below stay on the free clock. The pass-through's stages take
+Every valid flag, pointer, count and state register stays on the free
+clock, so no gate holds a flag that its own enable or a later stage's
+depends on. The registers below also stay on the free clock. The
+pass-through's stages take
 the trigger bus in every cycle, since ``trig_out_data`` shows the bus of two
 cycles earlier whether or not its valid is high (interface specification,
 section 2), and its 1.66 mW stays. The stream's port registers
@@ -947,7 +957,12 @@ Spare cells. From release 2.0 on, both levels carry spare cells for later
 metal-only changes. They are placed in groups after global placement by a
 script that finds each region by query, with every input tied, every output
 open and the flops' clock pins tied low, so that they draw no clock power.
-They count in the utilization and in the cell counts. Each group holds the
+They count in the utilization and in the cell counts. The spare flops are
+scan flops, so that a change that uses one can stitch it into a chain, and
+until then they are on no chain. The scan shift check finds them by their
+name and leaves them out of its register count. The requirements ask that
+every cell serve the function, and spares serve the later change for which
+they are kept, which is their written reason. Each group holds the
 cells below, the kinds that a fix of control logic needs.
 
 .. table:: Spare cell group
@@ -955,7 +970,7 @@ cells below, the kinds that a fix of control logic needs.
    ===================  =====
    Cell                 Count
    ===================  =====
-   sg13g2_dfrbpq_1      2
+   sg13g2_sdfrbpq_1     2
    sg13g2_nand2_1       2
    sg13g2_nor2_1        2
    sg13g2_inv_1         2
