@@ -76,7 +76,8 @@ $(2)/2_scan.odb: $(2)/1_floorplan.odb flow/common/scan.tcl flow/common/scan_swap
 $(2)/3_grid.odb: $(2)/2_scan.odb flow/$(1)/grid.tcl
 	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/$(1)/grid.tcl)
 
-$(2)/4_place.odb: $(2)/3_grid.odb flow/common/scan.tcl flow/common/place.tcl
+$(2)/4_place.odb: $(2)/3_grid.odb flow/common/scan.tcl flow/common/place.tcl flow/common/spares.tcl \
+                  flow/$(1)/spare_regions.tcl
 	$$(call flow_stage,$(1),$(3),$(4),$(5),flow/common/place.tcl)
 
 $(2)/5_repair.odb: $(2)/4_place.odb flow/common/repair.tcl

@@ -38,6 +38,8 @@ SCAN_PINS = {"data": "SCD", "enable": "SCE", "output": "Q", "clock": "CLK", "fun
 BUFFERS = ["sg13g2_buf_*", "sg13g2_dlygate*"]
 INVERTERS = ["sg13g2_inv_*"]
 CLOCK_GATES = {"sg13g2_slgcp_1": ("CLK", "GCLK", "SCE"), "sg13g2_lgcp_1": ("CLK", "GCLK", "")}
+TIE_HIGH = ("sg13g2_tiehi", "L_HI")
+TIE_LOW = ("sg13g2_tielo", "L_LO")
 
 # The kit's OpenRCX rules are nominal only. Sign-off raises their
 # capacitance by 12% at the slow corner and lowers it by 12% at the fast
@@ -176,8 +178,8 @@ def main():
         f"set platform(rc_scale)   {tcl_list(f'{corner} {scale:.2f}' for corner, scale in RC_SCALE.items())}",
         f"set platform(dont_use)   {tcl_list(DONT_USE)}",
         f"set platform(fill_cells) {tcl_list(FILL_CELLS)}",
-        "set platform(tie_high)   {sg13g2_tiehi L_HI}",
-        "set platform(tie_low)    {sg13g2_tielo L_LO}",
+        f"set platform(tie_high)   {{{' '.join(TIE_HIGH)}}}",
+        f"set platform(tie_low)    {{{' '.join(TIE_LOW)}}}",
         f"set platform(buffers)    {tcl_list(BUFFERS)}",
         "set platform(buffer_cell) sg13g2_buf_2",
         f"set platform(inverters)  {tcl_list(INVERTERS)}",
@@ -195,7 +197,7 @@ def main():
     description = {"kit": KIT, "tech_lef": tech_lef, "cell_lef": cell_lef,
                    "sram_lefs": sram_lefs, "libs": libs, "fill_cells": FILL_CELLS,
                    "gds_map": gds_map, "cell_gds": cell_gds, "sram_gds": sram_gds,
-                   "scan_twins": SCAN_TWINS,
+                   "scan_twins": SCAN_TWINS, "tie_high": list(TIE_HIGH), "tie_low": list(TIE_LOW),
                    "scan_pins": SCAN_PINS, "buffers": BUFFERS, "inverters": INVERTERS,
                    "clock_gates": {name: list(pins) for name, pins in CLOCK_GATES.items()}}
     (folder / "platform.json").write_text(json.dumps(description, indent=2) + "\n")

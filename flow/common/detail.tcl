@@ -40,6 +40,7 @@ report_checks -path_delay max -group_path_count 5 -digits 3 > $out_dir/reports/6
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/6_detail_electrical.rpt
 report_design_area
 
+report_spares $out_dir/reports/spare_cells_6_detail.rpt
 report_stage 6_detail
 save_stage 6_detail
 write_verilog $out_dir/6_detail.v

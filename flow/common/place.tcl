@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# place.tcl    Global placement and scan chain stitching
+# place.tcl    Global placement, scan chains and spare cells
 # ------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -36,6 +36,12 @@ puts [join $lines "\n"]
 # ------------------------------------------------------------------
 
 global_placement -density $place_density -routability_driven -timing_driven -incremental
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] spares.tcl]
 
 # ------------------------------------------------------------------
 # Flow checks

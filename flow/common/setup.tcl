@@ -278,6 +278,19 @@ proc bit_of {port} {
   return 0
 }
 
+# Spare cells are named spare_<region>_<group>_<kind><number>.
+set spare_pattern {^spare_([a-z]+[0-9]*)_([0-9]+)_([a-z]+)[0-9]+$}
+
+proc spare_cells {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[regexp $::spare_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # ------------------------------------------------------------------
 # Stage checks
 # ------------------------------------------------------------------
@@ -338,16 +351,94 @@ proc check_macros {} {
   }
 }
 
-# Every endpoint is timed and every register has a clock.
+# Every endpoint is timed and every register has a clock. Spare flops
+# are the one exception: their clock pins are tied low, which the timer
+# still lists as unclocked, so those pins alone are left out.
 proc check_constraints {} {
-  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+  set options {-verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+  with_output_to_variable text "set ::constraints_passed \[check_setup $options\]"
+  set passed $::constraints_passed
+  set heading ""
+  set faults {}
+  set excused 0
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+      if {![string match "*unclocked register/latch pins*" $heading]} {
+        lappend faults $line
+      }
+      continue
+    }
+    set pin [string trim $line]
+    if {$heading ne "" && [string match "*unclocked register/latch pins*" $heading] && [tied_spare_clock $pin]} {
+      incr excused
+    } else {
+      lappend faults $line
+    }
+  }
+  if {!$passed && ([llength $faults] > 0 || $excused == 0)} {
+    puts $text
     error "the constraints leave endpoints untimed or registers unclocked"
   }
+  if {$excused > 0} {
+    puts "constraints: $excused spare flop clock pins tied low"
+  }
+}
+
+# A spare flop's clock pin on a net that a tie-low cell drives
+proc tied_spare_clock {pin} {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> name pin_name]} {
+    return 0
+  }
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL" || ![regexp $::spare_pattern $name]} {
+    return 0
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq [lindex $::platform(tie_low) 0]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
+
+# Every spare cell with its place, and the groups of each region
+proc report_spares {file} {
+  set lines [list [format "%-32s %-16s %10s %10s %s" name master x_um y_um region]]
+  set groups [dict create]
+  set keyed {}
+  foreach inst [spare_cells] {
+    regexp $::spare_pattern [$inst getName] -> region group kind
+    lassign [$inst getLocation] x y
+    lappend keyed [list $region [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+    dict set groups $region $group 1
+  }
+  foreach entry [lsort -index 1 $keyed] {
+    lassign $entry region name master x y
+    lappend lines [format "%-32s %-16s %10.2f %10.2f %s" $name $master $x $y $region]
+  }
+  lappend lines ""
+  lappend lines [format "%-16s %s" region groups]
+  dict for {region members} $groups {
+    lappend lines [format "%-16s %d" $region [dict size $members]]
+  }
+  lappend lines [format "%-16s %d" cells [llength $keyed]]
+
+  set report [open $file w]
+  puts $report [join $lines "\n"]
+  close $report
+  puts [join [lrange $lines [expr {[llength $keyed] + 1}] end] "\n"]
+}
 
 # Endpoints whose hold slack at one corner is under the margin
 proc hold_ends_under {margin scene} {
