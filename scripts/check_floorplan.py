@@ -26,6 +26,7 @@ TARGETS = {
         "no_supply_above": "TopMetal1",
         "chains": {"clk": 4},
         "srams": ("RM_IHPSG13_1P_1024x32_c2_bm_bist", 4),
+        "spare_groups": {"coder0": 1, "coder1": 1, "coder2": 1, "coder3": 1, "calibration": 2, "north": 2},
     },
     "top": {
         "max_route_layer": "TopMetal1",
@@ -38,8 +39,15 @@ TARGETS = {
         "south_strip_min_um": 20.0,
         "east_strip_um": (180.0, 250.0),
         "aspect": (2.3, 2.7),
+        "spare_groups": {"quad0": 1, "quad1": 1, "quad2": 1, "quad3": 1, "assembler": 2, "east": 4},
     },
 }
+
+# Spare cells are named spare_<region>_<group>_<kind><number>, and each
+# group holds these cells besides its tie cells.
+SPARE_PATTERN = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z]+)\d+$")
+SPARE_GROUP = {"sg13g2_dfrbpq_1": 2, "sg13g2_mux2_1": 1, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+               "sg13g2_inv_1": 2}
 
 ADC_BUSES = ("adc_sample", "adc_cell", "adc_valid")
 PASS_IN = ("trig_in_data", "trig_in_valid")
@@ -361,6 +369,7 @@ def check_utilization(design, level, settings, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = 0.0
     cell_area = 0.0
+    spare_area = 0.0
     fill = design.platform.get("fill_cells", []) + ["*fill*", "*decap*"]
     for name, entry in design.components.items():
         macro = design.macros.get(entry["master"])
@@ -371,8 +380,11 @@ def check_utilization(design, level, settings, report):
             macro_area += width * height
         elif not any(fnmatch.fnmatch(entry["master"], pattern) for pattern in fill):
             cell_area += width * height
+            if is_spare(name):
+                spare_area += width * height
     utilization = 100.0 * cell_area / (core_area - macro_area)
-    figure = f"{utilization:.1f}% placed ({cell_area:.0f} um2 over {core_area - macro_area:.0f} um2)"
+    figure = (f"{utilization:.1f}% placed ({cell_area:.0f} um2 over {core_area - macro_area:.0f} um2, "
+              f"spares {spare_area:.0f} um2 of it)")
     if level == "quad":
         low, high = PLACED_BAND_PCT
         report.add("utilization", low <= utilization <= high,
@@ -677,10 +689,14 @@ def check_scan(design, settings, level, report):
     platform = design.platform
     scan_masters = set(platform["scan_twins"].values())
     pins = platform["scan_pins"]
-    plain = [name for name, entry in design.components.items() if entry["master"] in platform["scan_twins"]]
+    plain = [name for name, entry in design.components.items()
+             if entry["master"] in platform["scan_twins"] and not is_spare(name)]
+    spares = [name for name, entry in design.components.items()
+              if entry["master"] in platform["scan_twins"] and is_spare(name)]
     flops = {name for name, entry in design.components.items() if entry["master"] in scan_masters}
     report.add("scan flops", not plain and flops,
-               f"{len(flops)} scan flops, {len(plain)} flops without scan")
+               f"{len(flops)} scan flops, {len(plain)} flops without scan, {len(spares)} spare flops left out"
+               + (f", first without scan {sorted(plain)[0]}" if plain else ""))
 
     wanted = tcl_dict(settings["scan_chains"])
     expected = TARGETS[level]["chains"]
@@ -737,6 +753,85 @@ def check_scan(design, settings, level, report):
                + (f"; settings give {', '.join(f'{c} {len(b)}' for c, b in wanted.items())}" if not counts_ok else "")
                + (f"; {len(orphans)} flops in no chain" if orphans else "")
                + (f"; {problems[0]}" if problems else ""))
+
+
+def is_spare(name):
+    return SPARE_PATTERN.match(name) is not None
+
+
+def spare_rows(design, regions):
+    """Rows of the spare check: every group of every region complete,
+    and every spare input tied, the flops' clocks low, the outputs open."""
+    platform = design.platform
+    ties = {platform["tie_high"][0]: "high", platform["tie_low"][0]: "low"}
+    groups = {}
+    for name in design.components:
+        match = SPARE_PATTERN.match(name)
+        if match:
+            groups.setdefault((match.group(1), int(match.group(2))), []).append(name)
+
+    problems = []
+    for region in sorted({region for region, _ in groups} - set(regions)):
+        problems.append(f"spares in the unknown region {region}")
+    counts = []
+    for region, wanted in regions.items():
+        found = sorted(index for named, index in groups if named == region)
+        counts.append(f"{region} {len(found)}")
+        if found != list(range(wanted)):
+            problems.append(f"{region} has groups {found or 'none'}, not 0 to {wanted - 1}")
+    for (region, index), names in sorted(groups.items()):
+        cells = {}
+        for name in names:
+            master = design.components[name]["master"]
+            if master not in ties:
+                cells[master] = cells.get(master, 0) + 1
+        if cells != SPARE_GROUP:
+            lacking = [f"{master} {cells.get(master, 0)} of {count}" for master, count in SPARE_GROUP.items()
+                       if cells.get(master, 0) != count]
+            extra = [master for master in cells if master not in SPARE_GROUP]
+            problems.append(f"spare_{region}_{index} holds " + ", ".join(lacking + [f"{m} extra" for m in extra]))
+    cell_count = sum(len(names) for names in groups.values())
+    rows = [("spare groups", not problems and bool(groups),
+             ", ".join(counts) + f"; {cell_count} cells" + (f"; {problems[0]}" if problems else ""))]
+
+    faults = []
+    tied = 0
+    clock_pin = platform["scan_pins"]["clock"]
+    for names in groups.values():
+        for name in names:
+            master = design.components[name]["master"]
+            if master in ties:
+                continue
+            pins = design.master(name)["pins"]
+            for pin, view in pins.items():
+                if view["use"] in ("POWER", "GROUND"):
+                    continue
+                net = design.pins_of.get(name, {}).get(pin)
+                if view["direction"] == "OUTPUT":
+                    if net is not None and design.loads.get(net):
+                        faults.append(f"{name}/{pin} drives {len(design.loads[net])} loads")
+                    continue
+                driver = design.driver.get(net) if net else None
+                level = ties.get(design.components[driver[0]]["master"]) if driver and driver[0] != "PIN" else None
+                if level is None:
+                    faults.append(f"{name}/{pin} is not tied")
+                elif pin == clock_pin and level != "low":
+                    faults.append(f"{name}/{pin} is tied {level}")
+                else:
+                    tied += 1
+    if faults:
+        figure = f"{len(faults)} faults, first {faults[0]}"
+    elif tied == 0:
+        figure = "no spare cell inputs"
+    else:
+        figure = f"{tied} inputs tied, flop clocks low, outputs open"
+    rows.append(("spare ties", not faults and tied > 0, figure))
+    return rows
+
+
+def check_spares(design, level, report):
+    for row in spare_rows(design, TARGETS[level]["spare_groups"]):
+        report.add(*row)
 
 
 def check_layers(design, settings, level, layer_order, report):
@@ -808,6 +903,7 @@ def main():
                 check_top_pins(design, channels, boxes, report)
                 check_pass_stages(design, channels, boxes, report)
         check_scan(design, settings, args.level, report)
+        check_spares(design, args.level, report)
         check_layers(design, settings, args.level, layers, report)
     except (OSError, KeyError, ValueError, AttributeError, IndexError, CheckError) as error:
         report.add("check ran", False, f"{type(error).__name__}: {error}")

@@ -10,7 +10,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import read_def, read_lef
+from check_floorplan import TARGETS as FLOORPLAN_TARGETS
+from check_floorplan import Design, is_spare, read_def, read_lef, spare_rows
 from results import CheckError, Report, need_file
 
 # ------------------------------------------------------------------
@@ -46,7 +47,7 @@ def check_utilization(report, layout, macros, platform):
     core = core_box(layout)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     fill = platform.get("fill_cells", []) + ["*fill*", "*decap*"]
-    cells = blocks = 0.0
+    cells = blocks = spares = 0.0
     for name, entry in layout["components"].items():
         macro = macros.get(entry["master"])
         if macro is None or "size" not in macro:
@@ -58,13 +59,22 @@ def check_utilization(report, layout, macros, platform):
             blocks += width * height
         elif not any(fnmatch.fnmatch(entry["master"], pattern) for pattern in fill):
             cells += width * height
+            if is_spare(name.replace("\\", "")):
+                spares += width * height
     if cells == 0.0:
         raise CheckError("the DEF places no standard cell")
     utilization = 100.0 * cells / (core_area - blocks)
     low, high = UTILIZATION_PCT
     report.add("partition utilization", low <= utilization <= high,
-               f"{utilization:.2f}% ({cells:.0f} um2 of cells over {core_area - blocks:.0f} um2 of core "
-               f"less SRAMs), {low:g} to {high:g}")
+               f"{utilization:.2f}% ({cells:.0f} um2 of cells, {spares:.0f} of them spares, over "
+               f"{core_area - blocks:.0f} um2 of core less SRAMs), {low:g} to {high:g}")
+
+
+# Spare cell groups of one level, each region's count and their ties
+def check_spares(report, what, level, layout, macros, platform):
+    for check, passed, figure in spare_rows(Design(layout, macros, platform),
+                                            FLOORPLAN_TARGETS[level]["spare_groups"]):
+        report.add(f"{what} {check}", passed, figure)
 
 
 def component_box(entry, macro):
@@ -228,10 +238,21 @@ def main():
     args = parser.parse_args()
 
     report = Report("TARGETS")
+    layouts = {}
+
+    def layout(path, what):
+        if path not in layouts:
+            layouts[path] = read_def(need_file(path, what))
+        return layouts[path]
+
     steps = [
-        ("partition utilization", lambda: check_utilization(report, read_def(need_file(
-            args.partition_def, "partition DEF")), macros, platform)),
-        ("top floorplan", lambda: check_floorplan(report, read_def(need_file(args.top_def, "top DEF")), macros)),
+        ("partition utilization", lambda: check_utilization(report, layout(
+            args.partition_def, "partition DEF"), macros, platform)),
+        ("partition spare groups", lambda: check_spares(report, "partition", "quad", layout(
+            args.partition_def, "partition DEF"), macros, platform)),
+        ("top floorplan", lambda: check_floorplan(report, layout(args.top_def, "top DEF"), macros)),
+        ("top spare groups", lambda: check_spares(report, "top", "top", layout(
+            args.top_def, "top DEF"), macros, platform)),
         ("pass-through latency", lambda: check_pass_through(report, args.top_netlist, macros, platform)),
         ("IR drop", lambda: check_ir(report, args.partition_signoff, args.top_signoff)),
     ]

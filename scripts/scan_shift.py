@@ -16,6 +16,7 @@ PARTITION_CHAINS = {bit: "clk" for bit in range(4)}
 TOP_CHAINS = {16: "clk", 17: "clk", 18: "pclk"}
 BENCH = {"quad": "wfc_scan_quad_tb", "top": "wfc_scan_top_tb"}
 BENCH_FILES = ["tb/wfc_scan_chain.sv"]
+SPARE_PATTERN = re.compile(r"^spare_[a-z]+\d*_\d+_[a-z]+\d+$")
 
 
 # ------------------------------------------------------------------
@@ -40,13 +41,30 @@ def read_chains(path, expected):
     return chains
 
 
-def count_flops(path, masters):
+# Flops of a netlist by cell, less the spare flops. A spare flop is left
+# out only if its clock pin is tied low, and the spares that are not
+# come back as faults.
+def count_flops(path, masters, platform):
     text = need_file(path, "netlist").read_text()
-    counts = {}
-    for master in re.findall(r"^\s*(\w+)\s+\S+\s*\(", text, re.M):
-        if master in masters:
-            counts[master] = counts.get(master, 0) + 1
-    return counts
+    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
+    tie_master, tie_pin = platform["tie_low"]
+    clock_pin = platform["scan_pins"]["clock"]
+    low = set()
+    for master, name, body in instances:
+        if master == tie_master:
+            low.update(re.findall(rf"\.{tie_pin}\(\s*([^()\s]+)\s*\)", body))
+    counts, spares, faults = {}, 0, []
+    for master, name, body in instances:
+        if master not in masters:
+            continue
+        if SPARE_PATTERN.match(name):
+            clock = re.search(rf"\.{clock_pin}\(\s*([^()\s]*)\s*\)", body)
+            if clock is None or clock.group(1) not in low:
+                faults.append(name)
+            spares += 1
+            continue
+        counts[master] = counts.get(master, 0) + 1
+    return counts, spares, faults
 
 
 # ------------------------------------------------------------------
@@ -91,17 +109,21 @@ def main():
                 clocks[bit] = clock
 
         # Every flop of the netlists lies on some chain
-        flops = count_flops(args.netlist, plain | scan)
+        flops, spares, faults = count_flops(args.netlist, plain | scan, platform)
         expected = sum(lengths[bit] for bit in (TOP_CHAINS if args.level == "top" else PARTITION_CHAINS))
+        left_out = f"{spares} spare flops left out"
         if args.level == "top":
-            inner = count_flops(args.partition_netlist, plain | scan)
+            inner, inner_spares, inner_faults = count_flops(args.partition_netlist, plain | scan, platform)
             flops = {master: flops.get(master, 0) + PARTITIONS * inner.get(master, 0)
                      for master in set(flops) | set(inner)}
             expected += PARTITIONS * sum(partition[bit][1] for bit in PARTITION_CHAINS)
+            faults += inner_faults
+            left_out = f"{spares + PARTITIONS * inner_spares} spare flops left out ({spares} of the top)"
         plain_count = sum(count for master, count in flops.items() if master in plain)
         scan_count = sum(count for master, count in flops.items() if master in scan)
-        report.add("flops on chains", plain_count == 0 and scan_count == expected,
-                   f"{scan_count} scan flops, {plain_count} plain, chain lengths add up to {expected}")
+        report.add("flops on chains", plain_count == 0 and scan_count == expected and not faults,
+                   f"{scan_count} scan flops, {plain_count} plain, chain lengths add up to {expected}, {left_out}"
+                   + (f", {len(faults)} of them clocked, first {faults[0]}" if faults else ""))
 
         # Shift
         files = args.model + ([args.partition_netlist] if args.level == "top" else [])

@@ -65,6 +65,12 @@ sram = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 bank = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 
+def drop_group(group):
+    global text
+    text = re.sub(rf"^ *- {group}_\w+ [^;]*;\n", "", text, flags=re.M)
+    text = re.sub(rf" \( {group}_\w+ \S+ \)", "", text)
+
+
 def edit_pin(name, change):
     global text
     start = text.index(f"    - {name} + NET")
@@ -93,6 +99,14 @@ elif case == "route_layer_setting":
     tcl = re.sub(r"(set max_route_layer\s+)Metal5", r"\1TopMetal1", tcl)
 elif case == "utilization":
     text = re.sub(r"(ROW \S+ \S+ -?\d+ -?\d+ \S+ DO )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) * 2}", text)
+elif case == "spare_group_missing":
+    drop_group("spare_north_1")
+elif case == "spare_untied":
+    text = re.sub(r" \( (spare_coder2_0_nand1) B \)", "", text, count=1)
+elif case == "spare_flop_counted":
+    text = re.sub(r"\bspare_calibration_0_flop1\b", "calibration_register", text)
+elif case == "top_spare_group_missing":
+    drop_group("spare_east_3")
 elif case == "bank_flush":
     text = re.sub(rf"({bank} \+ \w+ \( )(-?\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + 4800}", text, count=1)
 elif case == "channel_cell":
@@ -143,9 +157,13 @@ expect_failure quad keep_out            "SRAM keep-out"
 expect_failure quad pin_layer           "signal pin layers"
 expect_failure quad route_layer_setting "max signal layer setting"
 expect_failure quad utilization         "utilization"
+expect_failure quad spare_group_missing "spare groups"
+expect_failure quad spare_untied        "spare ties"
+expect_failure quad spare_flop_counted  "scan flops"
 if [ "$levels" != quad ]; then
-  expect_failure top bank_flush         "banks"
-  expect_failure top channel_cell       "channels clear"
+  expect_failure top bank_flush              "banks"
+  expect_failure top channel_cell            "channels clear"
+  expect_failure top top_spare_group_missing "spare groups"
 fi
 
 if [ "$failures" -ne 0 ]; then

@@ -95,7 +95,8 @@ PYTHON
 
 # The layouts as built must hold the targets that the copies break.
 run_check clean "$partition_def" "$top_def" "$top_netlist" "$platform" "$work/good"
-for row in "channel widths" "outline aspect" "pass-through latency" "IR drop VDD" "IR drop VSS"; do
+for row in "channel widths" "outline aspect" "pass-through latency" "IR drop VDD" "IR drop VSS" \
+           "partition spare groups" "partition spare ties" "top spare groups" "top spare ties"; do
   expect clean "$row" pass
 done
 utilization=$(sed -nE 's/^partition utilization +(pass|FAIL) +([0-9.]+)%.*/\2/p' "$work/clean.log")
@@ -155,6 +156,40 @@ if ! awk -v a="${clean_aspect:-0}" -v b="${tall_aspect:-0}" 'BEGIN { d = b - a /
   echo "tall_outline: aspect ${tall_aspect:-none}, not two thirds of ${clean_aspect:-none}"
   failures=$((failures + 1))
 fi
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# One group of the calibration channel is taken out of the partition.
+python3 - "$partition_def" "$work/no_spare_group.def" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+edited = re.sub(r"^ *- spare_calibration_1_\w+ [^;]*;\n", "", text, flags=re.M)
+edited = re.sub(r" \( spare_calibration_1_\w+ \S+ \)", "", edited)
+if edited == text:
+    raise SystemExit("no group spare_calibration_1")
+open(sys.argv[2], "w").write(edited)
+PYTHON
+run_check no_spare_group "$work/no_spare_group.def" "$top_def" "$top_netlist" "$platform" "$work/good"
+expect no_spare_group "partition spare groups" FAIL "calibration has groups \[0\]"
+expect no_spare_group "partition utilization" pass
+
+# The clock pin of a spare flop of the top is left open.
+python3 - "$top_def" "$work/open_spare_clock.def" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+edited = re.sub(r" \( (spare_east_2_flop1) CLK \)", "", text, count=1)
+if edited == text:
+    raise SystemExit("no clock pin of spare_east_2_flop1")
+open(sys.argv[2], "w").write(edited)
+PYTHON
+run_check open_spare_clock "$partition_def" "$work/open_spare_clock.def" "$top_netlist" "$platform" "$work/good"
+expect open_spare_clock "top spare ties" FAIL "spare_east_2_flop1/CLK is not tied"
 
 # ------------------------------------------------------------------
 # Pass-through latency

@@ -104,6 +104,30 @@ else
   expect_failure bypass "chain [0-9]+ \(clk\)" "$work/bypass.v" "$chains" "$simulator"
 fi
 
+# A spare flop loses its prefix, so it counts as a register off the chains.
+spare=$(sed -nE 's/^ *sg13g2_dfrbpq_1 (spare_[a-z]+[0-9]*_[0-9]+_flop[0-9]+) .*/\1/p' "$netlist" | head -n 1)
+if [ -z "$spare" ]; then
+  echo "spare_counted: the netlist holds no spare flop"
+  failures=$((failures + 1))
+else
+  sed -E "s/\b$spare\b/register_$spare/" "$netlist" >"$work/spare_counted.v"
+  expect_failure spare_counted "flops on chains" "$work/spare_counted.v" "$chains" "$simulator"
+
+  # A spare flop whose clock pin is on a functional clock net
+  python3 - "$netlist" "$work/spare_clocked.v" "$spare" <<'PYTHON'
+import re
+import sys
+
+source, target, spare = sys.argv[1:4]
+text = open(source).read()
+clock = re.search(r"^\s*sg13g2_sdfrbpq_\d\s+\S+\s*\(.*?\.CLK\(([^()]*?)\s*\)", text, re.M | re.S).group(1)
+flop = re.search(rf"^\s*sg13g2_dfrbpq_1\s+{spare}\s*\(.*?\);", text, re.M | re.S)
+edited = re.sub(r"\.CLK\([^()]*\)", lambda m: f".CLK({clock})", flop.group(0), count=1)
+open(target, "w").write(text[:flop.start()] + edited + text[flop.end():])
+PYTHON
+  expect_failure spare_clocked "flops on chains" "$work/spare_clocked.v" "$chains" "$simulator"
+fi
+
 # The report claims one flop more on chain 2 than the netlist holds.
 awk 'NR > 1 && $2 == 2 { $3 = $3 + 1 } { print }' "$chains" >"$work/longer.rpt"
 expect_failure longer_claim "chain 2 \(clk\)" "$netlist" "$work/longer.rpt" "$simulator"
