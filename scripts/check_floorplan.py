@@ -46,7 +46,7 @@ TARGETS = {
 # Spare cells are named spare_<region>_<group>_<kind><number>, and each
 # group holds these cells besides its tie cells.
 SPARE_PATTERN = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z]+)\d+$")
-SPARE_GROUP = {"sg13g2_dfrbpq_1": 2, "sg13g2_mux2_1": 1, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+SPARE_GROUP = {"sg13g2_sdfrbpq_1": 2, "sg13g2_mux2_1": 1, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
                "sg13g2_inv_1": 2}
 
 ADC_BUSES = ("adc_sample", "adc_cell", "adc_valid")
@@ -692,8 +692,9 @@ def check_scan(design, settings, level, report):
     plain = [name for name, entry in design.components.items()
              if entry["master"] in platform["scan_twins"] and not is_spare(name)]
     spares = [name for name, entry in design.components.items()
-              if entry["master"] in platform["scan_twins"] and is_spare(name)]
-    flops = {name for name, entry in design.components.items() if entry["master"] in scan_masters}
+              if (entry["master"] in platform["scan_twins"] or entry["master"] in scan_masters) and is_spare(name)]
+    flops = {name for name, entry in design.components.items()
+             if entry["master"] in scan_masters and not is_spare(name)}
     report.add("scan flops", not plain and flops,
                f"{len(flops)} scan flops, {len(plain)} flops without scan, {len(spares)} spare flops left out"
                + (f", first without scan {sorted(plain)[0]}" if plain else ""))

@@ -105,7 +105,7 @@ else
 fi
 
 # A spare flop loses its prefix, so it counts as a register off the chains.
-spare=$(sed -nE 's/^ *sg13g2_dfrbpq_1 (spare_[a-z]+[0-9]*_[0-9]+_flop[0-9]+) .*/\1/p' "$netlist" | head -n 1)
+spare=$(sed -nE 's/^ *sg13g2_s?dfrbpq_1 (spare_[a-z]+[0-9]*_[0-9]+_flop[0-9]+) .*/\1/p' "$netlist" | head -n 1)
 if [ -z "$spare" ]; then
   echo "spare_counted: the netlist holds no spare flop"
   failures=$((failures + 1))
@@ -120,8 +120,8 @@ import sys
 
 source, target, spare = sys.argv[1:4]
 text = open(source).read()
-clock = re.search(r"^\s*sg13g2_sdfrbpq_\d\s+\S+\s*\(.*?\.CLK\(([^()]*?)\s*\)", text, re.M | re.S).group(1)
-flop = re.search(rf"^\s*sg13g2_dfrbpq_1\s+{spare}\s*\(.*?\);", text, re.M | re.S)
+clock = re.search(r"^\s*sg13g2_sdfrbpq_\d\s+(?!spare_)\S+\s*\(.*?\.CLK\(([^()]*?)\s*\)", text, re.M | re.S).group(1)
+flop = re.search(rf"^\s*sg13g2_s?dfrbpq_1\s+{spare}\s*\(.*?\);", text, re.M | re.S)
 edited = re.sub(r"\.CLK\([^()]*\)", lambda m: f".CLK({clock})", flop.group(0), count=1)
 open(target, "w").write(text[:flop.start()] + edited + text[flop.end():])
 PYTHON

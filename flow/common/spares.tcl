@@ -10,16 +10,17 @@
 # ------------------------------------------------------------------
 
 # Kind, cell and count, and the tie level of each input pin by kind.
-# The flops' clock is tied low, so they draw no clock power.
+# The flops' clock is tied low, so they draw no clock power. They are
+# scan flops, so that a change that uses one can put it on a chain.
 set spare_group {
-  flop sg13g2_dfrbpq_1 2
+  flop sg13g2_sdfrbpq_1 2
   mux  sg13g2_mux2_1   1
   nand sg13g2_nand2_1  2
   nor  sg13g2_nor2_1   2
   inv  sg13g2_inv_1    2
 }
 set spare_ties {
-  flop {D low CLK low RESET_B high}
+  flop {D low SCD low SCE low CLK low RESET_B high}
   mux  {S high * low}
   nand {* high}
   nor  {* low}
