@@ -357,3 +357,108 @@ both levels did not change for these findings.
      - Run K2 counted 24 of 30 partition mutants, where G7 and K1 counted 25, because the command's time-limited proof settled mutant 9 (``g_channel[0].u_pred.map_first`` never reset) on this machine and not on the other.
      - Mutant 9 was examined for a test at the partition's ports: it differs only while ``map_valid`` is low, and every reader takes it only beside that flag, so no sequence reaches an output. The figure is given as 24 or 25 of 30 with both runs named.
      - Run M6 (``runs/mutants-05.rst``): 25 of 30, mutant 9 proved equivalent in 7.4 to 8.4 s against a limit of 14 s; side-by-side runs of the design and the mutant with no output differing.
+
+8. Review of release 1.1 and the clock gating change
+====================================================
+
+The power breakdown of release 1.1 (run W1) was reviewed by a reader who had
+no part in it, and its findings led to release 2.0. The plan's change for
+release 2.0 (plan, sections 7.3 to 7.5 and the spare cells of section 8) was
+then reviewed before the RTL by a second reader, who had only the
+requirements, the plan and the interface specification and hunted for
+failures of the gates.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-48
+     - high
+     - The top's workload: synthesis gated 55 register bits, all on ``pclk``, and none of the 2,972 bits on ``clk``, and 88% of the top's own 32.21 mW was clock network. The clock pins of the posted-write entries drew 5.0 mW, the slices 6.5, the assembler 3.9 and the stream 2.0 while no word moved.
+     - Designed clock gates per register group with enables known in the cycle or a cycle ahead (plan, section 7.4), 64 at the top, in release 2.0.
+     - Power targets in the sign-off goals and the project's power check (run record of release 2.0), the gate monitors in every RTL run (``make sim``) and the lockstep check with every gate forced open (``make sim-lockstep``).
+   * - DR-49
+     - medium
+     - The partition's input stage took the ADC bus in every cycle (1.12 mW on its workload, 1.93 on the top's), the fit's 210 registers had no enable, and the calibration multipliers and channel registers ran in gated cycles without a sample.
+     - 30 gates in the partition: the input stage, the load port, the fit and the calibration stages behind the channel gates.
+     - As DR-48.
+   * - DR-50
+     - medium
+     - Neither power figure said what the block draws at a sustained event rate, since the top's workload is 90% loading and the top's figure counts the partition's own workload four times.
+     - The breakdown is also made from the activity of the bench's run ``late_early``, before and after the change (``make power-sustained``).
+     - The run record of release 2.0, with release 1.1's layouts as the before figure.
+   * - DR-51
+     - low
+     - The base layer held no spare cells, so every functional change needed every layer, as E1 did.
+     - Spare groups by region at both levels, placed by the flow after the chains (plan, section 8).
+     - The floorplan check's spare rows at placement, the placed count and the scan check, which leaves them out by name.
+
+.. list-table:: Findings on the clock gating plan
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-52
+     - high
+     - A calibration read-back in load mode: the channel gate opens for the load access, but the new read gate of ``ram_word`` opened only with ``access_valid``, which is low in load mode, so ``ld_rdata`` returned a stale or unknown word.
+     - The read gate also opens on ``cal_capture[c]``, the cycle in which the load port's word is on the macro's pins. The same fault was found when the RTL was written, where the partition's runs ``loads`` and ``calibration`` failed with the plan's enable.
+     - Partition runs ``loads`` and ``calibration``, the top's run ``calibration``, the gate monitor's read gate condition and the lockstep check.
+   * - DR-53
+     - high
+     - Spare flops that are not scan flops and sit on no chain make the scan checks fail: every register must be a scan flop and the chain lengths must add up to the register count.
+     - Spare flops are scan flops with their scan inputs tied, on no chain, and the scan and floorplan checks leave them out by name, checking that their clocks are tied low.
+     - ``make check-scan`` and ``make flow-check`` on the layouts of release 2.0, and the broken inputs of ``tests/scan_shift_bad.sh`` and ``tests/check_floorplan_bad.sh`` (a spare counted as a register, a spare clocked, a group missing, an input untied).
+   * - DR-54
+     - medium
+     - The partition's utilization was 53.55% of a band of 50 to 54%, and the change adds about 0.2 points of gates and spares before any new clock tree or repair.
+     - The area is measured on the first layout of release 2.0, and the partition's spare groups are cut if it passes 54%.
+     - The target check on the routed partition.
+   * - DR-55
+     - low
+     - The pass-through's reason cited the interface specification for ``trig_out_data`` in every cycle, which its port table does not state in those words.
+     - The locked testbench checks ``trig_out_data`` against the bus of two cycles earlier in every cycle, which is the released behaviour, so the stages stay on the free clock. The interface specification now says so.
+     - The top's testbench, every run.
+   * - DR-56
+     - low
+     - The W1 figures in the plan's tables are whole parts' clock power, so they overstate what the named groups save, and the targets rest on the leaf nets of the tree as well.
+     - Each change is judged by a power estimate at the clock tree stage before routing (``make power-estimate``).
+     - The estimates and the sign-off figures in the run record of release 2.0.
+   * - DR-57
+     - low
+     - Read as prefixes, the stream's stage groups would take ``a_valid`` behind the gate that ``issue`` opens, and a held valid would push the same word again.
+     - The tables list data registers only, and every valid flag, pointer, count and state register stays on the free clock.
+     - The top's testbench and the lockstep check.
+   * - DR-58
+     - low
+     - More enables come from pins than the plan said: ``ev_start`` and ``ld_valid`` in the partition, and the partition pins at the slices.
+     - Stated in section 7.4. Synthesis put the worst of them, the ADC valid, 3.6 ns inside the gate's setup with ideal clocks.
+     - The sign-off timing of both levels, where a gate's enable pin is an endpoint.
+   * - DR-59
+     - low
+     - The port skew check allows more than the ADC inputs' 0.13 ns of hold margin at fast, so a late gated branch could pass it and fail hold.
+     - Flat timing from the ADC ports to the partition's pin registers at fast.
+     - ``make check-flat`` on the layouts of release 2.0.
+   * - DR-60
+     - low
+     - Section 7.5 quoted the partition's register arrival of run G2, 1.445 ns.
+     - The figure is given with the run that made it, for release 2.0 in the integration notes.
+     - The hand-off check of the arrival files.
+   * - DR-61
+     - low
+     - Spare cells serve no function, where the requirements ask that every cell serve one.
+     - Their written reason is in the plan, section 8: they serve the later metal-only change for which they are kept.
+     - None; a document decision.
+   * - DR-62
+     - medium
+     - A gate monitor that recomputes each enable from the plan's own tables cannot find a fault in the tables, such as DR-52.
+     - Every run of both testbenches is also made with every clock gate forced open, and the ports are compared cycle by cycle wherever the interface specification defines them.
+     - ``make sim-lockstep`` and its broken inputs.

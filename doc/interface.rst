@@ -70,6 +70,13 @@ The scan chains are numbered as below.
    18      top pclk chain
    ======  =======================================
 
+The pass-through shows on ``trig_out_data`` and ``trig_out_valid`` exactly
+what was on ``trig_in_data`` and ``trig_in_valid`` two ``clk`` cycles
+earlier, in every cycle, whether or not the valid is high. Only
+``trig_out_valid`` differs: a valid sampled while the clk domain is in
+reset (``rst_n`` low and the two cycles of its synchronizer after it rises)
+is dropped (plan, section 4.4).
+
 The port budgets are given below. The input budgets are the largest external
 delays, and output budgets the time that the outside needs after the port.
 
