@@ -41,8 +41,10 @@ QUAD_RTL   := $(call design_files,designs/wfc_quad.json)
 TOP_RTL    := $(call design_files,designs/wfc_top.json)
 SKY130_RTL := $(subst rtl/ihp/,rtl/sky130/,$(TOP_RTL))
 SKY130_QUAD := $(subst rtl/ihp/,rtl/sky130/,$(QUAD_RTL))
-BENCH      := tb/wfc_tb.sv tb/wfc_gate_monitor.sv tb/wfc_gate_tb.sv
-QUAD_BENCH := tb/wfc_quad_tb.sv
+GATE_CHECK := tb/wfc_cg_check_gate.sv tb/wfc_cg_check_quad.sv
+BENCH      := tb/wfc_tb.sv tb/wfc_gate_monitor.sv tb/wfc_gate_tb.sv $(GATE_CHECK) tb/wfc_cg_check_top.sv \
+              tb/wfc_cg_tb.sv
+QUAD_BENCH := tb/wfc_quad_tb.sv $(GATE_CHECK) tb/wfc_cg_quad_tb.sv
 TESTS       = $(sort $(basename $(notdir $(wildcard tests/cases/*.cmd))))
 QUAD_TESTS  = $(sort $(basename $(notdir $(wildcard tests/cases/quad/*.cmd))))
 
@@ -73,14 +75,14 @@ SKY_MODELS  := $(SKY_LIB)/sky130_fd_sc_hd/verilog/primitives.v \
                $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
                $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-# Registers start from random values, as in the sign-off runs. The top
-# wraps the sign-off bench with the clock gating check of the partitions.
+# Registers start from random values, as in the sign-off runs. Both
+# levels wrap the sign-off bench with the checks of their clock gates.
 VERILATOR  ?= verilator
 VL_COMMON  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
               --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS)
-VL_FLAGS   := $(VL_COMMON) --top-module wfc_gate_tb -o Vwfc_tb
-VL_QUAD    := $(VL_COMMON) --top-module wfc_quad_tb -o Vwfc_quad_tb
+VL_FLAGS   := $(VL_COMMON) --top-module wfc_cg_tb -o Vwfc_tb
+VL_QUAD    := $(VL_COMMON) --top-module wfc_cg_quad_tb -o Vwfc_quad_tb
 
 # The kit's model of the clock gate works only in a timing simulator, so
 # the testbench takes this one, a latch that is open while the clock is low.
@@ -129,17 +131,47 @@ run_bench = @fail=0; for test in $(2); do \
 	  fi; \
 	done; exit $$fail
 
+# Each gate's summary lines are added up over the runs of a level, and a
+# gate whose condition held in none of them fails, since it went unchecked.
+# $(call gate_totals,logs)
+gate_totals = @awk -F': ' '/^wfc_cg: / { \
+	    if (!($$2 in checked)) order[++gates] = $$2; \
+	    split($$3, field, ", "); \
+	    checked[$$2] += field[1]; condition[$$2] += field[2]; edges[$$2] += field[3]; \
+	    missed[$$2] += field[4]; extra[$$2] += field[5] } \
+	  END { \
+	    printf "%-36s %9s %9s %9s %7s %7s\n", "gate", "checked", "condition", "edges", "missed", "extra"; \
+	    for (g = 1; g <= gates; g++) { \
+	      name = order[g]; \
+	      printf "%-36s %9d %9d %9d %7d %7d%s\n", name, checked[name], condition[name], edges[name], \
+	             missed[name], extra[name], condition[name] == 0 ? "  never opened" : ""; \
+	      if (condition[name] == 0) idle++ } \
+	    if (gates == 0) { print "no gate summary in the logs"; exit 1 } \
+	    if (idle) { printf "%d gates never opened\n", idle; exit 1 } }' $(1)
+
 sim: sim-quad build/sim/ihp/Vwfc_tb
 	$(call run_bench,build/sim/ihp/Vwfc_tb,$(TESTS))
+	$(call gate_totals,$(TESTS:%=build/sim/ihp/%.log))
 
 sim-sky130: sim-quad-sky130 build/sim/sky130/Vwfc_tb
 	$(call run_bench,build/sim/sky130/Vwfc_tb,$(TESTS))
+	$(call gate_totals,$(TESTS:%=build/sim/sky130/%.log))
 
 sim-quad: build/sim/quad-ihp/Vwfc_quad_tb
 	$(call run_bench,$<,$(QUAD_TESTS))
+	$(call gate_totals,$(QUAD_TESTS:%=build/sim/quad-ihp/%.log))
 
 sim-quad-sky130: build/sim/quad-sky130/Vwfc_quad_tb
 	$(call run_bench,$<,$(QUAD_TESTS))
+	$(call gate_totals,$(QUAD_TESTS:%=build/sim/quad-sky130/%.log))
+
+# The gate checks against copies of the RTL with one gate enable forced
+.PHONY: sim-gates-bad
+sim-gates-bad: build/sim/quad-ihp/Vwfc_quad_tb build/sim/ihp/Vwfc_tb
+	VERILATOR_RUN='$(VERILATOR) $(VL_COMMON)' QUAD_SOURCES='$(IHP_MODELS) $(QUAD_RTL)' \
+	  TOP_SOURCES='$(IHP_MODELS) $(TOP_RTL)' QUAD_CHECK='$(QUAD_BENCH)' TOP_CHECK='$(BENCH)' \
+	  QUAD_CLEAN=build/sim/quad-ihp/Vwfc_quad_tb TOP_CLEAN=build/sim/ihp/Vwfc_tb WORK=build/sim/gates-bad \
+	  tests/gate_monitor_bad.sh
 
 # ------------------------------------------------------------------
 # Synthesis at the IHP slow corner
