@@ -799,10 +799,11 @@ and on the top's.
 
 The check and take gates open on a valid sample whether or not the
 channel takes it, which contains every cycle in which ``take_sample`` is
-read. The read gate also opens in the cycle in which a load-port read of the
-channel's calibration memory has its word on the macro's pins
-(``cal_capture[c]`` from the load port, the cycle after the access), since
-``ram_word`` is also the load port's read register. The divider holds between fits, where it stepped on in release 1.1;
+read. The read gate also opens in the cycle after every load-port access
+to the channel's calibration memory (``cal_capture[c]`` from the load port),
+since ``ram_word`` is also the load port's read register and takes the word
+of a read there. Writes open it too, as they open the channel gate, which
+costs power only in load mode. The divider holds between fits, where it stepped on in release 1.1;
 its quotient is read only in the cycle after its last round, which the gate
 contains. The calibration gates sit behind the channel's gate, so each
 opens only while both are open.
@@ -1271,6 +1272,37 @@ full cuts its channel (section 3.7). The partition's own testbench reaches
 that rule by holding back the credits of its word port, and checks that
 each channel so cut is a prefix of the model's channel with the truncation
 flag set.
+
+10.1 Clock gate checks
+----------------------
+
+Each gate of section 7.4 is checked in RTL simulation by a monitor of its
+level, which ``make sim`` and ``make sim-sky130`` attach to the top's and
+the partition's testbenches. The monitor forms the gate's condition from
+the registers and pins that the tables of section 7.4 name, never from the
+gate's own enable. It samples the condition at the rising edge of ``clk``
+and counts the rising edges of the gated clock from one falling edge of
+``clk`` to the next. A cycle is judged when ``scan_en`` is low and the
+``rst_n`` of the gate's module was high at that rising edge and did not fall
+during the cycle. The cycles of a reset are not judged, because a gated
+register with an asynchronous reset needs no edge there, but the first cycle
+after the release is. In a judged cycle the gated clock must rise exactly
+once if the condition held and not at all otherwise. The calibration gates
+take the channel's gated clock, so their edge is due only where that clock
+also rose, and a condition with the channel clock stopped fails as well.
+
+Each monitor prints one line for each gate at the end of a run, with the
+cycles judged, the cycles with the condition, the gated edges and the missed
+and extra edges. ``make sim`` adds these up over the runs of each level and
+fails when the condition of a gate never held. ``make sim-gates-bad`` runs
+copies of the RTL in which one gate enable is tied high or low, or a channel
+gate is shut, and passes only when the monitor stops each of them.
+
+A monitor that recomputes each enable from the tables cannot find a fault
+in the tables themselves. ``make sim-lockstep`` therefore runs every case of
+both testbenches twice, once with every clock gate forced open, and compares
+the ports cycle by cycle wherever this specification and the interface
+specification define them.
 
 11. Sign-off
 ============
