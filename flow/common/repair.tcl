@@ -40,8 +40,12 @@ foreach bterm [[block] getBTerms] {
   foreach inst $held {
     $inst setDoNotTouch 0
   }
+
+  # A bus bit's brackets would stand unescaped inside the buffer's name,
+  # where the extraction cannot match it, so they become underscores.
+  set base [string map {[ _ ] _} [$bterm getName]]
   insert_buffer -buffer_cell $platform(buffer_cell) -net [$net getName] \
-    -buffer_name [$bterm getName]_input -net_name [$bterm getName]_buffered
+    -buffer_name ${base}_input -net_name ${base}_buffered
   foreach inst $held {
     $inst setDoNotTouch 1
   }
