@@ -174,6 +174,82 @@ sim-gates-bad: build/sim/quad-ihp/Vwfc_quad_tb build/sim/ihp/Vwfc_tb
 	  tests/gate_monitor_bad.sh
 
 # ------------------------------------------------------------------
+# Lockstep runs with every clock gate open
+# ------------------------------------------------------------------
+
+# Every case runs in two builds from the same start, one with the clock
+# gate model above and one whose gates pass every edge. A gate enable
+# that misses a capture shows as a difference at a port in a cycle in
+# which the interface specification defines that port. Each case runs
+# from registers at zero and from random registers of the same seed.
+.PHONY: sim-lockstep sim-lockstep-top sim-lockstep-quad
+
+define IHP_CLOCK_GATE_OPEN
+module sg13g2_slgcp_1 (output wire GCLK, input wire GATE, input wire CLK, input wire SCE);
+  assign GCLK = CLK;
+endmodule
+endef
+
+build/sim/models/ihp_clock_gate_open.v:
+	$(shell mkdir -p $(@D))$(file > $@,$(IHP_CLOCK_GATE_OPEN))
+
+LOCKSTEP_NAME     ?= lockstep
+LOCKSTEP_DIR      := build/$(LOCKSTEP_NAME)
+LOCKSTEP_TOP_RTL  ?= $(TOP_RTL)
+LOCKSTEP_QUAD_RTL ?= $(QUAD_RTL)
+LOCKSTEP_STARTS   ?= zero random
+LOCKSTEP_SRAMS    := $(filter-out build/sim/models/ihp_clock_gate.v,$(IHP_MODELS))
+LOCKSTEP_TOP_TB   := tb/wfc_tb.sv tb/wfc_lockstep_tb.sv
+LOCKSTEP_QUAD_TB  := tb/wfc_quad_tb.sv tb/wfc_lockstep_quad_tb.sv
+
+# $(call lockstep_build,top module,gate model,sources)
+lockstep_build = @mkdir -p $(@D); \
+  $(VERILATOR) $(VL_COMMON) --top-module $(1) -o Vlockstep -Mdir $(@D) $(LOCKSTEP_SRAMS) $(2) $(3) \
+    > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+
+$(LOCKSTEP_DIR)/top-gated/Vlockstep: $(call stamp,$(LOCKSTEP_NAME)-top,$(LOCKSTEP_TOP_RTL) $(LOCKSTEP_TOP_TB) Makefile) \
+                                    build/sim/models/ihp_clock_gate.v
+	$(call lockstep_build,wfc_lockstep_tb,build/sim/models/ihp_clock_gate.v,$(LOCKSTEP_TOP_RTL) $(LOCKSTEP_TOP_TB))
+
+$(LOCKSTEP_DIR)/top-open/Vlockstep: $(call stamp,$(LOCKSTEP_NAME)-top,$(LOCKSTEP_TOP_RTL) $(LOCKSTEP_TOP_TB) Makefile) \
+                                   build/sim/models/ihp_clock_gate_open.v
+	$(call lockstep_build,wfc_lockstep_tb,build/sim/models/ihp_clock_gate_open.v,$(LOCKSTEP_TOP_RTL) $(LOCKSTEP_TOP_TB))
+
+$(LOCKSTEP_DIR)/quad-gated/Vlockstep: $(call stamp,$(LOCKSTEP_NAME)-quad,$(LOCKSTEP_QUAD_RTL) $(LOCKSTEP_QUAD_TB) Makefile) \
+                                     build/sim/models/ihp_clock_gate.v
+	$(call lockstep_build,wfc_lockstep_quad_tb,build/sim/models/ihp_clock_gate.v,$(LOCKSTEP_QUAD_RTL) $(LOCKSTEP_QUAD_TB))
+
+$(LOCKSTEP_DIR)/quad-open/Vlockstep: $(call stamp,$(LOCKSTEP_NAME)-quad,$(LOCKSTEP_QUAD_RTL) $(LOCKSTEP_QUAD_TB) Makefile) \
+                                    build/sim/models/ihp_clock_gate_open.v
+	$(call lockstep_build,wfc_lockstep_quad_tb,build/sim/models/ihp_clock_gate_open.v,$(LOCKSTEP_QUAD_RTL) $(LOCKSTEP_QUAD_TB))
+
+# Both builds of a case run side by side with the same seed, and every
+# case is compared even after one has failed.
+# $(call lockstep_runs,level,tests)
+lockstep_runs = for test in $(2); do for start in $(LOCKSTEP_STARTS); do \
+	  run=$(LOCKSTEP_DIR)/runs/$(1)/$$test-$$start; rm -rf $$run; mkdir -p $$run; \
+	  case $$start in random) reset=2 ;; *) reset=0 ;; esac; \
+	  for build in gated open; do \
+	    ./$(LOCKSTEP_DIR)/$(1)-$$build/Vlockstep +verilator+seed+1 +verilator+rand+reset+$$reset +test=$$test \
+	      +trace=$$run/$$build.trace +period_ns=$(PERIOD_NS) > $$run/$$build.log 2>&1 & \
+	  done; wait; \
+	  python3 scripts/gate_lockstep.py --level $(1) --run $$test-$$start --log $$run/gated.log $$run/open.log \
+	    $$run/gated.trace $$run/open.trace || status=1; \
+	done; done
+
+LOCKSTEP_TOP_BUILDS  := $(LOCKSTEP_DIR)/top-gated/Vlockstep $(LOCKSTEP_DIR)/top-open/Vlockstep
+LOCKSTEP_QUAD_BUILDS := $(LOCKSTEP_DIR)/quad-gated/Vlockstep $(LOCKSTEP_DIR)/quad-open/Vlockstep
+
+sim-lockstep: $(LOCKSTEP_QUAD_BUILDS) $(LOCKSTEP_TOP_BUILDS)
+	@status=0; $(call lockstep_runs,quad,$(QUAD_TESTS)); $(call lockstep_runs,top,$(TESTS)); exit $$status
+
+sim-lockstep-top: $(LOCKSTEP_TOP_BUILDS)
+	@status=0; $(call lockstep_runs,top,$(TESTS)); exit $$status
+
+sim-lockstep-quad: $(LOCKSTEP_QUAD_BUILDS)
+	@status=0; $(call lockstep_runs,quad,$(QUAD_TESTS)); exit $$status
+
+# ------------------------------------------------------------------
 # Synthesis at the IHP slow corner
 # ------------------------------------------------------------------
 
