@@ -182,7 +182,7 @@ sim-gates-bad: build/sim/quad-ihp/Vwfc_quad_tb build/sim/ihp/Vwfc_tb
 # that misses a capture shows as a difference at a port in a cycle in
 # which the interface specification defines that port. Each case runs
 # from registers at zero and from random registers of the same seed.
-.PHONY: sim-lockstep sim-lockstep-top sim-lockstep-quad
+.PHONY: sim-lockstep sim-lockstep-top sim-lockstep-quad sim-lockstep-bad
 
 define IHP_CLOCK_GATE_OPEN
 module sg13g2_slgcp_1 (output wire GCLK, input wire GATE, input wire CLK, input wire SCE);
@@ -248,6 +248,10 @@ sim-lockstep-top: $(LOCKSTEP_TOP_BUILDS)
 
 sim-lockstep-quad: $(LOCKSTEP_QUAD_BUILDS)
 	@status=0; $(call lockstep_runs,quad,$(QUAD_TESTS)); exit $$status
+
+# Narrow gates in copies of the RTL, and broken traces
+sim-lockstep-bad:
+	THREADS=$(THREADS) tests/gate_lockstep_bad.sh
 
 # ------------------------------------------------------------------
 # Synthesis at the IHP slow corner
