@@ -75,8 +75,9 @@ SKY_MODELS  := $(SKY_LIB)/sky130_fd_sc_hd/verilog/primitives.v \
                $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
                $(SKY_LIB)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-# Registers start from random values, as in the sign-off runs. Both
-# levels wrap the sign-off bench with the checks of their clock gates.
+# Registers start from zero here, and from random values in the lockstep
+# runs and the sign-off runs. Both levels wrap the sign-off bench with the
+# checks of their clock gates.
 VERILATOR  ?= verilator
 VL_COMMON  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \

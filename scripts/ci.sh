@@ -79,10 +79,13 @@ run_step cases-current bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases
 run_step quad-cases-current bash -c 'rm -rf build/ci/quad-cases && python3 tests/gen_quad_cases.py --out build/ci/quad-cases && diff -r -x README.rst tests/cases/quad build/ci/quad-cases'
 run_step cases-consistent bash -c 'python3 model/wfc_system.py tests/cases/*.cmd'
 
-# The make runs add the clock gating check, which reaches inside the
-# partitions and so stays out of the sign-off runs. They also run the
-# partition's own bench.
+# The make runs add the clock gate checks, which reach inside both levels
+# and so stay out of the sign-off runs, and the lockstep runs with every
+# gate open. They also run the partition's own bench.
 run_step sim-gating make sim THREADS=4
+run_step sim-gates-bad make sim-gates-bad THREADS=4
+run_step sim-lockstep make sim-lockstep THREADS=4
+run_step sim-lockstep-bad make sim-lockstep-bad THREADS=4
 
 
 # ------------------------------------------------------------------
