@@ -130,6 +130,50 @@ or more. Its clock pin is on Metal4 at the middle of the north edge
 (x = 562.08 um). The partition is placed only by the top, so its pins are
 listed in the interface specification, section 7, and in its LEF view.
 
+2.4 Spare cells
+---------------
+
+From release 2.0 on, both levels hold spare cells for metal-only changes
+(plan, section 8). Each group holds two ``sg13g2_sdfrbpq_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1`` and one
+``sg13g2_mux2_1``, with one ``sg13g2_tiehi`` and two ``sg13g2_tielo`` that
+tie every input. The flops' clock, data and scan inputs are tied low and
+their reset high, and every output is open. A cell is named
+``spare_REGION_GROUP_KINDN``, for example ``spare_calibration_1_nand0``.
+The groups of the final layouts are given below, each with the span of its
+cells' origins (run L12 and R13, commit ``2c12a1d``). The placement
+stage's report ``spare_cells_6_detail.rpt`` lists every cell.
+
+.. table:: Spare groups of the final layouts (um)
+
+   ========  ===================  ================  ================
+   Level     Group                x                 y
+   ========  ===================  ================  ================
+   wfc_quad  spare_calibration_0  192.5 to 213.1    472.5 to 514.1
+   wfc_quad  spare_calibration_1  908.6 to 916.3    438.5 to 480.1
+   wfc_quad  spare_coder0_0       621.1 to 636.0    1103.8 to 1126.4
+   wfc_quad  spare_coder1_0       415.2 to 437.8    1107.5 to 1145.3
+   wfc_quad  spare_coder2_0       322.6 to 343.2    1100.0 to 1122.7
+   wfc_quad  spare_coder3_0       166.6 to 181.9    1179.4 to 1209.6
+   wfc_quad  spare_north_0        387.8 to 416.6    1530.9 to 1546.0
+   wfc_quad  spare_north_1        659.0 to 705.1    1530.9 to 1546.0
+   wfc_top   spare_quad0_0        553.9 to 573.1    1663.2 to 1674.5
+   wfc_top   spare_quad1_0        1714.1 to 1730.4  1640.5 to 1678.3
+   wfc_top   spare_quad2_0        2844.0 to 2871.8  1659.4 to 1667.0
+   wfc_top   spare_quad3_0        4003.2 to 4031.5  1663.2 to 1685.9
+   wfc_top   spare_assembler_0    2046.7 to 2116.3  1682.1 to 1750.1
+   wfc_top   spare_assembler_1    3803.5 to 3832.3  1693.4 to 1723.7
+   wfc_top   spare_east_0         4679.0 to 4691.5  238.1 to 249.5
+   wfc_top   spare_east_1         4673.8 to 4696.8  725.8 to 737.1
+   wfc_top   spare_east_2         4669.9 to 4684.3  1209.6 to 1220.9
+   wfc_top   spare_east_3         4674.7 to 4689.1  1667.0 to 1727.5
+   ========  ===================  ================  ================
+
+Each partition therefore holds 96 spare cells and the top 120, 504 in the
+block. They are counted in the utilization and the cell counts. A change
+that uses a spare flop must stitch it into a chain, and the scan check then
+counts it.
+
 3. Power
 ========
 
