@@ -197,11 +197,11 @@ module wfc_asm
   // stream has read it, so ev_start clears the bank's feature marks
   // and total. Every channel writes its word count and truncation bit
   // with its feature word, before the bank can close.
-  logic [15:0]           event_number [BANKS];
-  logic [CELL_BITS-1:0]  roi_start    [BANKS];
-  logic [ROI_BITS-1:0]   roi_len      [BANKS];
-  logic [17:0]           event_coder  [BANKS];
-  logic [BANKS-1:0]      header_gclk;
+  logic [BANKS-1:0][15:0]          event_number;
+  logic [BANKS-1:0][CELL_BITS-1:0] roi_start;
+  logic [BANKS-1:0][ROI_BITS-1:0]  roi_len;
+  logic [BANKS-1:0][17:0]          event_coder;
+  logic [BANKS-1:0]                header_gclk;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_header
     wfc_cg u_cg_header (

@@ -329,7 +329,7 @@ module wfc_axis
   // read in flight, and four entries keep one word per cycle.
   localparam int ENTRY_BITS = WORD_BITS + 1;
 
-  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [1:0]            write_ptr;
   logic [1:0]            read_ptr;
   logic                  load;

@@ -155,7 +155,7 @@ module wfc_slice
   // always finds a free entry and is written straight into it.
   localparam int ENTRY_BITS = WORD_BITS + 5;
 
-  logic [ENTRY_BITS-1:0] entry [SLICE_DEPTH];
+  logic [SLICE_DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [1:0]            write_ptr;
   logic [1:0]            read_ptr;
 
