@@ -710,6 +710,64 @@ power-breakdown-bad:
 	tests/power_breakdown_bad.sh $(QUAD_SIGNOFF) $(POWER_OPTIONS)
 
 # ------------------------------------------------------------------
+# Power of both levels at a sustained event rate
+# ------------------------------------------------------------------
+
+# The top's bench run late_early sends events back to back once the
+# calibration words are loaded. Its power is counted between two of the
+# MARK lines that it prints, whose cycles come from the top's sign-off
+# bench log. A top with an ECO stage passes its final database, sign-off
+# folder, design and the sign-off command's -D options.
+SUSTAINED_DIR         ?= $(POWER_DIR)/sustained
+SUSTAINED_TEST        ?= late_early
+SUSTAINED_FROM        ?= alternating
+SUSTAINED_TO          ?= window_end
+SUSTAINED_TOP_FINAL   ?= $(TOP_FINAL)
+SUSTAINED_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
+SUSTAINED_TOP_DESIGN  ?= designs/wfc_top.json
+SUSTAINED_TOP_VARS    ?=
+SUSTAINED_LABEL        = $(SUSTAINED_TEST)$(if $(SUSTAINED_FROM), from $(SUSTAINED_FROM))$(if $(SUSTAINED_TO), to $(SUSTAINED_TO))
+SUSTAINED_VARIANT      = python3 scripts/power_variant.py --top-design $(SUSTAINED_TOP_DESIGN) \
+                         --workload $(SUSTAINED_TEST) --period-ns $(PERIOD_NS) \
+                         --marks '$(SUSTAINED_TOP_SIGNOFF)/bench/run.test=$(SUSTAINED_TEST)*.log' \
+                         $(if $(SUSTAINED_FROM),--from-mark $(SUSTAINED_FROM)) $(if $(SUSTAINED_TO),--to-mark $(SUSTAINED_TO))
+
+.PHONY: power-sustained power-sustained-quads
+
+power-sustained-quads: SHELL := /bin/bash
+power-sustained-quads:
+	@for quad in $(POWER_QUADS); do \
+	  run=$(SUSTAINED_DIR)/run/$$quad; \
+	  $(SUSTAINED_VARIANT) --partition-design designs/wfc_quad.json --config signoff/wfc_quad.toml \
+	    --instance $$quad --out $$run || exit 1; \
+	  signoff run $$run/wfc_quad.toml --only power -j $(THREADS) --out $$run/signoff > $$run/signoff.log 2>&1 \
+	    || { tail -n 20 $$run/signoff.log; exit 1; }; \
+	  tail -n 1 $$run/signoff.log; \
+	  $(POWER_QUAD) --workload "$(SUSTAINED_LABEL), $$quad" --activity $$run/signoff/activity/activity.tcl \
+	    --signoff $$run/signoff/report.json --window $$run/window.json --work $(SUSTAINED_DIR)/wfc_quad_$$quad \
+	    > $(SUSTAINED_DIR)/wfc_quad_$$quad.txt 2>&1; status=$$?; tail -n 1 $(SUSTAINED_DIR)/wfc_quad_$$quad.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The partition's own breakdown is needed for the sign-off figure of the
+# top, which still counts each partition at its own run's power.
+power-sustained: SHELL := /bin/bash
+power-sustained: power-quad power-sustained-quads
+	@run=$(SUSTAINED_DIR)/run/wfc_top; \
+	$(SUSTAINED_VARIANT) --config signoff/wfc_top.toml --out $$run || exit 1; \
+	signoff run $$run/wfc_top.toml $(SUSTAINED_TOP_VARS) --only power -j $(THREADS) --out $$run/signoff \
+	  > $$run/signoff.log 2>&1 || { tail -n 20 $$run/signoff.log; exit 1; }; \
+	tail -n 1 $$run/signoff.log
+	@set -o pipefail; python3 scripts/power_breakdown.py --level wfc_top $(POWER_COMMON) \
+	  --workload "$(SUSTAINED_LABEL)" --def $(SUSTAINED_TOP_FINAL).def --lef $(POWER_LEFS) $(QUAD_LEF) \
+	  --block 'wfc_quad=$(QUAD_DIR)/wfc_quad_{role}.lib' --spef $(SUSTAINED_TOP_SIGNOFF)/$(POWER_TYP) \
+	  --sdc $(TOP_SDC) --activity $(SUSTAINED_DIR)/run/wfc_top/signoff/activity/activity.tcl \
+	  --signoff $(SUSTAINED_DIR)/run/wfc_top/signoff/report.json --window $(SUSTAINED_DIR)/run/wfc_top/window.json \
+	  --partition $(POWER_DIR)/wfc_quad/breakdown.json \
+	  --partition-in-top $(foreach quad,$(POWER_QUADS),$(quad)=$(SUSTAINED_DIR)/wfc_quad_$(quad)/breakdown.json) \
+	  --work $(SUSTAINED_DIR)/wfc_top 2>&1 | tee $(SUSTAINED_DIR)/wfc_top.txt
+
+# ------------------------------------------------------------------
 # Metal density and the chip's supply joins
 # ------------------------------------------------------------------
 

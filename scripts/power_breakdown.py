@@ -601,6 +601,39 @@ def estimate(args, work, data, report):
     report.add("estimate written", True, f"{data['total']:.4f} mW, {work / 'estimate.json'}")
 
 
+def window_check(args, report):
+    """The power run's window and marks against those that the configuration was written from."""
+    window = json.loads(need_file(args.window, "power window").read_text())
+    log = need_file(Path(args.activity).with_name("run.log"), "log of the activity run").read_text(errors="replace")
+    seen = [[name, int(cycle)] for name, cycle in re.findall(r"^MARK (\S+) (\d+) \d+$", log, re.M)]
+    expected = [list(mark) for mark in window["marks"]]
+    differ = next((index for index, pair in enumerate(zip(seen, expected)) if pair[0] != pair[1]),
+                  None if len(seen) == len(expected) else min(len(seen), len(expected)))
+    report.add("marks of the activity run", bool(seen) and differ is None,
+               f"{len(seen)} MARK lines against {len(expected)} in {window['log']}"
+               + ("" if differ is None else f", first difference at line {differ + 1}"))
+
+    power = json.loads(need_file(args.signoff, "sign-off report").read_text())["checks"]["power"]
+    counted = [tuple(map(float, found)) for note in power.get("notes", [])
+               for found in re.findall(r"^activity is counted from ([\d.e+]+) to ([\d.e+]+) ns", note)]
+    length = power["figures"]["workload_ns"]["value"]
+    if "from_ns" in window or "to_ns" in window:
+        first = window.get("from_ns", 0.0)
+        asked = f"{first:g} to " + (f"{window['to_ns']:g} ns" if "to_ns" in window else "the end")
+        agreed = False
+        if len(counted) == 1:
+            start, end = counted[0]
+            last = window.get("to_ns", end)
+            agreed = abs(start - first) <= 1 and abs(end - last) <= 1 and abs(length - (last - first)) <= 1
+        report.add("window of the power run", agreed,
+                   f"{length:.1f} ns counted, "
+                   + (f"from {counted[0][0]:g} to {counted[0][1]:g} ns" if counted else "no window noted")
+                   + f", against {asked}")
+    else:
+        report.add("window of the power run", not counted, f"{length:.1f} ns counted, the whole run")
+    return window
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(PARTS))
@@ -619,7 +652,8 @@ def main():
     parser.add_argument("--signoff", help="report.json of the sign-off run of this workload")
     parser.add_argument("--partition", help="breakdown.json of the partition's own workload (top only)")
     parser.add_argument("--partition-in-top", nargs="*", default=[],
-                        help="INSTANCE=breakdown.json of the partition in the top's workload (top only)")
+                        help="INSTANCE=breakdown.json of the partition in this workload (top only)")
+    parser.add_argument("--window", help="window.json of the power run's configuration")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script named after it")
     parser.add_argument("--keep", action="store_true", help="reuse the session tables found in --work")
     parser.add_argument("--work", required=True)
@@ -632,6 +666,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
+        window = window_check(args, report) if args.window else None
         data = breakdown(args, work, args.activity, args.spef or "", report, args.level)
         if args.estimate_layer:
             estimate(args, work, data, report)
@@ -644,7 +679,7 @@ def main():
         order = [part for part, _ in PARTS[args.level]] + [CLOCK_PART, OTHER_PART]
         parts = dict(data["parts"])
         result = {"level": args.level, "workload": args.workload, "own_mw": data["total"],
-                  "signoff_power_mw": figures["power_mw"]}
+                  "signoff_power_mw": figures["power_mw"], "window": window}
 
         if args.level == "wfc_quad":
             candidates, detail = quad_candidates(args, work, data)
@@ -669,10 +704,10 @@ def main():
             if in_top:
                 seen = {}
                 for name in sorted(blocks):
-                    breakdown_json = json.loads(need_file(in_top.get(name), f"{name} in the top's workload").read_text())
+                    breakdown_json = json.loads(need_file(in_top.get(name), f"{name} in {args.workload}").read_text())
                     seen[name] = breakdown_json
-                    parts[f"{name} (top's workload)"] = breakdown_json["level_totals"]
-                top_order = [f"{name} (top's workload)" for name in sorted(blocks)] + order[len(blocks):]
+                    parts[f"{name} ({args.workload})"] = breakdown_json["level_totals"]
+                top_order = [f"{name} ({args.workload})" for name in sorted(blocks)] + order[len(blocks):]
                 _, _, in_top_totals = part_tables(parts, top_order, "total")
                 result["in_top_workload_mw"] = in_top_totals["total"]
                 result["partitions_in_top_mw"] = {name: value["own_mw"] for name, value in seen.items()}
@@ -682,14 +717,22 @@ def main():
         result.update(parts=parts, order=order, level_totals=totals, candidates=candidates, detail=detail)
         (work / "breakdown.json").write_text(json.dumps(result, indent=1, default=float))
 
+        if window:
+            print(f"Run {window['run']}" + "".join(
+                f", {key} MARK {window[key + '_mark']} (cycle {window[key + '_cycle']}, {window[key + '_ns']:g} ns)"
+                for key in ("from", "to") if key + "_mark" in window) + "; the bench's figures "
+                + ", ".join(f"{name} {value}" for name, value in window["figures"].items()) + "\n")
         print(f"Power of {args.level} by part, {args.workload}, typical corner, mW\n")
         print(by_group + "\n")
         print(by_type + "\n")
         if "in_top_order" in result:
             top_group, top_type, _ = part_tables(parts, result["in_top_order"], "total")
-            print(f"Power of {args.level} with each partition in the top's workload, mW\n")
+            print(f"Power of {args.level} with each partition in {args.workload}, mW\n")
             print(top_group + "\n")
             print(top_type + "\n")
+            print(f"{args.level} in {args.workload}: {result['in_top_workload_mw']:.4f} mW, "
+                  f"{data['total']:.4f} of its own cells and "
+                  + " + ".join(f"{seen[name]['own_mw']:.4f}" for name in sorted(seen)) + " of the partitions\n")
             names = sorted(seen)
             rows = []
             for part in partition["order"] + ["total"]:
@@ -699,7 +742,7 @@ def main():
                 rows.append([part, mw(own_row["total"])] + [
                     mw((seen[name]["level_totals"] if part == "total" else seen[name]["parts"].get(part, zero()))["total"])
                     for name in names])
-            print("Partition by part, own workload and each instance in the top's workload, mW\n")
+            print(f"Partition by part, own workload and each instance in {args.workload}, mW\n")
             print(rst_table(["Part", "Own workload"] + names, rows) + "\n")
         print("Registers of each part and their clock, mW\n")
         print(rst_table(["Part", "Registers", "Clock edges a cycle", "Clock pins (mW)"],
