@@ -483,26 +483,32 @@ OpenSTA, as sign-off does (section 11.1).
 ================
 
 The block has 19 scan chains, each shifting on one clock. The chain
-lengths below are from the layout's chain reports (run G7).
+lengths below are from the layout's chain reports of release 2.0 (runs L12
+and R13), with release 1.1's beside them. The top's clk chains each gained
+one flop, the read register ``read_done`` of each output SRAM that opens its
+read-data gate. Spare flops are on no chain (section 2.4).
 
 .. table:: Scan chains
 
-   =============  ===========================  =====  ======
-   scan_in bits   Chain                        Clock  Length
-   =============  ===========================  =====  ======
-   4q + i         chain i of ``u_quadq``       clk    1,429
-   16             top                          clk    2,351
-   17             top                          clk    2,351
-   18             top, APB block               pclk   115
-   =============  ===========================  =====  ======
+   =============  ===========================  =====  ======  ===========
+   scan_in bits   Chain                        Clock  Length  Release 1.1
+   =============  ===========================  =====  ======  ===========
+   4q + i         chain i of ``u_quadq``       clk    1,429   1,429
+   16             top                          clk    2,352   2,351
+   17             top                          clk    2,352   2,351
+   18             top, APB block               pclk   115     115
+   =============  ===========================  =====  ======  ===========
 
 The test controls are ``scan_en`` and ``scan_mode``. In mode ``shift`` the
 tester holds both at 1 and both resets inactive, and runs ``clk`` and
 ``pclk`` in phase at 40 ns. ``scan_en`` selects the scan path of every
 flop and is the test enable of every clock gate. ``scan_mode`` bypasses the
 two reset synchronizers. In functional operation both must be held at 0.
-The scan shift of every chain through the final netlists of both levels
-passed in run G7.
+Every clock gate of release 2.0 takes ``scan_en`` as its test enable, so
+every register sees every edge while shifting, and in a capture cycle each
+gate follows its functional enable. The scan shift of every chain through
+the final netlists of both levels passed on the layouts of release 2.0
+(run C8).
 
 8. SRAMs
 ========

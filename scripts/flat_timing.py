@@ -171,7 +171,7 @@ def judge_session(report, session, renamed, status, rows, log_text, log):
                    and partial == 0,
                    f"missing {', '.join(missing)}" if missing else
                    f"{len(bare)} drivers without parasitics{f' (first {bare[0]})' if bare else ''}, "
-                   f"{partial} partly, {len(names) - len(bare)} inputs read by nothing, "
+                   f"{partial} partly, {len(names) - len(bare)} inputs read by nothing or outputs without a net, "
                    f"{renamed} nets renamed to the netlist's names")
 
     # Worst slack of the whole design

@@ -55,6 +55,13 @@ foreach port [all_inputs] {
   }
 }
 
+# So is a cell output that has no net at all, such as a spare cell's.
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  if {[get_nets -quiet -of_objects $pin] eq ""} {
+    result unloaded [get_full_name $pin]
+  }
+}
+
 # The port budgets count from the mean clock arrival over every register
 # of the flat design, which the constraints find behind a built tree.
 set ::clock_tree_built 1
