@@ -159,7 +159,7 @@ expect_failure quad route_layer_setting "max signal layer setting"
 expect_failure quad utilization         "utilization"
 expect_failure quad spare_group_missing "spare groups"
 expect_failure quad spare_untied        "spare ties"
-expect_failure quad spare_flop_counted  "scan flops"
+expect_failure quad spare_flop_counted  "scan chains"
 if [ "$levels" != quad ]; then
   expect_failure top bank_flush              "banks"
   expect_failure top channel_cell            "channels clear"
