@@ -509,7 +509,7 @@ def top_candidates(args, work, data):
                            + ", ".join(f"{100 * row['clock_edges_per_cycle']:.1f}" for row in srams)
                            + "% of cycles"})
 
-    # Top registers on the free clock that load on few cycles
+    # Clock pins of the top's register groups that load on few cycles
     for title, pattern in (("posted-write entries", r"u_obuf\.entry\["),
                            ("SRAM read registers", r"u_obuf\.rd_data[01]\["),
                            ("partition slices", r"u_slice\d\."),
@@ -517,7 +517,7 @@ def top_candidates(args, work, data):
                            ("stream", r"u_axis\.")):
         rows = registers(data, pins, pattern)
         total = summed(rows)
-        found.append({"candidate": f"{title}, clock pins every cycle",
+        found.append({"candidate": f"{title}, clock pins",
                       "mw": total["clock"],
                       "basis": f"{len(rows)} registers, {total['total']:.3f} mW in all, "
                                f"{sum(row[2] for row in rows) / len(rows) / frequency:.2f} clock edges a cycle"})
