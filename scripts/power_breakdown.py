@@ -477,15 +477,17 @@ def quad_candidates(args, work, data):
                   "basis": f"{len(rows)} registers, {sum(row[2] for row in rows) / len(rows) / frequency:.2f} clock "
                            f"edges a cycle, a feature word on {100 * fits:.1f}% of cycles"})
 
-    # Input stage registers that take the ADC bus every cycle
+    # Input stage registers that take the ADC bus in cycles without a
+    # valid sample, by their clock edges against the valid's duty
     rows = registers(data, pins, r"u_qin\.(pin|check|take)_(sample|cell)\[")
     cone, _ = cone_power(data, r"u_qin\.(pin|check|take)_(sample|cell)\[")
     power = summed(rows)["total"] + cone["total"]
     valid = sum(first_pin(pins, rf"u_qin\.pin_valid\[{channel}\]\$\w+/Q")[1] for channel in range(4)) / 4
+    edges = sum(row[2] for row in rows) / len(rows) / frequency
     found.append({"candidate": "input stage taking the ADC bus in cycles without a valid sample",
-                  "mw": power * (1 - valid),
-                  "basis": f"{len(rows)} registers and their input logic {power:.3f} mW on the free clock, "
-                           f"adc_valid on {100 * valid:.1f}% of cycles"})
+                  "mw": power * max(0.0, 1 - valid / edges) if edges > 0 else 0.0,
+                  "basis": f"{len(rows)} registers and their input logic {power:.3f} mW, {edges:.3f} clock "
+                           f"edges a cycle, adc_valid on {100 * valid:.1f}% of cycles"})
 
     gap = sum(row["states_mw"] - row["engine_mw"] for row in srams)
     return found, {"srams": srams, "channels": channels, "sram_state_gap_mw": gap,
