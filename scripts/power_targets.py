@@ -33,7 +33,7 @@ def main():
     parser.add_argument("--breakdown", required=True, help="the top's breakdown.json")
     args = parser.parse_args()
 
-    report = Report("power_targets")
+    report = Report("POWER TARGETS")
     try:
         data = json.loads(need_file(args.breakdown, "power breakdown of the top").read_text())
         if data.get("level") != "wfc_top":

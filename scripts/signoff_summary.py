@@ -11,7 +11,7 @@ from pathlib import Path
 # The last line of each record, by kind
 SIGNOFF_VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b")
 CHECK_LINE = re.compile(r"^(PASS|FAIL|OPEN|N/A)\s+(\S+)\s+(.*)$")
-OWN_VERDICT = re.compile(r"^(SCAN SHIFT|CONTROL X|FLAT TIMING|TARGETS) (PASS|FAIL)$")
+OWN_VERDICT = re.compile(r"^(SCAN SHIFT|CONTROL X|FLAT TIMING|TARGETS|POWER TARGETS) (PASS|FAIL)$")
 OWN_ROW = re.compile(r"^(.+?)\s{2,}(pass|FAIL)\s{2,}(.*)$")
 
 

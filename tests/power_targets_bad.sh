@@ -26,7 +26,12 @@ json.dump({"level": level, "workload": workload, "own_mw": float(own),
 expect() {
   python3 scripts/power_targets.py --breakdown "$3" >"$work/$1.log" 2>&1
   status=$?
-  if { [ "$2" = pass ] && [ $status -eq 0 ]; } || { [ "$2" = fail ] && [ $status -ne 0 ]; }; then
+  # The last line is the verdict that the sign-off summary reads.
+  verdict=$(tail -n 1 "$work/$1.log")
+  if [ "$verdict" != "POWER TARGETS PASS" ] && [ "$verdict" != "POWER TARGETS FAIL" ]; then
+    echo "WRONG $1: last line '$verdict' is no verdict"
+    failures=$((failures + 1))
+  elif { [ "$2" = pass ] && [ $status -eq 0 ]; } || { [ "$2" = fail ] && [ $status -ne 0 ]; }; then
     echo "ok    $1 ($2)"
   else
     echo "WRONG $1: expected $2, exit $status"
