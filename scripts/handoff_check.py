@@ -23,6 +23,10 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 SRAMS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+
+# Spare flops (flow/common/spares.tcl) and the cell that ties their clocks
+SPARE_CLOCK = re.compile(r"^spare_[a-z]+\d*_\d+_flop\d+/CLK$")
+TIE_LOW = "sg13g2_tielo"
 UNMATCHED = re.compile(r"^(\[WARNING STA-\d+\]|Warning \d+:) .*(not found|does nothing|matches nothing|no (pins|ports|cells|nets|clocks) match).*$",
                        re.M)
 
@@ -163,11 +167,18 @@ def judge_session(report, args, mode, corner, status, rows, text, log, clocks):
     # an endpoint with no check, and is allowed where it is named.
     setup = [row for row in rows if row[0] == "constraints"]
     found = re.findall(r"^Warning: There (?:is|are) (\d+) (.*?)\.?\n((?:  .*\n)*)", text, re.M)
-    problems, allowed, bounded = [], [], []
+    problems, allowed, bounded, spares = [], [], [], []
     bounded_pins = {row[1] for row in rows if row[0] == "bounded" and len(row) == 3}
+    # Spare flops sit on no clock, with their clock pins tied low.
+    tied_low = {row[1] for row in rows if row[0] == "spare_clock" and len(row) == 3 and row[2] == TIE_LOW}
     for count, what, listed in found:
         names = [line.strip() for line in listed.splitlines()]
-        if what.startswith("unconstrained endpoint"):
+        if what.startswith("unclocked register/latch pin"):
+            spares += [name for name in names if SPARE_CLOCK.match(name) and name in tied_low]
+            names = [name for name in names if name not in spares]
+            if names:
+                problems.append(f"{len(names)} unclocked register/latch pins ({' '.join(names[:6])})")
+        elif what.startswith("unconstrained endpoint"):
             allowed += [name for name in names if name in args.unread]
             names = [name for name in names if name not in args.unread]
             bounded += [name for name in names if name in bounded_pins]
@@ -180,7 +191,8 @@ def judge_session(report, args, mode, corner, status, rows, text, log, clocks):
     report.add(f"{session} endpoints", clean and not problems,
                ("; ".join(problems) if problems else "check_setup clean" if clean else "check_setup not clean")
                + (f", unread inputs allowed: {' '.join(allowed)}" if allowed else "")
-               + (f", bounded by a maximum delay only: {' '.join(bounded)}" if bounded else ""))
+               + (f", bounded by a maximum delay only: {' '.join(bounded)}" if bounded else "")
+               + (f", {len(spares)} spare flops with their clocks tied low" if spares else ""))
 
     judge_references(report, session, rows, clocks)
     if mode == "func":

@@ -43,6 +43,34 @@ foreach block [get_cells -quiet -filter {ref_name =~ wfc_*}] {
   }
 }
 
+# So is a cell output that has no net at all, such as a spare cell's. The
+# timer gives such a pin the net NULL.
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    result unloaded [get_full_name $pin]
+  }
+}
+
+# A spare flop's clock is tied, so it is an unclocked register. The cell
+# that drives each spare flop's clock pin is listed, and only a clock
+# tied low is allowed.
+foreach cell [get_cells -quiet spare_*] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set drivers {}
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_property [get_cells -of_objects $driver] ref_name]
+    }
+  }
+  result spare_clock [get_full_name $pin] [join $drivers ,]
+}
+
 # ------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------

@@ -159,6 +159,14 @@ print(re.sub(r"\*D_NET .*?\*END\n", "", text, count=1, flags=re.S), end="")' \
 run_check dropped_net "$timer" --modes func --corners slow
 expect_failure dropped_net "func slow parasitics" "1 drivers without parasitics"
 
+# A spare flop's clock is tied high, where the flow ties it low, so the
+# flop is an unclocked register that is no spare left as built.
+copy_views spare_clock_high
+sed '/ spare_calibration_0_flop0 (/s/\.CLK(spare_calibration_0_low0)/.CLK(spare_calibration_0_high0)/' \
+  "$views/${design}_physical.v" | replace spare_clock_high ${design}_physical.v
+run_check spare_clock_high "$timer" --modes func --corners slow
+expect_failure spare_clock_high "func slow endpoints" "1 unclocked register/latch pins"
+
 # The fast parasitics are missing.
 copy_views no_spef
 rm "$work/no_spef/${design}_fast.spef"
