@@ -26,8 +26,15 @@ check-density-top: $(TOP_DIR)/wfc_top.gds
 	$(call record,density_wfc_top,signoff run signoff/density/wfc_top.toml --only drc -j $(SIGNOFF_CORES) \
 	  --out $(CHIP_DIR)/density_wfc_top)
 
+# The top's IR check counts each partition at the power of the
+# partition's sign-off report, and takes it as 0 W, without a note, where
+# that report is missing (while a run of the partition empties its
+# folder), so a feed run stops without one.
+feed_quad_power = grep -q '"power_mw": *[0-9]' $(QUAD_SIGNOFF)/report.json \
+                    || { echo "no partition power in $(QUAD_SIGNOFF)/report.json: run the partition's sign-off first"; exit 1; }
+
 # $(call feed_run,ends): the top's drop with its straps fed at those ends
-feed_run = python3 scripts/feed_config.py --def $(TOP_FINAL).def --config signoff/wfc_top.toml --ends $(1) \
+feed_run = $(feed_quad_power) && python3 scripts/feed_config.py --def $(TOP_FINAL).def --config signoff/wfc_top.toml --ends $(1) \
              --out $(CHIP_DIR)/feed_$(1)/wfc_top.toml && \
            signoff run $(CHIP_DIR)/feed_$(1)/wfc_top.toml --only ir -v -j $(SIGNOFF_CORES) \
              --out $(CHIP_DIR)/feed_$(1)/signoff
