@@ -381,7 +381,7 @@ failures of the gates.
      - high
      - The top's workload: synthesis gated 55 register bits, all on ``pclk``, and none of the 2,972 bits on ``clk``, and 88% of the top's own 32.21 mW was clock network. The clock pins of the posted-write entries drew 5.0 mW, the slices 6.5, the assembler 3.9 and the stream 2.0 while no word moved.
      - Designed clock gates per register group with enables known in the cycle or a cycle ahead (plan, section 7.4), 64 at the top, in release 2.0.
-     - Power targets in the sign-off goals and the project's power check (run record of release 2.0), the gate monitors in every RTL run (``make sim``) and the lockstep check with every gate forced open (``make sim-lockstep``).
+     - Power targets in the sign-off goals and the project's power check (runs Q15, T12 and W2 of G10, ``runs/power-02.rst``), the gate monitors in every RTL run (``make sim``) and the lockstep check with every gate forced open (``make sim-lockstep``).
    * - DR-49
      - medium
      - The partition's input stage took the ADC bus in every cycle (1.12 mW on its workload, 1.93 on the top's), the fit's 210 registers had no enable, and the calibration multipliers and channel registers ran in gated cycles without a sample.
@@ -391,7 +391,7 @@ failures of the gates.
      - medium
      - Neither power figure said what the block draws at a sustained event rate, since the top's workload is 90% loading and the top's figure counts the partition's own workload four times.
      - The breakdown is also made from the activity of the bench's run ``late_early``, before and after the change (``make power-sustained``).
-     - The run record of release 2.0, with release 1.1's layouts as the before figure.
+     - Runs U1 (release 1.1's layouts) and U2 (release 2.0's), ``runs/power-02.rst``: 153.53 and 123.70 mW.
    * - DR-51
      - low
      - The base layer held no spare cells, so every functional change needed every layer, as E1 did.
@@ -416,12 +416,12 @@ failures of the gates.
      - high
      - Spare flops that are not scan flops and sit on no chain make the scan checks fail: every register must be a scan flop and the chain lengths must add up to the register count.
      - Spare flops are scan flops with their scan inputs tied, on no chain, and the scan and floorplan checks leave them out by name, checking that their clocks are tied low.
-     - ``make check-scan`` and ``make flow-check`` on the layouts of release 2.0, and the broken inputs of ``tests/scan_shift_bad.sh`` and ``tests/check_floorplan_bad.sh`` (a spare counted as a register, a spare clocked, a group missing, an input untied).
+     - ``make check-scan`` and ``make flow-check`` on the layouts of release 2.0 (run C9), the hand-off read-back (runs H6 and H7), and the broken inputs of ``tests/scan_shift_bad.sh`` and ``tests/check_floorplan_bad.sh`` (a spare counted as a register, a spare clocked, a group missing, an input untied).
    * - DR-54
      - medium
      - The partition's utilization was 53.55% of a band of 50 to 54%, and the change adds about 0.2 points of gates and spares before any new clock tree or repair.
      - The area is measured on the first layout of release 2.0, and the partition's spare groups are cut if it passes 54%.
-     - The target check on the routed partition.
+     - The target check on the routed partition: 53.90% in run C9, so no group was cut.
    * - DR-55
      - low
      - The pass-through's reason cited the interface specification for ``trig_out_data`` in every cycle, which its port table does not state in those words.
@@ -431,7 +431,7 @@ failures of the gates.
      - low
      - The W1 figures in the plan's tables are whole parts' clock power, so they overstate what the named groups save, and the targets rest on the leaf nets of the tree as well.
      - Each change is judged by a power estimate at the clock tree stage before routing (``make power-estimate``).
-     - The estimates and the sign-off figures in the run record of release 2.0.
+     - Runs P4 (estimates) and W2 (the breakdown of the sign-off runs), ``runs/power-02.rst``.
    * - DR-57
      - low
      - Read as prefixes, the stream's stage groups would take ``a_valid`` behind the gate that ``issue`` opens, and a held valid would push the same word again.
@@ -446,12 +446,12 @@ failures of the gates.
      - low
      - The port skew check allows more than the ADC inputs' 0.13 ns of hold margin at fast, so a late gated branch could pass it and fail hold.
      - Flat timing from the ADC ports to the partition's pin registers at fast.
-     - ``make check-flat`` on the layouts of release 2.0.
+     - ``make check-flat`` on the layouts of release 2.0 (run C9): ADC hold at fast +0.086 to +0.122 ns over the four partitions.
    * - DR-60
      - low
      - Section 7.5 quoted the partition's register arrival of run G2, 1.445 ns.
      - The figure is given with the run that made it, for release 2.0 in the integration notes.
-     - The hand-off check of the arrival files.
+     - The hand-off check of the arrival files (runs H6 and H7; integration notes, section 4).
    * - DR-61
      - low
      - Spare cells serve no function, where the requirements ask that every cell serve one.

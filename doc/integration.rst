@@ -27,20 +27,27 @@ while the stream reads. The data words of each channel go into a region of
 8 data words, with one more entry kept for its feature word. A new event
 starts only once every channel queue holds at most 3 words, at least 16
 cycles after the previous start, and in a bank whose last read has been
-issued (plan, sections 3.8 and 4.1). In run G7 the testbench sustained one
+issued (plan, sections 3.8 and 4.1). In run G10 the testbench sustained one
 event every 110.08 cycles on its workload (2.02:1), and every 118.00 and
 114.12 cycles on its runs ``late_pulse`` and ``late_early`` (2:1), where the
-specification allows at most 128.
+specification allows at most 128, as in release 1.1.
 
-The design is not signed off (section 12). The figures are those of run
-G7, a whole ``make signoff`` at commit ``c872665`` in a fresh clone, which
-built both levels to GDS, ran the sign-off command on each and ran the
-project's own checks. Layout figures come from the flow's final stage
-``12_eco``. Figures marked "hand-off views of G7" come from the views of
-release 1.0 (run H3), and those marked H4 from the views of release 1.0.1,
-which ``make handoff`` wrote from the same final databases, and from their
-read-back by ``make handoff-check`` (section 11). The outlines, pins and
-abstracts of both sets are the same files.
+From release 2.0 on, every register group that holds its value in most
+cycles sits behind a designed clock gate (plan, sections 7.3 to 7.5), and
+both levels carry spare cells (section 2.4). The ports, the register map
+and the event format are those of release 1.1.
+
+The design is not signed off (section 12). The figures of sections 2.4, 3,
+4, 6, 7, 10, 11.1 and 12 are those of release 2.0: run G10, a whole ``make
+signoff`` at commit ``7a17f0e`` in a fresh clone, which built both levels
+to GDS, ran the sign-off command on each and ran the project's own checks,
+the runs made on G10's databases: the hand-off views H7, the release bars
+X4, the kit's density rules D2 and the IR drop with the chip's feed points
+I3, and the power at a sustained rate U2, made on the databases of run G9
+(commit ``331c1e1``), which G10 repeated bit for bit. Layout figures come from the
+flow's final stage ``12_eco``. The other sections keep the figures of
+release 1.1 where they name its runs (G7 and the views of runs H3 and H4);
+the outlines, the pin map and the SRAMs are the same in both releases.
 
 2. Outline and pins
 ===================
@@ -141,7 +148,7 @@ tie every input. The flops' clock, data and scan inputs are tied low and
 their reset high, and every output is open. A cell is named
 ``spare_REGION_GROUP_KINDN``, for example ``spare_calibration_1_nand0``.
 The groups of the final layouts are given below, each with the span of its
-cells' origins (run L12 and R13, commit ``2c12a1d``). The placement
+cells' origins (runs L13 and R14 of G10, the same layouts as G9's). The placement
 stage's report ``spare_cells_6_detail.rpt`` lists every cell.
 
 .. table:: Spare groups of the final layouts (um)
@@ -157,16 +164,16 @@ stage's report ``spare_cells_6_detail.rpt`` lists every cell.
    wfc_quad  spare_coder3_0       166.6 to 181.9    1179.4 to 1209.6
    wfc_quad  spare_north_0        387.8 to 416.6    1530.9 to 1546.0
    wfc_quad  spare_north_1        659.0 to 705.1    1530.9 to 1546.0
-   wfc_top   spare_quad0_0        553.9 to 573.1    1663.2 to 1674.5
-   wfc_top   spare_quad1_0        1714.1 to 1730.4  1640.5 to 1678.3
-   wfc_top   spare_quad2_0        2844.0 to 2871.8  1659.4 to 1667.0
-   wfc_top   spare_quad3_0        4003.2 to 4031.5  1663.2 to 1685.9
-   wfc_top   spare_assembler_0    2046.7 to 2116.3  1682.1 to 1750.1
-   wfc_top   spare_assembler_1    3803.5 to 3832.3  1693.4 to 1723.7
-   wfc_top   spare_east_0         4679.0 to 4691.5  238.1 to 249.5
-   wfc_top   spare_east_1         4673.8 to 4696.8  725.8 to 737.1
-   wfc_top   spare_east_2         4669.9 to 4684.3  1209.6 to 1220.9
-   wfc_top   spare_east_3         4674.7 to 4689.1  1667.0 to 1727.5
+   wfc_top   spare_quad0_0        553.9 to 569.3    1663.2 to 1674.5
+   wfc_top   spare_quad1_0        1708.3 to 1732.8  1667.0 to 1674.5
+   wfc_top   spare_quad2_0        2836.8 to 2865.6  1633.0 to 1719.9
+   wfc_top   spare_quad3_0        4020.0 to 4031.5  1670.8 to 1716.1
+   wfc_top   spare_assembler_0    2124.0 to 2136.5  1738.8 to 1753.9
+   wfc_top   spare_assembler_1    3784.3 to 3793.4  1701.0 to 1719.9
+   wfc_top   spare_east_0         4678.6 to 4691.0  238.1 to 253.3
+   wfc_top   spare_east_1         4675.2 to 4693.4  722.0 to 737.1
+   wfc_top   spare_east_2         4675.2 to 4692.0  1194.5 to 1224.7
+   wfc_top   spare_east_3         4685.8 to 4696.8  1678.3 to 1712.3
    ========  ===================  ================  ================
 
 Each partition therefore holds 96 spare cells and the top 120, 504 in the
@@ -213,27 +220,32 @@ chip's tools must connect to the pins on their own shapes.
 
 Note that the sign-off command fed each net over the whole length of its
 TopMetal2 pins. A chip grid that joins the straps at their ends only adds
-the drop along each 4.78 mm strap. Run I1 measured it on the ECO'd top of
-release 1.1 by the sign-off command's IR check, with the workload's power
-and feed points 1 um inside the ends of every strap (``make check-feed`` and
-``make check-feed-west``). Fed at both ends, the top's drop stays within
-its share of 1%. Fed at the west end alone, it exceeds that share, so the
-chip must join both ends of every strap, or add openings on the straps.
+the drop along each 4.78 mm strap. Runs I1 (the ECO'd top of release 1.1)
+and I3 (the top of release 2.0, layouts of G10) measured it by the sign-off
+command's IR check, with the workload's power and feed points 1 um inside
+the ends of every strap (``make check-feed`` and ``make check-feed-west``).
+Fed at both ends, the top's drop stays within its share of 1%. Fed at the
+west end alone, the top of either release exceeds that share, so the chip
+must join both ends of every strap, or add openings on the straps.
 
-.. table:: The top's static IR drop by feed (release 1.1, run I1)
+.. table:: The top's static IR drop by feed
 
-   ==============================  ======================  ======================
-   Feed                            VDD                     VSS
-   ==============================  ======================  ======================
-   whole length of each strap      0.077% (0.92 mV)        0.075% (0.91 mV)
-   both ends of each strap         0.837% (10.0 mV)        0.642% (7.71 mV)
-   west end of each strap alone    2.165% (26.0 mV)        1.993% (23.9 mV)
-   ==============================  ======================  ======================
+   ==============================  ================  ================  ================  ================
+   Feed                            VDD, 1.1 (I1)     VSS, 1.1 (I1)     VDD, 2.0 (I3)     VSS, 2.0 (I3)
+   ==============================  ================  ================  ================  ================
+   whole length of each strap      0.077% (0.92 mV)  0.075% (0.91 mV)  0.071% (0.85 mV)  0.072% (0.87 mV)
+   both ends of each strap         0.837% (10.0 mV)  0.642% (7.71 mV)  0.434% (5.21 mV)  0.441% (5.30 mV)
+   west end of each strap alone    2.165% (26.0 mV)  1.993% (23.9 mV)  1.305% (15.7 mV)  1.301% (15.6 mV)
+   ==============================  ================  ================  ================  ================
 
-The first row is the sign-off run T10. With both ends fed, the worst drop
-lies near the middle of the die (x 2284 um, y 1754 um on VDD), and the
-drops of both levels add to 0.894% on VDD and 0.720% on VSS, within the 3%
-of the specification.
+The first row is the sign-off runs T10 and T12. With both ends fed, the
+worst drop of release 2.0 lies near the middle of the die (x 2284 um,
+y 952 um on VDD, at a pass-through repeater), and the drops of both levels
+add to 0.477% on VDD and 0.507% on VSS, within the 3% of the specification.
+Fed at the west ends alone, the worst drop lies at the partition ``u_quad3``
+in the east (x 4051 um, y 807 um on VDD). Release 2.0 draws less at the
+top, so its drops fed at the ends are 31 to 48% below release 1.1's. I3 gave the same figures with both ends fed as
+run I2 on G9's layouts.
 
 3.3 Static IR drop
 ------------------
@@ -243,21 +255,22 @@ divides it as 2% inside a partition and 1% in the top, since the two drops
 add. That leaves no share of the 3% for the chip's grid, so the drop from
 the chip's supply to the block's TopMetal2 pins falls within the chip's own
 budget. The drops measured by the sign-off command at the workload's power
-are given below.
+are given below for release 2.0 (the project's check C9 of run G10 and run
+I3), with release 1.1 beside them (runs G7 and I1).
 
 .. table:: Static IR drop
 
-   =============================  ===========  ===========  =======
-   Level                          VDD          VSS          Share
-   =============================  ===========  ===========  =======
-   wfc_quad (run G7)              0.057%       0.078%       2%
-   wfc_top (run G7)               0.077%       0.075%       1%
-   Sum (run G7)                   0.134%       0.153%       3%
-   wfc_top, ends fed (run I1)     0.837%       0.642%       1%
-   Sum, ends fed (runs G7, I1)    0.894%       0.720%       3%
-   =============================  ===========  ===========  =======
+   =============================  ===========  ===========  ===========  ===========  =======
+   Level                          VDD, 1.1     VSS, 1.1     VDD, 2.0     VSS, 2.0     Share
+   =============================  ===========  ===========  ===========  ===========  =======
+   wfc_quad                       0.057%       0.078%       0.043%       0.066%       2%
+   wfc_top                        0.077%       0.075%       0.071%       0.072%       1%
+   Sum                            0.134%       0.153%       0.114%       0.138%       3%
+   wfc_top, ends fed              0.837%       0.642%       0.434%       0.441%       1%
+   Sum, ends fed                  0.894%       0.720%       0.477%       0.507%       3%
+   =============================  ===========  ===========  ===========  ===========  =======
 
-The rows with ends fed are those of section 3.2, on the top of release 1.1.
+The rows with ends fed are those of section 3.2.
 
 4. Clocks
 =========
@@ -274,23 +287,33 @@ views, at zero input slew), and the arrival at the registers behind the pin
 (mean, earliest and latest), each midway between its early and late
 arrival, with the pin driven by an ``sg13g2_buf_4`` as in the constraints.
 The partition's figures count from its own clock pin. All figures are
-from the hand-off views of release 1.0.1 (run H4, layouts of G7).
+from the hand-off views of release 2.0 (run H7, layouts of G10), with the
+mean of release 1.1 (run H4) beside them. From release 2.0 on most
+registers sit behind a clock gate (plan, section 7.4), and the arrival
+counts every register, gated or not; the spare flops, whose clocks are
+tied low, are left out.
 
 .. table:: Clock insertion delay and register arrival (ns)
 
-   ============  ======  ==============  ======================  ==================  =========
-   Clock         Corner  Tree paths      Register arrival, mean  Earliest to latest  Registers
-   ============  ======  ==============  ======================  ==================  =========
-   top clk       slow    0.954 to 2.984  2.888                   2.765 to 3.039      4,702
-   top clk       typ     0.640 to 1.922  1.867                   1.788 to 1.954      4,702
-   top clk       fast    0.458 to 1.323  1.287                   1.232 to 1.342      4,702
-   top pclk      slow    1.028 to 1.086  1.082                   1.068 to 1.126      115
-   top pclk      typ     0.654 to 0.694  0.685                   0.677 to 0.718      115
-   top pclk      fast    0.437 to 0.471  0.460                   0.451 to 0.484      115
-   wfc_quad clk  slow    0.580 to 1.632  1.649                   1.543 to 1.790      5,716
-   wfc_quad clk  typ     0.377 to 1.023  1.033                   0.959 to 1.110      5,716
-   wfc_quad clk  fast    0.258 to 0.675  0.680                   0.623 to 0.720      5,716
-   ============  ======  ==============  ======================  ==================  =========
+   ============  ======  ==============  ======================  ==================  =========  ===========
+   Clock         Corner  Tree paths      Register arrival, mean  Earliest to latest  Registers  Mean, 1.1
+   ============  ======  ==============  ======================  ==================  =========  ===========
+   top clk       slow    1.806 to 3.127  2.956                   2.846 to 3.183      4,704      2.888
+   top clk       typ     1.183 to 2.011  1.915                   1.855 to 2.045      4,704      1.867
+   top clk       fast    0.833 to 1.405  1.323                   1.258 to 1.425      4,704      1.287
+   top pclk      slow    1.095 to 1.201  1.182                   1.151 to 1.257      115        1.082
+   top pclk      typ     0.686 to 0.765  0.742                   0.720 to 0.799      115        0.685
+   top pclk      fast    0.453 to 0.517  0.490                   0.473 to 0.537      115        0.460
+   wfc_quad clk  slow    0.623 to 1.704  1.666                   1.590 to 1.756      5,716      1.649
+   wfc_quad clk  typ     0.407 to 1.105  1.076                   1.019 to 1.137      5,716      1.033
+   wfc_quad clk  fast    0.287 to 0.767  0.741                   0.690 to 0.786      5,716      0.680
+   ============  ======  ==============  ======================  ==================  =========  ===========
+
+The top's ``clk`` registers now arrive 68 ps later at slow than in release
+1.1, with the clock gates in the tree between its root and most registers,
+and the partition's 17 ps later. The earliest tree path of the top's
+``clk`` rose from 0.954 to 1.806 ns at slow; its cause was not traced. The
+top's ``clk`` count includes the two new read registers ``read_done``.
 
 The files ``NAME_CORNER.latency`` beside the views give the same mean,
 earliest and latest arrival for each clock, and the means of the early and
@@ -304,41 +327,42 @@ that corner's mean arrival as the reference pin of every budget. The
 register is found with only that corner and its parasitics loaded, as
 sign-off reads the constraints, so it differs between corners. The
 registers of mode ``func`` are given below, with their distance from the
-level's mean as read back (run H4). Mode ``shift`` takes the same registers.
+level's mean as read back (run H7). Mode ``shift`` takes the same registers.
 
 .. table:: Reference registers of the hand-off SDC
 
-   ========  =====  ======  ========================================================  ========
-   Level     Clock  Corner  Register clock pin                                        Off mean
-   ========  =====  ======  ========================================================  ========
-   wfc_top   clk    slow    ``u_obuf.entry[628]$_DFFE_PP_/CLK``                       0.5 ps
-   wfc_top   clk    typ     ``u_trig.u_stage1_ch0.out_data[24]$_DFF_P_/CLK``          1.3 ps
-   wfc_top   clk    fast    ``u_trig.u_stage1_ch1.out_data[24]$_DFF_P_/CLK``          0.3 ps
-   wfc_top   pclk   slow    ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``                     0.9 ps
-   wfc_top   pclk   typ     ``u_apb.cross_cell[6]$_DFFE_PP_/CLK``                     1.0 ps
-   wfc_top   pclk   fast    ``u_apb.apb_pslverr$_DFF_PP0_/CLK``                       0.0 ps
-   wfc_quad  clk    slow    ``u_qout.entry[818]$_DFFE_PP_/CLK``                       0.4 ps
-   wfc_quad  clk    typ     ``g_channel[0].u_calib.ram_word[21]$_DFF_P_/CLK``         0.3 ps
-   wfc_quad  clk    fast    ``g_channel[3].u_peak.history_width[1]$_DFFE_PN0P_/CLK``  0.3 ps
-   ========  =====  ======  ========================================================  ========
+   ========  =====  ======  ============================================================  ========
+   Level     Clock  Corner  Register clock pin                                            Off mean
+   ========  =====  ======  ============================================================  ========
+   wfc_top   clk    slow    ``u_evctl.event_count[10]$_DFFE_PP0P_/CLK``                   0.4 ps
+   wfc_top   clk    typ     ``u_slice2.entry[260]$_DFFE_PP_/CLK``                         0.0 ps
+   wfc_top   clk    fast    ``u_slice0.entry[241]$_DFFE_PP_/CLK``                         0.0 ps
+   wfc_top   pclk   slow    ``u_apb.cross_wdata[4]$_DFFE_PP_/CLK``                        0.0 ps
+   wfc_top   pclk   typ     ``u_apb.cross_wdata[5]$_DFFE_PP_/CLK``                        2.3 ps
+   wfc_top   pclk   fast    ``u_apb.cross_wdata[30]$_DFFE_PP_/CLK``                       1.0 ps
+   wfc_quad  clk    slow    ``u_qout.entry[1984]$_DFFE_PP_/CLK``                          0.6 ps
+   wfc_quad  clk    typ     ``u_qout.entry[2158]$_DFFE_PP_/CLK``                          0.3 ps
+   wfc_quad  clk    fast    ``g_channel[2].u_peak.history_width[25]$_DFFE_PN0P_/CLK``     0.3 ps
+   ========  =====  ======  ============================================================  ========
 
-Sign-off took the same registers at the top but for ``clk`` at slow
-(``u_obuf.entry[774]``), and other registers at the partition, each as
-near the mean. The arrival at each of sign-off's reference registers in
-run G7 lies within 1.3 ps of the mean read back here, at both levels and
-every corner.
+The ``pclk`` references at typ and fast lie 2.3 and 1.0 ps off the mean,
+since no ``pclk`` register is nearer it; the check allows that, as it holds
+each reference to the nearest register. Sign-off's own mean arrival at the
+registers (its port skew items of run T12 and Q15) lies within 1 ps of the
+means read back here, at both levels and every corner.
 
 The chip's clock tree must therefore reach the block's ``clk`` pin earlier
 than its own registers that face the block's ports, by the block's mean
-register arrival at each corner (2.888 ns at slow), so that both sides of
+register arrival at each corner (2.956 ns at slow), so that both sides of
 every port path are clocked alike. The same holds for ``pclk``. The
 constraints allow 0.29 ns of setup and 0.05 ns of hold uncertainty for the
 skew and jitter left between the two trees. Each clock pin is driven in the
 constraints by an ``sg13g2_buf_4``, and the chip's driver must be at least
-as strong. The top's timing views give a shortest period of 9.116 ns for
-``clk`` and 6.469 ns for ``pclk`` at slow, and the first is the path of the
-worst setup slack (+0.593 ns), from ``u_evctl.ready_last`` to
-``u_evctl.evt_ready``.
+as strong. The port registers of the top's ``clk`` lie up to 0.227 ns after
+the mean at slow (the pass-through's ``u_trig.stage2_valid``, sign-off's
+port skew item of T12), within the 0.5 ns that sign-off allows. The worst
+setup slack of the top at slow (+1.590 ns in T12) is the path from the reset
+synchronizer ``u_rst_clk.u_sync.sync_second`` to ``u_quad0/rst_n``.
 
 4.1 Arrival files of release 1.0
 --------------------------------
@@ -406,28 +430,33 @@ domain, its load mode and its tables unchanged.
 The budgets of the hand-off SDC are those of the specification. They
 count from the mean register arrival of the port's clock (section 4) and
 hold in both modes. The worst slack of each group over the three corners,
-read back from the hand-off views with each corner's own constraints and
-parasitics (``make handoff-check``, run H4), is given beside it, in mode
-``func`` unless the row names ``shift``.
+read back from the hand-off views of release 2.0 with each corner's own
+constraints and parasitics (``make handoff-check``, run H7), is given
+beside it, in mode ``func`` unless the row names ``shift``, with release
+1.1's worst slack of run H4 in the last columns.
 
 .. table:: Port budgets and slack as delivered
 
-   ===========================================  =========  ==========  ===========  ===========  ==========
-   Ports                                        Clock      Input (ns)  Output (ns)  Worst setup  Worst hold
-   ===========================================  =========  ==========  ===========  ===========  ==========
-   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.489 ns    +0.132 ns
-   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.656 ns    +0.170 ns
-   evt_ready                                    clk        -           3.9          +3.484 ns    +0.544 ns
-   m_axis_tready                                clk        3.9         -            +1.379 ns    +0.175 ns
-   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.235 ns    +0.274 ns
-   trig_in_data, trig_in_valid                  clk        5.3         -            +2.373 ns    +0.226 ns
-   trig_out_data, trig_out_valid                clk        -           5.3          +3.208 ns    +0.198 ns
-   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +17.778 ns   +0.284 ns
-   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +20.834 ns   +0.530 ns
-   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +1.501 ns    +0.172 ns
-   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +23.791 ns   +0.172 ns
-   rst_n, presetn                               none       9.71 bound  -            +9.016 ns    -
-   ===========================================  =========  ==========  ===========  ===========  ==========
+   ===========================================  =========  ==========  ===========  ===========  ==========  ===============  ==============
+   Ports                                        Clock      Input (ns)  Output (ns)  Worst setup  Worst hold  Setup, 1.1        Hold, 1.1
+   ===========================================  =========  ==========  ===========  ===========  ==========  ===============  ==============
+   adc_sample, adc_cell, adc_valid              clk        4.4         -            +3.417 ns    +0.130 ns   +3.489 ns        +0.132 ns
+   evt_start, evt_roi_start, evt_roi_len        clk        3.9         -            +3.873 ns    +0.151 ns   +3.656 ns        +0.170 ns
+   evt_ready                                    clk        -           3.9          +4.335 ns    +0.285 ns   +3.484 ns        +0.544 ns
+   m_axis_tready                                clk        3.9         -            +2.090 ns    +0.180 ns   +1.379 ns        +0.175 ns
+   m_axis_tdata, m_axis_tvalid, m_axis_tlast    clk        -           3.9          +4.098 ns    +0.274 ns   +4.235 ns        +0.274 ns
+   trig_in_data, trig_in_valid                  clk        5.3         -            +2.338 ns    +0.141 ns   +2.373 ns        +0.226 ns
+   trig_out_data, trig_out_valid                clk        -           5.3          +2.662 ns    +0.230 ns   +3.208 ns        +0.198 ns
+   apb_psel, apb_pwrite, apb_paddr, apb_pwdata  pclk       16.0        -            +17.817 ns   +0.148 ns   +17.778 ns       +0.284 ns
+   apb_prdata, apb_pready, apb_pslverr          pclk       -           16.0         +20.898 ns   +0.405 ns   +20.834 ns       +0.530 ns
+   scan_in, scan_out, mode func                 clk, pclk  2.0         2.0          +2.044 ns    +0.152 ns   +1.501 ns        +0.172 ns
+   scan_in, scan_out, mode shift                clk, pclk  10.0        10.0         +24.334 ns   +0.152 ns   +23.791 ns       +0.172 ns
+   rst_n, presetn                               none       9.71 bound  -            +9.053 ns    -           +9.016 ns        -
+   ===========================================  =========  ==========  ===========  ===========  ==========  ===============  ==============
+
+Release 1.1's APB input figures are those of E1 (run H5, section 13), and
+the others those of release 1.0.1. The group figures of release 2.0 were
+taken from the read-back's port rows by hand.
 
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 10 fF in
 the constraints. ``scan_in[18]`` and ``scan_out[18]`` belong to ``pclk``,
@@ -454,25 +483,28 @@ north ends of the channels, on branches of the top's tree that reach them
 before the mean, which would leave their outputs less hold than their own
 clock-to-output delay. The top's clock tree stage therefore puts a buffer
 in front of the clock pins of each leaf of the stage until the stage no
-longer leads the mean. In run G7 that stage, on its estimate over a trial
-global route, found 17 leaves of 1 to 8 registers up to 69 ps ahead of the
-mean at slow and up to 33 ps ahead at fast. With one buffer each, they lie
-47 to 101 ps after the mean at slow and 14 to 62 ps after it at fast.
-Sign-off's port skew of ``clk`` at the top is 0.144 ns at slow, within its
+longer leads the mean. In run G7 (release 1.1) that stage, on its estimate
+over a trial global route, found 17 leaves of 1 to 8 registers up to 69 ps
+ahead of the mean at slow and up to 33 ps ahead at fast, and with one
+buffer each they lay 47 to 101 ps after the mean at slow and 14 to 62 ps
+after it at fast. The stages stay on the free clock in release 2.0. Its
+sign-off port skew of ``clk`` at the top is 0.227 ns at slow (0.144 ns in
+release 1.1), at the pass-through's ``u_trig.stage2_valid``, within the
 limit of 0.5 ns. The outputs' hold is given below, from sign-off's output
-hold items, whose worst path ends at ``trig_out_data[32]`` at every corner,
-and from the read-back.
+hold items of T12, whose worst path ends at ``trig_out_data[38]`` at slow
+and typ and ``trig_out_data[20]`` at fast, and from the read-back of H7,
+with release 1.1's sign-off figures (run G7) beside them.
 
-.. table:: Hold of trig_out_data and trig_out_valid, runs G7 and H4 (ns)
+.. table:: Hold of trig_out_data and trig_out_valid (ns)
 
-   ==========================  ============  ============
-   Reference of the budget     Sign-off      Read-back
-   ==========================  ============  ============
-   Mean register, slow         +0.546        +0.547
-   Mean register, typ          +0.322        +0.322
-   Mean register, fast         +0.198        +0.198
-   Latest register, fast       not measured  not measured
-   ==========================  ============  ============
+   ==========================  ============  ============  ===============
+   Reference of the budget     Sign-off      Read-back     Sign-off, 1.1
+   ==========================  ============  ============  ===============
+   Mean register, slow         +0.621        +0.622        +0.546
+   Mean register, typ          +0.377        +0.377        +0.322
+   Mean register, fast         +0.230        +0.230        +0.198
+   Latest register, fast       not measured  not measured  not measured
+   ==========================  ============  ============  ===============
 
 The read-back of release 1.0 read these outputs 52 to 110 ps lower than
 sign-off, because it ran in the router's timer, which treats a minimum
@@ -483,8 +515,8 @@ OpenSTA, as sign-off does (section 11.1).
 ================
 
 The block has 19 scan chains, each shifting on one clock. The chain
-lengths below are from the layout's chain reports of release 2.0 (runs L12
-and R13), with release 1.1's beside them. The top's clk chains each gained
+lengths below are from the layout's chain reports of release 2.0 (runs L13
+and R14 of G10), with release 1.1's beside them. The top's clk chains each gained
 one flop, the read register ``read_done`` of each output SRAM that opens its
 read-data gate. Spare flops are on no chain (section 2.4).
 
@@ -508,7 +540,7 @@ Every clock gate of release 2.0 takes ``scan_en`` as its test enable, so
 every register sees every edge while shifting, and in a capture cycle each
 gate follows its functional enable. The scan shift of every chain through
 the final netlists of both levels passed on the layouts of release 2.0
-(run C8).
+(run C9).
 
 8. SRAMs
 ========
@@ -531,49 +563,58 @@ the block. The SRAMs are not on the scan chains.
 9.1 Antennas
 ------------
 
-The flow inserted antenna diodes (``sg13g2_antennanp``), 3 in each
-partition and 1,261 in the top, and the antenna checks of its detailed
-routing and of ``12_eco`` found no violation at either level (run G7). In
-the partition, global routing added 1 diode and detailed routing 2. In the
-top, 1,242 diodes are placed before routing beside every partition input
-pin and every gate that a partition drives. Detailed routing added 18 more
-and the ECO stage 1. Every signal pin of the LEF views carries its partial
-metal area, gate area and maximum ratios, so that the chip's router can
-judge the wire that it adds at each pin. The kit's antenna deck in the
-stricter form of run A1, which counts no diode reached only through a
-higher metal, found no marker on the GDS of either level of G7.
+The flow inserted antenna diodes (``sg13g2_antennanp``), 1 in each
+partition and 1,356 in the top in release 2.0 (3 and 1,261 in release
+1.1), and the antenna checks of its detailed routing and of ``12_eco``
+found no violation at either level, as sign-off's antenna check (run G10).
+In the partition, detailed routing added the one diode. In the top, the
+global route stage placed 1,344 before routing, beside every partition
+input pin and every gate that a partition drives, and detailed routing
+added 12. Every signal pin of the LEF views carries its partial metal
+area, gate area and maximum ratios, so that the chip's router can judge
+the wire that it adds at each pin. The kit's antenna deck in the stricter
+form of run A1, which counts no diode reached only through a higher metal,
+found no marker on the GDS of either level of release 2.0 (run A4, on the
+layouts of G9), as on those of release 1.1.
 
 9.2 Metal density
 -----------------
 
 Neither level carries metal fill, and the sign-off runs leave out the
-kit's density rules. Run D1 (``make check-density``, ``runs/chip-01.rst``)
-ran them on the GDS of release 1.1, in which the top holds the four
-partitions and both SRAMs. Every minimum density fails, as expected of a
-block without fill, and no maximum is reached. The chip's fill must bring
-each layer up to the kit's minimum over the block, the figures below being
-the global densities that it starts from.
+kit's density rules. Runs D1 (release 1.1, ``runs/chip-01.rst``) and D2
+(release 2.0, ``runs/signoff-06.rst``) ran them by ``make check-density``
+on each level's final GDS, in which the top holds the four partitions and
+both SRAMs; D2's run of the top had not ended when these notes were
+written. Every minimum density fails, as expected of a block without
+fill, and no maximum is reached. The chip's fill must bring each layer up
+to the kit's minimum over the block, the figures below being the global
+densities that it starts from.
 
-.. table:: Global density without fill (run D1)
+.. table:: Global density without fill (runs D1 and D2)
 
-   ==========  ===========  ===========  =================
-   Layer       wfc_quad     wfc_top      Kit's limits
-   ==========  ===========  ===========  =================
-   Activ       34.09%       33.28%       35% to 55%
-   GatPoly     21.85%       23.23%       at least 15%
-   Metal1      30.51%       28.13%       35% to 60%
-   Metal2      17.94%       15.63%       35% to 60%
-   Metal3      20.25%       18.36%       35% to 60%
-   Metal4      21.47%       18.69%       35% to 60%
-   Metal5      11.31%       11.86%       35% to 60%
-   TopMetal1   5.85%        6.69%        25% to 70%
-   TopMetal2   0.00%        13.31%       25% to 70%
-   ==========  ===========  ===========  =================
+   ==========  ============  ============  ============  ============  ============
+   Layer       wfc_quad 1.1  wfc_quad 2.0  wfc_top 1.1   wfc_top 2.0   Kit's limits
+   ==========  ============  ============  ============  ============  ============
+   Activ       34.09%        34.13%        33.28%        -             35% to 55%
+   GatPoly     21.85%        21.81%        23.23%        -             at least 15%
+   Metal1      30.51%        30.57%        28.13%        -             35% to 60%
+   Metal2      17.94%        17.70%        15.63%        -             35% to 60%
+   Metal3      20.25%        20.54%        18.36%        -             35% to 60%
+   Metal4      21.47%        21.22%        18.69%        -             35% to 60%
+   Metal5      11.31%        11.25%        11.86%        -             35% to 60%
+   TopMetal1   5.85%         5.85%         6.69%         -             25% to 70%
+   TopMetal2   0.00%         0.00%         13.31%        -             25% to 70%
+   ==========  ============  ============  ============  ============  ============
+
+The window rules (at least 25% of metal and its fill in every 800 x 800 um
+window) fail in the partition of release 2.0 on 6, 4, 4 and 6 windows of
+Metal2 to Metal5, as in release 1.1. The top's run of D2 had not ended
+when these figures were written, so its column is empty here.
 
 Fill adds coupling capacitance, which no timing figure of these notes
-includes. The slack at slow (+0.593 ns at the top, +0.956 ns in the
-partition) and at fast (+0.108 and +0.112 ns) is the margin that it can
-take.
+includes. The slack of release 2.0 at slow (+1.590 ns at the top, +1.006 ns
+in the partition) and at fast (+0.116 and +0.112 ns) is the margin that it
+can take.
 
 10. Power at the workload
 =========================
@@ -582,22 +623,27 @@ The sign-off command measures the power of each level on its final netlist,
 with extracted parasitics, at the typical corner and with ``clk`` at
 9.71 ns. The activity of every pin comes from one run of a testbench, named
 ``workload``, simulated without cell delays, so glitch power is left out.
-``make power-breakdown`` takes the layouts, parasitics and activity of run
-G7 into a timing session of its own, with the power engine that sign-off's
-power check runs, gives the power of every instance, and groups it by part
-and by kind of cell. Each
-level's total agrees with its sign-off figure to 0.0001 mW. Leakage is also
-given at the slow corner (1.08 V, 125 C), on the same activity. The figures
-of this section are those of run G7, broken down in run W1
-(``runs/power-01.rst``).
+``make power-breakdown`` takes the layouts, parasitics and activity of the
+sign-off runs into a timing session of its own, with the power engine that
+sign-off's power check runs, gives the power of every instance, and groups
+it by part and by kind of cell. Each level's total agrees with its sign-off
+figure to 0.0001 mW. Leakage is also given at the slow corner (1.08 V,
+125 C), on the same activity.
+
+The figures of this section are those of release 2.0, from the sign-off
+runs Q15 and T12 of run G10 (commit ``7a17f0e``), broken down in run W2,
+with release 1.1's beside them (runs G7 and T10, broken down in run W1).
+Release 2.0 gates the clock of every register group that holds its value
+in most cycles (plan, sections 7.3 to 7.5). The record of the change, with
+its estimates before routing, is ``runs/power-02.rst``.
 
 10.1 Workloads and the top's figure
 -----------------------------------
 
-The two levels are measured on different workloads, given below from the
-sign-off runs of G7.
+The two levels are measured on different workloads, those of the
+testbench of release 1.1, which release 2.0 keeps unchanged.
 
-.. table:: Workloads of the power figures (run G7)
+.. table:: Workloads of the power figures
 
    =================================  ========  ======  ======  =========  ==================================
    Run                                Length    Cycles  Events  adc_valid  Content
@@ -609,6 +655,9 @@ sign-off runs of G7.
                                                                            cycles, then the events
    partition's testbench, workload    53.9 us   5,549   41      39.1%      events back to back on all four
                                                                            channels, with 300 loads
+   top's testbench, ``late_early``,   110.8 us  11,416  about   56.1%      late and early events in turn,
+   from ``alternating`` to                              100                back to back (section 10.4)
+   ``window_end``
    =================================  ========  ======  ======  =========  ==================================
 
 The top's figure is the power of its own cells on the top's workload plus,
@@ -617,42 +666,43 @@ top's power session reads the partition's typical timing view for the four
 partition instances, and that view holds no power data, so the instances
 add nothing there. The sign-off command then adds the partition's own
 figure once for each copy, as its help on hardened blocks states, and its
-report notes that each ``wfc_quad`` counts with the 23.26 mW of its own
+report notes that each ``wfc_quad`` counts with the 18.88 mW of its own
 run. The partition's power in the top's workload was measured by the
 sign-off command's power check on a copy of the partition's configuration
 whose bench is the top's, once for each instance. The terms are given
 below.
 
-.. table:: Terms of the top's figure (run G7), mW
+.. table:: Terms of the top's figure, mW
 
-   ==========================================  ======================  ======
-   Term                                        Workload                Power
-   ==========================================  ======================  ======
-   top's own cells, output SRAMs included      top's testbench         32.21
-   four partitions at 23.26 each               partition's testbench   93.03
-   wfc_top as sign-off counts it               both                    125.24
-   four partitions, u_quad0 to u_quad3         top's testbench         39.92
-   wfc_top on the top's workload alone         top's testbench         72.12
-   ==========================================  ======================  ======
+   ==========================================  ======================  ===========  ======
+   Term                                        Workload                Release 1.1  2.0
+   ==========================================  ======================  ===========  ======
+   top's own cells, output SRAMs included      top's testbench         32.21        10.18
+   four partitions at their own figure         partition's testbench   93.03        75.51
+   wfc_top as sign-off counts it               both                    125.24       85.70
+   four partitions, u_quad0 to u_quad3         top's testbench         39.92        25.03
+   wfc_top on the top's workload alone         top's testbench         72.12        35.21
+   ==========================================  ======================  ===========  ======
 
-The top's figure of 125.24 mW therefore mixes two workloads. It is neither
-the block's power on the top's workload, 72.12 mW, nor its power at a
-sustained event rate, since 90% of the top's workload loads calibration
+The top's figure therefore mixes two workloads. It is neither the block's
+power on the top's workload, 35.21 mW, nor its power at a sustained event
+rate (section 10.4), since 90% of the top's workload loads calibration
 words while the partitions are idle. The partition's own figure stands for
-a partition whose four channels are busy. The top's own cells at a
-sustained event rate were not measured.
+a partition whose four channels are busy.
 
 10.2 Parts and groups
 ---------------------
 
 The power of every instance is counted in the parts of its level. A
 register, macro or named cell belongs to the module in its name, and every
-clock tree buffer and clock gate to the part ``clock tree and gates``. The flat logic cells
-and repair buffers that synthesis and the layout left without a module in
-their names go to the part whose registers or SRAMs they feed, shared
-equally among the first such cells that they reach, and by what drives them
-where they feed only ports or partitions. The enable logic of a clock gate
-goes to the registers behind the gate.
+clock tree buffer and clock gate to the part ``clock tree and gates``. The
+flat logic cells and repair buffers that synthesis and the layout left
+without a module in their names go to the part whose registers or SRAMs
+they feed, shared equally among the first such cells that they reach, and
+by what drives them where they feed only ports or partitions. The enable
+logic of a clock gate goes to the registers behind the gate. Spare cells,
+ties and port buffers without a load go to ``ports, resets and ties``,
+which draws nothing but leakage.
 
 The power of each instance falls into one of four groups.
 
@@ -664,133 +714,99 @@ The power of each instance falls into one of four groups.
 * SRAMs: the SRAM macros.
 * Combinational: every other cell, port and repair buffers included.
 
-10.3 Power of the top by part
------------------------------
+10.3 Power by part
+------------------
 
-The top's figure is broken down below by part and group, with the
-partitions as sign-off counts them.
+The top's own cells are broken down below by part on the top's workload.
 
-.. table:: wfc_top by part and group, typical (run G7), mW
+.. table:: wfc_top's own cells by part, top's workload, typical, mW
 
-   ===================================  =============  =========  ======  =============  =======
-   Part                                 Clock network  Registers  SRAMs   Combinational  Total
-   ===================================  =============  =========  ======  =============  =======
-   u_quad0 to u_quad3, 23.258 each      50.112         19.164     13.365  10.391         93.032
-   partition slices                     6.492          0.042      0.000   0.069          6.603
-   output SRAMs and posted writes       5.757          0.048      0.064   0.184          6.053
-   event control and assembler          4.217          0.048      0.000   0.046          4.311
-   stream                               1.985          0.033      0.000   0.064          2.082
-   APB and load path                    0.831          0.019      0.000   0.027          0.877
-   pass-through                         0.646          0.998      0.000   1.663          3.307
-   ADC inputs and partition pins        0.000          0.000      0.000   0.432          0.432
-   clock tree and gates                 8.542          0.000      0.000   0.000          8.542
-   top's own cells                      28.470         1.188      0.064   2.485          32.207
-   wfc_top as sign-off counts it        78.582         20.352     13.429  12.876         125.239
-   ===================================  =============  =========  ======  =============  =======
+   ===================================  =============  =========  ======  =============  =======  ===========
+   Part                                 Clock network  Registers  SRAMs   Combinational  Total    Release 1.1
+   ===================================  =============  =========  ======  =============  =======  ===========
+   partition slices                     0.252          0.038      0.000   0.061          0.351    6.603
+   output SRAMs and posted writes       0.243          0.056      0.065   0.204          0.568    6.053
+   event control and assembler          0.554          0.050      0.000   0.050          0.655    4.311
+   stream                               0.471          0.033      0.000   0.069          0.573    2.082
+   APB and load path                    0.829          0.021      0.000   0.030          0.881    0.877
+   pass-through                         0.643          1.025      0.000   1.749          3.417    3.307
+   ADC inputs and partition pins        0.000          0.000      0.000   0.457          0.457    0.432
+   clock tree and gates                 3.280          0.000      0.000   0.000          3.280    8.542
+   top's own cells                      6.272          1.223      0.065   2.620          10.182   32.207
+   ===================================  =============  =========  ======  =============  =======  ===========
 
-The same parts are given below by kind of power, with the leakage at the
-slow corner beside the typical one.
+The top's own cells draw 62% of their power in the clock network, where
+release 1.1 drew 88%. The registers of the slices and the posted-write
+entries see 0.04 clock edges a cycle, the assembler's 0.13 and the
+stream's 0.24, where every register of the top's ``clk`` domain saw one in
+every cycle. The pass-through, which stays on the free clock (interface
+specification, and finding DR-55), is now a third of the top's own power.
+Leakage at the slow corner is 0.21 mW for the whole block, about 0.6% of
+its power on the top's workload.
 
-.. table:: wfc_top by part and kind of power (run G7)
+The partition is broken down below on its own workload, and for
+``u_quad0`` on the top's; the other instances lie within 0.01 mW of it.
 
-   ===================================  =========  ========  ============  ============  =======
-   Part                                 Switching  Internal  Leakage typ   Leakage slow  Total
-                                        (mW)       (mW)      (uW)          (uW)          (mW)
-   ===================================  =========  ========  ============  ============  =======
-   u_quad0 to u_quad3, 23.258 each      22.007     70.987    37.00         177.32        93.032
-   partition slices                     0.070      6.531     1.45          6.34          6.603
-   output SRAMs and posted writes       0.173      5.878     2.33          11.72         6.053
-   event control and assembler          0.050      4.260     1.12          4.71          4.311
-   stream                               0.065      2.016     0.63          2.62          2.082
-   APB and load path                    0.027      0.850     0.38          1.70          0.877
-   pass-through                         1.396      1.911     0.38          1.79          3.307
-   ADC inputs and partition pins        0.110      0.321     0.14          0.67          0.432
-   clock tree and gates                 4.742      3.800     0.36          1.76          8.542
-   top's own cells                      6.633      25.567    6.81          31.36         32.207
-   wfc_top as sign-off counts it        28.640     96.555    43.81         208.68        125.239
-   ===================================  =========  ========  ============  ============  =======
+.. table:: wfc_quad by part, typical, mW
 
-The top's own cells draw 88% of their power in the clock network. Every
-register of the top's ``clk`` domain is clocked in every cycle. Synthesis
-inferred clock gates for 55 register bits of the top, all of them in the
-``pclk`` domain, and for none of the 2,972 bits whose enables it took as
-late or untimed (synthesis log of G7). On the top's workload alone the four partitions draw 9.979, 9.984,
-9.984 and 9.968 mW, so wfc_top draws 72.12 mW, 59.43 mW of it in the clock
-network. Leakage at the slow corner is 0.21 mW for the whole block, below
-0.3% of either total.
+   ======================  =============  =========  =====  =============  ======  ===========  =======  ===========
+   Part                    Own workload                                            Top's workload, u_quad0
+   ----------------------  ------------------------------------------------------  ---------------------------------
+   \                       Clock network  Registers  SRAMs  Combinational  Total   Release 1.1  Total    Release 1.1
+   ======================  =============  =========  =====  =============  ======  ===========  =======  ===========
+   calibration             0.537          0.565      3.318  0.470          4.891   5.648        0.230    0.585
+   peak finder             0.718          0.960      0.000  0.095          1.773   1.827        0.203    0.215
+   predictor               0.326          0.200      0.000  0.252          0.779   0.969        0.089    0.113
+   coder                   0.721          0.149      0.000  0.155          1.025   1.165        0.120    0.140
+   packer                  0.535          0.109      0.000  0.113          0.756   0.806        0.089    0.096
+   template fit            0.108          0.055      0.000  0.193          0.356   1.329        0.104    0.865
+   input stage (qin)       1.069          0.414      0.000  0.130          1.612   2.785        1.125    2.954
+   output queues (qout)    0.379          0.430      0.000  0.264          1.073   1.915        0.467    0.579
+   load port               0.213          0.061      0.000  0.064          0.339   0.440        0.214    0.334
+   activity control        0.082          0.004      0.000  0.002          0.088   0.090        0.094    0.094
+   clock tree and gates    6.188          0.000      0.000  0.000          6.188   6.284        3.519    4.004
+   wfc_quad                10.875         2.946      3.318  1.738          18.878  23.258       6.255    9.979
+   ======================  =============  =========  =====  =============  ======  ===========  =======  ===========
 
-10.4 Power of the partition by part
------------------------------------
+On its own workload the partition's channels are busy, and its channel
+gates, which release 1.1 had already, are open in 57% to 65% of cycles. The
+new gates take the template fit to 0.13 clock edges a cycle from 0.87, and
+the input stage's 264 sample and cell registers to the cycles with
+``adc_valid``. On the top's workload the clock tree and gates (3.519 mW)
+and the input stage (1.125 mW) remain the largest parts of each
+partition.
 
-The partition's figure is broken down below on its own workload.
+10.4 Power at a sustained event rate
+------------------------------------
 
-.. table:: wfc_quad by part and group, own workload, typical (run G7), mW
+The top's bench run ``late_early`` loads the calibration words and then
+sends late and early events in turn, back to back, at one event every
+114.12 cycles. ``make power-sustained`` measures the top's own cells and
+each partition instance on that run's activity between its MARK lines
+``alternating`` (cycle 49,889) and ``window_end`` (cycle 61,305), by the
+sign-off command's power check on copies of the level configurations.
+This is the block's power in steady operation at its event rate.
 
-   ======================  =============  =========  =====  =============  ======
-   Part                    Clock network  Registers  SRAMs  Combinational  Total
-   ======================  =============  =========  =====  =============  ======
-   calibration             0.756          0.769      3.341  0.782          5.648
-   peak finder             0.718          1.010      0.000  0.100          1.827
-   predictor               0.313          0.312      0.000  0.343          0.969
-   coder                   0.696          0.254      0.000  0.216          1.165
-   packer                  0.533          0.128      0.000  0.145          0.806
-   template fit            0.715          0.199      0.000  0.415          1.329
-   input stage (qin)       1.716          0.930      0.000  0.139          2.785
-   output queues (qout)    0.379          1.121      0.000  0.415          1.915
-   load port               0.336          0.062      0.000  0.041          0.440
-   activity control        0.082          0.006      0.000  0.002          0.090
-   clock tree and gates    6.284          0.000      0.000  0.000          6.284
-   wfc_quad                12.528         4.791      3.341  2.598          23.258
-   ======================  =============  =========  =====  =============  ======
+.. table:: Power at a sustained event rate, late_early, typical, mW
 
-The same parts are given below by kind of power.
+   ===================================  ===========  ======
+   Term                                 Release 1.1  2.0
+                                        (run U1)     (run U2)
+   ===================================  ===========  ======
+   top's own cells                      45.616       28.645
+   each partition, mean of four         26.979       23.764
+   whole block                          153.533      123.702
+   ===================================  ===========  ======
 
-.. table:: wfc_quad by part and kind of power, own workload (run G7)
-
-   ======================  =========  ========  ============  ============  ======
-   Part                    Switching  Internal  Leakage typ   Leakage slow  Total
-                           (mW)       (mW)      (uW)          (uW)          (mW)
-   ======================  =========  ========  ============  ============  ======
-   calibration             0.818      4.828     2.28          13.42         5.648
-   peak finder             0.164      1.663     0.83          3.75          1.827
-   predictor               0.305      0.664     0.31          1.39          0.969
-   coder                   0.190      0.974     0.65          2.77          1.165
-   packer                  0.119      0.686     0.42          1.88          0.806
-   template fit            0.358      0.970     0.84          3.66          1.329
-   input stage (qin)       0.221      2.564     0.48          2.17          2.785
-   output queues (qout)    0.340      1.573     2.41          10.49         1.915
-   load port               0.038      0.402     0.25          1.12          0.440
-   activity control        0.002      0.088     0.02          0.10          0.090
-   clock tree and gates    2.948      3.335     0.75          3.58          6.284
-   wfc_quad                5.502      17.747    9.25          44.33         23.258
-   ======================  =========  ========  ============  ============  ======
-
-The partition's parts are compared below between its own workload and the
-top's, in which each instance was measured apart.
-
-.. table:: wfc_quad by part on both workloads, typical (run G7), mW
-
-   ======================  ============  =======  =======  =======  =======
-   Part                    Own workload  u_quad0  u_quad1  u_quad2  u_quad3
-   ======================  ============  =======  =======  =======  =======
-   calibration             5.648         0.585    0.590    0.588    0.585
-   peak finder             1.827         0.215    0.220    0.218    0.217
-   predictor               0.969         0.113    0.113    0.114    0.114
-   coder                   1.165         0.140    0.140    0.140    0.139
-   packer                  0.806         0.096    0.095    0.095    0.095
-   template fit            1.329         0.865    0.864    0.865    0.858
-   input stage (qin)       2.785         2.954    2.956    2.955    2.953
-   output queues (qout)    1.915         0.579    0.574    0.576    0.574
-   load port               0.440         0.334    0.335    0.335    0.334
-   activity control        0.090         0.094    0.094    0.094    0.094
-   clock tree and gates    6.284         4.004    4.004    4.005    4.004
-   wfc_quad                23.258        9.979    9.984    9.984    9.968
-   ======================  ============  =======  =======  =======  =======
-
-On the top's workload the channels' parts fall to about a tenth of their
-own-workload figures. The input stage and the template fit, whose registers
-see a clock edge in nearly every cycle, and the load port keep most of
-their power.
+The block draws 123.70 mW at this rate in release 2.0, 19% less than in
+release 1.1, against 51% less on the top's workload. With events back to
+back the gates are open more often: the assembler's registers see 0.40
+clock edges a cycle and the stream's 0.43. The output SRAMs, enabled in
+97.7% of cycles, draw 11.82 mW in both releases and are the largest part of
+the top's own cells, and each partition's clock tree and gates stay at
+7.2 mW, since its channels are busy. The parts of both releases are given
+in the record of release 2.0 (``runs/power-02.rst``, section 4). The
+sign-off figures of both levels lie below the block's power at this rate.
 
 10.5 SRAM access power
 ----------------------
@@ -802,9 +818,10 @@ wrappers drive ``A_WEN`` and ``A_REN`` from the one enable, so at a clock
 edge a macro is idle, reading or writing, and nothing else. The energy of
 the read and write states weighted by their own duties gives the estimates
 below, against the engine's weighting. The figures of the sections above
-are the engine's, as sign-off computes them.
+are the engine's, as sign-off computes them. Release 2.0 gives the same
+figures as release 1.1 here, since the SRAMs' enables did not change.
 
-.. table:: SRAM clock pin power, engine against the wrapper's states (run G7), mW each
+.. table:: SRAM clock pin power, engine against the wrapper's states (run W2), mW each
 
    ======================  ===================  =====  =====  ======  ========
    SRAM                    Workload             Read   Write  Engine  States
@@ -814,76 +831,76 @@ are the engine's, as sign-off computes them.
    output bank, 2          top's                0.038  0.038  0.004   0.583
    ======================  ===================  =====  =====  ======  ========
 
-By these estimates the partition's figure would be 4.82 mW higher (28.08 mW),
-the top's own cells 1.16 mW higher, the top's figure as sign-off counts it
-about 145.7 mW, and wfc_top on the top's workload about 76.6 mW. The read
-and write duties are fractions of cycles, and the energies are the kit's
-typical Liberty values, so these are estimates.
+By these estimates the partition's figure would be 4.82 mW higher
+(23.70 mW), the top's own cells 1.16 mW higher, the top's figure as
+sign-off counts it about 106.1 mW, and wfc_top on the top's workload about
+39.7 mW. The read and write duties are fractions of cycles, and the
+energies are the kit's typical Liberty values, so these are estimates.
 
 10.6 Power that serves no word
 ------------------------------
 
-The breakdown shows the power below spent in cycles that carry no word, or
-in registers clocked while they hold their value. The design is left as it
-is, and each row is a candidate for a later power job, with its figure on
-each workload. The rows do not overlap.
+The breakdown finds the power below spent in cycles that carry no word, or
+in registers clocked while they hold their value. Release 2.0 took the
+candidates of release 1.1 with the clock gates, and the rows give both
+releases' figures for one partition and for the top. The rows do not
+overlap.
 
-.. table:: Power spent without a word (run G7), mW
+.. table:: Power spent without a word, mW
 
-   =========  ================================================  ===========  ========
-   Level      Candidate                                         Partition's  Top's
-                                                                workload     workload
-   =========  ================================================  ===========  ========
-   partition  calibration SRAM enabled without a sample or      0.000        0.000
+   =========  ================================================  ===========  ======  ===========  ======
+   Level      Candidate                                         Partition's          Top's workload
+   ---------  ------------------------------------------------  -------------------  -------------------
+   \          \                                                 Release 1.1  2.0     Release 1.1  2.0
+   =========  ================================================  ===========  ======  ===========  ======
+   partition  calibration SRAM enabled without a sample or      0.000        0.000   0.000        0.000
               load
-   partition  calibration multipliers in gated cycles without   0.237        0.027
+   partition  calibration multipliers in gated cycles without   0.237        0.155   0.027        0.018
               a sample
-   partition  registers on each channel's gate in cycles        0.496        0.066
+   partition  registers on each channel's gate in cycles        0.496        0.268   0.066        0.034
               without a sample
-   partition  channel registers on the free clock               0.000        0.000
-   partition  template fit registers between fits, at most      0.715        0.782
-   partition  input stage taking the ADC bus in cycles          1.123        1.928
+   partition  channel registers on the free clock               0.000        0.000   0.000        0.000
+   partition  template fit registers between fits, at most      0.715        0.108   0.782        0.075
+   partition  input stage taking the ADC bus in cycles          1.123        0.001   1.928        0.003
               without a valid sample
-   top        output SRAM accesses without a word               no run       0.000
-   top        clock pins of the posted-write entries            no run       5.015
-   top        clock pins of the partition slices                no run       6.492
-   top        clock pins of the assembler                       no run       3.885
-   top        clock pins of the stream                          no run       1.980
-   top        clock pins of the SRAM read registers             no run       0.551
-   top        pass-through taking the bus while                 no run       1.657
+   top        output SRAM accesses without a word               no run       no run  0.000        0.000
+   top        clock pins of the posted-write entries            no run       no run  5.015        0.024
+   top        clock pins of the partition slices                no run       no run  6.492        0.252
+   top        clock pins of the assembler                       no run       no run  3.885        0.224
+   top        clock pins of the stream                          no run       no run  1.980        0.466
+   top        clock pins of the SRAM read registers             no run       no run  0.551        0.021
+   top        pass-through taking the bus while                 no run       no run  1.657        1.712
               ``trig_in_valid`` is low
-   =========  ================================================  ===========  ========
+   =========  ================================================  ===========  ======  ===========  ======
 
-The partition rows are for one partition. Their basis is given below.
+The basis of each row in release 2.0 is given below.
 
 * Every enabled cycle of a calibration SRAM carries a taken sample or a load
   write. The enable is high on 40.4% of cycles, with samples on 39.1% and
   writes on 1.3%, on the partition's workload.
 * Each channel's gated clock runs on 56.9% to 65.3% of cycles of the
-  partition's workload, and on 6.3% to 7.3% of the top's, while samples
-  arrive on 39.1% and 4.2%. The channel stays clocked from its event's
-  start until its feature word is queued. The offset subtract and gain
-  multiply (0.657 mW) take new ADC data in every gated cycle, and 612
-  registers sit directly behind the channel's gate. The other registers of
-  the channels sit behind clock gates that synthesis inferred.
-* No register of the channel pipelines runs on the free clock, where the
-  plan gates them (plan, section 7.3), and the output SRAMs' clocks run only
-  in their 7.6% of access cycles.
-* The template fit's 210 registers have no enable and see 0.87 clock edges a
-  cycle, while a feature word leaves the fit on 3.0% of cycles (0.3% on the
-  top's workload). The row gives their whole clock pin power, an upper
-  bound.
-* The input stage's 264 sample and cell registers and the logic in front of
-  them take the ADC bus in every cycle. The testbenches drive new data on
-  the bus in cycles without ``adc_valid``, so this figure depends on what
-  the ADCs drive between samples.
+  partition's workload, while samples arrive on 39.1%. The calibration's
+  access, read and sample registers now sit behind gates of their own under
+  the channel gate, and 300 registers, against 612, sit directly behind the
+  channel's gate. The multiplier row is the share of the logic into
+  ``smp_y`` (0.428 mW in all) in gated cycles without a sample.
+* No register of the channel pipelines runs on the free clock.
+* The template fit's 210 registers see 0.13 clock edges a cycle, while a
+  feature word leaves the fit on 3.0% of cycles. The row gives their whole
+  clock pin power, an upper bound.
+* The input stage's 264 sample and cell registers are clocked on 39.1% of
+  cycles, the cycles with ``adc_valid``, and their input logic draws
+  0.806 mW in all.
+* The top's clock pin rows are the whole clock pin power of each group's
+  registers, an upper bound, now at the edges that their gates pass: under
+  0.01 a cycle for the posted-write entries, 0.04 for the slices and the
+  read registers, 0.06 for the assembler and 0.24 for the stream.
+* The pass-through takes the trigger bus in every cycle, and
+  ``trig_in_valid`` is high on 49.9% of them, with new data driven in the
+  others by the testbench. It stays so, since the interface specification
+  gives ``trig_out_data`` as the bus of two cycles earlier in every cycle.
 
-The top rows are on the top's workload. The output SRAMs took 7.83 million
-writes and 7.83 million reads a second in all, so every word written was
-read once. The other top rows are the clock pin power of registers on the free
-clock whose enables did not become clock gates. The pass-through takes the
-trigger bus in every cycle, and ``trig_in_valid`` is high on 49.9% of them,
-with new data driven in the others by the testbench.
+The largest item left at the top is the pass-through.
 
 11. Hand-off views
 ==================
@@ -896,9 +913,13 @@ each file's size and SHA-256 and the commit) records. ``make handoff-check``
 reads each level's views back in one timing session for each mode and
 corner, with only that corner's views loaded, and ``make handoff-check-bad``
 runs that check on broken copies of the partition's views and the SDC
-writer on broken copies of its constraints. The views of release 1.0.1
-are those of run H4, built from the layouts of G7, and both checks passed
-on them. The views and the checks that were run on them are listed below,
+writer on broken copies of its constraints. The views of release 2.0 are
+those of run H7, built by ``make handoff`` from the layouts of G10 at commit
+``7a17f0e``, whose manifest names that commit and run G10, and all three
+checks passed on them. The read-back leaves the spare cells' open outputs
+and the spare flops' clocks, tied low, out of the parasitics and endpoint
+rows; on the first views of release 2.0 (run H6, layouts of G9), the check
+of the commit before failed on those two and was corrected. The views and the checks that were run on them are listed below,
 for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
 ``fast`` and ``MODE`` ``func`` or ``shift``.
 
@@ -908,7 +929,7 @@ for ``NAME`` ``wfc_top`` or ``wfc_quad``, ``CORNER`` ``slow``, ``typ`` or
    File                      Content                          Checked with
    ========================  ===============================  ====================================
    NAME.gds                  merged layout, SRAMs and, for    DRC and LVS by the sign-off command,
-                             the top, the partitions          clean in run G7
+                             the top, the partitions          clean in run G10
    NAME.lef                  abstract: outline, pins as       the partition's by the top's layout
                              placed, obstructions cut to the  and sign-off, the top's by none
                              outline, supply pins             beyond its writing
@@ -988,30 +1009,41 @@ paths, so it reads setup slacks lower. That difference was not measured.
 
 The worst slacks from the read-back and from sign-off are given below for
 each level, mode and corner. Sign-off's figures are its setup and hold
-items of run G7, which leave out the paths to output ports (those are in
-section 6), and the read-back's are its worst slacks without those paths
-(run H4).
+items of runs Q15 and T12, which leave out the paths to output ports (those
+are in section 6), and the read-back's are its worst slacks without those
+paths (run H7, which gave the same figures as H6 on G9's views).
 
-.. table:: Worst slacks, read-back against sign-off (ns)
+.. table:: Worst slacks, read-back against sign-off, release 2.0 (runs H7, Q15 and T12) (ns)
 
    ========  =====  ======  ================  ===============  ===============  ==============
    Level     Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
    ========  =====  ======  ================  ===============  ===============  ==============
-   wfc_quad  func   slow    +0.956            +0.956           +0.358           +0.358
-   wfc_quad  func   typ     +3.120            +3.119           +0.209           +0.209
-   wfc_quad  func   fast    +3.370            +3.370           +0.111           +0.112
-   wfc_quad  shift  slow    +31.246           +31.246          +0.358           +0.358
-   wfc_quad  shift  typ     +33.410           +33.409          +0.209           +0.209
-   wfc_quad  shift  fast    +33.660           +33.660          +0.111           +0.112
-   wfc_top   func   slow    +0.593            +0.593           +0.393           +0.393
-   wfc_top   func   typ     +2.982            +2.982           +0.216           +0.216
-   wfc_top   func   fast    +3.421            +3.421           +0.108           +0.108
-   wfc_top   shift  slow    +17.778           +17.778          +0.393           +0.393
-   wfc_top   shift  typ     +20.193           +20.193          +0.216           +0.216
-   wfc_top   shift  fast    +21.547           +21.547          +0.108           +0.108
+   wfc_quad  func   slow    +1.006            +1.006           +0.336           +0.336
+   wfc_quad  func   typ     +3.034            +3.033           +0.199           +0.199
+   wfc_quad  func   fast    +3.304            +3.304           +0.112           +0.112
+   wfc_quad  shift  slow    +31.296           +31.296          +0.336           +0.336
+   wfc_quad  shift  typ     +33.324           +33.323          +0.198           +0.199
+   wfc_quad  shift  fast    +33.594           +33.594          +0.112           +0.112
+   wfc_top   func   slow    +1.652            +1.590           +0.292           +0.292
+   wfc_top   func   typ     +3.034            +3.034           +0.193           +0.193
+   wfc_top   func   fast    +3.428            +3.428           +0.116           +0.116
+   wfc_top   shift  slow    +17.817           +17.817          +0.292           +0.292
+   wfc_top   shift  typ     +20.250           +20.250          +0.193           +0.193
+   wfc_top   shift  fast    +21.554           +21.554          +0.116           +0.116
    ========  =====  ======  ================  ===============  ===============  ==============
 
-Every figure lies within 1 ps of sign-off's. The views of release 1.0 read the
+Every figure but one lies within 1 ps of sign-off's. The top's setup at
+slow reads 62 ps higher in the read-back. Its path, from the reset
+synchronizer ``u_rst_clk.u_sync.sync_second`` to ``u_quad0/rst_n``, ends at
+a partition pin, where sign-off times the partition by the flow's timing
+view, written with the router's extraction, and the read-back by the
+hand-off view, written with sign-off's: the setup arc of ``rst_n`` at slow
+and zero input slew is 1.680 ns in the first and 1.619 ns in the second.
+Sign-off's figure is therefore the lower and the one to count. In release
+1.1 the worst path of each level lay inside the top, and every figure
+agreed within 1 ps (run H4).
+
+The views of release 1.0 read the
 partition's setup at slow 77 ps lower and the top's hold at fast 18 ps
 higher than sign-off. Run H4 traced both to the router's extraction, which
 the views of release 1.0 were timed with: on the top's path of sign-off's
@@ -1023,107 +1055,88 @@ capturing clock by 37 ps (``runs/handoff-04.rst``).
 12. Open items
 ==============
 
-The items below are open at release 1.1, whose partition and whose top
-before E1 are the layouts of run G7 (commit ``c872665``), with the views
-of runs H4 and H5 (section 13). Runs I1 and D1 measured items 4 and 5 on
-the layouts of release 1.1 after its release. The release bars on those
-layouts (run X3, ``runs/release-03.rst``) fail on items 2 and 3 alone.
-The event rate at 2:1 with late pulses (DR-28 and DR-33) is closed. With the four banks of section 1 the top's sign-off bench of G7
-sustains one event every 110.08 cycles on the workload, 118.00 on
-``late_pulse`` and 114.12 on ``late_early``, against at most 128. Release
-1.0.1 closed the faults of the views of release 1.0 (DR-44): the bounds
-between ``clk`` and ``pclk`` in the timing views (section 6), ``scan_en``
-and mode ``shift`` in the partition's views (section 11), the read-back's
-hold at fast and setup at slow (section 11.1), the arrival files
-(section 4.1), and the read-back script, which is now the committed one.
+The items below are open at release 2.0, whose layouts are those of run G9
+(commit ``331c1e1``), which the whole sign-off run G10 (commit ``7a17f0e``)
+rebuilt bit for bit, with the views of run H7. The event rate at 2:1 is
+closed: the top's sign-off bench of G10 sustains one event every 110.08
+cycles on the workload, 118.00 on ``late_pulse`` and 114.12 on
+``late_early``, against at most 128, as in release 1.1.
 
 .. table:: Open items
 
    ==  ===========================================  =========================================
    #   Item                                         State
    ==  ===========================================  =========================================
-   1   Sign-off of both levels                      Run G7 gave OPEN at both levels. The
+   1   Sign-off of both levels                      Run G10 gave OPEN at both levels. The
                                                     partition is open on its mutant bar
-                                                    alone (item 2), with setup +0.956 ns,
-                                                    hold +0.112 ns, DRC and LVS clean. The
-                                                    top is open on its levels check alone
-                                                    (item 3), with setup +0.593 ns, hold
-                                                    +0.108 ns, DRC and LVS clean, and every
-                                                    electrical item passed. Every project
-                                                    check passed. The release bars
-                                                    (``signoff run --release``, run X2)
-                                                    fail on those two items alone, and
-                                                    releases 1.0 and 1.0.1 are made from
-                                                    these layouts without sign-off.
-   2   Mutant bar of the partition                  24 or 25 of 30 mutants caught (80.0% or
-                                                    83.3%, bar 85%) by the partition's own
-                                                    testbench on one draw. The count is 25
-                                                    where the command proves that mutant 9
-                                                    changes no output and replaces it (runs
-                                                    G7, K1 and M6), and 24 where that proof
-                                                    reaches its time limit and mutant 9 stays
-                                                    a survivor (run K2, a clean clone on
-                                                    another machine). In G7, K1 and M6 the
-                                                    control draw is 20 of 20, and lines and
-                                                    branches are covered 100%. None of the
-                                                    survivors changes an output of the
-                                                    partition under its port rules (run M6):
-                                                    the peak window's complete flag of
-                                                    channel 0 one sample early (6,
-                                                    ``g_channel[0].u_peak.complete``), the
-                                                    lost reset of channel 0's predictor first
-                                                    flag (9,
-                                                    ``g_channel[0].u_pred.map_first``), the
-                                                    clock gate of channel 1 held open (11,
-                                                    ``u_qctl.gate_enable[1]``), the lost
-                                                    reset of channel 3's calibration first
-                                                    flag (17,
-                                                    ``g_channel[3].u_calib.access_first``),
-                                                    bit 0 of the divider's dividend (19,
-                                                    ``u_fit.dividend_low``), and the lost
-                                                    reset of channel 2's peak finder cell
-                                                    widths (28,
-                                                    ``g_channel[2].u_peak.history_width``).
-                                                    Survivor 11 is caught only by the clock
-                                                    gating check of ``make sim``, which the
-                                                    sign-off testbench cannot run. The top's
-                                                    draw passes (29 of 30).
+                                                    alone (item 2), with setup +1.006 ns,
+                                                    hold +0.112 ns, DRC and LVS clean and
+                                                    its power goal met. The top is open on
+                                                    its levels check alone (item 3), with
+                                                    setup +1.590 ns, hold +0.116 ns, DRC and
+                                                    LVS clean, and every electrical item
+                                                    and goal passed. Every project check
+                                                    passed, the power targets among them.
+                                                    Under the release bars (``signoff run
+                                                    --release``, run X4) both levels fail
+                                                    on those two items alone, as release
+                                                    1.1 did (run X3).
+   2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
+                                                    85%) by the partition's own testbench
+                                                    on the RTL of release 2.0, whose clock
+                                                    gates moved the draw; no mutant was
+                                                    proved equivalent. The control draw is
+                                                    20 of 20, and lines and branches are
+                                                    covered 100%. The survivors are the
+                                                    five of release 1.1 that no sequence at
+                                                    the partition's ports reaches (runs M3
+                                                    to M6), under new numbers: the peak
+                                                    window's complete flag of channel 0 one
+                                                    sample early (6), the lost reset of
+                                                    channel 0's predictor first flag (9),
+                                                    the lost reset of channel 3's
+                                                    calibration first flag (16), bit 0 of
+                                                    the divider's dividend (18), and the
+                                                    lost reset of channel 2's peak finder
+                                                    cell widths (25). The top's draw passes
+                                                    (30 of 30).
    3   Levels check of the top                      Follows the partition's verdict, so it
                                                     stays open with item 2.
    4   Static IR drop with the chip's feed points   Fed at both ends of every TopMetal2
-                                                    strap, the top drops 0.837% on VDD and
-                                                    0.642% on VSS, within its 1% (run I1).
-                                                    Fed at the west ends alone, it drops
-                                                    2.165% and 1.993%, so the chip must
-                                                    join both ends (section 3.2). The
-                                                    chip's own grid is not included.
+                                                    strap, the top of release 2.0 drops
+                                                    0.434% on VDD and 0.441% on VSS, within
+                                                    its 1% (run I3). Fed at the west ends
+                                                    alone it drops 1.305% and 1.301% (2.165%
+                                                    and 1.993% in release 1.1, run I1), so
+                                                    the chip must join both ends (section
+                                                    3.2). The chip's own grid is not
+                                                    included.
    5   Metal density                                Neither level has fill. The kit's
                                                     density rules fail every minimum
-                                                    density at both levels (run D1,
-                                                    section 9.2), which the chip's fill
-                                                    must make up. The effect of fill on
+                                                    density in the partition of release
+                                                    2.0 and at both levels of release 1.1
+                                                    (runs D2 and D1, section 9.2), which
+                                                    the chip's fill must make up. The effect of fill on
                                                     timing was not measured.
    6   Partition netlist against its RTL            Answered. The sign-off check passed,
-                                                    with the next states of 131 of the
-                                                    partition's 5,716 registers (among them
-                                                    ``g_channel[0].u_calib.smp_y``) left to
-                                                    64 random runs of 20,000 cycles. The
-                                                    project's equivalence job proves the
-                                                    synthesized netlists of both levels
-                                                    equal to the RTL at every output and
-                                                    macro pin after reset (run Y1), and
-                                                    sign-off proves the final netlist equal
-                                                    to the synthesized one for every
-                                                    register.
+                                                    with 131 of 17,887 compare points left
+                                                    to 64 random runs of 20,000 cycles, as
+                                                    in release 1.1. The project's
+                                                    equivalence job proves the synthesized
+                                                    netlists of both levels equal to the
+                                                    RTL at every output and macro pin after
+                                                    reset (run Y2), and  sign-off proves the
+                                                    final netlist equal to the synthesized
+                                                    one for every register.
    7   Power figures                                The top's figure adds the partitions
                                                     at their own workload to the top's
                                                     cells at the top's (section 10.1). The
                                                     SRAM clock pin power rests on the power
                                                     engine's weighting of the enables,
                                                     about 20 mW below the wrapper's states
-                                                    at the top's figure (section 10.5). The
-                                                    top's own cells at a sustained event
-                                                    rate were not measured.
+                                                    at the top's figure (section 10.5).
+                                                    Dynamic power is at the typical corner,
+                                                    without glitches.
    ==  ===========================================  =========================================
 
 13. Release 1.1 and the ECO E1

@@ -103,6 +103,25 @@ until the run reaches the stage that gives them.
    I1   3ef2993  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``chip-01.rst``
    X3   3ef2993  release bars, 1.1, FAIL   both      -       -       -        -         0    -              ``release-03.rst``
    Y1   fa794ff  equivalence to the RTL    both      -       -       -        -         -    -              ``equiv-01.rst``
+   P4   331c1e1  power estimate, tree      both      -       -       -        -         -    -              ``power-02.rst``
+   U1   096ed8b  power, sustained, 1.1     both      -       -       -        -         -    -              ``power-02.rst``
+   G9   331c1e1  make signoff, clean, 2.0  all       +1.006  0       +0.112   -         0    -              ``signoff-06.rst``
+   U2   331c1e1  power, sustained, 2.0     both      -       -       -        -         -    -              ``power-02.rst``
+   H6   331c1e1  hand-off views, 2.0       both      +1.006  -       +0.112   -         -    -              ``signoff-06.rst``
+   A4   331c1e1  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-06.rst``
+   I2   331c1e1  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-06.rst``
+   L13  7a17f0e  routed, ECO, GDS (G10)    wfc_quad  +1.108  0       +0.100   -         0    80,962 (3)     ``signoff-06.rst``
+   Q15  7a17f0e  sign-off of L13, OPEN     wfc_quad  +1.006  0       +0.112   -         0    25,770 (4)     ``signoff-06.rst``
+   R14  7a17f0e  routed, ECO, GDS (G10)    wfc_top   +1.598  0       +0.100   -         0    139,959 (3)    ``signoff-06.rst``
+   T12  7a17f0e  sign-off of R14, OPEN     wfc_top   +1.590  0       +0.116   -         0    17,494 (4)     ``signoff-06.rst``
+   C9   7a17f0e  project checks (G10)      both      +0.819  -       +0.086   -         -    -              ``signoff-06.rst``
+   W2   7a17f0e  power by part of G10      both      -       -       -        -         -    -              ``power-02.rst``
+   G10  7a17f0e  make signoff, clean, 2.0  all       +1.006  0       +0.112   -         0    -              ``signoff-06.rst``
+   Y2   331c1e1  equivalence to the RTL    both      -       -       -        -         -    -              ``signoff-06.rst``
+   H7   7a17f0e  hand-off views, 2.0       both      +1.006  -       +0.112   -         -    -              ``signoff-06.rst``
+   X4   7a17f0e  release bars, 2.0, FAIL   both      -       -       -        -         0    -              ``signoff-06.rst``
+   I3   7a17f0e  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-06.rst``
+   D2   7a17f0e  density rules, 2.0        both      -       -       -        -         (6)  -              ``signoff-06.rst``
    ===  =======  ========================  ========  ======  ======  =======  ========  ===  =============  =========================
 
 Cells are the synthesis tool's count for synthesis runs and placed instances
@@ -178,3 +197,24 @@ them.
 
 Y1 proves the synthesized netlists of both levels of release 1.0, as G8
 rebuilt them, equal to the RTL with the project's own equivalence job.
+
+Release 2.0 adds designed clock gates and spare cells (``power-02.rst``).
+P4 estimates the power of both levels at the clock tree stage, on the
+databases of release 1.1 (rebuilt in a clone of ``096ed8b``) and of G9. U1
+and U2 measure the power on the top's bench run ``late_early`` between
+two of its marks, on release 1.1's layouts (that clone, the top with E1)
+and on G9's. G9 is a whole ``make signoff`` of ``331c1e1`` in a fresh clone,
+which ended FAIL in its summary only, since the summary did not read the
+power target check's verdict line; H6, A4 and I2 were made on its
+databases. G10 is a whole ``make signoff`` of ``7a17f0e`` in a fresh clone,
+bit for bit as G9: L13 and R14 give the flow's own slacks of the ECO stage,
+Q15 and T12 the sign-off command's, C9 the project's checks, with the
+worst setup at slow and hold at fast of flat timing, and W2 the breakdown
+of Q15 and T12 that the power target check reads. H6's slacks are the
+worst of its read-back over both levels. Y2 proves the synthesized netlists
+of release 2.0, the same files as G10's, equal to the RTL. H7, X4, I3 and
+D2 were made in G10's clone on its databases: H7 builds the hand-off views
+of release 2.0 and reads them back, with the worst slacks of that read-back
+over both levels, X4 runs the release bars, I3 the IR check with the supply
+fed at the straps' ends, and D2 the DRC with the kit's density rules, whose
+entry (6) is read as for D1.
