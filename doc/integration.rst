@@ -584,8 +584,7 @@ Neither level carries metal fill, and the sign-off runs leave out the
 kit's density rules. Runs D1 (release 1.1, ``runs/chip-01.rst``) and D2
 (release 2.0, ``runs/signoff-06.rst``) ran them by ``make check-density``
 on each level's final GDS, in which the top holds the four partitions and
-both SRAMs; D2's run of the top had not ended when these notes were
-written. Every minimum density fails, as expected of a block without
+both SRAMs. Every minimum density fails, as expected of a block without
 fill, and no maximum is reached. The chip's fill must bring each layer up
 to the kit's minimum over the block, the figures below being the global
 densities that it starts from.
@@ -595,21 +594,23 @@ densities that it starts from.
    ==========  ============  ============  ============  ============  ============
    Layer       wfc_quad 1.1  wfc_quad 2.0  wfc_top 1.1   wfc_top 2.0   Kit's limits
    ==========  ============  ============  ============  ============  ============
-   Activ       34.09%        34.13%        33.28%        -             35% to 55%
-   GatPoly     21.85%        21.81%        23.23%        -             at least 15%
-   Metal1      30.51%        30.57%        28.13%        -             35% to 60%
-   Metal2      17.94%        17.70%        15.63%        -             35% to 60%
-   Metal3      20.25%        20.54%        18.36%        -             35% to 60%
-   Metal4      21.47%        21.22%        18.69%        -             35% to 60%
-   Metal5      11.31%        11.25%        11.86%        -             35% to 60%
-   TopMetal1   5.85%         5.85%         6.69%         -             25% to 70%
-   TopMetal2   0.00%         0.00%         13.31%        -             25% to 70%
+   Activ       34.09%        34.13%        33.28%        33.35%        35% to 55%
+   GatPoly     21.85%        21.81%        23.23%        23.15%        at least 15%
+   Metal1      30.51%        30.57%        28.13%        28.25%        35% to 60%
+   Metal2      17.94%        17.70%        15.63%        15.49%        35% to 60%
+   Metal3      20.25%        20.54%        18.36%        18.82%        35% to 60%
+   Metal4      21.47%        21.22%        18.69%        18.59%        35% to 60%
+   Metal5      11.31%        11.25%        11.86%        11.80%        35% to 60%
+   TopMetal1   5.85%         5.85%         6.69%         6.90%         25% to 70%
+   TopMetal2   0.00%         0.00%         13.31%        13.31%        25% to 70%
    ==========  ============  ============  ============  ============  ============
 
 The window rules (at least 25% of metal and its fill in every 800 x 800 um
 window) fail in the partition of release 2.0 on 6, 4, 4 and 6 windows of
-Metal2 to Metal5, as in release 1.1. The top's run of D2 had not ended
-when these figures were written, so its column is empty here.
+Metal2 to Metal5, and in the top on 3, 42, 41, 34 and 44 windows of Metal1
+to Metal5, as in release 1.1 but one more window of Metal3 at the top. The
+top's figures of D2 come from the density deck's own report; the rest of
+that run's DRC had not ended when these notes were written.
 
 Fill adds coupling capacitance, which no timing figure of these notes
 includes. The slack of release 2.0 at slow (+1.590 ns at the top, +1.006 ns
@@ -1113,10 +1114,10 @@ cycles on the workload, 118.00 on ``late_pulse`` and 114.12 on
                                                     included.
    5   Metal density                                Neither level has fill. The kit's
                                                     density rules fail every minimum
-                                                    density in the partition of release
-                                                    2.0 and at both levels of release 1.1
-                                                    (runs D2 and D1, section 9.2), which
-                                                    the chip's fill must make up. The effect of fill on
+                                                    density at both levels of release 2.0,
+                                                    as of release 1.1 (runs D2 and D1,
+                                                    section 9.2), which the chip's fill
+                                                    must make up. The effect of fill on
                                                     timing was not measured.
    6   Partition netlist against its RTL            Answered. The sign-off check passed,
                                                     with 131 of 17,887 compare points left

@@ -207,9 +207,12 @@ The partition breaks every minimum density, of every metal and of Activ,
 and reaches no maximum, as in run D1 on release 1.1; every other rule of
 the deck passed (integration notes, section 9.2, for the global
 densities). Its window rules fail on 6, 4, 4 and 6 windows of Metal2 to
-Metal5. Its DRC took 3,431 s with three jobs, beside the top's run. The
-top's run had not ended when this record was written, after over 70
-minutes (D1's took 67).
+Metal5. Its DRC took 3,431 s with three jobs, beside the top's run. In the
+top the density deck ended after 6,982 s on one core (D1's: 3,338 s), with
+the same result: every minimum density fails, no maximum is reached, and
+the window rules fail on 3, 42, 41, 34 and 44 windows of Metal1 to Metal5
+(3, 42, 40, 34 and 44 in D1). The top's run had not ended its other DRC
+decks when this record was written, so it gave no verdict here.
 
 .. code-block:: text
 
@@ -242,5 +245,5 @@ figure, and were seen to stop on a missing report.
 ==========
 
 The top's drop with the chip's own grid, and timing with fill, were not
-run. The stricter antenna deck (A4) and the equivalence proof (Y2) ran on
+run, and the top's D2 run was left running past its density deck. The stricter antenna deck (A4) and the equivalence proof (Y2) ran on
 G9's files, which G10 rebuilt bit for bit, and were not repeated on G10's.
