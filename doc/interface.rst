@@ -105,7 +105,10 @@ and the first of them no earlier than two cycles later. A sample may be sent
 in any later cycle, with gaps in ``adc_valid``, and each channel is
 independent. On every channel the first sample comes within 250 cycles after
 the start was taken, and each later sample of the event within 250 cycles
-after the one before. The block relies on this bound after a reset and after
+after the one before. A channel may send fewer samples than the ROI length,
+or none, and samples with other cell indices. The bounds apply to the
+samples that are sent. No channel sends more samples of an event than the
+ROI length. The block relies on this bound after a reset and after
 a timeout (plan, sections 3.1 and 4.1). A sample whose cell index is not the next one expected is
 dropped and counted (plan, section 3.1).
 
@@ -123,9 +126,12 @@ are sent in order, and events are sent in the order of their starts.
 
 The APB port follows APB3. A transfer has one setup cycle and one or more
 access cycles, and ends in the access cycle with ``apb_pready`` high.
-Registers of the pclk domain answer in the first access cycle. Registers of
-the clk domain are reached through the handshake and answer after a few
-``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
+Registers of the pclk domain answer in the first access cycle or, when the
+setup cycle fell in the pclk domain's reset, at the first ``pclk`` edge after
+its synchronized reset has ended. Registers of the clk domain are reached
+through the handshake and answer within 8 ``pclk`` cycles at the rated
+clocks, and within 12 in the first access after a ``presetn`` that cut a
+clk-domain access. Addresses are byte addresses of 32-bit registers.
 
 .. table:: Register map
 
@@ -162,10 +168,11 @@ has no reset value. The counters wrap.
 5.1 Access rules
 ----------------
 
-- An access to a clk-domain register while the pclk side does not see the clk
-  domain out of reset ends in its first access cycle with ``apb_pslverr`` and
-  has no effect. The pclk side sees the clk domain out of reset two or three
-  ``pclk`` cycles after the clk domain's synchronized reset has ended. An access
+- An access to a clk-domain register whose setup cycle ends while the pclk
+  side does not see the clk domain out of reset ends in its first access cycle
+  with ``apb_pslverr`` and has no effect. The pclk side sees the clk domain
+  out of reset from the third or fourth ``pclk`` edge after the clk domain's
+  synchronized reset has ended. An access
   in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with
   ``apb_pslverr``. That synchronizer is cleared only by ``rst_n``, so after
   ``presetn`` alone a clk-domain access completes normally.
@@ -175,8 +182,8 @@ has no reset value. The counters wrap.
   ``apb_pslverr`` and has no effect.
 - A write to a read-only register, and any access to an address not in the
   table (TAP_A and TAP_B hold ``FIT_TAPS`` entries each, and an address with
-  bits 1:0 not 0 is not in the table), ends with ``apb_pslverr`` and has no
-  effect.
+  bits 1:0 not 0 is not in the table), ends in its first access cycle with
+  ``apb_pslverr`` and has no effect.
 - Every CAL_DATA access that ends without ``apb_pslverr`` increments
   CAL_ADDR by one, from cell 1023 of a channel to cell 0 of the next, and from
   channel 15 to channel 0.

@@ -508,8 +508,9 @@ position.
 -----------------
 
 The stream output reads closed banks in event order. It sends the three
-header words from the bank's registers, and then the 16 feature words and
-each channel's data words from the SRAM, so an event has 19 plus the sum of
+header words from the bank's registers, and then from the SRAM the feature
+words of channels 0 to 15 in turn and the data words of channels 0 to 15,
+each channel's in code order, so an event has 19 plus the sum of
 the word counts words. ``m_axis_tlast`` marks its last word. AXI4-Stream
 rules apply, so ``m_axis_tdata`` and ``m_axis_tlast`` hold while
 ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
@@ -534,8 +535,9 @@ reset.
 5. Event format
 ===============
 
-Every event starts with three header words, followed by one feature word per
-channel and then each channel's data words. Bit 63 is sent first in the
+Every event starts with three header words, followed by the feature words
+of channels 0 to 15 in turn and then the data words of channels 0 to 15,
+each channel's in code order. Bit 63 is sent first in the
 sense of the code bit order.
 
 .. table:: Header word 0
@@ -654,7 +656,9 @@ wrappers are ``wfc_cg`` (clock gate with test enable, IHP ``sg13g2_slgcp_1``),
    pclk   40      APB block
    =====  ======  ==========================================
 
-``clk`` and ``pclk`` are asynchronous. The crossings are listed below.
+``clk`` and ``pclk`` are asynchronous. ``pclk`` may be stopped between
+transfers, and ``clk`` while the block is idle and no clk-domain access is in
+progress. The crossings are listed below.
 
 .. table:: Crossings
 
