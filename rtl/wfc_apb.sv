@@ -53,6 +53,7 @@ module wfc_apb
 
   logic ack_sync;
   logic alive_sync;
+  logic alive_seen;
 
   // The acknowledge carries clk-domain state, which this domain's reset
   // does not change, so its synchronizer has no reset.
@@ -73,6 +74,17 @@ module wfc_apb
     .rst_n (clk_rst_n),
     .d     (cross_alive),
     .q     (alive_sync)
+  );
+
+  // The clear above falls at any time against pclk, so alive_sync is
+  // synchronized again before any decision reads it. Every register of
+  // the transfer then sees the same value at the same edge. No reset,
+  // for the same reason as above.
+  wfc_sync u_sync_seen (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (alive_sync),
+    .q     (alive_seen)
   );
 
   // ---------------------------------------------------------------
@@ -160,7 +172,7 @@ module wfc_apb
   assign start = apb_psel && !apb_pready && !waiting;
 
   // A new request waits until the last acknowledge has fallen
-  assign raise = start && !is_bad && !is_local && alive_sync && !ack_sync;
+  assign raise = start && !is_bad && !is_local && alive_seen && !ack_sync;
 
   assign own_ack = ack_held && response_tag == cross_tag;
 
@@ -196,7 +208,7 @@ module wfc_apb
           if (apb_pwrite) begin
             cal_addr <= apb_pwdata[13:0];
           end
-        end else if (!alive_sync) begin
+        end else if (!alive_seen) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= '0;
@@ -205,7 +217,7 @@ module wfc_apb
           cross_req <= 1'b1;
         end
       end else if (waiting) begin
-        if (!alive_sync) begin
+        if (!alive_seen) begin
           waiting     <= 1'b0;
           cross_req   <= 1'b0;
           apb_pready  <= 1'b1;

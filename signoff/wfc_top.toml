@@ -127,8 +127,20 @@ reason = "scan_mode bypasses the reset synchronizers while shifting, and the tes
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
+to     = ["u_rst_clk.*"]
 modes  = ["func"]
 reason = "clk-domain reset, asserted asynchronously and released through its reset synchronizer"
+
+# rst_n also clears the first two stages of the pclk side's out-of-reset
+# flag, so that a pulse shorter than a pclk period is seen. The last two
+# stages have no reset and bring that fall to a pclk edge.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb.u_sync_alive.*"]
+modes  = ["func"]
+stages = 4
+reason = "the out-of-reset flag is cleared at once by rst_n and synchronized again to pclk before any decision reads it"
 
 [[crossing]]
 scheme = "reset"
