@@ -62,7 +62,7 @@ after their ``+test`` plusarg, and model tests are in ``model/test_model.py``.
    * - DR-08
      - high
      - The pclk side could not see a clk-domain reset, so APB hung.
-     - Synchronized out-of-reset flag to pclk, ``apb_pslverr`` at once, load mode only in the clk domain.
+     - Synchronized out-of-reset flag to pclk, ``apb_pslverr`` while the clk domain is in reset, load mode only in the clk domain.
      - Runs ``reset_clk`` (APB during a long ``rst_n``) and ``reset_apb`` (access in the first pclk cycle after reset).
    * - DR-09
      - medium

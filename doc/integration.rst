@@ -408,8 +408,8 @@ the sequence below.
 
 #. Release ``presetn`` and ``rst_n``. ``apb_pready`` stays low until the
    ``pclk`` domain's synchronized reset has ended. A clk-domain register
-   answers only to an access whose setup cycle ends from the third or
-   fourth ``pclk`` edge after the clk domain's synchronized reset has
+   answers only to an access whose setup cycle ends from the fifth or
+   sixth ``pclk`` edge after the clk domain's synchronized reset has
    ended, and ends with ``apb_pslverr`` before that.
 #. Wait for ``STATUS.LOAD_ACTIVE``. Load mode is on after ``rst_n``, so
    ``CTRL.LOAD_MODE`` reads 1.

@@ -171,11 +171,12 @@ has no reset value. The counters wrap.
 - An access to a clk-domain register whose setup cycle ends while the pclk
   side does not see the clk domain out of reset ends in its first access cycle
   with ``apb_pslverr`` and has no effect. The pclk side sees the clk domain
-  out of reset from the third or fourth ``pclk`` edge after the clk domain's
-  synchronized reset has ended. An access
-  in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with
-  ``apb_pslverr``. That synchronizer is cleared only by ``rst_n``, so after
-  ``presetn`` alone a clk-domain access completes normally.
+  in reset from the third or fourth ``pclk`` edge after ``rst_n`` falls, and
+  out of reset again from the fifth or sixth ``pclk`` edge after the clk
+  domain's synchronized reset has ended. An access in the first ``pclk``
+  cycle after ``rst_n`` rises therefore ends with ``apb_pslverr``.
+  ``presetn`` does not change what the pclk side sees of the clk domain, so
+  after ``presetn`` alone a clk-domain access completes normally.
 - A write to CODER, TAP_A, TAP_B or CAL_DATA, and a read of CAL_DATA, while
   ``STATUS.LOAD_ACTIVE`` is 0 ends with ``apb_pslverr`` and has no effect.
 - A CODER write with a field outside its range (plan, section 3.6) ends with
@@ -191,8 +192,10 @@ has no reset value. The counters wrap.
   ends once all four have answered. Reads of them come from ``u_quad0``.
   CAL_DATA accesses and DROP reads go to the addressed partition only.
 - If the clk domain enters reset while a clk-domain access waits, the access
-  ends with ``apb_pslverr``. A write whose request had already reached the
-  clk side may have been carried out.
+  ends with ``apb_pslverr`` once the pclk side sees the reset. An access
+  whose acknowledge reaches the pclk side before then completes normally,
+  with the data read before the reset. A write that ends with
+  ``apb_pslverr`` in this way may still have been carried out.
 - After ``rst_n`` load mode is on, and the calibration memories, the
   coefficients and the coder parameters must be loaded again before
   CTRL.LOAD_MODE is cleared. A calibration access cut by the reset can have
@@ -233,9 +236,10 @@ resource. Each gives the outcome.
                                                spread over both SRAMs by address bit 0. A read and a
                                                write never meet on one address, because a bank is
                                                reused only after its last read.
-   APB access while the clk domain is in       Ends at once with ``apb_pslverr``, no effect. The
-   reset, and in its first cycle after         same holds until the pclk side sees the clk domain
-                                               out of reset (section 5.1).
+   APB access while the clk domain is in       Ends in its first access cycle with ``apb_pslverr``,
+   reset, and in its first cycle after         no effect, from the third or fourth ``pclk`` edge
+                                               after ``rst_n`` falls until the pclk side sees the
+                                               clk domain out of reset (section 5.1).
    APB access in the first pclk cycle after    ``apb_pready`` is low until the pclk domain's
    presetn rises                               synchronized reset has ended. The access then
                                                completes normally.
@@ -257,15 +261,18 @@ resource. Each gives the outcome.
                                                header whose marker is 0xA5 and whose event number is
                                                0. A receiver that was not reset finds that header by
                                                those fields, and discards the words before it.
-   ``rst_n`` during a calibration load         The access ends with ``apb_pslverr``. The addressed
-                                               word, or another, may be damaged, so load mode is on
-                                               after the reset and every table is loaded again.
+   ``rst_n`` during a calibration load         The access ends with ``apb_pslverr``, unless its
+                                               acknowledge reaches the pclk side before the pclk side
+                                               sees the reset (section 5.1). The addressed word, or
+                                               another, may be damaged, so load mode is on after the
+                                               reset and every table is loaded again.
    Timeout of a channel while its ADC sends    The late samples are dropped. The partition stays busy
                                                until its ADC inputs have been quiet for 256 cycles,
                                                so the next event cannot take them.
    ``rst_n`` pulse shorter than a pclk period  The pclk side sees the clk domain in reset, because
                                                its synchronizer is cleared by ``rst_n`` itself. A
-                                               waiting access ends with ``apb_pslverr``.
+                                               waiting access ends with ``apb_pslverr``, unless its
+                                               acknowledge comes first (section 5.1).
    ``presetn`` while a clk-side access runs    The clk side completes the access and does not answer
                                                it, since the request has fallen. The next request has
                                                the other tag, so it is never answered by the old

@@ -669,7 +669,8 @@ progress. The crossings are listed below.
                              held data and tag       held data and request
    clk acknowledge to pclk   four-phase handshake,   one clk period
                              held read data and tag
-   clk out-of-reset to pclk  two-flop synchronizer,  one clk period
+   clk out-of-reset to pclk  two-flop synchronizers  one clk period
+                             in series, the first
                              cleared by rst_n
    rst_n, presetn            reset synchronizers     asynchronous assert
    ========================  ======================  =========================
@@ -682,7 +683,10 @@ still high with the same tag when the access is done, so a request withdrawn
 by a reset of the pclk domain is never answered as the next one. The
 out-of-reset synchronizer in the pclk domain is cleared asynchronously by
 ``rst_n`` itself, so even a pulse of ``rst_n`` shorter than a ``pclk`` period
-is seen on the pclk side.
+is seen on the pclk side. That clear falls at any time against ``pclk``, so
+the flag passes a second synchronizer, without reset, before the transfer
+logic reads it. Every register of a transfer then takes the same value of it
+at the same edge.
 
 7.1 Resets
 ----------
@@ -693,8 +697,12 @@ asynchronously and are released through a two-flop synchronizer, which
 idle without a false transfer on the other side.
 
 While the clk domain is in reset, ``evt_ready``, ``m_axis_tvalid`` and
-``trig_out_valid`` are low, samples are ignored, and the pclk side ends every
-access to clk-domain registers at once with ``apb_pslverr``. The reset turns
+``trig_out_valid`` are low and samples are ignored. From the third or fourth
+``pclk`` edge after ``rst_n`` falls until it sees the clk domain out of reset
+again, the pclk side ends every access to clk-domain registers with
+``apb_pslverr``. An access whose acknowledge reaches the pclk side before
+then completes normally, with the data read before the reset (interface
+specification, section 5.1). The reset turns
 load mode on, so no event is taken until software has reloaded the
 calibration memories and cleared ``CTRL.LOAD_MODE`` (section 6). An event
 cut by ``rst_n`` is lost. Its late samples end before the next start can be
