@@ -824,32 +824,32 @@ The top's groups are given below, on the top's workload.
 
 .. table:: Clock gates of the top
 
-   ===========================  ==============================  =====  ===============================  ============
-   Gate                         Registers                       Bits   Enable, known in cycle t         W1 (mW)
-   ===========================  ==============================  =====  ===============================  ============
-   u_slice q, event gate        quad_ev_roi_start, _len, _bank  4x22   ev_start, register               6.49 for
-   u_slice q, load gate         quad_ld_write, _kind, _addr,    4x47   ld_valid, register               the four
-                                _wdata                                                                  slices
-   u_slice q, read-data gate    ld_rdata                        4x32   quad_ld_done, partition pin
-   u_slice q, entry gate i      entry[i], i = 0 to 3            16x69  quad_q_valid and write_ptr = i,
-                                                                       pin and register
-   u_asm, word gate             word, word_channel,             71     word_pop not 0, register         3.89
+   ===========================  ==============================  =======  ===============================  ============
+   Gate                         Registers                       Bits     Enable, known in cycle t         W1 (mW)
+   ===========================  ==============================  =======  ===============================  ============
+   u_slice q, event gate        quad_ev_roi_start, _len, _bank  4x22     ev_start, register               6.49 for
+   u_slice q, load gate         quad_ld_write, _kind, _addr,    4x47     ld_valid, register               the four
+                                _wdata                                                                    slices
+   u_slice q, read-data gate    ld_rdata                        4x32     quad_ld_done, partition pin
+   u_slice q, entry gate i      entry[i], i = 0 to 3            16x69    quad_q_valid and write_ptr = i,
+                                                                         pin and register
+   u_asm, word gate             word, word_channel,             71       word_pop not 0, register         3.89
                                 word_bank_low, word_feature,
                                 word_cut
-   u_asm, write gate            wr_sram, wr_addr, wr_data       74     word_valid, register             (with the
-   u_asm, channel gate          channel_words, channel_bank     96     word_valid, register             row above)
-   u_asm, header gate b         event_number, roi_start,        4x55   ev_start and ev_bank = b,
-                                roi_len, event_coder of bank b         registers
-   u_asm, count gate b          word_count, feature_seen,       4x105  word_valid and bank = b, or
-                                trunc_mask, total of bank b            ev_start and ev_bank = b
-   u_obuf, entry gate s, i      entry[s][i], 8 slots a buffer   16x73  arrive[s] and write_slot[s] =    5.02
-                                                                       i, registers
-   u_obuf, read-data gate s     rd_data s                       2x64   read[s] one cycle earlier, a     0.55
-                                                                       new register
-   u_axis, stage gates a, b, c  data registers of the read      17, 7, issue, a_valid, b_valid          1.98
+   u_asm, write gate            wr_sram, wr_addr, wr_data       74       word_valid, register             (with the
+   u_asm, channel gate          channel_words, channel_bank     96       word_valid, register             row above)
+   u_asm, header gate b         event_number, roi_start,        4x55     ev_start and ev_bank = b,
+                                roi_len, event_coder of bank b           registers
+   u_asm, count gate b          word_count, feature_seen,       4x105    word_valid and bank = b, or
+                                trunc_mask, total of bank b              ev_start and ev_bank = b
+   u_obuf, entry gate s, i      entry[s][i], 8 slots a buffer   16x73    arrive[s] and write_slot[s] =    5.02
+                                                                         i, registers
+   u_obuf, read-data gate s     rd_data s                       2x64     read[s] one cycle earlier, a     0.55
+                                                                         new register
+   u_axis, stage gates a, b, c  data registers of the read      17, 7,   issue, a_valid, b_valid          1.98
                                 pipeline's stages a, b, c       67
-   u_axis, entry gate i         entry[i] of the output FIFO     4x65   push and write_ptr = i
-   ===========================  ==============================  =====  ===============================  ============
+   u_axis, entry gate i         entry[i] of the output FIFO     4x65     push and write_ptr = i
+   ===========================  ==============================  =======  ===============================  ============
 
 The entry gates of the slices and of the posted writes open for every word
 that arrives at their slot, which contains the cycles in which the slot is
