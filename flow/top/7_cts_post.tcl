@@ -157,8 +157,9 @@ puts [join $lines "\n"]
 # register mean with a minimum output delay of 0, and an early stage
 # two leaves the north pins less hold than their own clock-to-output
 # delay. Each leaf net of the stage therefore gets buffers in front of
-# the stage's clock pins, until its earliest flop follows the mean by
-# the lag of the settings at slow and fast. The arrivals are midway
+# the stage's clock pins, until its earliest flop follows the mean of
+# the whole block, the partitions' registers included, by the lag of the
+# settings at slow and fast. The arrivals are midway
 # between early and late, as the port budgets count them.
 #
 # The arrivals are judged on a trial global route, whose wires put
@@ -170,6 +171,18 @@ proc clock_midpoint {pin corner} {
     return {}
   }
   return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+# A block's register count and mean register clock arrival, from the
+# file beside its view
+proc block_arrivals {lib} {
+  set file [open [regsub {\.lib$} $lib .latency]]
+  set text [read $file]
+  close $file
+  if {![regexp {registers\s+([0-9]+)} $text -> registers]} {
+    error "no register count beside $lib"
+  }
+  return [list $registers [block_latency $lib]]
 }
 
 proc clock_register_mean {clock corner} {
@@ -187,6 +200,20 @@ proc clock_register_mean {clock corner} {
   }
   if {$count == 0} {
     error "no register clocked by $clock"
+  }
+
+  # The port budgets count from the mean over every register of the
+  # block, so each partition's registers count too, at its clock pin's
+  # arrival plus the mean written beside its view of that corner.
+  set libs [block_libs $corner]
+  foreach partition [insts_of_master $::partition_master] {
+    lassign [clock_midpoint [$partition getName]/$::partition_clock_pin $corner] name arrival
+    if {$name ne $clock} {
+      continue
+    }
+    lassign [block_arrivals [lindex $libs 0]] registers mean
+    set sum [expr {$sum + $registers * ($arrival + $mean)}]
+    incr count $registers
   }
   return [expr {$sum / $count}]
 }

@@ -50,11 +50,13 @@ set pass_repeater_rows  3
 set stage_reset_pin     RESET_B
 
 # Stage two drives the north pins against a minimum output delay of 0
-# from the register mean, so its clock is held at least this lag behind
-# that mean at slow and fast, by buffers in front of its clock pins.
+# from the block's register mean, so its clock is held at least this lag
+# behind that mean at slow and fast, by buffers in front of its clock
+# pins. The partitions' registers put that mean about 80 ps after the
+# top's own at fast, which takes up to five buffers on a leaf.
 set pass_clock_lag_ns   0.0
 set pass_clock_buffer   sg13g2_buf_2
-set pass_clock_rounds   3
+set pass_clock_rounds   5
 
 # ------------------------------------------------------------------
 # Routing and grid
