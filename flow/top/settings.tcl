@@ -52,9 +52,10 @@ set stage_reset_pin     RESET_B
 # Stage two drives the north pins against a minimum output delay of 0
 # from the block's register mean, so its clock is held at least this lag
 # behind that mean at slow and fast, by buffers in front of its clock
-# pins. The partitions' registers put that mean about 80 ps after the
-# top's own at fast, which takes up to five buffers on a leaf.
-set pass_clock_lag_ns   0.0
+# pins. The lag allows for the trial route's estimate, which read the
+# stage 2 ps after the top's mean at fast where sign-off read it 133 ps
+# before (run G11), against about 150 ps of clock-to-output delay.
+set pass_clock_lag_ns   0.05
 set pass_clock_buffer   sg13g2_buf_2
 set pass_clock_rounds   5
 
