@@ -37,17 +37,65 @@ cycles sits behind a designed clock gate (plan, sections 7.3 to 7.5), and
 both levels carry spare cells (section 2.4). The ports, the register map
 and the event format are those of release 1.1.
 
-The design is not signed off (section 12). The figures of sections 2.4, 3,
-4, 6, 7, 10, 11.1 and 12 are those of release 2.0: run G10, a whole ``make
-signoff`` at commit ``7a17f0e`` in a fresh clone, which built both levels
-to GDS, ran the sign-off command on each and ran the project's own checks,
-the runs made on G10's databases: the hand-off views H7, the release bars
-X4, the kit's density rules D2 and the IR drop with the chip's feed points
-I3, and the power at a sustained rate U2, made on the databases of run G9
-(commit ``331c1e1``), which G10 repeated bit for bit. Layout figures come from the
-flow's final stage ``12_eco``. The other sections keep the figures of
-release 1.1 where they name its runs (G7 and the views of runs H3 and H4);
-the outlines, the pin map and the SRAMs are the same in both releases.
+Release 2.0.1 synchronizes the APB block's out-of-reset flag a second
+time in the ``pclk`` domain (interface specification, section 5.1), which
+adds two flops to the top, and holds the pass-through's second stage later
+in the clock tree. Its partition is that of release 2.0 bit for bit, and
+its top was laid out again. The ports, the pin map, the outlines and the
+SRAMs are unchanged, and so are the views of the partition.
+
+The design is not signed off (section 12). The figures of the top in
+section 1.1 are those of release 2.0.1: runs G11 and G12
+(``runs/signoff-07.rst``), which built both levels in a fresh clone, the
+top last at commit ``3fad221``, ran the sign-off command on each and ran
+the project's own checks, and the runs made on G12's databases, the
+hand-off views H8 and the IR drop with the chip's feed points I5. The
+figures of sections 2.4, 3, 4, 6, 7, 10, 11.1 and 12 are those of release
+2.0 where they name its runs: run G10, a whole ``make signoff`` at commit
+``7a17f0e`` in a fresh clone, the runs on G10's databases (the hand-off
+views H7, the release bars X4, the kit's density rules D2 and the feed
+points I3) and the power at a sustained rate U2 on the databases of run G9
+(commit ``331c1e1``), which G10 repeated bit for bit. They hold for the
+partition of release 2.0.1 as they stand, and for its top as section 1.1
+gives. Layout figures come from the flow's final stage ``12_eco``. The
+other sections keep the figures of release 1.1 where they name its runs
+(G7 and the views of runs H3 and H4).
+
+1.1 The top of release 2.0.1
+----------------------------
+
+The main figures of the top of release 2.0.1 are given below against those
+of release 2.0.
+
+.. table:: The top of release 2.0.1 (runs G12, H8 and I5) against release 2.0 (G10, H7 and I3)
+
+   ============================================  ======================  ======================
+   Figure                                        Release 2.0.1           Release 2.0
+   ============================================  ======================  ======================
+   Setup at slow, sign-off                       +1.822 ns               +1.590 ns
+   Hold at fast, sign-off                        +0.126 ns               +0.116 ns
+   Setup at slow, read-back of the views         +1.822 ns               +1.652 ns
+   Hold at fast, read-back of the views          +0.126 ns               +0.116 ns
+   Flat setup at slow, both levels               +0.819 ns               +0.819 ns
+   Flat hold at fast, both levels                +0.064 ns               +0.086 ns
+   clk mean register arrival, slow               3.083 ns                2.956 ns
+   clk mean register arrival, typ                2.014 ns                1.915 ns
+   clk mean register arrival, fast               1.397 ns                1.323 ns
+   pclk mean register arrival, slow              0.879 ns                1.182 ns
+   pclk registers and chain length               117                     115
+   Power, sign-off                               85.83 mW                85.70 mW
+   Power, top's own cells, top's workload        10.32 mW                10.18 mW
+   Power, whole block, top's workload            35.35 mW                35.21 mW
+   IR drop, whole length fed, VDD and VSS        0.069%, 0.078%          0.071%, 0.072%
+   IR drop, both ends fed, VDD and VSS           0.435%, 0.442%          0.434%, 0.441%
+   IR drop, west ends alone, VDD and VSS         1.305%, 1.301%          1.305%, 1.301%
+   ============================================  ======================  ======================
+
+The clock figures are those of the views' arrival files (H8 and H7). The
+``pclk`` tree of the top was built again with the two new flops and reaches
+its registers 0.30 ns earlier at slow. The partition's figures of every
+section are unchanged. The worst hold of the flat design now lies on the
+same outputs, at ``trig_out_data[17]`` with +0.064 ns (run C11).
 
 2. Outline and pins
 ===================
@@ -1057,32 +1105,32 @@ capturing clock by 37 ps (``runs/handoff-04.rst``).
 12. Open items
 ==============
 
-The items below are open at release 2.0, whose layouts are those of run G9
-(commit ``331c1e1``), which the whole sign-off run G10 (commit ``7a17f0e``)
-rebuilt bit for bit, with the views of run H7. The event rate at 2:1 is
-closed: the top's sign-off bench of G10 sustains one event every 110.08
-cycles on the workload, 118.00 on ``late_pulse`` and 114.12 on
-``late_early``, against at most 128, as in release 1.1.
+The items below are open at release 2.0.1, whose layouts are those of runs
+G11 (the partition, commit ``24b8068``) and G12 (the top, commit
+``3fad221``), with the views of run H8. The event rate at 2:1 is closed:
+the top's sign-off bench of G12 sustains one event every 110.08 cycles on
+the workload, 118.00 on ``late_pulse`` and 114.12 on ``late_early``,
+against at most 128, as in release 2.0.
 
 .. table:: Open items
 
    ==  ===========================================  =========================================
    #   Item                                         State
    ==  ===========================================  =========================================
-   1   Sign-off of both levels                      Run G10 gave OPEN at both levels. The
-                                                    partition is open on its mutant bar
-                                                    alone (item 2), with setup +1.006 ns,
-                                                    hold +0.112 ns, DRC and LVS clean and
-                                                    its power goal met. The top is open on
-                                                    its levels check alone (item 3), with
-                                                    setup +1.590 ns, hold +0.116 ns, DRC and
-                                                    LVS clean, and every electrical item
-                                                    and goal passed. Every project check
-                                                    passed, the power targets among them.
+   1   Sign-off of both levels                      Runs Q17 and T14 gave OPEN at both
+                                                    levels. The partition is open on its
+                                                    mutant bar alone (item 2), with setup
+                                                    +1.006 ns, hold +0.112 ns, DRC and LVS
+                                                    clean and its power goal met. The top
+                                                    is open on its levels check alone
+                                                    (item 3), with setup +1.822 ns,
+                                                    hold +0.126 ns, DRC and LVS clean,
+                                                    and every electrical item and goal
+                                                    passed. Every project check passed (run C11), the power targets among them.
                                                     Under the release bars (``signoff run
-                                                    --release``, run X4) both levels fail
-                                                    on those two items alone, as release
-                                                    1.1 did (run X3).
+                                                    --release``, run X4 on release 2.0)
+                                                    both levels failed on those two items
+                                                    alone.
    2   Mutant bar of the partition                  25 of 30 mutants caught (83.3%, bar
                                                     85%) by the partition's own testbench
                                                     on the RTL of release 2.0, whose clock

@@ -118,6 +118,24 @@ until the run reaches the stage that gives them.
    W2   7a17f0e  power by part of G10      both      -       -       -        -         -    -              ``power-02.rst``
    G10  7a17f0e  make signoff, clean, 2.0  all       +1.006  0       +0.112   -         0    -              ``signoff-06.rst``
    Y2   331c1e1  equivalence to the RTL    both      -       -       -        -         -    -              ``signoff-06.rst``
+   N1   0a30039  crossings narrowed, FAIL  wfc_top   -       -       -        -         -    -              ``signoff-07.rst``
+   N2   24b8068  crossings, narrowed       wfc_top   -       -       -        -         -    -              ``signoff-07.rst``
+   L14  24b8068  routed, ECO, GDS (G11)    wfc_quad  +1.108  0       +0.100   -         0    80,962 (3)     ``signoff-07.rst``
+   Q17  24b8068  sign-off of L14, OPEN     wfc_quad  +1.006  0       +0.112   -         0    25,770 (4)     ``signoff-07.rst``
+   R15  24b8068  routed, ECO, GDS (G11)    wfc_top   +1.857  0       +0.083   -         0    139,548 (3)    ``signoff-07.rst``
+   T13  24b8068  sign-off of R15, OPEN     wfc_top   +1.770  0       +0.122   -         0    17,480 (4)     ``signoff-07.rst``
+   C10  24b8068  project checks, FAIL      both      +0.819  -       -0.014   -         -    -              ``signoff-07.rst``
+   G11  24b8068  make signoff clean, FAIL  all       +1.006  0       +0.112   -         0    -              ``signoff-07.rst``
+   Y3   24b8068  equivalence to the RTL    both      -       -       -        -         -    -              ``signoff-07.rst``
+   A5   24b8068  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-07.rst``
+   R16  3fad221  routed from CTS (G12)     wfc_top   +1.921  0       +0.101   -         0    139,564 (3)    ``signoff-07.rst``
+   T14  3fad221  sign-off of R16, OPEN     wfc_top   +1.822  0       +0.126   -         0    17,480 (4)     ``signoff-07.rst``
+   C11  3fad221  project checks (G12)      both      +0.819  -       +0.064   -         -    -              ``signoff-07.rst``
+   W3   3fad221  power by part of G12      both      -       -       -        -         -    -              ``signoff-07.rst``
+   G12  3fad221  top from CTS, OPEN        all       +1.006  0       +0.112   -         0    -              ``signoff-07.rst``
+   H8   3fad221  hand-off views, 2.0.1     both      -       -       -        -         -    -              ``signoff-07.rst``
+   A6   3fad221  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-07.rst``
+   I5   3fad221  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-07.rst``
    H7   7a17f0e  hand-off views, 2.0       both      +1.006  -       +0.112   -         -    -              ``signoff-06.rst``
    X4   7a17f0e  release bars, 2.0, FAIL   both      -       -       -        -         0    -              ``signoff-06.rst``
    I3   7a17f0e  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-06.rst``
@@ -218,3 +236,15 @@ of release 2.0 and reads them back, with the worst slacks of that read-back
 over both levels, X4 runs the release bars, I3 the IR check with the supply
 fed at the straps' ends, and D2 the DRC with the kit's density rules, whose
 entry (6) is read as for D1.
+
+Release 2.0.1 synchronizes the APB block's out-of-reset flag again in the
+``pclk`` domain (``runs/signoff-07.rst``). N1 runs the crossing check of the
+top with the narrowed configuration on the routed top of ``0a30039`` (the
+same DEF as G10's), and N2 on that of ``24b8068``. G11 is a whole ``make
+signoff`` of ``24b8068`` in a fresh clone, with L14 and R15 the flow's own
+slacks of the ECO stage, Q17 and T13 the sign-off command's and C10 the
+project's checks, which failed on the flat hold at fast. Y3 and A5 were
+made on G11's databases. G12 lays the top out again in G11's clone from its
+clock tree stage at ``3fad221``, with R16 the flow's slacks, T14 the
+sign-off command's, C11 the project's checks and W3 the breakdown. H8, A6
+and I5 were made on G12's databases.
