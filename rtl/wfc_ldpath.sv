@@ -7,6 +7,7 @@ module wfc_ldpath
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 pclk_rst_n,
 
   // Request from the pclk domain, held while cross_req is high
   input  logic                 cross_req,
@@ -253,9 +254,6 @@ module wfc_ldpath
       pending       <= '0;
       ld_valid      <= '0;
       cross_ack     <= 1'b0;
-      cross_ack_tag <= 1'b0;
-      cross_error   <= 1'b0;
-      cross_rdata   <= '0;
       load_mode     <= 1'b1;
       coder         <= CODER_RESET;
     end else begin
@@ -266,14 +264,11 @@ module wfc_ldpath
       case (state)
         LOAD_IDLE: begin
           if (take) begin
-            armed         <= 1'b0;
-            cross_ack_tag <= cross_tag;
-            state         <= LOAD_TAKE;
+            armed <= 1'b0;
+            state <= LOAD_TAKE;
           end
         end
         LOAD_TAKE: begin
-          cross_error <= refused;
-          cross_rdata <= (req_write || refused) ? 32'd0 : local_data;
           if (!refused && is_ctrl && req_write) begin
             load_mode <= req_wdata[0];
           end
@@ -293,9 +288,6 @@ module wfc_ldpath
         end
         LOAD_WAIT: begin
           pending <= remaining;
-          if (ld_done != '0 && !ld_write) begin
-            cross_rdata <= done_data & read_mask(ld_kind);
-          end
           if (remaining == '0) begin
             if (wanted) begin
               state     <= LOAD_ACK;
@@ -312,6 +304,35 @@ module wfc_ldpath
           end
         end
       endcase
+    end
+  end
+
+  // The pclk side takes the answer for up to three of its edges after
+  // cross_ack has fallen, also when rst_n has cleared cross_ack. The read
+  // data and error therefore have no reset, and change only while the
+  // request is high and the acknowledge low.
+  always_ff @(posedge clk) begin
+    if (state == LOAD_TAKE) begin
+      cross_error <= refused;
+      cross_rdata <= (req_write || refused) ? 32'd0 : local_data;
+    end else if (state == LOAD_WAIT && ld_done != '0 && !ld_write) begin
+      cross_rdata <= done_data & read_mask(ld_kind);
+    end
+  end
+
+  // The tag is also read before every request, so it holds through a
+  // reset of either domain alone. It is cleared only while both are in
+  // reset, when neither side reads it, which gives it a known value after
+  // power-up.
+  logic tag_rst_n;
+
+  assign tag_rst_n = rst_n || pclk_rst_n;
+
+  always_ff @(posedge clk or negedge tag_rst_n) begin
+    if (!tag_rst_n) begin
+      cross_ack_tag <= 1'b0;
+    end else if (take) begin
+      cross_ack_tag <= cross_tag;
     end
   end
 

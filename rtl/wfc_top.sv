@@ -656,6 +656,7 @@ module wfc_top
   wfc_ldpath u_ldpath (
     .clk           (clk),
     .rst_n         (rst_clk_n),
+    .pclk_rst_n    (rst_pclk_n),
     .cross_req     (cross_req),
     .cross_tag     (cross_tag),
     .cross_write   (cross_write),
