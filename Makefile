@@ -49,7 +49,7 @@ TESTS       = $(sort $(basename $(notdir $(wildcard tests/cases/*.cmd))))
 QUAD_TESTS  = $(sort $(basename $(notdir $(wildcard tests/cases/quad/*.cmd))))
 
 .PHONY: cases sim sim-sky130 sim-quad sim-quad-sky130 synth-quad synth-top synth equiv equiv-quad equiv-top \
-        lint early check
+        lint early check sim-apb-reset
 
 # ------------------------------------------------------------------
 # Test cases from the reference model
@@ -150,7 +150,7 @@ gate_totals = @awk -F': ' '/^wfc_cg: / { \
 	    if (gates == 0) { print "no gate summary in the logs"; exit 1 } \
 	    if (idle) { printf "%d gates never opened\n", idle; exit 1 } }' $(1)
 
-sim: sim-quad build/sim/ihp/Vwfc_tb
+sim: sim-quad sim-apb-reset build/sim/ihp/Vwfc_tb
 	$(call run_bench,build/sim/ihp/Vwfc_tb,$(TESTS))
 	$(call gate_totals,$(TESTS:%=build/sim/ihp/%.log))
 
@@ -165,6 +165,29 @@ sim-quad: build/sim/quad-ihp/Vwfc_quad_tb
 sim-quad-sky130: build/sim/quad-sky130/Vwfc_quad_tb
 	$(call run_bench,$<,$(QUAD_TESTS))
 	$(call gate_totals,$(QUAD_TESTS:%=build/sim/quad-sky130/%.log))
+
+# ------------------------------------------------------------------
+# APB accesses cut by rst_n, in four states
+# ------------------------------------------------------------------
+
+# The simulator compiles and runs in one step, so the bench runs on every
+# call. A run passes when it exits 0 and prints BENCH PASS.
+APB_RESET_DIR   := build/sim/apb-reset
+APB_RESET_BENCH := tb/wfc_apb_reset_tb.sv
+APB_RESET_RUN   := $(subst {top},wfc_apb_reset_tb,$(subst {files},$(APB_RESET_DIR)/files.f, \
+                   $(subst {plusargs},,$(SIM_BATCH))))
+
+sim-apb-reset: build/sim/models/ihp_clock_gate.v
+	@mkdir -p $(APB_RESET_DIR)
+	@printf '%s\n' $(IHP_MODELS) $(TOP_RTL) $(APB_RESET_BENCH) > $(APB_RESET_DIR)/files.f
+	@timeout 1800 $(APB_RESET_RUN) > $(APB_RESET_DIR)/run.log 2>&1; status=$$?; \
+	grep '^SUMMARY\|^FAILED' $(APB_RESET_DIR)/run.log | head -n 40; \
+	if [ $$status = 0 ] && grep -qx 'BENCH PASS' $(APB_RESET_DIR)/run.log && \
+	   ! grep -q 'BENCH FAIL' $(APB_RESET_DIR)/run.log; then \
+	  echo "PASS  apb_reset"; \
+	else \
+	  echo "FAIL  apb_reset  ($(APB_RESET_DIR)/run.log, exit $$status)"; exit 1; \
+	fi
 
 # The gate checks against copies of the RTL with one gate enable forced
 .PHONY: sim-gates-bad
