@@ -148,6 +148,17 @@ from   = ["presetn"]
 modes  = ["func"]
 reason = "pclk-domain reset, asserted asynchronously and released through its reset synchronizer"
 
+# The acknowledge's tag is cleared by the OR of both domains' synchronized
+# resets, so only while both are in reset. No register of either domain
+# reads it then, and while the clk domain is in reset its next state equals
+# its value, so the release from pclk needs no synchronizer.
+[[crossing]]
+scheme = "other"
+from   = ["u_rst_pclk.u_sync.sync_second"]
+to     = ["u_ldpath.cross_ack_tag"]
+modes  = ["func"]
+reason = "clears the tag only while the clk domain is also in reset, when neither domain reads it; its next state then equals its value, so the asynchronous release changes nothing"
+
 # APB handshake: the request and its held fields go from pclk to clk.
 [[crossing]]
 scheme = "synchroniser"
@@ -168,7 +179,7 @@ reason = "four-phase acknowledge, held until the request falls"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ldpath.cross_ack_tag", "u_ldpath.cross_rdata", "u_ldpath.cross_error"]
-reason = "tag, read data and error, held while the acknowledge is high and read only behind the synchronized acknowledge; the tag also holds while the acknowledge is low, when the pclk side reads it before raising a request"
+reason = "tag, read data and error, which change only while the request is high and the acknowledge low, hold through rst_n and are read only behind the synchronized acknowledge; the tag also holds while the acknowledge is low, when the pclk side reads it before raising a request"
 
 # Out-of-reset flag of the clk domain
 [[crossing]]
