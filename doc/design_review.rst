@@ -63,7 +63,7 @@ after their ``+test`` plusarg, and model tests are in ``model/test_model.py``.
      - high
      - The pclk side could not see a clk-domain reset, so APB hung.
      - Synchronized out-of-reset flag to pclk, ``apb_pslverr`` while the clk domain is in reset, load mode only in the clk domain.
-     - Runs ``reset_clk`` (APB during a long ``rst_n``) and ``reset_apb`` (access in the first pclk cycle after reset).
+     - Runs ``reset_clk`` (APB during a long ``rst_n``) and ``reset_apb`` (access in the first pclk cycle after reset), and the bench of ``make sim-apb-reset`` (``rst_n`` falling in 2.5 ns steps across a CODER read and a refused CODER write, with both tags).
    * - DR-09
      - medium
      - The fit window reached outside the ROI, and a ROI shorter than ``FIT_TAPS`` never closed its window.

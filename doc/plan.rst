@@ -681,6 +681,11 @@ takes only an acknowledge with its own tag, and raises a new request only
 once the acknowledge is low. The clk side answers a request only if it is
 still high with the same tag when the access is done, so a request withdrawn
 by a reset of the pclk domain is never answered as the next one. The
+acknowledge's read data, error and tag change only while a request is high
+and its acknowledge low, and keep their values through ``rst_n``, because the
+pclk side takes them for up to three of its edges after the acknowledge has
+fallen, also when ``rst_n`` has cleared it. The tag is cleared only while
+both domains are in reset, which gives it a known value after power-up. The
 out-of-reset synchronizer in the pclk domain is cleared asynchronously by
 ``rst_n`` itself, so even a pulse of ``rst_n`` shorter than a ``pclk`` period
 is seen on the pclk side. That clear falls at any time against ``pclk``, so
