@@ -41,15 +41,18 @@ Release 2.0.1 synchronizes the APB block's out-of-reset flag a second
 time in the ``pclk`` domain (interface specification, section 5.1), which
 adds two flops to the top, and holds the pass-through's second stage later
 in the clock tree. Its partition is that of release 2.0 bit for bit, and
-its top was laid out again. The ports, the pin map, the outlines and the
-SRAMs are unchanged, and so are the views of the partition.
+its top was laid out again. Release 2.0.2 holds the answer of a clk-domain
+access, its read data, error and tag, through ``rst_n`` until the ``pclk``
+side has taken it (section 5), and its top was laid out again. In both, the
+ports, the pin map, the outlines and the SRAMs are unchanged, and so are
+the views of the partition.
 
 The design is not signed off (section 12). The figures of the top in
-section 1.1 are those of release 2.0.1: runs G11 and G12
-(``runs/signoff-07.rst``), which built both levels in a fresh clone, the
-top last at commit ``3fad221``, ran the sign-off command on each and ran
-the project's own checks, and the runs made on G12's databases, the
-hand-off views H8 and the IR drop with the chip's feed points I5. The
+section 1.1 are those of release 2.0.2: run G13 (``runs/signoff-08.rst``),
+which built both levels in a fresh clone at commit ``dc7be90``, ran the
+sign-off command on each and ran the project's own checks, and the runs
+made on G13's databases, the hand-off views H9 and the IR drop with the
+chip's feed points I6. The
 figures of sections 2.4, 3, 4, 6, 7, 10, 11.1 and 12 are those of release
 2.0 where they name its runs: run G10, a whole ``make signoff`` at commit
 ``7a17f0e`` in a fresh clone, the runs on G10's databases (the hand-off
@@ -61,41 +64,43 @@ gives. Layout figures come from the flow's final stage ``12_eco``. The
 other sections keep the figures of release 1.1 where they name its runs
 (G7 and the views of runs H3 and H4).
 
-1.1 The top of release 2.0.1
+1.1 The top of release 2.0.2
 ----------------------------
 
-The main figures of the top of release 2.0.1 are given below against those
-of release 2.0.
+The main figures of the top of release 2.0.2 are given below against those
+of release 2.0.1.
 
-.. table:: The top of release 2.0.1 (runs G12, H8 and I5) against release 2.0 (G10, H7 and I3)
+.. table:: The top of release 2.0.2 (runs G13, H9 and I6) against release 2.0.1 (G12, H8 and I5)
 
    ============================================  ======================  ======================
-   Figure                                        Release 2.0.1           Release 2.0
+   Figure                                        Release 2.0.2           Release 2.0.1
    ============================================  ======================  ======================
-   Setup at slow, sign-off                       +1.822 ns               +1.590 ns
-   Hold at fast, sign-off                        +0.126 ns               +0.116 ns
-   Setup at slow, read-back of the views         +1.822 ns               +1.652 ns
-   Hold at fast, read-back of the views          +0.126 ns               +0.116 ns
+   Setup at slow, sign-off                       +1.312 ns               +1.822 ns
+   Hold at fast, sign-off                        +0.122 ns               +0.126 ns
+   Setup at slow, read-back of the views         +1.312 ns               +1.822 ns
+   Hold at fast, read-back of the views          +0.122 ns               +0.126 ns
    Flat setup at slow, both levels               +0.819 ns               +0.819 ns
-   Flat hold at fast, both levels                +0.064 ns               +0.086 ns
-   clk mean register arrival, slow               3.083 ns                2.956 ns
-   clk mean register arrival, typ                2.014 ns                1.915 ns
-   clk mean register arrival, fast               1.397 ns                1.323 ns
-   pclk mean register arrival, slow              0.879 ns                1.182 ns
-   pclk registers and chain length               117                     115
-   Power, sign-off                               85.83 mW                85.70 mW
-   Power, top's own cells, top's workload        10.32 mW                10.18 mW
-   Power, whole block, top's workload            35.35 mW                35.21 mW
-   IR drop, whole length fed, VDD and VSS        0.069%, 0.078%          0.071%, 0.072%
-   IR drop, both ends fed, VDD and VSS           0.435%, 0.442%          0.434%, 0.441%
-   IR drop, west ends alone, VDD and VSS         1.305%, 1.301%          1.305%, 1.301%
+   Flat hold at fast, both levels                +0.047 ns               +0.064 ns
+   clk mean register arrival, slow               3.287 ns                3.083 ns
+   clk mean register arrival, typ                2.110 ns                2.014 ns
+   clk mean register arrival, fast               1.436 ns                1.397 ns
+   pclk mean register arrival, slow              0.596 ns                0.879 ns
+   pclk registers and chain length               117                     117
+   Power, sign-off                               85.45 mW                85.83 mW
+   Power, top's own cells, top's workload        9.93 mW                 10.32 mW
+   Power, whole block, top's workload            34.96 mW                35.35 mW
+   IR drop, whole length fed, VDD and VSS        0.070%, 0.078%          0.069%, 0.078%
+   IR drop, both ends fed, VDD and VSS           0.437%, 0.442%          0.435%, 0.442%
+   IR drop, west ends alone, VDD and VSS         1.329%, 1.335%          1.305%, 1.301%
    ============================================  ======================  ======================
 
-The clock figures are those of the views' arrival files (H8 and H7). The
-``pclk`` tree of the top was built again with the two new flops and reaches
-its registers 0.30 ns earlier at slow. The partition's figures of every
-section are unchanged. The worst hold of the flat design now lies on the
-same outputs, at ``trig_out_data[17]`` with +0.064 ns (run C11).
+The clock figures are those of the views' arrival files (H9 and H8). The
+top's trees were built again, and the chip balances its clocks against the
+arrival files of the views that it takes (section 4). The partition's
+figures of every section are unchanged. The worst setup of the top at slow
+now lies on the read data of the APB handshake, from ``u_slice0.ld_done``
+to ``u_ldpath.cross_rdata[7]``, and the worst hold of the flat design at
+fast on ``evt_roi_len[1]``, +0.047 ns against its port budget (run C12).
 
 2. Outline and pins
 ===================
@@ -472,6 +477,14 @@ the plan, section 4.1). The guard relies on the ADC rules of the interface
 specification, section 3: samples only after a start was taken, and gaps of
 at most 250 cycles within an event. A ``presetn`` alone leaves the ``clk``
 domain, its load mode and its tables unchanged.
+
+A clk-domain access that ``rst_n`` cuts ends with ``apb_pslverr``, or,
+where its acknowledge reached the ``pclk`` side before the reset was seen,
+normally with the data read before the reset (interface specification,
+section 5.1). A write refused before the reset still ends with
+``apb_pslverr``. The reset returns the clk domain's registers to their
+reset values in any case, so software follows the sequence above again
+after it.
 
 6. Port budgets
 ===============
@@ -1105,10 +1118,9 @@ capturing clock by 37 ps (``runs/handoff-04.rst``).
 12. Open items
 ==============
 
-The items below are open at release 2.0.1, whose layouts are those of runs
-G11 (the partition, commit ``24b8068``) and G12 (the top, commit
-``3fad221``), with the views of run H8. The event rate at 2:1 is closed:
-the top's sign-off bench of G12 sustains one event every 110.08 cycles on
+The items below are open at release 2.0.2, whose layouts are those of run
+G13 (commit ``dc7be90``), with the views of run H9. The event rate at 2:1
+is closed: the top's sign-off bench of G13 sustains one event every 110.08 cycles on
 the workload, 118.00 on ``late_pulse`` and 114.12 on ``late_early``,
 against at most 128, as in release 2.0.
 
@@ -1117,16 +1129,16 @@ against at most 128, as in release 2.0.
    ==  ===========================================  =========================================
    #   Item                                         State
    ==  ===========================================  =========================================
-   1   Sign-off of both levels                      Runs Q17 and T14 gave OPEN at both
+   1   Sign-off of both levels                      Runs Q18 and T15 gave OPEN at both
                                                     levels. The partition is open on its
                                                     mutant bar alone (item 2), with setup
                                                     +1.006 ns, hold +0.112 ns, DRC and LVS
                                                     clean and its power goal met. The top
                                                     is open on its levels check alone
-                                                    (item 3), with setup +1.822 ns,
-                                                    hold +0.126 ns, DRC and LVS clean,
+                                                    (item 3), with setup +1.312 ns,
+                                                    hold +0.122 ns, DRC and LVS clean,
                                                     and every electrical item and goal
-                                                    passed. Every project check passed (run C11), the power targets among them.
+                                                    passed. Every project check passed (run C12), the power targets among them.
                                                     Under the release bars (``signoff run
                                                     --release``, run X4 on release 2.0)
                                                     both levels failed on those two items
@@ -1149,14 +1161,14 @@ against at most 128, as in release 2.0.
                                                     the divider's dividend (18), and the
                                                     lost reset of channel 2's peak finder
                                                     cell widths (25). The top's draw passes
-                                                    (30 of 30).
+                                                    (29 of 30, bar 26).
    3   Levels check of the top                      Follows the partition's verdict, so it
                                                     stays open with item 2.
    4   Static IR drop with the chip's feed points   Fed at both ends of every TopMetal2
-                                                    strap, the top of release 2.0 drops
-                                                    0.434% on VDD and 0.441% on VSS, within
-                                                    its 1% (run I3). Fed at the west ends
-                                                    alone it drops 1.305% and 1.301% (2.165%
+                                                    strap, the top of release 2.0.2 drops
+                                                    0.437% on VDD and 0.442% on VSS, within
+                                                    its 1% (run I6). Fed at the west ends
+                                                    alone it drops 1.329% and 1.335% (2.165%
                                                     and 1.993% in release 1.1, run I1), so
                                                     the chip must join both ends (section
                                                     3.2). The chip's own grid is not
@@ -1175,7 +1187,7 @@ against at most 128, as in release 2.0.
                                                     equivalence job proves the synthesized
                                                     netlists of both levels equal to the
                                                     RTL at every output and macro pin after
-                                                    reset (run Y2), and  sign-off proves the
+                                                    reset (run Y4), and sign-off proves the
                                                     final netlist equal to the synthesized
                                                     one for every register.
    7   Power figures                                The top's figure adds the partitions

@@ -136,6 +136,20 @@ until the run reaches the stage that gives them.
    H8   3fad221  hand-off views, 2.0.1     both      -       -       -        -         -    -              ``signoff-07.rst``
    A6   3fad221  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-07.rst``
    I5   3fad221  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-07.rst``
+   V2   f614aed  APB reset bench, FAIL     wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
+   V3   dc7be90  APB reset bench           wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
+   N3   dc7be90  crossings, old entries    wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
+   L15  dc7be90  routed, ECO, GDS (G13)    wfc_quad  +1.108  0       +0.100   -         0    80,962 (3)     ``signoff-08.rst``
+   Q18  dc7be90  sign-off of L15, OPEN     wfc_quad  +1.006  0       +0.112   -         0    25,770 (4)     ``signoff-08.rst``
+   R17  dc7be90  routed, ECO, GDS (G13)    wfc_top   +1.644  0       +0.100   -         0    139,204 (3)    ``signoff-08.rst``
+   T15  dc7be90  sign-off of R17, OPEN     wfc_top   +1.312  0       +0.122   -         0    17,541 (4)     ``signoff-08.rst``
+   C12  dc7be90  project checks (G13)      both      +0.819  -       +0.047   -         -    -              ``signoff-08.rst``
+   W4   dc7be90  power by part of G13      both      -       -       -        -         -    -              ``signoff-08.rst``
+   G13  dc7be90  make signoff clean, OPEN  all       +1.006  0       +0.112   -         0    -              ``signoff-08.rst``
+   Y4   dc7be90  equivalence to the RTL    both      -       -       -        -         -    -              ``signoff-08.rst``
+   H9   dc7be90  hand-off views, 2.0.2     both      -       -       -        -         -    -              ``signoff-08.rst``
+   A7   dc7be90  stricter antenna deck     both      -       -       -        -         0    -              ``signoff-08.rst``
+   I6   dc7be90  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
    H7   7a17f0e  hand-off views, 2.0       both      +1.006  -       +0.112   -         -    -              ``signoff-06.rst``
    X4   7a17f0e  release bars, 2.0, FAIL   both      -       -       -        -         0    -              ``signoff-06.rst``
    I3   7a17f0e  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-06.rst``
@@ -248,3 +262,13 @@ made on G11's databases. G12 lays the top out again in G11's clone from its
 clock tree stage at ``3fad221``, with R16 the flow's slacks, T14 the
 sign-off command's, C11 the project's checks and W3 the breakdown. H8, A6
 and I5 were made on G12's databases.
+
+Release 2.0.2 holds the answer of the APB handshake through ``rst_n``
+(``runs/signoff-08.rst``). V2 runs the APB reset bench of ``e545277`` on
+the RTL of release 2.0.1 (``f614aed``), where it fails, and V3 is ``make
+sim`` on ``dc7be90``. N3 runs the top's crossing check with the
+configuration of ``70cce56``, which lacks the entry for the tag's new
+clear, on G13's routed top. G13 is a whole ``make signoff`` of ``dc7be90``
+in a fresh clone, with L15 and R17 the flow's own slacks of the ECO stage,
+Q18 and T15 the sign-off command's, C12 the project's checks and W4 the
+breakdown. Y4, H9, A7 and I6 were made on G13's databases.

@@ -13,16 +13,16 @@ wfc_quad,timed_endpoints,27386
 wfc_quad,wire_length_um,1.89167e+06
 wfc_top,bench_compression_ratio,2.02
 wfc_top,bench_event_cycles,110.08
-wfc_top,cell_area_um2,521393
+wfc_top,cell_area_um2,514257
 wfc_top,core_area_um2,9.29524e+06
 wfc_top,die_area_um2,9.34077e+06
-wfc_top,excepted_endpoints,2114
+wfc_top,excepted_endpoints,2050
 wfc_top,exceptions,8
-wfc_top,hold_slack_ns,0.125622
+wfc_top,hold_slack_ns,0.121781
 wfc_top,max_delays_ns,49.71
 wfc_top,period_ns,9.71
-wfc_top,power_mw,85.8332
-wfc_top,setup_slack_ns,1.82194
-wfc_top,synth_cells,19370
-wfc_top,timed_endpoints,23232
-wfc_top,wire_length_um,3.10699e+06
+wfc_top,power_mw,85.4464
+wfc_top,setup_slack_ns,1.31195
+wfc_top,synth_cells,19371
+wfc_top,timed_endpoints,23166
+wfc_top,wire_length_um,3.09986e+06
