@@ -167,6 +167,111 @@ module wfc_apb_reset_tb;
   endfunction
 
   // ----------------------------------------------------------------
+  // Held answer monitor
+  // ----------------------------------------------------------------
+
+  // Reads at posedge clk see the values from before this edge's updates,
+  // so a change is judged by the state, cross_ack and take of the edge
+  // before, and a change of the tag also by a time with both synchronized
+  // resets low since then.
+  localparam int         HELD_REGISTERS = 3;
+  localparam int         HELD_RDATA     = 0;
+  localparam int         HELD_ERROR     = 1;
+  localparam int         HELD_TAG       = 2;
+  localparam int         HELD_LINES     = 20;
+  localparam logic [1:0] LOAD_TAKE      = 2'd1;
+  localparam logic [1:0] LOAD_WAIT      = 2'd2;
+
+  string       held_names    [HELD_REGISTERS] = '{"cross_rdata", "cross_error", "cross_ack_tag"};
+  logic [31:0] held_now      [HELD_REGISTERS];
+  logic [31:0] held_before   [HELD_REGISTERS];
+  bit          held_tracking [HELD_REGISTERS];
+  int          held_changes  [HELD_REGISTERS];
+  int          held_broken   = 0;
+  string       held_trial    = "first reset";
+  logic [1:0]  state_before  = 'x;
+  logic        ack_before    = 1'bx;
+  logic        take_before   = 1'bx;
+  bit          reset_seen    = 1'b0;
+  bit          both_in_reset = 1'b0;
+
+  function automatic bit both_resets_low();
+    return dut.rst_clk_n === 1'b0 && dut.rst_pclk_n === 1'b0;
+  endfunction
+
+  function automatic string held_value(int index, logic [31:0] value);
+    return index == HELD_RDATA ? $sformatf("%08h", value) : $sformatf("%b", value[0]);
+  endfunction
+
+  function automatic void held_break(int index, string reason);
+    held_broken++;
+    if (held_broken <= HELD_LINES)
+      failures.push_back($sformatf("held answer at %0.3f ns (%s): %s %s -> %s %s", $realtime, held_trial,
+                                   held_names[index], held_value(index, held_before[index]),
+                                   held_value(index, held_now[index]), reason));
+  endfunction
+
+  // Resets between the edges
+  always @(dut.rst_clk_n or dut.rst_pclk_n) begin
+    if (dut.rst_clk_n === 1'b0)
+      reset_seen = 1'b1;
+    if (both_resets_low())
+      both_in_reset = 1'b1;
+  end
+
+  // Each register is followed from its first known value after the first
+  // reset. The read data and error have no reset, so they become known with
+  // the first request.
+  always @(posedge clk) begin
+    bit allowed;
+
+    held_now[HELD_RDATA] = dut.u_ldpath.cross_rdata;
+    held_now[HELD_ERROR] = 32'(dut.u_ldpath.cross_error);
+    held_now[HELD_TAG]   = 32'(dut.u_ldpath.cross_ack_tag);
+
+    for (int i = 0; i < HELD_REGISTERS; i++) begin
+      if (!held_tracking[i])
+        held_tracking[i] = reset_seen && !$isunknown(held_now[i]);
+      else if ($isunknown(held_now[i])) begin
+        if (!$isunknown(held_before[i]))
+          held_break(i, "unknown");
+      end
+      else if (!$isunknown(held_before[i]) && held_now[i] !== held_before[i]) begin
+        held_changes[i]++;
+        if (i == HELD_TAG) begin
+          allowed = take_before === 1'b1 || both_in_reset || both_resets_low();
+          if (!allowed)
+            held_break(i, $sformatf("after take %b, without both resets low", take_before));
+        end
+        else begin
+          allowed = (state_before === LOAD_TAKE || state_before === LOAD_WAIT) && ack_before === 1'b0;
+          if (!allowed)
+            held_break(i, $sformatf("after state %0d, cross_ack %b", state_before, ack_before));
+        end
+      end
+      held_before[i] = held_now[i];
+    end
+
+    state_before  = dut.u_ldpath.state;
+    ack_before    = dut.u_ldpath.cross_ack;
+    take_before   = dut.u_ldpath.take;
+    both_in_reset = both_resets_low();
+  end
+
+  // A register that never changed was never checked.
+  function automatic void held_summary();
+    $display("SUMMARY held answer: %0d changes of %s, %0d of %s and %0d of %s judged, %0d broke the rules",
+             held_changes[HELD_RDATA], held_names[HELD_RDATA], held_changes[HELD_ERROR], held_names[HELD_ERROR],
+             held_changes[HELD_TAG], held_names[HELD_TAG], held_broken);
+    if (held_broken > HELD_LINES)
+      failures.push_back($sformatf("held answer: %0d more broken rules not listed", held_broken - HELD_LINES));
+    for (int i = 0; i < HELD_REGISTERS; i++) begin
+      if (held_changes[i] == 0)
+        failures.push_back($sformatf("held answer: no change of %s judged", held_names[i]));
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
   // APB transfers
   // ----------------------------------------------------------------
 
@@ -341,6 +446,7 @@ module wfc_apb_reset_tb;
     string trial;
 
     trial = $sformatf("reference %s %s", kind_name(kind), parity_name(parity));
+    held_trial = trial;
     problems = "";
     prologue(parity);
     access_under_test(kind, result);
@@ -371,6 +477,7 @@ module wfc_apb_reset_tb;
     string trial;
 
     trial = $sformatf("%s %s %s %+0.1f ns", kind_name(kind), parity_name(parity), length_name(length), offset);
+    held_trial = trial;
     problems = "";
     prologue(parity);
 
@@ -470,6 +577,7 @@ module wfc_apb_reset_tb;
     end
     $display("SUMMARY %0d of %0d trials and %0d of %0d references run, longest access %0d pclk cycles",
              trials_run, TRIALS, references_run, KINDS * PARITIES, longest_cycles);
+    held_summary();
 
     if (trials_run != TRIALS || references_run != KINDS * PARITIES)
       failures.push_back($sformatf("%0d trials and %0d references run, %0d and %0d expected", trials_run,
