@@ -138,6 +138,8 @@ until the run reaches the stage that gives them.
    I5   3fad221  IR fed at strap ends      wfc_top   -       -       -        -         -    -              ``signoff-07.rst``
    V2   f614aed  APB reset bench, FAIL     wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
    V3   dc7be90  APB reset bench           wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
+   V4   3d1658a  APB bench, monitor        wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
+   V5   f614aed  monitor, 2.0.1, FAIL      wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
    N3   dc7be90  crossings, old entries    wfc_top   -       -       -        -         -    -              ``signoff-08.rst``
    L15  dc7be90  routed, ECO, GDS (G13)    wfc_quad  +1.108  0       +0.100   -         0    80,962 (3)     ``signoff-08.rst``
    Q18  dc7be90  sign-off of L15, OPEN     wfc_quad  +1.006  0       +0.112   -         0    25,770 (4)     ``signoff-08.rst``
@@ -266,7 +268,9 @@ and I5 were made on G12's databases.
 Release 2.0.2 holds the answer of the APB handshake through ``rst_n``
 (``runs/signoff-08.rst``). V2 runs the APB reset bench of ``e545277`` on
 the RTL of release 2.0.1 (``f614aed``), where it fails, and V3 is ``make
-sim`` on ``dc7be90``. N3 runs the top's crossing check with the
+sim`` on ``dc7be90``. V4 is ``make sim`` on ``3d1658a``, whose bench adds a
+monitor of the answer's registers, and V5 that bench on ``f614aed``'s RTL,
+where the monitor fails. N3 runs the top's crossing check with the
 configuration of ``70cce56``, which lacks the entry for the tag's new
 clear, on G13's routed top. G13 is a whole ``make signoff`` of ``dc7be90``
 in a fresh clone, with L15 and R17 the flow's own slacks of the ECO stage,

@@ -2,9 +2,9 @@
 .. signoff-08.rst    Held response of the APB handshake, release 2.0.2
 .. ------------------------------------------------------------------
 
-=========================================================================
-Runs V2, V3, N3 and G13: the held response of the APB handshake, 2.0.2
-=========================================================================
+=============================================================================
+Runs V2 to V5, N3 and G13: the held response of the APB handshake, 2.0.2
+=============================================================================
 
 Release 2.0.1 cleared the answer of a clk-domain access with ``rst_n``,
 while the ``pclk`` side could still take it. Commit ``70cce56`` holds the
@@ -114,11 +114,35 @@ Both parities now end alike. ``make sim-sky130`` passed its 23 runs on the
 same commit, and ``make sim-lockstep`` compared 46 runs with every gate
 open and found them equal. ``make lint`` passed on ``70cce56``.
 
+Commit ``3d1658a``, after G13, adds a monitor to the bench. At every clk
+edge it compares ``cross_rdata``, ``cross_error`` and ``cross_ack_tag``
+with their values at the edge before. The read data and error may change
+only after an edge in ``LOAD_TAKE`` or ``LOAD_WAIT`` with ``cross_ack``
+low, and the tag only after an edge with ``take`` high or while both
+synchronized resets were low. V4 is ``make sim`` on ``3d1658a``, whose RTL
+is G13's: every run passed, and the monitor judged every change without a
+broken rule. V5 ran that bench on the RTL of ``f614aed``, where the monitor
+found 2,725 broken rules.
+
+.. code-block:: text
+
+   V4  SUMMARY held answer: 7364 changes of cross_rdata, 1052 of cross_error and 6982 of cross_ack_tag judged, 0 broke the rules
+   V5  SUMMARY held answer: 9059 changes of cross_rdata, 1020 of cross_error and 6948 of cross_ack_tag judged, 2725 broke the rules
+   V5  FAILED held answer at 1820.625 ns (reference read odd): cross_rdata 0001d9c8 -> 00000000 after state 0, cross_ack 0
+   V5  FAILED held answer at 13035.675 ns (read odd long -5.0 ns): cross_ack_tag 1 -> 0 after take 0, without both resets low
+
 Weaknesses of the bench: the clk phase against ``pclk`` is fixed, so the
 offsets sample the clk edges at one phase only; only the gamma0 refusal
 and only the CODER register are tried; only ``rst_n`` is cut, not
-``presetn``; and the tag parity is reached by counting requests, not read
-from the design.
+``presetn``; the tag parity is reached by counting requests, not read
+from the design. The monitor samples at clk edges, so it misses a change
+that returns to its value within a clk period, a clear of a value that is
+already 0, and an asynchronous change in a period whose edge allowed one;
+it allows the tag's change if both resets were low at any time in that
+period; and it does not check that the request is still high in
+``LOAD_TAKE`` and ``LOAD_WAIT``. A ``presetn`` during ``LOAD_WAIT``
+withdraws the request while the read data can still change, with the pclk
+side in reset; the bench does not cut ``presetn``.
 
 4. The crossing check before and after the entry (N3)
 =====================================================
@@ -169,7 +193,8 @@ top on its levels check, which follows it, as in release 2.0.1. The
 command lists the tag's clear as not verified. Its reason rests on the RTL:
 ``take`` is ``state == LOAD_IDLE && req_sync && armed``, and ``armed`` is
 cleared by the clk domain's reset, so no request is taken while it lasts.
-No bench assertion checks it.
+The bench's monitor of ``3d1658a`` checks the tag's rule in every trial
+(section 3).
 
 .. table:: Main figures of the top, G13 against G12 (release 2.0.1)
 
